@@ -275,12 +275,19 @@ Records leave a port oldest stamp first. Records with equal stamps leave in
 channel order 0 to 7, then the sync record. The sync record falls due at every
 stamp whose low 8 bits are zero while the port records.
 
-A port starts a stream with a base record, followed by an interrupt record and
-a pin record that carry the current levels whether or not they changed. It
-does so when recording starts, and again each time its queues leave their
-held-empty state after a reset of either side, so that only the lost events
-are missing from replay. When the cluster samples ``ev_start`` high while
-recording, the port writes a start record, and the count restarts at zero.
+A port starts a stream with a base record and, at the base's stamp, an
+interrupt record and a pin record that carry the current levels whether or not
+they changed. Records of that stamp keep the tie order, so a push sampled in
+the same cycle comes between the base and those two. The port does so when
+recording starts, and again each time its queues leave their held-empty state
+after a reset of either side, so that only the lost events are missing from
+replay. When the cluster samples ``ev_start`` high while recording, the port
+writes a start record, and the count restarts at zero. The tie order of all
+kinds is base, start, channels 0 to 7, sync.
+
+The cluster starts no push and changes neither ``ev_irq`` nor ``ev_pins`` at
+the edge that samples ``ev_start``. Replay cannot know that edge a cycle
+ahead, so a record stamped 0 is released one cycle late and sets ``sts_late``.
 
 Words
 ~~~~~
@@ -536,4 +543,5 @@ line, which the domain synchronizes. ``wl_apb_regs`` toggles a domain's update
 line after each write of ``CTRL`` and again whenever that domain's ready rises,
 so a domain that leaves reset receives the setting once more. Status bits are
 synchronized into ``clk_apb``; ``TRACE_COUNT`` crosses as a held value with a
-handshake. The sticky bits clear when a new mode is written.
+handshake. The sticky bits clear when a domain takes a mode that differs from
+its current one, so a setting sent again after a reset keeps them.

@@ -61,4 +61,28 @@ package wl_pkg;
   localparam int PORT_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = 36;
 
+  // partition tag, entry fields and packer size
+  localparam int TAG_BITS = 7;
+  localparam int AUX_BITS = 7;
+  localparam int PAYLOAD_BITS = 64;
+  localparam int TIMEBASE_BITS = 64;
+  localparam int STREAM_BYTES = 15;
+  localparam int RECORD_BYTES = 13;
+  localparam int PACK_BYTES = 40;
+  localparam int STAGE_COUNT_BITS = $clog2(STAGE_DEPTH + 1);
+  localparam int REPLAY_ENTRIES = CHANNELS * STAGE_DEPTH;
+  localparam int REPLAY_COUNT_BITS = $clog2(REPLAY_ENTRIES + 1);
+  localparam logic [7:0] PAD_RECORD = 8'h3F;
+
+  // replay entry flags
+  localparam int AUX_START = 3;
+  localparam int AUX_SAME = 4;
+  localparam int AUX_SUCCESSOR = 5;
+
+  // throttle level per staging queue, two below its depth
+  localparam int THROTTLE_LEVEL = STAGE_DEPTH - 2;
+
+  // port cycles a ready flag stays low
+  localparam int READY_LOW_CYCLES = 16;
+
 endpackage

@@ -1,0 +1,222 @@
+Port partition design
+=====================
+
+``wl_port`` records the crossings of one CPU cluster on the cluster's clock
+and replays them. In record mode the capture stage stamps every event with the
+48-bit port count, the staging queues hold the records, and the encoder packs
+them, oldest first, into 128-bit words in the outbound buffer. In replay the
+same storage runs backwards: words arrive in the inbound buffer, the unpacker
+rebuilds the records, and the release unit drives them onto ``rp_*`` on the
+cycle that their stamps name. Ports, record format and handshake are those of
+the interface document. This page describes the units and the figures that
+verification relies on.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Cells, ``STAGE_DEPTH`` 4
+   * - ``wl_port_control``
+     - mode capture, ready handshake, replay hand-over, sticky status
+     - 75
+   * - ``wl_port_capture``
+     - input registers, port count, change detection, ordering tag,
+       timebase Gray to binary
+     - 1,084
+   * - ``wl_port_stage``
+     - 8 queues of ``STAGE_DEPTH`` entries (stamp, payload, 7-bit tag or
+       replay flags), one clock gate per entry
+     - 7,185
+   * - ``wl_port_encode``
+     - pick, base, start and sync sources, deltas, record bytes, packer
+     - 8,698
+   * - ``wl_port_throttle``
+     - throttle register and its 3-cycle assertion
+     - 38
+   * - ``wl_port_obuf``
+     - outbound storage, write pointer, log-side read register
+     - 4,711
+   * - ``wl_port_ibuf``
+     - inbound storage, read pointer, second inbound stage pointers
+     - 2,677
+   * - ``wl_port_unpack``
+     - word window, record boundaries, stamp rebuild
+     - 8,374
+   * - ``wl_port_release``
+     - stream-order head, stamp match, channel outputs
+     - 3,791
+
+Cell counts are from Yosys with ABC mapping to the ASAP7 RVT SS libraries,
+each unit synthesized alone. The whole partition maps to 37,170 cells (9,382
+flops, 57 clock gates) at ``STAGE_DEPTH`` 4 and to 40,233 cells (11,318 flops,
+73 clock gates) at ``STAGE_DEPTH`` 6. The generic counts after ``synth`` are
+46,312 and 52,012.
+
+Record path
+-----------
+
+For an event sampled at edge n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - n
+     - input registers loaded, count equals n
+   * - n+1
+     - staging entry written with stamp n and the capture tag, throttle
+       register loaded
+   * - n+2
+     - earliest pick into the encoder's first stage, entry popped
+   * - n+3
+     - delta formed and record bytes registered, with a sync record taken
+       in the same pick
+   * - n+4
+     - bytes appended to the packer
+   * - n+5
+     - the completed word written to outbound storage, Gray write pointer
+       advanced
+
+Order is kept with a 7-bit tag instead of the stamps. The capture stage
+advances the tag once for every cycle that writes at least one record, and
+every record of that cycle (base, start, channel and sync records) carries it.
+The encoder compares tags modulo 128, so the order holds while fewer than 64
+tags wait. At most 8 x ``STAGE_DEPTH`` + 4 records wait (48 + 4 at depth 6), so
+the window is never exceeded. Because the tag follows capture order, a start
+record divides the stream without a stamp compare across the restart of the
+count. Ties go to the base record, then the start record, then channels 0 to
+7. A sync record is taken in the same pick as the event record when no other
+waiting record lies between them in this order, so it never costs an event
+slot.
+
+The base and start sources hold one record each. A request that meets an
+occupied source is not recorded and sets ``sts_lost``, so you must leave at
+least as many cycles between two ``ev_start`` pulses as the staging queues
+take to drain (at most 8 x ``STAGE_DEPTH`` + 4 port cycles while the log keeps
+up). Two sync records can wait. A third that falls due while both wait is not
+written, which needs an outbound stall of more than 256 port cycles.
+
+Deltas are taken on the low 32 bits of the stamps. While the port records, a
+sync record every 256 cycles keeps every delta at 256 or less, so the 2-byte
+form is the largest written unless the outbound buffer stalls the encoder for
+more than 65,535 cycles.
+
+Packer
+~~~~~~
+
+The packer holds 40 stream bytes and writes a word from its registers when it
+holds at least 15 and the outbound buffer has room. New records are appended
+behind the bytes that remain after that word. A pair of records (event and
+sync) is at most 26 bytes and is appended at a position of at most 14, so with
+room in the outbound buffer the packer never stalls the encoder. Without room
+it stalls the pick until the records fit.
+
+A partial word is closed with a pad record (0x3F) on the eighth consecutive
+cycle without a new record, and at once when recording has stopped and every
+source and pipeline stage is empty. The pad fills the rest of the word with
+zero.
+
+Throttle
+~~~~~~~~
+
+The throttle register is loaded at edge n+1 from the occupancy that each queue
+will have after that edge (entries, plus the captured event, less the pop). It
+rises when any queue reaches ``STAGE_DEPTH`` - 2 entries, or when the outbound
+words pending plus the whole words in the packer reach 8. After it rises at
+edge t the cluster samples it at t+1, so events sampled at t and t+1 still
+arrive and a queue peaks at ``STAGE_DEPTH``. With every channel active on
+every cycle from cycle 0 the pins queue holds 1, 2, 3 and 4 entries after
+edges 1 to 4, the throttle rises at edge 2 and no event is lost. A single
+channel at one event a cycle holds one entry, so it never reaches the
+threshold. The register is also high while the partition is in reset or not
+running. ``wl_port_throttle`` asserts that a crossing of the threshold is
+followed by a high throttle within 3 port cycles. The assertion is the only
+synthesizable check in the partition; remove it before mapping (Yosys
+``chformal -remove``).
+
+Replay path
+-----------
+
+Words leave the inbound storage under the synchronized write pointer into the
+outbound storage, which is idle in replay and forms a second stage of 8 words.
+The unpacker keeps a window of two words and finds the record at its current
+byte position, together with a sync record that directly follows an event,
+base or start record, in one cycle. Its three stages register the record
+bytes, then the fields, then the rebuilt stamp. Stamps restart from every base
+and start record and add the deltas in turn, two deltas a cycle when a sync
+record is paired.
+
+After a reset or a mode change the unpacker skips words until a header shows a
+record start, and drops records until a base or start record gives a stamp.
+Filler words are dropped when they are loaded.
+
+The staging entries form the replay buffer. Entry i is written to queue i mod
+8, so the eight records at the head of the stream are the eight queue heads and
+each queue needs only its normal read port. Every entry carries its channel, a
+start flag, a same-stamp flag and a successor flag (stamp one above the entry
+before it). Each cycle the release unit releases the group at the head: the
+head entry and every following entry with the same-stamp flag, up to 8, never
+across a start record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Release
+   * - free (before the first start record)
+     - the head group every cycle
+   * - wait (after a start record)
+     - the head group with stamp 0 or 1, at the edge that samples
+       ``ev_start``
+   * - timed
+     - the head group whose stamp equals the count at which the cluster will
+       sample it, or at once if that stamp has passed
+
+A group chosen in cycle t is loaded into the output registers at edge t+1 and
+sampled by the cluster at t+2, so the release unit compares against the count
+plus 2. The due flag of the next head is registered. It comes from a compare
+of the head stamp when the head stays, from the successor flag when an
+on-time group has just left, and from a compare of the written stamp when the
+head is written in that cycle. ``ev_start`` only selects between prepared
+flags and enables the release in the wait state. A head whose stamp has passed
+is found one cycle later and released with ``sts_late``. Records stamped 0 are
+released one cycle after the edge that samples ``ev_start``, because that edge
+cannot be known in advance, and set ``sts_late``. An ``ev_start`` that comes
+before the start record reaches the head is remembered, and the records ahead
+of the start record are then released at once.
+
+Resets and status
+-----------------
+
+``rst_port_n`` reaches only the two-flop reset synchronizer ``u_reset_sync``,
+so a reset takes effect two cycles after it is asserted. ``lg_rst_n`` gates
+the inbound storage writes and the outbound read register. The buffer
+pointers are cleared only by the handshake, while both ready flags are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect in the partition
+   * - ``rst_port_n``
+     - count, tag, mode (idle), sticky status and handshake reset; queues,
+       encoder, packer and replay state held empty; throttle high
+   * - log half not ready
+     - ready lowered, same holding as above; ``sts_lost`` set if the mode was
+       record or replay
+   * - ready again in record mode
+     - base, interrupt and pin records written at the current count
+   * - mode changed
+     - ``sts_late`` and ``sts_lost`` cleared; a setting sent again with the
+       same mode clears nothing
+   * - record to replay
+     - replay takes the storage once the staging queues, encoder, packer and
+       outbound buffer are empty
+
+Note that a port reset clears ``sts_lost`` with the rest of the partition, so
+the events that it loses are not flagged by the port.
