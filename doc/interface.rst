@@ -451,21 +451,31 @@ Reset handshake between the halves
 The port half of a port's two buffers lives in ``wl_port`` on ``clk_port``;
 the log half lives in its ``wl_port_link`` on ``clk_log``. Each half drives a
 ready flag (``lg_port_ready``, ``lg_log_ready``) and synchronizes the other's.
-A half is running while its own ready and the other's synchronized ready are
-both high. Every half follows the same rules.
+A half runs once its own ready has been high for the hold time and it sees the
+other half's ready high. Every half follows the same rules, which the
+buffer model (see Model checking of the buffers and the merge) was checked
+against.
 
-- It lowers ready in the first cycle of its own reset, and when it sees the
-  other half's ready low while running.
+- It lowers ready in the first cycle of its own reset, and whenever it sees
+  the other half's ready fall, whether or not it was running.
 - While it is not running, it holds the synchronizers that receive the other
-  half's pointers in reset (output zero), starts no read or write of buffer
-  storage, and the port half keeps its queues and packer empty.
+  half's pointers in reset (output zero), starts no new read or write of
+  buffer storage, and the port half keeps its queues and packer empty. A word
+  already granted when the log half stops running is still written to the
+  log.
 - It clears the pointers it drives only while its own ready is low and it
   sees the other half's ready low. The other half is then not running, so a
-  pointer jump is never sampled.
-- It raises ready once it is out of reset, has cleared its pointers since it
-  lowered ready, and has held ready low for at least 16 of its own cycles.
-  16 cycles cover three cycles of the other clock for every port clock down
-  to 250 MHz, so the other half always sees the low phase.
+  pointer jump is never sampled. A pointer that is already zero needs no
+  clear. Pointer registers are cleared only this way, never by the domain
+  reset, and the synchronizer of the other half's ready is not reset by its
+  own domain.
+- It raises ready once it is out of reset, its pointers are zero, and it has
+  held ready low for at least 32 of its own cycles. The hold covers the other
+  half's synchronizer (3 of its cycles), its clear (1 cycle) and 700 ps of
+  bus settling: 16.7 ns with a 250 MHz port clock against 35.6 ns for 32
+  cycles of ``clk_log``.
+- Words that a half writes on a stale high view of the other's ready are
+  dropped by the next round's clear and counted in ``sts_lost``.
 - The port half keeps ``throttle`` high from the first cycle of either reset
   until it runs again.
 
