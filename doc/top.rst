@@ -1,0 +1,276 @@
+Wavellite-NIR top
+=================
+
+``wl_top`` joins the eight port partitions to the log. On ``clk_log`` each
+port's link moves words out of the partition's outbound buffer, the merge
+writes up to two of them a cycle into the eight log banks, and the drain
+writes the log to trace memory in 256-bit AXI4 bursts. In replay the drain
+reads the trace region, sends every word to its port's queue in the log, and
+each link moves its port's words into the partition's inbound buffer. The
+timebase, the register block and the mesh pass-through run on their own
+clocks. Ports, registers and formats are those of the interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``wl_port_link`` (``u_link0`` .. ``u_link7``)
+     - ``clk_log``
+     - log half of one port's buffers: ready handshake, outbound read
+       pointer and requests, inbound write pointer and queue reads,
+       ``lg_rst_n``
+   * - ``wl_merge``
+     - ``clk_log``
+     - grants, log space, filler word, multiplexer into the bank write
+       registers
+   * - ``wl_log``
+     - ``clk_log``
+     - 8 banks (``wl_log_bank`` around ``fakeram_256x128``), bank write
+       registers, bank control, replay queues
+   * - ``wl_drain``
+     - ``clk_log``
+     - log-side settings, burst planner, trace position and
+       ``TRACE_COUNT``, distributor
+   * - ``wl_drain_axi``
+     - ``clk_log``
+     - AXI4 channels, beat queue, outstanding bursts, completion after a
+       log reset
+   * - ``wl_timebase``
+     - ``clk_tb``
+     - 64-bit counter, one Gray launch register and valid bit per partition
+   * - ``wl_apb_regs``
+     - ``clk_apb``
+     - register map, update lines, status synchronizers
+   * - ``wl_mesh_pipe``
+     - ``clk_mesh``
+     - two 576-bit register stages
+
+The top's own logic maps to about 15,200 cells (4,690 flops and 14 clock
+gates) with Yosys and ABC on the ASAP7 RVT SS libraries, with ``wl_port`` and
+the banks as black boxes and the registers marked ``keep`` kept apart; the
+generic count after ``synth`` is 16,700. The mesh stages take 1,152 of the
+flops, the timebase launch registers 520 and the beat queue 1,024.
+
+Record path
+-----------
+
+A word is in the partition's outbound storage once the port's write pointer
+has moved. Its Gray copy takes 2 to 3 ``clk_log`` cycles through the link's
+synchronizer, and the link then registers two requests: at least one word
+pending and at least two words pending, both from the read pointer before
+any grant of the current cycle. From there the word takes four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What happens
+   * - 0
+     - The merge grants up to two ports from the registered requests. At
+       the end of the cycle each granted link advances its read pointer and
+       its Gray copy, and registers ``lg_ob_rd`` and ``lg_ob_raddr`` with
+       the entry before the advance. The merge reserves one log word for
+       each grant.
+   * - 1
+     - The partition loads its read register from ``lg_ob_raddr``.
+   * - 2
+     - The merge multiplexer puts the first granted word into bank write
+       register A and the second into B. ``wl_log`` registers each bank's
+       enable, write enable, row and A/B select.
+   * - 3
+     - The banks write. A drain read decided in this cycle or later sees
+       the word.
+
+Word w of the log is in bank w mod 8, row (w / 8) mod 256. The two words
+of one cycle are consecutive, so they never share a bank.
+
+Merge arbitration
+~~~~~~~~~~~~~~~~~
+
+A port is eligible on its one-word request, or on its two-word request if it
+was granted in the previous cycle, because that grant is not yet in the
+registered requests. The eligible ports are taken in round-robin order from
+the start port, and the first two are granted, the first into slot A (the
+earlier log word) and the second into slot B. The start then moves to the
+port after the last one granted. When more than two ports are eligible, the
+others wait; a port is never granted twice in one cycle, so every port's
+words reach the log in the port's order, and a port with words waits for at
+most three grant cycles while all eight are eligible.
+
+The merge grants nothing while the log holds 2,044 or more words that the
+drain has not read, and nothing in replay. Outside recording (idle, or
+replay waiting for the log to empty), when no link has requested for 64
+cycles and the log holds an odd number of words, the merge writes a filler
+word (header 0x80, the rest zero) behind the last one, so that the drain's
+last beat is whole. A word that arrives later is written after the filler
+and padded the same way.
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+Each bank does one access a cycle. While recording, the drain reads a pair
+of words (banks 2k and 2k+1, one row) in one cycle. If either bank is
+written in that cycle, the read waits a cycle; the merge always wins. Once
+the drain and the merge both move at one pair a cycle, their distance stays
+the same and they do not meet again.
+
+In replay bank p holds port p's queue of 256 words. The distributor's write
+and link p's read share the bank: the distributor wins unless link p was
+refused in the previous cycle, so each gets the bank at least every other
+cycle. The queue's tail and head pointers clear whenever replay is not
+active.
+
+Drain
+-----
+
+The drain keeps an offset in the trace region and cuts bursts at 512-byte
+blocks, so a burst has at most 16 beats and never crosses a block. While
+recording, a write burst is issued only when the rest of its block is in the
+log. In a flush (idle, or replay waiting), the drain issues whatever whole
+pairs the log holds. A burst is issued only after the offset has held for two
+cycles, so at most one burst every three cycles; the next burst's ``AWVALID``
+is raised while the current burst's beats are still being sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - write bursts accepted and waiting for their beats
+     - 2
+   * - write responses outstanding
+     - 8
+   * - read bursts outstanding
+     - 4
+   * - beat queue (256-bit entries)
+     - 4
+
+``BREADY`` is always high. The W channel sends the beats of accepted bursts
+only, from the head of the beat queue, with ``WSTRB`` all ones. The drain
+reads a pair from the log for every beat of an issued burst while the queue
+has a free entry, counting the two cycles that a bank read takes, so with a
+memory that takes a beat every cycle the drain writes one beat a cycle.
+
+A response other than OKAY on B or R sets the sticky AXI error bit
+(``STATUS`` bit 11). It is kept through a log reset and clears when the log
+domain takes a mode that differs from the one it took last.
+
+Replay
+~~~~~~
+
+When replay is written, the drain waits until the log is empty and every
+write burst has its response, then reads ``REPLAY_LEN`` bytes from
+``TRACE_BASE`` in bursts of up to 16 beats, wrapping at ``TRACE_SIZE``. Each
+beat is taken into the distributor register, which holds ``RREADY`` low
+until both of its words have gone to their banks. A word goes to the queue
+of the port in its header (bits 6..4) if that queue has a free entry; the
+second word waits for the first if both go to the same port. Filler words,
+and both words of a beat with an error response, are dropped. Replay done
+(``STATUS`` bit 12) is set when every byte has been read and the
+distributor is empty.
+
+Each link asks for a queue word while its inbound buffer, counting the words
+in flight, has room. Two cycles after the bank grants the read, the link
+writes the bank's read data into the inbound entry at its write pointer and
+advances the pointer and its Gray copy.
+
+Settings and status
+-------------------
+
+Settings are held in ``wl_apb_regs``. A ``CTRL`` write takes the new mode in
+its first access cycle, toggles the log's update line in the second and the
+ports' lines in the third, and completes after 4 wait states, so the log
+domain always has a new mode before any port. A domain's line also toggles
+when ``wl_apb_regs`` sees that domain's ready rise (``lg_port_ready`` of a
+port, the log domain's own ready for the log).
+
+The log domain takes the mode on every update. It takes ``TRACE_BASE``,
+``TRACE_SIZE`` and ``REPLAY_LEN`` only with record or replay, so a flush
+after a stop stays in the region of the recording. A recording starts (the
+offset, the trace position and ``TRACE_COUNT`` clear) only when record
+follows another mode; the same holds for a replay, whose offset and length
+are taken when it becomes active. The mode that the log domain last took is
+held through a log reset, so a setting sent again after that reset resumes
+the recording or the replay. Start a new recording only while ``STATUS``
+shows the drain idle, because the trace position restarts at zero while the
+bursts of an unfinished flush still count against it.
+
+Status bits cross into ``clk_apb`` through ``wl_sync``. ``TRACE_COUNT``
+crosses with a handshake: the log domain holds a copy and toggles a request,
+``wl_apb_regs`` copies the held value when it sees the request change and
+returns the request as its acknowledge, and the log domain then holds a new
+copy. A read of ``TRACE_COUNT`` is therefore at most a few ``clk_apb``
+cycles old.
+
+Timebase
+--------
+
+The counter counts every ``clk_tb`` cycle. Each partition has its own 64-bit
+Gray launch register and valid flop, loaded from the counter one cycle later,
+so each of the eight buses is closed on its own. After a reset the valid
+flops fall one cycle before the launch registers jump to zero, and they stay
+low for the first four values that the launch registers take after the jump. The launch registers and the links'
+reset registers carry ``keep``; the synthesis script must keep registers so
+marked as separate cells, because their inputs are identical.
+
+Resets
+------
+
+Each reset input reaches one ``wl_sync`` in its own domain (``rst_apb_n`` a
+second one in ``clk_log``), and each unit registers the synchronized reset
+once more. The AXI bookkeeping is reset only while both the log reset and
+the register reset are asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the top loses
+   * - ``rst_log_n``
+     - The log, the merge pipeline, the links and the distributor are
+       emptied and the log domain's mode becomes idle. Each link lowers
+       ``lg_log_ready`` and drives ``lg_rst_n`` low. The trace position,
+       ``TRACE_COUNT``, the AXI error bit, the region settings and the last
+       mode taken are kept.
+   * - ``rst_port<i>_n``
+     - Link i sees ``lg_port_ready`` fall, lowers its own ready, clears its
+       pointers and raises ready again after at least 17 cycles. A word
+       granted before the fall is still logged. Nothing else in the top is
+       touched.
+   * - ``rst_tb_n``
+     - The counter clears and the valid bits fall.
+   * - ``rst_apb_n``
+     - Every register returns to its reset value and every update line is
+       toggled, so each ready domain becomes idle. ``apb_pready`` stays low
+       while the synchronized reset is asserted.
+
+AXI completion after a log reset
+--------------------------------
+
+From the first cycle of a log reset until every issued burst is finished,
+the AXI side completes what it owes and the drain issues nothing:
+
+- an address still waiting with ``AWVALID`` or ``ARVALID`` stays valid until
+  accepted;
+- every beat of an accepted write burst is sent, with ``WSTRB`` all zero,
+  except a beat that was already presented when the reset came, which keeps
+  its strobes until accepted;
+- every write response is accepted;
+- ``RREADY`` is high and all read data is dropped.
+
+A recording then goes on from the beat behind the last one written with data,
+so the bursts finished without data are written again and the trace region
+holds no gap. A replay goes on behind its last issued burst; the words in the
+queues, the inbound buffers and the dropped read data are lost.
+
+Scan
+----
+
+Chains 4i to 4i+3 run through partition i. The top's own chains 32 to 35 are
+stitched after synthesis, so ``scan_out[35:32]`` is tied low in the RTL.
+Every clock gate takes ``scan_en`` as its test enable.

@@ -1,0 +1,214 @@
+// Log side of one port's buffers
+module wl_port_link (
+  input  logic         clk_log,
+  input  logic         rst_n,
+
+  // Partition, log edge
+  output logic         lg_rst_n,
+  output logic         lg_log_ready,
+  input  logic         lg_port_ready,
+  input  logic [3:0]   lg_ob_wptr_gray,
+  output logic [3:0]   lg_ob_rptr_gray,
+  output logic         lg_ob_rd,
+  output logic [2:0]   lg_ob_raddr,
+  output logic         lg_ib_we,
+  output logic [2:0]   lg_ib_waddr,
+  output logic [127:0] lg_ib_wdata,
+  output logic [3:0]   lg_ib_wptr_gray,
+  input  logic [3:0]   lg_ib_rptr_gray,
+
+  // Merge
+  output logic         request_one,
+  output logic         request_two,
+  input  logic         grant,
+
+  // Replay queue in the log
+  output logic         queue_read,
+  input  logic         queue_ack,
+  input  logic [127:0] queue_data
+);
+
+  (* keep *) logic rst_q;
+  logic       port_ready;
+  logic       log_ready;
+  logic       running;
+  logic       ran;
+  logic       cleared;
+  logic [4:0] low_count;
+  logic       clear_pointers;
+
+  logic [3:0] ob_wptr_gray;
+  logic [3:0] ob_wptr;
+  logic [3:0] ob_rptr;
+  logic [3:0] ob_rptr_next;
+  logic [3:0] ob_rptr_gray;
+  logic [3:0] ob_used;
+
+  logic [3:0] ib_rptr_gray;
+  logic [3:0] ib_rptr;
+  logic [3:0] ib_wptr;
+  logic [3:0] ib_wptr_next;
+  logic [3:0] ib_wptr_gray;
+  logic [3:0] ib_committed;
+  logic       ib_first_read;
+  logic       ib_second_read;
+
+  // Register the log reset for the link and its partition
+  // Keep one register per link, because each drives its own partition pin.
+  always_ff @(posedge clk_log) begin
+    rst_q <= rst_n;
+  end
+
+  assign lg_rst_n = rst_q;
+
+  // Synchronize the port half's ready
+  wl_sync u_port_ready_sync (
+    .clk   (clk_log),
+    .clear (1'b0),
+    .d     (lg_port_ready),
+    .q     (port_ready)
+  );
+
+  assign running = log_ready & port_ready;
+  assign clear_pointers = !log_ready && !port_ready;
+
+  // Ready handshake
+  // The cleared flag also counts a clear made during reset, because the
+  // port half may be ready again before a long log reset ends.
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      log_ready <= 1'b0;
+      ran <= 1'b0;
+      low_count <= '0;
+      cleared <= (cleared && !log_ready) || !port_ready;
+    end else begin
+      ran <= running;
+      if (log_ready) begin
+        if (ran && !port_ready) begin
+          log_ready <= 1'b0;
+          low_count <= '0;
+          cleared <= 1'b0;
+        end
+      end else begin
+        if (!port_ready) begin
+          cleared <= 1'b1;
+        end
+        if (!low_count[4]) begin
+          low_count <= low_count + 5'd1;
+        end
+        if (low_count[4] && cleared) begin
+          log_ready <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign lg_log_ready = log_ready;
+
+  // Synchronize the port's pointers, held at zero while not running
+  wl_sync #(.WIDTH(4)) u_ob_wptr_sync (
+    .clk   (clk_log),
+    .clear (!running),
+    .d     (lg_ob_wptr_gray),
+    .q     (ob_wptr_gray)
+  );
+
+  wl_sync #(.WIDTH(4)) u_ib_rptr_sync (
+    .clk   (clk_log),
+    .clear (!running),
+    .d     (lg_ib_rptr_gray),
+    .q     (ib_rptr_gray)
+  );
+
+  assign ob_wptr[3] = ob_wptr_gray[3];
+  assign ob_wptr[2] = ob_wptr[3] ^ ob_wptr_gray[2];
+  assign ob_wptr[1] = ob_wptr[2] ^ ob_wptr_gray[1];
+  assign ob_wptr[0] = ob_wptr[1] ^ ob_wptr_gray[0];
+
+  assign ib_rptr[3] = ib_rptr_gray[3];
+  assign ib_rptr[2] = ib_rptr[3] ^ ib_rptr_gray[2];
+  assign ib_rptr[1] = ib_rptr[2] ^ ib_rptr_gray[1];
+  assign ib_rptr[0] = ib_rptr[1] ^ ib_rptr_gray[0];
+
+  // Advance the outbound read pointer on a grant
+  // A grant always follows a request registered while running, so it is
+  // taken even if the port half has just dropped its ready.
+  assign ob_rptr_next = ob_rptr + 4'd1;
+
+  always_ff @(posedge clk_log) begin
+    if (clear_pointers) begin
+      ob_rptr <= '0;
+      ob_rptr_gray <= '0;
+    end else if (grant) begin
+      ob_rptr <= ob_rptr_next;
+      ob_rptr_gray <= ob_rptr_next ^ (ob_rptr_next >> 1);
+    end
+  end
+
+  assign lg_ob_rptr_gray = ob_rptr_gray;
+
+  // Read the granted entry, addressed from the pointer before the grant
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      lg_ob_rd <= 1'b0;
+    end else begin
+      lg_ob_rd <= grant;
+    end
+  end
+
+  always_ff @(posedge clk_log) begin
+    if (grant) begin
+      lg_ob_raddr <= ob_rptr[2:0];
+    end
+  end
+
+  // Register the requests from the pointer before this cycle's grant
+  // The merge asks for two words from a port granted in the last cycle.
+  assign ob_used = ob_wptr - ob_rptr;
+
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      request_one <= 1'b0;
+      request_two <= 1'b0;
+    end else begin
+      request_one <= running && (ob_wptr_gray != ob_rptr_gray);
+      request_two <= running && (ob_used > 4'd1);
+    end
+  end
+
+  // Count inbound entries written, in flight and asked for
+  assign ib_committed = (ib_wptr - ib_rptr) + {3'b000, ib_first_read}
+                      + {3'b000, ib_second_read} + {3'b000, queue_read};
+
+  // Ask the log for a queue word while the inbound buffer has room
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      queue_read <= 1'b0;
+      ib_first_read <= 1'b0;
+      ib_second_read <= 1'b0;
+    end else begin
+      queue_read <= running && (ib_committed < 4'd8);
+      ib_first_read <= queue_ack;
+      ib_second_read <= ib_first_read;
+    end
+  end
+
+  // Write the queue word into the inbound buffer two cycles after the ack
+  assign lg_ib_we = ib_second_read && running;
+  assign lg_ib_waddr = ib_wptr[2:0];
+  assign lg_ib_wdata = queue_data;
+  assign ib_wptr_next = ib_wptr + 4'd1;
+
+  always_ff @(posedge clk_log) begin
+    if (clear_pointers) begin
+      ib_wptr <= '0;
+      ib_wptr_gray <= '0;
+    end else if (lg_ib_we) begin
+      ib_wptr <= ib_wptr_next;
+      ib_wptr_gray <= ib_wptr_next ^ (ib_wptr_next >> 1);
+    end
+  end
+
+  assign lg_ib_wptr_gray = ib_wptr_gray;
+
+endmodule
