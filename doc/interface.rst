@@ -251,7 +251,8 @@ significant byte first. A record is 1 to 13 bytes long.
      - nothing
    * - base (10)
      - none
-     - 8 bytes: the port count (48 bits, upper 16 zero)
+     - 8 bytes: bits 47..0 the port count, bit 63 set while the count has
+       no origin (after a port reset, until ``ev_start``), other bits zero
      - nothing; sets the stamp
    * - start (11)
      - none
@@ -489,9 +490,20 @@ the inbound buffer. A port unpacks words back to records in stream order,
 rebuilds each stamp from the base and the deltas, and releases each record
 so that the cluster samples it at the edge whose count equals its stamp. A
 record whose stamp the count has passed is released at once and sets
-``sts_late``. Records ahead of the first start record are released as soon
-as they are unpacked. After a start record, the port waits for
-``ev_start`` and then counts from zero.
+``sts_late``.
+
+A port in replay is in one of two states. It starts unaligned: each record is
+released as soon as it is unpacked, which applies the levels recorded before
+the cluster's cycle zero. A start record, or a base record whose bit 63 is
+clear, aligns it: the port waits for ``ev_start`` and then releases by stamp.
+A base record whose bit 63 is set (the recorded port was reset) makes it
+unaligned again until the next start record. A base record with bit 63 clear
+in an aligned stream only sets the stamp, as after a reset of the log side.
+
+A reset of a port alone clears its count, so the count has no origin until
+the cluster asserts ``ev_start`` again. Successive ``ev_start`` pulses are at
+least 8 x ``STAGE_DEPTH`` + 4 port cycles apart, because the port holds one
+start record at a time.
 
 Registers
 ---------
