@@ -22,27 +22,27 @@ Units
      - Cells, ``STAGE_DEPTH`` 4
    * - ``wl_port_control``
      - mode capture, ready handshake, replay hand-over, sticky status
-     - 75
+     - 66
    * - ``wl_port_capture``
      - input registers, port count, change detection, ordering tag,
        timebase Gray to binary
-     - 1,084
+     - 1,085
    * - ``wl_port_stage``
      - 8 queues of ``STAGE_DEPTH`` entries (stamp, payload, 7-bit tag or
        replay flags), one clock gate per entry
      - 7,185
    * - ``wl_port_encode``
      - pick, base, start and sync sources, deltas, record bytes, packer
-     - 8,698
+     - 8,694
    * - ``wl_port_throttle``
      - throttle register and its 3-cycle assertion
      - 38
    * - ``wl_port_obuf``
      - outbound storage, write pointer, log-side read register
-     - 4,711
+     - 4,714
    * - ``wl_port_ibuf``
      - inbound storage, read pointer, second inbound stage pointers
-     - 2,677
+     - 2,427
    * - ``wl_port_unpack``
      - word window, record boundaries, stamp rebuild
      - 8,374
@@ -51,10 +51,10 @@ Units
      - 3,791
 
 Cell counts are from Yosys with ABC mapping to the ASAP7 RVT SS libraries,
-each unit synthesized alone. The whole partition maps to 37,170 cells (9,382
-flops, 57 clock gates) at ``STAGE_DEPTH`` 4 and to 40,233 cells (11,318 flops,
+each unit synthesized alone. The whole partition maps to 37,410 cells (9,385
+flops, 57 clock gates) at ``STAGE_DEPTH`` 4 and to 40,606 cells (11,321 flops,
 73 clock gates) at ``STAGE_DEPTH`` 6. The generic counts after ``synth`` are
-46,312 and 52,012.
+45,900 and 51,441.
 
 Record path
 -----------
@@ -90,9 +90,13 @@ tags wait. At most 8 x ``STAGE_DEPTH`` + 4 records wait (48 + 4 at depth 6), so
 the window is never exceeded. Because the tag follows capture order, a start
 record divides the stream without a stamp compare across the restart of the
 count. Ties go to the base record, then the start record, then channels 0 to
-7. A sync record is taken in the same pick as the event record when no other
-waiting record lies between them in this order, so it never costs an event
-slot.
+7, and the sync record comes last. The encoder sees only the head of each
+queue, so a sync record is taken in the same pick as an event record only when
+every other waiting record has a newer tag and the picked record has the sync
+record's tag or a newer one. A picked record with an older tag can hide a
+record of the sync record's own cycle behind it in the same queue. The sync
+record then waits for the next pick, which can always carry it, so it never
+costs an event slot.
 
 The base and start sources hold one record each. A request that meets an
 occupied source is not recorded and sets ``sts_lost``, so you must leave at
@@ -195,8 +199,48 @@ Resets and status
 
 ``rst_port_n`` reaches only the two-flop reset synchronizer ``u_reset_sync``,
 so a reset takes effect two cycles after it is asserted. ``lg_rst_n`` gates
-the inbound storage writes and the outbound read register. The buffer
-pointers are cleared only by the handshake, while both ready flags are low.
+the inbound storage writes and the outbound read register.
+
+Handshake
+~~~~~~~~~
+
+``wl_port_control`` runs the port half of the reset handshake of the
+interface document, once for both buffers. The log half's ready passes
+``u_log_ready_sync`` and a third flop (``log_seen``), which is the port's view
+of it. The synchronizer output shows a fall one cycle before the view does, so
+``lg_port_ready`` falls at the same edge as the view and the port never runs
+on a view that has already fallen. None of the three flops is reset by
+``rst_port_n``, and neither are the buffer pointers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Condition
+   * - lower ``lg_port_ready``
+     - first cycle of the synchronized port reset, or the view falls
+   * - clear both pointers
+     - ``lg_port_ready`` low and the view low, in reset or not
+   * - raise ``lg_port_ready``
+     - out of reset, outbound write and inbound read pointers zero, ready
+       low for ``READY_LOW_CYCLES`` (32) cycles
+   * - run
+     - ready high for 32 cycles and the view high
+
+One counter holds the cycles since ready last changed, so the same 32-cycle
+hold applies before ready rises and before the port runs. While the port does
+not run, the pointer synchronizers are held at zero, neither pointer moves,
+the queues, encoder and packer are held empty, and ``throttle`` is high. A
+word that the packer offers in the cycle in which the port stops is not
+written.
+
+After a port reset longer than the link's hold, the link is ready again first.
+The port has then cleared its pointers during the reset, raises ready 32
+cycles after the reset ends and runs 32 cycles later, so ``throttle`` stays
+high for about 70 port cycles after ``rst_port_n`` rises.
+
+Status
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +248,16 @@ pointers are cleared only by the handshake, while both ready flags are low.
    * - Event
      - Effect in the partition
    * - ``rst_port_n``
-     - count, tag, mode (idle), sticky status and handshake reset; queues,
-       encoder, packer and replay state held empty; throttle high
+     - count (which then has no origin), tag, mode (idle), sticky status and
+       handshake reset; queues, encoder, packer and replay state held empty;
+       throttle high
    * - log half not ready
      - ready lowered, same holding as above; ``sts_lost`` set if the mode was
        record or replay
    * - ready again in record mode
      - base, interrupt and pin records written at the current count
+   * - ``ev_start``
+     - count cleared, and it has an origin from then on
    * - mode changed
      - ``sts_late`` and ``sts_lost`` cleared; a setting sent again with the
        same mode clears nothing
@@ -218,5 +265,11 @@ pointers are cleared only by the handshake, while both ready flags are low.
      - replay takes the storage once the staging queues, encoder, packer and
        outbound buffer are empty
 
+A base record written while the count has no origin carries bit 63 of its
+payload set. The interface asks the release unit to return to the free state
+at such a record in replay. The unpacker takes bits 47..0 of a base record as
+the stamp and ignores bit 63, so the release unit keeps its state there.
+
 Note that a port reset clears ``sts_lost`` with the rest of the partition, so
-the events that it loses are not flagged by the port.
+the events that it loses are not flagged by the port. ``wl_apb_regs`` sets the
+port's bit in ``LOST`` instead (see the top design).

@@ -50,10 +50,10 @@ Units
      - ``clk_mesh``
      - two 576-bit register stages
 
-The top's own logic maps to about 15,200 cells (4,690 flops and 14 clock
+The top's own logic maps to about 15,200 cells (4,698 flops and 14 clock
 gates) with Yosys and ABC on the ASAP7 RVT SS libraries, with ``wl_port`` and
 the banks as black boxes and the registers marked ``keep`` kept apart; the
-generic count after ``synth`` is 16,700. The mesh stages take 1,152 of the
+generic count after ``synth`` is 16,800. The mesh stages take 1,152 of the
 flops, the timebase launch registers 520 and the beat queue 1,024.
 
 Record path
@@ -207,6 +207,13 @@ returns the request as its acknowledge, and the log domain then holds a new
 copy. A read of ``TRACE_COUNT`` is therefore at most a few ``clk_apb``
 cycles old.
 
+A port reset clears the port's own ``sts_lost``, so ``wl_apb_regs`` keeps a
+second sticky bit for each port. It is set when the synchronized
+``lg_port_ready`` of that port falls while ``CTRL`` holds record, and cleared
+by a ``CTRL`` write of a different mode or by ``rst_apb_n``. ``LOST`` reads
+the two bits ORed. A log reset lowers every port's ready, so during a
+recording it sets every bit of ``LOST``, as each port's own ``sts_lost`` does.
+
 Timebase
 --------
 
@@ -239,15 +246,45 @@ the register reset are asserted.
        mode taken are kept.
    * - ``rst_port<i>_n``
      - Link i sees ``lg_port_ready`` fall, lowers its own ready, clears its
-       pointers and raises ready again after at least 17 cycles. A word
-       granted before the fall is still logged. Nothing else in the top is
-       touched.
+       pointers and raises ready again after 32 cycles. A word granted
+       before the fall is still logged. ``wl_apb_regs`` sets bit i of
+       ``LOST`` if the mode is record. Nothing else in the top is touched.
    * - ``rst_tb_n``
      - The counter clears and the valid bits fall.
    * - ``rst_apb_n``
      - Every register returns to its reset value and every update line is
        toggled, so each ready domain becomes idle. ``apb_pready`` stays low
        while the synchronized reset is asserted.
+
+Link handshake
+~~~~~~~~~~~~~~
+
+Each link runs the log half of the reset handshake of the interface document
+for both of its port's buffers. The port half's ready passes
+``u_port_ready_sync`` and a third flop (``port_seen``), which is the link's
+view of it. None of them is reset by the log reset, and neither are the read
+pointer of the outbound buffer and the write pointer of the inbound one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Condition
+   * - lower ``lg_log_ready``
+     - first cycle of the link's registered log reset, or the view falls
+   * - clear both pointers
+     - ``lg_log_ready`` low and the view low, in reset or not
+   * - raise ``lg_log_ready``
+     - out of reset, both pointers zero, ready low for 32 cycles
+   * - run
+     - ready high for 32 cycles and the view high
+
+The synchronizer output shows a fall one cycle before the view does. The link
+registers its merge requests and its queue reads only when it will still run
+in the next cycle, so the merge never grants a link that has stopped, and the
+request path to the merge still starts at flops. A word granted in the last
+running cycle is read and logged. The inbound buffer is written only while
+the link runs, so a queue word that arrives after the link stops is dropped.
 
 AXI completion after a log reset
 --------------------------------

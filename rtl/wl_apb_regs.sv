@@ -57,6 +57,8 @@ module wl_apb_regs (
   logic [7:0]  port_ready_seen;
   logic [7:0]  port_late_sync;
   logic [7:0]  port_lost_sync;
+  logic [7:0]  port_reset_lost;
+  logic        mode_change;
   logic [4:0]  log_status_sync;
   logic        log_ready_seen;
   logic        timebase_valid_sync;
@@ -187,6 +189,19 @@ module wl_apb_regs (
     end
   end
 
+  // Flag a port whose ready falls while recording
+  // A port reset clears the port's own sticky bit, so the loss is kept here
+  // until the mode changes.
+  assign mode_change = ctrl_write && (wait_count == 3'd0) && (apb_pwdata[1:0] != cfg_mode);
+
+  always_ff @(posedge clk_apb) begin
+    if (!rst_n || mode_change) begin
+      port_reset_lost <= '0;
+    end else if (cfg_mode == wl_pkg::MODE_RECORD) begin
+      port_reset_lost <= port_reset_lost | (port_ready_seen & ~port_ready_sync);
+    end
+  end
+
   // Trace region and replay length
   wl_clock_gate u_base_low_gate (
     .clk         (clk_apb),
@@ -258,7 +273,7 @@ module wl_apb_regs (
       ADDR_CTRL: apb_prdata = {30'd0, cfg_mode};
       ADDR_STATUS: apb_prdata = {19'd0, log_status_sync[3:1], timebase_valid_sync, log_status_sync[0], port_ready_sync};
       ADDR_LATE: apb_prdata = {24'd0, port_late_sync};
-      ADDR_LOST: apb_prdata = {24'd0, port_lost_sync};
+      ADDR_LOST: apb_prdata = {24'd0, port_lost_sync | port_reset_lost};
       ADDR_TRACE_BASE_LO: apb_prdata = {cfg_trace_base[31:9], 9'd0};
       ADDR_TRACE_BASE_HI: apb_prdata = {24'd0, cfg_trace_base[39:32]};
       ADDR_TRACE_SIZE: apb_prdata = {cfg_trace_size, 9'd0};

@@ -82,7 +82,7 @@ package wl_pkg;
   // throttle level per staging queue, two below its depth
   localparam int THROTTLE_LEVEL = STAGE_DEPTH - 2;
 
-  // port cycles a ready flag stays low
-  localparam int READY_LOW_CYCLES = 16;
+  // own cycles a ready flag is held low, and high before the half runs
+  localparam int READY_LOW_CYCLES = 32;
 
 endpackage

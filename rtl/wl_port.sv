@@ -96,6 +96,8 @@ module wl_port
 
   logic running;
   logic pointer_clear;
+  logic outbound_zero;
+  logic inbound_zero;
   logic record_mode;
   logic record_on;
   logic replay_on;
@@ -108,6 +110,7 @@ module wl_port
     .clk            (clk_port),
     .rst_n          (port_rst_n),
     .log_ready      (log_ready),
+    .pointers_zero  (outbound_zero & inbound_zero),
     .update         (update),
     .cfg_mode       (cfg_mode),
     .record_drained (record_drained),
@@ -127,6 +130,7 @@ module wl_port
   // Capture and stamp the events
 
   logic [STAMP_BITS-1:0]                 count;
+  logic                                  origin;
   logic [CHANNELS-1:0]                   capture_write;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] capture_payload;
   logic [TAG_BITS-1:0]                   tag;
@@ -150,6 +154,7 @@ module wl_port
     .timebase_gray       (timebase_sync),
     .timebase_valid      (timebase_valid_sync),
     .count               (count),
+    .origin              (origin),
     .write               (capture_write),
     .write_payload       (capture_payload),
     .tag                 (tag),
@@ -241,6 +246,7 @@ module wl_port
     .pop                 (encode_pop),
     .tag                 (tag),
     .count               (count),
+    .origin              (origin),
     .base_request        (base_request),
     .start_request       (start_request),
     .sync_request        (sync_request),
@@ -271,6 +277,7 @@ module wl_port
     .clk_port            (clk_port),
     .running             (running),
     .pointer_clear       (pointer_clear),
+    .pointer_zero        (outbound_zero),
     .scan_en             (scan_en),
     .word_write          (word_write),
     .word                (word),
@@ -296,6 +303,7 @@ module wl_port
     .clk_port            (clk_port),
     .running             (running),
     .pointer_clear       (pointer_clear),
+    .pointer_zero        (inbound_zero),
     .replay              (replay_on),
     .scan_en             (scan_en),
     .stage_write         (second_write),

@@ -17,6 +17,7 @@ module wl_port_capture
   input  logic                                  timebase_valid,
 
   output logic [STAMP_BITS-1:0]                 count,
+  output logic                                  origin,
   output logic [CHANNELS-1:0]                   write,
   output logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] write_payload,
   output logic [TAG_BITS-1:0]                   tag,
@@ -51,11 +52,14 @@ module wl_port_capture
   end
 
   // Count port cycles from the edge that samples ev_start
+  // A port reset clears the count, which then has no origin until ev_start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      origin <= 1'b0;
     end else if (ev_start) begin
       count <= '0;
+      origin <= 1'b1;
     end else begin
       count <= count + STAMP_BITS'(1);
     end

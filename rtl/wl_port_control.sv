@@ -5,6 +5,7 @@ module wl_port_control
   input  logic       clk,
   input  logic       rst_n,
   input  logic       log_ready,
+  input  logic       pointers_zero,
   input  logic       update,
   input  logic [1:0] cfg_mode,
   input  logic       record_drained,
@@ -22,46 +23,65 @@ module wl_port_control
   output logic       sts_lost
 );
 
-  logic [4:0] low_cycles;
-  logic       cleared;
-  logic       running_previous;
-  logic       update_seen;
-  logic       mode_change;
-  logic [1:0] mode;
-  logic       replay_mode;
-  logic       replay_ready;
-  logic       replay_previous;
-  logic       stopped;
+  localparam int HOLD_BITS = $clog2(READY_LOW_CYCLES + 1);
 
-  assign running = port_ready & log_ready;
-  assign pointer_clear = !port_ready & !log_ready;
+  logic                 log_seen;
+  logic                 ready_next;
+  logic [HOLD_BITS-1:0] hold_count;
+  logic                 hold_done;
+  logic                 running_previous;
+  logic                 update_seen;
+  logic                 mode_change;
+  logic [1:0]           mode;
+  logic                 replay_mode;
+  logic                 replay_ready;
+  logic                 replay_previous;
+  logic                 stopped;
 
-  // Run the ready handshake with the link
+  // Keep a third flop on the log half's ready
+  // Its input shows a fall one cycle early, so ready falls together with the
+  // view. It has no reset, so that a port reset cannot hide the log half's ready.
+  always_ff @(posedge clk) begin
+    log_seen <= log_ready;
+  end
+
+  // Lower ready on reset or on a fall of the log half's ready, raise it after the hold
+  always_comb begin
+    ready_next = port_ready;
+    if (port_ready && log_seen && !log_ready) begin
+      ready_next = 1'b0;
+    end
+    if (!port_ready && hold_done && pointers_zero) begin
+      ready_next = 1'b1;
+    end
+    if (!rst_n) begin
+      ready_next = 1'b0;
+    end
+  end
+
+  // Count own cycles since ready last changed
+  assign hold_done = hold_count == HOLD_BITS'(READY_LOW_CYCLES);
+
+  always_ff @(posedge clk) begin
+    port_ready <= ready_next;
+    if (!rst_n || ready_next != port_ready) begin
+      hold_count <= '0;
+    end else if (!hold_done) begin
+      hold_count <= hold_count + HOLD_BITS'(1);
+    end
+  end
+
+  // Run once ready has been high for the hold and the log half is seen ready
+  assign running = port_ready & hold_done & log_seen;
+
+  // Clear the pointers only while both flags are low
+  assign pointer_clear = !port_ready & !log_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_ready <= 1'b0;
-      low_cycles <= '0;
-      cleared <= 1'b0;
       running_previous <= 1'b0;
     end else begin
       running_previous <= running;
-      if (port_ready) begin
-        if (running_previous && !log_ready) begin
-          port_ready <= 1'b0;
-          low_cycles <= '0;
-          cleared <= 1'b0;
-        end
-      end else begin
-        if (low_cycles != 5'(READY_LOW_CYCLES)) begin
-          low_cycles <= low_cycles + 5'd1;
-        end
-        if (pointer_clear) begin
-          cleared <= 1'b1;
-        end
-        if (cleared && low_cycles == 5'(READY_LOW_CYCLES)) begin
-          port_ready <= 1'b1;
-        end
-      end
     end
   end
 

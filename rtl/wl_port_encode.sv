@@ -16,6 +16,7 @@ module wl_port_encode
 
   input  logic [TAG_BITS-1:0]                   tag,
   input  logic [STAMP_BITS-1:0]                 count,
+  input  logic                                  origin,
   input  logic                                  base_request,
   input  logic                                  start_request,
   input  logic                                  sync_request,
@@ -97,6 +98,7 @@ module wl_port_encode
   logic                   base_valid;
   logic [TAG_BITS-1:0]    base_tag;
   logic [STAMP_BITS-1:0]  base_stamp;
+  logic                   base_no_origin;
   logic                   start_valid;
   logic [TAG_BITS-1:0]    start_tag;
 
@@ -135,6 +137,7 @@ module wl_port_encode
     if (base_request && (!base_valid || base_pop)) begin
       base_tag <= tag;
       base_stamp <= count;
+      base_no_origin <= !origin;
     end
     if (start_request && (!start_valid || start_pop)) begin
       start_tag <= tag;
@@ -207,12 +210,16 @@ module wl_port_encode
   assign sync_head_valid = sync_valid[sync_read];
   assign sync_head_tag = sync_tag[sync_read];
 
-  // Take the sync record when no other waiting record falls between it and the pick
+  // Take the sync record with the pick when every other waiting record is newer
+  // The pick itself must be newer or of the sync's own cycle. An older pick
+  // can hide a record of the sync's cycle behind it in the same queue, and
+  // that record must leave first.
   always_comb begin
     sync_go = sync_head_valid;
     sync_first = 1'b0;
     for (int j = 0; j < SOURCES; j++) begin
-      sync_go = sync_go & (!source_valid[j] | win[j] | older(sync_head_tag, source_tag[j]));
+      sync_go = sync_go & (!source_valid[j] | older(sync_head_tag, source_tag[j]) |
+                           (win[j] & (source_tag[j] == sync_head_tag)));
       sync_first = sync_first | (win[j] & older(sync_head_tag, source_tag[j]));
     end
   end
@@ -238,7 +245,7 @@ module wl_port_encode
     if (win[SOURCE_BASE]) begin
       select_kind = KIND_BASE;
       select_stamp = base_stamp;
-      select_payload = PAYLOAD_BITS'(base_stamp);
+      select_payload = {base_no_origin, 15'd0, base_stamp};
       select_payload_size = PAYLOAD_64;
     end
     if (win[SOURCE_START]) begin

@@ -5,6 +5,7 @@ module wl_port_ibuf
   input  logic                     clk_port,
   input  logic                     running,
   input  logic                     pointer_clear,
+  output logic                     pointer_zero,
   input  logic                     replay,
   input  logic                     scan_en,
 
@@ -89,6 +90,8 @@ module wl_port_ibuf
       lg_ib_rptr_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end
   end
+
+  assign pointer_zero = read_pointer == '0;
 
   always_ff @(posedge clk_port) begin
     if (!replay) begin

@@ -28,14 +28,19 @@ module wl_port_link (
   input  logic [127:0] queue_data
 );
 
+  localparam int HOLD_BITS = $clog2(wl_pkg::READY_LOW_CYCLES + 1);
+
   (* keep *) logic rst_q;
-  logic       port_ready;
-  logic       log_ready;
-  logic       running;
-  logic       ran;
-  logic       cleared;
-  logic [4:0] low_count;
-  logic       clear_pointers;
+  logic                 port_ready_sync;
+  logic                 port_seen;
+  logic                 log_ready;
+  logic                 ready_next;
+  logic [HOLD_BITS-1:0] hold_count;
+  logic                 hold_done;
+  logic                 running;
+  logic                 staying;
+  logic                 pointers_zero;
+  logic                 clear_pointers;
 
   logic [3:0] ob_wptr_gray;
   logic [3:0] ob_wptr;
@@ -61,49 +66,60 @@ module wl_port_link (
 
   assign lg_rst_n = rst_q;
 
-  // Synchronize the port half's ready
+  // Synchronize the port half's ready, with a third flop as the view
+  // The synchronizer output shows a fall one cycle early, so ready falls
+  // together with the view and the requests can be registered from it.
+  // Neither has a reset, so that a log reset cannot hide the port half's ready.
   wl_sync u_port_ready_sync (
     .clk   (clk_log),
     .clear (1'b0),
     .d     (lg_port_ready),
-    .q     (port_ready)
+    .q     (port_ready_sync)
   );
 
-  assign running = log_ready & port_ready;
-  assign clear_pointers = !log_ready && !port_ready;
-
-  // Ready handshake
-  // The cleared flag also counts a clear made during reset, because the
-  // port half may be ready again before a long log reset ends.
   always_ff @(posedge clk_log) begin
+    port_seen <= port_ready_sync;
+  end
+
+  // Lower ready on reset or on a fall of the port half's ready, raise it after the hold
+  // The hold also covers the last granted word, which leaves the read
+  // register within 3 cycles.
+  assign pointers_zero = (ob_rptr == 4'd0) && (ib_wptr == 4'd0);
+
+  always_comb begin
+    ready_next = log_ready;
+    if (log_ready && port_seen && !port_ready_sync) begin
+      ready_next = 1'b0;
+    end
+    if (!log_ready && hold_done && pointers_zero) begin
+      ready_next = 1'b1;
+    end
     if (!rst_q) begin
-      log_ready <= 1'b0;
-      ran <= 1'b0;
-      low_count <= '0;
-      cleared <= (cleared && !log_ready) || !port_ready;
-    end else begin
-      ran <= running;
-      if (log_ready) begin
-        if (ran && !port_ready) begin
-          log_ready <= 1'b0;
-          low_count <= '0;
-          cleared <= 1'b0;
-        end
-      end else begin
-        if (!port_ready) begin
-          cleared <= 1'b1;
-        end
-        if (!low_count[4]) begin
-          low_count <= low_count + 5'd1;
-        end
-        if (low_count[4] && cleared) begin
-          log_ready <= 1'b1;
-        end
-      end
+      ready_next = 1'b0;
+    end
+  end
+
+  // Count own cycles since ready last changed
+  assign hold_done = hold_count == HOLD_BITS'(wl_pkg::READY_LOW_CYCLES);
+
+  always_ff @(posedge clk_log) begin
+    log_ready <= ready_next;
+    if (!rst_q || ready_next != log_ready) begin
+      hold_count <= '0;
+    end else if (!hold_done) begin
+      hold_count <= hold_count + HOLD_BITS'(1);
     end
   end
 
   assign lg_log_ready = log_ready;
+
+  // Run once ready has been high for the hold and the port half is seen ready
+  // A link that runs now and keeps ready also runs in the next cycle.
+  assign running = log_ready & hold_done & port_seen;
+  assign staying = running & ready_next;
+
+  // Clear the pointers only while both flags are low
+  assign clear_pointers = !log_ready && !port_seen;
 
   // Synchronize the port's pointers, held at zero while not running
   wl_sync #(.WIDTH(4)) u_ob_wptr_sync (
@@ -131,8 +147,6 @@ module wl_port_link (
   assign ib_rptr[0] = ib_rptr[1] ^ ib_rptr_gray[0];
 
   // Advance the outbound read pointer on a grant
-  // A grant always follows a request registered while running, so it is
-  // taken even if the port half has just dropped its ready.
   assign ob_rptr_next = ob_rptr + 4'd1;
 
   always_ff @(posedge clk_log) begin
@@ -163,17 +177,14 @@ module wl_port_link (
   end
 
   // Register the requests from the pointer before this cycle's grant
-  // The merge asks for two words from a port granted in the last cycle.
+  // The merge asks for two words from a port granted in the last cycle. A
+  // request is registered only for a cycle in which the link still runs, so
+  // no grant starts a read after the link has stopped.
   assign ob_used = ob_wptr - ob_rptr;
 
   always_ff @(posedge clk_log) begin
-    if (!rst_q) begin
-      request_one <= 1'b0;
-      request_two <= 1'b0;
-    end else begin
-      request_one <= running && (ob_wptr_gray != ob_rptr_gray);
-      request_two <= running && (ob_used > 4'd1);
-    end
+    request_one <= staying && (ob_wptr_gray != ob_rptr_gray);
+    request_two <= staying && (ob_used > 4'd1);
   end
 
   // Count inbound entries written, in flight and asked for
@@ -187,7 +198,7 @@ module wl_port_link (
       ib_first_read <= 1'b0;
       ib_second_read <= 1'b0;
     end else begin
-      queue_read <= running && (ib_committed < 4'd8);
+      queue_read <= staying && (ib_committed < 4'd8);
       ib_first_read <= queue_ack;
       ib_second_read <= ib_first_read;
     end

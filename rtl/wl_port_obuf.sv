@@ -5,6 +5,7 @@ module wl_port_obuf
   input  logic                     clk_port,
   input  logic                     running,
   input  logic                     pointer_clear,
+  output logic                     pointer_zero,
   input  logic                     scan_en,
 
   input  logic                     word_write,
@@ -33,6 +34,7 @@ module wl_port_obuf
   logic [BUF_DEPTH-1:0][WORD_BITS-1:0] storage;
   logic [BUF_PTR_BITS-1:0]             write_pointer;
   logic [BUF_PTR_BITS-1:0]             write_pointer_next;
+  logic                                push;
   logic [BUF_PTR_BITS-1:0]             read_gray;
   logic [BUF_PTR_BITS-1:0]             read_pointer;
   logic [BUF_ADDR_BITS-1:0]            entry_address;
@@ -57,7 +59,9 @@ module wl_port_obuf
   end
 
   // Advance the write pointer and its Gray launch register
-  assign write_pointer_next = write_pointer + BUF_PTR_BITS'(word_write);
+  // A word offered in the cycle the port stops running is not written.
+  assign push = word_write & running;
+  assign write_pointer_next = write_pointer + BUF_PTR_BITS'(push);
 
   always_ff @(posedge clk_port) begin
     if (pointer_clear) begin
@@ -71,11 +75,12 @@ module wl_port_obuf
     end
   end
 
+  assign pointer_zero = write_pointer == '0;
   assign pending = write_pointer - read_pointer;
   assign empty = write_pointer == read_pointer;
 
   // Write the storage from the packer, or in replay as the second inbound stage
-  assign entry_write = replay ? stage_write : word_write;
+  assign entry_write = replay ? stage_write : push;
   assign entry_address = replay ? stage_write_address : write_pointer[BUF_ADDR_BITS-1:0];
   assign entry_data = replay ? stage_write_data : word;
 
