@@ -45,16 +45,16 @@ Units
      - 2,427
    * - ``wl_port_unpack``
      - word window, record boundaries, stamp rebuild
-     - 8,374
+     - 8,326
    * - ``wl_port_release``
-     - stream-order head, stamp match, channel outputs
-     - 3,791
+     - stream-order head, alignment state, stamp match, channel outputs
+     - 3,688
 
 Cell counts are from Yosys with ABC mapping to the ASAP7 RVT SS libraries,
-each unit synthesized alone. The whole partition maps to 37,410 cells (9,385
-flops, 57 clock gates) at ``STAGE_DEPTH`` 4 and to 40,606 cells (11,321 flops,
+each unit synthesized alone. The whole partition maps to 36,956 cells (9,385
+flops, 57 clock gates) at ``STAGE_DEPTH`` 4 and to 40,602 cells (11,321 flops,
 73 clock gates) at ``STAGE_DEPTH`` 6. The generic counts after ``synth`` are
-45,900 and 51,441.
+45,894 and 51,427.
 
 Record path
 -----------
@@ -162,24 +162,44 @@ Filler words are dropped when they are loaded.
 The staging entries form the replay buffer. Entry i is written to queue i mod
 8, so the eight records at the head of the stream are the eight queue heads and
 each queue needs only its normal read port. Every entry carries its channel, a
-start flag, a same-stamp flag and a successor flag (stamp one above the entry
-before it). Each cycle the release unit releases the group at the head: the
+marker flag, a same-stamp flag and a successor flag (stamp one above the entry
+before it). Base and start records are written as marker entries, which keep
+the low bits of the kind in the channel field and the base payload with its
+bit 63, so that they change the release state in stream order. Each cycle the
+release unit pops a marker at the head or releases the group at the head: the
 head entry and every following entry with the same-stamp flag, up to 8, never
-across a start record.
+across a marker. A marker takes one cycle and one entry.
+
+A port in replay is either unaligned to the cluster's cycle zero (the free
+state) or aligned to it (wait and timed). It starts free, so the levels
+recorded before the cluster's ``ev_start`` are applied as soon as they are
+unpacked. Once aligned, it waits for ``ev_start`` and then releases by stamp.
 
 .. list-table::
    :header-rows: 1
 
    * - State
+     - Entered at
      - Release
-   * - free (before the first start record)
+   * - free
+     - the start of replay, or a base record with bit 63 set
      - the head group every cycle
-   * - wait (after a start record)
+   * - wait
+     - a start record, or a base record with bit 63 clear in the free state
      - the head group with stamp 0 or 1, at the edge that samples
        ``ev_start``
    * - timed
+     - ``ev_start`` in the wait state, or a marker that aligns the port after
+       an ``ev_start`` that it remembered
      - the head group whose stamp equals the count at which the cluster will
        sample it, or at once if that stamp has passed
+
+A base record with bit 63 clear in the wait or timed state only sets the
+stamp, as after a reset of the log half. A stream that begins with such a base
+record was recorded after the cluster's cycle zero, so its first records wait
+for ``ev_start`` and then leave on their stamps. A base record with bit 63 set
+(the recorded port was reset) returns the port to the free state until the
+next start record.
 
 A group chosen in cycle t is loaded into the output registers at edge t+1 and
 sampled by the cluster at t+2, so the release unit compares against the count
@@ -190,9 +210,15 @@ head is written in that cycle. ``ev_start`` only selects between prepared
 flags and enables the release in the wait state. A head whose stamp has passed
 is found one cycle later and released with ``sts_late``. Records stamped 0 are
 released one cycle after the edge that samples ``ev_start``, because that edge
-cannot be known in advance, and set ``sts_late``. An ``ev_start`` that comes
-before the start record reaches the head is remembered, and the records ahead
-of the start record are then released at once.
+cannot be known in advance, and set ``sts_late``.
+
+An ``ev_start`` that comes outside the wait state is remembered until the next
+marker that aligns the port, and that marker then goes straight to the timed
+state. Stamps then count from the remembered ``ev_start``, so a stream whose
+first base record reaches the head after ``ev_start`` is still released by
+stamp. In the timed state the records ahead of that marker are released at
+once with ``sts_late``. A base record with bit 63 set keeps the remembered
+``ev_start``.
 
 Resets and status
 -----------------
@@ -266,9 +292,8 @@ Status
        outbound buffer are empty
 
 A base record written while the count has no origin carries bit 63 of its
-payload set. The interface asks the release unit to return to the free state
-at such a record in replay. The unpacker takes bits 47..0 of a base record as
-the stamp and ignores bit 63, so the release unit keeps its state there.
+payload set. In replay such a record returns the release unit to the free
+state.
 
 Note that a port reset clears ``sts_lost`` with the rest of the partition, so
 the events that it loses are not flagged by the port. ``wl_apb_regs`` sets the

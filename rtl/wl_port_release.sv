@@ -44,7 +44,7 @@ module wl_port_release
   // Rotate the queue heads into stream order
 
   logic [CHANNELS:0]     position_valid;
-  logic [CHANNELS-1:0]   position_start;
+  logic [CHANNELS-1:0]   position_marker;
   logic [CHANNELS-1:0]   position_same;
   logic [CHANNELS-1:0]   position_successor;
   logic [STAMP_BITS-1:0] stamp;
@@ -57,20 +57,32 @@ module wl_port_release
     logic [AUX_BITS-1:0] aux;
 
     assign aux = head_aux[3'(head_bank + 3'(k))];
-    assign position_start[k] = aux[AUX_START];
+    assign position_marker[k] = aux[AUX_START];
     assign position_same[k] = aux[AUX_SAME];
     assign position_successor[k] = aux[AUX_SUCCESSOR];
   end
 
   assign stamp = head_stamp[head_bank];
 
-  // Find the head group of equal stamps, which never crosses a start record
-  logic                start_pop;
+  // Pop a base or start marker at the head
+  logic marker_pop;
+  logic head_base;
+  logic head_no_origin;
+  logic align;
+  logic unalign;
+
+  assign marker_pop = position_valid[0] & position_marker[0];
+  assign head_base = head_aux[head_bank][2:0] == KIND_BASE[2:0];
+  assign head_no_origin = head_payload[head_bank][PAYLOAD_BITS-1];
+
+  // Align at a start record, or at a base record with an origin while free
+  assign align = marker_pop & (!head_base | ((state == FREE) & !head_no_origin));
+  assign unalign = marker_pop & head_base & head_no_origin;
+
+  // Find the head group of equal stamps, which never crosses a marker
   logic                head_go;
   logic [CHANNELS-1:0] group;
   logic                release_enable;
-
-  assign start_pop = position_valid[0] & position_start[0];
 
   always_comb begin
     logic run;
@@ -80,10 +92,10 @@ module wl_port_release
       WAIT: head_go = due;
       default: head_go = 1'b0;
     endcase
-    run = position_valid[0] & !position_start[0] & head_go;
+    run = position_valid[0] & !position_marker[0] & head_go;
     group[0] = run;
     for (int k = 1; k < CHANNELS; k++) begin
-      run = run & position_valid[k] & position_same[k] & !position_start[k];
+      run = run & position_valid[k] & position_same[k] & !position_marker[k];
       group[k] = run;
     end
   end
@@ -131,11 +143,11 @@ module wl_port_release
   end
 
   assign taken = release_enable & group[0];
-  assign step = start_pop ? 4'd1 : (taken ? group_size : 4'd0);
+  assign step = marker_pop ? 4'd1 : (taken ? group_size : 4'd0);
 
   always_comb begin
     for (int b = 0; b < CHANNELS; b++) begin
-      pop[b] = (bank_group[b] & release_enable) | (start_pop & (head_bank == 3'(b)));
+      pop[b] = (bank_group[b] & release_enable) | (marker_pop & (head_bank == 3'(b)));
     end
   end
 
@@ -186,7 +198,7 @@ module wl_port_release
       end
     end
     entry_next = entry_write & (total == REPLAY_COUNT_BITS'(step));
-    if (start_pop) begin
+    if (marker_pop) begin
       due_next = 1'b0;
     end else if (!taken) begin
       due_next = position_valid[0] ? match_head : (entry_next & match_entry);
@@ -196,7 +208,7 @@ module wl_port_release
   end
 
   // Release a head that the count has passed in the next cycle
-  assign late_next = (state == TIMED) & !ev_start & !taken & !start_pop & position_valid[0] &
+  assign late_next = (state == TIMED) & !ev_start & !taken & !marker_pop & position_valid[0] &
                      passed(next_target, stamp);
 
   // Advance the release state
@@ -211,14 +223,21 @@ module wl_port_release
       due <= 1'b0;
       late_head <= 1'b0;
     end else begin
-      if (start_pop) begin
+      if (align) begin
         state <= state_t'((start_early | ev_start) ? TIMED : WAIT);
-        start_early <= 1'b0;
+      end else if (unalign) begin
+        state <= FREE;
       end else if (state == WAIT && ev_start) begin
         state <= TIMED;
-      end else if (ev_start) begin
+      end
+
+      // Keep an ev_start that no wait has taken for the next alignment
+      if (align) begin
+        start_early <= 1'b0;
+      end else if (ev_start && state != WAIT) begin
         start_early <= 1'b1;
       end
+
       head_bank <= head_bank + step[2:0];
       write_bank <= write_bank + 3'(entry_write);
       total <= total - REPLAY_COUNT_BITS'(step) + REPLAY_COUNT_BITS'(entry_write);

@@ -293,7 +293,7 @@ module wl_port_unpack
   logic [STAMP_BITS-1:0]   u3_stamp;
   logic [PAYLOAD_BITS-1:0] u3_payload;
   logic [2:0]              u3_channel;
-  logic                    u3_start;
+  logic                    u3_marker;
 
   assign is_base = u2_kind == KIND_BASE;
   assign is_start = u2_kind == KIND_START;
@@ -320,6 +320,8 @@ module wl_port_unpack
   end
 
   // Drop records until a base or start record gives a stamp
+  // Pass base and start records on as marker entries, so that the release unit
+  // changes its state in stream order.
   always_ff @(posedge clk) begin
     if (clear) begin
       previous <= '0;
@@ -332,7 +334,7 @@ module wl_port_unpack
       if (u2_valid && (is_base || is_start)) begin
         known <= 1'b1;
       end
-      u3_valid <= u2_valid & ((is_event & known) | is_start);
+      u3_valid <= u2_valid & ((is_event & known) | is_base | is_start);
     end
   end
 
@@ -341,7 +343,7 @@ module wl_port_unpack
       u3_stamp <= stamp_first;
       u3_payload <= u2_payload;
       u3_channel <= u2_kind[2:0];
-      u3_start <= is_start;
+      u3_marker <= is_base | is_start;
     end
   end
 
@@ -350,12 +352,12 @@ module wl_port_unpack
   logic [STAMP_BITS-1:0] last_stamp;
   logic [STAMP_BITS-1:0] last_successor;
   logic                  last_valid;
-  logic                  last_start;
+  logic                  last_marker;
   logic                  same;
   logic                  successor;
 
-  assign same = last_valid & !last_start & !u3_start & (u3_stamp == last_stamp);
-  assign successor = last_valid & !u3_start & (u3_stamp == last_successor);
+  assign same = last_valid & !last_marker & !u3_marker & (u3_stamp == last_stamp);
+  assign successor = last_valid & !u3_marker & (u3_stamp == last_successor);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -369,13 +371,13 @@ module wl_port_unpack
     if (u3_valid) begin
       last_stamp <= u3_stamp;
       last_successor <= u3_stamp + STAMP_BITS'(1);
-      last_start <= u3_start;
+      last_marker <= u3_marker;
     end
   end
 
   assign entry_write = u3_valid;
   assign entry_stamp = u3_stamp;
   assign entry_payload = u3_payload;
-  assign entry_aux = {1'b0, successor, same, u3_start, u3_channel};
+  assign entry_aux = {1'b0, successor, same, u3_marker, u3_channel};
 
 endmodule

@@ -89,7 +89,7 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from = ["lg_ob_rptr_gray", "lg_ib_wptr_gray"]
-gated_by = ["u_control.port_ready", "u_log_ready_sync.q"]
+gated_by = ["u_control.port_ready", "u_control.log_seen", "u_control.hold_count", "u_log_ready_sync.q"]
 reason = "Gray pointers from the link, each bit into a two-stage synchronizer on clk_port that is cleared while the port is not running"
 
 [[crossing]]

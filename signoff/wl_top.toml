@@ -85,7 +85,7 @@ reason = "Gray pointers, ready flag, timebase and settings into a partition pin,
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_port*.lg_ob_wptr_gray", "u_port*.lg_ib_rptr_gray"]
-gated_by = ["u_link*.log_ready", "u_link*.u_port_ready_sync.q"]
+gated_by = ["u_link*.log_ready", "u_link*.port_seen", "u_link*.hold_count", "u_link*.u_port_ready_sync.q"]
 reason = "Gray pointers of the partitions, each bit into a two-stage synchronizer on clk_log in the link that is cleared while the link is not running"
 
 [[crossing]]
