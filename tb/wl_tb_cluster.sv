@@ -1,0 +1,349 @@
+// Wavellite-NIR cluster model
+`timescale 1ns/1ps
+
+module wl_tb_cluster
+  import wl_tb_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         ev_start,
+  output logic [5:0]   ev_push,
+  output logic [383:0] ev_data,
+  output logic [31:0]  ev_irq,
+  output logic [31:0]  ev_pins,
+  input  logic         throttle,
+  input  logic [5:0]   rp_push,
+  input  logic [383:0] rp_data,
+  input  logic [31:0]  rp_irq,
+  input  logic [31:0]  rp_pins
+);
+
+  typedef struct {
+    longint unsigned cycle;
+    longint unsigned latest;
+    bit late;
+    logic [63:0] value;
+  } release_t;
+
+  event_t plan [$];
+  longint unsigned slip = 0;
+  bit slip_reported = 0;
+  longint unsigned ideal [8][$];
+  release_t expected [8][$];
+  bit expected_loaded = 0;
+  logic [31:0] level [8];
+  logic [383:0] rp_data_seen = '0;
+  bit rp_data_valid = 0;
+  logic [31:0] irq_seen = '0;
+  logic [31:0] pins_seen = '0;
+  bit throttled = 0;
+  int reset_edges = 0;
+  bit in_reset = 0;
+  int replay_pulses = 0;
+  logic [63:0] noise = 64'h9E37_79B9_7F4A_7C15 ^ (64'(PORT) << 32);
+
+  initial begin
+    ev_start = 0;
+    ev_push = '0;
+    ev_data = '0;
+    ev_irq = '0;
+    ev_pins = '0;
+    for (int c = 0; c < 8; c++)
+      level[c] = '0;
+  end
+
+  function automatic void load_plan();
+    plan.delete();
+    for (int i = 0; i < vector_count; i++)
+      if (entry_type(i) == TYPE_EVENT && entry_port(i) == PORT)
+        plan.push_back('{0, entry_cycle(i), entry_aux(i), entry_value(i)});
+    slip = 0;
+    slip_reported = 0;
+  endfunction
+
+  function automatic void load_releases();
+    for (int c = 0; c < 8; c++)
+      expected[c].delete();
+    releases_left[PORT] = 0;
+    level[CH_IRQ] = initial_irq[PORT];
+    level[CH_PINS] = initial_pins[PORT];
+
+    // a replay of this run's own recording releases every event on its stamp
+    if (replay_from_trace[PORT]) begin
+      foreach (pushed[PORT][i])
+        if (pushed[PORT][i].epoch == record_epoch[PORT]) begin
+          expected[pushed[PORT][i].channel].push_back('{pushed[PORT][i].stamp, 0, 0, pushed[PORT][i].value});
+          releases_left[PORT]++;
+        end
+      expected_loaded = 1;
+      return;
+    end
+
+    for (int i = 0; i < vector_count; i++) begin
+      release_t r;
+      int channel;
+      if (entry_type(i) != TYPE_RELEASE || entry_port(i) != PORT)
+        continue;
+      channel = entry_aux(i) & 15;
+      r.cycle = entry_cycle(i);
+      r.latest = entry_latest(i);
+      r.late = entry_aux(i)[8];
+      r.value = entry_value(i);
+      if (r.cycle == NO_CYCLE) begin
+        if (channel < FIFO_CHANNELS)
+          error($sformatf("port %0d: FIFO release before the start record in the vectors", PORT));
+        level[channel] = r.value[31:0];
+        continue;
+      end
+      expected[channel].push_back(r);
+      releases_left[PORT]++;
+    end
+    expected_loaded = 1;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  // Replay: every release on its cycle
+  function automatic void check_replay(longint unsigned n);
+    for (int c = 0; c < FIFO_CHANNELS; c++) begin
+      bit push;
+      push = rp_push[c];
+      if (push) begin
+        if (expected[c].size() > 0 &&
+            ((!expected[c][0].late && expected[c][0].cycle == n) ||
+             (expected[c][0].late && n >= expected[c][0].cycle && n <= expected[c][0].latest))) begin
+          if (rp_data[64*c +: 64] != expected[c][0].value)
+            error($sformatf("port %0d: rp_data lane %0d is %016x at cycle %0d, expected %016x",
+                            PORT, c, rp_data[64*c +: 64], n, expected[c][0].value));
+          void'(expected[c].pop_front());
+          releases_left[PORT]--;
+        end else begin
+          error($sformatf("port %0d: rp_push[%0d] at cycle %0d, next release of that FIFO is at %0d",
+                          PORT, c, n, expected[c].size() > 0 ? expected[c][0].cycle : 0));
+        end
+      end else if (expected[c].size() > 0) begin
+        if ((!expected[c][0].late && expected[c][0].cycle == n) ||
+            (expected[c][0].late && n > expected[c][0].latest)) begin
+          error($sformatf("port %0d: FIFO %0d not released at cycle %0d (%016x)",
+                          PORT, c, expected[c][0].late ? expected[c][0].latest : n, expected[c][0].value));
+          void'(expected[c].pop_front());
+          releases_left[PORT]--;
+        end
+      end
+      if (rp_data_valid && !push && rp_data[64*c +: 64] != rp_data_seen[64*c +: 64])
+        error($sformatf("port %0d: rp_data lane %0d changed at cycle %0d without a push", PORT, c, n));
+    end
+    rp_data_seen = rp_data;
+    rp_data_valid = 1;
+
+    for (int c = CH_IRQ; c <= CH_PINS; c++) begin
+      logic [31:0] value;
+      value = c == CH_IRQ ? rp_irq : rp_pins;
+      while (expected[c].size() > 0 && expected[c][0].late && expected[c][0].value[31:0] == level[c]) begin
+        void'(expected[c].pop_front());
+        releases_left[PORT]--;
+      end
+      if (expected[c].size() > 0 && !expected[c][0].late && expected[c][0].cycle == n) begin
+        if (value != expected[c][0].value[31:0])
+          error($sformatf("port %0d: %s is %08x at cycle %0d, expected %08x", PORT,
+                          c == CH_IRQ ? "rp_irq" : "rp_pins", value, n, expected[c][0].value[31:0]));
+        level[c] = expected[c][0].value[31:0];
+        void'(expected[c].pop_front());
+        releases_left[PORT]--;
+      end else if (expected[c].size() > 0 && expected[c][0].late && value == expected[c][0].value[31:0] &&
+                   n >= expected[c][0].cycle) begin
+        level[c] = value;
+        void'(expected[c].pop_front());
+        releases_left[PORT]--;
+      end else begin
+        if (value !== level[c])
+          error($sformatf("port %0d: %s changed to %08x at cycle %0d, expected %08x", PORT,
+                          c == CH_IRQ ? "rp_irq" : "rp_pins", value, n, level[c]));
+        if (expected[c].size() > 0 && expected[c][0].late && n > expected[c][0].latest) begin
+          error($sformatf("port %0d: late %s release %08x missing by cycle %0d", PORT,
+                          c == CH_IRQ ? "interrupt" : "pin", expected[c][0].value[31:0], n));
+          void'(expected[c].pop_front());
+          releases_left[PORT]--;
+        end
+      end
+    end
+  endfunction
+
+  // Ideal encoder: one record a cycle, oldest first, no latency
+  function automatic void check_backlog(longint unsigned n);
+    int best;
+    best = -1;
+    for (int c = 0; c < 8; c++)
+      if (ideal[c].size() > 0 && ideal[c][0] < n &&
+          (best < 0 || ideal[c][0] < ideal[best][0]))
+        best = c;
+    if (best >= 0)
+      void'(ideal[best].pop_front());
+    for (int c = 0; c < FIFO_CHANNELS; c++)
+      if (ev_push[c])
+        ideal[c].push_back(n);
+    if (ev_irq != irq_seen)
+      ideal[CH_IRQ].push_back(n);
+    if (ev_pins != pins_seen)
+      ideal[CH_PINS].push_back(n);
+    for (int c = 0; c < 8; c++)
+      if (ideal[c].size() > STAGE_DEPTH + 1) begin
+        error($sformatf("port %0d: channel %0d holds at least %0d events at cycle %0d: throttle came too late",
+                        PORT, c, ideal[c].size(), n));
+        ideal[c].delete();
+      end
+  endfunction
+
+  always @(posedge clk) begin
+    longint unsigned n;
+    logic [5:0] push;
+    logic [383:0] data;
+    logic [31:0] irq;
+    logic [31:0] pins;
+    bit pulse;
+
+    // throttle stays high from a few cycles into a reset until the port runs
+    throttled = throttle;
+    if (!rst_n) begin
+      reset_edges++;
+      in_reset = 1;
+      if (reset_edges > 6 && !throttle)
+        error($sformatf("port %0d: throttle low during the port's reset", PORT));
+    end else begin
+      if (in_reset && !throttle)
+        error($sformatf("port %0d: throttle low in the first cycle after the port's reset", PORT));
+      in_reset = 0;
+      reset_edges = 0;
+    end
+    if (checks_on && throttle_expected[PORT] && !throttle)
+      error($sformatf("port %0d: throttle low during a reset of the log side", PORT));
+
+    // count this edge as the dut does
+    if (ev_start && replay_check[PORT])
+      replay_pulses++;
+    if (ev_start) begin
+      count[PORT] = 0;
+      if (started[PORT])
+        epoch[PORT]++;
+      started[PORT] = 1;
+      epoch_time[PORT].push_back($realtime);
+      for (int c = 0; c < 8; c++)
+        ideal[c].delete();
+      rp_data_valid = 0;
+    end else begin
+      count[PORT] = count[PORT] + 1;
+    end
+    n = count[PORT];
+
+    // log what the dut sampled at this edge
+    if (started[PORT]) begin
+      if (backlog_check[PORT])
+        check_backlog(n);
+      for (int c = 0; c < FIFO_CHANNELS; c++)
+        if (ev_push[c]) begin
+          pushed[PORT].push_back('{epoch[PORT], n, c, ev_data[64*c +: 64]});
+          accepted[PORT]++;
+        end
+      if (ev_irq != irq_seen)
+        pushed[PORT].push_back('{epoch[PORT], n, CH_IRQ, {32'h0, ev_irq}});
+      if (ev_pins != pins_seen)
+        pushed[PORT].push_back('{epoch[PORT], n, CH_PINS, {32'h0, ev_pins}});
+      if (throttled)
+        throttle_cycles[PORT]++;
+      if (throttled && burst_left[PORT] > 0)
+        burst_throttled[PORT]++;
+    end
+    irq_seen = ev_irq;
+    pins_seen = ev_pins;
+
+    // replay outputs
+    if (!replay_check[PORT]) begin
+      expected_loaded = 0;
+      replay_pulses = 0;
+    end
+    if (replay_check[PORT] && !expected_loaded)
+      load_releases();
+    if (checks_on && rst_n) begin
+      if (replay_check[PORT] && replay_pulses == replay_pulse_target[PORT] && !ev_start)
+        check_replay(n);
+      else if (replay_check[PORT] && ev_start && replay_pulses == replay_pulse_target[PORT]) begin
+        if (rp_push != 0)
+          error($sformatf("port %0d: rp_push %02x at the ev_start edge", PORT, rp_push));
+        if (rp_irq !== level[CH_IRQ] || rp_pins !== level[CH_PINS])
+          error($sformatf("port %0d: levels %08x %08x at ev_start, the records before the start record give %08x %08x",
+                          PORT, rp_irq, rp_pins, level[CH_IRQ], level[CH_PINS]));
+        rp_data_seen = rp_data;
+        rp_data_valid = 1;
+      end else if (rp_push != 0)
+        error($sformatf("port %0d: rp_push %02x outside replay", PORT, rp_push));
+    end
+
+    // next cycle's events
+    push = '0;
+    noise = noise ^ (noise << 13);
+    noise = noise ^ (noise >> 7);
+    noise = noise ^ (noise << 17);
+    data = {noise, {noise[31:0], noise[63:32]}, ~noise, noise ^ 64'h5555_5555_5555_5555,
+            {noise[15:0], noise[63:16]}, {noise[47:0], noise[63:48]}};
+    irq = started[PORT] ? ev_irq : initial_irq[PORT];
+    pins = started[PORT] ? ev_pins : initial_pins[PORT];
+    pulse = start_request[PORT];
+    start_request[PORT] = 0;
+    ev_start <= pulse;
+    if (pulse && vector_traffic[PORT])
+      load_plan();
+
+    // no event at the edge that samples ev_start
+    if (started[PORT] && !throttled && !pulse) begin
+      while (vector_traffic[PORT] && plan.size() > 0 && plan[0].stamp + slip == n + 1) begin
+        if (plan[0].channel < FIFO_CHANNELS) begin
+          push[plan[0].channel] = 1;
+          data[64*plan[0].channel +: 64] = plan[0].value;
+        end else if (plan[0].channel == CH_IRQ) begin
+          irq = plan[0].value[31:0];
+        end else begin
+          pins = plan[0].value[31:0];
+        end
+        void'(plan.pop_front());
+      end
+      if (random_traffic[PORT]) begin
+        for (int c = 0; c < FIFO_CHANNELS; c++)
+          if ($urandom_range(999) < push_permille[PORT]) begin
+            push[c] = 1;
+            data[64*c +: 64] = random64();
+          end
+        if ($urandom_range(999) < level_permille[PORT])
+          irq = irq ^ (32'h1 << $urandom_range(31));
+        if ($urandom_range(999) < level_permille[PORT])
+          pins = pins ^ $urandom;
+      end
+      // Push FIFO 4 just before a sync stamp and at it, behind two other pushes
+      if (sync_ties[PORT] && n % SYNC_PERIOD == SYNC_PERIOD - 2) begin
+        push[0] = 1;
+        push[1] = 1;
+        push[4] = 1;
+      end
+      if (sync_ties[PORT] && n % SYNC_PERIOD == SYNC_PERIOD - 1)
+        push[4] = 1;
+      if (burst_left[PORT] > 0) begin
+        push[burst_channel[PORT]] = 1;
+        burst_left[PORT]--;
+      end
+    end else if (started[PORT] && throttled && vector_traffic[PORT] && plan.size() > 0 &&
+                 plan[0].stamp + slip == n + 1) begin
+      slip++;
+      if (!slip_reported)
+        note($sformatf("port %0d: throttled at cycle %0d, its vector events slip", PORT, n));
+      slip_reported = 1;
+    end
+    ev_push <= push;
+    ev_data <= data;
+    ev_irq <= irq;
+    ev_pins <= pins;
+  end
+
+endmodule

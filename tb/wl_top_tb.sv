@@ -1,0 +1,1152 @@
+// Wavellite-NIR top-level testbench
+`timescale 1ns/1ps
+
+module wl_top_tb;
+  import wl_tb_pkg::*;
+
+  // Clocks and resets
+  logic clk_log = 0;
+  logic clk_tb = 0;
+  logic clk_mesh = 0;
+  logic clk_apb = 0;
+  logic clk_port [8];
+  logic rst_log_n = 0;
+  logic rst_tb_n = 0;
+  logic rst_apb_n = 0;
+  logic rst_port_n [8];
+  real period_log = 1.111;
+  real period_tb = 4.0;
+  real period_mesh = 1.0;
+  real period_apb = 10.0;
+  real period_port [8];
+  bit clocks_go = 0;
+  longint unsigned log_cycles = 0;
+
+  // Cluster side
+  logic ev_start [8];
+  logic [5:0] ev_push [8];
+  logic [383:0] ev_data [8];
+  logic [31:0] ev_irq [8];
+  logic [31:0] ev_pins [8];
+  logic throttle [8];
+  logic [5:0] rp_push [8];
+  logic [383:0] rp_data [8];
+  logic [31:0] rp_irq [8];
+  logic [31:0] rp_pins [8];
+
+  // Trace memory, control, mesh and scan
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [575:0] mesh_in;
+  logic [575:0] mesh_out;
+  logic [35:0] scan_out;
+
+  wl_top dut (
+    .clk_log(clk_log),
+    .clk_tb(clk_tb),
+    .clk_mesh(clk_mesh),
+    .clk_apb(clk_apb),
+    .rst_log_n(rst_log_n),
+    .rst_tb_n(rst_tb_n),
+    .rst_apb_n(rst_apb_n),
+    .clk_port0(clk_port[0]),
+    .clk_port1(clk_port[1]),
+    .clk_port2(clk_port[2]),
+    .clk_port3(clk_port[3]),
+    .clk_port4(clk_port[4]),
+    .clk_port5(clk_port[5]),
+    .clk_port6(clk_port[6]),
+    .clk_port7(clk_port[7]),
+    .rst_port0_n(rst_port_n[0]),
+    .rst_port1_n(rst_port_n[1]),
+    .rst_port2_n(rst_port_n[2]),
+    .rst_port3_n(rst_port_n[3]),
+    .rst_port4_n(rst_port_n[4]),
+    .rst_port5_n(rst_port_n[5]),
+    .rst_port6_n(rst_port_n[6]),
+    .rst_port7_n(rst_port_n[7]),
+    .port0_ev_start(ev_start[0]),
+    .port0_ev_push(ev_push[0]),
+    .port0_ev_data(ev_data[0]),
+    .port0_ev_irq(ev_irq[0]),
+    .port0_ev_pins(ev_pins[0]),
+    .port0_throttle(throttle[0]),
+    .port0_rp_push(rp_push[0]),
+    .port0_rp_data(rp_data[0]),
+    .port0_rp_irq(rp_irq[0]),
+    .port0_rp_pins(rp_pins[0]),
+    .port1_ev_start(ev_start[1]),
+    .port1_ev_push(ev_push[1]),
+    .port1_ev_data(ev_data[1]),
+    .port1_ev_irq(ev_irq[1]),
+    .port1_ev_pins(ev_pins[1]),
+    .port1_throttle(throttle[1]),
+    .port1_rp_push(rp_push[1]),
+    .port1_rp_data(rp_data[1]),
+    .port1_rp_irq(rp_irq[1]),
+    .port1_rp_pins(rp_pins[1]),
+    .port2_ev_start(ev_start[2]),
+    .port2_ev_push(ev_push[2]),
+    .port2_ev_data(ev_data[2]),
+    .port2_ev_irq(ev_irq[2]),
+    .port2_ev_pins(ev_pins[2]),
+    .port2_throttle(throttle[2]),
+    .port2_rp_push(rp_push[2]),
+    .port2_rp_data(rp_data[2]),
+    .port2_rp_irq(rp_irq[2]),
+    .port2_rp_pins(rp_pins[2]),
+    .port3_ev_start(ev_start[3]),
+    .port3_ev_push(ev_push[3]),
+    .port3_ev_data(ev_data[3]),
+    .port3_ev_irq(ev_irq[3]),
+    .port3_ev_pins(ev_pins[3]),
+    .port3_throttle(throttle[3]),
+    .port3_rp_push(rp_push[3]),
+    .port3_rp_data(rp_data[3]),
+    .port3_rp_irq(rp_irq[3]),
+    .port3_rp_pins(rp_pins[3]),
+    .port4_ev_start(ev_start[4]),
+    .port4_ev_push(ev_push[4]),
+    .port4_ev_data(ev_data[4]),
+    .port4_ev_irq(ev_irq[4]),
+    .port4_ev_pins(ev_pins[4]),
+    .port4_throttle(throttle[4]),
+    .port4_rp_push(rp_push[4]),
+    .port4_rp_data(rp_data[4]),
+    .port4_rp_irq(rp_irq[4]),
+    .port4_rp_pins(rp_pins[4]),
+    .port5_ev_start(ev_start[5]),
+    .port5_ev_push(ev_push[5]),
+    .port5_ev_data(ev_data[5]),
+    .port5_ev_irq(ev_irq[5]),
+    .port5_ev_pins(ev_pins[5]),
+    .port5_throttle(throttle[5]),
+    .port5_rp_push(rp_push[5]),
+    .port5_rp_data(rp_data[5]),
+    .port5_rp_irq(rp_irq[5]),
+    .port5_rp_pins(rp_pins[5]),
+    .port6_ev_start(ev_start[6]),
+    .port6_ev_push(ev_push[6]),
+    .port6_ev_data(ev_data[6]),
+    .port6_ev_irq(ev_irq[6]),
+    .port6_ev_pins(ev_pins[6]),
+    .port6_throttle(throttle[6]),
+    .port6_rp_push(rp_push[6]),
+    .port6_rp_data(rp_data[6]),
+    .port6_rp_irq(rp_irq[6]),
+    .port6_rp_pins(rp_pins[6]),
+    .port7_ev_start(ev_start[7]),
+    .port7_ev_push(ev_push[7]),
+    .port7_ev_data(ev_data[7]),
+    .port7_ev_irq(ev_irq[7]),
+    .port7_ev_pins(ev_pins[7]),
+    .port7_throttle(throttle[7]),
+    .port7_rp_push(rp_push[7]),
+    .port7_rp_data(rp_data[7]),
+    .port7_rp_irq(rp_irq[7]),
+    .port7_rp_pins(rp_pins[7]),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .mesh_in(mesh_in),
+    .mesh_out(mesh_out),
+    .scan_en(1'b0),
+    .scan_in(36'h0),
+    .scan_out(scan_out)
+  );
+
+  // Bench models
+  wl_tb_axi_memory u_memory (
+    .clk(clk_log),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready)
+  );
+
+  wl_tb_apb u_apb (
+    .clk(clk_apb),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  wl_tb_mesh u_mesh (
+    .clk(clk_mesh),
+    .mesh_in(mesh_in),
+    .mesh_out(mesh_out)
+  );
+
+  wl_tb_timebase u_timebase (
+    .clk(clk_tb),
+    .rst_n(rst_tb_n)
+  );
+
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    wl_tb_cluster #(.PORT(p)) u_cluster (
+      .clk(clk_port[p]),
+      .rst_n(rst_port_n[p]),
+      .ev_start(ev_start[p]),
+      .ev_push(ev_push[p]),
+      .ev_data(ev_data[p]),
+      .ev_irq(ev_irq[p]),
+      .ev_pins(ev_pins[p]),
+      .throttle(throttle[p]),
+      .rp_push(rp_push[p]),
+      .rp_data(rp_data[p]),
+      .rp_irq(rp_irq[p]),
+      .rp_pins(rp_pins[p])
+    );
+
+    // Start each port clock at its own phase, so no two clocks share edges
+    initial begin
+      clk_port[p] = 0;
+      wait (clocks_go);
+      #(0.1 + 0.137 * p);
+      forever begin
+        real high;
+        high = $rtoi(period_port[p] * 500.0) / 1000.0;
+        clk_port[p] = 1;
+        #(high);
+        clk_port[p] = 0;
+        #(period_port[p] - high);
+      end
+    end
+  end
+
+  // Clocks
+  initial begin
+    wait (clocks_go);
+    forever begin
+      real high;
+      high = $rtoi(period_log * 500.0) / 1000.0;
+      clk_log = 1;
+      #(high);
+      clk_log = 0;
+      #(period_log - high);
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #0.31;
+    forever begin
+      clk_tb = 1;
+      #(period_tb / 2.0);
+      clk_tb = 0;
+      #(period_tb / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #0.23;
+    forever begin
+      clk_mesh = 1;
+      #(period_mesh / 2.0);
+      clk_mesh = 0;
+      #(period_mesh / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #0.47;
+    forever begin
+      clk_apb = 1;
+      #(period_apb / 2.0);
+      clk_apb = 0;
+      #(period_apb / 2.0);
+    end
+  end
+
+  always @(posedge clk_log)
+    log_cycles++;
+
+  // Watchdog
+  initial begin
+    #60000;
+    $display("BENCH FAIL: watchdog expired at %0.1f ns in run %s", $realtime, test_name);
+    $finish;
+  end
+
+  // Helpers
+
+  function automatic real slowest_port();
+    real slowest;
+    slowest = 0.0;
+    for (int p = 0; p < PORTS; p++)
+      if (period_port[p] > slowest)
+        slowest = period_port[p];
+    return slowest;
+  endfunction
+
+  task automatic port_cycles(int port, int cycles);
+    repeat (cycles) @(posedge clk_port[port]);
+  endtask
+
+  task automatic bring_up();
+    for (int p = 0; p < PORTS; p++)
+      port_period[p] = period_port[p];
+    clocks_go = 1;
+    note("resets asserted");
+    #100;
+    rst_apb_n = 1;
+    #7;
+    rst_tb_n = 1;
+    #5;
+    rst_log_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      #1.3;
+      rst_port_n[p] = 1;
+    end
+    note("resets released");
+    repeat (4) @(posedge clk_apb);
+    checks_on = 1;
+    wait_ready();
+  endtask
+
+  // Poll STATUS until every half and the timebase are ready
+  task automatic wait_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_apb.read(REG_STATUS, status);
+      polls++;
+    end while ((status & 32'h3FF) != 32'h3FF && polls < 100);
+    if ((status & 32'h3FF) != 32'h3FF) begin
+      $display("BENCH FAIL: STATUS %08x, not every half is ready after %0d reads", status, polls);
+      $finish;
+    end
+    note($sformatf("every half ready, STATUS %08x after %0d reads", status, polls));
+  endtask
+
+  task automatic configure(logic [39:0] base, logic [31:0] size);
+    u_apb.write(REG_TRACE_BASE_LO, base[31:0]);
+    u_apb.write(REG_TRACE_BASE_HI, {24'h0, base[39:32]});
+    u_apb.write(REG_TRACE_SIZE, size);
+    u_memory.region_base = base;
+    u_memory.region_size = size == 0 ? 64'h1_0000_0000 : size;
+    u_memory.next_write = base;
+    u_memory.next_write_valid = 1;
+    u_memory.next_read = base;
+  endtask
+
+  // Each cluster starts its cycle zero 40 of its own cycles after the mode is set
+  task automatic start_recording(real stagger = 0.0);
+    real due [PORTS];
+    real waited;
+    bit pending;
+    for (int p = 0; p < PORTS; p++)
+      start_request[p] = 1;
+    #(4 * slowest_port() + 1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!started[p])
+        error($sformatf("port %0d: ev_start not seen", p));
+      record_request[p] = count[p];
+      due[p] = 60.0 + 40.0 * period_port[p] + stagger * p;
+    end
+    u_apb.write(REG_CTRL, 1);
+    waited = 0.0;
+    do begin
+      #1;
+      waited += 1.0;
+      pending = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (due[p] >= 0.0 && waited >= due[p]) begin
+          record_pulse[p] = count[p] + 2;
+          record_epoch[p] = epoch[p] + 1;
+          vector_traffic[p] = use_vectors[p];
+          start_request[p] = 1;
+          due[p] = -1.0;
+        end else if (due[p] >= 0.0) begin
+          pending = 1;
+        end
+    end while (pending);
+    #(4 * slowest_port() + 1);
+    note("recording, every cluster at its cycle zero");
+  endtask
+
+  task automatic stop_recording();
+    for (int p = 0; p < PORTS; p++)
+      stop_cycle[p] = count[p];
+    u_apb.write(REG_CTRL, 0);
+    for (int p = 0; p < PORTS; p++)
+      stop_latest[p] = count[p] + 64;
+    note("recording stopped");
+  endtask
+
+  task automatic traffic_off();
+    for (int p = 0; p < PORTS; p++) begin
+      random_traffic[p] = 0;
+      sync_ties[p] = 0;
+      burst_left[p] = 0;
+    end
+  endtask
+
+  task automatic wait_drained();
+    logic [31:0] status;
+    int polls;
+    #400;
+    polls = 0;
+    do begin
+      u_apb.read(REG_STATUS, status);
+      polls++;
+    end while (status[10] && polls < 100);
+    #200;
+    if (status[10])
+      error("drain still busy after the stop");
+    if (u_memory.bursts_open != 0)
+      error($sformatf("%0d write bursts without a response", u_memory.bursts_open));
+    note($sformatf("drained: %0d words, %0d fillers, %0d beats without strobes", u_memory.write_words,
+                   u_memory.filler_words, u_memory.empty_beats));
+  endtask
+
+  // Run the stream checks in one process, so their code is built once
+  event check_start;
+  bit check_compare = 0;
+  bit check_busy = 0;
+
+  always @(check_start) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (check_compare)
+        compare_words(p);
+      check_port(p);
+    end
+    check_busy = 0;
+  end
+
+  task automatic check_streams(bit word_compare);
+    check_compare = word_compare;
+    check_busy = 1;
+    ->check_start;
+    wait (!check_busy);
+  endtask
+
+  task automatic check_trace_count();
+    logic [31:0] bytes;
+    u_apb.read(REG_TRACE_COUNT, bytes);
+    if (bytes != (u_memory.write_bytes & 32'hFFFF_FFE0))
+      error($sformatf("TRACE_COUNT %0d, trace memory received %0d bytes", bytes, u_memory.write_bytes));
+  endtask
+
+  task automatic use_vector_levels();
+    for (int p = 0; p < PORTS; p++) begin
+      initial_irq[p] = param(PARAM_IRQ, p, 0);
+      initial_pins[p] = param(PARAM_PINS, p, 0);
+    end
+  endtask
+
+  task automatic random_levels();
+    for (int p = 0; p < PORTS; p++) begin
+      initial_irq[p] = $urandom;
+      initial_pins[p] = $urandom;
+    end
+  endtask
+
+  task automatic moderate_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      push_permille[p] = 20 + 5 * p;
+      level_permille[p] = 10;
+      random_traffic[p] = 1;
+    end
+  endtask
+
+  function automatic longint unsigned last_end_cycle();
+    longint unsigned last;
+    last = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (param(PARAM_END_CYCLE, p, 0) > last)
+        last = param(PARAM_END_CYCLE, p, 0);
+    return last;
+  endfunction
+
+  task automatic wait_count(int port, longint unsigned cycle);
+    while (count[port] < cycle)
+      @(posedge clk_port[port]);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  // Runs
+
+  // Word for word against the model: every channel, levels, syncs, pads, single words
+  task automatic run_record();
+    longint unsigned last;
+    load_vectors("record_all_channels");
+    use_vector_levels();
+    bring_up();
+    configure(40'h12_3456_0000, 32'h0001_0000);
+    for (int p = 0; p < PORTS; p++)
+      use_vectors[p] = 1;
+    start_recording();
+    last = last_end_cycle();
+    for (int p = 0; p < PORTS; p++)
+      wait_count(p, last + 40);
+    stop_recording();
+    for (int p = 0; p < PORTS; p++)
+      if (stop_latest[p] >= (last / SYNC_PERIOD + 1) * SYNC_PERIOD)
+        error($sformatf("bench: port %0d may record a sync record that the vectors do not hold", p));
+    wait_drained();
+    check_streams(1);
+    check_trace_count();
+    u_apb.expect_read(REG_LATE, 0);
+    u_apb.expect_read(REG_LOST, 0);
+    u_apb.expect_read(REG_STATUS, 32'h3FF, 32'h1FFF);
+  endtask
+
+  // Every register: reset values, fields, read-only and unmapped addresses
+  task automatic register_sweep();
+    logic [31:0] data;
+    note("registers: reset values");
+    u_apb.expect_read(REG_CTRL, 0);
+    u_apb.expect_read(REG_STATUS, 32'h3FF, 32'h1FFF);
+    u_apb.expect_read(REG_LATE, 0);
+    u_apb.expect_read(REG_LOST, 0);
+    u_apb.expect_read(REG_TRACE_BASE_LO, 0);
+    u_apb.expect_read(REG_TRACE_BASE_HI, 0);
+    u_apb.expect_read(REG_TRACE_SIZE, 0);
+    u_apb.expect_read(REG_REPLAY_LEN, 0);
+    u_apb.expect_read(REG_TRACE_COUNT, 0);
+
+    note("registers: fields");
+    u_apb.write(REG_TRACE_BASE_LO, 32'hFFFF_FFFF);
+    u_apb.expect_read(REG_TRACE_BASE_LO, 32'hFFFF_FE00);
+    u_apb.write(REG_TRACE_BASE_LO, 32'h5A5A_5A5A);
+    u_apb.expect_read(REG_TRACE_BASE_LO, 32'h5A5A_5A00);
+    u_apb.write(REG_TRACE_BASE_HI, 32'hFFFF_FFFF);
+    u_apb.expect_read(REG_TRACE_BASE_HI, 32'h0000_00FF);
+    u_apb.write(REG_TRACE_SIZE, 32'hFFFF_FFFF);
+    u_apb.expect_read(REG_TRACE_SIZE, 32'hFFFF_FE00);
+    u_apb.write(REG_TRACE_SIZE, 32'hA5A5_A5A5);
+    u_apb.expect_read(REG_TRACE_SIZE, 32'hA5A5_A400);
+    u_apb.write(REG_REPLAY_LEN, 32'hFFFF_FFFF);
+    u_apb.expect_read(REG_REPLAY_LEN, 32'hFFFF_FFE0);
+    u_apb.write(REG_CTRL, 3);
+    u_apb.expect_read(REG_CTRL, 3);
+    u_apb.write(REG_CTRL, 0);
+    u_apb.expect_read(REG_CTRL, 0);
+
+    note("registers: read-only and unmapped addresses");
+    u_apb.write(REG_STATUS, 32'hFFFF_FFFF, 1);
+    u_apb.write(REG_LATE, 32'hFFFF_FFFF, 1);
+    u_apb.write(REG_LOST, 32'hFFFF_FFFF, 1);
+    u_apb.write(REG_TRACE_COUNT, 32'hFFFF_FFFF, 1);
+    u_apb.expect_read(REG_STATUS, 32'h3FF, 32'h1FFF);
+    u_apb.expect_read(REG_TRACE_COUNT, 0);
+    u_apb.read(12'h024, data, 1);
+    u_apb.read(12'h100, data, 1);
+    u_apb.read(12'hFFC, data, 1);
+    u_apb.read(12'h002, data, 1);
+    u_apb.write(12'h024, 32'hFFFF_FFFF, 1);
+    u_apb.write(12'h800, 32'hFFFF_FFFF, 1);
+    u_apb.write(12'h011, 32'h0000_0000, 1);
+    u_apb.expect_read(REG_TRACE_BASE_LO, 32'h5A5A_5A00);
+    u_apb.expect_read(REG_CTRL, 0);
+    u_apb.write(REG_TRACE_BASE_LO, 0);
+    u_apb.write(REG_TRACE_SIZE, 0);
+    u_apb.write(REG_REPLAY_LEN, 0);
+    u_apb.write(REG_TRACE_BASE_HI, 0);
+  endtask
+
+  // Registers, then a recording under AXI back-pressure with an error response
+  task automatic run_axi_apb();
+    longint unsigned last;
+    logic [31:0] status;
+    load_vectors("record_backpressure");
+    use_vector_levels();
+    bring_up();
+    register_sweep();
+    configure(40'h00_4000_0200, 32'h0000_8000);
+    u_memory.ready_percent = 55;
+    u_memory.response_percent = 40;
+    u_memory.bresp_errors = 1;
+    for (int p = 0; p < PORTS; p++)
+      use_vectors[p] = 1;
+    start_recording();
+    wait (u_memory.errors_sent == 1);
+    #100;
+    u_apb.read(REG_STATUS, status);
+    if (!status[11])
+      error($sformatf("STATUS %08x: AXI error not flagged after an error response", status));
+    last = last_end_cycle();
+    for (int p = 0; p < PORTS; p++)
+      wait_count(p, last + 40);
+    stop_recording();
+    wait_drained();
+    check_streams(1);
+    check_trace_count();
+    u_apb.read(REG_STATUS, status);
+    if (status[11])
+      error($sformatf("STATUS %08x: AXI error still flagged after a new mode", status));
+    replay_recording();
+    u_apb.write(REG_CTRL, 3);
+    u_apb.expect_read(REG_CTRL, 3);
+    u_apb.write(REG_CTRL, 0);
+  endtask
+
+  // Replay from a trace image of the model, every release on its cycle
+  task automatic run_replay(string name, bit burst_round_trip);
+    logic [39:0] base;
+    int words;
+    int image;
+    realtime began;
+    bit waiting;
+    logic [31:0] status;
+    load_vectors(name);
+    for (int p = 0; p < PORTS; p++) begin
+      period_port[p] = real'(param(PARAM_PERIOD_PS, p, 1000)) / 1000.0;
+      initial_irq[p] = 0;
+      initial_pins[p] = 0;
+    end
+    bring_up();
+    base = 40'h08_0000_0000;
+    words = param(PARAM_IMAGE_WORDS, 0, 0);
+    image = 0;
+    for (int i = 0; i < vector_count; i++)
+      if (entry_type(i) == TYPE_IMAGE) begin
+        longint unsigned line;
+        line = (base + 16 * image) >> 5;
+        if (image % 2 == 0)
+          memory[line] = {128'h0, vectors[i][127:0]};
+        else
+          memory[line][255:128] = vectors[i][127:0];
+        image++;
+      end
+    if (image != words || words % 2 != 0)
+      error($sformatf("bench: image of %0d words, the vectors say %0d", image, words));
+    note($sformatf("trace image of %0d words at %010x", words, base));
+    configure(base, 32'h0001_0000);
+    u_apb.write(REG_REPLAY_LEN, words * 16);
+    u_memory.read_limit = words * 16;
+    for (int p = 0; p < PORTS; p++)
+      replay_check[p] = 1;
+    u_apb.write(REG_CTRL, 2);
+    note("replay started, the ports fill");
+    #1000;
+    for (int p = 0; p < PORTS; p++)
+      start_request[p] = 1;
+    note("every cluster at its cycle zero");
+    began = $realtime;
+    do begin
+      #20;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (releases_left[p] > 0)
+          waiting = 1;
+    end while (waiting && $realtime - began < 4000);
+    for (int p = 0; p < PORTS; p++)
+      if (releases_left[p] > 0)
+        error($sformatf("port %0d: %0d releases missing at the end of replay", p, releases_left[p]));
+    #200;
+    note($sformatf("releases checked, %0d bytes read", u_memory.read_bytes));
+    if (u_memory.read_bytes != words * 16)
+      error($sformatf("replay read %0d bytes, REPLAY_LEN is %0d", u_memory.read_bytes, words * 16));
+    u_apb.expect_read(REG_LATE, param(PARAM_LATE_MASK, 0, 0));
+    u_apb.read(REG_STATUS, status);
+    if (!status[12])
+      error($sformatf("STATUS %08x: replay not done", status));
+    u_apb.write(REG_CTRL, 0);
+    if (burst_round_trip)
+      replay_burst();
+  endtask
+
+  // Record one push a cycle on two ports, then replay it
+  task automatic replay_burst();
+    for (int p = 0; p < PORTS; p++) begin
+      replay_check[p] = 0;
+      trace[p].delete();
+    end
+    configure(40'h08_0001_0000, 32'h0001_0000);
+    start_recording();
+    note("bursts of one push a cycle: port 0 for 1200 cycles, port 5 for 600");
+    burst_channel[0] = 0;
+    burst_left[0] = 1200;
+    burst_channel[5] = 3;
+    burst_left[5] = 600;
+    wait_count(0, 1260);
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    replay_recording();
+  endtask
+
+  // Throughput: one port bursting, then every channel of every port until throttled
+  task automatic run_workload();
+    longint unsigned first;
+    int accepted_first;
+    int accepted_last;
+    longint unsigned words;
+    longint unsigned cycles;
+    int sustained [PORTS];
+    random_levels();
+    bring_up();
+    configure(40'h00_8000_0000, 32'h0001_0000);
+    start_recording();
+
+    note("single-port burst on port 0, FIFO 0, 1200 cycles");
+    first = count[0] + 1;
+    burst_channel[0] = 0;
+    burst_left[0] = 1200;
+    wait_count(0, first + 100);
+    accepted_first = accepted[0];
+    wait_count(0, first + 1100);
+    accepted_last = accepted[0];
+    $display("FIGURE port_events_per_kcycle %0d", accepted_last - accepted_first);
+    wait_count(0, first + 1250);
+    if (burst_throttled[0] != 0)
+      error($sformatf("port 0: throttle high for %0d cycles of a single-channel burst", burst_throttled[0]));
+
+    note("every channel of every port active each cycle");
+    for (int p = 0; p < PORTS; p++) begin
+      sustained[p] = accepted[p];
+      push_permille[p] = 1000;
+      level_permille[p] = 1000;
+      backlog_check[p] = 1;
+      random_traffic[p] = 1;
+    end
+    repeat (600) @(posedge clk_log);
+    words = u_memory.write_words;
+    cycles = log_cycles;
+    repeat (2000) @(posedge clk_log);
+    words = u_memory.write_words - words;
+    cycles = log_cycles - cycles;
+    $display("FIGURE log_words_per_kcycle %0d", words * 1000 / cycles);
+    for (int p = 0; p < PORTS; p++) begin
+      stop_prefix[p] = 1;
+      note($sformatf("port %0d: %0d events accepted, throttle high %0d cycles", p,
+                     accepted[p] - sustained[p], throttle_cycles[p]));
+      if (accepted[p] - sustained[p] < 200)
+        error($sformatf("port %0d: only %0d events accepted in the sustained phase", p,
+                        accepted[p] - sustained[p]));
+    end
+    for (int p = 0; p < PORTS; p++)
+      backlog_check[p] = 0;
+    stop_recording();
+    #50;
+    traffic_off();
+    wait_drained();
+    check_streams(0);
+  endtask
+
+  // Reset one port alone and bring its cluster back to cycle zero
+  task automatic reset_one_port(int port, int cycles);
+    int held;
+    allow_loss[port] = 1;
+    reset_unaligned[port] = 1;
+    keep_before[port] = count[port] > LOSS_WINDOW ? count[port] - LOSS_WINDOW : 0;
+    @(negedge clk_port[port]);
+    rst_port_n[port] = 0;
+    note($sformatf("rst_port%0d_n asserted at cycle %0d", port, count[port]));
+    port_cycles(port, 3);
+    repeat (cycles) begin
+      @(posedge clk_port[port]);
+      if (!throttle[port])
+        error($sformatf("port %0d: throttle low during its reset", port));
+    end
+    #0.2;
+    rst_port_n[port] = 1;
+    @(posedge clk_port[port]);
+    if (!throttle[port])
+      error($sformatf("port %0d: throttle low in the first cycle after its reset", port));
+    held = 1;
+    while (throttle[port] && held < 400) begin
+      @(posedge clk_port[port]);
+      held++;
+    end
+    note($sformatf("rst_port%0d_n released, throttle high %0d more cycles", port, held));
+    if (throttle[port])
+      error($sformatf("port %0d: throttle still high 400 cycles after its reset", port));
+    port_cycles(port, 40);
+    start_request[port] = 1;
+  endtask
+
+  // Each rst_portN_n alone, one after another: a port loses what it holds,
+  // the others nothing
+  task automatic run_reset_port();
+    logic [31:0] lost;
+    random_levels();
+    period_port[1] = 1.3;
+    period_port[3] = 4.0;
+    period_port[4] = 1.7;
+    period_port[6] = 2.2;
+    bring_up();
+    configure(40'h00_2000_0000, 32'h0001_0000);
+    start_recording();
+    moderate_traffic();
+    #600;
+    reset_one_port(3, 12);
+    for (int p = 0; p < PORTS; p++)
+      if (p != 3)
+        reset_one_port(p, 6 + p);
+    #400;
+    traffic_off();
+    #100;
+    u_apb.read(REG_LOST, lost);
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    for (int p = 0; p < PORTS; p++)
+      if (lost_events[p] > 0 && !lost[p])
+        error($sformatf("LOST %08x: port %0d lost %0d events and does not say so", lost, p, lost_events[p]));
+  endtask
+
+  // rst_log_n alone in mid-burst; trace memory keeps its contents
+  task automatic run_reset_log();
+    int waited;
+    random_levels();
+    period_port[2] = 1.5;
+    period_port[4] = 2.5;
+    period_port[6] = 1.2;
+    period_port[7] = 4.0;
+    bring_up();
+    configure(40'h01_0000_0000, 32'h0002_0000);
+    u_memory.ready_percent = 70;
+    start_recording();
+    moderate_traffic();
+    #800;
+    waited = 0;
+    do begin
+      @(posedge clk_log);
+      waited++;
+    end while (!(u_memory.aw_queue.size() > 0 && u_memory.w_beat > 0 &&
+                 u_memory.aw_queue[0].beats - u_memory.w_beat >= 6) && waited < 4000);
+    if (waited >= 4000)
+      error("bench: no write burst in progress to reset in");
+    for (int p = 0; p < PORTS; p++) begin
+      allow_loss[p] = 1;
+      keep_before[p] = count[p] > LOSS_WINDOW ? count[p] - LOSS_WINDOW : 0;
+    end
+    #0.3;
+    rst_log_n = 0;
+    u_memory.response_percent = 0;
+    note($sformatf("rst_log_n asserted on beat %0d of a burst", u_memory.w_beat));
+    repeat (20) @(posedge clk_log);
+    for (int p = 0; p < PORTS; p++)
+      throttle_expected[p] = 1;
+    repeat (20) @(posedge clk_log);
+    for (int p = 0; p < PORTS; p++)
+      throttle_expected[p] = 0;
+    @(negedge clk_log);
+    u_memory.response_percent = 100;
+    u_memory.ready_percent = 100;
+    @(posedge clk_log);
+    #0.2;
+    rst_log_n = 1;
+    u_memory.resume_check = 1;
+    note("rst_log_n released");
+    wait_ready();
+    #1000;
+    traffic_off();
+    #100;
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+
+    note("replay of the trace, rst_log_n while read data is outstanding");
+    u_memory.response_percent = 30;
+    u_memory.read_limit = 0;
+    u_memory.next_read = u_memory.region_base;
+    u_apb.write(REG_REPLAY_LEN, 32'h0000_2000);
+    u_apb.write(REG_CTRL, 2);
+    waited = 0;
+    do begin
+      @(posedge clk_log);
+      waited++;
+    end while (!(u_memory.ar_queue.size() > 0 && u_memory.r_beat > 0) && waited < 4000);
+    if (waited >= 4000)
+      error("bench: no read burst in progress to reset in");
+    #0.3;
+    rst_log_n = 0;
+    note($sformatf("rst_log_n asserted with %0d read bursts outstanding", u_memory.ar_queue.size()));
+    repeat (40) @(posedge clk_log);
+    #0.2;
+    rst_log_n = 1;
+    u_memory.response_percent = 100;
+    u_memory.region_check = 0;
+    wait_ready();
+    u_apb.write(REG_CTRL, 0);
+    #500;
+    if (u_memory.ar_queue.size() != 0)
+      error($sformatf("%0d read bursts still outstanding after the log reset", u_memory.ar_queue.size()));
+  endtask
+
+  // rst_tb_n alone: sync records invalid around it, never torn
+  task automatic run_reset_tb();
+    logic [31:0] status;
+    random_levels();
+    bring_up();
+    configure(40'h00_0100_0000, 32'h0001_0000);
+    start_recording(6.0);
+    moderate_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      push_permille[p] = 60 + 10 * p;
+      level_permille[p] = 25;
+      sync_ties[p] = 1;
+    end
+    wait_count(0, 236);
+    #0.1;
+    rst_tb_n = 0;
+    note("rst_tb_n asserted");
+    #100;
+    u_apb.read(REG_STATUS, status);
+    if (status[9])
+      error($sformatf("STATUS %08x: timebase valid during its reset", status));
+    wait_count(0, 505);
+    #0.1;
+    rst_tb_n = 1;
+    note("rst_tb_n released");
+    wait_count(7, 800);
+    traffic_off();
+    #100;
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    u_apb.read(REG_STATUS, status);
+    if (!status[9])
+      error($sformatf("STATUS %08x: timebase not valid after its reset", status));
+    replay_recording();
+  endtask
+
+  // Replay this run's trace and release every recorded event on its stamp.
+  // The first ev_start gives the count the origin it had at record start,
+  // the second one is the cluster's cycle zero.
+  task automatic replay_recording();
+    longint unsigned bytes;
+    realtime began;
+    bit waiting;
+    bytes = u_memory.write_bytes;
+    note($sformatf("replay of the %0d bytes just recorded", bytes));
+    u_memory.read_limit = bytes;
+    u_memory.read_bytes = 0;
+    u_memory.next_read = u_memory.region_base;
+    u_apb.write(REG_REPLAY_LEN, bytes);
+    for (int p = 0; p < PORTS; p++) begin
+      replay_from_trace[p] = 1;
+      replay_pulse_target[p] = 2;
+      replay_check[p] = 1;
+    end
+    u_apb.write(REG_CTRL, 2);
+    #1000;
+    for (int p = 0; p < PORTS; p++)
+      start_request[p] = 1;
+    #(4 * slowest_port() + 1);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_count(p, record_pulse[p] + 20);
+      start_request[p] = 1;
+    end
+    began = $realtime;
+    do begin
+      #20;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (releases_left[p] > 0)
+          waiting = 1;
+    end while (waiting && $realtime - began < 4000);
+    for (int p = 0; p < PORTS; p++)
+      if (releases_left[p] > 0)
+        error($sformatf("port %0d: %0d recorded events not released in replay", p, releases_left[p]));
+    #200;
+    if (u_memory.read_bytes != bytes)
+      error($sformatf("replay read %0d bytes, REPLAY_LEN is %0d", u_memory.read_bytes, bytes));
+    u_apb.expect_read(REG_LATE, 0);
+    note("every recorded event released on its stamp");
+    u_apb.write(REG_CTRL, 0);
+  endtask
+
+  // rst_apb_n alone: registers to reset values, recording stops
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    random_levels();
+    bring_up();
+    configure(40'h02_0000_0000, 32'h0001_0000);
+    u_apb.write(REG_REPLAY_LEN, 32'h0000_1000);
+    start_recording();
+    moderate_traffic();
+    #800;
+    for (int p = 0; p < PORTS; p++) begin
+      stop_prefix[p] = 1;
+      stop_cycle[p] = count[p];
+    end
+    @(posedge clk_apb);
+    #1;
+    rst_apb_n = 0;
+    u_memory.region_check = 0;
+    note("rst_apb_n asserted");
+    repeat (3) @(posedge clk_apb);
+    #1;
+    rst_apb_n = 1;
+    u_apb.read(REG_CTRL, data, 0, -1);
+    note("rst_apb_n released, CTRL read in the first cycle");
+    if (data != 0)
+      error($sformatf("CTRL reads %08x in the first cycle after rst_apb_n, expected 0", data));
+    u_apb.expect_read(REG_TRACE_BASE_LO, 0);
+    u_apb.expect_read(REG_TRACE_BASE_HI, 0);
+    u_apb.expect_read(REG_TRACE_SIZE, 0);
+    u_apb.expect_read(REG_REPLAY_LEN, 0);
+    #200;
+    for (int p = 0; p < PORTS; p++)
+      stop_latest[p] = count[p];
+    #300;
+    traffic_off();
+    wait_drained();
+    check_streams(0);
+    u_apb.expect_read(REG_CTRL, 0);
+  endtask
+
+  // Run selection
+  initial begin
+    real period;
+    for (int p = 0; p < PORTS; p++) begin
+      rst_port_n[p] = 0;
+      period_port[p] = 1.0;
+      initial_irq[p] = 0;
+      initial_pins[p] = 0;
+      vector_traffic[p] = 0;
+      use_vectors[p] = 0;
+      random_traffic[p] = 0;
+      push_permille[p] = 0;
+      level_permille[p] = 0;
+      sync_ties[p] = 0;
+      burst_channel[p] = 0;
+      burst_left[p] = 0;
+      start_request[p] = 0;
+      replay_check[p] = 0;
+      replay_from_trace[p] = 0;
+      replay_pulse_target[p] = 1;
+      throttle_expected[p] = 0;
+      backlog_check[p] = 0;
+      started[p] = 0;
+      count[p] = 0;
+      epoch[p] = 0;
+      record_epoch[p] = 0;
+      reset_unaligned[p] = 0;
+      throttle_cycles[p] = 0;
+      burst_throttled[p] = 0;
+      accepted[p] = 0;
+      releases_left[p] = 0;
+      lost_events[p] = 0;
+      allow_loss[p] = 0;
+      keep_before[p] = 0;
+      stop_prefix[p] = 0;
+      stop_cycle[p] = 0;
+      stop_latest[p] = 0;
+      record_request[p] = 0;
+      record_pulse[p] = 0;
+    end
+    $timeformat(-9, 1, " ns", 10);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "record";
+    if ($value$plusargs("period_ns=%f", period))
+      period_log = period;
+    note($sformatf("clk_log period %0.3f ns", period_log));
+    case (test_name)
+      "record": run_record();
+      "axi_apb": run_axi_apb();
+      "replay": run_replay("replay_sparse_behind_burst", 1);
+      "replay_dvfs": run_replay("replay_dvfs_all_ports", 0);
+      "workload": run_workload();
+      "reset_port": run_reset_port();
+      "reset_log": run_reset_log();
+      "reset_tb": run_reset_tb();
+      "reset_apb": run_reset_apb();
+      default: error($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
