@@ -1,0 +1,96 @@
+# Wavellite-NIR build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+BUILD := build
+LEVELS := wl_port wl_top
+
+.PHONY: all place synth check-floorplan check-floorplan-selftest FORCE
+all: place check-floorplan
+
+include $(wildcard mk/*.mk)
+
+# Inputs
+RTL_FILES := rtl/wl_pkg.sv $(filter-out rtl/wl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_wl_port ?= constraints/wl_port.func.sdc
+SDC_wl_top ?= constraints/wl_top.func.sdc
+FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/settings.py flow/stamp.sh
+
+OPENROAD := openroad -no_splash -exit
+OPENROAD_PYTHON := env PYTHONPATH=flow openroad -python -exit
+
+# Stage template
+# $(1) level, $(2) stage, $(3) previous stage, $(4) input file, $(5) command,
+# $(6) further inputs, such as the stage's script and the SDC
+define stage
+$(BUILD)/$(1)/$(2).hash: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
+	@flow/stamp.sh $$@ $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) $(4) $(6)
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).hash
+	@echo "$(1): $(2)"
+	@cd . && export LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
+	  IN_DB="$(4)" OUT_DB=$(BUILD)/$(1)/$(2).odb RTL_FILES="$(RTL_FILES)" && \
+	  /usr/bin/time -f "$(1) $(2): %e s, %M kB" $(5) > $(BUILD)/$(1)/$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/$(1)/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/$(2).log"; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/$(2).log
+	@touch $$@
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).done
+.PHONY: $(2)-$(1)
+endef
+
+# Port partition
+$(eval $(call stage,wl_port,synth,,$(RTL_FILES),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
+$(eval $(call stage,wl_port,floorplan,synth,$(BUILD)/wl_port/synth.v,$(OPENROAD) flow/floorplan.tcl,flow/floorplan.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,pins,floorplan,$(BUILD)/wl_port/floorplan.odb,$(OPENROAD_PYTHON) flow/pins.py,flow/pins.py))
+$(eval $(call stage,wl_port,pdn,pins,$(BUILD)/wl_port/pins.odb,$(OPENROAD) flow/pdn.tcl,flow/pdn.tcl))
+$(eval $(call stage,wl_port,scan,pdn,$(BUILD)/wl_port/pdn.odb,$(OPENROAD_PYTHON) flow/scan_swap.py,flow/scan_swap.py))
+$(eval $(call stage,wl_port,global,scan,$(BUILD)/wl_port/scan.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,stitch,global,$(BUILD)/wl_port/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_port/sync_instances.txt))
+$(eval $(call stage,wl_port,placed,stitch,$(BUILD)/wl_port/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,abstract,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(SDC_wl_port)))
+
+# Top
+# Stages that time the top read the partition's views, so those are inputs too.
+PARTITION_VIEWS := $(BUILD)/wl_port/wl_port.lef $(BUILD)/wl_port/wl_port_slow.lib
+$(eval $(call stage,wl_top,synth,,$(RTL_FILES),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
+$(BUILD)/wl_top/floorplan.hash: $(BUILD)/wl_port/abstract.done
+$(eval $(call stage,wl_top,floorplan,synth,$(BUILD)/wl_top/synth.v,$(OPENROAD) flow/floorplan.tcl,flow/floorplan.tcl $(PARTITION_VIEWS) $(SDC_wl_top)))
+$(eval $(call stage,wl_top,macros,floorplan,$(BUILD)/wl_top/floorplan.odb,$(OPENROAD_PYTHON) flow/macros.py,flow/macros.py))
+$(eval $(call stage,wl_top,pins,macros,$(BUILD)/wl_top/macros.odb,$(OPENROAD_PYTHON) flow/pins.py,flow/pins.py))
+$(eval $(call stage,wl_top,pdn,pins,$(BUILD)/wl_top/pins.odb,$(OPENROAD) flow/pdn.tcl,flow/pdn.tcl))
+$(eval $(call stage,wl_top,scan,pdn,$(BUILD)/wl_top/pdn.odb,$(OPENROAD_PYTHON) flow/scan_swap.py,flow/scan_swap.py))
+$(eval $(call stage,wl_top,global,scan,$(BUILD)/wl_top/scan.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
+$(eval $(call stage,wl_top,stitch,global,$(BUILD)/wl_top/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_top/sync_instances.txt))
+$(eval $(call stage,wl_top,placed,stitch,$(BUILD)/wl_top/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
+
+# Level targets
+place-wl_port: placed-wl_port abstract-wl_port
+place-wl_top: placed-wl_top
+place: place-wl_port place-wl_top
+synth: synth-wl_port synth-wl_top
+.PHONY: place-wl_port place-wl_top
+
+# Floorplan and scan check on the placed databases
+check-floorplan-%: $(BUILD)/%/placed.done
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/$*/placed.odb
+
+check-floorplan: check-floorplan-wl_port check-floorplan-wl_top
+
+# The check must reject a database that breaks the floorplan rules, and for
+# the reasons that were broken, not because it cannot run.
+check-floorplan-selftest: $(BUILD)/wl_port/placed.done
+	@mkdir -p $(BUILD)/selftest
+	LEVEL=wl_port BUILD_DIR=$(BUILD)/wl_port IN_DB=$(BUILD)/wl_port/placed.odb OUT_DB=$(BUILD)/selftest/floorplan_bad.odb \
+	  $(OPENROAD_PYTHON) tests/cases/floorplan_bad.py
+	@if LEVEL=wl_port BUILD_DIR=$(BUILD)/wl_port $(OPENROAD_PYTHON) scripts/check_floorplan.py \
+	    $(BUILD)/selftest/floorplan_bad.odb > $(BUILD)/selftest/check.log 2>&1; then \
+	  cat $(BUILD)/selftest/check.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	fi
+	@grep -E "^MISS|^check_floorplan" $(BUILD)/selftest/check.log
+	@grep -q "^MISS pins on the north edge" $(BUILD)/selftest/check.log && \
+	  grep -q "^MISS scan flops off every chain" $(BUILD)/selftest/check.log || \
+	  { echo "check_floorplan.py failed for another reason"; exit 1; }
+	@echo "check_floorplan.py rejected the bad floorplan, as it must"
+
+FORCE:

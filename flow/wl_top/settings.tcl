@@ -1,0 +1,59 @@
+# Top settings
+
+# Synthesis
+set top_module wl_top
+set synth_blackboxes {wl_port}
+set synth_period_ps 1000
+
+# Floorplan
+set macro_lefs [list $bank_lef build/wl_port/wl_port.lef]
+set macro_libs [list $bank_lib build/wl_port/wl_port_slow.lib]
+set outline_from_area 0
+set core_margin 1.08
+set channel 10.0
+set band_height 95.0
+
+# Macros
+set partition_master wl_port
+set north_row {u_port0 u_port1 u_port2 u_port3}
+set south_row {u_port4 u_port5 u_port6 u_port7}
+set bank_master fakeram_256x128
+set bank_pin_gap 14.0
+set bank_pair_gap 6.0
+set macro_halo 2.0
+set mesh_stage_width 4.0
+set mesh_input mesh_in
+
+# Pins
+# Each group: edge, spans as fractions of the edge, port patterns, clock at its middle
+set pin_groups {
+  {west {{0.02 0.98}} {mesh_in* scan_*} {}}
+  {east {{0.02 0.30} {0.70 0.98}} {mesh_out*} {}}
+  {east {{0.30 0.70}} {rst_apb_n apb_* axi_*} {clk_apb}}
+}
+# Ports that face a partition pin: pattern, instance, pin
+set pin_partners {
+  {{^port(\d)_(.*)$} {u_port\1} {\2}}
+  {{^clk_port(\d)$} {u_port\1} {clk_port}}
+  {{^rst_port(\d)_n$} {u_port\1} {rst_port_n}}
+}
+# Ports that face the partition pin on their net
+set pin_net_partners {scan_in* scan_out*}
+set middle_channel_pins {rst_log_n clk_log clk_tb rst_tb_n clk_mesh}
+set pin_layers_vertical {M3 M5 M7}
+set pin_layers_horizontal {M4 M6}
+set clock_pin_layer M5
+set clock_pin_gap 1.0
+set pin_depth 0.2
+
+# Placement
+set place_density 0.60
+set density_margin 0.08
+set setup_margin 0
+
+# Scan chains: index and clock of each
+set scan_chains {{32 clk_log} {33 clk_mesh} {34 clk_tb} {35 clk_apb}}
+set scan_stripe_height 5.4
+
+# Routing
+set max_routing_layer M7

@@ -1,0 +1,5 @@
+# Landing checks
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

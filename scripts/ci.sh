@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# check the tools first
+for tool in signoff openroad yosys verilator python3 make; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "missing tool: $tool"
+    exit 1
+  fi
+done
+
+mkdir -p build/ci
+
+# run sign-off on the sources
+step top_function signoff run signoff/wl_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+step port_design signoff run signoff/wl_port.toml --only lock,design --out build/ci/port_design
+
+# place the partition and hold it to its floorplan
+step port_place make place-wl_port
+step port_floorplan make check-floorplan-wl_port
+step floorplan_selftest make check-floorplan-selftest
+
+# hold both levels' constraints to their limits
+step port_early signoff run signoff/wl_port.toml --early build/wl_port/placed.odb --out build/ci/port_early
+step top_synth make synth-wl_top
+step top_early signoff run signoff/wl_top.toml --early build/wl_top/synth.v --out build/ci/top_early
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
