@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something, newest last. Slack is the slow corner's
+worst setup slack in ps over the level's clocks; hold, overflow and DRC
+are given once a run reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`first_synthesis`
+     - ``wl_port``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,229 um2
+   * - :doc:`placement_trial_1`
+     - ``wl_port``
+     - placement repair
+     - -65.1
+     - -40,817
+     - not measured
+     -
+     -
+     - 7,405 um2
+   * - :doc:`placement_trial_1`
+     - ``wl_top``
+     - placement repair
+     - -97.2
+     - -19,945
+     - not measured
+     -
+     -
+     - 107,822 um2
