@@ -31,7 +31,7 @@ Units
    * - ``wl_log``
      - ``clk_log``
      - 8 banks (``wl_log_bank`` around ``fakeram_256x128``), bank write
-       registers, bank control, replay queues
+       registers, bank control, replay queues and pass registers
    * - ``wl_drain``
      - ``clk_log``
      - log-side settings, burst planner, trace position and
@@ -50,11 +50,13 @@ Units
      - ``clk_mesh``
      - two 576-bit register stages
 
-The top's own logic maps to about 15,200 cells (4,698 flops and 14 clock
-gates) with Yosys and ABC on the ASAP7 RVT SS libraries, with ``wl_port`` and
-the banks as black boxes and the registers marked ``keep`` kept apart; the
-generic count after ``synth`` is 16,800. The mesh stages take 1,152 of the
-flops, the timebase launch registers 520 and the beat queue 1,024.
+The top's own logic maps to 22,887 cells (4,524 flops and 16 clock gates)
+with ``flow/synth.tcl`` on the ASAP7 SS libraries, with ``wl_port`` and the
+banks as black boxes and the registers marked ``keep`` kept apart. The
+generic count after ``synth`` is 22,839. The mesh stages take 1,152 of the
+flops, the timebase launch registers 520, the beat queue 1,024 and the replay
+pass registers 256. The pass registers and the selects in front of the
+links' read data account for about 2,900 of the cells.
 
 Record path
 -----------
@@ -120,10 +122,11 @@ the drain and the merge both move at one pair a cycle, their distance stays
 the same and they do not meet again.
 
 In replay bank p holds port p's queue of 256 words. The distributor's write
-and link p's read share the bank: the distributor wins unless link p was
-refused in the previous cycle, so each gets the bank at least every other
-cycle. The queue's tail and head pointers clear whenever replay is not
-active.
+and link p's read share the bank, and the link goes first: while link p asks
+for a word and the queue holds one, a distributor word for bank p waits. A
+link asks only while its inbound buffer has room, so the distributor gets the
+bank in every cycle in which the port has enough words. The queue's tail and
+head pointers and its empty flag clear whenever replay is not active.
 
 Drain
 -----
@@ -175,9 +178,62 @@ and both words of a beat with an error response, are dropped. Replay done
 distributor is empty.
 
 Each link asks for a queue word while its inbound buffer, counting the words
-in flight, has room. Two cycles after the bank grants the read, the link
-writes the bank's read data into the inbound entry at its write pointer and
-advances the pointer and its Gray copy.
+in flight, has room. The log acknowledges the request in the same cycle,
+from the bank if the queue holds a word, or from the distributor if the
+queue is empty and the distributor has a word for that port. Such a word
+passes the bank without being written. One of two pass registers (one for
+each word of the distributor register) holds it until the cycle in which
+bank read data would arrive, so words keep their order. Two cycles after the
+acknowledge, the link writes the word into the inbound entry at its write
+pointer and advances the pointer and its Gray copy.
+
+The decision between the link and the distributor is taken from flops only
+(the link's request and the queue's empty flag), because the distributor's
+acknowledge reaches ``axi_rready`` in the same cycle. The bank's read data
+reaches ``lg_ib_wdata`` through one AND-OR gate whose selects are flops.
+
+Note that while a link reads every cycle from a queue that holds words, a
+distributor word for that port waits, and with it the rest of its beat and
+``RREADY``. The other ports' queues cover the wait.
+
+Replay rate
+~~~~~~~~~~~
+
+A link moves at most one word a ``clk_log`` cycle into its port's inbound
+buffer. The buffer's 8 entries must cover the round trip of an entry, from
+the cycle in which the link asks for the word until it may ask for that entry
+again. With ``T`` the port period in log cycles (0.9 at 1.0 GHz, 3.6 at
+250 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Log cycles
+   * - request and acknowledge, bank read or pass register, inbound write
+     - 3
+   * - Gray crossing into the port, move to the second stage
+     - 2T to 3T
+   * - Gray crossing back and the next request
+     - 2 to 3
+   * - round trip
+     - 5 + 2T to 6 + 3T
+
+With a port that empties the buffer every port cycle, the link therefore
+sustains at least the smaller of 1 and 8 / (6 + 3T) words a log cycle, and
+the port takes 1/T. The round trip limits the link only above 750 MHz
+(T below 1.2), where it still allows at least 0.83 words a log cycle (0.92 at
+1.0 GHz). A port at 1.0 GHz that pushes one FIFO record every cycle needs
+0.74. At 750 MHz and below the link keeps up with the port, one word a port
+cycle. In simulation of a link with its bank and the port's inbound side, a
+link wrote 1.00 words a log cycle with the port at 1.0 GHz and one word a
+port cycle at 800, 720, 500 and 250 MHz.
+
+A queue that holds words passes them to the port at the link's rate and is
+refilled in the cycles that the link leaves free, so a full queue drains
+while a port needs more than half the bank's cycles. Once it is empty, the
+distributor's words for that port pass the bank, and the port is fed at the
+rate of the read data, up to one word a cycle for each of two ports.
 
 Settings and status
 -------------------

@@ -51,11 +51,13 @@ module wl_log (
   logic [7:0][8:0]  queue_head;
   logic [7:0][8:0]  queue_tail;
   logic [7:0]       queue_space;
-  logic [7:0]       queue_filled;
-  logic [7:0]       link_waited;
+  logic [7:0]       queue_empty;
+  logic [7:0]       queue_single;
   logic [7:0]       dist_open;
   logic             dist_take0;
   logic             dist_take1;
+  logic [7:0]       dist_place;
+  logic [7:0]       dist_pass;
   logic [7:0]       dist_write;
   logic [7:0]       link_read;
 
@@ -77,6 +79,18 @@ module wl_log (
   logic             slot_b_clk;
   logic [127:0]     slot_a;
   logic [127:0]     slot_b;
+
+  logic [7:0]       pass_first_a;
+  logic [7:0]       pass_first_b;
+  logic [7:0]       pass_second_a;
+  logic [7:0]       pass_second_b;
+  logic [7:0]       pass_second_bank;
+  logic             pass_load_a;
+  logic             pass_load_b;
+  logic             pass_a_clk;
+  logic             pass_b_clk;
+  logic [127:0]     pass_a;
+  logic [127:0]     pass_b;
 
   logic             read_issued;
   logic [1:0]       read_issued_pair;
@@ -105,30 +119,40 @@ module wl_log (
   assign pair_conflict = |(record_write & pair_banks);
   assign read_ack = read_request && !replay_active && !pair_conflict;
 
-  // Queue state, cleared outside replay
+  // Find the queues that hold one word
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      queue_filled[bank] = queue_tail[bank] != queue_head[bank];
+      queue_single[bank] = (queue_tail[bank] - queue_head[bank]) == 9'd1;
     end
   end
 
-  // Give the distributor a bank unless its link was refused last cycle
-  assign dist_open = queue_space & ~link_waited;
+  // Give a link that asks for a word its bank ahead of the distributor
+  // A link asks only while its inbound buffer has room, so the distributor
+  // gets the bank whenever the port has enough words. The decision uses
+  // flops only, because the distributor's acks reach RREADY in this cycle.
+  assign link_read = queue_read & ~queue_empty & {8{replay_active}};
+  assign dist_open = queue_space & (~queue_read | queue_empty);
   assign dist_take0 = replay_active && dist_valid0 && (|(dist_bank0 & dist_open));
   assign dist_take1 = replay_active && dist_valid1 && (|(dist_bank1 & dist_open))
                    && !(dist_valid0 && dist_same_bank);
-  assign dist_write = (dist_bank0 & {8{dist_take0}}) | (dist_bank1 & {8{dist_take1}});
-  assign link_read = queue_read & queue_filled & ~dist_write & {8{replay_active}};
+  assign dist_place = (dist_bank0 & {8{dist_take0}}) | (dist_bank1 & {8{dist_take1}});
+
+  // Pass a word straight to a link that asks while its queue is empty
+  // The word skips the bank, so a drained queue still moves one word a cycle
+  // instead of a write and a read per word.
+  assign dist_pass = dist_place & queue_read & queue_empty;
+  assign dist_write = dist_place & ~dist_pass;
   assign dist_ack0 = dist_take0;
   assign dist_ack1 = dist_take1;
-  assign queue_ack = link_read;
+  assign queue_ack = link_read | dist_pass;
 
+  // Queue state, cleared outside replay
   always_ff @(posedge clk_log) begin
     if (!rst_q || !replay_active) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_space <= '0;
-      link_waited <= '0;
+      queue_empty <= '1;
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
         if (dist_write[bank]) begin
@@ -138,8 +162,18 @@ module wl_log (
           queue_head[bank] <= queue_head[bank] + 9'd1;
         end
         queue_space[bank] <= (queue_tail[bank] - queue_head[bank]) < 9'd255;
+        queue_empty[bank] <= !dist_write[bank]
+                          && (queue_empty[bank] || (queue_single[bank] && link_read[bank]));
       end
-      link_waited <= queue_read & queue_filled & dist_write;
+    end
+  end
+
+  // Check the empty flags against the pointers
+  always_ff @(posedge clk_log) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      if (rst_q && replay_active) begin
+        assert (queue_empty[bank] == (queue_tail[bank] == queue_head[bank]));
+      end
     end
   end
 
@@ -311,7 +345,56 @@ module wl_log (
     endcase
   end
 
-  // Hand each bank's read data to its link
-  assign queue_data = bank_rdata;
+  // Delay a passed word to the cycle in which the bank's read data would arrive
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      pass_first_a <= '0;
+      pass_first_b <= '0;
+      pass_second_a <= '0;
+      pass_second_b <= '0;
+      pass_second_bank <= '1;
+    end else begin
+      pass_first_a <= dist_pass & dist_bank0 & {8{dist_take0}};
+      pass_first_b <= dist_pass & dist_bank1 & {8{dist_take1}};
+      pass_second_a <= pass_first_a;
+      pass_second_b <= pass_first_b;
+      pass_second_bank <= ~(pass_first_a | pass_first_b);
+    end
+  end
+
+  assign pass_load_a = |pass_first_a;
+  assign pass_load_b = |pass_first_b;
+
+  wl_clock_gate u_pass_a_gate (
+    .clk         (clk_log),
+    .enable      (pass_load_a),
+    .test_enable (scan_en),
+    .gated_clk   (pass_a_clk)
+  );
+
+  wl_clock_gate u_pass_b_gate (
+    .clk         (clk_log),
+    .enable      (pass_load_b),
+    .test_enable (scan_en),
+    .gated_clk   (pass_b_clk)
+  );
+
+  always_ff @(posedge pass_a_clk) begin
+    pass_a <= slot_a;
+  end
+
+  always_ff @(posedge pass_b_clk) begin
+    pass_b <= slot_b;
+  end
+
+  // Hand each link its bank's read data or its passed word
+  // The selects are one-hot flops, so the bank output sees one AND-OR gate.
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      queue_data[bank] = (bank_rdata[bank] & {128{pass_second_bank[bank]}})
+                       | (pass_a & {128{pass_second_a[bank]}})
+                       | (pass_b & {128{pass_second_b[bank]}});
+    end
+  end
 
 endmodule
