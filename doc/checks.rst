@@ -1,0 +1,283 @@
+Own checks
+==========
+
+Wavellite-NIR is signed off level by level: ``signoff`` times the partition
+``wl_port`` on its own and the top ``wl_top`` with the partitions as hard
+macros. Some targets of the specification span both levels or are not
+measured by sign-off at all. The scripts in ``scripts/checks/`` measure
+them, and the design is signed off only when these checks pass as well. Each
+check prints its figures, ends with a ``PASS`` or ``FAIL`` line and exits
+with 1 on a miss or when it cannot run (a missing database, view, tool or
+report section).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``make`` target
+     - Script
+     - Reads
+   * - Gray-bus datapath delay and bit-to-bit skew, every one of the 40 buses
+     - 700 ps, 150 ps
+     - ``check-gray``
+     - ``gray_buses.tcl`` (sta)
+     - both levels, flat
+   * - Clock skew per domain
+     - 80 ps, ``clk_log`` 100 ps across both levels
+     - ``check-skew``
+     - ``clock_skew.tcl`` (sta)
+     - both levels, flat
+   * - Clock insertion delay to every sink
+     - ``clk_port<i>`` and ``clk_mesh`` 350 ps, ``clk_log`` 600 ps
+     - ``check-insertion``
+     - ``clock_insertion.tcl`` (sta)
+     - both levels, flat
+   * - SLVT share of the standard cells, per level
+     - 28%
+     - ``check-slvt``
+     - ``slvt_share.py`` (OpenDB)
+     - each level's database
+   * - Partition utilization
+     - 58%
+     - ``check-utilization``
+     - ``utilization.py`` (OpenDB)
+     - the partition's database
+   * - Top channel widths
+     - 12 um
+     - ``check-channels``
+     - ``channels.py`` (OpenDB)
+     - the top's database
+   * - Scan shift through every chain
+     - every chain flushes its pattern
+     - ``check-scan-shift``
+     - ``scan_shift.py`` (Verilator)
+     - netlists with scan stitched
+   * - Control outputs after reset
+     - none X or Z
+     - ``check-fourstate``
+     - ``fourstate_reset.py`` (Icarus)
+     - the RTL
+   * - Setup and hold across both levels
+     - no negative slack
+     - ``check-flat-timing``
+     - ``flat_timing.tcl`` (sta)
+     - routed netlists and SPEF
+
+Running the checks
+------------------
+
+``make checks`` runs every check, going on past a failing one, and lists the
+checks that failed. ``make check-gray`` and the other targets run one check.
+Scratch files, logs and reports go to ``build/checks/``. The checks read the
+flow's databases and never rebuild them, so run the flow first.
+
+The checks on the layout read the newest database that exists:
+
+=====================  ============================================================
+Variable               Meaning
+=====================  ============================================================
+``CHECK_STAGE``        Stage whose databases the checks read before routing
+                       (default ``placed``, so ``build/LEVEL/placed.odb``). The
+                       SLVT, utilization and channel checks read
+                       ``build/LEVEL/final.odb`` instead once it exists.
+``CLOCK_STAGE``        Stage read by the clock checks: ``cts`` once
+                       ``build/wl_port/cts.odb`` exists, else ``CHECK_STAGE``.
+``FLAT_STAGE``         Times the estimates of this stage in ``check-flat-timing``
+                       (unset by default).
+``CHANNELS_DB``        Database read by ``check-channels`` (default the top's).
+=====================  ============================================================
+
+Views of both levels
+~~~~~~~~~~~~~~~~~~~~
+
+The flat checks read each level's netlist and parasitics and link
+``wl_top`` with its eight partitions, reading the partition's parasitics into
+each of ``u_port0`` to ``u_port7``. Once sign-off has extracted both routed
+levels, they read its views:
+
+- ``build/signoff/LEVEL/layout/final.v``
+- ``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``
+
+Before that, ``scripts/checks/views.tcl`` writes a netlist and a slow-corner
+SPEF from each level's database, with the parasitics estimated from the
+placement as the flow estimates them (the platform's layer values, clock
+nets on M5). They are written to ``build/checks/LEVEL/STAGE.v`` and
+``STAGE_slow.spef``, and ``make`` refreshes them when the database changes.
+Every flat check prints which parasitics it read. Figures from estimates are
+estimates, and the banks' figures rest on their typical view at both corners.
+
+Gray buses
+----------
+
+Each port has five Gray buses: the outbound write and read pointers
+(``lg_ob_wptr_gray``, ``lg_ob_rptr_gray``), the inbound write and read
+pointers (``lg_ib_wptr_gray``, ``lg_ib_rptr_gray``) and the timebase
+(``timebase_gray``), 40 buses and 640 bits in all. The check traces every
+bit from its partition pin back to exactly one launch register and forward
+to exactly one capture pin, which must be the D pin of a synchronizer's first
+stage. A bit that reaches another register, or more than one, fails.
+
+For each bit it takes the late arrival at the D pin at the slow corner, with
+the constraints' 5% late derate:
+
+- The datapath delay is that arrival less the arrival of the clock at the
+  launch register's clock pin. The bus's delay is that of its slowest bit.
+- The bit-to-bit skew is the latest arrival less the earliest over the bus,
+  with the launch clock's latency included.
+
+Before the clock tree is built the clocks are ideal, so the launch clocks
+arrive together. On routed views the clocks are propagated. The table is
+written to ``build/checks/wl_top.gray_bus.rpt``, the Gray-bus report of the
+hand-off, with the launch register and capture pin of each bus's slowest
+bit.
+
+Clock skew and insertion delay
+------------------------------
+
+Both checks create every clock on its port with the constraints' driver,
+propagate them, and take the late arrival of the rising edge at every sink
+at the slow corner. Sinks are the clock pins of registers and banks. Clock
+gates belong to the tree and are not sinks.
+
+- The skew of a domain is its latest sink less its earliest. ``clk_log`` is
+  one domain across the top's registers, the eight banks and every
+  partition's log slice.
+- The insertion delay of a clock is its latest sink, counted from the clock
+  port of the top.
+
+A database without a clock tree fails, and the check says so. The test is
+the widest clock net: a net that drives more than 64 clock pins has no tree
+(before synthesis of the tree, ``clk_port`` of each partition drives
+thousands). With ``LEVELS=wl_port`` in the environment the scripts measure
+the partition alone, which is useful while only the partition has a tree,
+but the checks then fail because ``clk_log`` across the hierarchy is not
+measured.
+
+SLVT share, utilization and channels
+------------------------------------
+
+``slvt_share.py`` counts the standard cells of each level by the suffix of
+their master (``_SL``, ``_L``, ``_R``). Macros and physical-only cells
+(taps, fillers, end caps) are not counted.
+
+``utilization.py`` judges the partition's utilization at the floorplan, the
+figure from which the outline was sized: the synthesized cell area, which
+the floorplan stage records in the database as ``synth_cell_area``, over the
+core area of the database read. It also prints the utilization of the cells
+now placed, which scan, repair and the clock tree raise by about ten points.
+
+``channels.py`` measures, in each row of partitions, the channels between
+neighbours, from the row's ends to the west and east die edges, and from
+each partition to its die edge (north row to the north edge, south row to
+the south edge). A channel must lie between 0 and 12 um.
+
+Scan shift
+----------
+
+``scan_shift.py`` reads the netlists that ``views.tcl`` writes, traces every
+chain from ``scan_in[k]`` to ``scan_out[k]`` through buffers and inverters,
+and counts its flops and inversions. At the top, chains 0 to 31 pass through
+the partitions, and each partition's chain is traced in its own netlist.
+``SDFHx1_ASAP7_75t_R`` has only a ``QN`` output, so every flop inverts, and
+the parity of a chain is the parity of its flops plus its inverters.
+
+It then builds the netlist with Verilator, with cell models that Yosys writes
+from the kit's Liberty files and models of its own for the clock gate
+(``scripts/checks/scan_cells.v``) and the banks (``tb/models/``). With every
+clock port on one clock and ``scan_en`` high, each chain shifts a
+pseudo-random stream. From the cycle at which the stream's first bit reaches
+``scan_out``, 256 bits must come out equal to the stream delayed by the
+chain's length and inverted by its parity. The check prints each chain's
+length, parity and error count. It shifts the top too once
+``build/wl_top/CHECK_STAGE.odb`` exists, and says when it does not. The
+partition builds and shifts in about three minutes, the top in about
+twenty.
+
+Four-state reset
+----------------
+
+``fourstate_reset.py`` simulates the RTL of ``wl_top`` with ``wl_port`` in
+Icarus Verilog, where every register starts at X. Every data input is held
+at 0, every clock runs at its period from ``designs/wl_top.json``, and every
+reset is asserted from time zero for 20 periods of the slowest clock and then
+released. The control outputs are printed and judged twice, late in reset
+and 2 us after the release:
+
+- ``port<i>_throttle`` and ``port<i>_rp_push``
+- ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``,
+  ``axi_rready`` and ``axi_wlast``
+- ``apb_pready`` and ``apb_pslverr``
+
+``scan_out`` is left out, because it shows the flops' contents. Icarus 13
+does not elaborate a variable index into a packed array followed by a part
+select (``head_aux[head_bank][2:0]``), so such an expression must go through
+an intermediate signal, or the check cannot compile the RTL and fails.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` times both levels flat in one session per mode and
+corner: ``func`` and ``shift``, each at ``slow`` (SS) and ``fast`` (FF).
+``make check-flat-timing`` runs the four sessions, which ``make -j4`` can run
+side by side. Each session reads the routed views, the top's constraints
+(``constraints/wl_top.MODE.sdc``) with ``clock_tree_built`` set, and
+propagates the clocks. It prints the setup and hold WNS, TNS and failing
+endpoints of every clock and of the ``path delay`` group, and writes the
+worst paths to ``build/checks/flat_MODE_CORNER.rpt``.
+
+The top's constraints see each partition through its timing model, so they
+leave out what the partition's own constraints bound inside it. In
+``func`` the script adds them for each partition: every Gray bus, flag,
+setting and status bit through the partition pins is bounded at 700 ps from
+its launch register to its capture register, and the storage reads of both
+buffers at 700 ps, each without a hold check. The top's bounds that end at
+partition pins end no path in the flat design, so the timer's warnings about
+them are suppressed in this session.
+
+Without routed views the check fails and lists the views that are missing.
+``FLAT_STAGE=placed`` times the estimates instead (slow corner only). That
+run also fails, even without a violation, because estimates cannot sign off.
+
+Self-test
+---------
+
+``make checks-selftest`` runs each check on a bad input and fails unless the
+check fails there, for the reason that the input plants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Expected failure
+   * - ``gray``
+     - ``checks_gray_slow_bit.tcl`` slows the top's last cell ahead of
+       ``u_port3/timebase_gray[17]`` twelvefold
+     - ``u_port3/timebase_gray`` over a limit
+   * - ``skew``, ``insertion``
+     - ``checks_clock_slow_buffer.tcl`` slows one leaf clock buffer
+       twelvefold; before the tree, the database itself
+     - a domain over its limit, or no clock tree
+   * - ``slvt``
+     - ``checks_slvt_swap.py`` swaps every third cell of the partition to
+       SLVT
+     - the partition's share
+   * - ``utilization``
+     - ``checks_utilization_short_core.py`` lowers the partition's core by
+       ten rows
+     - the floorplan utilization
+   * - ``channels``
+     - ``checks_channels_wide.py`` moves ``u_port1`` 4 um east
+     - the channel from ``u_port0`` to ``u_port1``
+   * - ``scan-shift``
+     - ``checks_scan_tied_enable.py`` ties ``SE`` of one flop low
+     - the chain holding that flop
+   * - ``fourstate``
+     - ``checks_fourstate_stuck_sync.sv`` replaces ``wl_sync`` with one whose
+       second stage holds itself
+     - control outputs at X
+   * - ``flat-timing``
+     - ``checks_flat_timing_tight_clock.tcl`` redefines ``clk_log`` at
+       300 ps; before routing, the missing views
+     - ``clk_log`` setup, or no routed views

@@ -1,0 +1,147 @@
+# Project's own checks
+
+CHECKS_DIR := build/checks
+CHECK_STAGE ?= placed
+CLOCK_STAGE ?= $(if $(wildcard build/wl_port/cts.odb),cts,$(CHECK_STAGE))
+CHECK_STA := sta -no_splash -exit
+CHECK_OPENROAD := openroad -no_splash -exit
+CHECK_PYTHON := openroad -no_splash -python -exit
+CHECKS := gray skew insertion slvt utilization channels scan-shift fourstate flat-timing
+
+# Sign-off's routed views; once all are there, the flat checks read them
+FINAL_VIEWS := $(foreach level,wl_port wl_top,build/signoff/$(level)/layout/final.v \
+  build/signoff/$(level)/parasitics/SS.spef)
+ROUTED := $(if $(filter-out $(wildcard $(FINAL_VIEWS)),$(FINAL_VIEWS)),,yes)
+
+# A level's newest database: final once routed, else the check stage's
+level_db = $(firstword $(wildcard build/$(1)/final.odb) build/$(1)/$(CHECK_STAGE).odb)
+estimates = $(if $(ROUTED),,$(CHECKS_DIR)/wl_port/$(1).v $(CHECKS_DIR)/wl_top/$(1).v)
+
+.PHONY: checks checks-selftest $(addprefix check-,$(CHECKS)) $(addprefix selftest-,$(CHECKS))
+
+# Netlist and estimated parasitics of a level's database
+# A missing database is left to the script, which names it.
+define check_views
+$(CHECKS_DIR)/$(1)/$(2).v: $(wildcard build/$(1)/$(2).odb) scripts/checks/views.tcl
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	LEVEL=$(1) STAGE=$(2) $(CHECK_OPENROAD) scripts/checks/views.tcl > $(CHECKS_DIR)/views_$(1)_$(2).log 2>&1 || \
+	  { tail -n 5 $(CHECKS_DIR)/views_$(1)_$(2).log; exit 1; }
+	@tail -n 1 $(CHECKS_DIR)/views_$(1)_$(2).log
+endef
+$(foreach level,wl_port wl_top,$(foreach stage,$(sort $(CHECK_STAGE) $(CLOCK_STAGE)), \
+  $(eval $(call check_views,$(level),$(stage)))))
+
+# Checks on the layout
+check-gray: $(call estimates,$(CHECK_STAGE))
+	STAGE=$(CHECK_STAGE) $(CHECK_STA) scripts/checks/gray_buses.tcl
+
+check-skew: $(call estimates,$(CLOCK_STAGE))
+	STAGE=$(CLOCK_STAGE) $(CHECK_STA) scripts/checks/clock_skew.tcl
+
+check-insertion: $(call estimates,$(CLOCK_STAGE))
+	STAGE=$(CLOCK_STAGE) $(CHECK_STA) scripts/checks/clock_insertion.tcl
+
+check-slvt:
+	$(CHECK_PYTHON) scripts/checks/slvt_share.py $(call level_db,wl_port) $(call level_db,wl_top)
+
+check-utilization:
+	$(CHECK_PYTHON) scripts/checks/utilization.py $(call level_db,wl_port)
+
+CHANNELS_DB ?= $(call level_db,wl_top)
+check-channels:
+	$(CHECK_PYTHON) scripts/checks/channels.py $(CHANNELS_DB)
+
+# Scan shift of the partition, and of the top once it has a database
+check-scan-shift: $(CHECKS_DIR)/wl_port/$(CHECK_STAGE).v $(if $(wildcard build/wl_top/$(CHECK_STAGE).odb),$(CHECKS_DIR)/wl_top/$(CHECK_STAGE).v)
+	python3 scripts/checks/scan_shift.py wl_port $(CHECKS_DIR)/wl_port/$(CHECK_STAGE).v
+	$(if $(wildcard build/wl_top/$(CHECK_STAGE).odb), \
+	  python3 scripts/checks/scan_shift.py wl_top $(CHECKS_DIR)/wl_port/$(CHECK_STAGE).v $(CHECKS_DIR)/wl_top/$(CHECK_STAGE).v, \
+	  @echo "scan: build/wl_top/$(CHECK_STAGE).odb does not exist yet, so only the partition was shifted")
+
+# Four-state reset on the RTL
+check-fourstate:
+	python3 scripts/checks/fourstate_reset.py
+
+# Flat timing, one session per mode and corner
+# FLAT_STAGE=placed times the estimates of that stage instead, which never
+# passes.
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_SESSIONS))
+check-flat-timing-%: $(if $(FLAT_STAGE),$(call estimates,$(FLAT_STAGE)))
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(if $(FLAT_STAGE),STAGE=$(FLAT_STAGE)) \
+	  $(CHECK_STA) scripts/checks/flat_timing.tcl
+
+# Every check, each run even when an earlier one fails
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# Self-test: each check on its bad input
+# A check must fail there, and for the reason that the input plants.
+SELFTEST := $(CHECKS_DIR)/selftest
+
+# Run a check that must fail: name, command, pattern that its log must hold
+define expect_failure
+	@mkdir -p $(SELFTEST)
+	@echo "selftest: $(1)"
+	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+	  tail -n 20 $(SELFTEST)/$(1).log; echo "selftest: $(1) passed a bad input"; exit 1; fi
+	@grep -E -m 4 '$(3)' $(SELFTEST)/$(1).log || \
+	  { tail -n 20 $(SELFTEST)/$(1).log; echo "selftest: $(1) failed for another reason"; exit 1; }
+	@echo "selftest: $(1) rejected its bad input"
+endef
+
+selftest-gray: $(call estimates,$(CHECK_STAGE))
+	$(call expect_failure,gray,FAULT=tests/cases/checks_gray_slow_bit.tcl STAGE=$(CHECK_STAGE) \
+	  $(CHECK_STA) scripts/checks/gray_buses.tcl,u_port3/timebase_gray .* MISS)
+
+# Before the tree is built, the database itself is the bad input.
+selftest-skew: $(call estimates,$(CLOCK_STAGE))
+	$(call expect_failure,skew,FAULT=tests/cases/checks_clock_slow_buffer.tcl STAGE=$(CLOCK_STAGE) \
+	  $(CHECK_STA) scripts/checks/clock_skew.tcl,no clock tree is built|MISS clk_)
+
+selftest-insertion: $(call estimates,$(CLOCK_STAGE))
+	$(call expect_failure,insertion,FAULT=tests/cases/checks_clock_slow_buffer.tcl STAGE=$(CLOCK_STAGE) \
+	  $(CHECK_STA) scripts/checks/clock_insertion.tcl,no clock tree is built|MISS clk_)
+
+selftest-slvt:
+	@mkdir -p $(SELFTEST)
+	$(CHECK_PYTHON) tests/cases/checks_slvt_swap.py $(call level_db,wl_port) $(SELFTEST)/slvt_bad.odb
+	$(call expect_failure,slvt,$(CHECK_PYTHON) scripts/checks/slvt_share.py $(SELFTEST)/slvt_bad.odb,MISS wl_port: SLVT)
+
+selftest-utilization:
+	@mkdir -p $(SELFTEST)
+	$(CHECK_PYTHON) tests/cases/checks_utilization_short_core.py $(call level_db,wl_port) $(SELFTEST)/utilization_bad.odb
+	$(call expect_failure,utilization,$(CHECK_PYTHON) scripts/checks/utilization.py $(SELFTEST)/utilization_bad.odb,MISS utilization)
+
+selftest-channels:
+	@mkdir -p $(SELFTEST)
+	$(CHECK_PYTHON) tests/cases/checks_channels_wide.py $(CHANNELS_DB) $(SELFTEST)/channels_bad.odb
+	$(call expect_failure,channels,$(CHECK_PYTHON) scripts/checks/channels.py $(SELFTEST)/channels_bad.odb,MISS u_port0 to u_port1)
+
+selftest-scan-shift: $(CHECKS_DIR)/wl_port/$(CHECK_STAGE).v
+	@mkdir -p $(SELFTEST)
+	python3 tests/cases/checks_scan_tied_enable.py $< $(SELFTEST)/scan_bad.v
+	$(call expect_failure,scan-shift,python3 scripts/checks/scan_shift.py wl_port $(SELFTEST)/scan_bad.v \
+	  --out $(SELFTEST)/scan,SHIFT FAIL)
+
+selftest-fourstate:
+	$(call expect_failure,fourstate,python3 scripts/checks/fourstate_reset.py \
+	  --replace rtl/wl_sync.sv=tests/cases/checks_fourstate_stuck_sync.sv --out $(SELFTEST)/fourstate,are X or Z)
+
+# Before routing, the missing views are the bad input.
+selftest-flat-timing:
+	$(call expect_failure,flat-timing,FAULT=tests/cases/checks_flat_timing_tight_clock.tcl MODE=func CORNER=slow \
+	  $(CHECK_STA) scripts/checks/flat_timing.tcl,no routed views|func +slow +setup +clk_log +-[0-9])
+
+checks-selftest:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory selftest-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-selftest: no failure shown for:$$failed"; exit 1; fi; \
+	echo "checks-selftest: every check rejected its bad input"
