@@ -2,6 +2,7 @@
 """Wavellite-NIR bench vectors"""
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -134,8 +135,8 @@ def near_sync(cycle):
 
 
 def random_bursts(stimulus, rng, first, last, load):
-    """Bursts of at most two records a cycle, separated by idle gaps that lie
-    clear of the pad rule's edge, and kept away from the sync records."""
+    """Bursts of at most two records a cycle, separated by idle gaps well
+    past the pad rule, and kept away from the sync records."""
     levels = Levels(stimulus, rng)
     pacer = Pacer()
     cycle = first
@@ -219,8 +220,9 @@ def record_all_channels():
     ports[4].push(140, 1, rng.getrandbits(64))
     ports[5].push(140, 4, rng.getrandbits(64))
 
-    # port 6: idle gaps of 6 and 10 cycles on either side of the pad rule
-    for cycle, channel in ((40, 0), (47, 1), (58, 2), (65, 3), (76, 0), (83, 4)):
+    # port 6: idle gaps of 6, 7, 8 and 10 cycles, on both sides of the pad rule
+    for cycle, channel in ((40, 0), (47, 1), (58, 2), (65, 3), (76, 0), (83, 4), (91, 5), (100, 1), (108, 2),
+                           (117, 3)):
         ports[6].push(cycle, channel, rng.getrandbits(64))
 
     # port 7 records only its levels and sync records
@@ -260,7 +262,7 @@ def replay_case(name, summary, streams, periods_ps, lags_ps, late_mask=0):
     case = Case(name, summary)
     for port, records in streams.items():
         case.param(PARAM_PERIOD_PS, periods_ps[port], port)
-    words = {port: m.pack(records, port, strict=False) for port, records in streams.items()}
+    words = {port: m.pack(records, port) for port, records in streams.items()}
     image = m.interleave(words, periods_ps, lags_ps)
     case.param(PARAM_IMAGE_WORDS, len(image))
     case.param(PARAM_LATE_MASK, late_mask)
@@ -300,8 +302,9 @@ def replay_sparse_behind_burst():
         random_bursts(stimuli[port], rng, 30 + 5 * port, 280, 0.05)
 
     for port in (0, 1, 2, 4, 5, 6, 7):
-        streams[port] = m.record_stream(stimuli[port], record_start=80 + port, base_known=True,
-                                        sync_payload=sync_value(port), unaligned=True)
+        records = m.record_stream(stimuli[port], record_start=80 + port, base_known=True,
+                                  sync_payload=sync_value(port), unaligned=True)
+        streams[port] = start_at(records, (4 * port + 2) % m.STREAM_BYTES, sync_value(port))
 
     # port 3: a base record moves the count back, so the records after it are late
     records = m.record_stream(m.PortStimulus(3, irq=0x13, pins=0x31, end_cycle=0),
@@ -331,11 +334,47 @@ def replay_dvfs_all_ports():
         random_bursts(stimulus, rng, 20 + 2 * port, 290, loads[port])
         records = m.record_stream(stimulus, record_start=60 + port, base_known=True,
                                   sync_payload=sync_value(port), unaligned=True)
+        records = start_at(records, (4 * port + 5) % m.STREAM_BYTES, sync_value(port))
         streams[port] = records + late_tail(records, port, rng)
     lags = {p: 20000 for p in range(8)}
     return replay_case("replay_dvfs_all_ports",
                        "replay run: all eight ports at unequal loads and clock periods",
                        streams, periods, lags, late_mask=0xFF)
+
+
+def start_at(records, offset, sync_payload):
+    """Level changes between record start and ev_start, chosen so that the
+    start record begins at stream byte offset of its word, with no pad ahead
+    of it. Sync records fall due among them as in a recording."""
+    prefix = records[:3]
+    if [r.kind for r in prefix] != [m.KIND_BASE, m.KIND_IRQ, m.KIND_PINS] or records[3].kind != m.KIND_START:
+        raise m.ModelError("start_at: stream does not open with base, levels and start")
+    for changes in range(8):
+        for deltas in itertools.product((1, 120, 300), repeat=changes):
+            levels = {m.KIND_IRQ: prefix[1].payload, m.KIND_PINS: prefix[2].payload}
+            extra = []
+            stamp = prefix[0].stamp
+            for index, delta in enumerate(deltas):
+                kind = m.KIND_IRQ if index % 2 == 0 else m.KIND_PINS
+                after = stamp + delta
+                syncs = [s for s in range((stamp // m.SYNC_PERIOD + 1) * m.SYNC_PERIOD, after + 1, m.SYNC_PERIOD)]
+                extra += [m.Record(m.KIND_SYNC, s, sync_payload(s)) for s in syncs if s < after]
+                levels[kind] ^= 1 << (index % 32)
+                extra.append(m.Record(kind, after, levels[kind]))
+                extra += [m.Record(m.KIND_SYNC, s, sync_payload(s)) for s in syncs if s == after]
+                stamp = after
+            length = 0
+            previous = None
+            for record in prefix + extra:
+                length += len(m.encode_record(record, previous)[0])
+                previous = record.stamp
+            if length % m.STREAM_BYTES != offset:
+                continue
+            opening = prefix + extra
+            for index, record in enumerate(opening):
+                record.time = index - len(opening)
+            return opening + records[3:]
+    raise m.ModelError("start_at: no level changes put the start record at byte %d" % offset)
 
 
 def late_tail(records, port, rng):

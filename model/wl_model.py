@@ -9,6 +9,8 @@ STAMP_MASK = (1 << STAMP_BITS) - 1
 WORD_BYTES = 16
 STREAM_BYTES = WORD_BYTES - 1
 SYNC_PERIOD = 256
+# A record appended after 8 or more encoder cycles without one follows a pad,
+# and one appended after 7 does not.
 PAD_IDLE_CYCLES = 8
 FIFO_CHANNELS = 6
 CHANNELS = 8
@@ -36,10 +38,6 @@ FILLER_HEADER = 0x80
 # Base payload bit set while the port count has no origin (after a port reset,
 # until ev_start)
 BASE_UNALIGNED = 1 << 63
-
-# Idle gaps (port cycles without a record) that the bench cannot place on one
-# side of the pad rule, because the rule's last cycle depends on the pipeline.
-PAD_AMBIGUOUS = range(7, 10)
 
 # Cycles after the previous release within which a late record must appear.
 LATE_SLACK = 32
@@ -254,7 +252,7 @@ def filler_word():
     return Word(None, [FILLER_HEADER] + [0] * STREAM_BYTES, [True] * WORD_BYTES, None)
 
 
-def pack(records, port, stop=True, strict=True):
+def pack(records, port, stop=True):
     """Records to 128-bit words: a header byte and 15 stream bytes each."""
     words = []
     current = []
@@ -291,9 +289,6 @@ def pack(records, port, stop=True, strict=True):
     for record in records:
         if last_time is not None and current:
             idle = record.time - last_time - 1
-            if strict and idle in PAD_AMBIGUOUS:
-                raise ModelError("port %d: idle gap of %d cycles before %r is on the pad rule's edge"
-                                 % (port, idle, record))
             if idle >= PAD_IDLE_CYCLES:
                 pad(last_time + PAD_IDLE_CYCLES + 1)
         data, flags = encode_record(record, previous_stamp)
@@ -489,7 +484,7 @@ def interleave(streams, periods_ps, lags_ps):
 def _round_trip(stimulus, rng):
     records = record_stream(stimulus, record_start=rng.randrange(1, 200), base_known=True,
                             sync_payload=lambda s: 0x1234_0000_0000 + s)
-    words = pack(records, stimulus.port, strict=False)
+    words = pack(records, stimulus.port)
     decoded = [r for r in unpack(words, stimulus.port) if r.kind != KIND_PAD]
     if decoded != records:
         for a, b in zip(decoded, records):
@@ -545,7 +540,7 @@ def _self_test():
         raise ModelError("wrap order: %r" % stamps)
     if records[6].kind != KIND_SYNC:
         raise ModelError("wrap: sync not last at stamp 0")
-    decoded = [r for r in unpack(pack(records, 3, strict=False), 3) if r.kind != KIND_PAD]
+    decoded = [r for r in unpack(pack(records, 3), 3) if r.kind != KIND_PAD]
     if decoded != records:
         raise ModelError("wrap round trip")
     print("model: order across the counter wrap")

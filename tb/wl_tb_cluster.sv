@@ -329,6 +329,8 @@ module wl_tb_cluster
       end
       if (sync_ties[PORT] && n % SYNC_PERIOD == SYNC_PERIOD - 1)
         push[4] = 1;
+      if (lone_cycle[PORT] == n + 1)
+        push[PORT % FIFO_CHANNELS] = 1;
       if (burst_left[PORT] > 0) begin
         push[burst_channel[PORT]] = 1;
         burst_left[PORT]--;

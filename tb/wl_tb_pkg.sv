@@ -90,6 +90,7 @@ package wl_tb_pkg;
   bit sync_ties [PORTS];
   int burst_channel [PORTS];
   int burst_left [PORTS];
+  longint unsigned lone_cycle [PORTS];
   bit start_request [PORTS];
   bit replay_check [PORTS];
   bit replay_from_trace [PORTS];

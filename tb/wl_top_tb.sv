@@ -658,6 +658,14 @@ module wl_top_tb;
     for (int p = 0; p < PORTS; p++)
       use_vectors[p] = 1;
     start_recording();
+
+    // Write the next region while recording
+    // The drain keeps the region it took with the mode until the next CTRL write.
+    note("trace region and replay length written while recording");
+    u_apb.write(REG_TRACE_BASE_LO, 32'h0770_0000);
+    u_apb.write(REG_TRACE_BASE_HI, 32'h0000_0003);
+    u_apb.write(REG_TRACE_SIZE, 32'h0000_0400);
+    u_apb.write(REG_REPLAY_LEN, 32'h0000_0020);
     wait (u_memory.errors_sent == 1);
     #100;
     u_apb.read(REG_STATUS, status);
@@ -670,6 +678,11 @@ module wl_top_tb;
     wait_drained();
     check_streams(1);
     check_trace_count();
+
+    // Restore the recording's region for its replay
+    u_apb.write(REG_TRACE_BASE_LO, 32'h4000_0200);
+    u_apb.write(REG_TRACE_BASE_HI, 32'h0000_0000);
+    u_apb.write(REG_TRACE_SIZE, 32'h0000_8000);
     u_apb.read(REG_STATUS, status);
     if (status[11])
       error($sformatf("STATUS %08x: AXI error still flagged after a new mode", status));
@@ -758,10 +771,19 @@ module wl_top_tb;
     burst_left[0] = 1200;
     burst_channel[5] = 3;
     burst_left[5] = 600;
+
+    // Push once on every other port at 512, a sync period after its last record
+    // The delta of 256 is the one record delta that needs two bytes while recording.
+    for (int p = 0; p < PORTS; p++)
+      if (p != 0 && p != 5)
+        lone_cycle[p] = 2 * SYNC_PERIOD;
     wait_count(0, 1260);
+    for (int p = 0; p < PORTS; p++)
+      lone_cycle[p] = 0;
     stop_recording();
     wait_drained();
     check_streams(0);
+    check_trace_count();
     replay_recording();
   endtask
 
@@ -814,6 +836,14 @@ module wl_top_tb;
         error($sformatf("port %0d: only %0d events accepted in the sustained phase", p,
                         accepted[p] - sustained[p]));
     end
+
+    // Restart every count while every channel has records queued
+    // The start record is the newest source then, so it must leave behind
+    // every record of the old count, whichever queue holds it.
+    note("ev_start on every port with every channel queued");
+    for (int p = 0; p < PORTS; p++)
+      start_request[p] = 1;
+    repeat (200) @(posedge clk_log);
     for (int p = 0; p < PORTS; p++)
       backlog_check[p] = 0;
     stop_recording();
@@ -821,6 +851,7 @@ module wl_top_tb;
     traffic_off();
     wait_drained();
     check_streams(0);
+    check_trace_count();
   endtask
 
   // Reset one port alone and bring its cluster back to cycle zero
@@ -880,9 +911,12 @@ module wl_top_tb;
     stop_recording();
     wait_drained();
     check_streams(0);
+
+    // every port was reset while CTRL held record, lost events or not
     for (int p = 0; p < PORTS; p++)
-      if (lost_events[p] > 0 && !lost[p])
-        error($sformatf("LOST %08x: port %0d lost %0d events and does not say so", lost, p, lost_events[p]));
+      if (!lost[p])
+        error($sformatf("LOST %08x: port %0d was reset while recording (%0d events lost) and does not say so",
+                        lost, p, lost_events[p]));
   endtask
 
   // rst_log_n alone in mid-burst; trace memory keeps its contents
@@ -933,9 +967,13 @@ module wl_top_tb;
     #1000;
     traffic_off();
     #100;
+
+    // every recording port sets its bit, and only a new mode clears it
+    u_apb.expect_read(REG_LOST, 32'hFF);
     stop_recording();
     wait_drained();
     check_streams(0);
+    check_trace_count();
 
     note("replay of the trace, rst_log_n while read data is outstanding");
     u_memory.response_percent = 30;
@@ -959,8 +997,11 @@ module wl_top_tb;
     u_memory.response_percent = 100;
     u_memory.region_check = 0;
     wait_ready();
+    u_apb.expect_read(REG_LOST, 32'hFF);
     u_apb.write(REG_CTRL, 0);
-    #500;
+    #100;
+    u_apb.expect_read(REG_LOST, 0);
+    #400;
     if (u_memory.ar_queue.size() != 0)
       error($sformatf("%0d read bursts still outstanding after the log reset", u_memory.ar_queue.size()));
   endtask
@@ -1104,6 +1145,7 @@ module wl_top_tb;
       sync_ties[p] = 0;
       burst_channel[p] = 0;
       burst_left[p] = 0;
+      lone_cycle[p] = 0;
       start_request[p] = 0;
       replay_check[p] = 0;
       replay_from_trace[p] = 0;
