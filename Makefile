@@ -12,12 +12,15 @@ include $(wildcard mk/*.mk)
 
 # Inputs
 RTL_FILES := rtl/wl_pkg.sv $(filter-out rtl/wl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_wl_port ?= $(RTL_FILES)
+RTL_wl_top ?= $(RTL_FILES)
 SDC_wl_port ?= constraints/wl_port.func.sdc
 SDC_wl_top ?= constraints/wl_top.func.sdc
 FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/settings.py flow/stamp.sh
 
 OPENROAD := openroad -no_splash -exit
 OPENROAD_PYTHON := env PYTHONPATH=flow openroad -python -exit
+PYTHON_EXE ?= python3
 
 # Stage template
 # $(1) level, $(2) stage, $(3) previous stage, $(4) input file, $(5) command,
@@ -29,7 +32,7 @@ $(BUILD)/$(1)/$(2).hash: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).hash
 	@echo "$(1): $(2)"
 	@cd . && export LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
-	  IN_DB="$(4)" OUT_DB=$(BUILD)/$(1)/$(2).odb RTL_FILES="$(RTL_FILES)" && \
+	  IN_DB="$(4)" OUT_DB=$(BUILD)/$(1)/$(2).odb RTL_FILES="$(RTL_$(1))" && \
 	  /usr/bin/time -f "$(1) $(2): %e s, %M kB" $(5) > $(BUILD)/$(1)/$(2).log 2>&1 || \
 	  { tail -n 30 $(BUILD)/$(1)/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/$(2).log"; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/$(2).log
@@ -40,27 +43,43 @@ $(2)-$(1): $(BUILD)/$(1)/$(2).done
 endef
 
 # Port partition
-$(eval $(call stage,wl_port,synth,,$(RTL_FILES),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
+$(eval $(call stage,wl_port,synth,,$(RTL_wl_port),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
 $(eval $(call stage,wl_port,floorplan,synth,$(BUILD)/wl_port/synth.v,$(OPENROAD) flow/floorplan.tcl,flow/floorplan.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,pins,floorplan,$(BUILD)/wl_port/floorplan.odb,$(OPENROAD_PYTHON) flow/pins.py,flow/pins.py))
 $(eval $(call stage,wl_port,pdn,pins,$(BUILD)/wl_port/pins.odb,$(OPENROAD) flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call stage,wl_port,scan,pdn,$(BUILD)/wl_port/pdn.odb,$(OPENROAD_PYTHON) flow/scan_swap.py,flow/scan_swap.py))
-$(eval $(call stage,wl_port,global,scan,$(BUILD)/wl_port/scan.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,anchor,scan,$(BUILD)/wl_port/scan.odb,$(OPENROAD_PYTHON) flow/anchors.py,flow/anchors.py))
+$(eval $(call stage,wl_port,global,anchor,$(BUILD)/wl_port/anchor.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,stitch,global,$(BUILD)/wl_port/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_port/sync_instances.txt))
 $(eval $(call stage,wl_port,placed,stitch,$(BUILD)/wl_port/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,abstract,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(SDC_wl_port)))
 
+# Port partition after placement
+# The views of the routed partition go to build/wl_port/views, one Liberty
+# file a corner, each written in a session of its own.
+$(eval $(call stage,wl_port,cts,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD) flow/cts.tcl,flow/cts.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,grt,cts,$(BUILD)/wl_port/cts.odb,$(OPENROAD) flow/grt.tcl,flow/grt.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
+$(eval $(call stage,wl_port,final,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,gds,final,$(BUILD)/wl_port/final.odb,$(PYTHON_EXE) flow/gds.py wl_port,flow/gds.py))
+$(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,views_typical,views_slow,$(BUILD)/wl_port/final.odb,env CORNER=typical $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,views_fast,views_typical,$(BUILD)/wl_port/final.odb,env CORNER=fast $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
+finish-wl_port: gds-wl_port views_fast-wl_port
+.PHONY: finish-wl_port
+
 # Top
 # Stages that time the top read the partition's views, so those are inputs too.
 PARTITION_VIEWS := $(BUILD)/wl_port/wl_port.lef $(BUILD)/wl_port/wl_port_slow.lib
-$(eval $(call stage,wl_top,synth,,$(RTL_FILES),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
+$(eval $(call stage,wl_top,synth,,$(RTL_wl_top),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
 $(BUILD)/wl_top/floorplan.hash: $(BUILD)/wl_port/abstract.done
 $(eval $(call stage,wl_top,floorplan,synth,$(BUILD)/wl_top/synth.v,$(OPENROAD) flow/floorplan.tcl,flow/floorplan.tcl $(PARTITION_VIEWS) $(SDC_wl_top)))
 $(eval $(call stage,wl_top,macros,floorplan,$(BUILD)/wl_top/floorplan.odb,$(OPENROAD_PYTHON) flow/macros.py,flow/macros.py))
 $(eval $(call stage,wl_top,pins,macros,$(BUILD)/wl_top/macros.odb,$(OPENROAD_PYTHON) flow/pins.py,flow/pins.py))
 $(eval $(call stage,wl_top,pdn,pins,$(BUILD)/wl_top/pins.odb,$(OPENROAD) flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call stage,wl_top,scan,pdn,$(BUILD)/wl_top/pdn.odb,$(OPENROAD_PYTHON) flow/scan_swap.py,flow/scan_swap.py))
-$(eval $(call stage,wl_top,global,scan,$(BUILD)/wl_top/scan.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
+$(eval $(call stage,wl_top,anchor,scan,$(BUILD)/wl_top/scan.odb,$(OPENROAD_PYTHON) flow/anchors.py,flow/anchors.py))
+$(eval $(call stage,wl_top,global,anchor,$(BUILD)/wl_top/anchor.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
 $(eval $(call stage,wl_top,stitch,global,$(BUILD)/wl_top/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_top/sync_instances.txt))
 $(eval $(call stage,wl_top,placed,stitch,$(BUILD)/wl_top/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
 

@@ -98,12 +98,19 @@ foreach i $ports {
 }
 
 # Settings into the partitions
-# Bound the held mode and its update toggle like the Gray buses; the port
-# captures the mode only after the synchronized toggle changes.
+# Bound the update toggle like the Gray buses. The held mode is captured
+# only on a port edge after its synchronized toggle has changed, and one
+# register at the center of the band drives it into all eight partitions, so
+# it takes 450 ps here. The partition's model takes the clk_port insertion
+# at its mode registers out of this reading, and that insertion stays under
+# 250 ps, so the whole crossing stays within 700 ps.
 foreach i $ports {
-  set settings [get_pins "u_port$i/cfg_mode* u_port$i/cfg_update"]
-  set_max_delay 350 -ignore_clock_latency -to $settings
-  set_false_path -hold -to $settings
+  set toggle [get_pins u_port$i/cfg_update]
+  set_max_delay 350 -ignore_clock_latency -to $toggle
+  set_false_path -hold -to $toggle
+  set mode [get_pins u_port$i/cfg_mode*]
+  set_max_delay 450 -ignore_clock_latency -to $mode
+  set_false_path -hold -to $mode
 }
 
 # Gray buses, flags and status out of the partitions

@@ -256,7 +256,8 @@ update toggle changes, so its datapath is bounded like the toggle.
 Signal                                  Partition  Top
 ======================================  =========  =====================
 ``lg_log_ready``, ``timebase_valid``,   150 ps     350 ps to the pin
-``cfg_mode``, ``cfg_update``
+``cfg_update``
+``cfg_mode``                            150 ps     450 ps to the pin
 ``lg_port_ready``, ``sts_late``,        150 ps     700 ps through the pin
 ``sts_lost``
 ``rst_port<i>_n``                       150 ps     350 ps to the pin
@@ -264,6 +265,24 @@ Signal                                  Partition  Top
 ``rst_apb_n``                                      synchronizers
 ``cfg_port_id``                         700 ps     tied
 ======================================  =========  =====================
+
+``cfg_mode`` takes a larger share at the top than a Gray bus. It is held:
+a partition takes it only on a ``clk_port`` edge after its synchronized
+``cfg_update`` has changed, at least one port cycle after the toggle
+arrives, so the mode has settled long before it is sampled. One register at
+the center of the band drives it into all eight partitions, about 240 um to
+the farthest pin, and inside the partition it passes three gates before its
+registers, which take about 130 ps of the partition's 150 ps. That leaves
+200 ps at the top under the Gray-bus rule, less than a clock-to-output time
+and 240 um of repeated wire need.
+
+The top reads W + (O - I) for it, like any bus into a partition, so the
+whole crossing is the top's reading plus I, the ``clk_port`` insertion at the
+partition's mode registers. A bound of 450 ps keeps the crossing within
+700 ps while I stays under 250 ps. The partition's tree gives 218 to 246 ps
+at its ``clk_port`` registers (its clock tree stage reports the insertion),
+and the flat Gray-bus report measures the crossing exactly. A Gray bus keeps 350 ps, which holds
+for any insertion up to the specification's 350 ps.
 
 ``cfg_port_id`` is tied to a constant at the top. In the partition it is
 bounded like an asynchronous input, so that it is not left unconstrained.
@@ -323,8 +342,9 @@ partition  launch registers to ``lg_*_gray``,      max delay 150 ps             
 partition  ``cfg_port_id``                         max delay 700 ps, hold cut      static strap
 partition  outbound storage to read register       max delay 700 ps, hold cut      qualified by the pointer
 partition  inbound storage to ``clk_port``         max delay 700 ps, hold cut      qualified by the pointer
-top        launch registers to partition pins      max delay 350 ps, hold cut      Gray buses, flags, settings, via
-                                                                                   the model
+top        launch registers to partition pins      max delay 350 ps, hold cut      Gray buses, flags, update toggle,
+                                                                                   via the model
+top        mode register to ``cfg_mode`` pins      max delay 450 ps, hold cut      held setting, via the model
 top        ``rst_port<i>_n`` to partition pins     max delay 350 ps, hold cut      raw reset, via the model
 top        through partition output pins           max delay 700 ps, hold cut      Gray buses, flags, status, via the
                                                                                    model

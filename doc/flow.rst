@@ -32,6 +32,9 @@ You run the flow with make from the repository root:
      - ``scripts/check_floorplan.py`` on both placed databases
    * - ``make check-floorplan-selftest``
      - the same check on a broken copy of the partition, which must fail
+   * - ``make finish-wl_port``
+     - the partition's clock tree, routes, ``final.odb``, ``final.gds`` and its
+       views for the top in ``build/wl_port/views``
    * - ``make STAGE-LEVEL``
      - one stage and the stages before it, for example ``make pins-wl_top``
 
@@ -81,6 +84,9 @@ Stages
    * - scan
      - ``flow/scan_swap.py``
      - flops to ``SDFHx1_ASAP7_75t_R``
+   * - anchor
+     - ``flow/anchors.py``
+     - crossing registers placed and fixed at their pins
    * - global
      - ``flow/place.tcl``
      - timing-driven global placement
@@ -93,6 +99,25 @@ Stages
    * - abstract
      - ``flow/abstract.tcl``
      - LEF and slow-corner Liberty of the placed partition
+   * - cts
+     - ``flow/cts.tcl``
+     - clock trees, port delays from the trees, setup and hold repair
+   * - grt
+     - ``flow/grt.tcl``
+     - global route, slack on the routes
+   * - route
+     - ``flow/route.tcl``
+     - detailed route
+   * - final
+     - ``flow/final.tcl``
+     - fillers, extraction, final timing, ``final.odb``, DEF and netlist
+   * - gds
+     - ``flow/gds.py`` (KLayout)
+     - ``final.gds``
+   * - views_slow, views_typical, views_fast
+     - ``flow/views.tcl``
+     - the partition's Liberty model of one corner each, its LEF, netlist and
+       SPEF
 
 Settings are grouped by stage in ``flow/LEVEL/settings.tcl``. The power grid
 of each level is in ``flow/LEVEL/grid.tcl`` and the top's outline in
@@ -117,7 +142,11 @@ Flops are mapped to ``DFFHQNx1`` to ``DFFHQNx3``, which all have the scan twin
 (negative-edge, asynchronous set and reset, latches) are marked dont-use. Each
 flop keeps the name of its register bit (``splitnets``, then
 ``rename -wire``), which helps equivalence checking. Clock gates
-(``ICGx1_ASAP7_75t_R``) come only from the RTL's ``wl_clock_gate``.
+(``ICGx1_ASAP7_75t_R``) come only from the RTL's ``wl_clock_gate``. A
+register that drives a wire marked ``keep`` in the RTL is kept as well,
+because ``opt_merge`` would otherwise merge equal copies that the RTL keeps
+apart on purpose: the 64-bit timebase launch register of each partition
+(512 flops, which had become 64) and the reset register of each link.
 
 The synthesis also lists every ``wl_sync`` instance in
 ``build/LEVEL/sync_instances.txt``. The scan stitch and the floorplan check
@@ -160,7 +189,14 @@ The cluster edge is north. It holds every ``ev_*``, ``rp_*``,
 middle. The scan pins sit on this edge because it faces a die edge at the
 top, so the top's scan ports reach them across the 10 um channel. The log
 edge is south with ``lg_*``, ``timebase_*``, ``cfg_*`` and ``sts_*``, and
-``clk_log`` at its middle. Signal pins alternate between M3 and M5
+``clk_log`` at its middle. From west to east it holds the inbound buffer's
+pins, the pointers, read strobe and address of the outbound buffer, the
+flags, ``sts_*``, ``cfg_*``, ``timebase_*`` and last ``lg_ob_rdata``. This
+order puts ``cfg_mode`` and ``cfg_update`` about 10 um from the middle of
+the edge. At the top one register drives each of them into all eight
+partitions from the center of the band, and a pin at the middle of the edge
+keeps the farthest partition about 240 um away, where a pin at the east end
+would put ``u_port3`` 300 um away. Signal pins alternate between M3 and M5
 on the routing tracks, and a clock pin on M5 keeps 1 um clear on each side.
 
 The grid has M1 and M2 rails and M5 straps (0.12 um wide, 5.4 um pitch),
@@ -196,11 +232,55 @@ channel, where ``clk_log``, ``clk_tb`` and ``clk_mesh`` enter.
 
 The two mesh stages are found by query (the flops whose data comes from
 ``mesh_in``, and the flops that these drive) and packed, bit by bit from south
-to north, into 4 um wide columns directly west and east of the bank row, which
-keeps the ``clk_mesh`` tree short. They are placed by script because the
+to north, into 4 um wide columns, the west one directly west of the bank row
+and the east one 30 um east of its halo (``mesh_east_offset``). The places
+are derived below. They are placed by script because the
 global placer diverged on region fences among the macros. They stay fixed
 through global placement and are released to legalization before repair,
 since the resizer may widen them.
+
+Mesh stage places
+~~~~~~~~~~~~~~~~~
+
+Each leg of the pass-through has 420 ps inside the top: the 1000 ps period
+less 30 ps of uncertainty and the 550 ps port budget. The ``clk_mesh`` tree
+must stay under 350 ps of insertion and 80 ps of skew, from its entry in the
+middle channel of the north edge (x = 329 um, y = 266 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leg
+     - Fixed delay
+     - Left for wire
+   * - ``mesh_in`` to stage 1
+     - setup, about 55 ps
+     - about 365 ps
+   * - stage 2 to ``mesh_out``
+     - clock to QN (about 100 ps), the inverter behind QN and the
+       ``BUFx6f`` port buffer (about 30 ps each)
+     - about 260 ps
+   * - stage 1 to stage 2
+     - clock to QN and setup
+     - about 800 ps
+
+At placement a buffered wire costs about 80 ps per 100 um here, so the input
+leg can span about 450 um and the output leg about 320 um. The ``mesh_out``
+pins lie at both ends of the east edge, because the AXI and APB ports hold
+its middle, so an output path also runs up to 83 um north or south. With
+stage 2 directly east of the bank row (x = 435 um) the longest output path
+was about 300 um and missed by 14 ps; 30 um further east it is about 270 um.
+Stage 1 directly west of the bank row keeps its worst input path at 41 ps of
+slack.
+
+The clock pays for the offset. The farthest stage 2 flop lies 138 um east
+and 178 um south of the entry (316 um of trunk), the farthest stage 1 flop
+114 um west and 178 um south (292 um). The design review's estimate of 275
+to 355 ps for a trunk of about 400 um with the 576-sink tree puts both under
+300 ps, and the tree builder balances the two columns to within the 80 ps
+skew. Moving the stages further toward the die edges would lengthen the
+trunk by as much as it shortens the legs, toward the 350 ps cap, so both
+stay beside the bank row.
 
 Every macro has a 2 um halo, kept free of cells by a placement blockage and
 by the tap insertion. The rows left in the 6 um gaps between bank pairs are
@@ -221,6 +301,64 @@ supply pins, M5 straps cross the banks' M4 supply pins, and M8 and M9 carry
 supply only. V6 and V8 cuts are spaced with ``-cut_pitch`` 0.078 um and
 0.114 um, since pdngen's default arrays break the deck's cut spacing there.
 The M9 straps are the top's supply pins.
+
+Crossing registers
+------------------
+
+Every crossing that the constraints bound to a short part inside one level
+needs its register next to the pin. The anchor stage finds these registers
+in the netlist and places and fixes them before global placement, in the
+free sites nearest to their target. Like the mesh stages, they are released
+to legalization in the repair stage.
+
+In the partition the ports are listed in ``anchor_ports``. For an output the
+register is the flop that drives the port through buffers and inverters (the
+launch registers of ``lg_ob_wptr_gray``, ``lg_ib_rptr_gray``,
+``lg_port_ready`` and ``sts_*``). For an input they are the flops whose data
+input the port reaches within three gates (the first stages of the pointer,
+timebase, ready, update and reset synchronizers, and the registers that take
+``cfg_mode``). The 150 ps share of each crossing then holds a clock-to-output
+time, an inverter and the port buffer, or the port buffer and a setup time.
+Each register lands within about 2.5 um of its pin.
+
+At the top ``anchor_partition_pins`` names partition pins and a fraction. A
+register that drives such pins is placed at the middle of those pins, pulled
+toward the center of the band by the fraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Fraction
+     - Reason
+   * - ``timebase_gray``, ``timebase_valid``, ``lg_ib_wptr_gray``,
+       ``lg_log_ready``, ``cfg_update``
+     - 0
+     - bounded crossings into one partition, launched next to its pins
+   * - ``cfg_mode``
+     - 1
+     - one register drives all eight partitions
+   * - ``lg_ob_rptr_gray``, ``lg_ob_raddr``
+     - 0.3
+     - the merge's grant updates them in the same cycle
+
+The mode register therefore sits at the center of the band, and the update
+toggles under their partitions, not with the rest of ``wl_apb_regs`` at the
+east edge. From the east edge the mode reached ``u_port0`` through about
+550 um of wire and missed its 350 ps bound by 259 ps. From the center it
+still needs more than a Gray bus gets, so it takes the larger bound for held
+settings described in the constraints guide. The APB ports keep their 4 ns
+budgets, which cover the longer wires between the east edge and these
+registers.
+
+The link's read pointer and read address end the merge's single-cycle grant
+path and start paths into the partition (a Gray bus bounded at 350 ps at the
+partition pin, and the read address, for which the partition's read mux
+leaves about 430 ps of the ``clk_log`` cycle). With the registers at the
+partition pins, the grant path to ``u_link7``, about 200 um from the merge,
+missed by 61 ps while the read address kept 57 ps. Pulling the registers 30%
+of the way toward the merge moves about 60 um of wire from the first path to
+the second.
 
 Scan
 ----
@@ -261,7 +399,12 @@ Placement and timing
 Global placement is timing driven, with a target density 0.08 above the
 utilization (at least 0.68 in the partition and 0.60 at the top). The repair
 stage buffers the ports, repairs slew, capacitance and fanout, repairs setup,
-and legalizes. Signal wires take the platform's estimate, and clock wires
+and legalizes. Inputs take a ``BUFx2`` port buffer, outputs a ``BUFx6f``
+(``output_buffer``). A ``BUFx2`` took about 60 ps into the 10 fF load of an
+output, a ``BUFx6f`` takes about 27 ps, which the short crossing shares and
+the ``mesh_out`` leg need. The top repairs setup with a 20 ps margin, the
+partition with none, since its worst paths are in the RTL's encode and
+unpack logic and a margin there only lengthens the run. Signal wires take the platform's estimate, and clock wires
 take M5 (19 ohm/um in place of the platform's 51). The stage writes ``placed_paths.rpt``
 (``report_checks``), ``placed_slack.txt`` (worst and total slack per clock),
 ``placed_cells.rpt`` and the design area.
@@ -272,6 +415,39 @@ blocks every layer the partition uses, and a slow-corner Liberty from
 ``set_driving_cell``, since a driving cell would be counted into every arc,
 and in a session with one corner. Timing at the top therefore rests on an
 abstract of an unrouted partition with ideal clocks, and is an estimate.
+
+Partition after placement
+-------------------------
+
+``make finish-wl_port`` takes the placed partition to its final database,
+GDS and views. Every stage reads both corners (SS and FF) and the same SDC.
+
+The clock trees of ``clk_port`` and ``clk_log`` are built from
+``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with a ``BUFx12f`` at the root,
+and clock wires are estimated on M5. The stage then sets
+``clock_tree_built`` to 1 and reads the SDC again, so that the port delays
+count from the mean arrival at the registers, and repairs hold at both
+corners with a 10 ps margin (``hold_margin``). Setup is repaired only at
+placement: with both corners loaded and the trees propagated, a setup
+repair did not finish one pass over the gated paths in ten minutes, and the
+paths that miss most lie in the RTL's encode and unpack logic.
+
+Global routing uses M2 to M5 for signals and clocks with a 0.3 adjustment on
+every layer, so that nothing but the M5 supply pins lies above M5.
+Detailed routing must end with no violation, or the stage fails. The final
+stage places fillers, extracts the routes with the platform's rules, writes
+``wl_port.spef`` and reports the slack on the extracted routes.
+
+The GDS is streamed by KLayout with the platform's layer map, from
+``final.def`` and the cells' own layouts. No LEF geometry is taken, so a cell
+without a layout stops the stage.
+
+The views for the top are written to ``build/wl_port/views``: the abstract
+LEF, the netlist, the SPEF and one Liberty model a corner
+(``wl_port_slow.lib``, ``wl_port_typical.lib``, ``wl_port_fast.lib``). Each
+model is written in a session of its own with only that corner's libraries
+loaded, from a copy of the SDC without ``set_driving_cell``, with the trees
+propagated and the extracted parasitics read.
 
 Floorplan check
 ---------------

@@ -31,6 +31,49 @@ proc read_constraints {sdc} {
   }
 }
 
+# Read the slow and fast corners for repair after the tree
+proc read_corner_libraries {} {
+  global slow_libs fast_libs macro_libs
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Read the constraints again against the built tree
+# The port delays then count from the mean arrival at the registers, and
+# at_mean_arrival propagates every clock that reaches a register.
+proc read_constraints_after_tree {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+}
+
+# Write worst and total slack of every path group, setup or hold
+proc report_slack {file corner side} {
+  set groups {}
+  foreach clock [all_clocks] {
+    lappend groups [get_name $clock]
+  }
+  lappend groups "path delay"
+  set figures [open $file a]
+  foreach group $groups {
+    set worst 0.0
+    set total 0.0
+    foreach path [find_timing_paths -path_group [list $group] -path_delay $side -corner $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set slack [get_property $path slack]
+      set total [expr {$total + $slack}]
+      set worst [expr {min($worst, $slack)}]
+    }
+    puts [format "timing: %-7s %-4s %-10s WNS %8.1f ps  TNS %10.1f ps" $corner $side $group $worst $total]
+    puts $figures [format "%s|%s|%s|%.1f|%.1f" $corner $side $group $worst $total]
+  }
+  close $figures
+}
+
 proc set_placement_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl

@@ -164,9 +164,10 @@ def free_slots(left, right, width):
 
 scan_width = design.getTech().getDB().findMaster(settings.value("$scan_flop")).getWidth()
 stage_width = dbu(settings.number("mesh_stage_width"))
+east_offset = dbu(settings.number("mesh_east_offset"))
 placements = {
     "west": (west_stage, row_left - halo - stage_width, row_left - halo),
-    "east": (east_stage, row_right + halo, row_right + halo + stage_width),
+    "east": (east_stage, row_right + halo + east_offset, row_right + halo + east_offset + stage_width),
 }
 for side, (members, left, right) in placements.items():
     slots = free_slots(left, right, scan_width)

@@ -17,7 +17,26 @@ foreach vt {LVT RVT} {
 }
 set slow_flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
+# Libraries at the fast and typical corners
+foreach {corner tag} {fast FF typical TT} {
+  set ${corner}_libs {}
+  foreach vt {LVT RVT} {
+    lappend ${corner}_libs \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+}
+
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach tag $vt_tags {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
 set cell_lefs {}
 foreach tag $vt_tags {
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -43,3 +62,6 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set scan_flop SDFHx1_ASAP7_75t_R
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L

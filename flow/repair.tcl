@@ -20,7 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 repair_design
 
 # Repair setup and legalize

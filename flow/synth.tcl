@@ -21,6 +21,11 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top_module
 
+# Keep the registers behind kept wires
+# opt_merge would otherwise merge equal registers that the RTL keeps apart,
+# such as the timebase launch register of each partition.
+setattr -set keep 1 w:* a:keep %i %ci1:+\[Q\] w:* %d
+
 # Elaborate and flatten
 synth -top $top_module -flatten -run :fine -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -17,7 +17,7 @@ set height_step 1.08
 # Each group: edge, spans as fractions of the edge, port patterns, clock at its middle
 set pin_groups {
   {north {{0.02 0.98}} {scan_* rst_port_n ev_* throttle rp_*} {clk_port}}
-  {south {{0.02 0.98}} {lg_* timebase_* cfg_* sts_*} {clk_log}}
+  {south {{0.02 0.98}} {lg_ib_* lg_ob_rptr_gray lg_ob_wptr_gray lg_ob_raddr lg_ob_rd lg_log_ready lg_port_ready lg_rst_n sts_* cfg_* timebase_* lg_ob_rdata} {clk_log}}
 }
 set pin_partners {}
 set pin_net_partners {}
@@ -27,14 +27,31 @@ set clock_pin_layer M5
 set clock_pin_gap 1.0
 set pin_depth 0.2
 
+# Crossing registers
+# The launch and first capture registers of these ports are placed at their
+# pins, so that each bounded crossing keeps its short share inside.
+set anchor_ports {
+  lg_ob_wptr_gray lg_ib_rptr_gray lg_port_ready sts_late sts_lost
+  lg_ob_rptr_gray lg_ib_wptr_gray lg_log_ready timebase_gray timebase_valid
+  cfg_mode cfg_update rst_port_n
+}
+set anchor_partition_pins {}
+
 # Placement
 set place_density 0.68
 set density_margin 0.08
 set setup_margin 0
+set output_buffer BUFx6f_ASAP7_75t_L
 
 # Scan chains: index and clock of each
 set scan_chains {{0 clk_port} {1 clk_port} {2 clk_port} {3 clk_log}}
 set scan_stripe_height 5.4
 
+# Clock tree
+# Hold is repaired at both corners with a margin, since the partition's hold
+# reads a few picoseconds worse in flat timing than alone.
+set hold_margin 10
+
 # Routing
+set routing_adjustment 0.3
 set max_routing_layer M5

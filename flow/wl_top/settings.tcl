@@ -6,8 +6,13 @@ set synth_blackboxes {wl_port}
 set synth_period_ps 1000
 
 # Floorplan
-set macro_lefs [list $bank_lef build/wl_port/wl_port.lef]
-set macro_libs [list $bank_lib build/wl_port/wl_port_slow.lib]
+# The partition's views come from its build folder unless PARTITION_DIR names another
+set partition_dir build/wl_port
+if {[info exists ::env(PARTITION_DIR)]} {
+  set partition_dir $::env(PARTITION_DIR)
+}
+set macro_lefs [list $bank_lef $partition_dir/wl_port.lef]
+set macro_libs [list $bank_lib $partition_dir/wl_port_slow.lib]
 set outline_from_area 0
 set core_margin 1.08
 set channel 10.0
@@ -22,6 +27,9 @@ set bank_pin_gap 14.0
 set bank_pair_gap 6.0
 set macro_halo 2.0
 set mesh_stage_width 4.0
+# The east stage stands this far east of the bank row's halo, which takes
+# wire from its output leg and adds it to the clock trunk.
+set mesh_east_offset 30.0
 set mesh_input mesh_in
 
 # Pins
@@ -46,14 +54,33 @@ set clock_pin_layer M5
 set clock_pin_gap 1.0
 set pin_depth 0.2
 
+# Crossing registers
+# Launch registers of partition inputs: pin pattern and the fraction of the
+# way from the pins to the center of the band. The mode register drives all
+# eight partitions, so it sits at the center. The link's read pointer and
+# address are split between the merge's grant and the partition pins.
+set anchor_ports {}
+set anchor_partition_pins {
+  {timebase_gray 0.0} {timebase_valid 0.0} {lg_ib_wptr_gray 0.0} {lg_log_ready 0.0}
+  {cfg_mode 1.0} {cfg_update 0.0}
+  {lg_ob_rptr_gray 0.3} {lg_ob_raddr 0.3}
+}
+
 # Placement
 set place_density 0.60
 set density_margin 0.08
-set setup_margin 0
+set setup_margin 20
+set output_buffer BUFx6f_ASAP7_75t_L
 
 # Scan chains: index and clock of each
 set scan_chains {{32 clk_log} {33 clk_mesh} {34 clk_tb} {35 clk_apb}}
 set scan_stripe_height 5.4
 
+# Clock tree
+# Hold is repaired at both corners with a margin, since the partition's hold
+# reads a few picoseconds worse in flat timing than alone.
+set hold_margin 10
+
 # Routing
+set routing_adjustment 0.3
 set max_routing_layer M7

@@ -1,0 +1,54 @@
+# Clock tree and repair
+
+source flow/common.tcl
+read_db $::env(IN_DB)
+read_corner_libraries
+read_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+set_placement_rc
+
+# Build the trees
+# Clock wires are estimated on M5, where the tree will be routed, in place
+# of the platform's 51 ohm/um.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load
+detailed_placement
+
+# Time the ports from the mean arrival of the tree
+read_constraints_after_tree $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/cts_skew.rpt
+
+# Repair hold at both corners
+# Setup is left to the placement repair. With both corners loaded and the
+# trees propagated, setup repair did not finish one pass over the gated
+# paths in ten minutes, and the paths that miss most are the RTL's own.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the slack at both corners
+report_clock_skew -digits 1 >> $out/cts_skew.rpt
+file delete $out/cts_slack.txt
+report_slack $out/cts_slack.txt slow max
+report_slack $out/cts_slack.txt fast min
+report_slack $out/cts_slack.txt slow min
+report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 > $out/cts_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 2 -digits 1 >> $out/cts_paths.rpt
+set latencies [::clock_arrival::latencies]
+dict for {clock pins} $latencies {
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [expr {[dict get $corners slow] * 1e12}]
+  }
+  puts [format "tree: %-8s %5d sinks, insertion %.1f to %.1f ps at the slow corner" $clock [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+report_design_area
+
+global_connect
+check_supply_pins
+write_db $::env(OUT_DB)

@@ -1,0 +1,33 @@
+# Fill, extraction and final timing
+
+source flow/common.tcl
+read_db $::env(IN_DB)
+read_corner_libraries
+read_constraints_after_tree $::env(SDC_FILE)
+
+# Fill the rows
+filler_placement $filler_cells
+check_placement
+global_connect
+check_supply_pins
+
+# Extract the routes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/$top_module.spef
+read_spef -corner slow $out/$top_module.spef
+read_spef -corner fast $out/$top_module.spef
+
+# Report the slack on the extracted routes
+file delete $out/final_slack.txt
+report_slack $out/final_slack.txt slow max
+report_slack $out/final_slack.txt fast min
+report_slack $out/final_slack.txt slow min
+report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 > $out/final_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 2 -digits 1 >> $out/final_paths.rpt
+report_clock_skew -digits 1 > $out/final_skew.rpt
+report_design_area
+
+write_db $::env(OUT_DB)
+write_def $out/final.def
+write_verilog $out/$top_module.v
