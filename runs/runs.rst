@@ -44,3 +44,21 @@ are given once a run reaches the stage that measures them.
      -
      -
      - 107,822 um2
+   * - :doc:`placement_trial_2`
+     - ``wl_port``
+     - clock tree; global route stopped
+     - -53.1 (placed), -270.1 (after tree)
+     -
+     - met at SS and FF after the tree
+     - not cleared
+     -
+     - 75% utilization
+   * - :doc:`placement_trial_2`
+     - ``wl_top``
+     - placement repair
+     - -23.7
+     -
+     - not measured
+     -
+     -
+     -

@@ -1,0 +1,46 @@
+# Wavellite-NIR
+
+Wavellite-NIR is a deterministic-replay input recorder for a server processor, built in ASAP7. It records, for each of the eight CPU clusters of a compute die, only what a replay cannot reproduce: six crossing-FIFO pushes with 64-bit data, the 32-bit interrupt vector and 32 pin inputs. Eight hardened port partitions (`wl_port`) stamp and encode the events on their clusters' clocks and pack them into 128-bit words. The top (`wl_top`) merges up to two words a cycle into a 32 KB circular log of eight SRAM banks on the 900 MHz log clock and drains it to trace memory over a 256-bit AXI4 master. In replay the same path runs backwards, and each port releases every recorded event on the cycle that its stamp names.
+
+![Placed top: four partitions in each row, the banks in the band between](runs/pictures/wl_top_placed_crossings.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at full size on their floorplans, and the testbench passes on the RTL. The partition's clock tree is built, but its global route has not converged, so no level has a routed database, GDS or a whole sign-off run yet. Open items are listed in `signoff/pending` with their figures.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Log throughput | at least 2,000 words per 1,000 `clk_log` cycles | 2,000 | bench `workload`, RTL of 5152772 |
+| Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload`, RTL of 5152772 |
+| Partition cells | estimate 27,000, ceiling 54,000 | 47,029 | [first synthesis](runs/first_synthesis.rst) |
+| Top cells of its own | estimate 16,000, ceiling 32,000 | 19,990 | [first synthesis](runs/first_synthesis.rst) |
+| Partition utilization | 58% | 56.9% at floorplan, 68% after placement repair | [placement trial 1](runs/placement_trial_1.rst) |
+| Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -53.1 ps, top met | [placement trial 2](runs/placement_trial_2.rst) |
+| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top +17.2 ps, partition met | [placement trial 2](runs/placement_trial_2.rst) |
+| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -23.7 ps | [placement trial 2](runs/placement_trial_2.rst) |
+| Crossing bounds, placed | every `set_max_delay` met | partition -24.7 ps, top +3.0 ps | [placement trial 2](runs/placement_trial_2.rst) |
+| Gray bus delay and skew | 700 ps, 150 ps | placed estimate: 388 ps worst delay; timebase skew 128 to 237 ps, over 150 ps on six ports | `make check-gray` on placement trial 1 |
+| Clock insertion, partition | 350 ps `clk_port`, 600 ps `clk_log` | 218 to 246 ps, 172 to 186 ps (partition tree only) | [placement trial 2](runs/placement_trial_2.rst) |
+| Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | no tree at the top yet | |
+| SLVT share | at most 28% | 0% | [placement trial 1](runs/placement_trial_1.rst) |
+| Static IR drop | 0.5% partition, 1.4% top | no final grid yet | |
+| Setup and hold, SS and FF, both modes | no violation | not run | |
+
+## Using the repository
+
+The project needs these tools on the path: the `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module, ORFS's ASAP7 platform in `$FLOW_HOME/platforms/asap7`, Python 3, and Debian's `rumur` for the protocol models.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks, which CI runs (`.ci/run`): sign-off's lock, design, bench and mutant checks, the partition's flow through placement, the floorplan check, and sign-off's early checks of both levels |
+| `make sim` | builds the testbench with Verilator and runs every run |
+| `make place` | synthesizes and places both levels |
+| `make model` | checks the Murphi models of the buffer handshake and the merge (not in CI) |
+| `make checks` | the project's own checks beyond sign-off |
+
+## Documents
+
+- [Specification](doc/specification.rst), [interface](doc/interface.rst), [partition](doc/partition.rst) and [top](doc/top.rst) units
+- [Constraints](doc/constraints.rst), [flow](doc/flow.rst), [verification](doc/verification.rst), [model checking](doc/model_checking.rst)
+- [Design review](doc/design_review.rst), [integration notes](doc/integration.rst)
+- [Runs](runs/runs.rst)
