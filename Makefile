@@ -53,6 +53,8 @@ $(eval $(call stage,wl_port,global,anchor,$(BUILD)/wl_port/anchor.odb,$(OPENROAD
 $(eval $(call stage,wl_port,stitch,global,$(BUILD)/wl_port/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_port/sync_instances.txt))
 $(eval $(call stage,wl_port,placed,stitch,$(BUILD)/wl_port/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,abstract,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,abstract_typical,abstract,$(BUILD)/wl_port/placed.odb,env CORNER=typical $(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,abstract_fast,abstract_typical,$(BUILD)/wl_port/placed.odb,env CORNER=fast $(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(SDC_wl_port)))
 
 # Port partition after placement
 # The views of the routed partition go to build/wl_port/views, one Liberty
@@ -84,7 +86,7 @@ $(eval $(call stage,wl_top,stitch,global,$(BUILD)/wl_top/global.odb,$(OPENROAD_P
 $(eval $(call stage,wl_top,placed,stitch,$(BUILD)/wl_top/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
 
 # Level targets
-place-wl_port: placed-wl_port abstract-wl_port
+place-wl_port: placed-wl_port abstract-wl_port abstract_fast-wl_port
 place-wl_top: placed-wl_top
 place: place-wl_port place-wl_top
 synth: synth-wl_port synth-wl_top
