@@ -522,8 +522,11 @@ estimate was about 560 x 260 um). The figure is set by the floorplan run.
   and their halos. From west to east it holds mesh stage 1 directly west of
   the bank row, the eight banks in facing pairs (pins toward each other) with
   the merge and bank control between each pair, mesh stage 2 directly east of
-  the bank row, and ``wl_drain`` and ``wl_apb_regs`` at the east edge, which
-  carries the AXI and APB pins.
+  the bank row, and ``wl_drain`` toward the east edge, which carries the AXI
+  and APB pins. ``wl_apb_regs`` answers the APB pins from the east edge, but
+  its mode register sits in the band's middle, because it drives all eight
+  partitions within the crossing bound (placement trial 2); the APB's 4 ns
+  budgets cover the longer wires.
 - The banks stay N and FN. Their pins are 24 nm M4 squares on one edge and
   lose M4 access when turned. Four pairs of 16.72 um banks, 14 um apart at
   their pins and 6 um between pairs, make a row about 208 um wide, centered
@@ -651,9 +654,8 @@ round trip                          7.4 to 9.6 ns        8.6 to 11.8 ns
 words in flight at 0.667 words/ns   5.0 to 6.4           5.7 to 7.9
 ==================================  ===================  =================
 
-Both fit in 8 words. The inbound stream is further limited by its bank to
-0.45 words/ns (see Replay rate per port), at which at most 5.3 words are in
-flight. At a lower port clock the port cycles lengthen but the
+Both fit in 8 words. The inbound stream is further limited by its link to
+one word a log cycle (see Replay rate per port). At a lower port clock the port cycles lengthen but the
 port's word rate falls in proportion, so the need stays below the 1 GHz
 figures.
 
@@ -723,14 +725,15 @@ its last record about 96 ns in staging and the pad wait while port A at
 Replay rate per port
 ~~~~~~~~~~~~~~~~~~~~
 
-A replay queue is one single-port bank, and each word passes through it
-twice (the distributor's write and the link's read). Bank p therefore passes
-at most 0.45 words/ns, 6.75 bytes/ns, to port p. A port that recorded faster
-(up to 10 bytes/ns at 1 GHz) drains its 272-word lookahead at up to
-0.217 words/ns, so a full lookahead covers about 1,250 ns of burst at 1 GHz.
-Below 675 MHz a port's full burst rate is within the bank's rate. A longer
-burst at a higher clock is replayed with late releases, which ``LATE``
-reports.
+A replay queue is one single-port bank, and each word that waits in it passes
+through it twice (the distributor's write and the link's read). The link
+therefore takes the bank first whenever its port needs a word, and the
+distributor writes in the cycles the link leaves free; when the queue is
+empty the distributor's word passes straight to the link. The link then
+sustains min(1, 8 / (6 + 3T)) words a log cycle, T being the port period in
+log cycles: about 0.92 at 1 GHz, where one event a cycle needs 0.74, and one
+word a port cycle at 750 MHz and below. The derivation is in the top's unit
+description.
 
 Clock insertion per level
 ~~~~~~~~~~~~~~~~~~~~~~~~~
