@@ -13,7 +13,7 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 | Log throughput | at least 2,000 words per 1,000 `clk_log` cycles | 2,000 | bench `workload` in the CI run of 0eeb431 |
 | Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload` in the CI run of 0eeb431 |
 | Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (listed in `signoff/pending`), 18 of 20 | sign-off `mutants` on cedcb4b |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off `coverage` on cedcb4b |
+| Coverage | 90% of lines and branches | passes; 99.4% lines and 98.8% branches on 5152772 | sign-off `coverage` on cedcb4b and 5152772 |
 | Partition cells | estimate 27,000, ceiling 54,000 | 47,029 | [first synthesis](runs/first_synthesis.rst) |
 | Top cells of its own | estimate 16,000, ceiling 32,000 | 19,990 | [first synthesis](runs/first_synthesis.rst) |
 | Partition utilization | 58% | 56.9% at floorplan, 68% after placement repair | [placement trial 1](runs/placement_trial_1.rst) |
