@@ -22,39 +22,40 @@ Units
      - Cells, ``STAGE_DEPTH`` 4
    * - ``wl_port_control``
      - mode capture, ready handshake, replay hand-over, sticky status
-     - 66
+     - 99
    * - ``wl_port_capture``
      - input registers, port count, change detection, ordering tag,
        timebase Gray to binary
      - 1,085
    * - ``wl_port_stage``
      - 8 queues of ``STAGE_DEPTH`` entries (stamp, payload, 7-bit tag or
-       replay flags), one clock gate per entry
-     - 7,185
+       replay flags), one clock gate per entry, each queue's read side
+       registered with and without a late pop
+     - 8,336
    * - ``wl_port_encode``
      - pick, base, start and sync sources, deltas, record bytes, packer
-     - 8,694
+     - 9,589
    * - ``wl_port_throttle``
      - throttle register and its 3-cycle assertion
-     - 38
+     - 34
    * - ``wl_port_obuf``
      - outbound storage, write pointer, log-side read register
-     - 4,714
+     - 4,031
    * - ``wl_port_ibuf``
      - inbound storage, read pointer, second inbound stage pointers
-     - 2,427
+     - 2,721
    * - ``wl_port_unpack``
-     - word window, record boundaries, stamp rebuild
-     - 8,326
+     - word window with decoded bytes, record boundaries, stamp rebuild
+     - 8,252
    * - ``wl_port_release``
      - stream-order head, alignment state, stamp match, channel outputs
-     - 3,688
+     - 3,891
 
 Cell counts are from Yosys with ABC mapping to the ASAP7 RVT SS libraries,
-each unit synthesized alone. The whole partition maps to 36,956 cells (9,385
-flops, 57 clock gates) at ``STAGE_DEPTH`` 4 and to 40,602 cells (11,321 flops,
-73 clock gates) at ``STAGE_DEPTH`` 6. The generic counts after ``synth`` are
-45,894 and 51,427.
+each unit synthesized alone. The whole partition maps to 37,829 cells (10,176
+flops, 63 clock gates) at ``STAGE_DEPTH`` 4 and to 40,543 cells (12,128 flops,
+79 clock gates) at ``STAGE_DEPTH`` 6. The generic counts after ``synth`` are
+57,833 and 63,472.
 
 Record path
 -----------
@@ -74,11 +75,14 @@ For an event sampled at edge n:
    * - n+2
      - earliest pick into the encoder's first stage, entry popped
    * - n+3
-     - delta formed and record bytes registered, with a sync record taken
+     - deltas and their field sizes registered, with a sync record taken
        in the same pick
    * - n+4
-     - bytes appended to the packer
+     - record bytes registered, the sync record placed behind the event
+       record
    * - n+5
+     - bytes appended to the packer
+   * - n+6
      - the completed word written to outbound storage, Gray write pointer
        advanced
 
@@ -118,7 +122,10 @@ holds at least 15 and the outbound buffer has room. New records are appended
 behind the bytes that remain after that word. A pair of records (event and
 sync) is at most 26 bytes and is appended at a position of at most 14, so with
 room in the outbound buffer the packer never stalls the encoder. Without room
-it stalls the pick until the records fit.
+it stalls the pick, and the delta and format stages with it, until the records
+fit. The format stage places the second record of a pair behind the first, so
+the packer shifts one block of bytes by its fill and decides from the fill and
+the registered pair length whether the block fits.
 
 A partial word is closed with a pad record (0x3F) on the eighth consecutive
 cycle without a new record, and at once when recording has stopped and every
@@ -137,9 +144,13 @@ arrive and a queue peaks at ``STAGE_DEPTH``. With every channel active on
 every cycle from cycle 0 the pins queue holds 1, 2, 3 and 4 entries after
 edges 1 to 4, the throttle rises at edge 2 and no event is lost. A single
 channel at one event a cycle holds one entry, so it never reaches the
-threshold. The register is also high while the partition is in reset or not
-running. ``wl_port_throttle`` asserts that a crossing of the threshold is
-followed by a high throttle within 3 port cycles. The assertion is the only
+threshold. Entries leave the queues at the pick, so the delta and format
+stages behind it add nothing to the skid and the thresholds above need no
+margin for them. Records in those stages are not counted against the outbound
+term. They wait there while the packer stalls and are never dropped. The
+register is also high while the partition is in reset or not running.
+``wl_port_throttle`` asserts that a crossing of the threshold is followed by a
+high throttle within 3 port cycles. The assertion is the only
 synthesizable check in the partition; remove it before mapping (Yosys
 ``chformal -remove``).
 
@@ -150,10 +161,13 @@ Words leave the inbound storage under the synchronized write pointer into the
 outbound storage, which is idle in replay and forms a second stage of 8 words.
 The unpacker keeps a window of two words and finds the record at its current
 byte position, together with a sync record that directly follows an event,
-base or start record, in one cycle. Its three stages register the record
-bytes, then the fields, then the rebuilt stamp. Stamps restart from every base
-and start record and add the deltas in turn, two deltas a cycle when a sync
-record is paired.
+base or start record, in one cycle. Every byte is decoded as its word enters
+the window (record length one-hot, sync and pad kinds), the position is
+one-hot, and the words are loaded on gated clocks, so the step from one record
+to the next is a chain of AND-OR selects that ends at two clock enables. Its
+three stages register the record bytes, then the fields, then the rebuilt
+stamp. Stamps restart from every base and start record and add the deltas in
+turn, two deltas a cycle when a sync record is paired.
 
 After a reset or a mode change the unpacker skips words until a header shows a
 record start, and drops records until a base or start record gives a stamp.
@@ -168,7 +182,9 @@ the low bits of the kind in the channel field and the base payload with its
 bit 63, so that they change the release state in stream order. Each cycle the
 release unit pops a marker at the head or releases the group at the head: the
 head entry and every following entry with the same-stamp flag, up to 8, never
-across a marker. A marker takes one cycle and one entry.
+across a marker. A marker takes one cycle and one entry. The head bank is held
+one-hot, and a bank takes part in the group when its queue is not empty, which
+the round-robin order makes the same as the entry count reaching it.
 
 A port in replay is either unaligned to the cluster's cycle zero (the free
 state) or aligned to it (wait and timed). It starts free, so the levels
@@ -211,6 +227,13 @@ flags and enables the release in the wait state. A head whose stamp has passed
 is found one cycle later and released with ``sts_late``. Records stamped 0 are
 released one cycle after the edge that samples ``ev_start``, because that edge
 cannot be known in advance, and set ``sts_late``.
+
+``ev_start`` arrives 500 ps into the port cycle, so it only enables the
+output registers and selects between prepared results. The release unit
+registers its head bank and entry count, and each queue its read pointer, entry
+count and head flags, both as they are with a release at ``ev_start`` and
+without one. The registered ``ev_start`` picks one of the two in the next cycle.
+In every state but the wait state both are equal.
 
 An ``ev_start`` that comes outside the wait state is remembered until the next
 marker that aligns the port, and that marker then goes straight to the timed
@@ -285,7 +308,8 @@ Status
    * - ``ev_start``
      - count cleared, and it has an origin from then on
    * - mode changed
-     - ``sts_late`` and ``sts_lost`` cleared; a setting sent again with the
+     - ``sts_late`` and ``sts_lost`` cleared one cycle after the new mode is
+       taken, flags of that cycle included; a setting sent again with the
        same mode clears nothing
    * - record to replay
      - replay takes the storage once the staging queues, encoder, packer and
@@ -298,3 +322,56 @@ state.
 Note that a port reset clears ``sts_lost`` with the rest of the partition, so
 the events that it loses are not flagged by the port. ``wl_apb_regs`` sets the
 port's bit in ``LOST`` instead (see the top design).
+
+Timing structure
+----------------
+
+The partition meets the 1.0 GHz port clock at the slow corner only with the
+structures below, so keep them when you change the RTL. ABC maps for the depth
+of the deepest cone and then recovers area on every other path up to that
+depth, and it takes every input as arriving at the clock edge. One deep cone
+therefore slows the whole partition, and a late input that ends up deep in a
+cone misses its budget. Selects of late signals are written as AND-OR,
+because Yosys turns a ``?:`` between two operators with a shared input into one
+operator behind a mux. A net that must stay a net, such as the decoded read
+select or the release enable, carries the ``keep`` attribute, which ABC treats
+as a boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Structure
+   * - unpacker step, window to window
+     - bytes decoded as a word is loaded, with flags for a record there that
+       ends in its word or crosses into the next, one-hot position, lengths
+       and ends, words loaded on gated clocks
+   * - encoder pick to record bytes
+     - delta stage, differences of both pair orders formed in parallel, order
+       decided at the pick, field sizes registered
+   * - packer accept and header offsets
+     - accept from the fill and the registered pair length, offsets set
+       before the word shift
+   * - release group to ``rp_data``
+     - one-hot head bank, group formed per bank from the queues' own flags,
+       group size and next head taken from the group's last bank
+   * - ``ev_start``
+     - clock enables of the output registers, and a select between results
+       registered both ways (release head bank and count, queue read side),
+       the encoder reading the queue heads without that select
+   * - pops into the queues and the throttle
+     - both outcomes formed first, the pop as the last select
+   * - staging write data
+     - selected by ``replay_on`` of the previous cycle, from a flop
+   * - run flag
+     - loaded from the next values of its terms
+   * - ``cfg_mode``
+     - sampled behind the enable mux alone, and compared with the old mode one
+       cycle later
+   * - ``lg_ob_raddr`` to ``lg_ob_rdata``
+     - address decoded to a one-hot select at the pins, kept as a net, AND-OR
+       read
+   * - ``lg_ob_wptr_gray``, ``lg_ib_rptr_gray``, ``lg_port_ready``,
+       ``sts_late``, ``sts_lost``
+     - launch flops hold the inverted value, so the scan flop's QN output
+       drives the pin, and the three flags have their own launch flops

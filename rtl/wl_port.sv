@@ -95,12 +95,14 @@ module wl_port
   // Take the mode and run the buffer handshake
 
   logic running;
+  logic sync_clear;
   logic pointer_clear;
   logic outbound_zero;
   logic inbound_zero;
   logic record_mode;
   logic record_on;
   logic replay_on;
+  logic replay_previous;
   logic stage_clear;
   logic record_drained;
   logic release_late;
@@ -116,12 +118,14 @@ module wl_port
     .record_drained (record_drained),
     .late           (release_late),
     .lost           (lost),
-    .port_ready     (lg_port_ready),
+    .ready_pin      (lg_port_ready),
     .running        (running),
+    .sync_clear     (sync_clear),
     .pointer_clear  (pointer_clear),
     .record_mode    (record_mode),
     .record_on      (record_on),
     .replay_on      (replay_on),
+    .replay_previous (replay_previous),
     .stage_clear    (stage_clear),
     .sts_late       (sts_late),
     .sts_lost       (sts_lost)
@@ -167,15 +171,27 @@ module wl_port
   );
 
   // Share the staging entries between the record queues and the replay buffer
+  // In replay the unpacker never writes a full queue, so no pop of the
+  // release unit needs to free a slot for a write. This keeps ev_start off the
+  // entry write enables, and the pops that wait for it reach the queues as
+  // late pops, which they register both ways. The data selects fan out
+  // to every entry, so they take replay_on of the previous cycle from its
+  // flop. Neither source writes while the two flags differ: the unpacker
+  // writes three cycles after replay begins at the earliest, and capture
+  // writes only after replay_previous has fallen.
   logic [CHANNELS-1:0]                       stage_write;
   logic [STAMP_BITS-1:0]                     stage_write_stamp;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0]     stage_write_payload;
   logic [AUX_BITS-1:0]                       stage_write_aux;
   logic [CHANNELS-1:0]                       stage_pop;
+  logic [CHANNELS-1:0]                       stage_pop_late;
+  logic [CHANNELS-1:0]                       stage_pop_frees;
   logic [CHANNELS-1:0]                       head_valid;
   logic [CHANNELS-1:0][STAMP_BITS-1:0]       head_stamp;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0]     head_payload;
   logic [CHANNELS-1:0][AUX_BITS-1:0]         head_aux;
+  logic [CHANNELS-1:0]                       kept_valid;
+  logic [CHANNELS-1:0][AUX_BITS-1:0]         kept_aux;
   logic [CHANNELS-1:0]                       next_successor;
   logic [CHANNELS-1:0][STAGE_COUNT_BITS-1:0] occupancy;
   logic                                      stage_empty;
@@ -183,6 +199,7 @@ module wl_port
 
   logic [CHANNELS-1:0]                       encode_pop;
   logic [CHANNELS-1:0]                       release_pop;
+  logic [CHANNELS-1:0]                       release_pop_on_start;
   logic                                      entry_write;
   logic [STAMP_BITS-1:0]                     entry_stamp;
   logic [PAYLOAD_BITS-1:0]                   entry_payload;
@@ -192,17 +209,24 @@ module wl_port
   always_comb begin
     if (replay_on) begin
       stage_write = entry_bank;
+      stage_pop = release_pop;
+      stage_pop_late = release_pop_on_start;
+      stage_pop_frees = '0;
+    end else begin
+      stage_write = capture_write;
+      stage_pop = encode_pop;
+      stage_pop_late = '0;
+      stage_pop_frees = encode_pop;
+    end
+    if (replay_previous) begin
       stage_write_stamp = entry_stamp;
       stage_write_aux = entry_aux;
-      stage_pop = release_pop;
       for (int b = 0; b < CHANNELS; b++) begin
         stage_write_payload[b] = entry_payload;
       end
     end else begin
-      stage_write = capture_write;
       stage_write_stamp = count;
       stage_write_aux = AUX_BITS'(tag);
-      stage_pop = encode_pop;
       stage_write_payload = capture_payload;
     end
   end
@@ -216,10 +240,15 @@ module wl_port
     .write_payload  (stage_write_payload),
     .write_aux      (stage_write_aux),
     .pop            (stage_pop),
+    .pop_late       (stage_pop_late),
+    .late_select    (ev_start),
+    .pop_frees      (stage_pop_frees),
     .head_valid     (head_valid),
     .head_stamp     (head_stamp),
     .head_payload   (head_payload),
     .head_aux       (head_aux),
+    .kept_valid     (kept_valid),
+    .kept_aux       (kept_aux),
     .next_successor (next_successor),
     .occupancy      (occupancy),
     .empty          (stage_empty),
@@ -239,10 +268,10 @@ module wl_port
     .scan_en             (scan_en),
     .record_on           (record_on),
     .port_id             (cfg_port_id),
-    .head_valid          (head_valid & {CHANNELS{!replay_on}}),
+    .head_valid          (kept_valid & {CHANNELS{!replay_on}}),
     .head_stamp          (head_stamp),
     .head_payload        (head_payload),
-    .head_aux            (head_aux),
+    .head_aux            (kept_aux),
     .pop                 (encode_pop),
     .tag                 (tag),
     .count               (count),
@@ -276,6 +305,7 @@ module wl_port
   wl_port_obuf u_obuf (
     .clk_port            (clk_port),
     .running             (running),
+    .sync_clear          (sync_clear),
     .pointer_clear       (pointer_clear),
     .pointer_zero        (outbound_zero),
     .scan_en             (scan_en),
@@ -301,7 +331,7 @@ module wl_port
 
   wl_port_ibuf u_ibuf (
     .clk_port            (clk_port),
-    .running             (running),
+    .sync_clear          (sync_clear),
     .pointer_clear       (pointer_clear),
     .pointer_zero        (inbound_zero),
     .replay              (replay_on),
@@ -330,6 +360,7 @@ module wl_port
   wl_port_unpack u_unpack (
     .clk           (clk_port),
     .clear         (!replay_on),
+    .scan_en       (scan_en),
     .word_valid    (inbound_valid),
     .word          (inbound_word),
     .word_pop      (inbound_pop),
@@ -346,11 +377,13 @@ module wl_port
     .clear          (!replay_on),
     .scan_en        (scan_en),
     .ev_start       (ev_start),
+    .head_valid     (head_valid),
     .head_stamp     (head_stamp),
     .head_payload   (head_payload),
     .head_aux       (head_aux),
     .next_successor (next_successor),
     .pop            (release_pop),
+    .pop_on_start   (release_pop_on_start),
     .entry_write    (entry_write),
     .entry_stamp    (entry_stamp),
     .entry_bank     (entry_bank),

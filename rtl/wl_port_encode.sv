@@ -50,10 +50,21 @@ module wl_port_encode
     return difference[TAG_BITS-1];
   endfunction
 
+  // Find the smallest delta field that holds a delta
+  function automatic logic [1:0] delta_size_of(input logic [31:8] delta);
+    if (delta[31:16] != 16'd0) begin
+      return DELTA_32;
+    end else if (delta[15:8] != 8'd0) begin
+      return DELTA_16;
+    end
+    return DELTA_8;
+  endfunction
+
   // Format one record into header, delta and payload bytes
   function automatic record_t format_record(
     input logic [3:0]              kind,
     input logic                    has_delta,
+    input logic [1:0]              delta_field,
     input logic [31:0]             delta,
     input logic [1:0]              payload_size,
     input logic [PAYLOAD_BITS-1:0] payload
@@ -62,19 +73,13 @@ module wl_port_encode
     logic [1:0] delta_size;
     logic [2:0] delta_length;
     logic [3:0] payload_length;
-    if (!has_delta) begin
-      delta_size = DELTA_NONE;
-      delta_length = 3'd0;
-    end else if (delta[31:16] != 16'd0) begin
-      delta_size = DELTA_32;
-      delta_length = 3'd4;
-    end else if (delta[15:8] != 8'd0) begin
-      delta_size = DELTA_16;
-      delta_length = 3'd2;
-    end else begin
-      delta_size = DELTA_8;
-      delta_length = 3'd1;
-    end
+    delta_size = has_delta ? delta_field : DELTA_NONE;
+    case (delta_size)
+      DELTA_32: delta_length = 3'd4;
+      DELTA_16: delta_length = 3'd2;
+      DELTA_8: delta_length = 3'd1;
+      default: delta_length = 3'd0;
+    endcase
     case (payload_size)
       PAYLOAD_64: payload_length = 4'd8;
       PAYLOAD_32: payload_length = 4'd4;
@@ -265,7 +270,7 @@ module wl_port_encode
 
   logic                     pick_valid;
   logic                     pick_sync;
-  logic                     pick_sync_first;
+  logic                     pick_first_sync;
   logic [3:0]               pick_kind;
   logic                     pick_has_delta;
   logic [1:0]               pick_payload_size;
@@ -296,8 +301,9 @@ module wl_port_encode
     end
   end
 
+  // Decide the order of the pair here, where its terms are at hand
   always_ff @(posedge pick_clk) begin
-    pick_sync_first <= sync_first;
+    pick_first_sync <= sync_go & (sync_first | !(|win));
     pick_kind <= select_kind;
     pick_has_delta <= select_has_delta;
     pick_payload_size <= select_payload_size;
@@ -308,57 +314,150 @@ module wl_port_encode
     pick_timebase_valid <= sync_value_valid[sync_read];
   end
 
-  // Form the deltas and record bytes
+  // Form the deltas of both orders of the pair
+  // The four differences start from registers, and the order only selects
+  // among them, written as AND-OR so that synthesis keeps the subtractions
+  // apart.
 
   logic [31:0] previous_stamp;
   logic        first_is_sync;
   logic        second_present;
   logic [31:0] first_stamp;
   logic [31:0] second_stamp;
-  logic [31:0] first_delta;
-  logic [31:0] second_delta;
-  logic [3:0]  sync_kind;
-  record_t     event_record;
-  record_t     sync_record;
-  record_t     first_record;
-  record_t     second_record;
+  logic [31:0] event_after_previous;
+  logic [31:0] event_after_sync;
+  logic [31:0] sync_after_previous;
+  logic [31:0] sync_after_event;
+  logic [31:0] event_delta;
+  logic [31:0] sync_delta;
 
-  assign first_is_sync = pick_sync & (pick_sync_first | !pick_valid);
+  assign first_is_sync = pick_first_sync;
   assign second_present = pick_sync & pick_valid;
   assign first_stamp = first_is_sync ? pick_sync_stamp : pick_stamp;
   assign second_stamp = first_is_sync ? pick_stamp : pick_sync_stamp;
-  assign first_delta = first_stamp - previous_stamp;
-  assign second_delta = second_stamp - first_stamp;
-  assign sync_kind = pick_timebase_valid ? KIND_SYNC : KIND_SYNC_INVALID;
 
-  always_comb begin
-    event_record = format_record(pick_kind, pick_has_delta, first_is_sync ? second_delta : first_delta,
-                                 pick_payload_size, pick_payload);
-    sync_record = format_record(sync_kind, 1'b1, first_is_sync ? first_delta : second_delta,
-                                PAYLOAD_64, pick_timebase);
-    first_record = first_is_sync ? sync_record : event_record;
-    second_record = '0;
-    if (second_present) begin
-      second_record = first_is_sync ? event_record : sync_record;
+  assign event_after_previous = pick_stamp - previous_stamp;
+  assign event_after_sync = pick_stamp - pick_sync_stamp;
+  assign sync_after_previous = pick_sync_stamp - previous_stamp;
+  assign sync_after_event = pick_sync_stamp - pick_stamp;
+  assign event_delta = ({32{first_is_sync}} & event_after_sync) |
+                       ({32{!first_is_sync}} & event_after_previous);
+  assign sync_delta = ({32{first_is_sync}} & sync_after_previous) |
+                      ({32{!first_is_sync}} & sync_after_event);
+
+  // Register the deltas ahead of the record format
+  // The subtraction and the byte layout do not fit one port cycle together,
+  // so the deltas take a stage of their own.
+
+  logic                     delta_valid;
+  logic                     delta_event;
+  logic                     delta_sync;
+  logic                     delta_first_is_sync;
+  logic [3:0]               delta_kind;
+  logic                     delta_has_delta;
+  logic [1:0]               delta_payload_size;
+  logic [PAYLOAD_BITS-1:0]  delta_payload;
+  logic [31:0]              delta_event_value;
+  logic [31:0]              delta_sync_value;
+  logic [1:0]               delta_event_size;
+  logic [1:0]               delta_sync_size;
+  logic [TIMEBASE_BITS-1:0] delta_timebase;
+  logic                     delta_timebase_valid;
+  logic                     delta_clk;
+  logic                     delta_load;
+
+  assign delta_load = advance & (pick_valid | pick_sync);
+
+  wl_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (delta_load),
+    .test_enable (scan_en),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      delta_valid <= 1'b0;
+    end else if (advance) begin
+      delta_valid <= pick_valid | pick_sync;
     end
   end
 
+  always_ff @(posedge delta_clk) begin
+    delta_event <= pick_valid;
+    delta_sync <= pick_sync;
+    delta_first_is_sync <= first_is_sync;
+    delta_kind <= pick_kind;
+    delta_has_delta <= pick_has_delta;
+    delta_payload_size <= pick_payload_size;
+    delta_payload <= pick_payload;
+    delta_event_value <= event_delta;
+    delta_sync_value <= sync_delta;
+    delta_event_size <= delta_size_of(event_delta[31:8]);
+    delta_sync_size <= delta_size_of(sync_delta[31:8]);
+    delta_timebase <= pick_timebase;
+    delta_timebase_valid <= pick_timebase_valid;
+  end
+
   // Keep the stream's last stamp, the base stamp or zero after a start record
-  always_ff @(posedge clk) begin
+  // The register has its own gated clock, which also runs for the clear, so
+  // the stall reaches one clock enable instead of every bit.
+  logic previous_clk;
+
+  wl_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (delta_load | clear),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     if (clear) begin
       previous_stamp <= '0;
-    end else if (advance && (pick_valid || pick_sync)) begin
+    end else begin
       previous_stamp <= second_present ? second_stamp : first_stamp;
     end
   end
 
-  logic    pack_valid;
-  record_t pack_first;
-  record_t pack_second;
-  logic    format_clk;
-  logic    format_load;
+  // Format the record bytes and place the second record behind the first
 
-  assign format_load = advance & (pick_valid | pick_sync);
+  localparam int PAIR_BYTES = 2 * RECORD_BYTES;
+  localparam int PAIR_BITS = 8 * PAIR_BYTES;
+
+  logic [3:0]           sync_kind;
+  record_t              event_record;
+  record_t              sync_record;
+  record_t              first_record;
+  record_t              second_record;
+  logic [PAIR_BITS-1:0] pair_bytes;
+  logic [4:0]           pair_length;
+
+  assign sync_kind = delta_timebase_valid ? KIND_SYNC : KIND_SYNC_INVALID;
+
+  always_comb begin
+    event_record = format_record(delta_kind, delta_has_delta, delta_event_size, delta_event_value,
+                                 delta_payload_size, delta_payload);
+    sync_record = format_record(sync_kind, 1'b1, delta_sync_size, delta_sync_value, PAYLOAD_64,
+                                delta_timebase);
+    first_record = delta_first_is_sync ? sync_record : event_record;
+    second_record = '0;
+    if (delta_event && delta_sync) begin
+      second_record = delta_first_is_sync ? event_record : sync_record;
+    end
+    pair_bytes = PAIR_BITS'(first_record.bytes) |
+                 (PAIR_BITS'(second_record.bytes) << (8 * int'(first_record.length)));
+    pair_length = 5'(first_record.length) + 5'(second_record.length);
+  end
+
+  logic                 pack_valid;
+  logic [PAIR_BITS-1:0] pack_bytes;
+  logic [3:0]           pack_first_length;
+  logic [4:0]           pack_length;
+  logic                 pack_second;
+  logic                 format_clk;
+  logic                 format_load;
+
+  assign format_load = advance & delta_valid;
 
   wl_clock_gate u_format_gate (
     .clk         (clk),
@@ -371,32 +470,38 @@ module wl_port_encode
     if (clear) begin
       pack_valid <= 1'b0;
     end else if (advance) begin
-      pack_valid <= pick_valid | pick_sync;
+      pack_valid <= delta_valid;
     end
   end
 
   always_ff @(posedge format_clk) begin
-    pack_first <= first_record;
-    pack_second <= second_record;
+    pack_bytes <= pair_bytes;
+    pack_first_length <= first_record.length;
+    pack_length <= pair_length;
+    pack_second <= delta_event & delta_sync;
   end
 
   // Pack the record bytes
 
-  logic [PACK_BITS-1:0] pack;
-  logic [5:0]           fill;
-  logic [2:0][3:0]      first_offset;
-  logic [3:0]           idle;
-  logic                 emit;
-  logic [5:0]           base_position;
-  logic [5:0]           second_position;
-  logic [6:0]           need;
-  logic                 pack_accept;
-  logic                 drained;
-  logic                 pad;
-  logic [PACK_BITS-1:0] pack_shifted;
-  logic [PACK_BITS-1:0] pack_next;
-  logic [5:0]           fill_next;
-  logic [2:0][3:0]      offset_next;
+  localparam int MERGE_BITS = PACK_BITS + WORD_STREAM_BITS;
+
+  logic [PACK_BITS-1:0]  pack;
+  logic [5:0]            fill;
+  logic [2:0][3:0]       first_offset;
+  logic [3:0]            idle;
+  logic                  emit;
+  logic [6:0]            fill_sum;
+  logic                  pack_accept;
+  logic [5:0]            base_position;
+  logic [5:0]            second_start;
+  logic                  drained;
+  logic                  pad;
+  logic [MERGE_BITS-1:0] placed;
+  logic [MERGE_BITS-1:0] merged;
+  logic [PACK_BITS-1:0]  pack_next;
+  logic [5:0]            fill_next;
+  logic [3:0][3:0]       offset_placed;
+  logic [2:0][3:0]       offset_next;
 
   // Find the word and header offset of a byte position
   function automatic logic [1:0] word_index(input logic [5:0] position);
@@ -404,51 +509,62 @@ module wl_port_encode
       return 2'd0;
     end else if (position < 6'd30) begin
       return 2'd1;
+    end else if (position < 6'd45) begin
+      return 2'd2;
     end
-    return 2'd2;
+    return 2'd3;
   endfunction
 
   function automatic logic [3:0] word_offset(input logic [5:0] position);
     return position[3:0] - 4'(15 * int'(word_index(position))) + 4'd1;
   endfunction
 
+  // Accept the pair when it fits behind the bytes left after this cycle's word
+  // The sum starts from registers, so the stall reaches the pick early.
   assign emit = (fill >= 6'(STREAM_BYTES)) & word_space;
-  assign base_position = emit ? fill - 6'(STREAM_BYTES) : fill;
-  assign second_position = base_position + 6'(pack_first.length);
-  assign need = 7'(base_position) + 7'(pack_first.length) + 7'(pack_second.length);
-  assign pack_accept = pack_valid & (need <= 7'(PACK_BYTES));
+  assign fill_sum = 7'(fill) + 7'(pack_length);
+  assign pack_accept = pack_valid & ((emit & (fill_sum <= 7'(PACK_BYTES + STREAM_BYTES))) |
+                                     (!emit & (fill_sum <= 7'(PACK_BYTES))));
   assign advance = !pack_valid | pack_accept;
 
-  assign drained = !(|source_valid) & !(|sync_valid) & !pick_valid & !pick_sync & !pack_valid;
+  assign base_position = emit ? fill - 6'(STREAM_BYTES) : fill;
+  assign second_start = fill + 6'(pack_first_length);
+
+  assign drained = !(|source_valid) & !(|sync_valid) & !pick_valid & !pick_sync & !delta_valid & !pack_valid;
   assign pad = !pack_valid & (fill != 6'd0) & (fill < 6'(STREAM_BYTES)) &
                ((idle >= 4'(PAD_IDLE_CYCLES - 1)) | (!record_on & drained));
 
+  // Place new bytes at the fill, then drop the emitted word
+  // Shifting by the fill register keeps the late emit and accept to the last
+  // selects.
   always_comb begin
-    pack_shifted = emit ? (pack >> WORD_STREAM_BITS) : pack;
-    offset_next = first_offset;
-    if (emit) begin
-      offset_next = {4'd0, first_offset[2], first_offset[1]};
-    end
-    pack_next = pack_shifted;
+    placed = ({MERGE_BITS{pack_accept}} & (MERGE_BITS'(pack_bytes) << (8 * int'(fill)))) |
+             ({MERGE_BITS{pad}} & (MERGE_BITS'(PAD_RECORD) << (8 * int'(fill))));
+    merged = MERGE_BITS'(pack) | placed;
+    pack_next = emit ? PACK_BITS'(merged >> WORD_STREAM_BITS) : PACK_BITS'(merged);
+  end
+
+  // Note the first record start of each word before the word shift
+  // Both starts are then counted from the fill register. The second one can
+  // reach a fourth word, which the shift brings into the packer.
+  always_comb begin
     fill_next = base_position;
+    offset_placed = {4'd0, first_offset};
     if (pack_accept) begin
-      pack_next = pack_shifted |
-                  (PACK_BITS'(pack_first.bytes) << (8 * int'(base_position))) |
-                  (PACK_BITS'(pack_second.bytes) << (8 * int'(second_position)));
-      fill_next = need[5:0];
-      if (offset_next[word_index(base_position)] == 4'd0) begin
-        offset_next[word_index(base_position)] = word_offset(base_position);
+      fill_next = base_position + 6'(pack_length);
+      if (offset_placed[word_index(fill)] == 4'd0) begin
+        offset_placed[word_index(fill)] = word_offset(fill);
       end
-      if (pack_second.length != 4'd0 && offset_next[word_index(second_position)] == 4'd0) begin
-        offset_next[word_index(second_position)] = word_offset(second_position);
+      if (pack_second && offset_placed[word_index(second_start)] == 4'd0) begin
+        offset_placed[word_index(second_start)] = word_offset(second_start);
       end
     end else if (pad) begin
-      pack_next = pack | (PACK_BITS'(PAD_RECORD) << (8 * int'(fill)));
       fill_next = 6'(STREAM_BYTES);
-      if (offset_next[0] == 4'd0) begin
-        offset_next[0] = fill[3:0] + 4'd1;
+      if (offset_placed[0] == 4'd0) begin
+        offset_placed[0] = fill[3:0] + 4'd1;
       end
     end
+    offset_next = emit ? offset_placed[3:1] : offset_placed[2:0];
   end
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@ module wl_port_ibuf
   import wl_pkg::*;
 (
   input  logic                     clk_port,
-  input  logic                     running,
+  input  logic                     sync_clear,
   input  logic                     pointer_clear,
   output logic                     pointer_zero,
   input  logic                     replay,
@@ -33,6 +33,7 @@ module wl_port_ibuf
   logic [BUF_PTR_BITS-1:0]             write_pointer;
   logic [BUF_PTR_BITS-1:0]             read_pointer;
   logic [BUF_PTR_BITS-1:0]             read_pointer_next;
+  logic [BUF_PTR_BITS-1:0]             read_gray_n;
   logic [BUF_PTR_BITS-1:0]             stage_write_pointer;
   logic [BUF_PTR_BITS-1:0]             stage_read_pointer;
   logic                                available;
@@ -63,7 +64,7 @@ module wl_port_ibuf
     .WIDTH (BUF_PTR_BITS)
   ) u_write_pointer_sync (
     .clk   (clk_port),
-    .clear (!running),
+    .clear (sync_clear),
     .d     (lg_ib_wptr_gray),
     .q     (write_gray)
   );
@@ -81,27 +82,45 @@ module wl_port_ibuf
   assign move = replay & available & !stage_full;
   assign read_pointer_next = read_pointer + BUF_PTR_BITS'(move);
 
+  // Hold the Gray launch register inverted, so that the scan flop's QN output
+  // drives the pin without an inverter
   always_ff @(posedge clk_port) begin
     if (pointer_clear) begin
       read_pointer <= '0;
-      lg_ib_rptr_gray <= '0;
+      read_gray_n <= '1;
     end else begin
       read_pointer <= read_pointer_next;
-      lg_ib_rptr_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      read_gray_n <= ~(read_pointer_next ^ (read_pointer_next >> 1));
     end
   end
 
+  assign lg_ib_rptr_gray = ~read_gray_n;
+
   assign pointer_zero = read_pointer == '0;
+
+  // Register the stage read pointer with and without the pop
+  // The pop comes late from the unpacker's step, so it only picks one of the
+  // two in the next cycle.
+  logic [BUF_PTR_BITS-1:0] stage_read_kept;
+  logic [BUF_PTR_BITS-1:0] stage_read_following;
+  logic                    stage_popped;
 
   always_ff @(posedge clk_port) begin
     if (!replay) begin
       stage_write_pointer <= '0;
-      stage_read_pointer <= '0;
+      stage_read_kept <= '0;
+      stage_read_following <= '0;
+      stage_popped <= 1'b0;
     end else begin
       stage_write_pointer <= stage_write_pointer + BUF_PTR_BITS'(move);
-      stage_read_pointer <= stage_read_pointer + BUF_PTR_BITS'(word_pop);
+      stage_read_kept <= stage_read_pointer;
+      stage_read_following <= stage_read_pointer + BUF_PTR_BITS'(1);
+      stage_popped <= word_pop;
     end
   end
+
+  assign stage_read_pointer = ({BUF_PTR_BITS{stage_popped}} & stage_read_following) |
+                              ({BUF_PTR_BITS{!stage_popped}} & stage_read_kept);
 
   assign stage_write = move;
   assign stage_write_address = stage_write_pointer[BUF_ADDR_BITS-1:0];

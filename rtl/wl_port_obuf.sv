@@ -4,6 +4,7 @@ module wl_port_obuf
 (
   input  logic                     clk_port,
   input  logic                     running,
+  input  logic                     sync_clear,
   input  logic                     pointer_clear,
   output logic                     pointer_zero,
   input  logic                     scan_en,
@@ -34,6 +35,7 @@ module wl_port_obuf
   logic [BUF_DEPTH-1:0][WORD_BITS-1:0] storage;
   logic [BUF_PTR_BITS-1:0]             write_pointer;
   logic [BUF_PTR_BITS-1:0]             write_pointer_next;
+  logic [BUF_PTR_BITS-1:0]             write_gray_n;
   logic                                push;
   logic [BUF_PTR_BITS-1:0]             read_gray;
   logic [BUF_PTR_BITS-1:0]             read_pointer;
@@ -46,7 +48,7 @@ module wl_port_obuf
     .WIDTH (BUF_PTR_BITS)
   ) u_read_pointer_sync (
     .clk   (clk_port),
-    .clear (!running),
+    .clear (sync_clear),
     .d     (lg_ob_rptr_gray),
     .q     (read_gray)
   );
@@ -59,21 +61,25 @@ module wl_port_obuf
   end
 
   // Advance the write pointer and its Gray launch register
-  // A word offered in the cycle the port stops running is not written.
+  // A word offered in the cycle the port stops running is not written. The
+  // launch register is held inverted, so that the QN output of its scan flop
+  // drives the pin without an inverter inside the 150 ps bound.
   assign push = word_write & running;
   assign write_pointer_next = write_pointer + BUF_PTR_BITS'(push);
 
   always_ff @(posedge clk_port) begin
     if (pointer_clear) begin
       write_pointer <= '0;
-      lg_ob_wptr_gray <= '0;
+      write_gray_n <= '1;
       word_space <= 1'b1;
     end else begin
       write_pointer <= write_pointer_next;
-      lg_ob_wptr_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray_n <= ~(write_pointer_next ^ (write_pointer_next >> 1));
       word_space <= (write_pointer_next - read_pointer) != BUF_PTR_BITS'(BUF_DEPTH);
     end
   end
+
+  assign lg_ob_wptr_gray = ~write_gray_n;
 
   assign pointer_zero = write_pointer == '0;
   assign pending = write_pointer - read_pointer;
@@ -105,7 +111,23 @@ module wl_port_obuf
   assign stage_read_data = storage[stage_read_address];
 
   // Load the log-side read register
-  logic read_clk;
+  // The address arrives late in the log cycle, so it is decoded at the pins
+  // and only selects the AND-OR read of the storage. The keep attribute holds
+  // the decoded select as its own net, which synthesis would otherwise fold
+  // into the read gates, so that every address bit fans out to all of them.
+  logic                 read_clk;
+  (* keep *)
+  logic [BUF_DEPTH-1:0] read_select;
+  logic [WORD_BITS-1:0] read_word;
+
+  assign read_select = BUF_DEPTH'(1) << lg_ob_raddr;
+
+  always_comb begin
+    read_word = '0;
+    for (int e = 0; e < BUF_DEPTH; e++) begin
+      read_word = read_word | ({WORD_BITS{read_select[e]}} & storage[e]);
+    end
+  end
 
   wl_clock_gate u_read_gate (
     .clk         (clk_log),
@@ -115,7 +137,7 @@ module wl_port_obuf
   );
 
   always_ff @(posedge read_clk) begin
-    lg_ob_rdata <= storage[lg_ob_raddr];
+    lg_ob_rdata <= read_word;
   end
 
 endmodule

@@ -8,11 +8,13 @@ module wl_port_release
   input  logic                                  scan_en,
   input  logic                                  ev_start,
 
+  input  logic [CHANNELS-1:0]                   head_valid,
   input  logic [CHANNELS-1:0][STAMP_BITS-1:0]   head_stamp,
   input  logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] head_payload,
   input  logic [CHANNELS-1:0][AUX_BITS-1:0]     head_aux,
   input  logic [CHANNELS-1:0]                   next_successor,
   output logic [CHANNELS-1:0]                   pop,
+  output logic [CHANNELS-1:0]                   pop_on_start,
 
   input  logic                                  entry_write,
   input  logic [STAMP_BITS-1:0]                 entry_stamp,
@@ -34,85 +36,110 @@ module wl_port_release
 
   state_t                       state;
   logic                         start_early;
-  logic [2:0]                   head_bank;
+  logic [CHANNELS-1:0]          head_select;
   logic [2:0]                   write_bank;
   logic [REPLAY_COUNT_BITS-1:0] total;
+  logic                         start_seen;
+  logic [CHANNELS-1:0]          head_held;
+  logic [CHANNELS-1:0]          head_started;
+  logic [REPLAY_COUNT_BITS-1:0] total_held;
+  logic [REPLAY_COUNT_BITS-1:0] total_started;
   logic                         due;
   logic                         late_head;
   logic [STAMP_BITS-1:0]        next_target;
 
-  // Rotate the queue heads into stream order
+  // Read the head of the stream
+  // The head bank is held one-hot, so every pick is an AND-OR select. The
+  // queues hold the stream round-robin from the head bank, so the stream has
+  // a head exactly when the head bank's queue is not empty.
 
-  logic [CHANNELS:0]     position_valid;
-  logic [CHANNELS-1:0]   position_marker;
-  logic [CHANNELS-1:0]   position_same;
-  logic [CHANNELS-1:0]   position_successor;
   logic [STAMP_BITS-1:0] stamp;
+  logic                  head_present;
+  logic                  head_marker;
+  logic                  head_base;
+  logic                  head_no_origin;
+  logic                  behind_successor;
+  logic                  beyond_valid;
 
-  for (genvar k = 0; k <= CHANNELS; k++) begin : g_valid
-    assign position_valid[k] = total > REPLAY_COUNT_BITS'(k);
+  always_comb begin
+    stamp = '0;
+    head_present = 1'b0;
+    head_marker = 1'b0;
+    head_base = 1'b0;
+    head_no_origin = 1'b0;
+    behind_successor = 1'b0;
+    for (int h = 0; h < CHANNELS; h++) begin
+      stamp = stamp | ({STAMP_BITS{head_select[h]}} & head_stamp[h]);
+      head_present = head_present | (head_select[h] & head_valid[h]);
+      head_marker = head_marker | (head_select[h] & head_aux[h][AUX_START]);
+      head_base = head_base | (head_select[h] & (head_aux[h][2:0] == KIND_BASE[2:0]));
+      head_no_origin = head_no_origin | (head_select[h] & head_payload[h][PAYLOAD_BITS-1]);
+      behind_successor = behind_successor | (head_select[h] & next_successor[h]);
+    end
   end
 
-  for (genvar k = 0; k < CHANNELS; k++) begin : g_position
-    logic [AUX_BITS-1:0] aux;
-
-    assign aux = head_aux[3'(head_bank + 3'(k))];
-    assign position_marker[k] = aux[AUX_START];
-    assign position_same[k] = aux[AUX_SAME];
-    assign position_successor[k] = aux[AUX_SUCCESSOR];
-  end
-
-  assign stamp = head_stamp[head_bank];
+  assign beyond_valid = total > REPLAY_COUNT_BITS'(CHANNELS);
 
   // Pop a base or start marker at the head
   logic marker_pop;
-  logic head_base;
-  logic head_no_origin;
   logic align;
   logic unalign;
 
-  assign marker_pop = position_valid[0] & position_marker[0];
-  assign head_base = head_aux[head_bank][2:0] == KIND_BASE[2:0];
-  assign head_no_origin = head_payload[head_bank][PAYLOAD_BITS-1];
+  assign marker_pop = head_present & head_marker;
 
   // Align at a start record, or at a base record with an origin while free
   assign align = marker_pop & (!head_base | ((state == FREE) & !head_no_origin));
   assign unalign = marker_pop & head_base & head_no_origin;
 
-  // Find the head group of equal stamps, which never crosses a marker
-  logic                head_go;
-  logic [CHANNELS-1:0] group;
-  logic                release_enable;
+  // Let the head group go in the free state, when due, or when late
+  logic head_go;
+  (* keep *)
+  logic release_enable;
 
   always_comb begin
-    logic run;
     case (state)
       FREE: head_go = 1'b1;
       TIMED: head_go = due | late_head | start_early;
       WAIT: head_go = due;
       default: head_go = 1'b0;
     endcase
-    run = position_valid[0] & !position_marker[0] & head_go;
-    group[0] = run;
-    for (int k = 1; k < CHANNELS; k++) begin
-      run = run & position_valid[k] & position_same[k] & !position_marker[k];
-      group[k] = run;
-    end
   end
 
   // Let ev_start only enable the release that waits for it
+  // ev_start arrives late in the cycle, so below it only selects between
+  // results prepared without it. The keep attribute holds this net, so that
+  // synthesis cannot move ev_start deeper into the cones behind it.
   assign release_enable = (state != WAIT) | ev_start;
 
-  // Map the group back to queues and each queue head to its channel
+  // Find the head group of equal stamps, which never crosses a marker
+  // The group is formed in bank order, as the run from every possible head
+  // bank, so that each bank's flag is a flat AND-OR and no rotation lies on
+  // the payload path.
+  logic [CHANNELS-1:0]                   bank_starts;
+  logic [CHANNELS-1:0]                   bank_continues;
   logic [CHANNELS-1:0]                   bank_group;
   logic [CHANNELS-1:0]                   channel_release;
   logic [CHANNELS-1:0][PAYLOAD_BITS-1:0] channel_payload;
 
-  logic [CHANNELS-1:0][2:0]              bank_channel;
-
-  for (genvar b = 0; b < CHANNELS; b++) begin : g_bank
-    assign bank_group[b] = group[3'(3'(b) - head_bank)];
-    assign bank_channel[b] = head_aux[b][2:0];
+  always_comb begin
+    for (int b = 0; b < CHANNELS; b++) begin
+      bank_starts[b] = head_valid[b] & !head_aux[b][AUX_START];
+      bank_continues[b] = head_valid[b] & head_aux[b][AUX_SAME] & !head_aux[b][AUX_START];
+    end
+    for (int b = 0; b < CHANNELS; b++) begin
+      bank_group[b] = 1'b0;
+      for (int h = 0; h < CHANNELS; h++) begin
+        logic run;
+        run = head_select[h] & bank_starts[h];
+        for (int k = 1; k < CHANNELS; k++) begin
+          if (k <= ((b - h) & (CHANNELS - 1))) begin
+            run = run & bank_continues[(h + k) % CHANNELS];
+          end
+        end
+        bank_group[b] = bank_group[b] | run;
+      end
+      bank_group[b] = bank_group[b] & head_go;
+    end
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -122,7 +149,7 @@ module wl_port_release
     always_comb begin
       payload = '0;
       for (int b = 0; b < CHANNELS; b++) begin
-        select[b] = bank_group[b] & (bank_channel[b] == 3'(c));
+        select[b] = bank_group[b] & (head_aux[b][2:0] == 3'(c));
         payload = payload | ({PAYLOAD_BITS{select[b]}} & head_payload[b]);
       end
     end
@@ -131,23 +158,46 @@ module wl_port_release
     assign channel_payload[c] = payload;
   end
 
-  logic       taken;
-  logic [3:0] group_size;
-  logic [3:0] step;
+  // Size the group from its last bank, one-hot
+  // The bank behind the last one then holds the next head.
+  logic                group_first;
+  logic [CHANNELS-1:0] bank_last;
+  logic [CHANNELS-1:0] group_end;
+  logic                next_successor_flag;
+  logic                next_valid;
 
-  always_comb begin
-    group_size = '0;
-    for (int k = 0; k < CHANNELS; k++) begin
-      group_size = group_size + 4'(group[k]);
-    end
-  end
-
-  assign taken = release_enable & group[0];
-  assign step = marker_pop ? 4'd1 : (taken ? group_size : 4'd0);
+  assign group_first = head_present & !head_marker & head_go;
 
   always_comb begin
     for (int b = 0; b < CHANNELS; b++) begin
-      pop[b] = (bank_group[b] & release_enable) | (marker_pop & (head_bank == 3'(b)));
+      bank_last[b] = bank_group[b] & !bank_group[(b + 1) % CHANNELS];
+    end
+    for (int k = 0; k < CHANNELS - 1; k++) begin
+      group_end[k] = 1'b0;
+      for (int h = 0; h < CHANNELS; h++) begin
+        group_end[k] = group_end[k] | (head_select[h] & bank_last[(h + k) % CHANNELS]);
+      end
+    end
+    group_end[CHANNELS-1] = &bank_group;
+    next_successor_flag = 1'b0;
+    next_valid = 1'b0;
+    for (int b = 0; b < CHANNELS; b++) begin
+      next_successor_flag = next_successor_flag |
+                            (bank_last[(b + CHANNELS - 1) % CHANNELS] & head_aux[b][AUX_SUCCESSOR]);
+      next_valid = next_valid | (bank_last[(b + CHANNELS - 1) % CHANNELS] & head_valid[b]);
+    end
+    if (group_end[CHANNELS-1]) begin
+      next_successor_flag = behind_successor;
+      next_valid = beyond_valid;
+    end
+  end
+
+
+  // Pop markers and released groups, those that wait for ev_start apart
+  always_comb begin
+    for (int b = 0; b < CHANNELS; b++) begin
+      pop[b] = (bank_group[b] & (state != WAIT)) | (marker_pop & head_select[b]);
+      pop_on_start[b] = bank_group[b] & (state == WAIT);
     end
   end
 
@@ -162,64 +212,126 @@ module wl_port_release
     return !difference[STAMP_BITS-1] & (difference != '0);
   endfunction
 
-  logic match_head;
-  logic match_entry;
-  logic on_time;
-  logic next_successor_flag;
-  logic next_valid;
-  logic entry_next;
-  logic due_next;
-  logic late_next;
+  logic       head_at_target;
+  logic       entry_at_target;
+  logic       head_early;
+  logic       entry_early;
+  logic       head_at_two;
+  logic       entry_at_two;
+  logic       head_at_one;
+  logic       head_at_zero;
+  logic [1:0] due_choice;
+  logic       due_next;
+  logic       late_next;
 
+  assign head_at_target = stamp == next_target;
+  assign entry_at_target = entry_stamp == next_target;
+  assign head_early = stamp[STAMP_BITS-1:1] == '0;
+  assign entry_early = entry_stamp[STAMP_BITS-1:1] == '0;
+  assign head_at_two = stamp == STAMP_BITS'(2);
+  assign entry_at_two = entry_stamp == STAMP_BITS'(2);
+  assign head_at_one = stamp == STAMP_BITS'(1);
+  assign head_at_zero = stamp == '0;
+
+  // Work the due flag out for either value of ev_start
+  // The head is then due exactly when its stamp follows by one after an
+  // on-time group, and when its stamp or the written one matches otherwise.
   always_comb begin
-    if (ev_start) begin
-      match_head = stamp == STAMP_BITS'(2);
-      match_entry = entry_stamp == STAMP_BITS'(2);
-    end else if (state == WAIT) begin
-      match_head = stamp[STAMP_BITS-1:1] == '0;
-      match_entry = entry_stamp[STAMP_BITS-1:1] == '0;
-    end else begin
-      match_head = stamp == next_target;
-      match_entry = entry_stamp == next_target;
-    end
-  end
-
-  // Use the successor flag after an on-time group
-  // The next head is then due exactly when its stamp follows by one.
-  assign on_time = ((state == TIMED) & due & !start_early & !ev_start) | ((state == WAIT) & ev_start & (stamp == STAMP_BITS'(1)));
-
-  always_comb begin
-    next_successor_flag = next_successor[head_bank];
-    next_valid = position_valid[CHANNELS];
-    for (int k = 1; k < CHANNELS; k++) begin
-      if (group_size == 4'(k)) begin
-        next_successor_flag = position_successor[k];
-        next_valid = position_valid[k];
+    for (int started = 0; started < 2; started++) begin
+      logic                         match_head;
+      logic                         match_entry;
+      logic                         on_time;
+      logic                         taken_here;
+      logic [REPLAY_COUNT_BITS-1:0] step_here;
+      logic                         entry_next;
+      if (started == 1) begin
+        match_head = head_at_two;
+        match_entry = entry_at_two;
+      end else if (state == WAIT) begin
+        match_head = head_early;
+        match_entry = entry_early;
+      end else begin
+        match_head = head_at_target;
+        match_entry = entry_at_target;
+      end
+      on_time = (started == 1) ? ((state == WAIT) & head_at_one) :
+                                 ((state == TIMED) & due & !start_early);
+      taken_here = ((state != WAIT) | (started == 1)) & group_first;
+      step_here = '0;
+      for (int k = 0; k < CHANNELS; k++) begin
+        step_here = step_here | ({REPLAY_COUNT_BITS{group_end[k]}} & REPLAY_COUNT_BITS'(k + 1));
+      end
+      if (marker_pop) begin
+        step_here = REPLAY_COUNT_BITS'(1);
+      end else if (!taken_here) begin
+        step_here = '0;
+      end
+      entry_next = entry_write & (total == step_here);
+      if (marker_pop) begin
+        due_choice[started] = 1'b0;
+      end else if (!taken_here) begin
+        due_choice[started] = head_present ? match_head : (entry_next & match_entry);
+      end else begin
+        due_choice[started] = next_valid ? (next_successor_flag & on_time) : (entry_next & match_entry);
       end
     end
-    entry_next = entry_write & (total == REPLAY_COUNT_BITS'(step));
-    if (marker_pop) begin
-      due_next = 1'b0;
-    end else if (!taken) begin
-      due_next = position_valid[0] ? match_head : (entry_next & match_entry);
-    end else begin
-      due_next = next_valid ? (next_successor_flag & on_time) : (entry_next & match_entry);
+  end
+
+  assign due_next = (ev_start & due_choice[1]) | (!ev_start & due_choice[0]);
+
+  // Release a head that the count has passed in the next cycle
+  assign late_next = !ev_start & (state == TIMED) & !group_first & !marker_pop & head_present &
+                     passed(next_target, stamp);
+
+  // Advance the head bank and the count
+  // Both are worked out with and without a release at ev_start and registered
+  // side by side, and the registered ev_start picks one in the next cycle. In
+  // every state but the wait both results are equal, so it is only registered
+  // there. The step is one-hot, a
+  // marker or the group, and picks the new values from a table.
+
+  logic [1:0][CHANNELS-1:0]          head_select_next;
+  logic [1:0][REPLAY_COUNT_BITS-1:0] total_next;
+
+  always_comb begin
+    for (int started = 0; started < 2; started++) begin
+      logic [CHANNELS:0] step;
+      logic              enable_here;
+      enable_here = (state != WAIT) | (started == 1);
+      step[0] = !marker_pop & !(enable_here & group_first);
+      step[1] = marker_pop | (enable_here & group_end[0]);
+      for (int k = 2; k <= CHANNELS; k++) begin
+        step[k] = enable_here & group_end[k - 1];
+      end
+      head_select_next[started] = '0;
+      total_next[started] = '0;
+      for (int k = 0; k <= CHANNELS; k++) begin
+        head_select_next[started] = head_select_next[started] |
+            ({CHANNELS{step[k]}} & CHANNELS'({head_select, head_select} >> (CHANNELS - (k % CHANNELS))));
+        total_next[started] = total_next[started] |
+            ({REPLAY_COUNT_BITS{step[k]}} &
+             (total + REPLAY_COUNT_BITS'(entry_write) - REPLAY_COUNT_BITS'(k)));
+      end
     end
   end
 
-  // Release a head that the count has passed in the next cycle
-  assign late_next = (state == TIMED) & !ev_start & !taken & !marker_pop & position_valid[0] &
-                     passed(next_target, stamp);
+  always_ff @(posedge clk) begin
+    start_seen <= ev_start & (state == WAIT);
+  end
 
-  // Advance the release state
+  assign head_select = ({CHANNELS{start_seen}} & head_started) | ({CHANNELS{!start_seen}} & head_held);
+  assign total = ({REPLAY_COUNT_BITS{start_seen}} & total_started) |
+                 ({REPLAY_COUNT_BITS{!start_seen}} & total_held);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       state <= FREE;
       start_early <= 1'b0;
-      head_bank <= '0;
+      head_held <= CHANNELS'(1);
+      head_started <= CHANNELS'(1);
       write_bank <= '0;
-      total <= '0;
+      total_held <= '0;
+      total_started <= '0;
       due <= 1'b0;
       late_head <= 1'b0;
     end else begin
@@ -238,9 +350,11 @@ module wl_port_release
         start_early <= 1'b1;
       end
 
-      head_bank <= head_bank + step[2:0];
+      head_held <= head_select_next[0];
+      head_started <= head_select_next[1];
       write_bank <= write_bank + 3'(entry_write);
-      total <= total - REPLAY_COUNT_BITS'(step) + REPLAY_COUNT_BITS'(entry_write);
+      total_held <= total_next[0];
+      total_started <= total_next[1];
       due <= due_next;
       late_head <= late_next;
     end
@@ -255,8 +369,8 @@ module wl_port_release
     end
   end
 
-  assign late = taken & (((state == TIMED) & (late_head | start_early)) |
-                         ((state == WAIT) & (stamp == '0)));
+  assign late = group_first & ((state == TIMED) & (late_head | start_early) |
+                            (state == WAIT) & ev_start & head_at_zero);
 
   // Drive the replay outputs
 
@@ -286,18 +400,31 @@ module wl_port_release
     assign rp_data[64*c +: 64] = data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rp_irq <= '0;
-      rp_pins <= '0;
-    end else begin
-      if (channel_release[CH_IRQ] && release_enable) begin
-        rp_irq <= channel_payload[CH_IRQ][31:0];
-      end
-      if (channel_release[CH_PINS] && release_enable) begin
-        rp_pins <= channel_payload[CH_PINS][31:0];
-      end
-    end
+  // Load the levels on gated clocks, which also run in reset to clear them
+  // ev_start then reaches only the clock enables.
+  logic irq_clk;
+  logic pins_clk;
+
+  wl_clock_gate u_irq_gate (
+    .clk         (clk),
+    .enable      ((channel_release[CH_IRQ] & release_enable) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (irq_clk)
+  );
+
+  wl_clock_gate u_pins_gate (
+    .clk         (clk),
+    .enable      ((channel_release[CH_PINS] & release_enable) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pins_clk)
+  );
+
+  always_ff @(posedge irq_clk) begin
+    rp_irq <= rst_n ? channel_payload[CH_IRQ][31:0] : '0;
+  end
+
+  always_ff @(posedge pins_clk) begin
+    rp_pins <= rst_n ? channel_payload[CH_PINS][31:0] : '0;
   end
 
 endmodule

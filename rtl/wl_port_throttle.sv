@@ -19,10 +19,18 @@ module wl_port_throttle
   logic                over;
 
   // Compare each queue's occupancy after this edge with the level
+  // Both outcomes of the pop are compared first, because the pop comes late
+  // from the encoder's pick. The select is written as AND-OR, so that
+  // synthesis does not fold it back into the compare.
   always_comb begin
     for (int b = 0; b < CHANNELS; b++) begin
-      queue_over[b] = (4'(occupancy[b]) + 4'(write[b]) - 4'(pop[b] & (occupancy[b] != '0))) >=
-                      4'(THROTTLE_LEVEL);
+      logic taken;
+      logic over_kept;
+      logic over_taken;
+      taken = pop[b] & (occupancy[b] != '0);
+      over_kept = (4'(occupancy[b]) + 4'(write[b])) >= 4'(THROTTLE_LEVEL);
+      over_taken = (4'(occupancy[b]) + 4'(write[b])) >= 4'(THROTTLE_LEVEL + 1);
+      queue_over[b] = (taken & over_taken) | (!taken & over_kept);
     end
   end
 

@@ -4,6 +4,7 @@ module wl_port_unpack
 (
   input  logic                         clk,
   input  logic                         clear,
+  input  logic                         scan_en,
 
   input  logic                         word_valid,
   input  logic [WORD_BITS-1:0]         word,
@@ -38,72 +39,148 @@ module wl_port_unpack
     return length;
   endfunction
 
-  function automatic logic [31:0] record_delta(input logic [1:0] delta_size, input logic [31:0] bytes);
-    case (delta_size)
-      DELTA_8: return 32'(bytes[7:0]);
-      DELTA_16: return 32'(bytes[15:0]);
-      DELTA_32: return bytes;
-      default: return 32'd0;
-    endcase
+  // Cut a delta to its size, given as a one-hot select
+  function automatic logic [31:0] select_delta(input logic [3:0] size, input logic [31:0] bytes);
+    return ({32{size[DELTA_8]}} & 32'(bytes[7:0])) |
+           ({32{size[DELTA_16]}} & 32'(bytes[15:0])) |
+           ({32{size[DELTA_32]}} & bytes);
   endfunction
 
-  // Hold two words of the stream
+  // Decode a record's length as a one-hot vector indexed by the length
+  function automatic logic [RECORD_BYTES:0] length_select(input logic [1:0] delta_size,
+                                                          input logic [1:0] payload_size);
+    return (RECORD_BYTES + 1)'(1) << record_length(delta_size, payload_size);
+  endfunction
 
-  logic [1:0][WORD_BITS-1:0]  window;
-  logic [1:0]                 window_valid;
-  logic [STREAM_BYTES-1:0]    position;
-  logic [3:0]                 position_index;
-  logic                       synced;
+  function automatic logic [3:0] size_select(input logic [1:0] size);
+    return 4'(1) << size;
+  endfunction
 
-  logic [8*WINDOW_BYTES-1:0]  stream;
-  logic [EXTENDED_BITS-1:0]   extended;
-  logic [5:0]                 available;
+  // Decode the record that would start at a byte
+  // Besides its length and kind, each byte keeps whether such a record ends
+  // in its own word and whether the record after it starts in the next one.
+  typedef struct packed {
+    logic                  fits;
+    logic                  crosses;
+    logic                  pad;
+    logic                  sync;
+    logic [RECORD_BYTES:0] length;
+  } byte_info_t;
 
-  assign stream = {window_valid[1] ? window[1][WORD_BITS-1:8] : 120'd0, window[0][WORD_BITS-1:8]};
+  function automatic byte_info_t decode_byte(input logic [7:0] header, input logic [3:0] index);
+    byte_info_t info;
+    logic [4:0] record_end;
+    record_end = 5'(index) + 5'(record_length(header[5:4], header[7:6]));
+    info.length = length_select(header[5:4], header[7:6]);
+    info.sync = (header[3:0] == KIND_SYNC) | (header[3:0] == KIND_SYNC_INVALID);
+    info.pad = header[3:0] == KIND_PAD;
+    info.crosses = record_end >= 5'(STREAM_BYTES);
+    info.fits = record_end <= 5'(STREAM_BYTES);
+    return info;
+  endfunction
+
+  // Hold two words of the stream with their bytes decoded
+  // Each byte is decoded once, as its word arrives. The words are loaded on
+  // gated clocks and the first word's input is selected by the second word's
+  // valid flag, so the step below reaches two clock enables and no data mux.
+  // The byte position is one-hot, so that every step is an AND-OR select and
+  // the loop through the window needs no adder or compare.
+
+  logic [8*STREAM_BYTES-1:0]                    first_bytes;
+  logic [8*STREAM_BYTES-1:0]                    second_bytes;
+  logic [3:0]                                   first_start;
+  logic [3:0]                                   second_start;
+  byte_info_t [STREAM_BYTES-1:0]                first_info;
+  byte_info_t [STREAM_BYTES-1:0]                second_info;
+  logic [1:0]                                   window_valid;
+  logic [STREAM_BYTES-1:0]                      position;
+  logic                                         synced;
+
+  byte_info_t [STREAM_BYTES-1:0]                word_info;
+  logic [8*WINDOW_BYTES-1:0]                    stream;
+  logic [EXTENDED_BITS-1:0]                     extended;
+
+  always_comb begin
+    for (int j = 0; j < STREAM_BYTES; j++) begin
+      word_info[j] = decode_byte(word[8*j+8 +: 8], 4'(j));
+    end
+  end
+
+  assign stream = {window_valid[1] ? second_bytes : 120'd0, first_bytes};
   assign extended = EXTENDED_BITS'(stream);
-  assign available = window_valid[1] ? 6'(WINDOW_BYTES) : 6'(STREAM_BYTES);
 
-  // Decode the record that would start at each byte position
-  logic [WINDOW_BYTES-1:0][3:0] length;
-  logic [WINDOW_BYTES-1:0]      sync_at;
-  logic [WINDOW_BYTES-1:0]      pad_at;
+  // Take the decoded bytes of the window, the second word's as zero bytes while it is not valid
+  // A sync record at a byte can be paired when it ends inside the valid
+  // words and inside the window. The record after the pair then starts in
+  // the next word when the sync record crosses, or whenever it lies in the
+  // second word.
+  localparam byte_info_t ZERO_INFO = decode_byte(8'h00, 4'd0);
+
+  logic [WINDOW_BYTES-1:0][RECORD_BYTES:0] length;
+  logic [WINDOW_BYTES-1:0]                 sync_at;
+  logic [WINDOW_BYTES-1:0]                 pad_at;
+  logic [WINDOW_BYTES-1:0]                 pair_fits;
+  logic [WINDOW_BYTES-1:0]                 pair_wraps;
+  logic [STREAM_BYTES-1:0]                 fits;
+  logic [STREAM_BYTES-1:0]                 crosses;
 
   always_comb begin
     for (int j = 0; j < WINDOW_BYTES; j++) begin
-      length[j] = record_length(stream[8*j+4 +: 2], stream[8*j+6 +: 2]);
-      sync_at[j] = (stream[8*j +: 4] == KIND_SYNC) | (stream[8*j +: 4] == KIND_SYNC_INVALID);
-      pad_at[j] = stream[8*j +: 4] == KIND_PAD;
+      byte_info_t info;
+      if (j < STREAM_BYTES) begin
+        info = first_info[j % STREAM_BYTES];
+        fits[j % STREAM_BYTES] = info.fits;
+        crosses[j % STREAM_BYTES] = info.crosses;
+        pair_fits[j] = info.sync & (window_valid[1] | info.fits);
+        pair_wraps[j] = info.crosses;
+      end else begin
+        info = window_valid[1] ? second_info[j % STREAM_BYTES] : ZERO_INFO;
+        pair_fits[j] = info.sync & !info.crosses;
+        pair_wraps[j] = 1'b1;
+      end
+      length[j] = info.length;
+      sync_at[j] = info.sync;
+      pad_at[j] = info.pad;
     end
   end
 
   // Find where a step from each start position in the first word ends
-  logic [STREAM_BYTES-1:0][4:0] first_end;
-  logic [STREAM_BYTES-1:0][4:0] step_end;
-  logic [STREAM_BYTES-1:0]      step_take;
-  logic [STREAM_BYTES-1:0]      step_pair;
+  // The ends are one-hot over the window, for the next position. Whether the
+  // step is taken, is a pair, and moves the window comes from the flags of
+  // two bytes alone.
+  logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] first_end;
+  logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] pair_end;
+  logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] step_end;
+  logic [STREAM_BYTES-1:0]                   step_take;
+  logic [STREAM_BYTES-1:0]                   step_pair;
+  logic [STREAM_BYTES-1:0]                   step_wraps;
 
   always_comb begin
     for (int k = 0; k < STREAM_BYTES; k++) begin
-      logic       next_sync;
-      logic [3:0] next_length;
-      logic [5:0] pair_end;
-      next_sync = 1'b0;
-      next_length = 4'd0;
+      logic next_fits;
+      logic next_wraps;
+      first_end[k] = '0;
+      pair_end[k] = '0;
+      next_fits = 1'b0;
+      next_wraps = 1'b0;
       for (int m = 1; m <= RECORD_BYTES; m++) begin
-        if (length[k] == 4'(m) && k + m < WINDOW_BYTES) begin
-          next_sync = sync_at[k + m];
-          next_length = length[k + m];
+        first_end[k][k + m] = length[k][m];
+        next_fits = next_fits | (length[k][m] & pair_fits[k + m]);
+        next_wraps = next_wraps | (length[k][m] & pair_wraps[k + m]);
+        for (int n = 1; n <= RECORD_BYTES; n++) begin
+          if (k + m + n < WINDOW_BYTES) begin
+            pair_end[k][k + m + n] = pair_end[k][k + m + n] |
+                                     (length[k][m] & sync_at[k + m] & length[k + m][n]);
+          end
         end
       end
-      first_end[k] = 5'(k) + 5'(length[k]);
-      pair_end = 6'(first_end[k]) + 6'(next_length);
-      step_pair[k] = !sync_at[k] & !pad_at[k] & next_sync &
-                     (pair_end < 6'(WINDOW_BYTES)) & (pair_end <= available);
-      step_take[k] = pad_at[k] | (6'(first_end[k]) <= available);
+      step_pair[k] = !sync_at[k] & !pad_at[k] & next_fits;
+      step_take[k] = pad_at[k] | window_valid[1] | fits[k];
+      step_wraps[k] = pad_at[k] | (step_pair[k] ? next_wraps : crosses[k]);
       if (pad_at[k]) begin
-        step_end[k] = 5'(STREAM_BYTES);
+        step_end[k] = WINDOW_BYTES'(1) << STREAM_BYTES;
       end else if (step_pair[k]) begin
-        step_end[k] = pair_end[4:0];
+        step_end[k] = pair_end[k];
       end else begin
         step_end[k] = first_end[k];
       end
@@ -111,29 +188,32 @@ module wl_port_unpack
   end
 
   // Select the step at the current position
-  logic       take;
-  logic       pair;
-  logic       pad;
-  logic [4:0] advance;
-  logic [4:0] sync_position;
-  logic       room;
-  logic       proceed;
-  logic       realign;
-  logic       consume;
-  logic [4:0] position_next;
+  logic                    take;
+  logic                    pair;
+  logic                    pad;
+  logic                    wraps;
+  logic [WINDOW_BYTES-1:0] advance;
+  logic [WINDOW_BYTES-1:0] sync_position;
+  logic                    room;
+  logic                    proceed;
+  logic                    realign;
+  logic                    consume;
+  logic [STREAM_BYTES-1:0] position_next;
 
   always_comb begin
     take = 1'b0;
     pair = 1'b0;
     pad = 1'b0;
+    wraps = 1'b0;
     advance = '0;
     sync_position = '0;
     for (int k = 0; k < STREAM_BYTES; k++) begin
       take = take | (position[k] & step_take[k]);
+      wraps = wraps | (position[k] & step_wraps[k]);
       pair = pair | (position[k] & step_pair[k]);
       pad = pad | (position[k] & pad_at[k]);
-      advance = advance | ({5{position[k]}} & step_end[k]);
-      sync_position = sync_position | ({5{position[k]}} & first_end[k]);
+      advance = advance | ({WINDOW_BYTES{position[k]}} & step_end[k]);
+      sync_position = sync_position | ({WINDOW_BYTES{position[k]}} & first_end[k]);
     end
   end
 
@@ -146,67 +226,112 @@ module wl_port_unpack
 
   // Drop words whose header shows no record start until the stream is found
   assign realign = !synced & window_valid[0];
-  assign consume = (proceed & (advance >= 5'(STREAM_BYTES))) | (realign & (window[0][3:0] == 4'd0));
+  assign consume = (proceed & wraps) | (realign & (first_start == 4'd0));
 
+  // Fold an end in the second word back onto the first
   always_comb begin
-    position_next = 5'(position_index);
+    position_next = position;
     if (proceed) begin
-      position_next = (advance >= 5'(STREAM_BYTES)) ? advance - 5'(STREAM_BYTES) : advance;
-    end else if (realign && window[0][3:0] != 4'd0) begin
-      position_next = 5'(window[0][3:0] - 4'd1);
+      position_next = advance[STREAM_BYTES-1:0] | advance[WINDOW_BYTES-1:STREAM_BYTES];
+    end else if (realign && first_start != 4'd0) begin
+      position_next = STREAM_BYTES'(1) << (first_start - 4'd1);
     end
   end
 
   // Shift the window by a word and load the next one behind it
-  logic [1:0][WORD_BITS-1:0] window_shifted;
-  logic [1:0]                valid_shifted;
-  logic                      filler;
-  logic                      slot_free;
+  logic [1:0] valid_shifted;
+  logic       filler;
+  logic       slot_free;
+  logic       load;
+  logic       first_load;
+  logic       second_load;
+  logic       first_clk;
+  logic       second_clk;
 
-  assign window_shifted = consume ? {window[1], window[1]} : window;
   assign valid_shifted = consume ? {1'b0, window_valid[1]} : window_valid;
   assign filler = word[7];
-  assign slot_free = !valid_shifted[0] | !valid_shifted[1];
+  assign slot_free = consume | !(window_valid[0] & window_valid[1]);
   assign word_pop = word_valid & (filler | slot_free);
+  assign load = word_valid & !filler & slot_free;
+  assign first_load = (consume & window_valid[1]) | (load & !valid_shifted[0]);
+  assign second_load = load & valid_shifted[0];
+
+  wl_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  wl_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (clear) begin
       window_valid <= 2'b00;
       position <= STREAM_BYTES'(1);
-      position_index <= 4'd0;
       synced <= 1'b0;
     end else begin
       window_valid <= valid_shifted;
-      if (word_valid && !filler && slot_free) begin
+      if (load) begin
         if (!valid_shifted[0]) begin
           window_valid[0] <= 1'b1;
         end else begin
           window_valid[1] <= 1'b1;
         end
       end
-      position <= STREAM_BYTES'(1) << position_next;
-      position_index <= position_next[3:0];
-      if (realign && window[0][3:0] != 4'd0) begin
+      position <= position_next;
+      if (realign && first_start != 4'd0) begin
         synced <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    window <= window_shifted;
-    if (word_valid && !filler && slot_free) begin
-      if (!valid_shifted[0]) begin
-        window[0] <= word;
-      end else begin
-        window[1] <= word;
-      end
-    end
+  // Move the second word up whenever it is valid, else take the new word
+  // The second word is only valid behind a valid first word, so its flag
+  // tells the two cases apart without the step.
+  always_ff @(posedge first_clk) begin
+    first_bytes <= window_valid[1] ? second_bytes : word[WORD_BITS-1:8];
+    first_start <= window_valid[1] ? second_start : word[3:0];
+    first_info <= window_valid[1] ? second_info : word_info;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_bytes <= word[WORD_BITS-1:8];
+    second_start <= word[3:0];
+    second_info <= word_info;
   end
 
   // Register the record bytes and the paired sync record's delta
+  // Both are picked with the one-hot positions, and the size fields are
+  // registered decoded for the field select behind them.
 
-  logic [RECORD_BITS-1:0]    u1_record;
-  logic [1:0]                u1_sync_size;
+  logic [RECORD_BITS-1:0]    record_bytes;
+  logic [7:0]                sync_header;
+  logic [31:0]               sync_bytes;
+
+  always_comb begin
+    record_bytes = '0;
+    sync_header = '0;
+    sync_bytes = '0;
+    for (int k = 0; k < STREAM_BYTES; k++) begin
+      record_bytes = record_bytes | ({RECORD_BITS{position[k]}} & extended[8*k +: RECORD_BITS]);
+    end
+    for (int p = 0; p < WINDOW_BYTES; p++) begin
+      sync_header = sync_header | ({8{sync_position[p]}} & extended[8*p +: 8]);
+      sync_bytes = sync_bytes | ({32{sync_position[p]}} & extended[8*p+8 +: 32]);
+    end
+  end
+
+  logic [3:0]                u1_kind;
+  logic [RECORD_BITS-9:0]    u1_record;
+  logic [3:0]                u1_delta_size;
+  logic [3:0]                u1_payload_size;
+  logic [3:0]                u1_sync_size;
   logic [31:0]               u1_sync_delta;
   logic                      u1_pair;
 
@@ -220,9 +345,12 @@ module wl_port_unpack
 
   always_ff @(posedge clk) begin
     if (proceed) begin
-      u1_record <= RECORD_BITS'(extended >> (8 * int'(position_index)));
-      u1_sync_size <= 2'(extended >> (8 * int'(sync_position) + 4));
-      u1_sync_delta <= 32'(extended >> (8 * int'(sync_position) + 8));
+      u1_kind <= record_bytes[3:0];
+      u1_record <= record_bytes[RECORD_BITS-1:8];
+      u1_delta_size <= size_select(record_bytes[5:4]);
+      u1_payload_size <= size_select(record_bytes[7:6]);
+      u1_sync_size <= size_select(sync_header[5:4]);
+      u1_sync_delta <= sync_bytes;
       u1_pair <= pair;
     end
   end
@@ -240,24 +368,19 @@ module wl_port_unpack
   logic                    u2_pair;
   logic [31:0]             u2_sync_delta;
   logic [32:0]             u2_delta_sum;
-  logic [STAMP_BITS-1:0]   u2_base_next;
 
-  assign record_kind = u1_record[3:0];
-  assign record_delta1 = record_delta(u1_record[5:4], u1_record[39:8]);
-  assign record_delta2 = record_delta(u1_sync_size, u1_sync_delta);
+  assign record_kind = u1_kind;
+  assign record_delta1 = select_delta(u1_delta_size, u1_record[31:0]);
+  assign record_delta2 = select_delta(u1_sync_size, u1_sync_delta);
 
+  // Find the payload behind the delta, then cut it to its size
   always_comb begin
-    case (u1_record[5:4])
-      DELTA_8: record_payload = u1_record[16 +: PAYLOAD_BITS];
-      DELTA_16: record_payload = u1_record[24 +: PAYLOAD_BITS];
-      DELTA_32: record_payload = u1_record[40 +: PAYLOAD_BITS];
-      default: record_payload = u1_record[8 +: PAYLOAD_BITS];
-    endcase
-    case (u1_record[7:6])
-      PAYLOAD_64: record_payload = record_payload;
-      PAYLOAD_32: record_payload = record_payload & PAYLOAD_BITS'(32'hFFFF_FFFF);
-      default: record_payload = '0;
-    endcase
+    record_payload = ({PAYLOAD_BITS{u1_delta_size[DELTA_8]}} & u1_record[8 +: PAYLOAD_BITS]) |
+                     ({PAYLOAD_BITS{u1_delta_size[DELTA_16]}} & u1_record[16 +: PAYLOAD_BITS]) |
+                     ({PAYLOAD_BITS{u1_delta_size[DELTA_32]}} & u1_record[32 +: PAYLOAD_BITS]) |
+                     ({PAYLOAD_BITS{u1_delta_size[DELTA_NONE]}} & u1_record[0 +: PAYLOAD_BITS]);
+    record_payload = record_payload & {{32{u1_payload_size[PAYLOAD_64]}},
+                                       {32{u1_payload_size[PAYLOAD_64] | u1_payload_size[PAYLOAD_32]}}};
   end
 
   always_ff @(posedge clk) begin
@@ -276,7 +399,6 @@ module wl_port_unpack
       u2_pair <= u1_pair;
       u2_sync_delta <= record_delta2;
       u2_delta_sum <= 33'(record_delta1) + 33'(record_delta2);
-      u2_base_next <= record_payload[STAMP_BITS-1:0] + STAMP_BITS'(record_delta2);
     end
   end
 
@@ -310,7 +432,7 @@ module wl_port_unpack
     stamp_last = stamp_first;
     if (u2_pair) begin
       if (is_base) begin
-        stamp_last = u2_base_next;
+        stamp_last = u2_payload[STAMP_BITS-1:0] + STAMP_BITS'(u2_sync_delta);
       end else if (is_start) begin
         stamp_last = STAMP_BITS'(u2_sync_delta);
       end else begin
