@@ -59,7 +59,8 @@ $(eval $(call stage,wl_port,abstract_fast,abstract_typical,$(BUILD)/wl_port/plac
 # Port partition after placement
 # The views of the routed partition go to build/wl_port/views, one Liberty
 # file a corner, each written in a session of its own.
-$(eval $(call stage,wl_port,cts,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD) flow/cts.tcl,flow/cts.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,gates,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD_PYTHON) flow/gate_clones.py,flow/gate_clones.py))
+$(eval $(call stage,wl_port,cts,gates,$(BUILD)/wl_port/gates.odb,$(OPENROAD) flow/cts.tcl,flow/cts.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,grt,cts,$(BUILD)/wl_port/cts.odb,$(OPENROAD) flow/grt.tcl,flow/grt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
 $(eval $(call stage,wl_port,final,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_port)))

@@ -20,12 +20,15 @@ read_constraints_after_tree $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $out/cts_skew.rpt
 
-# Repair hold at both corners
-# Setup is left to the placement repair. With both corners loaded and the
-# trees propagated, setup repair did not finish one pass over the gated
-# paths in ten minutes, and the paths that miss most are the RTL's own.
+# Repair setup, then hold at both corners
+# Setup repair is held to a few passes, since the paths that miss most after
+# the tree are the RTL's own. The hold buffers (HB cells) give more delay for
+# their area than plain buffers, and only hold repair may use them.
 repair_design
+repair_timing -setup -setup_margin 0 -max_passes $cts_setup_passes
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -65,3 +65,5 @@ set scan_flop SDFHx1_ASAP7_75t_R
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -9,7 +9,7 @@ set synth_period_ps 1000
 set macro_lefs {}
 set macro_libs {}
 set outline_from_area 1
-set core_utilization 0.58
+set core_utilization 0.54
 set core_margin 1.08
 set height_step 1.08
 
@@ -48,9 +48,13 @@ set scan_chains {{0 clk_port} {1 clk_port} {2 clk_port} {3 clk_log}}
 set scan_stripe_height 5.4
 
 # Clock tree
+# Each clock gate is cloned to drive at most this many registers.
+set clock_gate_group 16
+
 # Hold is repaired at both corners with a margin, since the partition's hold
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
+set cts_setup_passes 4
 
 # Routing
 set routing_adjustment 0.3

@@ -80,6 +80,7 @@ set scan_stripe_height 5.4
 # Hold is repaired at both corners with a margin, since the partition's hold
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
+set cts_setup_passes 4
 
 # Routing
 set routing_adjustment 0.3
