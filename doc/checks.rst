@@ -197,22 +197,82 @@ twenty.
 Four-state reset
 ----------------
 
-``fourstate_reset.py`` simulates the RTL of ``wl_top`` with ``wl_port`` in
-Icarus Verilog, where every register starts at X. Every data input is held
-at 0, every clock runs at its period from ``designs/wl_top.json``, and every
-reset is asserted from time zero for 20 periods of the slowest clock and then
-released. The control outputs are printed and judged twice, late in reset
-and 2 us after the release:
+``fourstate_reset.py`` simulates ``wl_top`` with its eight ``wl_port``
+instances in Icarus Verilog, where every register starts at X, and checks
+that no control output is X or Z after reset. ``make check-fourstate`` takes
+about a minute and a half, of which the simulation takes 10 to 20 s, and
+writes its files to ``build/checks/fourstate/``.
+
+Icarus 13 cannot elaborate a variable index into a packed array inside a
+loop, which ``wl_port_release`` and ``wl_port_unpack`` use, so the check
+does not simulate the RTL files themselves. Yosys reads every RTL file of
+``designs/wl_top.json`` with ``read_slang`` and writes the design back as a
+Verilog netlist (``wl_top.v``), which Icarus simulates:
+
+- Registers stay registers and logic stays word-level operators and muxes.
+  No technology mapping is run, and the hierarchy is kept.
+- Every ``if`` and every ``case`` is written as a mux or a chain of muxes.
+  An unknown select therefore gives an unknown result wherever the inputs
+  differ, where RTL simulation would take the ``else`` or ``default``
+  branch. The check is more pessimistic than an RTL simulation and closer to
+  the gates.
+- The clock gate and the banks are black boxes in the translation and are
+  simulated with the models in ``tb/models/``.
+
+Before it simulates, the script checks the translation. Yosys folds each
+reset or clear into its flop, in the elaborated RTL and in the netlist read
+back, and counts the flop bits with and without one and the instances of
+``ICGx1_ASAP7_75t_R`` and ``fakeram_256x128``. The script prints both
+counts, and any difference fails the check.
+
+The testbench drives the inputs of ``wl_top`` as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Value
+   * - Every clock
+     - its period in ``designs/wl_top.json``
+   * - Every reset
+     - low from time zero for 20 periods of the slowest clock (200 ns),
+       then high
+   * - Data (``port<i>_ev_data``, ``port<i>_ev_irq``, ``port<i>_ev_pins``,
+       ``mesh_in``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``,
+       ``axi_bresp``, ``apb_paddr``, ``apb_pwdata``, ``apb_pwrite``,
+       ``scan_in``)
+     - X
+   * - Every valid, ready, select, enable and start, and ``scan_en``
+     - 0
+
+These control outputs are sampled at every falling edge of ``clk_log``
+from time zero until 2 us after the release:
 
 - ``port<i>_throttle`` and ``port<i>_rp_push``
 - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``,
   ``axi_rready`` and ``axi_wlast``
 - ``apb_pready`` and ``apb_pslverr``
 
-``scan_out`` is left out, because it shows the flops' contents. Icarus 13
-does not elaborate a variable index into a packed array followed by a part
-select (``head_aux[head_bank][2:0]``), so such an expression must go through
-an intermediate signal, or the check cannot compile the RTL and fails.
+Cycles are counted from time zero, so the reset is released after cycle 180
+and the last sample is cycle 1980. For each output the script prints its
+value at the release and at the end, the number of samples at X or Z and
+the first and last of them. An output that is X or Z at the last cycle in reset or at any later
+sample fails the check. A passing run names the cycle from which every
+control output is known.
+
+``--replace FILE=STAND_IN`` swaps one RTL file for another before the
+translation, which the self-test uses.
+
+A pass does not cover the following:
+
+- ``scan_out`` is not judged, because it shows the flops' contents.
+- The simulation has no delays. Each synchronizer takes exactly its two
+  cycles, and every reset is released at the same instant.
+- The inputs do not toggle, so only the idle design after reset is
+  checked.
+- The bank model takes an unknown chip enable or write enable as low, where
+  a gate-level model would make the word or the output unknown.
+- The synthesized netlists, with scan, are not simulated.
 
 Flat timing
 -----------

@@ -131,7 +131,8 @@ selftest-scan-shift: $(CHECKS_DIR)/wl_port/$(CHECK_STAGE).v
 
 selftest-fourstate:
 	$(call expect_failure,fourstate,python3 scripts/checks/fourstate_reset.py \
-	  --replace rtl/wl_sync.sv=tests/cases/checks_fourstate_stuck_sync.sv --out $(SELFTEST)/fourstate,are X or Z)
+	  --replace rtl/wl_sync.sv=tests/cases/checks_fourstate_stuck_sync.sv \
+	  --out $(SELFTEST)/fourstate,FAIL fourstate: [0-9]+ of [0-9]+ control outputs are X or Z after reset)
 
 # Before routing, the missing views are the bad input.
 selftest-flat-timing:
