@@ -1,6 +1,6 @@
 # Top sign-off
 
-include = "signoff/wl_top.limits.toml"
+include = ["signoff/wl_top.limits.toml", "signoff/wl_top.power.toml"]
 design = "designs/wl_top.json"
 patience = 4
 
@@ -133,193 +133,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by location after placement"
-
-# Supply bumps
-# Micro-bumps on the M9 straps, each rail on a 43.2 um lattice (every other
-# strap pair), the rails offset by half a lattice step. Each bump is a 16 um
-# pad, given as three points along its strap.
-[power]
-sources.VDD = [
-  ["M9", 7.08, 4.00], ["M9", 7.08, 12.00], ["M9", 7.08, 20.00],
-  ["M9", 7.08, 47.20], ["M9", 7.08, 55.20], ["M9", 7.08, 63.20],
-  ["M9", 7.08, 90.40], ["M9", 7.08, 98.40], ["M9", 7.08, 106.40],
-  ["M9", 7.08, 133.60], ["M9", 7.08, 141.60], ["M9", 7.08, 149.60],
-  ["M9", 7.08, 176.80], ["M9", 7.08, 184.80], ["M9", 7.08, 192.80],
-  ["M9", 7.08, 220.00], ["M9", 7.08, 228.00], ["M9", 7.08, 236.00],
-  ["M9", 50.28, 4.00], ["M9", 50.28, 12.00], ["M9", 50.28, 20.00],
-  ["M9", 50.28, 47.20], ["M9", 50.28, 55.20], ["M9", 50.28, 63.20],
-  ["M9", 50.28, 90.40], ["M9", 50.28, 98.40], ["M9", 50.28, 106.40],
-  ["M9", 50.28, 133.60], ["M9", 50.28, 141.60], ["M9", 50.28, 149.60],
-  ["M9", 50.28, 176.80], ["M9", 50.28, 184.80], ["M9", 50.28, 192.80],
-  ["M9", 50.28, 220.00], ["M9", 50.28, 228.00], ["M9", 50.28, 236.00],
-  ["M9", 93.48, 4.00], ["M9", 93.48, 12.00], ["M9", 93.48, 20.00],
-  ["M9", 93.48, 47.20], ["M9", 93.48, 55.20], ["M9", 93.48, 63.20],
-  ["M9", 93.48, 90.40], ["M9", 93.48, 98.40], ["M9", 93.48, 106.40],
-  ["M9", 93.48, 133.60], ["M9", 93.48, 141.60], ["M9", 93.48, 149.60],
-  ["M9", 93.48, 176.80], ["M9", 93.48, 184.80], ["M9", 93.48, 192.80],
-  ["M9", 93.48, 220.00], ["M9", 93.48, 228.00], ["M9", 93.48, 236.00],
-  ["M9", 136.68, 4.00], ["M9", 136.68, 12.00], ["M9", 136.68, 20.00],
-  ["M9", 136.68, 47.20], ["M9", 136.68, 55.20], ["M9", 136.68, 63.20],
-  ["M9", 136.68, 90.40], ["M9", 136.68, 98.40], ["M9", 136.68, 106.40],
-  ["M9", 136.68, 133.60], ["M9", 136.68, 141.60], ["M9", 136.68, 149.60],
-  ["M9", 136.68, 176.80], ["M9", 136.68, 184.80], ["M9", 136.68, 192.80],
-  ["M9", 136.68, 220.00], ["M9", 136.68, 228.00], ["M9", 136.68, 236.00],
-  ["M9", 179.88, 4.00], ["M9", 179.88, 12.00], ["M9", 179.88, 20.00],
-  ["M9", 179.88, 47.20], ["M9", 179.88, 55.20], ["M9", 179.88, 63.20],
-  ["M9", 179.88, 90.40], ["M9", 179.88, 98.40], ["M9", 179.88, 106.40],
-  ["M9", 179.88, 133.60], ["M9", 179.88, 141.60], ["M9", 179.88, 149.60],
-  ["M9", 179.88, 176.80], ["M9", 179.88, 184.80], ["M9", 179.88, 192.80],
-  ["M9", 179.88, 220.00], ["M9", 179.88, 228.00], ["M9", 179.88, 236.00],
-  ["M9", 223.08, 4.00], ["M9", 223.08, 12.00], ["M9", 223.08, 20.00],
-  ["M9", 223.08, 47.20], ["M9", 223.08, 55.20], ["M9", 223.08, 63.20],
-  ["M9", 223.08, 90.40], ["M9", 223.08, 98.40], ["M9", 223.08, 106.40],
-  ["M9", 223.08, 133.60], ["M9", 223.08, 141.60], ["M9", 223.08, 149.60],
-  ["M9", 223.08, 176.80], ["M9", 223.08, 184.80], ["M9", 223.08, 192.80],
-  ["M9", 223.08, 220.00], ["M9", 223.08, 228.00], ["M9", 223.08, 236.00],
-  ["M9", 266.28, 4.00], ["M9", 266.28, 12.00], ["M9", 266.28, 20.00],
-  ["M9", 266.28, 47.20], ["M9", 266.28, 55.20], ["M9", 266.28, 63.20],
-  ["M9", 266.28, 90.40], ["M9", 266.28, 98.40], ["M9", 266.28, 106.40],
-  ["M9", 266.28, 133.60], ["M9", 266.28, 141.60], ["M9", 266.28, 149.60],
-  ["M9", 266.28, 176.80], ["M9", 266.28, 184.80], ["M9", 266.28, 192.80],
-  ["M9", 266.28, 220.00], ["M9", 266.28, 228.00], ["M9", 266.28, 236.00],
-  ["M9", 309.48, 4.00], ["M9", 309.48, 12.00], ["M9", 309.48, 20.00],
-  ["M9", 309.48, 47.20], ["M9", 309.48, 55.20], ["M9", 309.48, 63.20],
-  ["M9", 309.48, 90.40], ["M9", 309.48, 98.40], ["M9", 309.48, 106.40],
-  ["M9", 309.48, 133.60], ["M9", 309.48, 141.60], ["M9", 309.48, 149.60],
-  ["M9", 309.48, 176.80], ["M9", 309.48, 184.80], ["M9", 309.48, 192.80],
-  ["M9", 309.48, 220.00], ["M9", 309.48, 228.00], ["M9", 309.48, 236.00],
-  ["M9", 352.68, 4.00], ["M9", 352.68, 12.00], ["M9", 352.68, 20.00],
-  ["M9", 352.68, 47.20], ["M9", 352.68, 55.20], ["M9", 352.68, 63.20],
-  ["M9", 352.68, 90.40], ["M9", 352.68, 98.40], ["M9", 352.68, 106.40],
-  ["M9", 352.68, 133.60], ["M9", 352.68, 141.60], ["M9", 352.68, 149.60],
-  ["M9", 352.68, 176.80], ["M9", 352.68, 184.80], ["M9", 352.68, 192.80],
-  ["M9", 352.68, 220.00], ["M9", 352.68, 228.00], ["M9", 352.68, 236.00],
-  ["M9", 395.88, 4.00], ["M9", 395.88, 12.00], ["M9", 395.88, 20.00],
-  ["M9", 395.88, 47.20], ["M9", 395.88, 55.20], ["M9", 395.88, 63.20],
-  ["M9", 395.88, 90.40], ["M9", 395.88, 98.40], ["M9", 395.88, 106.40],
-  ["M9", 395.88, 133.60], ["M9", 395.88, 141.60], ["M9", 395.88, 149.60],
-  ["M9", 395.88, 176.80], ["M9", 395.88, 184.80], ["M9", 395.88, 192.80],
-  ["M9", 395.88, 220.00], ["M9", 395.88, 228.00], ["M9", 395.88, 236.00],
-  ["M9", 439.08, 4.00], ["M9", 439.08, 12.00], ["M9", 439.08, 20.00],
-  ["M9", 439.08, 47.20], ["M9", 439.08, 55.20], ["M9", 439.08, 63.20],
-  ["M9", 439.08, 90.40], ["M9", 439.08, 98.40], ["M9", 439.08, 106.40],
-  ["M9", 439.08, 133.60], ["M9", 439.08, 141.60], ["M9", 439.08, 149.60],
-  ["M9", 439.08, 176.80], ["M9", 439.08, 184.80], ["M9", 439.08, 192.80],
-  ["M9", 439.08, 220.00], ["M9", 439.08, 228.00], ["M9", 439.08, 236.00],
-  ["M9", 482.28, 4.00], ["M9", 482.28, 12.00], ["M9", 482.28, 20.00],
-  ["M9", 482.28, 47.20], ["M9", 482.28, 55.20], ["M9", 482.28, 63.20],
-  ["M9", 482.28, 90.40], ["M9", 482.28, 98.40], ["M9", 482.28, 106.40],
-  ["M9", 482.28, 133.60], ["M9", 482.28, 141.60], ["M9", 482.28, 149.60],
-  ["M9", 482.28, 176.80], ["M9", 482.28, 184.80], ["M9", 482.28, 192.80],
-  ["M9", 482.28, 220.00], ["M9", 482.28, 228.00], ["M9", 482.28, 236.00],
-  ["M9", 525.48, 4.00], ["M9", 525.48, 12.00], ["M9", 525.48, 20.00],
-  ["M9", 525.48, 47.20], ["M9", 525.48, 55.20], ["M9", 525.48, 63.20],
-  ["M9", 525.48, 90.40], ["M9", 525.48, 98.40], ["M9", 525.48, 106.40],
-  ["M9", 525.48, 133.60], ["M9", 525.48, 141.60], ["M9", 525.48, 149.60],
-  ["M9", 525.48, 176.80], ["M9", 525.48, 184.80], ["M9", 525.48, 192.80],
-  ["M9", 525.48, 220.00], ["M9", 525.48, 228.00], ["M9", 525.48, 236.00],
-  ["M9", 568.68, 4.00], ["M9", 568.68, 12.00], ["M9", 568.68, 20.00],
-  ["M9", 568.68, 47.20], ["M9", 568.68, 55.20], ["M9", 568.68, 63.20],
-  ["M9", 568.68, 90.40], ["M9", 568.68, 98.40], ["M9", 568.68, 106.40],
-  ["M9", 568.68, 133.60], ["M9", 568.68, 141.60], ["M9", 568.68, 149.60],
-  ["M9", 568.68, 176.80], ["M9", 568.68, 184.80], ["M9", 568.68, 192.80],
-  ["M9", 568.68, 220.00], ["M9", 568.68, 228.00], ["M9", 568.68, 236.00],
-  ["M9", 611.88, 4.00], ["M9", 611.88, 12.00], ["M9", 611.88, 20.00],
-  ["M9", 611.88, 47.20], ["M9", 611.88, 55.20], ["M9", 611.88, 63.20],
-  ["M9", 611.88, 90.40], ["M9", 611.88, 98.40], ["M9", 611.88, 106.40],
-  ["M9", 611.88, 133.60], ["M9", 611.88, 141.60], ["M9", 611.88, 149.60],
-  ["M9", 611.88, 176.80], ["M9", 611.88, 184.80], ["M9", 611.88, 192.80],
-  ["M9", 611.88, 220.00], ["M9", 611.88, 228.00], ["M9", 611.88, 236.00],
-]
-sources.VSS = [
-  ["M9", 26.68, 25.60], ["M9", 26.68, 33.60], ["M9", 26.68, 41.60],
-  ["M9", 26.68, 68.80], ["M9", 26.68, 76.80], ["M9", 26.68, 84.80],
-  ["M9", 26.68, 112.00], ["M9", 26.68, 120.00], ["M9", 26.68, 128.00],
-  ["M9", 26.68, 155.20], ["M9", 26.68, 163.20], ["M9", 26.68, 171.20],
-  ["M9", 26.68, 198.40], ["M9", 26.68, 206.40], ["M9", 26.68, 214.40],
-  ["M9", 26.68, 241.60], ["M9", 26.68, 249.60], ["M9", 26.68, 257.60],
-  ["M9", 69.88, 25.60], ["M9", 69.88, 33.60], ["M9", 69.88, 41.60],
-  ["M9", 69.88, 68.80], ["M9", 69.88, 76.80], ["M9", 69.88, 84.80],
-  ["M9", 69.88, 112.00], ["M9", 69.88, 120.00], ["M9", 69.88, 128.00],
-  ["M9", 69.88, 155.20], ["M9", 69.88, 163.20], ["M9", 69.88, 171.20],
-  ["M9", 69.88, 198.40], ["M9", 69.88, 206.40], ["M9", 69.88, 214.40],
-  ["M9", 69.88, 241.60], ["M9", 69.88, 249.60], ["M9", 69.88, 257.60],
-  ["M9", 113.08, 25.60], ["M9", 113.08, 33.60], ["M9", 113.08, 41.60],
-  ["M9", 113.08, 68.80], ["M9", 113.08, 76.80], ["M9", 113.08, 84.80],
-  ["M9", 113.08, 112.00], ["M9", 113.08, 120.00], ["M9", 113.08, 128.00],
-  ["M9", 113.08, 155.20], ["M9", 113.08, 163.20], ["M9", 113.08, 171.20],
-  ["M9", 113.08, 198.40], ["M9", 113.08, 206.40], ["M9", 113.08, 214.40],
-  ["M9", 113.08, 241.60], ["M9", 113.08, 249.60], ["M9", 113.08, 257.60],
-  ["M9", 156.28, 25.60], ["M9", 156.28, 33.60], ["M9", 156.28, 41.60],
-  ["M9", 156.28, 68.80], ["M9", 156.28, 76.80], ["M9", 156.28, 84.80],
-  ["M9", 156.28, 112.00], ["M9", 156.28, 120.00], ["M9", 156.28, 128.00],
-  ["M9", 156.28, 155.20], ["M9", 156.28, 163.20], ["M9", 156.28, 171.20],
-  ["M9", 156.28, 198.40], ["M9", 156.28, 206.40], ["M9", 156.28, 214.40],
-  ["M9", 156.28, 241.60], ["M9", 156.28, 249.60], ["M9", 156.28, 257.60],
-  ["M9", 199.48, 25.60], ["M9", 199.48, 33.60], ["M9", 199.48, 41.60],
-  ["M9", 199.48, 68.80], ["M9", 199.48, 76.80], ["M9", 199.48, 84.80],
-  ["M9", 199.48, 112.00], ["M9", 199.48, 120.00], ["M9", 199.48, 128.00],
-  ["M9", 199.48, 155.20], ["M9", 199.48, 163.20], ["M9", 199.48, 171.20],
-  ["M9", 199.48, 198.40], ["M9", 199.48, 206.40], ["M9", 199.48, 214.40],
-  ["M9", 199.48, 241.60], ["M9", 199.48, 249.60], ["M9", 199.48, 257.60],
-  ["M9", 242.68, 25.60], ["M9", 242.68, 33.60], ["M9", 242.68, 41.60],
-  ["M9", 242.68, 68.80], ["M9", 242.68, 76.80], ["M9", 242.68, 84.80],
-  ["M9", 242.68, 112.00], ["M9", 242.68, 120.00], ["M9", 242.68, 128.00],
-  ["M9", 242.68, 155.20], ["M9", 242.68, 163.20], ["M9", 242.68, 171.20],
-  ["M9", 242.68, 198.40], ["M9", 242.68, 206.40], ["M9", 242.68, 214.40],
-  ["M9", 242.68, 241.60], ["M9", 242.68, 249.60], ["M9", 242.68, 257.60],
-  ["M9", 285.88, 25.60], ["M9", 285.88, 33.60], ["M9", 285.88, 41.60],
-  ["M9", 285.88, 68.80], ["M9", 285.88, 76.80], ["M9", 285.88, 84.80],
-  ["M9", 285.88, 112.00], ["M9", 285.88, 120.00], ["M9", 285.88, 128.00],
-  ["M9", 285.88, 155.20], ["M9", 285.88, 163.20], ["M9", 285.88, 171.20],
-  ["M9", 285.88, 198.40], ["M9", 285.88, 206.40], ["M9", 285.88, 214.40],
-  ["M9", 285.88, 241.60], ["M9", 285.88, 249.60], ["M9", 285.88, 257.60],
-  ["M9", 329.08, 25.60], ["M9", 329.08, 33.60], ["M9", 329.08, 41.60],
-  ["M9", 329.08, 68.80], ["M9", 329.08, 76.80], ["M9", 329.08, 84.80],
-  ["M9", 329.08, 112.00], ["M9", 329.08, 120.00], ["M9", 329.08, 128.00],
-  ["M9", 329.08, 155.20], ["M9", 329.08, 163.20], ["M9", 329.08, 171.20],
-  ["M9", 329.08, 198.40], ["M9", 329.08, 206.40], ["M9", 329.08, 214.40],
-  ["M9", 329.08, 241.60], ["M9", 329.08, 249.60], ["M9", 329.08, 257.60],
-  ["M9", 372.28, 25.60], ["M9", 372.28, 33.60], ["M9", 372.28, 41.60],
-  ["M9", 372.28, 68.80], ["M9", 372.28, 76.80], ["M9", 372.28, 84.80],
-  ["M9", 372.28, 112.00], ["M9", 372.28, 120.00], ["M9", 372.28, 128.00],
-  ["M9", 372.28, 155.20], ["M9", 372.28, 163.20], ["M9", 372.28, 171.20],
-  ["M9", 372.28, 198.40], ["M9", 372.28, 206.40], ["M9", 372.28, 214.40],
-  ["M9", 372.28, 241.60], ["M9", 372.28, 249.60], ["M9", 372.28, 257.60],
-  ["M9", 415.48, 25.60], ["M9", 415.48, 33.60], ["M9", 415.48, 41.60],
-  ["M9", 415.48, 68.80], ["M9", 415.48, 76.80], ["M9", 415.48, 84.80],
-  ["M9", 415.48, 112.00], ["M9", 415.48, 120.00], ["M9", 415.48, 128.00],
-  ["M9", 415.48, 155.20], ["M9", 415.48, 163.20], ["M9", 415.48, 171.20],
-  ["M9", 415.48, 198.40], ["M9", 415.48, 206.40], ["M9", 415.48, 214.40],
-  ["M9", 415.48, 241.60], ["M9", 415.48, 249.60], ["M9", 415.48, 257.60],
-  ["M9", 458.68, 25.60], ["M9", 458.68, 33.60], ["M9", 458.68, 41.60],
-  ["M9", 458.68, 68.80], ["M9", 458.68, 76.80], ["M9", 458.68, 84.80],
-  ["M9", 458.68, 112.00], ["M9", 458.68, 120.00], ["M9", 458.68, 128.00],
-  ["M9", 458.68, 155.20], ["M9", 458.68, 163.20], ["M9", 458.68, 171.20],
-  ["M9", 458.68, 198.40], ["M9", 458.68, 206.40], ["M9", 458.68, 214.40],
-  ["M9", 458.68, 241.60], ["M9", 458.68, 249.60], ["M9", 458.68, 257.60],
-  ["M9", 501.88, 25.60], ["M9", 501.88, 33.60], ["M9", 501.88, 41.60],
-  ["M9", 501.88, 68.80], ["M9", 501.88, 76.80], ["M9", 501.88, 84.80],
-  ["M9", 501.88, 112.00], ["M9", 501.88, 120.00], ["M9", 501.88, 128.00],
-  ["M9", 501.88, 155.20], ["M9", 501.88, 163.20], ["M9", 501.88, 171.20],
-  ["M9", 501.88, 198.40], ["M9", 501.88, 206.40], ["M9", 501.88, 214.40],
-  ["M9", 501.88, 241.60], ["M9", 501.88, 249.60], ["M9", 501.88, 257.60],
-  ["M9", 545.08, 25.60], ["M9", 545.08, 33.60], ["M9", 545.08, 41.60],
-  ["M9", 545.08, 68.80], ["M9", 545.08, 76.80], ["M9", 545.08, 84.80],
-  ["M9", 545.08, 112.00], ["M9", 545.08, 120.00], ["M9", 545.08, 128.00],
-  ["M9", 545.08, 155.20], ["M9", 545.08, 163.20], ["M9", 545.08, 171.20],
-  ["M9", 545.08, 198.40], ["M9", 545.08, 206.40], ["M9", 545.08, 214.40],
-  ["M9", 545.08, 241.60], ["M9", 545.08, 249.60], ["M9", 545.08, 257.60],
-  ["M9", 588.28, 25.60], ["M9", 588.28, 33.60], ["M9", 588.28, 41.60],
-  ["M9", 588.28, 68.80], ["M9", 588.28, 76.80], ["M9", 588.28, 84.80],
-  ["M9", 588.28, 112.00], ["M9", 588.28, 120.00], ["M9", 588.28, 128.00],
-  ["M9", 588.28, 155.20], ["M9", 588.28, 163.20], ["M9", 588.28, 171.20],
-  ["M9", 588.28, 198.40], ["M9", 588.28, 206.40], ["M9", 588.28, 214.40],
-  ["M9", 588.28, 241.60], ["M9", 588.28, 249.60], ["M9", 588.28, 257.60],
-  ["M9", 631.48, 25.60], ["M9", 631.48, 33.60], ["M9", 631.48, 41.60],
-  ["M9", 631.48, 68.80], ["M9", 631.48, 76.80], ["M9", 631.48, 84.80],
-  ["M9", 631.48, 112.00], ["M9", 631.48, 120.00], ["M9", 631.48, 128.00],
-  ["M9", 631.48, 155.20], ["M9", 631.48, 163.20], ["M9", 631.48, 171.20],
-  ["M9", 631.48, 198.40], ["M9", 631.48, 206.40], ["M9", 631.48, 214.40],
-  ["M9", 631.48, 241.60], ["M9", 631.48, 249.60], ["M9", 631.48, 257.60],
-]
