@@ -282,7 +282,11 @@ module wl_port_encode
   logic                     pick_clk;
   logic                     pick_load;
 
-  assign pick_load = advance & ((|win) | sync_go);
+  // Load the pick registers on any waiting record, not on the pick itself
+  // Whenever the stage advances, the old pick is taken or invalid, so a load
+  // without a pick changes nothing that is read. This keeps the clock gate's
+  // enable off the compare tree, which the gate sees a tree level early.
+  assign pick_load = advance & ((|source_valid) | sync_head_valid);
 
   wl_clock_gate u_pick_gate (
     .clk         (clk),
