@@ -11,6 +11,11 @@ check_placement
 global_connect
 check_supply_pins
 
+# Keep the routed database ahead of extraction, which drops the router's patches
+write_db $::env(OUT_DB)
+write_def $out/final.def
+write_verilog $out/$top_module.v
+
 # Extract the routes
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
@@ -27,7 +32,3 @@ report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 > $out/
 report_checks -path_delay min -corner fast -group_path_count 2 -digits 1 >> $out/final_paths.rpt
 report_clock_skew -digits 1 > $out/final_skew.rpt
 report_design_area
-
-write_db $::env(OUT_DB)
-write_def $out/final.def
-write_verilog $out/$top_module.v

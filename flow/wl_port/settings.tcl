@@ -54,7 +54,7 @@ set clock_gate_group 16
 # Hold is repaired at both corners with a margin, since the partition's hold
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
-set cts_setup_passes 4
+set cts_setup_passes 10
 
 # Routing
 set routing_adjustment 0.3
