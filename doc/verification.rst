@@ -19,7 +19,7 @@ and fails if any run fails. To repeat one run::
 
 A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
-watchdog ends every run at 60 us. All nine runs take about 20 s on the RTL.
+watchdog ends every run at 60 us. All eleven runs take about 20 s on the RTL.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
@@ -74,7 +74,8 @@ Each file holds one 160-bit entry per line, read with ``$readmemh``.
      - Fields
    * - 01 parameter
      - port, key (1 interrupt level, 2 pin level, 3 end cycle, 4 port period
-       in ps, 5 expected ``LATE``, 6 image words), value
+       in ps, 5 expected ``LATE``, 6 image words, 7 wait before ``ev_start``
+       in ns), value
    * - 02 event
      - port, channel, cycle after ``ev_start``, value
    * - 03 word
@@ -265,6 +266,9 @@ Port clocks run at 1.000 ns unless the table says otherwise; ``clk_log`` at
        cycle after it
      - registers back to zero, recording stopped (prefix rule), AXI
        protocol
+   * - ``replay_unpack``, ``record_stop``
+     - see the runs for mutants under Status
+     - see there
 
 Figures
 ~~~~~~~
@@ -390,47 +394,138 @@ Other readings
   with bit 63 clear ahead of the first start record would need a second
   ``ev_start``, which no image holds.
 * The cluster needs no sign that replay is ready for ``ev_start``. The bench
-  waits 1 us after writing ``CTRL``.
+  waits 1 us after writing ``CTRL``, or the time that the image gives
+  (parameter key 7).
 * Events sampled before recording stops are recorded.
 
 Status
 ------
 
-On the current RTL every run passes, and ``workload`` gives 1,000 events and
-2,000 words per 1,000 cycles. Sign-off's bench and coverage checks pass. Its
-mutants check catches 18 of the 20 mutants drawn in control logic (the bar is
-14) and 25 of the 30 drawn over all modules, one short of the bar of 26.
+On the current RTL every run passes. ``workload`` gives 1,000 events and
+2,000 words per 1,000 cycles, and the eleven runs take about 20 s together.
+Sign-off's bench check passes. Its mutants check catches 27 of the 30
+mutants drawn over all modules (the bar is 26) and 19 of the 20 drawn in
+control logic (the bar is 14). Coverage has not been run again since the two
+runs below were added.
 
-The five survivors over all modules change nothing that a run within the
-interface can show:
+Runs and checks for mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs and two checks answer mutants that the runs above left alive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks, and against what
+   * - ``replay_unpack``
+     - image ``replay_unpack_positions``: ahead of the start record, every
+       port starts a record of each length (6, 7, 9, 10, 11 and 13 bytes, a
+       base record among the 9-byte ones) at each of the 15 stream bytes and
+       follows it once with an event record and once with a sync record of
+       each delta size; then a short aligned tail
+     - every record ahead of the start record released in stream order by
+       cycle zero, every later one on its cycle, against the model
+   * - ``record_stop``
+     - three recordings in turn, each with a record every third cycle on
+       every port (FIFO pushes and interrupt changes alternately), stopped at
+       a different phase
+     - records against the events, the stop rule, the pad check below,
+       ``TRACE_COUNT``
+
+The prefixes of ``replay_unpack_positions`` put 2- and 4-byte deltas in
+front of sync records and leave out the pads of long gaps. A recording never
+writes that, because it writes a sync record every 256 cycles and a pad after
+8 idle ones, but the record format allows it and replay must unpack it like
+any other stream. The image holds about 4,400 words, so the bench gives it a
+128 KB trace region and waits 3.5 us before ``ev_start`` (parameter key 7,
+in ns) until every prefix is out.
+
+* Before cycle zero the cluster model compares every FIFO push and every
+  change of ``rp_irq`` and ``rp_pins`` with the records ahead of the start
+  record, in order, and at the ``ev_start`` edge all of them must be out.
+  Their cycles are not checked, because an unaligned port releases each
+  record as soon as it has unpacked it.
+* A record behind a pad must be stamped at least 8 cycles after the record
+  ahead of the pad. The pad rule above gives 9, so the check leaves one cycle
+  of margin. ``record_stop`` keeps a record in flight at every stop, so a pad
+  written before the encoder is empty shows.
+
+Each check was proved on the mutant that it answers, applied by hand to a
+copy of the RTL outside the repository, with the port index taken into the
+module so that the mutant acts in one partition only. With the mutant the run
+named fails, and without it every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the ports show
+     - Failing run
+   * - ``wl_port_unpack``, port 3: ``pair_fits[17]`` inverted in the term of
+       a 7-byte record at byte 10
+     - The unpacker pairs that record with the event record behind it and
+       stops, so the records behind it never come out.
+     - ``replay_unpack``
+   * - ``wl_port_unpack``, port 1: ``crosses`` of window byte 19 inverted
+       where ``pair_fits`` reads it
+     - A record that ends at byte 19 is paired with an 11- or 13-byte sync
+       record that runs past the second word, and the unpacker stops.
+     - ``replay_unpack``
+   * - ``wl_port_unpack``, port 1: ``!crosses`` inverted at window byte 27
+     - The same for a 13-byte FIFO record at byte 14.
+     - ``replay_unpack``
+   * - ``wl_port_unpack``, port 7: the term sum of ``next_fits`` at byte 4
+       inverted after its 6-byte term
+     - A record at byte 4 is paired with the event record behind it, and the
+       unpacker stops.
+     - ``replay_unpack``
+   * - ``wl_port_encode``, port 6: ``drained`` without its first five terms
+     - At a stop the pad is written while records are still in the encoder,
+       so they follow it 3 cycles after the record ahead of it.
+     - ``record_stop``, and ``reset_apb`` by chance
+
+A stopped unpacker also stalls the other ports, because the distributor waits
+for the stopped port's replay queue, so the first error may name another
+port.
+
+Survivors
+~~~~~~~~~
+
+The survivors change nothing that a run within the interface can show.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run sees it
+   * - ``wl_port_unpack``, port 1: ``length[0][6]`` stuck at 0 in the
+       ``pair_end`` term of a 3-byte second record
+     - The loop that forms ``pair_end`` has one AND for each length of the
+       sync record, and this one is for a 3-byte sync record behind a 6-byte
+       record at byte 0. A sync record always has an 8-byte payload, so it is
+       never shorter than 10 bytes.
+   * - ``wl_port_encode``, port 7: ``older()`` of channel 1 against the base
+       source reads bit 6 as zero
+     - A channel record can be older than a waiting base record only if the
+       port still holds records of the last recording when a new one starts.
+       The port then writes them ahead of the new base record, which no
+       stream may do, so the interface gives no result to check. The top
+       design document (Settings and status) starts a recording only once the
+       drain is idle. After a reset the queues are empty when the base is
+       requested.
    * - ``wl_merge``: ``two_below`` of position 11 at level 3 loses its
        pair term
      - The term counts a request at positions 0 to 2 (ports at or above the
        round-robin start) under one at position 11 (port 3, below the start).
        The start mask is a thermometer, so both are never present.
-   * - ``wl_port_encode``, port 7: ``older()`` between the base source and
-       a channel reads bit 6 as zero
-     - The base record is requested in the first cycle of a recording or
-       after a reset, when the queues are empty or hold records of that same
-       cycle. An older record could wait only if a recording were restarted
-       while the last one still drains, which the top design document rules
-       out.
-   * - ``wl_port_unpack``, port 1: no pair after a 6-byte record at stream
-       byte 0; port 7: ``!sync_at[k]`` inverted at byte 11
-     - Each only changes whether a sync record is unpacked in the same cycle
-       as the record before it. Either way it adds the same delta, so stamps
-       and releases are unchanged, and a lost cycle is far inside the
-       32-entry lookahead.
-   * - ``wl_port_encode``, port 1: ``previous_stamp`` bit 19 stuck at 0
-     - It needs a stamp of 2^19 or more, which a port count reaches 524,288
-       cycles after ``ev_start`` or a reset. A trial that clocked one port at
-       2 ps to get there took 29 s for that run alone.
+   * - ``wl_port_encode``, port 7: bit 50 of the first ``sync_value`` entry
+       loaded in every cycle
+     - The entry then holds bit 50 of the timebase at the pick instead of at
+       the sync stamp. The two differ only if that bit changes in the few
+       cycles between, and it first changes 2^50 ``clk_tb`` cycles (52 days)
+       after ``rst_tb_n``.
 
 Two faults that earlier RTL showed are covered by the runs named: a port held
 in reset longer than the link's low phase never ran again (``reset_port``),

@@ -29,6 +29,7 @@ PARAM_END_CYCLE = 3
 PARAM_PERIOD_PS = 4
 PARAM_LATE_MASK = 5
 PARAM_IMAGE_WORDS = 6
+PARAM_START_DELAY_NS = 7
 
 FLAG_LATE = 0x100
 NO_CYCLE = 0xFFFFFFFF
@@ -391,7 +392,154 @@ def late_tail(records, port, rng):
             m.Record((port + 1) % 6, last + 40, rng.getrandbits(64), time=last + 40)]
 
 
-CASES = [record_all_channels, record_backpressure, replay_sparse_behind_burst, replay_dvfs_all_ports]
+class Walk:
+    """An unaligned stream prefix built record by record, which notes at which
+    stream byte each record starts and what follows it."""
+
+    # Records that the walk places: name, kind class, delta size, length
+    LEADERS = [("irq6", "irq", m.DELTA_8, 6), ("irq7", "irq", m.DELTA_16, 7), ("irq9", "irq", m.DELTA_32, 9),
+               ("base9", "base", m.DELTA_NONE, 9), ("fifo10", "fifo", m.DELTA_8, 10),
+               ("fifo11", "fifo", m.DELTA_16, 11), ("fifo13", "fifo", m.DELTA_32, 13)]
+    FOLLOWERS = [("event", None), ("sync10", m.DELTA_8), ("sync11", m.DELTA_16), ("sync13", m.DELTA_32)]
+
+    def __init__(self, port, rng):
+        self.rng = rng
+        self.stamp = 1000 + rng.randrange(1000)
+        self.irq = rng.getrandbits(32)
+        self.pins = rng.getrandbits(32)
+        self.channel = port % m.FIFO_CHANNELS
+        self.records = []
+        self.position = 0
+        self.last = None
+        self.covered = set()
+
+        # open as a port does after its reset: base without origin, then the levels
+        self.add(m.Record(m.KIND_BASE, self.stamp, self.stamp | m.BASE_UNALIGNED), "base9", 9)
+        self.add(m.Record(m.KIND_IRQ, self.stamp, self.irq), "irq6", 6)
+        self.add(m.Record(m.KIND_PINS, self.stamp, self.pins), "irq6", 6)
+
+    def gap(self, size):
+        if size == m.DELTA_8:
+            return self.rng.randrange(1, 200)
+        if size == m.DELTA_16:
+            return self.rng.randrange(300, 60000)
+        return self.rng.randrange(70000, 1 << 20)
+
+    def add(self, record, name, length):
+        if self.last is not None:
+            follower = name if name.startswith("sync") else "event"
+            self.covered.add((self.last[1], self.last[0], follower))
+        self.records.append(record)
+        self.last = None if name.startswith("sync") else (name, self.position)
+        self.position = (self.position + length) % m.STREAM_BYTES
+
+    def leader(self, name):
+        _, kind, size, length = next(leader for leader in self.LEADERS if leader[0] == name)
+        self.stamp += self.gap(m.DELTA_8 if kind == "base" else size)
+
+        # keep the stamp off a sync stamp, so that a one-byte sync delta can follow
+        if self.stamp % m.SYNC_PERIOD == 0:
+            self.stamp += 1
+        if kind == "base":
+            record = m.Record(m.KIND_BASE, self.stamp, self.stamp | m.BASE_UNALIGNED)
+        else:
+            if kind == "irq" and self.rng.random() < 0.5:
+                self.irq ^= 1 << self.rng.randrange(32)
+                record = m.Record(m.KIND_IRQ, self.stamp, self.irq)
+            elif kind == "irq":
+                self.pins ^= self.rng.getrandbits(32) | 1
+                record = m.Record(m.KIND_PINS, self.stamp, self.pins)
+            else:
+                record = m.Record(self.channel, self.stamp, self.rng.getrandbits(64))
+                self.channel = (self.channel + 1) % m.FIFO_CHANNELS
+        self.add(record, name, length)
+
+    def sync(self, size):
+        if size == m.DELTA_8:
+            self.stamp = (self.stamp // m.SYNC_PERIOD + 1) * m.SYNC_PERIOD
+        else:
+            least = self.stamp + (256 if size == m.DELTA_16 else 65536)
+            self.stamp = -(-least // m.SYNC_PERIOD) * m.SYNC_PERIOD
+        length = 1 + m.DELTA_BYTES[size] + 8
+        self.add(m.Record(m.KIND_SYNC, self.stamp, 0x5100_0000_0000 + self.stamp), "sync%d" % length, length)
+
+
+def walk_paths():
+    """Fewest leader records that move the stream position by each amount."""
+    paths = {0: []}
+    frontier = [0]
+    while len(paths) < m.STREAM_BYTES:
+        step = []
+        for shift in frontier:
+            for name, _, _, length in Walk.LEADERS:
+                target = (shift + length) % m.STREAM_BYTES
+                if target not in paths:
+                    paths[target] = paths[shift] + [name]
+                    step.append(target)
+        frontier = step
+    return paths
+
+
+def unpack_prefix(port, rng):
+    """Every leader at every stream byte, followed once by an event record and
+    once by a sync record of each delta size. The sync records of the prefix
+    carry the long deltas that a recording never writes after an event, and no
+    pad divides the prefix."""
+    walk = Walk(port, rng)
+    paths = walk_paths()
+    wanted = {(k, leader[0], follower[0]) for k in range(m.STREAM_BYTES)
+              for leader in Walk.LEADERS for follower in Walk.FOLLOWERS}
+    while True:
+        missing = sorted(wanted - walk.covered)
+        if not missing:
+            break
+        costs = [(len(paths[(k - walk.position) % m.STREAM_BYTES]), k, name, follower)
+                 for k, name, follower in missing]
+        least = min(c[0] for c in costs)
+        _, k, name, follower = rng.choice([c for c in costs if c[0] == least])
+        for step in paths[(k - walk.position) % m.STREAM_BYTES]:
+            walk.leader(step)
+        walk.leader(name)
+        if follower == "event":
+            walk.leader(rng.choice(["irq6", "fifo10"]))
+        else:
+            walk.sync(dict(Walk.FOLLOWERS)[follower])
+    return walk.records
+
+
+def replay_unpack_positions():
+    rng = random.Random(505)
+    streams = {}
+    for port in range(8):
+        records = unpack_prefix(port, rng)
+        for time, record in enumerate(records):
+            record.time = time
+        start = len(records)
+
+        # aligned tail: a sync paired with the start record, a burst, level changes
+        irq = [r.payload for r in records if r.kind == m.KIND_IRQ][-1]
+        pins = [r.payload for r in records if r.kind == m.KIND_PINS][-1]
+        tail = [m.Record(m.KIND_START, 0), m.Record(m.KIND_SYNC, 0, 0x5200_0000_0000)]
+        for cycle in range(20, 28):
+            tail.append(m.Record((port + cycle) % m.FIFO_CHANNELS, cycle, rng.getrandbits(64)))
+        tail += [m.Record(m.KIND_IRQ, 30, irq ^ 0x10), m.Record(m.KIND_PINS, 31, pins ^ 0x20)]
+        for channel in sorted((port % m.FIFO_CHANNELS, (port + 3) % m.FIFO_CHANNELS)):
+            tail.append(m.Record(channel, 45, rng.getrandbits(64)))
+        tail.append(m.Record(m.KIND_IRQ, 60, irq ^ 0x11))
+        for record in tail:
+            record.time = start + record.stamp
+        streams[port] = records + tail
+    periods = {p: 1000 for p in range(8)}
+    lags = {p: 500 * p for p in range(8)}
+    case = replay_case("replay_unpack_positions",
+                       "replay run: every record length at every stream byte, before and after a sync record",
+                       streams, periods, lags)
+    case.param(PARAM_START_DELAY_NS, 3500)
+    return case
+
+
+CASES = [record_all_channels, record_backpressure, replay_sparse_behind_burst, replay_dvfs_all_ports,
+         replay_unpack_positions]
 
 
 def main():

@@ -32,8 +32,11 @@ module wl_tb_cluster
   bit slip_reported = 0;
   longint unsigned ideal [8][$];
   release_t expected [8][$];
+  logic [63:0] ahead [8][$];
   bit expected_loaded = 0;
   logic [31:0] level [8];
+  logic [31:0] level_ahead [8];
+  bit ahead_open = 0;
   logic [383:0] rp_data_seen = '0;
   bit rp_data_valid = 0;
   logic [31:0] irq_seen = '0;
@@ -64,11 +67,17 @@ module wl_tb_cluster
   endfunction
 
   function automatic void load_releases();
-    for (int c = 0; c < 8; c++)
+    for (int c = 0; c < 8; c++) begin
       expected[c].delete();
+      ahead[c].delete();
+    end
     releases_left[PORT] = 0;
     level[CH_IRQ] = initial_irq[PORT];
     level[CH_PINS] = initial_pins[PORT];
+    level_ahead[CH_IRQ] = rp_irq;
+    level_ahead[CH_PINS] = rp_pins;
+    rp_data_seen = rp_data;
+    rp_data_valid = 1;
 
     // a replay of this run's own recording releases every event on its stamp
     if (replay_from_trace[PORT]) begin
@@ -92,9 +101,10 @@ module wl_tb_cluster
       r.late = entry_aux(i)[8];
       r.value = entry_value(i);
       if (r.cycle == NO_CYCLE) begin
-        if (channel < FIFO_CHANNELS)
-          error($sformatf("port %0d: FIFO release before the start record in the vectors", PORT));
-        level[channel] = r.value[31:0];
+        ahead[channel].push_back(r.value);
+        ahead_open = 1;
+        if (channel >= FIFO_CHANNELS)
+          level[channel] = r.value[31:0];
         continue;
       end
       expected[channel].push_back(r);
@@ -171,6 +181,66 @@ module wl_tb_cluster
         end
       end
     end
+  endfunction
+
+  // Replay before cycle zero: the records ahead of the start record, in stream order
+  // Each goes out as soon as the port has unpacked it, so only the order and
+  // the values are known. Two level records of one value show as one change.
+  function automatic void check_ahead();
+    int left;
+    for (int c = 0; c < FIFO_CHANNELS; c++) begin
+      if (rp_push[c]) begin
+        if (ahead[c].size() == 0)
+          error($sformatf("port %0d: rp_push[%0d] before cycle zero, no record ahead of the start record is left",
+                          PORT, c));
+        else if (rp_data[64*c +: 64] != ahead[c][0])
+          error($sformatf("port %0d: rp_data lane %0d is %016x before cycle zero, expected %016x", PORT, c,
+                          rp_data[64*c +: 64], ahead[c][0]));
+        if (ahead[c].size() > 0)
+          void'(ahead[c].pop_front());
+      end else if (rp_data_valid && rp_data[64*c +: 64] != rp_data_seen[64*c +: 64]) begin
+        error($sformatf("port %0d: rp_data lane %0d changed before cycle zero without a push", PORT, c));
+      end
+    end
+    rp_data_seen = rp_data;
+    rp_data_valid = 1;
+
+    for (int c = CH_IRQ; c <= CH_PINS; c++) begin
+      logic [31:0] value;
+      value = c == CH_IRQ ? rp_irq : rp_pins;
+      if (value != level_ahead[c]) begin
+        while (ahead[c].size() > 0 && ahead[c][0][31:0] == level_ahead[c])
+          void'(ahead[c].pop_front());
+        if (ahead[c].size() > 0 && ahead[c][0][31:0] == value)
+          void'(ahead[c].pop_front());
+        else
+          error($sformatf("port %0d: %s changed to %08x before cycle zero, expected %08x", PORT,
+                          c == CH_IRQ ? "rp_irq" : "rp_pins", value,
+                          ahead[c].size() > 0 ? ahead[c][0][31:0] : level_ahead[c]));
+        level_ahead[c] = value;
+      end
+    end
+
+    left = 0;
+    for (int c = 0; c < 8; c++)
+      left += ahead[c].size();
+    if (left == 0 && ahead_open) begin
+      note($sformatf("port %0d: every record ahead of the start record released", PORT));
+      ahead_open = 0;
+    end
+  endfunction
+
+  // Every record ahead of the start record must be out by cycle zero
+  function automatic void check_ahead_done();
+    int left;
+    for (int c = CH_IRQ; c <= CH_PINS; c++)
+      while (ahead[c].size() > 0 && ahead[c][0][31:0] == level_ahead[c])
+        void'(ahead[c].pop_front());
+    left = 0;
+    for (int c = 0; c < 8; c++)
+      left += ahead[c].size();
+    if (left > 0)
+      error($sformatf("port %0d: %0d records ahead of the start record not released by cycle zero", PORT, left));
   endfunction
 
   // Ideal encoder: one record a cycle, oldest first, no latency
@@ -273,12 +343,16 @@ module wl_tb_cluster
       else if (replay_check[PORT] && ev_start && replay_pulses == replay_pulse_target[PORT]) begin
         if (rp_push != 0)
           error($sformatf("port %0d: rp_push %02x at the ev_start edge", PORT, rp_push));
+        if (!replay_from_trace[PORT])
+          check_ahead_done();
         if (rp_irq !== level[CH_IRQ] || rp_pins !== level[CH_PINS])
           error($sformatf("port %0d: levels %08x %08x at ev_start, the records before the start record give %08x %08x",
                           PORT, rp_irq, rp_pins, level[CH_IRQ], level[CH_PINS]));
         rp_data_seen = rp_data;
         rp_data_valid = 1;
-      end else if (rp_push != 0)
+      end else if (replay_check[PORT] && !replay_from_trace[PORT] && replay_pulses < replay_pulse_target[PORT])
+        check_ahead();
+      else if (rp_push != 0)
         error($sformatf("port %0d: rp_push %02x outside replay", PORT, rp_push));
     end
 
@@ -331,6 +405,13 @@ module wl_tb_cluster
         push[4] = 1;
       if (lone_cycle[PORT] == n + 1)
         push[PORT % FIFO_CHANNELS] = 1;
+      // Alternate FIFO pushes and interrupt changes, so that the records differ in length
+      if (steady_period[PORT] > 0 && (n + 1) % steady_period[PORT] == 0) begin
+        if (((n + 1) / steady_period[PORT]) % 2 == 0)
+          push[(PORT + 1) % FIFO_CHANNELS] = 1;
+        else
+          irq = irq ^ (32'h1 << (((n + 1) / steady_period[PORT]) % 32));
+      end
       if (burst_left[PORT] > 0) begin
         push[burst_channel[PORT]] = 1;
         burst_left[PORT]--;

@@ -6,6 +6,7 @@ package wl_tb_pkg;
   localparam int PORTS = 8;
   localparam int STAGE_DEPTH = 4;
   localparam int SYNC_PERIOD = 256;
+  localparam int PAD_IDLE_CYCLES = 8;
   localparam int FIFO_CHANNELS = 6;
   localparam int CH_IRQ = 6;
   localparam int CH_PINS = 7;
@@ -19,7 +20,7 @@ package wl_tb_pkg;
   localparam int KIND_PAD = 15;
 
   // vector entries written by model/gen_cases.py
-  localparam int VECTOR_ENTRIES = 4096;
+  localparam int VECTOR_ENTRIES = 16384;
   localparam int TYPE_PARAM = 8'h01;
   localparam int TYPE_EVENT = 8'h02;
   localparam int TYPE_WORD = 8'h03;
@@ -32,6 +33,7 @@ package wl_tb_pkg;
   localparam int PARAM_PERIOD_PS = 4;
   localparam int PARAM_LATE_MASK = 5;
   localparam int PARAM_IMAGE_WORDS = 6;
+  localparam int PARAM_START_DELAY = 7;
   localparam longint unsigned NO_CYCLE = 64'hFFFF_FFFF;
 
   // registers
@@ -90,6 +92,7 @@ package wl_tb_pkg;
   bit sync_ties [PORTS];
   int burst_channel [PORTS];
   int burst_left [PORTS];
+  int steady_period [PORTS];
   longint unsigned lone_cycle [PORTS];
   bit start_request [PORTS];
   bit replay_check [PORTS];
@@ -291,9 +294,11 @@ package wl_tb_pkg;
     longint unsigned previous;
     bit have_previous;
     bit gap;
+    bit after_pad;
     decoded[port].delete();
     have_previous = 0;
     gap = 0;
+    after_pad = 0;
     previous = 0;
     foreach (trace[port][w]) begin
       logic [127:0] word;
@@ -320,6 +325,7 @@ package wl_tb_pkg;
         end
         stream.delete();
         gap = 1;
+        after_pad = 0;
         if (offset == 0)
           continue;
         first = offset;
@@ -342,6 +348,7 @@ package wl_tb_pkg;
         r.kind = int'(stream[0][3:0]);
         if (r.kind == KIND_PAD) begin
           stream.delete();
+          after_pad = 1;
           break;
         end
         dsize = int'(stream[0][5:4]);
@@ -354,6 +361,12 @@ package wl_tb_pkg;
           r.payload |= 64'(stream[1 + nd + i]) << (8 * i);
         if (nd > 0 && ((dsize == 1 && delta < 256) || (dsize == 2 && delta < 65536)))
           error($sformatf("port %0d: delta %0d not in its smallest size", port, delta));
+
+        // A pad closes a word only after 8 cycles without a record, or at the stop
+        if (after_pad && nd > 0 && delta < PAD_IDLE_CYCLES)
+          error($sformatf("port %0d: record of kind %0d behind a pad, only %0d cycles after the record ahead of it",
+                          port, r.kind, delta));
+        after_pad = 0;
         if (gap && r.kind != KIND_BASE) begin
           error($sformatf("port %0d: record of kind %0d after a gap in the stream, expected a base record",
                           port, r.kind));

@@ -469,6 +469,7 @@ module wl_top_tb;
       random_traffic[p] = 0;
       sync_ties[p] = 0;
       burst_left[p] = 0;
+      steady_period[p] = 0;
     end
   endtask
 
@@ -723,14 +724,16 @@ module wl_top_tb;
     if (image != words || words % 2 != 0)
       error($sformatf("bench: image of %0d words, the vectors say %0d", image, words));
     note($sformatf("trace image of %0d words at %010x", words, base));
-    configure(base, 32'h0001_0000);
+    if (words * 16 > 32'h0002_0000)
+      error($sformatf("bench: image of %0d words does not fit the largest trace region of the run", words));
+    configure(base, words * 16 > 32'h0001_0000 ? 32'h0002_0000 : 32'h0001_0000);
     u_apb.write(REG_REPLAY_LEN, words * 16);
     u_memory.read_limit = words * 16;
     for (int p = 0; p < PORTS; p++)
       replay_check[p] = 1;
     u_apb.write(REG_CTRL, 2);
     note("replay started, the ports fill");
-    #1000;
+    #(param(PARAM_START_DELAY, 0, 1000));
     for (int p = 0; p < PORTS; p++)
       start_request[p] = 1;
     note("every cluster at its cycle zero");
@@ -1006,6 +1009,37 @@ module wl_top_tb;
       error($sformatf("%0d read bursts still outstanding after the log reset", u_memory.ar_queue.size()));
   endtask
 
+  // Stops with records in flight: the pad that closes the stream follows all of them
+  task automatic run_record_stop();
+    random_levels();
+    bring_up();
+    for (int round = 0; round < 3; round++) begin
+      // Clear the last round's trace; the levels it left open the next one
+      for (int p = 0; p < PORTS; p++) begin
+        trace[p].delete();
+        stop_prefix[p] = 1;
+        initial_irq[p] = ev_irq[p];
+        initial_pins[p] = ev_pins[p];
+      end
+      u_memory.write_bytes = 0;
+      configure(40'h00_0400_0000 + 40'h10_0000 * round, 32'h0001_0000);
+      start_recording();
+
+      // One record every third cycle keeps a record in the encoder whenever
+      // its output stage is empty. Each round stops at another phase.
+      note($sformatf("round %0d: a record every third cycle on every port", round));
+      for (int p = 0; p < PORTS; p++)
+        steady_period[p] = 3;
+      #(300 + 11 * round);
+      stop_recording();
+      #100;
+      traffic_off();
+      wait_drained();
+      check_streams(0);
+      check_trace_count();
+    end
+  endtask
+
   // rst_tb_n alone: sync records invalid around it, never torn
   task automatic run_reset_tb();
     logic [31:0] status;
@@ -1145,6 +1179,7 @@ module wl_top_tb;
       sync_ties[p] = 0;
       burst_channel[p] = 0;
       burst_left[p] = 0;
+      steady_period[p] = 0;
       lone_cycle[p] = 0;
       start_request[p] = 0;
       replay_check[p] = 0;
@@ -1181,11 +1216,13 @@ module wl_top_tb;
       "axi_apb": run_axi_apb();
       "replay": run_replay("replay_sparse_behind_burst", 1);
       "replay_dvfs": run_replay("replay_dvfs_all_ports", 0);
+      "replay_unpack": run_replay("replay_unpack_positions", 0);
       "workload": run_workload();
       "reset_port": run_reset_port();
       "reset_log": run_reset_log();
       "reset_tb": run_reset_tb();
       "reset_apb": run_reset_apb();
+      "record_stop": run_record_stop();
       default: error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
