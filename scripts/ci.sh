@@ -33,7 +33,7 @@ done
 mkdir -p build/ci
 
 # run sign-off on the sources
-step top_function signoff run signoff/wl_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+step top_function signoff run signoff/wl_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 step port_design signoff run signoff/wl_port.toml --only lock,design --out build/ci/port_design
 
 # place the partition and hold it to its floorplan
