@@ -72,11 +72,13 @@
       "+test=axi_apb",
       "+test=replay",
       "+test=replay_dvfs",
+      "+test=replay_unpack",
       "+test=workload",
       "+test=reset_port",
       "+test=reset_log",
       "+test=reset_tb",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=record_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,15 +158,19 @@ Partition floorplan
 The outline is 2:1 and is computed from the synthesized cell area ``A`` (the
 sum of the cell areas in ``synth.v``). The die height ``H`` grows in steps of
 1.08 um (four rows) until the core, inset by 1.08 um on every side, holds
-``A`` at 58% utilization:
+``A`` at 54% utilization:
 
 .. math::
 
-   (2H - 2.16)(H - 2.16) \cdot 0.58 \ge A
+   (2H - 2.16)(H - 2.16) \cdot 0.54 \ge A
 
 The die width is ``2H``. The synthesis buffers are removed after the
 floorplan is sized, and the scan swap adds 0.073 um2 to every flop, so the
 utilization at placement is a few points above the figure at the floorplan.
+The clock tree, its gate copies and hold repair add about seven points more.
+Sized at 58%, the partition reached 75% after the tree and global routing on
+M2 to M5 did not converge, so the outline is sized at 54%, inside the
+specification's 58%.
 
 .. list-table::
    :header-rows: 1
@@ -174,15 +178,15 @@ utilization at placement is a few points above the figure at the floorplan.
    * - Figure
      - Value
    * - cells after synthesis
-     - 47,029 (9,385 flops, 57 clock gates)
+     - 50,956 (10,281 flops, 63 clock gates)
    * - synthesized cell area ``A``
-     - 6,229 um2
+     - 6,807 um2
    * - die
-     - 151.20 x 75.60 um
+     - 164.16 x 82.08 um
    * - core
-     - 149.04 x 73.44 um (10,946 um2)
+     - 162.00 x 79.92 um (12,947 um2)
    * - utilization at floorplan
-     - 56.9%
+     - 52.6%
 
 The cluster edge is north. It holds every ``ev_*``, ``rp_*``,
 ``throttle`` and ``rst_port_n`` pin and the scan pins, with ``clk_port`` at its
@@ -420,22 +424,42 @@ Partition after placement
 -------------------------
 
 ``make finish-wl_port`` takes the placed partition to its final database,
-GDS and views. Every stage reads both corners (SS and FF) and the same SDC.
+GDS and views. Every stage from the clock tree on reads both corners (SS and
+FF) and the same SDC.
+
+The tree builder hangs a clock gate near the root of its tree and buffers the
+gate's registers below it. A gate with about a hundred registers was then
+clocked 160 ps ahead of them, and its enable lost that time. The gates stage
+(``flow/gate_clones.py``) therefore splits each gate's registers into groups
+of at most 16 by location (``clock_gate_group``) and puts a copy of the gate,
+with the same enable and test enable, at the middle of each group. The 63
+gates of the partition become 510 (partition run 1). The gap between a gate's clock and its
+registers' clock fell to about 100 ps.
 
 The clock trees of ``clk_port`` and ``clk_log`` are built from
 ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with a ``BUFx12f`` at the root,
 and clock wires are estimated on M5. The stage then sets
 ``clock_tree_built`` to 1 and reads the SDC again, so that the port delays
-count from the mean arrival at the registers, and repairs hold at both
-corners with a 10 ps margin (``hold_margin``). Setup is repaired only at
-placement: with both corners loaded and the trees propagated, a setup
-repair did not finish one pass over the gated paths in ten minutes, and the
-paths that miss most lie in the RTL's encode and unpack logic.
+count from the mean arrival at the registers. It repairs setup for at most
+ten passes (``cts_setup_passes``) and then hold at both corners with a
+10 ps margin (``hold_margin``). Only hold repair may use the HB delay cells,
+which give more delay for their area than buffers. With them, hold took
+2,145 cells where plain buffers took 4,719 in placement trial 2.
 
-Global routing uses M2 to M5 for signals and clocks with a 0.3 adjustment on
-every layer, so that nothing but the M5 supply pins lies above M5.
-Detailed routing must end with no violation, or the stage fails. The final
-stage places fillers, extracts the routes with the platform's rules, writes
+The tree's non-default rules (double spacing) are taken off before global
+routing. With them the router dropped one rule at a time, each after another
+round of congestion iterations, and did not finish in an hour. Global
+routing uses M2 to M5 for signals and clocks with a 0.3 adjustment on every
+layer, so that nothing but the M5 supply pins lies above M5. On the routes'
+parasitics the stage repairs slew and hold again and routes the moved nets
+incrementally. Setup repair on those parasitics did not finish one pass in
+half an hour, so the last setup misses are left to an ECO on the routed
+database.
+
+Detailed routing runs the router's 64 passes and keeps its database when
+violations are left, so that sign-off lists them. The final stage places
+fillers and writes the database, the DEF and the netlist before it extracts
+the routes, because extraction drops the router's patches. It then writes
 ``wl_port.spef`` and reports the slack on the extracted routes.
 
 The GDS is streamed by KLayout with the platform's layer map, from

@@ -491,8 +491,11 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline is 2:1 at 58% utilization. For a synthesized cell area A the
-core is about sqrt(A / (0.58 x 2)) high and twice that wide, and the flow adds
+The outline is 2:1. The specification allows 58% utilization, and the
+outline is sized at 54%, because the clock tree, the copies of the clock
+gates and hold repair add about seven points and routing on M1 to M5 needs
+the room. For a synthesized cell area A the
+core is about sqrt(A / (0.54 x 2)) high and twice that wide, and the flow adds
 a margin of four rows (1.08 um) on each side, growing the outline in steps of
 four rows. The estimate of 27,000 cells (about 4,750 um2) gives about
 128 x 64 um. The outline is set from the first synthesis at the chosen

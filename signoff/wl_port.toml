@@ -2,6 +2,7 @@
 
 include = "signoff/wl_port.limits.toml"
 design = "designs/wl_port.json"
+patience = 2
 
 [files]
 synth = "build/wl_port/synth.v"
