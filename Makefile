@@ -73,9 +73,9 @@ finish-wl_port: gds-wl_port views_fast-wl_port
 
 # Top
 # Stages that time the top read the partition's views, so those are inputs too.
-PARTITION_VIEWS := $(BUILD)/wl_port/wl_port.lef $(BUILD)/wl_port/wl_port_slow.lib
+PARTITION_VIEWS := $(BUILD)/wl_port/views/wl_port.lef $(BUILD)/wl_port/views/wl_port_slow.lib
 $(eval $(call stage,wl_top,synth,,$(RTL_wl_top),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
-$(BUILD)/wl_top/floorplan.hash: $(BUILD)/wl_port/abstract.done
+$(BUILD)/wl_top/floorplan.hash: $(BUILD)/wl_port/views_fast.done
 $(eval $(call stage,wl_top,floorplan,synth,$(BUILD)/wl_top/synth.v,$(OPENROAD) flow/floorplan.tcl,flow/floorplan.tcl $(PARTITION_VIEWS) $(SDC_wl_top)))
 $(eval $(call stage,wl_top,macros,floorplan,$(BUILD)/wl_top/floorplan.odb,$(OPENROAD_PYTHON) flow/macros.py,flow/macros.py))
 $(eval $(call stage,wl_top,pins,macros,$(BUILD)/wl_top/macros.odb,$(OPENROAD_PYTHON) flow/pins.py,flow/pins.py))
@@ -85,6 +85,23 @@ $(eval $(call stage,wl_top,anchor,scan,$(BUILD)/wl_top/scan.odb,$(OPENROAD_PYTHO
 $(eval $(call stage,wl_top,global,anchor,$(BUILD)/wl_top/anchor.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
 $(eval $(call stage,wl_top,stitch,global,$(BUILD)/wl_top/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_top/sync_instances.txt))
 $(eval $(call stage,wl_top,placed,stitch,$(BUILD)/wl_top/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
+
+# Top after placement
+# The tree, the repairs and the final timing read the partition's views at
+# both corners, and the GDS merges the partition's layout, so these stages
+# run again when the partition's files change. The banks have no layout.
+PARTITION_CORNERS := $(PARTITION_VIEWS) $(BUILD)/wl_port/views/wl_port_fast.lib
+PARTITION_GDS := $(BUILD)/wl_port/final.gds
+$(eval $(call stage,wl_top,gates,placed,$(BUILD)/wl_top/placed.odb,$(OPENROAD_PYTHON) flow/gate_clones.py,flow/gate_clones.py))
+$(eval $(call stage,wl_top,cts,gates,$(BUILD)/wl_top/gates.odb,$(OPENROAD) flow/top_tree.tcl,flow/top_tree.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,grt,cts,$(BUILD)/wl_top/cts.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
+$(eval $(call stage,wl_top,final,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
+  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\
+  flow/gds.py $(BUILD)/wl_port/views/wl_port.lef $(PARTITION_GDS)))
+finish-wl_top: gds-wl_top
+.PHONY: finish-wl_top
 
 # Level targets
 place-wl_port: placed-wl_port abstract-wl_port abstract_fast-wl_port

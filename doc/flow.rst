@@ -35,6 +35,9 @@ You run the flow with make from the repository root:
    * - ``make finish-wl_port``
      - the partition's clock tree, routes, ``final.odb``, ``final.gds`` and its
        views for the top in ``build/wl_port/views``
+   * - ``make finish-wl_top``
+     - the top's clock trees, routes, ``final.odb`` and ``final.gds``, with
+       the partition's GDS merged
    * - ``make STAGE-LEVEL``
      - one stage and the stages before it, for example ``make pins-wl_top``
 
@@ -472,6 +475,74 @@ LEF, the netlist, the SPEF and one Liberty model a corner
 model is written in a session of its own with only that corner's libraries
 loaded, from a copy of the SDC without ``set_driving_cell``, with the trees
 propagated and the extracted parasitics read.
+
+Top after placement
+-------------------
+
+``make finish-wl_top`` takes the placed top to ``final.odb`` and
+``final.gds``. Every stage of the top from the floorplan on reads the routed
+partition's views from ``build/wl_port/views``, the timing stages at both
+corners (``wl_port_slow.lib`` at SS,
+``wl_port_fast.lib`` at FF), so they run again when the partition's views
+change. Note that an abstract written at placement, with ideal clocks, gives
+the partition's clock pins the capacitance and delay of an unbuffered tree,
+so the top's ``clk_port<i>`` timing means little until the partition's
+trees are built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - gates
+     - ``flow/gate_clones.py``
+     - clock gates cloned to drive at most 16 registers each
+   * - cts
+     - ``flow/top_tree.tcl``
+     - clock trees, the partitions' ``clk_log`` feed, setup and hold repair
+   * - grt
+     - ``flow/top_grt.tcl``
+     - global route, slack on the routes
+   * - route
+     - ``flow/route.tcl``
+     - detailed route
+   * - final
+     - ``flow/final.tcl``
+     - fillers, extraction, final timing
+   * - gds
+     - ``flow/gds.py``
+     - ``final.gds`` with the partition's layout merged
+
+The tree builder would put the banks, the partitions' ``clk_log`` pins and
+the clock gates on one macro tree and pad the register tree to the
+partitions' insertion, which took the top's registers past 800 ps. The cts
+stage therefore takes the banks and the partitions off ``clk_log`` and
+builds the trees of the registers and clock gates alone. Each bank is then
+connected to the nearest leaf net of the register tree, so that it is
+clocked with its registers. Each partition gets a buffer chain of its own
+from one ``BUFx12f`` at the ``clk_log`` port, down the middle channel and
+along the row strip between the partitions and the bank row, with a
+``BUFx12f`` every 60 um. The shorter chains are padded at the partition pin
+with ``BUFx4`` cells to the longest. Last, ``BUFx4`` cells go in front of
+whichever side is early, the register tree or the partition feed, until the
+mean arrival at the top's registers and the mean arrival at the partitions'
+registers (pin arrival plus the mean insertion that the partition's model
+gives for ``clk_log``) differ by less than 15 ps. The SDC is then read again
+with ``clock_tree_built`` set, and setup and hold are repaired as in the
+partition. Hold repair may add up to 40% more cells, because the
+partitions' event inputs need up to 150 ps of hold at their pins.
+
+Global routing uses M2 to M7. M8 and M9 carry supply only. Above the banks
+and the partitions M6 is the only free horizontal layer, so M6 and M7 keep
+their full capacity and M2 to M5 take the 0.3 adjustment. At this floorplan
+global routing overflows above the bank row, where the banks' read data and
+the wires between the two mesh stages cross it, and it does not converge
+(run record "Top back end, first pass").
+
+The top's GDS merges the partition's ``build/wl_port/final.gds``. The
+banks have no layout in the platform, so ``fakeram_256x128`` stays an empty
+cell in the GDS, as in the platform's own flow.
 
 Floorplan check
 ---------------

@@ -2,7 +2,19 @@
 
 source flow/common.tcl
 read_db $::env(IN_DB)
-read_corner_libraries
+
+# Read both corners, with a fast view of each macro where the level has one
+if {[info exists macro_fast_libs]} {
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_fast_libs] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  read_corner_libraries
+}
 read_constraints_after_tree $::env(SDC_FILE)
 
 # Fill the rows

@@ -62,3 +62,12 @@ are given once a run reaches the stage that measures them.
      -
      -
      -
+   * - :doc:`top_backend_1`
+     - ``wl_top``
+     - clock tree; global route stopped
+     - -377.2 (after tree)
+     -
+     - met at SS and FF after the tree
+     - 146,145 to 287,239
+     -
+     - 64% utilization

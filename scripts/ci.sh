@@ -44,7 +44,7 @@ step floorplan_selftest make check-floorplan-selftest
 # hold both levels' constraints to their limits
 step port_early signoff run signoff/wl_port.toml --early build/wl_port/placed.odb --out build/ci/port_early
 step top_synth make synth-wl_top
-step top_early signoff run signoff/wl_top.toml --early build/wl_top/synth.v --out build/ci/top_early
+step top_early signoff run signoff/wl_top.toml --early build/wl_top/synth.v -D partition=build/wl_port --out build/ci/top_early
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -19,10 +19,10 @@ name = "shift"
 sdc = ["constraints/wl_top.shift.sdc"]
 
 # Hardened partition and banks
-# The partition's views come from its own build; an early run can point
-# partition at a folder holding views of a placed partition (-D partition=...).
+# The routed partition's views come from its own build; an early run points
+# partition at the views of the placed partition (-D partition=build/wl_port).
 [vars]
-partition = "build/wl_port"
+partition = "build/wl_port/views"
 
 [[macro]]
 name = "wl_port"

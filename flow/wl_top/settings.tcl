@@ -6,13 +6,14 @@ set synth_blackboxes {wl_port}
 set synth_period_ps 1000
 
 # Floorplan
-# The partition's views come from its build folder unless PARTITION_DIR names another
-set partition_dir build/wl_port
+# The routed partition's views come from its build folder unless PARTITION_DIR names another
+set partition_dir build/wl_port/views
 if {[info exists ::env(PARTITION_DIR)]} {
   set partition_dir $::env(PARTITION_DIR)
 }
 set macro_lefs [list $bank_lef $partition_dir/wl_port.lef]
 set macro_libs [list $bank_lib $partition_dir/wl_port_slow.lib]
+set macro_fast_libs [list $bank_lib $partition_dir/wl_port_fast.lib]
 set outline_from_area 0
 set core_margin 1.08
 set channel 10.0
@@ -77,6 +78,15 @@ set scan_chains {{32 clk_log} {33 clk_mesh} {34 clk_tb} {35 clk_apb}}
 set scan_stripe_height 5.4
 
 # Clock tree
+# Each clock gate is cloned to drive at most this many registers.
+set clock_gate_group 16
+set bank_clock_pin clk
+set partition_log_clock clk_log
+# The partitions' clk_log feed and the register tree are balanced with single
+# buffers of about two steps each, to within one and a half steps.
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 10
+
 # Hold is repaired at both corners with a margin, since the partition's hold
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10

@@ -1,0 +1,362 @@
+# Top clock trees and repair
+
+source flow/common.tcl
+read_db $::env(IN_DB)
+
+# Read both corners with the partition's own view at each
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_fast_libs] {
+  read_liberty -corner fast $lib
+}
+read_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+set_placement_rc
+set block [ord::get_db_block]
+
+# Take the banks off clk_log
+# The tree builder puts banks and partitions on one macro tree, which clocks
+# the banks well ahead of their registers. They are hung on the register
+# tree once it is built.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $bank_master} {
+    set pin [$inst findITerm $bank_clock_pin]
+    lappend banks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "tree: [llength $banks] banks taken off their clock"
+
+# Take the partitions off clk_log
+# The macro tree that the builder would give them also holds the clock
+# gates, and its delay buffers pushed the top's registers past 800 ps. The
+# partitions get a feed of their own from the port instead.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $partition_master} {
+    set pin [$inst findITerm $partition_log_clock]
+    lappend partitions $inst
+    $pin disconnect
+  }
+}
+
+# Build the trees
+# Clock wires are estimated on M5.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load
+detailed_placement
+
+# List the leaf nets of a tree
+# A leaf net is driven by a tree buffer and reaches a register. Branches
+# behind clock gates are left out, since a bank must not be gated.
+proc tree_leaves {root} {
+  global clock_gate_cell
+  set leaves {}
+  set nets [list [[ord::get_db_block] findNet $root]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match "BUF*" [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && [$master getName] != $clock_gate_cell} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each bank on the nearest leaf of its clock
+foreach bank $banks {
+  lassign $bank inst root
+  set pin [$inst findITerm $bank_clock_pin]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach net [tree_leaves $root] {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "tree: %s on %s, %.1f um from its buffer" [$inst getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# Feed the partitions from the port
+# Each partition gets a chain of buffers of its own from one root at the
+# port, down the middle channel and along the row strip beside the banks.
+# A chain without branches has a delay that follows its length, so the
+# shorter chains can be padded to the longest below.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc blocked {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc add_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set port_net [$block findNet $partition_log_clock]
+lassign [[$block findBTerm $partition_log_clock] getFirstPinLocation] found port_x port_y
+set row_height [$root_master getHeight]
+set root_y [expr {$port_y - 4 * $row_height}]
+set feed_root [odb::dbInst_create $block $root_master ${partition_log_clock}_partition_root]
+$feed_root setLocation $port_x $root_y
+$feed_root setPlacementStatus PLACED
+set feed_net [odb::dbNet_create $block ${partition_log_clock}_partitions]
+$feed_net setSigType CLOCK
+[$feed_root findITerm A] connect $port_net
+[$feed_root findITerm Y] connect $feed_net
+
+# Put a chain buffer every 60 um, in the row strip just outside the halo
+set spacing [ord::microns_to_dbu 60]
+set strip [ord::microns_to_dbu [expr {$macro_halo + 0.8}]]
+foreach inst $partitions {
+  set pin [$inst findITerm $partition_log_clock]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {[lsearch $north_row [$inst getName]] >= 0} {
+    set strip_y [expr {$pin_y - $strip}]
+  } else {
+    set strip_y [expr {$pin_y + $strip}]
+  }
+  set path [list $port_x $root_y $port_x $strip_y $pin_x $strip_y $pin_x $pin_y]
+
+  # Walk the path and drop a buffer every spacing, where rows are free
+  set net $feed_net
+  set since 0
+  set count 0
+  set micron [ord::microns_to_dbu 1]
+  for {set leg 0} {$leg < 3} {incr leg} {
+    lassign [lrange $path [expr {2 * $leg}] [expr {2 * $leg + 3}]] x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set at $micron} {$at <= $length} {incr at $micron} {
+      incr since $micron
+      set x [expr {$x0 + ($x1 - $x0) * $at / double($length)}]
+      set y [expr {$y0 + ($y1 - $y0) * $at / double($length)}]
+      if {$since >= $spacing && ![blocked $x $y]} {
+        set net [add_buffer ${partition_log_clock}_feed_[$inst getName]_$count $root_master $x $y $net]
+        incr count
+        set since 0
+      }
+    }
+  }
+  $pin connect $net
+  puts "tree: [$inst getName] fed by $count buffers"
+}
+global_connect
+detailed_placement
+
+# Pad the chains to the latest partition
+# A pad buffer adds two to three balance steps, so a chain is padded only
+# where it is early by more than that. Less lets the chains leapfrog.
+set pad_threshold [expr {2.5 * $balance_step}]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+for {set step 0} {$step < 40} {incr step} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach inst $partitions {
+    lappend arrivals [get_property [get_pins [$inst getName]/$partition_log_clock] arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set padded 0
+  foreach inst $partitions arrival $arrivals {
+    if {$arrival < $latest - $pad_threshold} {
+      lassign [[$inst findITerm $partition_log_clock] getAvgXY] found pin_x pin_y
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/$partition_log_clock] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name ${partition_log_clock}_pad_[$inst getName]_$step -net_name ${partition_log_clock}_pad_[$inst getName]_$step
+      incr padded
+    }
+  }
+  puts [format "tree: partition pins %.1f to %.1f ps, %d padded" [tcl::mathfunc::min {*}$arrivals] $latest $padded]
+  if {$padded == 0} {
+    break
+  }
+}
+detailed_placement
+
+# Read the partitions' own insertion from their model
+proc mean {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+proc internal_latency {lib_file pin} {
+  set text [read [open $lib_file]]
+  set start [string first "pin(\"$pin\")" $text]
+  set times {}
+  foreach side {min max} {
+    set at [string first "${side}_clock_tree_path" $text $start]
+    regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> time
+    lappend times $time
+  }
+  return $times
+}
+set internal [tcl::mathfunc::double [mean [internal_latency $partition_dir/wl_port_slow.lib $partition_log_clock]]]
+
+# Measure the mean arrival of the top's registers and of the partitions
+# A partition's registers are clocked at its pin plus its own insertion.
+proc log_arrivals {partitions internal} {
+  global partition_log_clock partition_master bank_master
+  estimate_parasitics -placement
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [list $partition_master $bank_master]] $partition_log_clock] {
+    lappend registers [expr {[dict get $corners slow] * 1e12}]
+  }
+  set feeds {}
+  foreach inst $partitions {
+    set pin [get_pins [$inst getName]/$partition_log_clock]
+    lappend feeds [expr {[get_property $pin arrival_max_rise] + $internal}]
+  }
+  return [list [mean $registers] [mean $feeds]]
+}
+
+# Balance the partitions against the top's registers
+# A buffer goes in front of whichever side arrives early, one at a time,
+# until the partitions' mean arrival meets that of the top's registers.
+for {set step 0} {$step < 40} {incr step} {
+  lassign [log_arrivals $partitions $internal] register_mean feed_mean
+  puts [format "tree: registers %.1f ps, partitions %.1f ps (pin and %.1f ps inside)" $register_mean $feed_mean $internal]
+  if {abs($register_mean - $feed_mean) < 1.5 * $balance_step} {
+    break
+  }
+  if {$feed_mean < $register_mean} {
+    set loads [list [$feed_root findITerm A]]
+  } else {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] != $feed_root && [$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pins] \
+    -buffer_name ${partition_log_clock}_balance_$step -net_name ${partition_log_clock}_balance_$step
+}
+detailed_placement
+
+# Time the ports from the mean arrival of the tree
+read_constraints_after_tree $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/cts_skew.rpt
+report_clock_skew -include_internal_latency -digits 1 >> $out/cts_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 > $out/cts_latency.rpt
+
+# Repair setup, then hold at both corners
+# Setup repair is held to a few passes. The hold buffers (HB cells) give more
+# delay for their area than plain buffers, and only hold repair may use them.
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes $cts_setup_passes
+# The partitions' 3,640 event inputs need up to 150 ps of hold at their pins
+# against the partition's own clock insertion. That takes several HB cells a
+# bit, more than the resizer's default cap of 20% more cells allows.
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_dont_use $hold_buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the trees and the slack at both corners
+report_clock_skew -digits 1 >> $out/cts_skew.rpt
+report_clock_skew -include_internal_latency -digits 1 >> $out/cts_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $out/cts_latency.rpt
+file delete $out/cts_slack.txt
+report_slack $out/cts_slack.txt slow max
+report_slack $out/cts_slack.txt fast min
+report_slack $out/cts_slack.txt slow min
+report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 > $out/cts_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 2 -digits 1 >> $out/cts_paths.rpt
+
+# Report each tree at the slow corner
+# A partition's registers are clocked at its pin plus its own insertion, the
+# least and the most that its model gives.
+set latencies [::clock_arrival::latencies [list $partition_master $bank_master]]
+dict for {clock pins} $latencies {
+  set times [lmap {pin corners} $pins {expr {[dict get $corners slow] * 1e12}}]
+  puts [format "tree: %-9s %5d registers, insertion %.1f to %.1f ps, skew %.1f ps" $clock [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+set partition_clocks [list $partition_log_clock $partition_log_clock]
+foreach inst $partitions {
+  lappend partition_clocks clk_port[string index [$inst getName] end] clk_port
+}
+foreach {clock pin_name} $partition_clocks {
+  lassign [internal_latency $partition_dir/wl_port_slow.lib $pin_name] inside_min inside_max
+  set earliest {}
+  set latest {}
+  foreach inst $partitions {
+    if {$pin_name == "clk_port" && "clk_port[string index [$inst getName] end]" != $clock} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$pin_name]
+    lappend earliest [expr {[get_property $pin arrival_max_rise] + $inside_min}]
+    lappend latest [expr {[get_property $pin arrival_max_rise] + $inside_max}]
+  }
+  set first [tcl::mathfunc::min {*}$earliest]
+  set last [tcl::mathfunc::max {*}$latest]
+  if {$clock == $partition_log_clock} {
+    set times [lmap {pin corners} [dict get $latencies $clock] {expr {[dict get $corners slow] * 1e12}}]
+    set first [tcl::mathfunc::min $first {*}$times]
+    set last [tcl::mathfunc::max $last {*}$times]
+  }
+  puts [format "tree: %-9s across the partitions, insertion %.1f to %.1f ps, skew %.1f ps" $clock $first $last \
+    [expr {$last - $first}]]
+}
+foreach bank $banks {
+  set pin [get_pins [[lindex $bank 0] getName]/$bank_clock_pin]
+  puts [format "tree: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+report_design_area
+
+global_connect
+check_supply_pins
+write_db $::env(OUT_DB)
