@@ -17,8 +17,14 @@ if {[info exists macro_fast_libs]} {
 }
 read_constraints_after_tree $::env(SDC_FILE)
 
-# Fill the rows
-filler_placement $filler_cells
+# Fill the rows with fillers of each threshold voltage that the rows hold
+set fillers {}
+foreach cell $filler_cells {
+  foreach tag $vt_tags {
+    lappend fillers [regsub {_R$} $cell _$tag]
+  }
+}
+filler_placement $fillers
 check_placement
 global_connect
 check_supply_pins

@@ -29,6 +29,12 @@ write_timing_model -library_name ${top_module}_$corner $out/views/${top_module}_
 # Write the abstract and the netlist once
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$top_module.lef
-  write_verilog -remove_cells [concat $filler_cells $tap_cell] $out/views/$top_module.v
+  set fillers {}
+  foreach cell $filler_cells {
+    foreach tag $vt_tags {
+      lappend fillers [regsub {_R$} $cell _$tag]
+    }
+  }
+  write_verilog -remove_cells [concat $fillers $tap_cell] $out/views/$top_module.v
   file copy -force $out/$top_module.spef $out/views/$top_module.spef
 }

@@ -71,3 +71,12 @@ are given once a run reaches the stage that measures them.
      - 146,145 to 287,239
      -
      - 64% utilization
+   * - :doc:`partition_run_1`
+     - ``wl_port``
+     - detailed route, no violations
+     - -2.2 (after tree), -298.4 (global route)
+     - -43,557 (global route)
+     - -32.1 at FF on the global route
+     - 0
+     - 0 (router)
+     - 8,751 um2, 68%

@@ -1,0 +1,98 @@
+Partition run 1
+===============
+
+The first pass of ``wl_port`` from RTL to GDS. It started from the
+pipelined partition RTL of fe835a8 with the floorplan at 54% utilization,
+the clock gate copies and the HB hold cells of f7ca5a1 (8 threads). A first
+attempt (run 1a) reached detailed routing and showed that the encoder's
+pick gate could not meet setup after the tree. Its enable was changed in the
+RTL (f016d1e), and run 1b went through to GDS with the flow of 01e9eca.
+
+Run 1a
+------
+
+Placement repair left ``clk_port`` at -1.4 ps. After the tree, setup repair
+(four passes) left 11 endpoints, all on the copies of the encoder's pick
+gate, at -74.3 ps:
+
+.. code-block:: text
+
+   1118.7   data arrival time     (u_encode.u_pick_gate.u_icg_clone5/ENA)
+    143.1   clock network delay   (gate's clock pin)
+    246.7   clock network delay   (launching register)
+    -74.3   slack (VIOLATED)
+
+The gate copies had cut the gap between a gate's clock and its registers'
+clock from about 160 ps to about 100 ps, and every other gate met setup
+after repair. The pick gate's enable, however, came from the oldest-first
+compare tree, about 870 ps of logic, and the registers that the gate clocks
+launch paths with only 30 ps to spare, so no clock skew could absorb the
+gap. The enable now comes from the valid bits alone, since a load without a
+pick is never read.
+
+Global routing with the tree's non-default rules did not finish: the router
+dropped the rule of one clock net at a time, each after another round of 50
+congestion iterations. With the rules taken off, it converged in about six
+minutes with no overflow. Setup repair on the routes' parasitics then ran
+for half an hour without finishing its first pass and was stopped. A
+detailed route of the unrepaired global route was stopped after two passes
+(21,012 and 29,072 violations) to free memory for run 1b.
+
+Run 1b
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1a
+     - Run 1b
+   * - cells after synthesis
+     - 52,279
+     - 50,956
+   * - utilization at floorplan
+     - 53.4%
+     - 52.6%
+   * - ``clk_port`` slack at placement (ps)
+     - -1.4
+     - -2.0
+   * - ``clk_port`` slack after the tree (ps)
+     - -74.3
+     - -2.2
+   * - hold cells after the tree
+     - 2,131
+     - 2,145
+   * - utilization after the tree
+     - 68%
+     - 67%
+   * - insertion, ``clk_port`` (ps)
+     - 220 to 252
+     - 220 to 263
+   * - insertion, ``clk_log`` (ps)
+     - 168 to 210
+     - 160 to 201
+
+Global routing of run 1b converged in 404 s with no overflow (M2 63%, M3
+61%, M4 55%, M5 20% of the derated tracks). On the routes' parasitics setup
+read -171.6 ps on ``clk_port`` and hold -32.1 ps at FF. The repairs on the
+routes then made setup worse, to -298.4 ps: repair of slew and hold and the
+incremental reroute of the nets that moved left a 67 um net on an
+``INVx1`` (``_50304_``, five loads) at 225 ps, and the buffer behind it at
+262 ps. Hold repair stopped with RSZ-0064 after one cell, because the hold
+paths had no setup margin to give. A trial with more reserve on M2 (0.5, M3
+0.35, M4 0.2, M5 0.1) moved 42,000 of demand from M2 to M4 and M5 and read
+-169.7 ps before the repairs and -487.5 ps after, on the same net. The
+repairs on the global routes are therefore a loss as they stand, and the
+setup and hold misses are left to an ECO on the extracted routes.
+
+Detailed routing took 1 h 46 min on 8 threads (peak 19.4 GB) and ended with
+no violation:
+
+.. code-block:: text
+
+   iteration     0       1      2    3   4   5   6   7   8   9
+   violations 30,551  7,304  6,639  528  74  15  14  14   6   0
+
+The route stage then ran ``check_antennas``, which the kit's LEF gives no
+rules for, and spent over half an hour on one net (``scan_en``, 10,792
+pins) before the database was written.

@@ -4,7 +4,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 
 ![Placed top: four partitions in each row, the banks in the band between](runs/pictures/wl_top_placed_crossings.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size on their floorplans, and the testbench passes on the RTL. The partition's clock tree is built, but its global route has not converged, so no level has a routed database, GDS or a whole sign-off run yet. Open items are listed in `signoff/pending` with their figures.
+The design is **not signed off**. The partition is routed at full size with no router violations (partition run 1). The top's clock trees are built, but its global route overflows over the bank row and does not converge, so the top has no routed database, GDS or whole sign-off run yet. Open items are listed in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -12,18 +12,18 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 |---|---|---|---|
 | Log throughput | at least 2,000 words per 1,000 `clk_log` cycles | 2,000 | bench `workload` in the CI run of 0eeb431 |
 | Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload` in the CI run of 0eeb431 |
-| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (listed in `signoff/pending`), 18 of 20 | sign-off `mutants` on cedcb4b |
-| Coverage | 90% of lines and branches | passes; 99.4% lines and 98.8% branches on 5152772 | sign-off `coverage` on cedcb4b and 5152772 |
-| Partition cells | estimate 27,000, ceiling 54,000 | 47,029 | [first synthesis](runs/first_synthesis.rst) |
+| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off `mutants` in the CI rehearsal of 2412884 |
+| Coverage | 90% of lines and branches | passes; 99.8% lines, 99.4% branches on 54d82f0 | sign-off `coverage` on 54d82f0 and in the CI rehearsal of 2412884 |
+| Partition cells | estimate 27,000, ceiling 54,000 | 50,956 | [partition run 1](runs/partition_run_1.rst) |
 | Top cells of its own | estimate 16,000, ceiling 32,000 | 19,990 | [first synthesis](runs/first_synthesis.rst) |
-| Partition utilization | 58% | 56.9% at floorplan, 68% after placement repair | [placement trial 1](runs/placement_trial_1.rst) |
-| Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -53.1 ps, top met | [placement trial 2](runs/placement_trial_2.rst) |
-| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top +17.2 ps, partition met | [placement trial 2](runs/placement_trial_2.rst) |
-| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -23.7 ps | [placement trial 2](runs/placement_trial_2.rst) |
+| Partition utilization | 58% | 52.6% at floorplan, 67% after the clock tree | [partition run 1](runs/partition_run_1.rst) |
+| Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -2.0 ps, top met | [partition run 1](runs/partition_run_1.rst), [placement trial 2](runs/placement_trial_2.rst) |
+| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -124.7 ps, partition met | [top back end 1](runs/top_backend_1.rst), [partition run 1](runs/partition_run_1.rst) |
+| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -52.8 ps | [top back end 1](runs/top_backend_1.rst) |
 | Crossing bounds, placed | every `set_max_delay` met | partition -24.7 ps, top +3.0 ps | [placement trial 2](runs/placement_trial_2.rst) |
 | Gray bus delay and skew | 700 ps, 150 ps | placed estimate: 388 ps worst delay; timebase skew 128 to 237 ps, over 150 ps on six ports | `make check-gray` on placement trial 1 |
-| Clock insertion, partition | 350 ps `clk_port`, 600 ps `clk_log` | 218 to 246 ps, 172 to 186 ps (partition tree only) | [placement trial 2](runs/placement_trial_2.rst) |
-| Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | no tree at the top yet | |
+| Clock insertion, partition | 350 ps `clk_port`, 600 ps `clk_log` | 220 to 263 ps, 160 to 201 ps (partition tree only) | [partition run 1](runs/partition_run_1.rst) |
+| Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | top tree: `clk_log` 147 ps across levels, `clk_port<i>` 57 ps, `clk_mesh` 49 ps, `clk_apb` 318 ps | [top back end 1](runs/top_backend_1.rst) |
 | SLVT share | at most 28% | 0% | [placement trial 1](runs/placement_trial_1.rst) |
 | Static IR drop | 0.5% partition, 1.4% top | no final grid yet | |
 | Setup and hold, SS and FF, both modes | no violation | not run | |
@@ -37,6 +37,8 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make ci` | the landing checks, which CI runs (`.ci/run`): sign-off's lock, design, bench and mutant checks, the partition's flow through placement, the floorplan check, and sign-off's early checks of both levels |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make place` | synthesizes and places both levels |
+| `make finish-wl_port` | takes the partition through clock tree, routing, GDS and its views |
+| `make signoff` | rebuilds both levels to GDS, runs sign-off on each, the own checks and the runs table (hours; not in CI) |
 | `make model` | checks the Murphi models of the buffer handshake and the merge (not in CI) |
 | `make checks` | the project's own checks beyond sign-off |
 
