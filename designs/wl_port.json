@@ -18,14 +18,14 @@
   "inc": [],
   "clocks": [
     {
-      "port": "clk_port",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
       "port": "clk_log",
       "period_ns": 1.111,
       "target_ns": 1.111
+    },
+    {
+      "port": "clk_port",
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {

@@ -169,9 +169,11 @@ module wl_log (
   end
 
   // Check the empty flags against the pointers
+  // The check also waits for rst_n, because rst_q and the flags hold no reset
+  // value until the first edge inside the reset.
   always_ff @(posedge clk_log) begin
     for (int bank = 0; bank < 8; bank++) begin
-      if (rst_q && replay_active) begin
+      if (rst_n && rst_q && replay_active) begin
         assert (queue_empty[bank] == (queue_tail[bank] == queue_head[bank]));
       end
     end
