@@ -402,16 +402,23 @@ Status
 ------
 
 On the current RTL every run passes. ``workload`` gives 1,000 events and
-2,000 words per 1,000 cycles, and the eleven runs take about 20 s together.
-Sign-off's bench check passes. Its mutants check catches 27 of the 30
-mutants drawn over all modules (the bar is 26) and 19 of the 20 drawn in
-control logic (the bar is 14). Coverage has not been run again since the two
-runs below were added.
+2,000 words per 1,000 cycles, and the eleven runs take about 27 s together.
+Sign-off's bench check passes. For the top, its mutants check catches 27 of
+the 30 mutants drawn over all modules (the bar is 26) and 19 of the 20 drawn
+in control logic (the bar is 14). For the partition, where every mutant acts
+in all eight ports, the last whole run caught 24 of 30 (the bar is 26) and
+passed the control-logic draw. Three of its six survivors are now answered by
+the steps below, each proved by hand, and two more are explained under
+Survivors. The survivor in the successor flag of staging queue 4 has not been
+analysed. With these steps the top's mutants check still catches 27 of 30
+and 19 of 20, and coverage reads 99.8% of lines and 99.4% of branches; the
+partition's mutants check has not been run again since they were added.
 
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two runs and two checks answer mutants that the runs above left alive.
+Two runs, two checks and three further steps answer mutants that the runs
+above left alive.
 
 .. list-table::
    :header-rows: 1
@@ -452,9 +459,30 @@ in ns) until every prefix is out.
   of margin. ``record_stop`` keeps a record in flight at every stop, so a pad
   written before the encoder is empty shows.
 
+Three steps answer the mutants that sign-off draws for the partition, which
+act in all eight ports at once.
+
+* ``replay_unpack``: port 0 walks on to stream byte 4 before its tail, so its
+  start record is 1 byte long at byte 4 and the sync record paired with it
+  starts at byte 5. The tail's sync payload has nonzero low bytes, so a sync
+  delta read with the wrong size gives a wrong stamp to every record behind
+  it.
+* ``workload``: after the FIFO 0 burst, every other queue gets a burst of
+  its own of 200 cycles, one port at a time. Ports 1 to 5 push FIFOs 1 to 5,
+  port 6 changes ``ev_irq`` and port 7 changes ``ev_pins`` in every cycle.
+  Like the FIFO 0 burst, none of them may see ``throttle`` high, because a
+  queue that is written and popped in every cycle stays below the level.
+* ``reset_port``: after the stream checks, port 3 (4 ns) is reset with
+  ``CTRL`` idle, and a recording is started while it still holds. The port
+  takes record mode during its hold, so an ``ev_start`` that it samples then
+  cannot be written. ``LOST`` bit 3 must be clear before the pulse, because
+  the ``CTRL`` write cleared the reset's loss and nothing was pushed, and set
+  once the port runs, because the start was lost to the reset.
+
 Each check was proved on the mutant that it answers, applied by hand to a
-copy of the RTL outside the repository, with the port index taken into the
-module so that the mutant acts in one partition only. With the mutant the run
+copy of the RTL outside the repository. The first five mutants below act in
+one partition only, with the port index taken into the module, and the last
+three act in every port, as sign-off applies them. With the mutant the run
 named fails, and without it every run passes.
 
 .. list-table::
@@ -485,6 +513,23 @@ named fails, and without it every run passes.
      - At a stop the pad is written while records are still in the encoder,
        so they follow it 3 cycles after the record ahead of it.
      - ``record_stop``, and ``reset_apb`` by chance
+   * - ``wl_port_unpack``: bit 5 of stream byte 5 inverted in the
+       ``sync_header`` select
+     - A sync record at byte 5 that is paired with the record ahead of it
+       has its delta read as 4 bytes, so the records behind it are not
+       released on their cycles (from the FIFO records at cycle 20).
+     - ``replay_unpack``
+   * - ``wl_port_throttle``: the pop term of ``queue_over`` stuck at 0, in
+       every queue or in queue 6 (interrupts) alone
+     - A queue with one entry that is written and popped in the same cycle
+       throttles. In every queue the FIFO 0 burst sees ``throttle`` high for
+       535 cycles and the figure falls to 571, in queue 6 the interrupt burst
+       of port 6 throttles.
+     - ``workload``
+   * - ``wl_port_capture``: ``start`` stuck at 0 in the ``lost`` term
+     - An ``ev_start`` sampled in record mode before the port runs is not
+       counted, and ``LOST`` reads 0.
+     - ``reset_port``
 
 A stopped unpacker also stalls the other ports, because the distributor waits
 for the stopped port's replay queue, so the first error may name another
@@ -493,7 +538,7 @@ port.
 Survivors
 ~~~~~~~~~
 
-The survivors change nothing that a run within the interface can show.
+The survivors below change nothing that a run within the interface can show.
 
 .. list-table::
    :header-rows: 1
@@ -526,6 +571,18 @@ The survivors change nothing that a run within the interface can show.
        the sync stamp. The two differ only if that bit changes in the few
        cycles between, and it first changes 2^50 ``clk_tb`` cycles (52 days)
        after ``rst_tb_n``.
+   * - ``wl_port_unpack``: bit 100 of the second word stuck at 0 where
+       ``stream`` is formed
+     - The bit is window byte 27. A record select starts at byte 14 at the
+       latest and ends at byte 26. Only a sync record at window byte 23 to 27
+       reads byte 27 for its header or delta, and such a record, at least 10
+       bytes long, ends past the 30-byte window, so it is never paired and
+       is unpacked on its own once the window has moved on.
+   * - ``wl_port_encode``: bit 0 of ``whole_words`` stuck at 1
+     - The throttle counts one packer word more than the packer holds, so it
+       rises one word earlier when the outbound buffer is nearly full. No
+       event is lost either way, and the interface gives no buffer level for
+       ``throttle`` to check against.
 
 Two faults that earlier RTL showed are covered by the runs named: a port held
 in reset longer than the link's low phase never ran again (``reset_port``),

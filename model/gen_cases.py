@@ -504,14 +504,20 @@ def unpack_prefix(port, rng):
             walk.leader(rng.choice(["irq6", "fifo10"]))
         else:
             walk.sync(dict(Walk.FOLLOWERS)[follower])
-    return walk.records
+    return walk
 
 
 def replay_unpack_positions():
     rng = random.Random(505)
     streams = {}
     for port in range(8):
-        records = unpack_prefix(port, rng)
+        walk = unpack_prefix(port, rng)
+
+        # start port 0's tail at stream byte 4, so that its sync record sits at byte 5
+        if port == 0:
+            for step in walk_paths()[(4 - walk.position) % m.STREAM_BYTES]:
+                walk.leader(step)
+        records = walk.records
         for time, record in enumerate(records):
             record.time = time
         start = len(records)
@@ -519,7 +525,9 @@ def replay_unpack_positions():
         # aligned tail: a sync paired with the start record, a burst, level changes
         irq = [r.payload for r in records if r.kind == m.KIND_IRQ][-1]
         pins = [r.payload for r in records if r.kind == m.KIND_PINS][-1]
-        tail = [m.Record(m.KIND_START, 0), m.Record(m.KIND_SYNC, 0, 0x5200_0000_0000)]
+        # The sync payload's low bytes are not zero, because a sync delta read
+        # with the wrong size must then give a wrong stamp.
+        tail = [m.Record(m.KIND_START, 0), m.Record(m.KIND_SYNC, 0, 0x5200_0000_0000 + 0x10101 * (port + 1))]
         for cycle in range(20, 28):
             tail.append(m.Record((port + cycle) % m.FIFO_CHANNELS, cycle, rng.getrandbits(64)))
         tail += [m.Record(m.KIND_IRQ, 30, irq ^ 0x10), m.Record(m.KIND_PINS, 31, pins ^ 0x20)]

@@ -413,7 +413,12 @@ module wl_tb_cluster
           irq = irq ^ (32'h1 << (((n + 1) / steady_period[PORT]) % 32));
       end
       if (burst_left[PORT] > 0) begin
-        push[burst_channel[PORT]] = 1;
+        if (burst_channel[PORT] == CH_IRQ)
+          irq = irq ^ 32'h1;
+        else if (burst_channel[PORT] == CH_PINS)
+          pins = pins ^ 32'h1;
+        else
+          push[burst_channel[PORT]] = 1;
         burst_left[PORT]--;
       end
     end else if (started[PORT] && throttled && vector_traffic[PORT] && plan.size() > 0 &&

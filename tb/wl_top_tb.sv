@@ -816,6 +816,16 @@ module wl_top_tb;
     if (burst_throttled[0] != 0)
       error($sformatf("port 0: throttle high for %0d cycles of a single-channel burst", burst_throttled[0]));
 
+    // Burst every other queue alone, one port at a time
+    note("single-channel bursts of 200 cycles: FIFOs 1 to 5 on ports 1 to 5, interrupts on 6, pins on 7");
+    for (int p = 1; p < PORTS; p++) begin
+      burst_channel[p] = p;
+      burst_left[p] = 200;
+      wait_count(p, count[p] + 220);
+      if (burst_throttled[p] != 0)
+        error($sformatf("port %0d: throttle high for %0d cycles of a burst on channel %0d", p, burst_throttled[p], p));
+    end
+
     note("every channel of every port active each cycle");
     for (int p = 0; p < PORTS; p++) begin
       sustained[p] = accepted[p];
@@ -920,6 +930,50 @@ module wl_top_tb;
       if (!lost[p])
         error($sformatf("LOST %08x: port %0d was reset while recording (%0d events lost) and does not say so",
                         lost, p, lost_events[p]));
+    start_during_hold(3);
+  endtask
+
+  // Record from inside a port's reset hold, and pulse ev_start before the port runs
+  // The port takes the mode while it holds ready low, so the start reaches it
+  // in record mode and cannot be written. That start is an event lost to the
+  // reset, and the port's LOST bit must say so although nothing was pushed.
+  task automatic start_during_hold(int port);
+    logic [31:0] lost;
+    int held;
+    @(negedge clk_port[port]);
+    rst_port_n[port] = 0;
+    port_cycles(port, 6);
+    #0.2;
+    rst_port_n[port] = 1;
+    note($sformatf("rst_port%0d_n pulsed with CTRL idle", port));
+
+    // Start a new recording while the port still holds
+    configure(40'h00_2100_0000, 32'h0001_0000);
+    u_apb.write(REG_CTRL, 1);
+    port_cycles(port, 6);
+    if (!throttle[port])
+      error($sformatf("bench: port %0d runs before its start could be sent", port));
+    u_apb.read(REG_LOST, lost);
+    if (lost[port])
+      error($sformatf("LOST %08x: port %0d flags a loss before any event", lost, port));
+    start_request[port] = 1;
+    port_cycles(port, 2);
+    if (!throttle[port])
+      error($sformatf("bench: port %0d ran before its start was sampled", port));
+    note($sformatf("port %0d: ev_start sampled while it holds", port));
+
+    // Wait until the port runs, then read the flag across the crossing
+    held = 0;
+    while (throttle[port] && held < 400) begin
+      @(posedge clk_port[port]);
+      held++;
+    end
+    port_cycles(port, 8);
+    repeat (4) @(posedge clk_apb);
+    u_apb.read(REG_LOST, lost);
+    if (!lost[port])
+      error($sformatf("LOST %08x: port %0d lost the ev_start sampled in its hold and does not say so", lost, port));
+    u_apb.write(REG_CTRL, 0);
   endtask
 
   // rst_log_n alone in mid-burst; trace memory keeps its contents
