@@ -169,11 +169,16 @@ module wl_log (
   end
 
   // Check the empty flags against the pointers
-  // The check also waits for rst_n, because rst_q and the flags hold no reset
-  // value until the first edge inside the reset.
+  // The check starts one cycle after the first edge inside a reset, because
+  // in simulation the flags and rst_q itself hold random values until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      reset_seen <= 1'b1;
+    end
     for (int bank = 0; bank < 8; bank++) begin
-      if (rst_n && rst_q && replay_active) begin
+      if (reset_seen && rst_q && replay_active) begin
         assert (queue_empty[bank] == (queue_tail[bank] == queue_head[bank]));
       end
     end

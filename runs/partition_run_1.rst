@@ -96,3 +96,102 @@ no violation:
 The route stage then ran ``check_antennas``, which the kit's LEF gives no
 rules for, and spent over half an hour on one net (``scan_en``, 10,792
 pins) before the database was written.
+
+.. image:: pictures/wl_port_routed.png
+   :width: 100%
+
+The picture shows the routed partition (164.16 x 82.08 um, cluster edge at
+the top). The denser areas toward the west and east ends are the unpacker
+and release logic behind the north pins.
+
+Final timing and sign-off
+-------------------------
+
+The first final stage stopped on rows of LVT cells (DPL-0050, no fillers
+for LVTN), since only the RVT fillers were named; the stage now fills with
+both. On the extracted routes (flow's final stage, SS, one RC corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF (ps)
+   * - ``clk_port``
+     - -288.4
+     - -54,385
+     - met
+   * - ``clk_log``
+     - -12.0
+     - -25
+     - met
+   * - crossing bounds
+     - met
+     - met
+     - met
+
+The first whole sign-off run (``signoff run signoff/wl_port.toml``, about 20
+minutes) on this database ended FAIL. Equivalence of the final netlist to
+the synthesized one, structure, crossings, placement, grid, routing,
+antennas, DRC, LVS, corners, parasitics, clocks and the SDC checks passed,
+and failed only because their pending rows from before routing were still
+listed. The bench drove ``clk_log`` at 1.0 ns, because sign-off passes the
+first clock's period and ``clk_port`` came first in the partition's design
+file, so power and IR could not run either.
+
+The second whole run, on e8b31a9 with the rows removed and ``clk_log``
+listed first, took 27 minutes and ended FAIL with 21 checks passed, gate
+simulation failed and four checks open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -288.45 ps at SS in func, 938 of 21,022 endpoints (worst from
+       ``u_stage.g_queue[2].late_seen`` to ``u_encode.pick_payload[31]``),
+       met at TT (+55.4 ps) and FF (+79.8 ps); ``rp_data[166]`` output
+       budget -2.2 ps; hold met in func (+3.0 ps at FF), -31.2 ps at SS in
+       shift, 69 endpoints from input ports to synchronizer first stages
+   * - electrical
+     - slew up to 409 ns on the ``scan_en`` net (10,792 pins), against
+       0.32 ns. The functional SDC holds ``scan_en`` by case analysis, so the
+       flow's port buffering and repair never touch it
+   * - rtl
+     - 916 of 10,265 registers' next states differ from the RTL over random
+       cycles (``u_unpack.first_bytes`` and others)
+   * - mutants
+     - 24 of 30 caught in the partition's own draw (bar 26), 18 of 20 in
+       control logic
+   * - gatesim
+     - every run stopped at 0 ns on the log's empty-flag assertion, which
+       fired on random register values before the reset; the assertion now
+       starts one cycle after the first edge inside a reset, and
+       ``signoff run signoff/wl_port.toml --only gatesim`` then passed all
+       22 items (489 s)
+
+Passing figures of the second run: power 12.16 mW at TT on the workload
+(5.11 mW clock), static IR drop 0.26% on VSS and VDD (1.84 mV, limit 0.5%),
+0 DRC violations against the deck's 258 rules, 0 router violations and no
+open net, 402,228 um of wire, clock latency 265 ps and port skew 93 ps. The
+figures went into ``runs/signoff.csv``. Sign-off's clock skew figure for the
+partition is 141.5 ps, over the 80 ps that the project holds each domain to.
+
+The flow's own checks on the routed partition: the scan shift simulation
+passes through all four chains of the final netlist (3,043, 3,043, 3,043
+and 1,152 flops), utilization is 52.6% at the floorplan and 67.3% placed,
+and no SLVT cell is used.
+
+Not done in this run
+--------------------
+
+- An ECO stage on the routed database (extraction, setup and hold repair,
+  legalization of the changed cells, global and detailed routing of the
+  changed nets) was tried twice. With the incremental global router started
+  first, repair stopped with RSZ-0074 on a net that the router had no route
+  for; without it, repair crashed (signal 11) in the router's callback for a
+  swapped cell. The setup misses above are therefore unrepaired.
+- The routed partition's views were written to ``build/wl_port/views``, but
+  no top has been built with them yet.
