@@ -389,11 +389,12 @@ scales that to about 1.0%, which leaves room for a denser top. A pad is about 16
 is given to sign-off as three feed points 8 um apart on its strap. Feeding
 the grid at every strap would hide the drop between bumps and is not used.
 
-The feed points in ``[power]`` of ``signoff/wl_top.toml`` cover the die of
-654.9 x 266.2 um that the present partition outline gives (VDD bumps at
-x = 7.08 + 43.2m and y = 12.0 + 43.2n um, VSS bumps 19.6 um east and 21.6 um
-north of them). When the die or the M9 grid changes, the list must be
-written again from these rules. The top's drop is measured by sign-off at the
+The feed points are written to ``signoff/wl_top.power.toml`` by
+``scripts/bump_sources.py`` (``make bumps``) from the M9 straps of the top's
+grid, by the rules above: VDD bumps on every other VDD strap at
+y = 12.0 + 43.2n um, VSS bumps 19.6 um east and 21.6 um north of them. The
+present list covers the die of 706.752 x 279.180 um. When the die or the M9
+grid changes, the list must be written again. The top's drop is measured by sign-off at the
 typical corner, with 3.5 mW charged to every bank.
 
 Checks
