@@ -25,7 +25,8 @@ You run the flow with make from the repository root:
      - placed partition ``build/wl_port/placed.odb`` and its abstract
        (``wl_port.lef``, ``wl_port_slow.lib``)
    * - ``make place-wl_top``
-     - placed top ``build/wl_top/placed.odb``
+     - placed top ``build/wl_top/placed.odb``, after the partition has been
+       routed and its views written
    * - ``make place``
      - both levels
    * - ``make check-floorplan``

@@ -38,7 +38,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 |---|---|
 | `make ci` | the landing checks, which CI runs (`.ci/run`): sign-off's lock, design, bench and mutant checks, the partition's flow through placement, the floorplan check, and sign-off's early checks of both levels |
 | `make sim` | builds the testbench with Verilator and runs every run |
-| `make place` | synthesizes and places both levels |
+| `make place` | synthesizes and places both levels; the top waits for the routed partition's views |
 | `make finish-wl_port` | takes the partition through clock tree, routing, GDS and its views |
 | `make signoff` | rebuilds both levels to GDS, runs sign-off on each, the own checks and the runs table (hours; not in CI) |
 | `make model` | checks the Murphi models of the buffer handshake and the merge (not in CI) |
