@@ -73,10 +73,10 @@ are given once a run reaches the stage that measures them.
      - 64% utilization
    * - :doc:`partition_run_1`
      - ``wl_port``
-     - detailed route, no violations
-     - -2.2 (after tree), -298.4 (global route)
-     - -43,557 (global route)
-     - -32.1 at FF on the global route
+     - GDS and views; whole sign-off FAIL (21 checks passed)
+     - -2.2 (after tree), -298.4 (global route), -288.4 (sign-off)
+     - -54,420 (sign-off)
+     - met in func; -31.2 at SS in shift (sign-off)
      - 0
-     - 0 (router)
-     - 8,751 um2, 68%
+     - 0 (router and deck)
+     - 8,707 um2, 67.6%
