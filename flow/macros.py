@@ -180,4 +180,100 @@ for side, (members, left, right) in placements.items():
     print(f"macros: {len(members)} mesh flops on the {side} from {left / 1000:.3f} to {right / 1000:.3f} um",
           flush=True)
 
+
+# Take the mesh over the partition rows
+# The band's horizontal tracks past the bank row are taken by the log's
+# buses, so each mesh bit goes from the west stage up or down into a
+# partition row, along M6 over the partitions to a repeater in the middle
+# channel of that row, and on to the east stage. The southern half of the
+# bits goes through the south row, the northern half through the north row.
+# A launch buffer beside the west stage drives the net to the repeater,
+# which the repairs leave alone so that it keeps its path. Both cells are
+# fixed, and the repairs may buffer the other legs in the band.
+def channel_slots(left, right, bottom, top, width):
+    """Site-aligned slots of the width between two x and two y, by row from the bottom."""
+    slots = []
+    nearby = [inst.getBBox() for inst in block.getInsts()
+              if inst.isPlaced() and inst.getBBox().xMax() > left and inst.getBBox().xMin() < right]
+    for row in sorted(block.getRows(), key=lambda row: row.getBBox().yMin()):
+        box = row.getBBox()
+        if box.yMin() < bottom or box.yMax() > top or box.xMax() <= left or box.xMin() >= right:
+            continue
+        site = row.getSite().getWidth()
+        taken = [(other.xMin(), other.xMax()) for other in nearby
+                 if other.yMin() < box.yMax() and box.yMin() < other.yMax()]
+        x = box.xMin() + -(-(left - box.xMin()) // site) * site
+        row_slots = []
+        while x + width <= min(right, box.xMax()):
+            clash = [end for start, end in taken if start < x + width and x < end]
+            if clash:
+                x = box.xMin() + -(-(max(clash) - box.xMin()) // site) * site
+                continue
+            row_slots.append((x, box.yMin(), row.getOrient()))
+            x += width
+        if row_slots:
+            slots.append(row_slots)
+    return slots
+
+
+def spread(rows, count):
+    """Take count slots, spread evenly over the rows."""
+    per_row = -(-count // len(rows)) if rows else 0
+    if not rows or per_row > min(len(row) for row in rows):
+        return None
+    used = -(-count // per_row)
+    slots = []
+    for index in range(used):
+        slots.extend(rows[int(index * len(rows) / used)][:per_row])
+    return slots[:count]
+
+
+def place_fixed(inst, slot):
+    x, y, orient = slot
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+
+
+repeater_master = design.getTech().getDB().findMaster(settings.value("$mesh_repeater"))
+if repeater_master is None:
+    fail("the mesh repeater cell is missing")
+launch_rows = channel_slots(row_left - halo - 2 * stage_width, row_left - halo - stage_width, band_bottom + halo,
+                            band_top - halo, repeater_master.getWidth())
+launch_slots = spread(launch_rows, len(west_stage))
+if launch_slots is None:
+    fail(f"{len(west_stage)} mesh launch buffers do not fit beside the west stage")
+launch_slots.sort(key=lambda slot: (slot[1], slot[0]))
+
+middle = len(north_row) // 2
+half = len(east_stage) // 2
+routes = {
+    "south": (south_row[middle - 1].getBBox(), south_row[middle].getBBox(), range(0, half)),
+    "north": (north_row[middle - 1].getBBox(), north_row[middle].getBBox(), range(half, len(east_stage))),
+}
+for side, (west_box, east_box, bits) in routes.items():
+    rows = channel_slots(west_box.xMax() + halo, east_box.xMin() - halo, west_box.yMin() + halo,
+                         west_box.yMax() - halo, repeater_master.getWidth())
+    slots = spread(rows, len(bits))
+    if slots is None:
+        fail(f"{len(bits)} mesh repeaters do not fit the {side} channel")
+    # Both rows keep the west column's order, so that the paths do not cross
+    for bit, slot in zip(bits, slots):
+        data = east_stage[bit].findITerm("D")
+        source = data.getNet()
+        launch = odb.dbInst_create(block, repeater_master, f"mesh_launch_{bit}")
+        repeater = odb.dbInst_create(block, repeater_master, f"mesh_repeater_{bit}")
+        long_net = odb.dbNet_create(block, f"mesh_over_{side}_{bit}")
+        leg = odb.dbNet_create(block, f"mesh_leg_{bit}")
+        data.disconnect()
+        data.connect(leg)
+        launch.findITerm("A").connect(source)
+        launch.findITerm("Y").connect(long_net)
+        repeater.findITerm("A").connect(long_net)
+        repeater.findITerm("Y").connect(leg)
+        long_net.setDoNotTouch(True)
+        place_fixed(launch, launch_slots[bit])
+        place_fixed(repeater, slot)
+    print(f"macros: {len(bits)} mesh bits repeated in the {side} row's middle channel", flush=True)
+
 save_design(design)

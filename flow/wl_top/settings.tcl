@@ -17,7 +17,7 @@ set macro_fast_libs [list $bank_lib $partition_dir/wl_port_fast.lib]
 set outline_from_area 0
 set core_margin 1.08
 set channel 10.0
-set band_height 95.0
+set band_height 115.0
 
 # Macros
 set partition_master wl_port
@@ -32,6 +32,8 @@ set mesh_stage_width 4.0
 # wire from its output leg and adds it to the clock trunk.
 set mesh_east_offset 30.0
 set mesh_input mesh_in
+# Each mesh bit is repeated once in the middle channel of a partition row
+set mesh_repeater BUFx6f_ASAP7_75t_L
 
 # Pins
 # Each group: edge, spans as fractions of the edge, port patterns, clock at its middle
