@@ -132,3 +132,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by location after placement"
+
+# Merged registers
+[[retimed]]
+registers = ["u_unpack.first_info[17]", "u_unpack.second_info[17]"]
+reason = "synthesis merges bit 17 of each unpacker info register into another register, so the RTL check finds it without a partner"
