@@ -94,8 +94,10 @@ PARTITION_CORNERS := $(PARTITION_VIEWS) $(BUILD)/wl_port/views/wl_port_fast.lib
 PARTITION_GDS := $(BUILD)/wl_port/final.gds
 $(eval $(call stage,wl_top,gates,placed,$(BUILD)/wl_top/placed.odb,$(OPENROAD_PYTHON) flow/gate_clones.py,flow/gate_clones.py))
 $(eval $(call stage,wl_top,cts,gates,$(BUILD)/wl_top/gates.odb,$(OPENROAD) flow/top_tree.tcl,flow/top_tree.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
-$(eval $(call stage,wl_top,grt,cts,$(BUILD)/wl_top/cts.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
-$(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
+$(eval $(call stage,wl_top,shift,cts,$(BUILD)/wl_top/cts.odb,env SHIFT_SDC=constraints/wl_top.shift.sdc $(OPENROAD) flow/top_shift.tcl,\
+  flow/top_shift.tcl constraints/wl_top.shift.sdc $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/top_route.tcl,flow/top_route.tcl))
 $(eval $(call stage,wl_top,final,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\

@@ -118,9 +118,12 @@ a flow script on the routed design.
      - A 122 um band held 14,000 um2 of 68,000 um2.
      - minor
      - Band height set by the banks, about 95 um. Banks stay N and FN to
-       keep M4 access to their pins.
+       keep M4 access to their pins. The 95 um band did not route, since
+       only M6 crosses the banks and the log's buses need more tracks past
+       them (top back end 1). The band is 115 um and the mesh runs over the
+       partition rows (top back end 2).
      - Floorplan run and ``scripts/check_floorplan.py``: utilization,
-       channels and die figures.
+       channels and die figures; global routing of top back end 2.
    * - C1
      - In replay port A (1 GHz, one 10-byte record a cycle) logged 64 words
        while port B (250 MHz) held its last record about 96 ns in staging

@@ -224,8 +224,16 @@ and a band ``b`` between the rows:
 
    W = 4 W_p + 5c, \qquad H = 2 (c + H_p) + b
 
-``b`` is 95 um: the banks are 84 um tall, and 5.5 um above and below them
-hold a row strip with the macro halo. ``W`` and ``H`` are rounded up to
+``b`` is 115 um: the banks are 84 um tall, and 15.5 um above and below them
+hold rows whose M2 and M4 carry the log's buses past the bank row. Over the
+banks, which block M1 to M4, only M6 runs east to west. In top back end 1's
+placement, 1,400 to 2,000 nets of the log (the bank write registers, the
+pass registers, read data and the links' words) crossed each vertical cut
+through the bank row, besides the 576 mesh wires, against about 1,100 free
+M6 tracks over a bank. With a 95 um band, as the design review had set it, global routing
+overflowed by about 150,000 after its first pass and did not converge (top
+back end 1), and by 66,048 after two passes with the mesh taken out of the
+band. With 115 um the same two passes left 2,942 (top back end 2). ``W`` and ``H`` are rounded up to
 0.432 um and 0.54 um, and partition origins lie on a 0.144 um step, where the
 M3 and M5 tracks of both levels line up, so a top pin sits on the same track
 as the partition pin that it faces.
@@ -246,6 +254,16 @@ are derived below. They are placed by script because the
 global placer diverged on region fences among the macros. They stay fixed
 through global placement and are released to legalization before repair,
 since the resizer may widen them.
+
+The 576 wires from stage 1 to stage 2 do not cross the band. Each bit goes
+through a ``BUFx6f`` launch buffer in a 4 um column west of stage 1, up or
+down into a partition row, along M6 over two partitions to a ``BUFx6f``
+repeater in that row's middle channel, and on to stage 2. The lower half of
+the bits takes the south row, the upper half the north row, and both keep
+the column's order so that the paths do not cross. The launch buffers and
+repeaters are fixed, and the net between them is marked dont_touch, so that
+the repairs can neither move the repeater nor buffer that net in the band.
+The legs on either side are repaired as usual.
 
 Mesh stage places
 ~~~~~~~~~~~~~~~~~
@@ -502,12 +520,15 @@ trees are built.
    * - cts
      - ``flow/top_tree.tcl``
      - clock trees, the partitions' ``clk_log`` feed, setup and hold repair
+   * - shift
+     - ``flow/top_shift.tcl``
+     - scan enable buffer tree, hold repair on the chains in shift mode
    * - grt
      - ``flow/top_grt.tcl``
      - global route, slack on the routes
    * - route
-     - ``flow/route.tcl``
-     - detailed route
+     - ``flow/top_route.tcl``
+     - detailed route, then the antenna check
    * - final
      - ``flow/final.tcl``
      - fillers, extraction, final timing
@@ -534,12 +555,22 @@ with ``clock_tree_built`` set, and setup and hold are repaired as in the
 partition. Hold repair may add up to 40% more cells, because the
 partitions' event inputs need up to 150 ps of hold at their pins.
 
+Both modes hold ``scan_en`` by case analysis, so no repair sees its fanout
+of about 5,100 pins. The shift stage frees it, lets ``repair_design`` build
+its buffer tree and reads the shift SDC, in which every clock port carries
+``clk_shift``. The crossings between domains are then timed against trees
+of different insertion, and a partition's outputs leave about 200 ps before
+the top's ``clk_log`` registers capture. While ``scan_en`` is high every
+scan flop takes SI and the neighbours shift too, so the stage sets aside,
+in its own session only, the hold checks at the flops' D pins and at the
+functional outputs, and repairs hold on what is left, the chains. Sign-off
+times the rest, and its misses there are listed.
+
 Global routing uses M2 to M7. M8 and M9 carry supply only. Above the banks
 and the partitions M6 is the only free horizontal layer, so M6 and M7 keep
-their full capacity and M2 to M5 take the 0.3 adjustment. At this floorplan
-global routing overflows above the bank row, where the banks' read data and
-the wires between the two mesh stages cross it, and it does not converge
-(run record "Top back end, first pass").
+their full capacity and M2 to M5 take the 0.3 adjustment. The top's
+detailed route writes its database before the antenna check, which took
+over half an hour on the partition's unbuffered ``scan_en``.
 
 The top's GDS merges the partition's ``build/wl_port/final.gds``. The
 banks have no layout in the platform, so ``fakeram_256x128`` stays an empty
