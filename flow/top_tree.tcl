@@ -100,6 +100,101 @@ foreach bank $banks {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Read the partitions' own insertion from their model
+proc mean {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+proc internal_latency {lib_file pin} {
+  set text [read [open $lib_file]]
+  set start [string first "pin(\"$pin\")" $text]
+  set times {}
+  foreach side {min max} {
+    set at [string first "${side}_clock_tree_path" $text $start]
+    regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> time
+    lappend times $time
+  }
+  return $times
+}
+set inside {}
+foreach pin_name [list $partition_log_clock clk_port] {
+  dict set inside $pin_name [internal_latency $partition_dir/wl_port_slow.lib $pin_name]
+}
+
+# Map a tree from its root net
+# Each net of the tree maps to the pins of the tree buffers and clock gates
+# that it drives, each with its output net, and to its sinks.
+proc tree_map {root} {
+  global clock_gate_cell
+  set tree {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set branches {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "BUF*" $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {$master == $clock_gate_cell} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks $iterm
+        continue
+      }
+      if {$output != "NULL"} {
+        lappend branches $iterm $output
+        lappend nets $output
+      }
+    }
+    dict set tree $net [list $branches $sinks]
+  }
+  return $tree
+}
+
+proc tree_sinks {root} {
+  set sinks {}
+  dict for {net entry} [tree_map $root] {
+    lappend sinks {*}[lindex $entry 1]
+  }
+  return $sinks
+}
+
+# Find the timing pin of a database pin
+# The database keeps the escaped bus brackets of register names, which is
+# the form get_pins matches.
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Measure a sink at the slow corner
+# The time is the middle of the early and the late arrival, in ps, as the
+# port budgets take it. A partition's log registers span its own insertion.
+proc sink_window {iterm clock} {
+  global partition_master inside
+  set inst [$iterm getInst]
+  set pin [sta_pin $iterm]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock slow]} {
+    return {}
+  }
+  set time [expr {[dict get $times $clock slow] * 1e12}]
+  if {[[$inst getMaster] getName] == $partition_master} {
+    lassign [dict get $inside [[$iterm getMTerm] getName]] inside_min inside_max
+    return [list [expr {$time + $inside_min}] [expr {$time + $inside_max}]]
+  }
+  return [list $time $time]
+}
+
 # Feed the partitions from the port
 # Each partition gets a chain of buffers of its own from one root at the
 # port, down the middle channel and along the row strip beside the banks.
@@ -189,84 +284,216 @@ global_connect
 detailed_placement
 
 # Pad the chains to the latest partition
-# A pad buffer adds two to three balance steps, so a chain is padded only
-# where it is early by more than that. Less lets the chains leapfrog.
-set pad_threshold [expr {2.5 * $balance_step}]
+# A pad buffer adds about two and a half balance steps. A chain that is
+# early by more than one and a half steps gets one for every two and a half,
+# at least one. The latest chain is taken in the first round only, so that
+# the chains cannot leapfrog upwards.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-for {set step 0} {$step < 40} {incr step} {
+set latest ""
+for {set step 0} {$step < 10} {incr step} {
   estimate_parasitics -placement
   set arrivals {}
   foreach inst $partitions {
     lappend arrivals [get_property [get_pins [$inst getName]/$partition_log_clock] arrival_max_rise]
   }
-  set latest [tcl::mathfunc::max {*}$arrivals]
+  if {$latest == ""} {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+  }
   set padded 0
   foreach inst $partitions arrival $arrivals {
-    if {$arrival < $latest - $pad_threshold} {
-      lassign [[$inst findITerm $partition_log_clock] getAvgXY] found pin_x pin_y
+    if {$latest - $arrival < 1.5 * $balance_step} {
+      continue
+    }
+    set count [expr {max(1, int(($latest - $arrival) / (2.5 * $balance_step)))}]
+    lassign [[$inst findITerm $partition_log_clock] getAvgXY] found pin_x pin_y
+    for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/$partition_log_clock] \
         -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-        -buffer_name ${partition_log_clock}_pad_[$inst getName]_$step -net_name ${partition_log_clock}_pad_[$inst getName]_$step
-      incr padded
+        -buffer_name ${partition_log_clock}_pad_[$inst getName]_${step}_$index \
+        -net_name ${partition_log_clock}_pad_[$inst getName]_${step}_$index
     }
+    incr padded
   }
-  puts [format "tree: partition pins %.1f to %.1f ps, %d padded" [tcl::mathfunc::min {*}$arrivals] $latest $padded]
+  puts [format "tree: partition pins %.1f to %.1f ps against %.1f ps, %d padded" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] $latest $padded]
   if {$padded == 0} {
     break
   }
 }
 detailed_placement
 
-# Read the partitions' own insertion from their model
-proc mean {values} {
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
+# Pad the early branches of each tree
+# The builder balances gated branches against free ones only coarsely, and
+# its long-wire repeaters delay a few branches more. Each round walks a tree
+# from its root, and a branch whose latest sink is early by the band or more
+# gets buffers at its input, one for every two and a half balance steps. On a
+# net whose sinks are spread, such as a long leaf net with a bank at its end,
+# only the early sinks are padded. Sinks within the band stay, because every
+# pad also moves the skew that the placed paths were repaired against, and
+# raises the mean arrival that the port budgets count from. The band is half
+# the 80 ps skew limit, which for clk_log also keeps the top's sinks inside
+# the partitions' own spread. The target is fixed in the first round, so that
+# overshoot cannot raise it.
+set pad_band 40.0
+
+proc pad_pins {clock iterms count} {
+  global balance_buffer serial
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $iterms])}]
+    set y [expr {$y + $pin_y / double([llength $iterms])}]
   }
-  return [expr {$total / [llength $values]}]
+  set location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $balance_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] -location $location \
+      -buffer_name ${clock}_pad_$serial -net_name ${clock}_pad_$serial
+    incr serial
+  }
 }
 
-proc internal_latency {lib_file pin} {
-  set text [read [open $lib_file]]
-  set start [string first "pin(\"$pin\")" $text]
-  set times {}
-  foreach side {min max} {
-    set at [string first "${side}_clock_tree_path" $text $start]
-    regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> time
-    lappend times $time
+proc branch_latest {tree net} {
+  global middle latest_below
+  if {[info exists latest_below($net)]} {
+    return $latest_below($net)
   }
-  return $times
+  lassign [dict get $tree $net] branches sinks
+  set latest ""
+  foreach iterm $sinks {
+    if {[info exists middle($iterm)] && ($latest == "" || $middle($iterm) > $latest)} {
+      set latest $middle($iterm)
+    }
+  }
+  foreach {iterm output} $branches {
+    set below [branch_latest $tree $output]
+    if {$below != "" && ($latest == "" || $below > $latest)} {
+      set latest $below
+    }
+  }
+  set latest_below($net) $latest
+  return $latest
 }
-set internal [tcl::mathfunc::double [mean [internal_latency $partition_dir/wl_port_slow.lib $partition_log_clock]]]
 
-# Measure the mean arrival of the top's registers and of the partitions
-# A partition's registers are clocked at its pin plus its own insertion.
-proc log_arrivals {partitions internal} {
-  global partition_log_clock partition_master bank_master
+proc pad_branches {clock tree net target} {
+  global middle balance_step pad_band
+  set padded 0
+  lassign [dict get $tree $net] branches sinks
+  set measured {}
+  set latest ""
+  foreach iterm $sinks {
+    if {[info exists middle($iterm)]} {
+      lappend measured $iterm
+      if {$latest == "" || $middle($iterm) > $latest} {
+        set latest $middle($iterm)
+      }
+    }
+  }
+  if {$latest != "" && $target - $latest >= $pad_band} {
+    pad_pins $clock $measured [expr {int(($target - $latest) / (2.5 * $balance_step))}]
+    incr padded
+  } elseif {$latest != ""} {
+    set buckets {}
+    foreach iterm $measured {
+      if {$target - $middle($iterm) >= $pad_band} {
+        dict lappend buckets [expr {int(($target - $middle($iterm)) / (2.5 * $balance_step))}] $iterm
+      }
+    }
+    dict for {count early} $buckets {
+      pad_pins $clock $early $count
+      incr padded
+    }
+  }
+  foreach {iterm output} $branches {
+    set below [branch_latest $tree $output]
+    if {$below == ""} {
+      continue
+    }
+    if {$target - $below >= $pad_band} {
+      pad_pins $clock [list $iterm] [expr {int(($target - $below) / (2.5 * $balance_step))}]
+      incr padded
+    } else {
+      incr padded [pad_branches $clock $tree $output $target]
+    }
+  }
+  return $padded
+}
+
+set serial 0
+set targets {}
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  set registers {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [list $partition_master $bank_master]] $partition_log_clock] {
-    lappend registers [expr {[dict get $corners slow] * 1e12}]
+  sta::worst_slack_cmd max
+  set padded 0
+  foreach clock {clk_log clk_mesh clk_tb clk_apb} {
+    array unset middle
+    array unset latest_below
+    set root [$block findNet $clock]
+    set tree [tree_map $root]
+    set times {}
+    dict for {net entry} $tree {
+      foreach iterm [lindex $entry 1] {
+        if {[[[$iterm getInst] getMaster] getName] == $partition_master} {
+          continue
+        }
+        set window [sink_window $iterm $clock]
+        if {$window != {}} {
+          set middle($iterm) [mean $window]
+          lappend times $middle($iterm)
+        }
+      }
+    }
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [tcl::mathfunc::max {*}$times]
+    }
+    set count [pad_branches $clock $tree $root [dict get $targets $clock]]
+    puts [format "tree: %s round %d, %d sinks %.1f to %.1f ps against %.1f ps, %d branches padded" $clock $round \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $targets $clock] $count]
+    incr padded $count
   }
-  set feeds {}
-  foreach inst $partitions {
-    set pin [get_pins [$inst getName]/$partition_log_clock]
-    lappend feeds [expr {[get_property $pin arrival_max_rise] + $internal}]
-  }
-  return [list [mean $registers] [mean $feeds]]
-}
-
-# Balance the partitions against the top's registers
-# A buffer goes in front of whichever side arrives early, one at a time,
-# until the partitions' mean arrival meets that of the top's registers.
-for {set step 0} {$step < 40} {incr step} {
-  lassign [log_arrivals $partitions $internal] register_mean feed_mean
-  puts [format "tree: registers %.1f ps, partitions %.1f ps (pin and %.1f ps inside)" $register_mean $feed_mean $internal]
-  if {abs($register_mean - $feed_mean) < 1.5 * $balance_step} {
+  if {$padded == 0} {
     break
   }
-  if {$feed_mean < $register_mean} {
+}
+detailed_placement
+
+# Measure the latest arrival of the top's sinks and of the partitions
+# A partition's registers are clocked at its pin plus its own insertion.
+proc log_arrivals {} {
+  global partition_log_clock partition_master
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set top {}
+  set partitions {}
+  foreach iterm [tree_sinks [[ord::get_db_block] findNet $partition_log_clock]] {
+    set window [sink_window $iterm $partition_log_clock]
+    if {$window == {}} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] == $partition_master} {
+      lappend partitions [lindex $window 1]
+    } else {
+      lappend top [lindex $window 1]
+    }
+  }
+  return [list [tcl::mathfunc::max {*}$top] [tcl::mathfunc::max {*}$partitions]]
+}
+
+# Balance the partitions against the top's sinks
+# The partition's own spread is wider than the top's, so the latest sinks of
+# both levels are lined up. The top's sinks then fall inside the partitions'
+# span, and the insertion delay is the least that the spread allows. Buffers
+# go in front of whichever side ends early, one for every two and a half
+# balance steps, at least one.
+for {set step 0} {$step < 10} {incr step} {
+  lassign [log_arrivals] top_latest feed_latest
+  puts [format "tree: top sinks up to %.1f ps, partitions up to %.1f ps (pin and %.1f to %.1f ps inside)" \
+    $top_latest $feed_latest {*}[dict get $inside $partition_log_clock]]
+  if {abs($top_latest - $feed_latest) < 1.5 * $balance_step} {
+    break
+  }
+  if {$feed_latest < $top_latest} {
     set loads [list [$feed_root findITerm A]]
   } else {
     set loads {}
@@ -276,18 +503,25 @@ for {set step 0} {$step < 40} {incr step} {
       }
     }
   }
-  set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pins] \
-    -buffer_name ${partition_log_clock}_balance_$step -net_name ${partition_log_clock}_balance_$step
+  set pins [lmap iterm $loads {sta_pin $iterm}]
+  set count [expr {max(1, int(abs($top_latest - $feed_latest) / (2.5 * $balance_step)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
+      -buffer_name ${partition_log_clock}_balance_${step}_$index -net_name ${partition_log_clock}_balance_${step}_$index
+  }
 }
 detailed_placement
 
 # Time the ports from the mean arrival of the tree
 read_constraints_after_tree $::env(SDC_FILE)
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $out/cts_skew.rpt
-report_clock_skew -include_internal_latency -digits 1 >> $out/cts_skew.rpt
-report_clock_latency -include_internal_latency -digits 1 > $out/cts_latency.rpt
+# Report each corner on its own, since one report over both mixes the fast
+# corner's early arrivals with the slow corner's late ones.
+file delete $out/cts_skew.rpt $out/cts_latency.rpt
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -include_internal_latency -digits 1 >> $out/cts_skew.rpt
+  report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $out/cts_latency.rpt
+}
 
 # Repair setup, then hold at both corners
 # Setup repair is held to a few passes. The hold buffers (HB cells) give more
@@ -305,9 +539,10 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Report the trees and the slack at both corners
-report_clock_skew -digits 1 >> $out/cts_skew.rpt
-report_clock_skew -include_internal_latency -digits 1 >> $out/cts_skew.rpt
-report_clock_latency -include_internal_latency -digits 1 >> $out/cts_latency.rpt
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -include_internal_latency -digits 1 >> $out/cts_skew.rpt
+  report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $out/cts_latency.rpt
+}
 file delete $out/cts_slack.txt
 report_slack $out/cts_slack.txt slow max
 report_slack $out/cts_slack.txt fast min
@@ -325,35 +560,18 @@ dict for {clock pins} $latencies {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
-set partition_clocks [list $partition_log_clock $partition_log_clock]
-foreach inst $partitions {
-  lappend partition_clocks clk_port[string index [$inst getName] end] clk_port
-}
-foreach {clock pin_name} $partition_clocks {
-  lassign [internal_latency $partition_dir/wl_port_slow.lib $pin_name] inside_min inside_max
-  set earliest {}
-  set latest {}
-  foreach inst $partitions {
-    if {$pin_name == "clk_port" && "clk_port[string index [$inst getName] end]" != $clock} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/$pin_name]
-    lappend earliest [expr {[get_property $pin arrival_max_rise] + $inside_min}]
-    lappend latest [expr {[get_property $pin arrival_max_rise] + $inside_max}]
-  }
-  set first [tcl::mathfunc::min {*}$earliest]
-  set last [tcl::mathfunc::max {*}$latest]
-  if {$clock == $partition_log_clock} {
-    set times [lmap {pin corners} [dict get $latencies $clock] {expr {[dict get $corners slow] * 1e12}}]
-    set first [tcl::mathfunc::min $first {*}$times]
-    set last [tcl::mathfunc::max $last {*}$times]
-  }
+sta::worst_slack_cmd max
+foreach clock [concat $partition_log_clock [lmap inst $partitions {string cat clk_port [string index [$inst getName] end]}]] {
+  set windows [lmap sink [tree_sinks [$block findNet $clock]] {sink_window $sink $clock}]
+  set windows [lsearch -all -inline -not -exact $windows {}]
+  set first [tcl::mathfunc::min {*}[lmap window $windows {lindex $window 0}]]
+  set last [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 1}]]
   puts [format "tree: %-9s across the partitions, insertion %.1f to %.1f ps, skew %.1f ps" $clock $first $last \
     [expr {$last - $first}]]
 }
 foreach bank $banks {
-  set pin [get_pins [[lindex $bank 0] getName]/$bank_clock_pin]
-  puts [format "tree: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  set pin [[lindex $bank 0] findITerm $bank_clock_pin]
+  puts [format "tree: %s at %.1f ps" [[lindex $bank 0] getName] [lindex [sink_window $pin $partition_log_clock] 0]]
 }
 report_design_area
 
