@@ -406,13 +406,15 @@ On the current RTL every run passes. ``workload`` gives 1,000 events and
 Sign-off's bench check passes. For the top, its mutants check catches 27 of
 the 30 mutants drawn over all modules (the bar is 26) and 19 of the 20 drawn
 in control logic (the bar is 14). For the partition, where every mutant acts
-in all eight ports, the last whole run caught 24 of 30 (the bar is 26) and
-passed the control-logic draw. Three of its six survivors are now answered by
-the steps below, each proved by hand, and two more are explained under
-Survivors. The survivor in the successor flag of staging queue 4 has not been
-analysed. With these steps the top's mutants check still catches 27 of 30
-and 19 of 20, and coverage reads 99.8% of lines and 99.4% of branches; the
-partition's mutants check has not been run again since they were added.
+in all eight ports, its mutants check in partition sign-off run 3 caught 27 of 30 (the
+bar is 26) and 18 of the 20 drawn in control logic, with the steps below in
+the bench. Its survivors are the staging queue 4 successor flag (not
+analysed), bit 100 of the second word in the unpacker and bit 0 of
+``whole_words`` (both under Survivors), and in control logic a stuck
+``length`` bit of the unpacker's pair step and an inverted pop term of the
+staging queues' accept (neither analysed). The top's mutants check, with
+the same steps, still catches 27 of 30 and 19 of 20, and coverage reads
+99.8% of lines and 99.4% of branches.
 
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ wl_port,exceptions,28
 wl_port,hold_slack_ns,-0.031199
 wl_port,max_delays_ns,0.85
 wl_port,period_ns,1.111
-wl_port,power_mw,12.16
+wl_port,power_mw,11.5496
 wl_port,setup_slack_ns,-0.288447
 wl_port,synth_cells,50956
 wl_port,timed_endpoints,43240
