@@ -63,7 +63,9 @@ pair_gap = dbu(settings.number("bank_pair_gap"))
 pair_width = 2 * bank_width + pin_gap
 row_width = len(banks) // 2 * pair_width + (len(banks) // 2 - 1) * pair_gap
 row_left = snap((die.xMin() + die.xMax() - row_width) // 2, 0.144)
-bank_y = snap((band_bottom + band_top - bank_height) // 2, 0.27)
+# The banks' pins are M4 squares on the macro's 48 nm grid, so a bank must
+# stand on a whole M4 track as well as on a row: 2.16 um is the step of both.
+bank_y = snap((band_bottom + band_top - bank_height) // 2, 2.16)
 for pair in range(len(banks) // 2):
     x = row_left + pair * (pair_width + pair_gap)
     place(banks[2 * pair], x, bank_y, "MY")
@@ -77,6 +79,21 @@ for inst in north_row + south_row + banks:
 
 # Check the macros
 macros = north_row + south_row + banks
+m4 = design.getTech().getDB().getTech().findLayer("M4")
+m4_tracks = block.findTrackGrid(m4)
+track_origin, track_count, track_step = m4_tracks.getGridPatternY(0)
+for bank in banks:
+    for iterm in bank.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in iterm.getMTerm().getMPins():
+            for shape in mpin.getGeometry():
+                if shape.getTechLayer() is None or shape.getTechLayer().getName() != "M4":
+                    continue
+                # N and FN keep the master's y
+                center = bank.getBBox().yMin() + (shape.yMin() + shape.yMax()) // 2
+                if (center - track_origin) % track_step:
+                    fail(f"{bank.getName()}/{iterm.getMTerm().getName()} is off the M4 tracks")
 grid = design.getTech().getDB().getTech().getManufacturingGrid()
 for index, inst in enumerate(macros):
     box = inst.getBBox()
