@@ -184,6 +184,50 @@ passes through all four chains of the final netlist (3,043, 3,043, 3,043
 and 1,152 flops), utilization is 52.6% at the floorplan and 67.3% placed,
 and no SLVT cell is used.
 
+Sign-off run 3
+--------------
+
+The third whole run (commit d9bcb76, on the same layout) followed two
+changes to the sign-off configuration and the bench. Bits 17 of the
+unpacker's ``first_info`` and ``second_info`` are listed under
+``[[retimed]]``, since synthesis merges them into other registers. The rtl
+check then proves all 594 outputs and every register, and rests 917 compare
+points on random cycles. The bench's three steps for earlier survivors lift
+the mutant draw to 27 of 30 (18 of 20 in control logic). The run ends OPEN
+with 24 checks passed:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        25 of 30 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       13 of 13 items passed
+   SIGNOFF OPEN wl_port (not signed off): 24 passed; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, func, SS
+     - -288.4 ps, 938 of 21,022 endpoints
+   * - output budget, func, SS
+     - -2.2 ps at ``rp_data[166]``
+   * - hold, shift
+     - -31.2 ps at SS (69 endpoints), -30.4 ps at TT and -28.1 ps at FF
+       (78 each), input ports to synchronizer first stages
+   * - slew, both modes
+     - 11,033 pins of the unbuffered ``scan_en`` net over at SS, up to
+       409.5 ns at FF
+   * - power, TT, workload
+     - 11.55 mW
+   * - static IR drop
+     - 0.26% on VSS, 0.26% on VDD
+   * - port skew
+     - ``clk_port`` 35.9 ps (limit 50), ``clk_log`` 29.8 ps (limit 55.6)
+
 Not done in this run
 --------------------
 

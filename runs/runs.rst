@@ -80,3 +80,12 @@ are given once a run reaches the stage that measures them.
      - 0
      - 0 (router and deck)
      - 8,707 um2, 67.6%
+   * - :doc:`partition_run_1` (sign-off run 3)
+     - ``wl_port``
+     - whole sign-off OPEN (24 checks passed)
+     - -288.4 (sign-off)
+     - -54,420 (sign-off)
+     - met in func; -31.2 at SS in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 8,707 um2, 67.6%
