@@ -566,9 +566,19 @@ in its own session only, the hold checks at the flops' D pins and at the
 functional outputs, and repairs hold on what is left, the chains. Sign-off
 times the rest, and its misses there are listed.
 
-Global routing uses M2 to M7. M8 and M9 carry supply only. Above the banks
-and the partitions M6 is the only free horizontal layer, so M6 and M7 keep
-their full capacity and M2 to M5 take the 0.3 adjustment. The top's
+Global routing uses M2 to M7 for signals and M5 to M7 for clocks. M8 and M9
+carry supply only. Above the banks and the partitions M6 is the only free
+horizontal layer, so M6 and M7 keep their full capacity. M2 to M5 take an
+adjustment of 0.15, half the partition's, since with 0.3 the buses east of
+the bank row were still over after 16 congestion passes, while 0.15
+converged with no overflow (top back end 2). The tree's non-default rules
+come off first, as in the partition. Clock wires are estimated on M5 when
+the trees are built, so clock nets take M5 to M7. Routed on M2 to M7,
+``clk_apb`` hold read -311.3 ps at the fast corner on the routes'
+parasitics, and on M5 to M7 it reads -131.0 ps. The routes still put the
+``clk_log`` branch of the replay pass registers about 280 ps later than the
+tree stage's estimate (828 ps against at most 544 ps), so setup on
+``clk_log`` reads -453.7 ps there (top back end 2). The top's
 detailed route writes its database before the antenna check, which took
 over half an hour on the partition's unbuffered ``scan_en``.
 

@@ -2,6 +2,12 @@
 
 source flow/common.tcl
 read_db $::env(IN_DB)
+
+# Route on 14 threads
+# Nothing else runs beside the top's detailed route, and the count stays
+# fixed, so that the result repeats.
+set_thread_count 14
+
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 
 # Stop after the router's default number of passes
