@@ -72,6 +72,12 @@ what = "constant_output"
 names = ["axi_awsize", "axi_awburst", "axi_arsize", "axi_arburst"]
 reason = "every transfer is 32 bytes (size 5) and INCR, so these outputs are tied"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_bready"]
+reason = "bursts start on 32-byte beats and are at most 16 beats long, so the low five address bits and the upper four length bits are zero, and every write response is accepted at once"
+
 # Crossings into the partitions
 # Listed first, so that it takes a launch register that also feeds the top's
 # own synchronizers only at the partition pins.
