@@ -1,7 +1,8 @@
 # Flat timing across both levels
 
 source scripts/checks/flat_design.tcl
-set mode $::env(MODE)
+# The top's SDC sets a variable of its own named mode, so this one is named apart
+set flat_mode $::env(MODE)
 set corner $::env(CORNER)
 set levels {wl_port wl_top}
 
@@ -21,7 +22,7 @@ if {[routed $levels $corner]} {
       }
     }
   }
-  puts "FAIL flat timing $mode $corner: no routed views, missing [join $missing {, }]"
+  puts "FAIL flat timing $flat_mode $corner: no routed views, missing [join $missing {, }]"
   exit 1
 }
 read_design $levels $corner [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
@@ -31,8 +32,8 @@ read_design $levels $corner [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : 
 # hierarchical and end no path, so the timer warns about them here. They are
 # bounded through the pins below.
 suppress_msg 1551
-puts "flat: reading constraints/wl_top.$mode.sdc"
-read_sdc constraints/wl_top.$mode.sdc
+puts "flat: reading constraints/wl_top.$flat_mode.sdc"
+read_sdc constraints/wl_top.$flat_mode.sdc
 if {$kind eq "routed"} {
   set_propagated_clock [all_clocks]
 }
@@ -42,7 +43,7 @@ if {$kind eq "routed"} {
 # not name, because the top sees each partition through its timing model.
 # Every Gray bus, flag, setting and status bit holds the whole 700 ps bound
 # through its partition pin, from launch register to capture register.
-if {$mode eq "func"} {
+if {$flat_mode eq "func"} {
   foreach instance $partitions {
     puts "flat: bounding the crossings of $instance"
     set crossing_pins [get_pins "$instance/lg_ob_wptr_gray* $instance/lg_ob_rptr_gray* $instance/lg_ib_wptr_gray*
@@ -101,24 +102,24 @@ foreach check {setup hold} {
       }
     }
     incr misses $failing
-    lappend rows [format "%-6s %-6s %-6s %-12s %10.1f %12.1f %8d" $mode $corner $check $group $worst $total $failing]
+    lappend rows [format "%-6s %-6s %-6s %-12s %10.1f %12.1f %8d" $flat_mode $corner $check $group $worst $total $failing]
   }
 }
 puts [format "%-6s %-6s %-6s %-12s %10s %12s %8s" mode corner check group "WNS ps" "TNS ps" failing]
 foreach row $rows {
   puts $row
 }
-report_checks -path_delay max -group_path_count 1 -digits 1 > build/checks/flat_${mode}_${corner}.rpt
-report_checks -path_delay min -group_path_count 1 -digits 1 >> build/checks/flat_${mode}_${corner}.rpt
-puts "flat: worst paths in build/checks/flat_${mode}_${corner}.rpt"
+report_checks -path_delay max -group_path_count 1 -digits 1 > build/checks/flat_${flat_mode}_${corner}.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 >> build/checks/flat_${flat_mode}_${corner}.rpt
+puts "flat: worst paths in build/checks/flat_${flat_mode}_${corner}.rpt"
 
 # Judge
 if {$misses > 0} {
-  puts "FAIL flat timing $mode $corner: $misses failing endpoints, parasitics $kind"
+  puts "FAIL flat timing $flat_mode $corner: $misses failing endpoints, parasitics $kind"
   exit 1
 }
 if {$kind ne "routed"} {
-  puts "FAIL flat timing $mode $corner: no violation, but the parasitics are $kind, not routed"
+  puts "FAIL flat timing $flat_mode $corner: no violation, but the parasitics are $kind, not routed"
   exit 1
 }
-puts "PASS flat timing $mode $corner"
+puts "PASS flat timing $flat_mode $corner"
