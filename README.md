@@ -4,7 +4,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 
 ![Placed top: four partitions in each row, the banks in the band between](runs/pictures/wl_top_placed_crossings.png)
 
-The design is **not signed off**. The partition is routed at full size with no router violations, and its whole sign-off run passes equivalence, crossings, placement, grid, routing, DRC and LVS but misses setup by 288 ps, hold in shift by 31 ps and slew on the unbuffered `scan_en` net ([partition run 1](runs/partition_run_1.rst)). The top's clock trees are built, but its global route overflows over the bank row and does not converge, so the top has no routed database, GDS or sign-off run yet ([top back end 1](runs/top_backend_1.rst)). RTL freeze is not declared. Open items are listed in `signoff/pending` with their figures.
+The design is **not signed off**. Both levels are routed at full size and streamed to GDS, and each has had a whole sign-off run. The partition's run ends OPEN with 24 checks passed and misses setup by 288 ps, hold in shift by 31 ps and slew on its unbuffered `scan_en` net ([partition run 1](runs/partition_run_1.rst), sign-off run 3). The top routes with 3 router violations at the `clk_apb` pin and passes DRC, LVS, equivalence, the grid and placement, but misses setup on `clk_log` by 560 ps, hold by up to 677 ps, slew on long routed nets and gate-level simulation ([top back end 2](runs/top_backend_2.rst)). RTL freeze is not declared: the top's gate-level runs need a guard on the partition's throttle assertion, and that change renumbers the partition's synthesized netlist, so it goes in with the partition's next rebuild. Open items are listed in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -18,14 +18,14 @@ The design is **not signed off**. The partition is routed at full size with no r
 | Top cells of its own | estimate 16,000, ceiling 32,000 | 19,990 | [first synthesis](runs/first_synthesis.rst) |
 | Partition utilization | 58% | 52.6% at floorplan, 67.3% routed | `make check-utilization` in [partition run 1](runs/partition_run_1.rst) |
 | Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -2.0 ps, top met | [partition run 1](runs/partition_run_1.rst), [placement trial 2](runs/placement_trial_2.rst) |
-| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -124.7 ps, partition met | [top back end 1](runs/top_backend_1.rst), [partition run 1](runs/partition_run_1.rst) |
-| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -52.8 ps | [top back end 1](runs/top_backend_1.rst) |
+| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -122.6 ps, partition met | [top back end 2](runs/top_backend_2.rst), [partition run 1](runs/partition_run_1.rst) |
+| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -63.6 ps | [top back end 2](runs/top_backend_2.rst) |
 | Crossing bounds, placed | every `set_max_delay` met | partition -24.7 ps, top +3.0 ps | [placement trial 2](runs/placement_trial_2.rst) |
-| Gray bus delay and skew | 700 ps, 150 ps | placed estimate: 388 ps worst delay; timebase skew 128 to 237 ps, over 150 ps on six ports | `make check-gray` on placement trial 1 |
-| Clock insertion, partition | 350 ps `clk_port`, 600 ps `clk_log` | 220 to 263 ps, 160 to 201 ps (partition tree only) | [partition run 1](runs/partition_run_1.rst) |
-| Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | partition 141.5 ps (sign-off's figure); top tree: `clk_log` 147 ps across levels, `clk_port<i>` 57 ps, `clk_mesh` 49 ps, `clk_apb` 318 ps | [partition run 1](runs/partition_run_1.rst), [top back end 1](runs/top_backend_1.rst) |
-| SLVT share | at most 28% | 0% in the routed partition | `make check-slvt` in [partition run 1](runs/partition_run_1.rst) |
-| Scan shift | every chain flushed on the final netlists | partition: 4 chains (3,043, 3,043, 3,043, 1,152 flops) pass; top not routed | `make check-scan-shift` in [partition run 1](runs/partition_run_1.rst) |
+| Gray bus delay and skew | 700 ps, 150 ps | routed: 401.9 ps worst delay; worst skew 151.7 ps (`u_port4` `lg_ob_rptr_gray`, the only bus over) | `make check-gray` in [top back end 2](runs/top_backend_2.rst) |
+| Clock insertion | 350 ps `clk_port` and `clk_mesh`, 600 ps `clk_log` | flat, routed: `clk_port<i>` 298.5 ps, `clk_mesh` 346.7 ps, `clk_log` 888.6 ps | `make check-insertion` in [top back end 2](runs/top_backend_2.rst) |
+| Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | flat, routed: `clk_log` 416.2 ps across levels, `clk_apb` 333.4 ps, `clk_tb` 85.2 ps, `clk_port<i>` 81.7 ps, `clk_mesh` 60.9 ps; at the top's tree stage `clk_log` 78.8 ps and `clk_apb` 41.8 ps | `make check-skew` in [top back end 2](runs/top_backend_2.rst) |
+| SLVT share | at most 28% | 0% in both routed levels | `make check-slvt` in [top back end 2](runs/top_backend_2.rst) |
+| Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 2](runs/top_backend_2.rst) |
 | Four-state reset | no control output unknown after reset | 0 of 24 unknown | `make check-fourstate` on 26173a3 |
 | Static IR drop | 0.5% partition, 1.4% top | partition 0.26% (VSS), 0.26% (VDD) at 12.16 mW; top not routed | partition sign-off in [partition run 1](runs/partition_run_1.rst) |
 | Setup and hold, SS and FF, both modes | no violation | partition: setup -288.4 ps at SS in func (938 endpoints), hold -31.2 ps at SS in shift (69 endpoints), met at FF; top not routed | partition sign-off in [partition run 1](runs/partition_run_1.rst) |
