@@ -89,3 +89,12 @@ are given once a run reaches the stage that measures them.
      - 0
      - 0 (router and deck)
      - 8,707 um2, 67.6%
+   * - :doc:`top_backend_2`
+     - ``wl_top``
+     - GDS; whole sign-off run 1 FAIL
+     - -192.5 (after tree), -453.7 (global route), -560.2 (final)
+     - -217,376 (final)
+     - -205.6 at FF in func, -677.4 at SS in shift (sign-off)
+     - 0
+     - 3 router (Rect Only at the ``clk_apb`` pin), 0 in the deck
+     - 61% utilization with the macros
