@@ -107,8 +107,8 @@ reason = "setting toggle and trace count acknowledge, each into a two-stage sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_drain.rst_q", "u_drain.drain_busy", "u_drain.axi_error", "u_drain.replay_done", "u_drain.count_request", "u_timebase.timebase_ready"]
-reason = "log ready, drain status, trace count request and timebase valid, each into a two-stage synchronizer on clk_apb"
+from = ["u_link7.rst_q", "u_drain.drain_busy", "u_drain.axi_error", "u_drain.replay_done", "u_drain.count_request", "u_timebase.g_launch[0].valid_launch"]
+reason = "log ready, drain status, trace count request and timebase valid, each into a two-stage synchronizer on clk_apb; synthesis merges the drain's log reset register into u_link7's and the timebase valid flag into port 0's launch copy, which carry them in the netlist"
 
 [[crossing]]
 scheme = "qualified"

@@ -30,6 +30,8 @@ The design is **not signed off**. Both levels are routed at full size and stream
 | Static IR drop | 0.5% partition, 1.4% top | partition 0.26% (VSS), 0.26% (VDD) at 12.16 mW; top not routed | partition sign-off in [partition run 1](runs/partition_run_1.rst) |
 | Setup and hold, SS and FF, both modes | no violation | partition: setup -288.4 ps at SS in func (938 endpoints), hold -31.2 ps at SS in shift (69 endpoints), met at FF; top not routed | partition sign-off in [partition run 1](runs/partition_run_1.rst) |
 
+At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from the clock port, because `clk_port<i>` reaches no register of the top's own and the mean clock arrival leaves out a block's registers. Those budgets are timed from the partition's registers in the partition's own run, and across both levels by `make check-flat-timing`.
+
 ## Using the repository
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module, ORFS's ASAP7 platform in `$FLOW_HOME/platforms/asap7`, Python 3, and Debian's `rumur` for the protocol models.
@@ -40,6 +42,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make place` | synthesizes and places both levels; the top waits for the routed partition's views |
 | `make finish-wl_port` | takes the partition through clock tree, routing, GDS and its views |
+| `make finish-wl_top` | takes the top through clock trees, scan enable and shift repair, routing and GDS, with the partition's layout merged |
 | `make signoff` | rebuilds both levels to GDS, runs sign-off on each, the own checks and the runs table (hours; not in CI) |
 | `make model` | checks the Murphi models of the buffer handshake and the merge (not in CI) |
 | `make checks` | the project's own checks beyond sign-off |
