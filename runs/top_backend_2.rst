@@ -222,3 +222,78 @@ at 472 to 550 ps. The first flat run named its report after the top SDC's
 own variable ``mode``, which the script had also used, and left out the
 partition crossings' bounds; the script's variable is renamed and the
 figures above are from the second run.
+
+Top sign-off run 1
+------------------
+
+The first whole run of ``signoff run signoff/wl_top.toml`` (commit cf6be8d,
+99 minutes) ends FAIL with 20 checks passed:
+
+.. code-block:: text
+
+   PASS  equiv rtl design bench coverage mutants size placement macros grid
+         drc lvs parasitics corners power constrained exceptions sdc goals lock
+   FAIL  gatesim      0 of 22 items passed
+   FAIL  structure    6 of 7 items passed
+   FAIL  crossings    9 of 11 items passed
+   FAIL  ir           0 of 2 items passed
+   FAIL  clocks       14 of 19 items passed
+   FAIL  electrical   1 of 13 items passed
+   OPEN  routing      5 of 6 items passed
+   OPEN  slack        19 of 36 items passed
+   OPEN  levels       0 of 1 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure and cause
+   * - gatesim
+     - every run stops on seed 1 at the throttle assertion of the
+       partition, which the top's runs simulate as RTL, on random start
+       values; the guard waits for the partition's next rebuild, since it
+       changes the partition's synthesized netlist
+   * - structure
+     - 19 constant AXI outputs not listed (address bits 0 to 4, length bits
+       4 to 7, ``axi_bready``); listed since, and the check then passes
+       alone
+   * - crossings
+     - two synchronizer crossings into ``clk_apb`` named by registers that
+       synthesis merges; the entry names the merged registers since, and
+       the check then passes alone
+   * - ir
+     - 1.70% on VSS and 1.95% on VDD against 1.4%, at 187.2 mW, both in the
+       band east of the bank row
+   * - clocks
+     - ``clk_log`` port skew 247.9 ps against 55.6 ps, clock slew 276.9 ps
+       at TT on 56 pins
+   * - electrical
+     - slew up to 11.6 ns at the buffers into each partition's ``scan_en``
+       pin, whose view carries the partition's unbuffered load, and 0.32 to
+       1.3 ns on long routed nets; 3 capacitance misses
+   * - routing
+     - the 3 Rect Only markers at the ``clk_apb`` pin; no open net among
+       64,545
+   * - slack
+     - setup -560.2 ps (SS, func), hold -205.6 ps (FF, func) and
+       -677.4 ps (SS, shift)
+   * - levels
+     - the partition's run is OPEN
+
+Equivalence to the synthesized netlist and to the RTL is proved for all
+4,650 outputs and every register, DRC passes all 258 rules of the deck and
+LVS passes, with the partition's GDS merged. The figures went into
+``runs/signoff.csv``.
+
+Not done in this run
+--------------------
+
+- No repair after global routing or detailed routing. The routed clock
+  latency of ``clk_log`` and ``clk_apb`` is the largest cause of the timing
+  and clock misses, and the slew misses on long nets need a repair on the
+  routes, which the ECO stage tried on the partition did not survive.
+- The shift-mode hold misses at the scan flops' D pins and the partitions'
+  outputs were set aside in the flow's shift stage and are not repaired.
+- The top's grid was not strengthened for the IR drop.
+- The ``clk_apb`` pin on M5 along the east edge, which leaves the 3 router
+  markers, was not moved to a horizontal layer.

@@ -27,8 +27,8 @@ The design is **not signed off**. Both levels are routed at full size and stream
 | SLVT share | at most 28% | 0% in both routed levels | `make check-slvt` in [top back end 2](runs/top_backend_2.rst) |
 | Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 2](runs/top_backend_2.rst) |
 | Four-state reset | no control output unknown after reset | 0 of 24 unknown | `make check-fourstate` on 26173a3 |
-| Static IR drop | 0.5% partition, 1.4% top | partition 0.26% (VSS), 0.26% (VDD) at 12.16 mW; top not routed | partition sign-off in [partition run 1](runs/partition_run_1.rst) |
-| Setup and hold, SS and FF, both modes | no violation | partition: setup -288.4 ps at SS in func (938 endpoints), hold -31.2 ps at SS in shift (69 endpoints), met at FF; top not routed | partition sign-off in [partition run 1](runs/partition_run_1.rst) |
+| Static IR drop | 0.5% partition, 1.4% top | partition 0.26% (VSS), 0.26% (VDD) at 11.55 mW; top 1.70% (VSS), 1.95% (VDD) | partition sign-off run 3 in [partition run 1](runs/partition_run_1.rst), top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
+| Setup and hold, SS and FF, both modes | no violation | partition: setup -288.4 ps at SS in func (938 endpoints), hold -31.2 ps at SS in shift (69 endpoints); top: setup -560.2 ps at SS in func (1,709 endpoints), hold -205.6 ps at FF in func and -677.4 ps at SS in shift | partition sign-off run 3 in [partition run 1](runs/partition_run_1.rst), top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
 
 At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from the clock port, because `clk_port<i>` reaches no register of the top's own and the mean clock arrival leaves out a block's registers. Those budgets are timed from the partition's registers in the partition's own run, and across both levels by `make check-flat-timing`.
 
