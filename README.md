@@ -4,7 +4,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 
 ![Placed top: four partitions in each row, the banks in the band between](runs/pictures/wl_top_placed_crossings.png)
 
-The design is **not signed off**. Both levels are routed at full size and streamed to GDS, and each has had a whole sign-off run. The partition's run ends OPEN with 24 checks passed and misses setup by 288 ps, hold in shift by 31 ps and slew on its unbuffered `scan_en` net ([partition run 1](runs/partition_run_1.rst), sign-off run 3). The top routes with 3 router violations at the `clk_apb` pin and passes DRC, LVS, equivalence, the grid and placement, but misses setup on `clk_log` by 560 ps, hold by up to 677 ps, slew on long routed nets and gate-level simulation ([top back end 2](runs/top_backend_2.rst)). RTL freeze is not declared: the top's gate-level runs need a guard on the partition's throttle assertion, and that change renumbers the partition's synthesized netlist, so it goes in with the partition's next rebuild. Open items are listed in `signoff/pending` with their figures.
+The design is **not signed off**. Both levels are routed at full size and streamed to GDS, and each has had a whole sign-off run. The partition's run ends OPEN with 24 checks passed and misses setup by 288 ps, hold in shift by 31 ps and slew on its unbuffered `scan_en` net ([partition run 1](runs/partition_run_1.rst), sign-off run 3). The top routes with 3 router violations at the `clk_apb` pin and passes DRC, LVS, equivalence, the grid and placement, but misses setup on `clk_log` by 560 ps, hold by up to 677 ps, static IR drop (1.95% against 1.4%), `clk_log` port skew, slew on long routed nets and gate-level simulation ([top back end 2](runs/top_backend_2.rst)). RTL freeze is not declared: the top's gate-level runs need a guard on the partition's throttle assertion, and that change renumbers the partition's synthesized netlist, so it goes in with the partition's next rebuild. Open items are listed in `signoff/pending` with their figures.
 
 ## Targets and results
 
