@@ -12,10 +12,10 @@ The design is **not signed off**. Both levels are routed at full size and stream
 |---|---|---|---|
 | Log throughput | at least 2,000 words per 1,000 `clk_log` cycles | 2,000 | bench `workload` in the CI run of 0eeb431 |
 | Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload` in the CI run of 0eeb431 |
-| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off `mutants` in the CI rehearsal of 2412884 |
+| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30, 19 of 20; partition 27 of 30, 18 of 20 | sign-off `mutants` in top sign-off run 1 ([top back end 2](runs/top_backend_2.rst)) and partition sign-off run 3 ([partition run 1](runs/partition_run_1.rst)) |
 | Coverage | 90% of lines and branches | passes; 99.8% lines, 99.4% branches on 54d82f0 | sign-off `coverage` on 54d82f0 and in the CI rehearsal of 2412884 |
 | Partition cells | estimate 27,000, ceiling 54,000 | 50,956 | [partition run 1](runs/partition_run_1.rst) |
-| Top cells of its own | estimate 16,000, ceiling 32,000 | 19,990 | [first synthesis](runs/first_synthesis.rst) |
+| Top cells of its own | estimate 16,000, ceiling 32,000 | 23,914 after synthesis | top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
 | Partition utilization | 58% | 52.6% at floorplan, 67.3% routed | `make check-utilization` in [partition run 1](runs/partition_run_1.rst) |
 | Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -2.0 ps, top met | [partition run 1](runs/partition_run_1.rst), [placement trial 2](runs/placement_trial_2.rst) |
 | Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -122.6 ps, partition met | [top back end 2](runs/top_backend_2.rst), [partition run 1](runs/partition_run_1.rst) |
