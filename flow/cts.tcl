@@ -25,7 +25,7 @@ report_clock_skew -digits 1 > $out/cts_skew.rpt
 # the tree are the RTL's own. The hold buffers (HB cells) give more delay for
 # their area than plain buffers, and only hold repair may use them.
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes $cts_setup_passes
+repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_buffers

@@ -21,23 +21,11 @@ set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
-# Repair on the routes' parasitics
-# Wires read longer on the routes than on the placement estimate, so slew and
-# hold are repaired again, and the nets that moved are routed again. Setup
-# repair on these parasitics took over half an hour without finishing a pass
-# on the partition, so it is left to the tree stage and the routed database.
-estimate_parasitics -global_routing
-file delete $out/grt_before_repair.txt
-report_slack $out/grt_before_repair.txt slow max
-report_slack $out/grt_before_repair.txt fast min
-repair_design
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_buffers
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt
-check_placement -verbose
+# No repair on the routes' parasitics
+# In partition run 1b, slew and hold repair here with the incremental reroute
+# of the nets that moved took setup from -171.6 to -298.4 ps (a 67 um net left
+# on an INVx1), and setup repair took over half an hour without finishing a
+# pass. The routed database is repaired by the eco stage instead.
 
 # Report the slack on the routes
 estimate_parasitics -global_routing

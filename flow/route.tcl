@@ -2,6 +2,8 @@
 
 source flow/common.tcl
 read_db $::env(IN_DB)
+# Twelve threads, pinned so that runs repeat
+set_thread_count 12
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 
 # Stop after the router's default number of passes

@@ -55,8 +55,16 @@ module wl_port_throttle
   end
 
   // Check that throttle follows a crossing of the level within 3 port cycles
+  // The check starts one cycle after the first edge inside a reset, because
+  // in simulation the histories and the reset input hold random values until
+  // then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && over_history[2]) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && over_history[2]) begin
       assert (throttle | (|throttle_history));
     end
   end

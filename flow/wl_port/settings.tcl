@@ -8,6 +8,7 @@ set synth_period_ps 1000
 # Floorplan
 set macro_lefs {}
 set macro_libs {}
+set macro_fast_libs {}
 set outline_from_area 1
 set core_utilization 0.54
 set core_margin 1.08
@@ -55,6 +56,14 @@ set clock_gate_group 16
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
 set cts_setup_passes 10
+
+# Setup is repaired after the tree with a margin, since in partition run 1b
+# setup read 170 ps worse on the global routes than on the tree stage's
+# placement estimate (-171.6 against -2.2 ps).
+set cts_setup_margin 100
+
+# Shift stage: functional outputs, whose hold the shift-mode repair sets aside
+set shift_functional_outputs {throttle rp_* lg_* sts_*}
 
 # Routing
 set routing_adjustment 0.3

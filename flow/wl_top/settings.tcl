@@ -97,3 +97,6 @@ set cts_setup_passes 4
 # Routing
 set routing_adjustment 0.3
 set max_routing_layer M7
+
+# Shift stage: functional outputs, whose hold the shift-mode repair sets aside
+set shift_functional_outputs {port* axi_* mesh_out* apb_*}

@@ -1,9 +1,9 @@
-# Top scan enable and shift-mode hold
+# Scan enable and shift-mode hold
 
 source flow/common.tcl
 read_db $::env(IN_DB)
 
-# Read both corners with the partition's own view at each
+# Read both corners, with the macros' own view at each
 define_corners slow fast
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty -corner slow $lib
@@ -34,7 +34,7 @@ file delete $out/shift_slack.txt
 report_slack $out/shift_slack.txt fast min
 set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $data_pins
-set_false_path -hold -to [get_ports -filter "direction == output" {port* axi_* mesh_out* apb_*}]
+set_false_path -hold -to [get_ports -filter "direction == output" $shift_functional_outputs]
 puts "shift: hold set aside on [llength $data_pins] D pins and the functional outputs"
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
