@@ -53,6 +53,11 @@ report section).
      - ``check-scan-shift``
      - ``scan_shift.py`` (Verilator)
      - netlists with scan stitched
+   * - Shift-mode hold exception at synchronizer first stages
+     - every first stage an SDFH enabled from ``scan_en``
+     - ``check-shift-exceptions``
+     - ``shift_exceptions.py`` (OpenDB)
+     - each level's database
    * - Control outputs after reset
      - none X or Z
      - ``check-fourstate``
@@ -333,6 +338,10 @@ check fails there, for the reason that the input plants:
    * - ``scan-shift``
      - ``checks_scan_tied_enable.py`` ties ``SE`` of one flop low
      - the chain holding that flop
+   * - ``shift-exceptions``
+     - ``checks_shift_exception_tied_enable.py`` moves ``SE`` of one
+       partition first stage onto a net of its own
+     - that first stage not enabled from ``scan_en``
    * - ``fourstate``
      - ``checks_fourstate_stuck_sync.sv`` replaces ``wl_sync`` with one whose
        second stage holds itself

@@ -463,8 +463,10 @@ The clock trees of ``clk_port`` and ``clk_log`` are built from
 and clock wires are estimated on M5. The stage then sets
 ``clock_tree_built`` to 1 and reads the SDC again, so that the port delays
 count from the mean arrival at the registers. It repairs setup for at most
-ten passes (``cts_setup_passes``) and then hold at both corners with a
-10 ps margin (``hold_margin``). Only hold repair may use the HB delay cells,
+ten passes (``cts_setup_passes``) with a 100 ps margin
+(``cts_setup_margin``), because in partition run 1b setup read 170 ps worse
+on the global routes than on the tree stage's estimate, and then hold at
+both corners with a 10 ps margin (``hold_margin``). Only hold repair may use the HB delay cells,
 which give more delay for their area than buffers. With them, hold took
 2,145 cells where plain buffers took 4,719 in placement trial 2.
 
@@ -472,11 +474,16 @@ The tree's non-default rules (double spacing) are taken off before global
 routing. With them the router dropped one rule at a time, each after another
 round of congestion iterations, and did not finish in an hour. Global
 routing uses M2 to M5 for signals and clocks with a 0.3 adjustment on every
-layer, so that nothing but the M5 supply pins lies above M5. On the routes'
-parasitics the stage repairs slew and hold again and routes the moved nets
-incrementally. Setup repair on those parasitics did not finish one pass in
-half an hour, so the last setup misses are left to an ECO on the routed
-database.
+layer, so that nothing but the M5 supply pins lies above M5. The stage
+only reports the slack on the routes' parasitics. In partition run 1b, slew
+and hold repair there, with the incremental reroute of the moved nets, took
+setup from -171.6 to -298.4 ps, and setup repair did not finish one pass in
+half an hour, so the last misses are left to the routed database.
+
+Between the tree and global routing, the shift stage (``flow/shift.tcl``,
+shared with the top and described there) buffers ``scan_en``, whose 10,800
+pins no repair sees under case analysis, and repairs hold on the chains in
+shift mode.
 
 Detailed routing runs the router's 64 passes and keeps its database when
 violations are left, so that sign-off lists them. The final stage places
@@ -521,7 +528,7 @@ trees are built.
      - ``flow/top_tree.tcl``
      - clock trees, the partitions' ``clk_log`` feed, setup and hold repair
    * - shift
-     - ``flow/top_shift.tcl``
+     - ``flow/shift.tcl``
      - scan enable buffer tree, hold repair on the chains in shift mode
    * - grt
      - ``flow/top_grt.tcl``

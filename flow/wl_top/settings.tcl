@@ -40,8 +40,11 @@ set mesh_repeater BUFx6f_ASAP7_75t_L
 set pin_groups {
   {west {{0.02 0.98}} {mesh_in* scan_*} {}}
   {east {{0.02 0.30} {0.70 0.98}} {mesh_out*} {}}
-  {east {{0.30 0.70}} {rst_apb_n apb_* axi_*} {clk_apb}}
+  {east {{0.30 0.70}} {rst_apb_n apb_* clk_apb axi_*} {}}
 }
+# clk_apb is spread with its group, so that it lands on a horizontal layer.
+# At its own M5 pin on the east edge, detailed routing left three Rect Only
+# markers (top back end 2).
 # Ports that face a partition pin: pattern, instance, pin
 set pin_partners {
   {{^port(\d)_(.*)$} {u_port\1} {\2}}
