@@ -16,8 +16,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Route on the level's layers
-set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+# Route on the level's layers, clocks on M4 and M5
+# The trees are built against clock wires estimated on M5. On M2 to M5 the
+# late_seen registers' branch read 60 ps later than that, and setup on the
+# routes read -204.2 ps; with clocks on M4 and M5, -153.1 ps (partition run 2).
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
