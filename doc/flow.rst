@@ -486,7 +486,19 @@ pins no repair sees under case analysis, and repairs hold on the chains in
 shift mode.
 
 Detailed routing runs the router's 64 passes and keeps its database when
-violations are left, so that sign-off lists them. The final stage places
+violations are left, so that sign-off lists them.
+
+The eco stage (``flow/eco.tcl``) repairs the routed database. It extracts
+the routes in a session of its own, since extraction drops the router's
+patches from the database that it runs on, and times every untouched net on
+that SPEF. Within an incremental global route it repairs slew and
+capacitance, setup with a 20 ps margin (the changed nets are timed on their
+placement estimate) and hold, each repair bounded to 0.5% more cells. The
+new and resized cells are legalized with the others locked, the nets whose
+pins changed or moved lose their wires, and they are routed again. A pin
+that loses its access point next to a new cell (DRT-1231) makes the stage
+take the wires off the nets that the error names and route once more. The
+stage then extracts the new routes and reports the slack. The final stage places
 fillers and writes the database, the DEF and the netlist before it extracts
 the routes, because extraction drops the router's patches. It then writes
 ``wl_port.spef`` and reports the slack on the extracted routes.
