@@ -383,9 +383,9 @@ Supply bumps
 ------------
 
 The top takes its supplies from flip-chip micro-bumps over the die onto the
-M9 straps, which the grid lays in VSS and VDD pairs every 21.6 um (the VSS
+M9 straps, which the grid lays in VSS and VDD pairs every 10.8 um (the VSS
 strap centred 4.0 um into the core, the VDD strap 2.0 um east of it). Each
-rail has a bump on every other strap pair, every 43.2 um along it, and the
+rail has a bump on every fourth strap pair, every 43.2 um along it, and the
 rails are offset by half that step in both directions, so each rail sees a
 43.2 um square lattice and neighbouring bumps of the two rails are about
 29 um apart.
@@ -401,9 +401,10 @@ the grid at every strap would hide the drop between bumps and is not used.
 
 The feed points are written to ``signoff/wl_top.power.toml`` by
 ``scripts/bump_sources.py`` (``make bumps``) from the M9 straps of the top's
-grid, by the rules above: VDD bumps on every other VDD strap at
-y = 12.0 + 43.2n um, VSS bumps 19.6 um east and 21.6 um north of them. The
-present list covers the die of 706.752 x 279.180 um. When the die or the M9
+grid, by the rules above: VDD bumps on the VDD straps 43.2 um apart at
+y = 12.0 + 43.2n um, VSS bumps on the VSS strap 19.6 um east and 21.6 um
+north of them. The lattice belongs to the package, so a denser M9 grid keeps
+the same bumps. The present list covers the die of 706.752 x 299.160 um. When the die or the M9
 grid changes, the list must be written again. The top's drop is measured by sign-off at the
 typical corner, with 3.5 mW charged to every bank.
 

@@ -11,6 +11,7 @@ FIRST_ROW = 12.0
 VSS_EAST = 19.6
 VSS_NORTH = 21.6
 PAD_POINTS = (-8.0, 0.0, 8.0)
+STRAP_TOLERANCE = 1.0
 LAYER = "M9"
 
 
@@ -49,7 +50,7 @@ ground = straps("VSS")
 print(f"bump sources: {len(power)} VDD and {len(ground)} VSS straps on {LAYER}", flush=True)
 
 
-# Place the bumps on every other power strap, and the ground bumps beside them
+# Place the bumps on the power straps of the lattice, and the ground bumps beside them
 def bump_points(columns, north):
     points = []
     for x, low, high in columns:
@@ -61,12 +62,15 @@ def bump_points(columns, north):
     return points
 
 
-vdd_columns = power[::2]
+# The lattice is fixed by the package, not by the strap pitch, so a denser M9
+# grid keeps the same bumps. A ground bump takes the nearest ground strap.
+first = power[0][0]
+vdd_columns = [strap for strap in power if abs((strap[0] - first) / PITCH - round((strap[0] - first) / PITCH)) < 0.01]
 vss_columns = []
 for x, _, _ in vdd_columns:
-    match = [strap for strap in ground if abs(strap[0] - (x + VSS_EAST)) < 0.01]
-    if match:
-        vss_columns.append(match[0])
+    nearest = min(ground, key=lambda strap: abs(strap[0] - (x + VSS_EAST)))
+    if abs(nearest[0] - (x + VSS_EAST)) < STRAP_TOLERANCE:
+        vss_columns.append(nearest)
 vdd = bump_points(vdd_columns, 0.0)
 vss = bump_points(vss_columns, VSS_NORTH)
 if not vss or len(vss_columns) < len(vdd_columns) - 1:
