@@ -493,7 +493,8 @@ the routes in a session of its own, since extraction drops the router's
 patches from the database that it runs on, and times every untouched net on
 that SPEF. Within an incremental global route it repairs slew and
 capacitance, setup with a 20 ps margin (the changed nets are timed on their
-placement estimate) and hold, each repair bounded to 0.5% more cells. The
+placement estimate) and hold, bounded to 0.5% more cells for setup and 2%
+for hold. The top runs the same stage with its own routing layers. The
 new and resized cells are legalized with the others locked, the nets whose
 pins changed or moved lose their wires, and they are routed again. A pin
 that loses its access point next to a new cell (DRT-1231) makes the stage
@@ -548,6 +549,9 @@ trees are built.
    * - route
      - ``flow/top_route.tcl``
      - detailed route, then the antenna check
+   * - eco
+     - ``flow/eco.tcl``
+     - slew, setup and hold repair on the extracted routes, changed nets routed again
    * - final
      - ``flow/final.tcl``
      - fillers, extraction, final timing

@@ -25,12 +25,24 @@ set_dont_use $dont_use_cells
 # Repair bounds
 # The nets that the ECO changes are timed on their placement estimate, which
 # reads shorter than their routes, so setup is repaired with a margin. Each
-# repair may add buffers up to half a percent of the cells. The detailed
+# repair may add buffers up to half a percent of the cells, hold repair up to
+# 2%, since in partition run 2 it reached half a percent with 554 of the
+# endpoints inside the hold margin still to do. The detailed
 # route starts only with this many GB of memory available.
 set eco_setup_margin 20
 set eco_setup_passes 10
 set eco_buffer_percent 0.5
-set eco_route_memory 22
+set eco_hold_buffer_percent 2
+set eco_route_memory [expr {$level == "wl_top" ? 26 : 22}]
+
+# Layers and derating of the level's global route
+if {$level == "wl_top"} {
+  set clock_routing_layers M5-$max_routing_layer
+  set routing_adjustments [list M2-M5 0.15 M6-$max_routing_layer 0.0]
+} else {
+  set clock_routing_layers M4-$max_routing_layer
+  set routing_adjustments [list M2-$max_routing_layer $routing_adjustment]
+}
 
 # Extract the routes in a session of their own
 # Extraction reorders every wire and drops the router's patches (about
@@ -85,8 +97,10 @@ puts "eco: [dict size $cells_before] cells and [dict size $before] nets recorded
 # It must run ahead of the repairs: every cell swap then reaches a router
 # that knows the nets. Without it, repair_timing crashed in the router's
 # callback (signal 11) on the first swap.
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -start_incremental
 
 # Repair slew and capacitance, then setup, then hold
@@ -98,7 +112,9 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes \
   -max_buffer_percent $eco_buffer_percent -skip_buffer_removal
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_buffer_percent
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
+  puts "eco: hold repair stopped at its bound: $message"
+}
 set_dont_use $hold_buffers
 file delete $out/eco_repaired.txt
 report_slack $out/eco_repaired.txt slow max
