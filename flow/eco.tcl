@@ -187,30 +187,86 @@ if {$available < $eco_route_memory} {
 }
 
 # Route the changed nets in detail
-# A pin of an untouched net next to a new cell can lose its access point
-# (DRT-1231). The nets that the error names then lose their wires too, and
-# the route runs once more.
-proc route_changed_nets {} {
-  global out
-  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
-}
-if {[catch route_changed_nets message]} {
-  puts "eco: detailed route stopped: $message"
-  set names {}
-  foreach word [regexp -all -inline {[^\s,;'\"]+} $message] {
-    set inst [$block findInst $word]
-    if {$inst != "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
-          lappend names [[$iterm getNet] getName]
-        }
-      }
-    } elseif {[$block findNet $word] != "NULL"} {
-      lappend names $word
+# A pin of an untouched net next to a new or moved cell can lose its access
+# point (DRT-1231), as u_encode.sync_value[75] did in partition run 2. The
+# nets of every cell within a micron of a changed cell therefore lose their
+# wires too. Should the router still stop on a pin, the nets of that pin's
+# cell lose theirs, and the route runs once more.
+set window [expr {[$block getDbUnitsPerMicron] * 1}]
+set bin [expr {[$block getDbUnitsPerMicron] * 4}]
+set changed_bins [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {([$box xMin] - $window) / $bin}]} {$x <= ([$box xMax] + $window) / $bin} {incr x} {
+    for {set y [expr {([$box yMin] - $window) / $bin}]} {$y <= ([$box yMax] + $window) / $bin} {incr y} {
+      dict set changed_bins "$x,$y" 1
     }
   }
+}
+set neighbour_nets {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$near} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      if {[dict exists $changed_bins "$x,$y"]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near && ![[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        lappend neighbour_nets [$net getName]
+      }
+    }
+  }
+}
+set neighbour_nets [lsort -unique $neighbour_nets]
+puts "eco: [destroy_wires $block $neighbour_nets] wires taken off beside the changed cells"
+
+# The router's messages are caught as a string, which tee drops on an error.
+proc route_changed_nets {} {
+  global out
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]
+  set ::route_log [utl::redirectStringEnd]
+  puts $::route_log
+  if {$failed} {
+    error $message
+  }
+}
+set attempt 1
+while {[catch route_changed_nets message]} {
+  puts "eco: detailed route stopped: $message"
+  if {$attempt >= 3} {
+    error "eco: detailed route stopped $attempt times"
+  }
+  incr attempt
+  set names {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_log] {
+    set inst_name [string map {"\\" ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      error "eco: the router names $pin, whose cell does not exist"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    error "eco: the router stopped on no pin that can be freed"
+  }
   puts "eco: [destroy_wires $block $names] more wires taken off"
-  route_changed_nets
 }
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations left"

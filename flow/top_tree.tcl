@@ -44,10 +44,22 @@ foreach inst [$block getInsts] {
 }
 
 # Build the trees
-# Clock wires are estimated on M5.
+# Clock wires are estimated on M5. Clusters of registers and of clock gates
+# are kept within a small diameter, because with the defaults the builder
+# grouped clock gates across the bank row, and the router took those nets
+# around the full M6 over the banks at up to 3 times their length.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load
+
+# Repeat every clock wire longer than the limit
+# The builder left tree nets of up to 195 um, and its own repair split only
+# five port nets, at about 150 um. The router took such nets around the bank
+# row, partly on M2 to M4, at up to 2.8 times their length. The repair warns
+# (RSZ-0065) that the limit lies below the best repeater spacing for the M5
+# estimate, which is expected here.
+repair_clock_nets -max_wire_length $clock_wire_length
 detailed_placement
 
 # List the leaf nets of a tree

@@ -103,3 +103,12 @@ set max_routing_layer M7
 
 # Shift stage: functional outputs, whose hold the shift-mode repair sets aside
 set shift_functional_outputs {port* axi_* mesh_out* apb_*}
+
+# Clock tree wire limits
+# Registers per cluster and cluster diameter (um) keep the builder from
+# grouping clock gates across the bank row. Clock wires longer than the limit
+# (um) get repeaters: at 60 um the repeaters on clk_mesh's port net took its
+# insertion to 405 to 432 ps at global route, at 100 um it read 270 to 312 ps.
+set clock_cluster_size 10
+set clock_cluster_diameter 30
+set clock_wire_length 100
