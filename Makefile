@@ -42,6 +42,11 @@ $(2)-$(1): $(BUILD)/$(1)/$(2).done
 .PHONY: $(2)-$(1)
 endef
 
+# ECO on the routed database
+# ECO=no takes the final stage straight from the detailed route.
+ECO ?= yes
+FINAL_FROM := $(if $(filter yes,$(ECO)),eco,route)
+
 # Port partition
 $(eval $(call stage,wl_port,synth,,$(RTL_wl_port),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
 $(eval $(call stage,wl_port,floorplan,synth,$(BUILD)/wl_port/synth.v,$(OPENROAD) flow/floorplan.tcl,flow/floorplan.tcl $(SDC_wl_port)))
@@ -66,7 +71,7 @@ $(eval $(call stage,wl_port,shift,cts,$(BUILD)/wl_port/cts.odb,env SHIFT_SDC=con
 $(eval $(call stage,wl_port,grt,shift,$(BUILD)/wl_port/shift.odb,$(OPENROAD) flow/grt.tcl,flow/grt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
 $(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(SDC_wl_port)))
-$(eval $(call stage,wl_port,final,eco,$(BUILD)/wl_port/eco.odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,final,$(FINAL_FROM),$(BUILD)/wl_port/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,gds,final,$(BUILD)/wl_port/final.odb,$(PYTHON_EXE) flow/gds.py wl_port,flow/gds.py))
 $(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,views_typical,views_slow,$(BUILD)/wl_port/final.odb,env CORNER=typical $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
@@ -102,7 +107,7 @@ $(eval $(call stage,wl_top,shift,cts,$(BUILD)/wl_top/cts.odb,env SHIFT_SDC=const
 $(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/top_route.tcl,flow/top_route.tcl))
 $(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
-$(eval $(call stage,wl_top,final,eco,$(BUILD)/wl_top/eco.odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,final,$(FINAL_FROM),$(BUILD)/wl_top/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\
   flow/gds.py $(BUILD)/wl_port/views/wl_port.lef $(PARTITION_GDS)))

@@ -194,7 +194,7 @@ if {$available < $eco_route_memory} {
 # cell lose theirs, and the route runs once more.
 set window [expr {[$block getDbUnitsPerMicron] * 1}]
 set bin [expr {[$block getDbUnitsPerMicron] * 4}]
-set changed_bins [dict create]
+set changed_boxes [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
@@ -202,25 +202,37 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  for {set x [expr {([$box xMin] - $window) / $bin}]} {$x <= ([$box xMax] + $window) / $bin} {incr x} {
-    for {set y [expr {([$box yMin] - $window) / $bin}]} {$y <= ([$box yMax] + $window) / $bin} {incr y} {
-      dict set changed_bins "$x,$y" 1
+  set area [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+    [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+  lassign $area x_low y_low x_high y_high
+  for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+    for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+      dict lappend changed_boxes "$x,$y" $area
     }
   }
 }
 set neighbour_nets {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
   set box [$inst getBBox]
   set near 0
   for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$near} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      if {[dict exists $changed_bins "$x,$y"]} {
-        set near 1
-        break
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin && !$near} {incr y} {
+      if {![dict exists $changed_boxes "$x,$y"]} {
+        continue
+      }
+      foreach area [dict get $changed_boxes "$x,$y"] {
+        lassign $area x_low y_low x_high y_high
+        if {[$box xMin] < $x_high && [$box xMax] > $x_low && [$box yMin] < $y_high && [$box yMax] > $y_low} {
+          set near 1
+          break
+        }
       }
     }
   }
-  if {$near && ![[$inst getMaster] isBlock]} {
+  if {$near} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
@@ -252,8 +264,11 @@ while {[catch route_changed_nets message]} {
   incr attempt
   set names {}
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_log] {
-    set inst_name [string map {"\\" ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
     if {$inst == "NULL"} {
       error "eco: the router names $pin, whose cell does not exist"
     }
