@@ -404,7 +404,7 @@ The feed points are written to ``signoff/wl_top.power.toml`` by
 grid, by the rules above: VDD bumps on the VDD straps 43.2 um apart at
 y = 12.0 + 43.2n um, VSS bumps on the VSS strap 19.6 um east and 21.6 um
 north of them. The lattice belongs to the package, so a denser M9 grid keeps
-the same bumps. The present list covers the die of 706.752 x 299.160 um. When the die or the M9
+the same bumps. The present list covers the die of 698.112 x 297.000 um (top back end 3). When the die or the M9
 grid changes, the list must be written again. The top's drop is measured by sign-off at the
 typical corner, with 3.5 mW charged to every bank.
 

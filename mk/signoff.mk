@@ -31,6 +31,7 @@ signoff:
 	echo "signoff: every part passed"
 
 # Feed points of the top's supply bumps, from its power grid
+# The grid stage must have run; the target does not rebuild it.
 .PHONY: bumps
-bumps: build/wl_top/pdn.done
+bumps:
 	openroad -python -no_splash -exit scripts/bump_sources.py build/wl_top/pdn.odb signoff/wl_top.power.toml
