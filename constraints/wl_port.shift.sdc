@@ -38,14 +38,3 @@ set_input_delay {*}$shift_clock -min 0 $functional_inputs
 set functional_outputs [get_ports -filter "direction == output" {throttle rp_* lg_* sts_*}]
 set_output_delay {*}$shift_clock -max 4000 $functional_outputs
 set_output_delay {*}$shift_clock -min 0 $functional_outputs
-
-# Synchronizer first stages
-# Each synchronizer's first stage is a scan flop (SDFH) inside a chain. While
-# scan_en is high it takes its scan input, and its D pin selects nothing:
-# the library gives QN = !(SE ? SI : D). The timer keeps the hold check at
-# that D pin under case analysis, but the value it guards is never captured
-# in this mode, so the hold check is set aside here; setup keeps the
-# functional ports' bound. make check-shift-exceptions confirms on the final
-# netlist that every pin here is the D pin of an SDFH cell whose SE pin the
-# scan enable drives (doc/constraints.rst, shift mode).
-set_false_path -hold -to [get_pins {*_sync.first_stage*/D}]

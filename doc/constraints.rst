@@ -353,18 +353,21 @@ top        ``rst_log_n``, ``rst_tb_n``,            max delay 700 ps, hold cut   
 top        the top's own crossings (above)         max delay 700 ps, hold cut      synchronized or qualified
 =========  ======================================  ==============================  ==================================
 
-The ``shift`` SDC of either level has one path exception: hold is set aside
-at the D pins of the synchronizers' first stages (``*_sync.first_stage*/D``).
-Each first stage is a scan flop (SDFH) inside a chain, so with ``scan_en``
-high it takes its scan input, and the library gives QN = !(SE ? SI : D): the
-value at D is never captured in this mode. The timer still keeps that hold
-check under case analysis, and on the first routed designs it missed there
-in shift mode only (partition sign-off run 3: -31.2 ps at inputs to first
-stages; top sign-off run 1: -677.4 ps at partition outputs to first stages).
-Setup keeps the functional ports' bound. ``make check-shift-exceptions``
-confirms on each level's final netlist that every pin the exception matches
-is the D pin of an SDFH cell whose SE pin is driven from ``scan_en``, and it
-fails on a netlist where one is not.
+The partition's ``shift`` SDC has no path exception. The top's has one:
+hold is set aside on paths from the partitions' outputs to the D pins of
+the synchronizers' first stages (``*_sync.first_stage*/D``). Each first
+stage is a scan flop (SDFH) inside a chain, so with ``scan_en`` high it
+takes its scan input, and the library gives QN = !(SE ? SI : D): the value
+at D is never captured in this mode. The timer still keeps that hold check
+under case analysis, and in top sign-off run 1 it missed by up to 677.4 ps
+there, since the partitions launch about 200 ps before the top's
+``clk_log`` registers capture. Ports into first stages keep their hold
+check, because sign-off times a clocked port's hold: with hold cut on every
+path into a first stage, partition sign-off run 4 failed ``constrained`` on
+76 ports. Setup keeps the functional bound. ``make check-shift-exceptions``
+confirms on each level's final netlist that every first stage is an SDFH
+cell whose SE pin is driven from ``scan_en``, and it fails on a netlist
+where one is not.
 
 Scan shift
 ----------

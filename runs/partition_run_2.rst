@@ -97,3 +97,43 @@ stages over 120 ps on long wires:
   1281.2   data arrival time
    232.8 1232.8   clock network delay (propagated)
   -153.1   slack (VIOLATED)
+
+Detailed routing on 12 threads took 38 minutes (peak 20.5 GB) and ended
+with no violation (iterations 0 to 2: 29,266, 8,626, then 32 down to 0).
+
+ECO on the routed database
+--------------------------
+
+On the extracted routes, before any repair, setup read -183.6 ps at SS
+(TNS -21.9 ns) and hold -10.6 ps at FF and -6.5 ps at SS. The new eco stage
+(``flow/eco.tcl``) was tried four times on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - What happened
+   * - 1
+     - ``repair_design`` buffered 63 slew misses (42 buffers); setup repair
+       reached +3.2 ps on its own estimate (253 cells resized, 12 buffers);
+       hold repair stopped with RSZ-0060 at its bound of half a percent
+       (294 buffers, 554 endpoints inside the margin) and the stage failed.
+   * - 2
+     - With hold bounded at 2%, hold took 542 buffers (+0.6% area); 596
+       cells added and 263 resized in all, 2,066 nets changed. The detailed
+       route stopped on the first pass with DRT-1231 at
+       ``u_encode.sync_value[75]/SI``, a pin of an untouched net beside new
+       cells, and the stage could not tell the pin from the error.
+   * - 3
+     - Nets of every cell in 4 um bins around a changed cell lost their
+       wires, 40,084 nets, nearly a whole route; stopped by hand.
+   * - 4
+     - Only cells within 1 um of a changed cell: 21,502 nets lost their
+       wires. The route ran three passes in 25 minutes (5,478 to 4,564
+       violations) and stopped with DRT-1231 at
+       ``u_unpack.first_bytes[40]/SI``, whose cell the stage looked up
+       without the backslashes that the database keeps in its name.
+
+The final database of this run is therefore taken straight from the
+detailed route (``make finish-wl_port ECO=no``), and the ECO's misses above
+are not in it.
