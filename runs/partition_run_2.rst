@@ -137,3 +137,76 @@ On the extracted routes, before any repair, setup read -183.6 ps at SS
 The final database of this run is therefore taken straight from the
 detailed route (``make finish-wl_port ECO=no``), and the ECO's misses above
 are not in it.
+
+Final timing and sign-off
+-------------------------
+
+The partition's outline follows its synthesized area and is now
+162.00 x 81.00 um (core 159.84 x 78.84 um), down from 164.16 x 82.08 um.
+On the extracted routes the flow's final stage read setup -183.6 ps at SS
+(TNS -21.9 ns) and hold -10.6 ps at FF.
+
+Sign-off run 4 (``signoff run signoff/wl_port.toml``, 33 minutes, on the
+layout of this run and the configuration of c23850e) ended FAIL with 23
+checks passed:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        23 of 30 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       13 of 13 items passed
+   FAIL  constrained  18 of 19 items passed
+   SIGNOFF FAIL wl_port (not signed off): 23 passed; failed: constrained; open: slack, electrical
+
+``constrained`` failed because the shift SDC cut hold on every path into a
+synchronizer's first stage, which for 76 ports (``cfg_update``,
+``lg_ib_wptr_gray`` and others) cut the hold check of a clocked port. The
+exception was taken out of the partition's shift SDC (a67e7a7), and
+``signoff run --only constrained,slack`` then passed ``constrained``
+(19 of 19) and left slack open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 3
+     - Run 4
+   * - setup, func, SS
+     - -288.4 ps, 938 endpoints
+     - -183.6 ps, 459 endpoints
+   * - hold, func, FF
+     - met (+3.0 ps)
+     - -10.6 ps, 23 endpoints (scan inputs)
+   * - hold, shift, SS
+     - -31.2 ps, 69 endpoints
+     - -48.8 ps, 73 endpoints (``rst_port_n`` and other ports into first
+       stages)
+   * - slew over 0.32 ns, SS
+     - 11,033 pins (``scan_en``), up to 409.5 ns
+     - 389 pins on long routed nets, up to 1.17 ns
+   * - static IR drop
+     - 0.26%
+     - 0.28% (1.94 mV)
+   * - power at TT
+     - 11.55 mW
+     - 11.55 mW
+   * - gate-level simulation
+     - 22 of 22
+     - 22 of 22 with the throttle assertion's reset guard
+
+The gate-level runs now start with random register values and pass.
+Routing, DRC, LVS, equivalence, crossings, clocks, the grid and the mutant
+draw passed as in run 3.
+
+Not done in this run
+--------------------
+
+- The eco stage did not route through, so the setup, hold and slew misses
+  that it repaired on its estimate remain. Its detailed route stopped twice
+  with DRT-1231 on pins of untouched flops beside moved or new cells. Why
+  their access points vanish was not found; the next try should look at the
+  legalization around them (one-site gaps) before the route.
+- The shift stage sets aside the hold of every D pin, so ports into
+  synchronizer first stages miss hold in shift mode.
