@@ -136,8 +136,8 @@ selftest-scan-shift: $(CHECKS_DIR)/wl_port/$(CHECK_STAGE).v
 selftest-shift-exceptions:
 	@mkdir -p $(SELFTEST)
 	$(CHECK_PYTHON) tests/cases/checks_shift_exception_tied_enable.py $(call level_db,wl_port) $(SELFTEST)/shift_bad.odb
-	$(call expect_failure,shift-exceptions,$(CHECK_PYTHON) scripts/checks/shift_exceptions.py $(SELFTEST)/shift_bad.odb,\
-	  MISS wl_port: SE of .* comes from no port)
+	$(call expect_failure,shift-exceptions,$(CHECK_PYTHON) scripts/checks/shift_exceptions.py \
+	  $(SELFTEST)/shift_bad.odb,MISS wl_port: SE of .* comes from no port)
 
 selftest-fourstate:
 	$(call expect_failure,fourstate,python3 scripts/checks/fourstate_reset.py \
