@@ -141,6 +141,12 @@ are not in it.
 Final timing and sign-off
 -------------------------
 
+.. image:: pictures/wl_port_routed_2.png
+   :width: 100%
+
+The picture shows the routed partition without its supply grid, cluster
+edge at the top.
+
 The partition's outline follows its synthesized area and is now
 162.00 x 81.00 um (core 159.84 x 78.84 um), down from 164.16 x 82.08 um.
 On the extracted routes the flow's final stage read setup -183.6 ps at SS

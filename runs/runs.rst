@@ -98,3 +98,24 @@ are given once a run reaches the stage that measures them.
      - 0
      - 3 router (Rect Only at the ``clk_apb`` pin), 0 in the deck
      - 61% utilization with the macros
+   * - :doc:`partition_run_2`
+     - ``wl_port``
+     - GDS and views without ECO; whole sign-off run 4 FAIL (23 checks
+       passed, constrained fixed since)
+     - +20.0 (after tree, 100 ps margin), -153.1 (global route), -183.6
+       (sign-off)
+     - -21,906 (sign-off)
+     - -10.6 at FF in func, -48.8 at SS in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 8,767 um2, 69.6%
+   * - :doc:`top_backend_3`
+     - ``wl_top``
+     - GDS without ECO; sign-off in groups (IR and gate-level simulation
+       pass)
+     - -207.1 (after tree), -365.6 (global route), -390.1 (sign-off)
+     - -181,349 (final)
+     - -124.1 at FF in func, -194.5 at SS in shift (sign-off)
+     - 0
+     - 1 router (M2 spacing at a bank 5 pin)
+     - 61% utilization with the macros
