@@ -328,6 +328,12 @@ Own checks on the routed design
    * - flat hold at SS in func, ``clk_log``
      - -194.6 ps
      - -100.6 ps
+   * - flat hold at FF in func, ``clk_log``
+     - -213.6 ps
+     - -124.1 ps
+   * - flat hold at SS in shift
+     - -704.2 ps
+     - -403.7 ps (64 endpoints)
    * - scan shift, 36 chains of the final netlists
      - pass
      - pass
@@ -335,8 +341,8 @@ Own checks on the routed design
      - 0%, 9.94 to 10.26 um
      - 0%, 9.94 to 10.26 um
 
-The flat timing sessions at FF and in shift mode had not ended when this
-record was written.
+The flat timing session in shift mode at FF had not ended when this record
+was written.
 
 Not done in this run
 --------------------
