@@ -274,6 +274,8 @@ off; these give the figures. In the order they ended:
    * - ``bench``, ``coverage``, ``mutants``
      - pass; 99.8% of lines, 99.4% of branches, 27 of 30 mutants caught
        (19 of 20 in control logic)
+   * - ``drc``
+     - pass on the new grid (72 minutes)
    * - ``structure``, ``crossings``
      - pass (both failed in top sign-off run 1)
    * - ``size``, ``design``, ``equiv``, ``rtl``, ``placement``, ``lvs``,
@@ -289,8 +291,8 @@ off; these give the figures. In the order they ended:
 
 The shift-mode hold at the partitions' outputs into first stages, -677.4 ps
 in run 1, is set aside by the top's shift SDC, and the ports into first
-stages keep theirs. The groups with ``drc``, ``clocks``, ``routing``, the SDC
-checks and ``levels`` had not ended when this record was written.
+stages keep theirs. The group with ``clocks``, ``routing``, the SDC checks
+and ``levels`` had not ended when this record was written.
 
 Own checks on the routed design
 -------------------------------
@@ -341,8 +343,7 @@ Own checks on the routed design
      - 0%, 9.94 to 10.26 um
      - 0%, 9.94 to 10.26 um
 
-The flat timing session in shift mode at FF had not ended when this record
-was written.
+In shift mode at FF, flat timing missed on 81 endpoints.
 
 Not done in this run
 --------------------

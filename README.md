@@ -4,7 +4,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 
 ![Placed top: four partitions in each row, the banks in the band between](runs/pictures/wl_top_placed_crossings.png)
 
-The design is **not signed off**. Both levels are routed at full size and streamed to GDS. The partition's whole sign-off run 4 ended FAIL on its shift SDC, which cut the hold of ports into synchronizers (fixed; `constrained` then passes), and stays open on setup (-183.6 ps), small hold misses and slew on long routed nets ([partition run 2](runs/partition_run_2.rst)). The top of [top back end 3](runs/top_backend_3.rst) passes static IR drop (0.99% against 1.4%), gate-level simulation, LVS, equivalence, structure, crossings, the grid and placement, but misses setup on `clk_log` by 390 ps and hold by 124 ps, because the routed `clk_log` tree spreads from 513 to 796 ps. Its sign-off was run in groups of checks, and the group with slack, clocks, electrical and routing had not finished when this state was recorded. The eco stage, which repairs the routed database, did not route through on the partition (DRT-1231), so both final databases come straight from detailed routing (`ECO=no`). Open items are listed in `signoff/pending` with their figures.
+The design is **not signed off**. Both levels are routed at full size and streamed to GDS. The partition's whole sign-off run 4 ended FAIL on its shift SDC, which cut the hold of ports into synchronizers (fixed; `constrained` then passes), and stays open on setup (-183.6 ps), small hold misses and slew on long routed nets ([partition run 2](runs/partition_run_2.rst)). The top of [top back end 3](runs/top_backend_3.rst) passes static IR drop (0.99% against 1.4%), gate-level simulation, DRC, LVS, equivalence, structure, crossings, the grid and placement, but misses setup on `clk_log` by 390 ps and hold by 124 ps, because the routed `clk_log` tree spreads from 513 to 796 ps. Its sign-off was run in groups of checks, and the group with slack, clocks, electrical and routing had not finished when this state was recorded. The eco stage, which repairs the routed database, did not route through on the partition (DRT-1231), so both final databases come straight from detailed routing (`ECO=no`). Open items are listed in `signoff/pending` with their figures.
 
 RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI (99.8% of lines, 99.4% of branches).
 
