@@ -67,7 +67,7 @@ $(eval $(call stage,wl_port,abstract_fast,abstract_typical,$(BUILD)/wl_port/plac
 $(eval $(call stage,wl_port,gates,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD_PYTHON) flow/gate_clones.py,flow/gate_clones.py))
 $(eval $(call stage,wl_port,cts,gates,$(BUILD)/wl_port/gates.odb,$(OPENROAD) flow/cts.tcl,flow/cts.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,shift,cts,$(BUILD)/wl_port/cts.odb,env SHIFT_SDC=constraints/wl_port.shift.sdc $(OPENROAD) flow/shift.tcl,\
-  flow/shift.tcl constraints/wl_port.shift.sdc))
+  flow/shift.tcl constraints/wl_port.shift.sdc $(SDC_wl_port)))
 $(eval $(call stage,wl_port,grt,shift,$(BUILD)/wl_port/shift.odb,$(OPENROAD) flow/grt.tcl,flow/grt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
 $(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(SDC_wl_port)))
@@ -103,7 +103,7 @@ PARTITION_GDS := $(BUILD)/wl_port/final.gds
 $(eval $(call stage,wl_top,gates,placed,$(BUILD)/wl_top/placed.odb,$(OPENROAD_PYTHON) flow/gate_clones.py,flow/gate_clones.py))
 $(eval $(call stage,wl_top,cts,gates,$(BUILD)/wl_top/gates.odb,$(OPENROAD) flow/top_tree.tcl,flow/top_tree.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,shift,cts,$(BUILD)/wl_top/cts.odb,env SHIFT_SDC=constraints/wl_top.shift.sdc $(OPENROAD) flow/shift.tcl,\
-  flow/shift.tcl constraints/wl_top.shift.sdc $(PARTITION_CORNERS)))
+  flow/shift.tcl constraints/wl_top.shift.sdc $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/top_route.tcl,flow/top_route.tcl))
 $(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))

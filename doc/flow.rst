@@ -495,14 +495,19 @@ capacitance, setup with a 20 ps margin (the changed nets are timed on their
 placement estimate) and hold, bounded to 0.5% more cells for setup and 2%
 for hold. The top runs the same stage with its own routing layers. The
 new and resized cells are legalized with the others locked, and the changed
-nets are routed globally again. Every net then loses its wires and the
-detailed router routes the whole block on the guides, the unchanged nets on
-those of the route stage. Rerouting only the changed nets and their
-neighbours stopped twice on the partition with DRT-1231, about 14 minutes
-in, on scan inputs of flops that no repair had touched
-(``u_encode.sync_value[75]``, ``u_unpack.first_bytes[40]``). The stage keeps
-that mode (``eco_reroute changed``), in which the nets of a pin that the
-router names lose their wires and the route runs again. The
+nets are routed globally again. A swap between threshold voltages counts as
+no change, since the kit's cell LEFs of the three flavours differ only in
+their implant layers. Only the changed nets and those of every cell within
+a micron of a changed cell lose their wires (``eco_reroute changed``). When
+the router stops on a pin without an access point (DRT-1231), as it did
+twice on the partition about 14 minutes in, on scan inputs of flops that no
+repair had touched (``u_encode.sync_value[75]``,
+``u_unpack.first_bytes[40]``), the nets of that pin's cell lose their wires
+and the route runs again, up to five times. The router's messages reach the
+stage's log as they come. The other mode, ``eco_reroute all``, takes every
+net's wires off and routes the whole block again on the guides; in
+partition run 3 that ran over two hours and forty minutes without ending.
+The
 stage then extracts the new routes and reports the slack. The final stage places
 fillers and writes the database, the DEF and the netlist before it extracts
 the routes, because extraction drops the router's patches. It then writes
@@ -594,7 +599,13 @@ checks, so the stage repairs hold on every endpoint of the shift mode: the
 chains, the ports into the synchronizers' first stages, the crossings and
 the outputs. Setting the D pins and outputs aside, as the stage did in
 partition run 2, left 73 endpoints of the partition and 396 of the top
-late in shift mode at sign-off.
+late in shift mode at sign-off. The functional SDC's bounds that name only
+ports (``set_max_delay`` on quasi-static, reset and Gray ports) are read
+into the shift session too, with the bounded ports' maximum delays set to
+0 as in the functional SDC, so that hold repair, which keeps setup slack,
+does not break them; in partition run 3, without them, a 109 ps delay cell
+on ``cfg_mode`` broke its 150 ps bound by 60.9 ps. Bounds that name clocks,
+or variables of a loop (the top's ``rst_port<i>_n``), are not read there.
 
 Global routing uses M2 to M7 for signals and M5 to M7 for clocks. M8 and M9
 carry supply only. Above the banks and the partitions M6 is the only free

@@ -68,6 +68,12 @@ report_slack $out/eco_before.txt fast min
 report_slack $out/eco_before.txt slow min
 
 # Record every net's pins, with each cell's master and place
+# A swap between threshold voltages keeps every pin's shape (the kit's cell
+# LEFs differ only in their implant layers), so the master is recorded
+# without its threshold-voltage suffix and such a swap keeps its wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master ""]
+}
 proc net_shapes {block} {
   set shapes [dict create]
   foreach net [$block getNets] {
@@ -77,7 +83,7 @@ proc net_shapes {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[footprint [[$inst getMaster] getName]]/[$inst getLocation]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -188,21 +194,23 @@ if {$available < $eco_route_memory} {
 
 # Route in detail
 # With eco_reroute "changed", only the changed nets and those of every cell
-# within a micron of a changed cell lose their wires, and when the router
-# stops on a pin (DRT-1231), the nets of that pin's cell lose theirs and the
-# route runs again. On the partition that stopped twice on flops that no
-# repair touched (u_encode.sync_value[75]/SI, u_unpack.first_bytes[40]/SI),
-# about 14 minutes in each time. With "all", every signal and clock net
-# loses its wires and the router routes the whole block again on the guides,
-# the unchanged nets on those of the route stage: as long as the route
-# stage, but on the pin access of the new placement throughout.
-set eco_reroute all
+# within a micron of a changed cell (threshold-voltage swaps left out) lose
+# their wires, and when the router stops on a pin (DRT-1231), the nets of
+# that pin's cell lose theirs and the route runs again. On the partition
+# that stopped twice on flops that no repair touched
+# (u_encode.sync_value[75]/SI, u_unpack.first_bytes[40]/SI), about 14
+# minutes in each time. With "all", every signal and clock net loses its
+# wires and the router routes the whole block again on the guides; in
+# partition run 3 that ran over two hours and forty minutes without ending.
+# The router's messages go to the log as they come and are kept for the
+# retry.
+set eco_reroute changed
+set eco_route_attempts 5
 proc route_detail {} {
   global out
-  utl::redirectStringBegin
+  utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]
-  set ::route_log [utl::redirectStringEnd]
-  puts $::route_log
+  set ::route_log [utl::teeStringEnd]
   if {$failed} {
     error $message
   }
@@ -222,9 +230,12 @@ if {$eco_reroute == "all"} {
   set changed_boxes [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
+    if {[dict exists $cells_before $name]} {
+      lassign [dict get $cells_before $name] master_before location_before
+      if {[footprint $master_before] eq [footprint [[$inst getMaster] getName]] && \
+          $location_before eq [$inst getLocation]} {
+        continue
+      }
     }
     set box [$inst getBBox]
     set area [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
@@ -271,12 +282,20 @@ if {$eco_reroute == "all"} {
   set attempt 1
   while {[catch route_detail message]} {
     puts "eco: detailed route stopped: $message"
-    if {$attempt >= 3} {
+    if {$attempt >= $eco_route_attempts} {
       error "eco: detailed route stopped $attempt times"
     }
     incr attempt
     set names {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_log] {
+    # The router words it "No access point for CELL/PIN (MASTER)."
+    set pins {}
+    foreach {line pin} [regexp -all -inline {No access point for (\S+) \(} $::route_log] {
+      lappend pins $pin
+    }
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have (?:an )?access point} $::route_log] {
+      lappend pins $pin
+    }
+    foreach pin $pins {
       set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
       set inst [$block findInst $inst_name]
       if {$inst == "NULL"} {
