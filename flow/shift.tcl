@@ -12,43 +12,10 @@ foreach lib [concat $fast_libs $macro_fast_libs] {
   read_liberty -corner fast $lib
 }
 read_constraints_after_tree $::env(SHIFT_SDC)
-
-# Keep the functional bounds on ports
-# The functional SDC bounds quasi-static and Gray ports by set_max_delay
-# (150 ps for cfg_mode, against a 109 ps delay cell that this stage's hold
-# repair put there in partition run 3). Its bounds that name only ports are
-# applied here too, so that hold repair, which keeps setup slack, never
-# breaks them. Bounds that name clocks or variables stay with the later
-# stages, which read the functional SDC. A bound counts the port's own
-# delay, which the functional SDC sets to 0 and the shift SDC to its port
-# budget counted from the mean clock arrival, so the bounded ports' maximum
-# delays are set to 0 here; their minimum delays, which hold repair reads,
-# stay as the shift SDC sets them.
-set functional_bounds 0
-set functional_sdc [open $::env(SDC_FILE)]
-foreach line [split [read $functional_sdc] "\n"] {
-  if {![regexp {^set_max_delay .*get_ports} $line] || [string match {*get_clocks*} $line] || \
-      [string first "\$" $line] >= 0} {
-    continue
-  }
-  if {[regexp -- {-from (\[get_ports [^]]*\])} $line -> ports]} {
-    eval "set_input_delay -clock clk_shift -max 0 $ports"
-  } elseif {[regexp -- {-to (\[get_ports [^]]*\])} $line -> ports]} {
-    eval "set_output_delay -clock clk_shift -max 0 $ports"
-  } else {
-    error "shift: cannot read the bound: $line"
-  }
-  eval $line
-  incr functional_bounds
-}
-close $functional_sdc
-if {$functional_bounds == 0} {
-  error "shift: no functional port bound found in $::env(SDC_FILE)"
-}
-puts "shift: $functional_bounds functional port bounds applied"
 set_dont_use $dont_use_cells
 set_placement_rc
 estimate_parasitics -placement
+
 
 # Buffer the scan enable
 # Case analysis holds scan_en in both modes, so the repairs never see its
@@ -66,24 +33,140 @@ puts "shift: scan_en drives [[[ord::get_db_block] findNet scan_en] getITermCount
 # sign-off run 4 set the D pins and outputs aside here and missed 73
 # endpoints, rst_port_n into a first stage by 48.8 ps at SS.)
 estimate_parasitics -placement
-# A bound missed by more than a few hundred ps here means that the budget
-# above no longer matches the shift SDC's.
+file delete $out/shift_slack.txt
+report_slack $out/shift_slack.txt fast min
+report_slack $out/shift_slack.txt slow min
+set cells_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_dont_use $hold_buffers
+
+# Keep the functional bounds on ports
+# The functional SDC bounds quasi-static and Gray ports by set_max_delay
+# (150 ps for cfg_mode, against a 109 ps delay cell that this stage's hold
+# repair put there in partition run 3). Its bounds that name only ports are
+# read here after hold repair, and the delay cells that the repair put on a
+# path that then breaks one are taken out again: that endpoint's shift-mode
+# hold is left to sign-off, where it is listed. With the bounds read ahead
+# of the repair, the repair stopped after one buffer with every endpoint
+# left (RSZ-0064). Bounds that name clocks or variables stay with the later
+# stages, which read the functional SDC. A bound counts the port's own
+# delay, which the functional SDC sets to 0 and the shift SDC to its port
+# budget counted from a register's clock arrival. The port delays stay as the
+# shift SDC sets them, since hold repair reads their minimum; each bound is
+# raised instead by what the shift SDC adds: an input's arrival at the port,
+# or an output's external delay, read off the worst path at the slow corner.
+set functional_bounds 0
+set functional_sdc [open $::env(SDC_FILE)]
+foreach line [split [read $functional_sdc] "\n"] {
+  if {![regexp {^set_max_delay .*get_ports} $line] || [string match {*get_clocks*} $line] || \
+      [string first "\$" $line] >= 0} {
+    continue
+  }
+  if {![regexp -- {^set_max_delay (\d+) (.*-(from|to) (\[get_ports [^]]*\]).*)$} $line -> bound rest side ports]} {
+    error "shift: cannot read the bound: $line"
+  }
+  eval "set_max_delay $bound $rest"
+  # Read the shift SDC's part off the worst path's report: the time of the
+  # input external delay (its budget from the reference register's clock
+  # arrival), or the output external delay.
+  set report ""
+  set port_objects [subst $ports]
+  tee -quiet -variable report [list report_checks -$side $port_objects -path_delay max -corner slow -digits 3]
+  if {$side == "from"} {
+    set found [regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+\S\s+input external delay} $report -> delay added]
+  } else {
+    set found [regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+output external delay} $report -> delay time]
+    if {$found} {
+      set added [expr {-$delay}]
+    }
+  }
+  if {!$found} {
+    error "shift: no external delay in the path under the bound: $line"
+  }
+  eval "set_max_delay [expr {$bound + $added}] $rest"
+  puts [format "shift: bound %s ps %s %s raised by %.1f ps" $bound $side $ports $added]
+  incr functional_bounds
+}
+close $functional_sdc
+if {$functional_bounds == 0} {
+  error "shift: no functional port bound found in $::env(SDC_FILE)"
+}
+puts "shift: $functional_bounds functional port bounds applied"
+set broken [find_timing_paths -path_group [list "path delay"] -path_delay max -corner slow \
+  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+set added_on_bounds {}
+foreach path $broken {
+  foreach point [get_property $path points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+      continue
+    }
+    # The timing names may escape brackets where the database's do not
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    if {![dict exists $cells_before $inst_name] && \
+        ![dict exists $cells_before [string map {"\\" ""} $inst_name]]} {
+      lappend added_on_bounds $inst_name
+    }
+  }
+}
+set added_on_bounds [lsort -unique $added_on_bounds]
+puts "shift: [llength $broken] bounded endpoints missed after hold repair, [llength $added_on_bounds] delay cells on them taken out"
+# remove_buffers with no name strips every buffer, so it runs only with names
+if {[llength $added_on_bounds] > 0} {
+  remove_buffers {*}$added_on_bounds
+}
+estimate_parasitics -placement
+
+# Mend their hold with buffers that fit under the bounds
+# The repair's delay cells (up to 109 ps at SS) are far longer than these
+# endpoints need (about 20 ps), so each endpoint still short of hold at
+# either corner gets one BUFx2 at a time, while its bound keeps more slack
+# than that buffer's delay at SS.
+set bound_buffer BUFx2_ASAP7_75t_R
+set bound_buffer_delay 30
+set mended 0
+for {set round 1} {$round <= 4} {incr round} {
+  set short {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      lappend short [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set inserted 0
+  foreach pin_name [lsort -unique $short] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin == ""} {
+      continue
+    }
+    set bound [find_timing_paths -to $pin -path_delay max -corner slow -path_group [list "path delay"] \
+                 -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $bound] == 0 || [get_property [lindex $bound 0] slack] < $bound_buffer_delay} {
+      continue
+    }
+    incr inserted
+    insert_buffer -buffer_cell $bound_buffer -load_pins $pin \
+      -buffer_name shift_bound_hold_${round}_$inserted -net_name shift_bound_hold_net_${round}_$inserted
+  }
+  incr mended $inserted
+  estimate_parasitics -placement
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "shift: $mended buffers put on bounded endpoints short of hold"
+
 set bounded [find_timing_paths -path_group [list "path delay"] -path_delay max -corner slow \
   -group_path_count 1 -endpoint_path_count 1]
 if {[llength $bounded] == 0} {
   error "shift: no path under a functional bound"
 }
-set bound_slack [get_property [lindex $bounded 0] slack]
-puts [format "shift: worst functional bound slack before hold repair %.1f ps" $bound_slack]
-if {$bound_slack < -500} {
-  error "shift: the functional bounds read $bound_slack ps: the port budget does not match the shift SDC"
-}
-file delete $out/shift_slack.txt
-report_slack $out/shift_slack.txt fast min
-report_slack $out/shift_slack.txt slow min
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-set_dont_use $hold_buffers
+puts [format "shift: worst functional bound slack %.1f ps" [get_property [lindex $bounded 0] slack]]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
