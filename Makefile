@@ -43,8 +43,12 @@ $(2)-$(1): $(BUILD)/$(1)/$(2).done
 endef
 
 # ECO on the routed database
-# ECO=no takes the final stage straight from the detailed route.
-ECO ?= yes
+# ECO=no, the default, takes the final stage straight from the detailed
+# route. ECO=yes runs the eco stage between them, whose detailed route did
+# not end in partition run 3 (every net rerouted, over 2 h 40 min) and grew
+# from 13,273 to 56,833 violations in partition run 4 (changed nets and
+# their neighbours rerouted), so it is not yet part of the default build.
+ECO ?= no
 FINAL_FROM := $(if $(filter yes,$(ECO)),eco,route)
 
 # Port partition

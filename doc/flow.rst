@@ -487,7 +487,10 @@ pins no repair sees under case analysis, and repairs hold in shift mode.
 Detailed routing runs the router's 64 passes and keeps its database when
 violations are left, so that sign-off lists them.
 
-The eco stage (``flow/eco.tcl``) repairs the routed database. It extracts
+The eco stage (``flow/eco.tcl``) repairs the routed database. It runs only
+with ``make ... ECO=yes``: its detailed route has not converged on the
+partition (partition runs 3 and 4), so the default build takes the final
+stage straight from the route. It extracts
 the routes in a session of its own, since extraction drops the router's
 patches from the database that it runs on, and times every untouched net on
 that SPEF. Within an incremental global route it repairs slew and

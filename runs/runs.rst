@@ -130,3 +130,15 @@ are given once a run reaches the stage that measures them.
      - 0
      - route stage: 0 router violations (7,887 to 0 in five passes)
      - 8,948 um2, 71% after the eco repair
+   * - :doc:`partition_run_4`
+     - ``wl_port``
+     - GDS and views without ECO; whole sign-off run 5 OPEN (24 checks
+       passed, slack and electrical open); eco route stopped, not
+       converging
+     - -7.6 (after tree), -162.3 (global route), -193.3 (final and
+       sign-off), -26.0 (eco repair's estimate)
+     - -16,512 (final)
+     - -8.0 at FF in func and shift, -4.7 at SS (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 8,818 um2 cells (sign-off), 70%
