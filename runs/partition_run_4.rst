@@ -147,6 +147,11 @@ time. The eco stage is therefore left out of the default build
 (``ECO ?= no`` in the Makefile); its repairs show what the routed
 partition could gain (setup from -193.3 to -26.0 ps on the estimate).
 
+.. figure:: pictures/wl_port_routed_4.png
+
+   The routed partition of this run (final database, ECO=no), drawn by
+   ``scripts/layout_picture.py``.
+
 Sign-off run 5
 --------------
 
