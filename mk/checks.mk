@@ -33,6 +33,7 @@ $(foreach level,wl_port wl_top,$(foreach stage,$(sort $(CHECK_STAGE) $(CLOCK_STA
 
 # Checks on the layout
 check-gray: $(call estimates,$(CHECK_STAGE))
+	@mkdir -p $(CHECKS_DIR)
 	STAGE=$(CHECK_STAGE) $(CHECK_STA) scripts/checks/gray_buses.tcl
 
 check-skew: $(call estimates,$(CLOCK_STAGE))

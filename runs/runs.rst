@@ -142,3 +142,14 @@ are given once a run reaches the stage that measures them.
      - 0
      - 0 (router and deck)
      - 8,818 um2 cells (sign-off), 70%
+   * - :doc:`top_backend_4`
+     - ``wl_top``
+     - GDS without ECO on the views of partition run 4; sign-off in groups
+       (``drc`` not run)
+     - -191.0 (after tree), -325.4 (global route), -408.9 (final and
+       sign-off)
+     - -227,320 (final, ``clk_log``)
+     - -128.4 at FF in func, -241.1 at SS in shift (sign-off)
+     - 0
+     - 0 router violations
+     - 124,427 um2, 61% utilization with the macros
