@@ -126,10 +126,13 @@ Only a whole run signs off; these give the figures. As they ended:
    * - ``electrical``
      - open, 7 of 13 items: slew over 0.32 ns on 2,299 pins at SS, up to
        1.10 ns at ``place23755/A``
+   * - ``ir``
+     - pass: 1.01% on VDD (7.07 mV) and 0.86% on VSS (6.00 mV) against
+       1.4%, at the bumps of ``signoff/wl_top.power.toml``
    * - ``drc``
      - not run on this layout (time)
 
-When this record was written, ``routing`` and ``ir`` (layout group) and
+When this record was written, ``routing`` (layout group) and
 ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` (timing
 group) had not ended; their figures on this layout are therefore not
 given here.
@@ -180,9 +183,12 @@ from its sign-off run 5, the top's from the timing group):
 made ``build/checks`` when the routed views stood in for the estimates;
 the target now makes it.
 
-The chain flush (``make check-scan-shift CHECK_STAGE=final``) and flat
-timing across the levels (``make check-flat-timing``) had not ended when
-this record was written; their last figures are those of top back end 3.
+The chain flush on this pass's final netlists (``make check-scan-shift
+CHECK_STAGE=final``) passed: the partition's chains, then all 36 chains of
+the top with the partitions' inside (lengths 3,043, 1,152, 3,050, 589 and
+202), 0 errors. Flat timing across the levels (``make check-flat-timing``)
+had not ended when this record was written; its last figures are those of
+top back end 3.
 
 Not done in this run
 --------------------
