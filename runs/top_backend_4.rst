@@ -132,10 +132,15 @@ Only a whole run signs off; these give the figures. As they ended:
    * - ``drc``
      - not run on this layout (time)
 
-When this record was written, ``routing`` (layout group) and
-``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` (timing
-group) had not ended; their figures on this layout are therefore not
-given here.
+The layout group ended FAIL on three checks, none of them a layout miss:
+``routing`` passed every item but the pending row of back end 3's one
+router violation, which this layout no longer has (the row is removed);
+``goals`` could not read the bench's throughput figures, which the bench
+measures only in the run that holds it (the RTL group, where they pass at
+2,000 and 1,000); ``record`` found the wire length (1.8428e+06 um) off the
+recorded 1.8897e+06 um, since no recorded whole run of the top exists for
+this layout. ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
+``levels`` (timing group) had not ended when this record was written.
 
 Own checks on the routed design
 -------------------------------
