@@ -191,9 +191,13 @@ the target now makes it.
 The chain flush on this pass's final netlists (``make check-scan-shift
 CHECK_STAGE=final``) passed: the partition's chains, then all 36 chains of
 the top with the partitions' inside (lengths 3,043, 1,152, 3,050, 589 and
-202), 0 errors. Flat timing across the levels (``make check-flat-timing``)
-had not ended when this record was written; its last figures are those of
-top back end 3.
+202), 0 errors. Flat timing across the levels (``make check-flat-timing``,
+both levels' sign-off netlists and SS parasitics) ran its first session,
+functional mode at SS: setup -408.9 ps on ``clk_log`` (4,738 endpoints),
+-282.3 ps on ``clk_port<i>`` (the partition's own paths, against -193.3 ps
+alone), -148.1 ps on ``clk_mesh``, -154.9 ps on the bounds; hold -69.5 ps on
+``clk_log`` and -20.2 ps on ``clk_apb``. Make stopped at that failing
+session, so the FF and shift sessions did not run on this pass.
 
 Not done in this run
 --------------------
