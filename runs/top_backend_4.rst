@@ -197,7 +197,27 @@ functional mode at SS: setup -408.9 ps on ``clk_log`` (4,738 endpoints),
 -282.3 ps on ``clk_port<i>`` (the partition's own paths, against -193.3 ps
 alone), -148.1 ps on ``clk_mesh``, -154.9 ps on the bounds; hold -69.5 ps on
 ``clk_log`` and -20.2 ps on ``clk_apb``. Make stopped at that failing
-session, so the FF and shift sessions did not run on this pass.
+session; the other three ran afterwards with ``make -k
+check-flat-timing`` on the same views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+   * - func at FF
+     - -125.0 ps on ``clk_log`` and -27.9 ps on ``clk_mesh`` (one
+       endpoint each); ``clk_port<i>`` +109.1 ps or more
+     - -108.7 ps on ``clk_log`` (780 endpoints), -128.4 ps on ``clk_apb``
+       (35), -29.9 ps on ``clk_mesh`` (9), -7.3 ps on each ``clk_port<i>``
+       (45 each)
+   * - shift at SS
+     - +542.7 ps
+     - -203.5 ps (66 endpoints)
+   * - shift at FF
+     - +1112.4 ps
+     - -193.5 ps (151 endpoints)
 
 Not done in this run
 --------------------
