@@ -144,8 +144,8 @@ are given once a run reaches the stage that measures them.
      - 8,818 um2 cells (sign-off), 70%
    * - :doc:`top_backend_4`
      - ``wl_top``
-     - GDS without ECO on the views of partition run 4; sign-off in groups
-       (``drc`` not run)
+     - GDS without ECO on the views of partition run 4; sign-off in groups,
+       then a whole run: OPEN, 25 checks passed (``drc`` included)
      - -191.0 (after tree), -325.4 (global route), -408.9 (final and
        sign-off)
      - -227,320 (final, ``clk_log``)

@@ -16,16 +16,16 @@ wl_port,timed_endpoints,43240
 wl_port,wire_length_um,407872
 wl_top,bench_log_words_per_kcycle,2000
 wl_top,bench_port_events_per_kcycle,1000
-wl_top,cell_area_um2,7712.25
-wl_top,core_area_um2,209264
-wl_top,die_area_um2,211432
-wl_top,excepted_endpoints,1868
-wl_top,exceptions,24
-wl_top,hold_slack_ns,-0.677429
+wl_top,cell_area_um2,7710.21
+wl_top,core_area_um2,205194
+wl_top,die_area_um2,207339
+wl_top,excepted_endpoints,1964
+wl_top,exceptions,25
+wl_top,hold_slack_ns,-0.241058
 wl_top,max_delays_ns,1.5
 wl_top,period_ns,1.111
-wl_top,power_mw,187.231
-wl_top,setup_slack_ns,-0.560193
+wl_top,power_mw,186.646
+wl_top,setup_slack_ns,-0.40891
 wl_top,synth_cells,23914
 wl_top,timed_endpoints,42540
-wl_top,wire_length_um,1.88969e+06
+wl_top,wire_length_um,1.84276e+06

@@ -142,6 +142,49 @@ recorded 1.8897e+06 um, since no recorded whole run of the top exists for
 this layout. ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
 ``levels`` (timing group) had not ended when this record was written.
 
+Whole sign-off run
+------------------
+
+In the next session, on the same build cache, ``signoff run
+signoff/wl_top.toml -j 8 --record`` ran every check on this layout in
+7,240 s (two hours, beside a global and a detailed route of the next
+pass). It ended **SIGNOFF OPEN** with 25 checks passed and four open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``drc``, ``routing``, ``sdc``, ``constrained``, ``exceptions``,
+       ``goals`` and the checks that passed in groups
+     - pass (``drc`` in 2,354 s of the run, ``routing`` 6 of 6 items)
+   * - ``slack``
+     - open, 20 of 36 items, the figures of the groups above: setup
+       -408.9 ps at SS, hold -128.4 ps at FF (763 endpoints) and -241.1 ps
+       at SS in shift, output hold -77.0 ps in shift on ``rp_*``
+   * - ``electrical``
+     - open, 7 of 13 items: slew on 2,299 pins at SS, up to 1.10 ns at
+       ``place23755/A``
+   * - ``clocks``
+     - open, 12 of 19 items: port skew on ``clk_log`` 118.1 ps at SS
+       against 55.6 ps (208 of 672 port registers, ``u_link5.queue_read``
+       at 640.5 ps against a mean of 522.5 ps), on ``clk_mesh`` 58.7 ps
+       against 50 ps (70 of 1,152, ``u_mesh.west_stage``); clock slew
+       175.6 ps at TT against 60 ps on 44 pins (``u_link1.ob_rptr[0]``)
+   * - ``levels``
+     - open: the partition's whole run (sign-off run 5) is OPEN
+   * - ``record``
+     - the run's 15 figures were written to ``runs/signoff.csv``
+
+The ``exceptions`` check names the shift SDC's false paths inside one
+clock (``constraints/wl_top.shift.sdc``, line 55) as needing the project's
+proof. The argument is the SDC's comment there (in shift mode every
+synchronizer first stage is an SDFH inside a chain, which takes its scan
+input while ``scan_en`` is high, so its D pin selects nothing), and ``make check-shift-exceptions`` on this
+pass's final databases confirmed its premise: 76 of 76 first stages in the
+partition and 108 of 108 at the top are scan flops enabled from
+``scan_en``.
+
 Own checks on the routed design
 -------------------------------
 

@@ -4,7 +4,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 
 ![Placed top: four partitions in each row, the banks in the band between](runs/pictures/wl_top_placed_crossings.png)
 
-The design is **not signed off**. Both levels are routed at full size. The partition of [partition run 4](runs/partition_run_4.rst) (flow of 920c01f, GDS and views without the eco stage) has a whole sign-off run, run 5: OPEN, with 24 checks passed and slack and electrical open: setup -193.3 ps at SS on long routed wires (361 endpoints), output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs, and slew up to 1.06 ns on 413 pins; static IR drop 0.27%, DRC and LVS clean. Its shift stage now meets shift-mode hold at the ports into synchronizer first stages and keeps the functional port bounds. The eco stage, which repairs the routed database, reached -26.0 ps on its own estimate, but its detailed route has not converged (partition runs 3 and 4), so the default build leaves it out (`ECO=no`). The top of [top back end 4](runs/top_backend_4.rst), built on those partition views, is routed with no router violation and streamed to GDS; its sign-off ran in groups for time, without `drc`: static IR drop (1.01% against 1.4%), LVS, equivalence, gate-level simulation, crossings, structure, the grid, placement, power and the macros pass, while setup misses by 408.9 ps on `clk_log` and hold by 128.4 ps at FF, because the routed `clk_log` tree still spreads from 433.7 to 671.4 ps over the bank row (skew 237.7 ps against 100), and three Gray buses miss their skew limit. Open items are listed in `signoff/pending` with their figures.
+The design is **not signed off**. Both levels are routed at full size. The partition of [partition run 4](runs/partition_run_4.rst) (flow of 920c01f, GDS and views without the eco stage) has a whole sign-off run, run 5: OPEN, with 24 checks passed and slack and electrical open: setup -193.3 ps at SS on long routed wires (361 endpoints), output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs, and slew up to 1.06 ns on 413 pins; static IR drop 0.27%, DRC and LVS clean. Its shift stage now meets shift-mode hold at the ports into synchronizer first stages and keeps the functional port bounds. The eco stage, which repairs the routed database, reached -26.0 ps on its own estimate, but its detailed route has not converged (partition runs 3 and 4), so the default build leaves it out (`ECO=no`). The top of [top back end 4](runs/top_backend_4.rst), built on those partition views, is routed with no router violation and streamed to GDS; its whole sign-off run ended OPEN with 25 checks passed, among them DRC, LVS, routing, static IR drop (1.01% against 1.4%), equivalence, gate-level simulation, crossings, the grid and the SDC checks, while setup misses by 408.9 ps on `clk_log` and hold by 128.4 ps at FF, because the routed `clk_log` tree still spreads from 433.7 to 671.4 ps over the bank row (skew 237.7 ps against 100), so port skew on `clk_log` reads 118.1 ps against 55.6 ps, and three Gray buses miss their skew limit. Open items are listed in `signoff/pending` with their figures.
 
 RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI (99.8% of lines, 99.4% of branches).
 
