@@ -626,6 +626,23 @@ tree stage's estimate (828 ps against at most 544 ps), so setup on
 detailed route writes its database before the antenna check, which took
 over half an hour on the partition's unbuffered ``scan_en``.
 
+The clock nets and the Gray buses between the top and the partitions are
+routed first. Over the bank row the banks block M2 and M4, so M6 is the only
+horizontal layer there, and the router's overflow passes (14 in top back end
+4) detour whatever nets cross the row: in the routed top of back end 4,
+``clknet_0_clk_log_regs`` ran 299 um for 78 um between its pins, over the
+north partitions on M6 and M7, and one bit of ``u_port6/lg_ob_rptr_gray``
+ran 219 um for 79 um. M6 over the row carried 52% of its tracks there, evenly
+from south to north, so the row has room for these nets; what it lacks is a
+route order. ``flow/top_grt.tcl`` therefore marks every other signal net
+special, which the global router skips, and routes the clock nets and the
+bus nets (every net on a partition pin named ``*_gray*`` and the nets behind
+or after it through buffers and inverters) alone, in seconds. It then
+clears the marks, routes every net, and gives each of those nets back the
+guides of its first route, which the detailed router follows. The
+global route's own timing estimate still reads the full route's paths for
+them, so the grt stage's clock arrivals are later than the routed ones.
+
 The top's GDS merges the partition's ``build/wl_port/final.gds``. The
 banks have no layout in the platform, so ``fakeram_256x128`` stays an empty
 cell in the GDS, as in the platform's own flow.

@@ -34,9 +34,140 @@ foreach net [[ord::get_db_block] getNets] {
 set_routing_layers -signal M2-$max_routing_layer -clock M5-$max_routing_layer
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-$max_routing_layer 0.0
+
+# Route the clock nets first
+# Over the bank row M2 and M4 are blocked, so M6 is the only horizontal
+# layer there. The router spends its overflow passes (14 in top back end 4)
+# detouring whatever nets cross that row, clock nets among them, and it took
+# clock nets of the row over the partitions on M6 and M7 at up to 3.9 times
+# their length (clknet_0_clk_log_regs: 299 um routed for 78 um between its
+# pins), which set most of the routed clk_log skew. So the clock nets are
+# routed first, alone, with every signal net held back (marked special, which
+# the router skips); the full route follows, and each clock net then gets
+# back the guides of its first route, which the detailed router follows. In
+# the routed top of back end 4 M6 over the bank row carried 52% of its
+# tracks, so the row has room for them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Length of a net's guides in um: each guide box counts its long side less
+# one global-routing cell, so that a box of one cell counts nothing
+proc guide_length {net} {
+  global dbu
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set long [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+    incr length $long
+  }
+  return [expr {double($length) / $dbu}]
+}
+
+# The Gray buses between the top and the partitions are routed first too,
+# since their bit-to-bit skew has a limit of 150 ps: in back end 4 the router
+# took one bit of u_port6/lg_ob_rptr_gray (the launching flop's QN net, 79 um
+# between its pins) over 219 um, for 344.6 ps of skew. A bus net is one on a
+# partition pin named *_gray*, and every net behind it (inputs) or after it
+# (outputs) through buffers, inverters and delay cells.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+set gray_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || ![string match "*_gray*" [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $gray_nets [$net getName]]} {
+        continue
+      }
+      dict set gray_nets [$net getName] 1
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {![is_repeater $cell]} {
+          continue
+        }
+        if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+          set next [[$cell findITerm A] getNet]
+        } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          set next [[$cell findITerm Y] getNet]
+        } else {
+          continue
+        }
+        if {$next != "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && ![dict exists $gray_nets [$net getName]]} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "grt: [llength $held] signal nets held back for the route of the clock nets and [dict size $gray_nets] Gray bus nets"
+global_route -verbose
+set clock_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ([$net getSigType] ne "CLOCK" && ![dict exists $gray_nets [$net getName]])} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                      [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set clock_guides [$net getName] [list [guide_length $net] $guides]
+}
+foreach net $held {
+  $net clearSpecial
+}
+puts "grt: [dict size $clock_guides] clock and Gray bus nets routed alone"
+
+# Route every net
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
+# Give the clock nets the guides of their own route
+set alone 0.0
+set full 0.0
+set rows {}
+dict for {name entry} $clock_guides {
+  lassign $entry length guides
+  set net [$block findNet $name]
+  set routed [guide_length $net]
+  set alone [expr {$alone + $length}]
+  set full [expr {$full + $routed}]
+  lappend rows [list $name $length $routed]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested to_term jumper
+    set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $new setIsConnectedToTerm $to_term
+    $new setIsJumper $jumper
+  }
+}
+puts [format "grt: clock and Gray bus guides %.0f um when routed alone, %.0f um in the full route" $alone $full]
+foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 9] {
+  lassign $row name length routed
+  puts [format "grt: %-40s %7.1f um alone, %7.1f um in the full route" $name $length $routed]
+}
+
 # Report the slack on the routes
+# The estimate reads the full route, whose clock nets still take their
+# detours, so the clock arrivals here are later than the detailed route's.
 estimate_parasitics -global_routing
 file delete $out/grt_slack.txt
 report_slack $out/grt_slack.txt slow max
