@@ -642,6 +642,12 @@ clears the marks, routes every net, and gives each of those nets back the
 guides of its first route, which the detailed router follows. The
 global route's own timing estimate still reads the full route's paths for
 them, so the grt stage's clock arrivals are later than the routed ones.
+In top back end 5 the first route took 2,612 nets (1,376 clock nets and
+1,236 bus nets) and their guides came to 31,737 um against 36,114 um in the
+full route; after the detailed route no clock net was longer than 1.6 times
+the span of its pins (47 were, over 40 um, in back end 4), and on the
+extracted routes ``clk_log`` setup went from -408.9 to -309.5 ps and its
+hold at FF from -108.7 to -7.8 ps (the final stage's figures).
 
 The top's GDS merges the partition's ``build/wl_port/final.gds``. The
 banks have no layout in the platform, so ``fakeram_256x128`` stays an empty

@@ -153,3 +153,14 @@ are given once a run reaches the stage that measures them.
      - 0
      - 0 router violations
      - 124,427 um2, 61% utilization with the macros
+   * - :doc:`top_backend_5`
+     - ``wl_top``
+     - GDS with the clock nets and Gray buses routed first, from back end
+       4's shift stage; whole sign-off run OPEN, 25 checks passed
+     - -313.1 (global route, full-route clocks), -309.5 (final), -334.0
+       (sign-off)
+     - -55,057 (final, ``clk_log``)
+     - -7.8 at FF in func, -55.5 at SS in shift (sign-off)
+     - 0
+     - 0 router violations
+     - 124,427 um2, 61% utilization with the macros

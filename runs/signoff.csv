@@ -21,11 +21,11 @@ wl_top,core_area_um2,205194
 wl_top,die_area_um2,207339
 wl_top,excepted_endpoints,1964
 wl_top,exceptions,25
-wl_top,hold_slack_ns,-0.241058
+wl_top,hold_slack_ns,-0.055534
 wl_top,max_delays_ns,1.5
 wl_top,period_ns,1.111
-wl_top,power_mw,186.646
-wl_top,setup_slack_ns,-0.40891
+wl_top,power_mw,186.4
+wl_top,setup_slack_ns,-0.334039
 wl_top,synth_cells,23914
 wl_top,timed_endpoints,42540
-wl_top,wire_length_um,1.84276e+06
+wl_top,wire_length_um,1.84016e+06
