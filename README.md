@@ -4,7 +4,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 
 ![Placed top: four partitions in each row, the banks in the band between](runs/pictures/wl_top_placed_crossings.png)
 
-The design is **not signed off**. Both levels are routed at full size. The partition of [partition run 4](runs/partition_run_4.rst) (flow of 920c01f, GDS and views without the eco stage) has a whole sign-off run, run 5: OPEN, with 24 checks passed and slack and electrical open: setup -193.3 ps at SS on long routed wires (361 endpoints), output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs, and slew up to 1.06 ns on 413 pins; static IR drop 0.27%, DRC and LVS clean. Its shift stage now meets shift-mode hold at the ports into synchronizer first stages and keeps the functional port bounds. The eco stage, which repairs the routed database, reached -26.0 ps on its own estimate, but its detailed route has not converged (partition runs 3 and 4), so the default build leaves it out (`ECO=no`). The top of [top back end 4](runs/top_backend_4.rst), built on those partition views, has a whole sign-off run: OPEN with 25 checks passed, among them DRC, LVS, routing, static IR drop (1.01% against 1.4%), equivalence, gate-level simulation, crossings, the grid and the SDC checks. Its routed `clk_log` spread from 433.7 to 671.4 ps because the router took the clock nets that cross the bank row over the partitions. [Top back end 5](runs/top_backend_5.rst) routes the clock nets and the Gray buses first: `clk_log` now reaches its sinks at 438.5 to 543.8 ps (skew 105.3 ps against 100, insertion within 600), `clk_mesh`, `clk_tb` and `clk_apb` meet their skew limits, setup on `clk_log` improves from -408.9 to -334.0 ps at sign-off and hold at FF from -128.4 to -7.8 ps, and one Gray bus of 40 misses its skew limit (233.0 ps). Its whole sign-off run is OPEN with the same 25 checks passed (static IR drop 0.90%); slack, clock slew at TT on 52 `clk_log` pins, slew on long routed nets and the partition's open run keep it from passing. Open items are listed in `signoff/pending` with their figures.
+The design is **not signed off**. Both levels are routed at full size. The partition of [partition run 4](runs/partition_run_4.rst) (flow of 920c01f, GDS and views without the eco stage) has a whole sign-off run, run 5: OPEN, with 24 checks passed and slack and electrical open: setup -193.3 ps at SS on long routed wires (361 endpoints), output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs, and slew up to 1.06 ns on 413 pins; static IR drop 0.27%, DRC and LVS clean. Its shift stage now meets shift-mode hold at the ports into synchronizer first stages and keeps the functional port bounds. The eco stage, which repairs the routed database, reached -26.0 ps on its own estimate, but its detailed route has not converged (partition runs 3 and 4), and a fresh global route of its repaired netlist read -354.3 ps on the routes, so the default build leaves it out (`ECO=no`). The top of [top back end 4](runs/top_backend_4.rst), built on those partition views, has a whole sign-off run: OPEN with 25 checks passed, among them DRC, LVS, routing, static IR drop (1.01% against 1.4%), equivalence, gate-level simulation, crossings, the grid and the SDC checks. Its routed `clk_log` spread from 433.7 to 671.4 ps because the router took the clock nets that cross the bank row over the partitions. [Top back end 5](runs/top_backend_5.rst) routes the clock nets and the Gray buses first: `clk_log` now reaches its sinks at 438.5 to 543.8 ps (skew 105.3 ps against 100, insertion within 600), `clk_mesh`, `clk_tb` and `clk_apb` meet their skew limits, setup on `clk_log` improves from -408.9 to -334.0 ps at sign-off and hold at FF from -128.4 to -7.8 ps, and one Gray bus of 40 misses its skew limit (233.0 ps). Its whole sign-off run is OPEN with the same 25 checks passed (static IR drop 0.90%); slack, clock slew at TT on 52 `clk_log` pins, slew on long routed nets and the partition's open run keep it from passing. Open items are listed in `signoff/pending` with their figures.
 
 RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI (99.8% of lines, 99.4% of branches).
 
