@@ -30,3 +30,8 @@ name = "clk_shift"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline, fixed at RTL freeze: 162.00 x 81.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 13122.0

@@ -98,3 +98,8 @@ min = 2000
 [[goal]]
 figure = "bench_port_events_per_kcycle"
 min = 1000
+
+# Outline, fixed at RTL freeze: 698.112 x 297.000 um
+[[goal]]
+figure = "die_area_um2"
+max = 207339.3
