@@ -26,6 +26,16 @@ hierarchy -check -top $top_module
 # such as the timebase launch register of each partition.
 setattr -set keep 1 w:* a:keep %i %ci1:+\[Q\] w:* %d
 
+# Keep the Gray launch registers apart from the binary pointers
+# The top bit of a Gray pointer has the same D as the binary pointer's top
+# bit, and opt_merge folds two equal flops into one unless both carry keep.
+# The merged flop then launches the Gray bit from the binary pointer's place.
+if {[info exists synth_keep_registers]} {
+  foreach pattern $synth_keep_registers {
+    setattr -set keep 1 $pattern %ci1:+\[Q\] $pattern %d
+  }
+}
+
 # Elaborate and flatten
 synth -top $top_module -flatten -run :fine -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -207,6 +207,66 @@ proc sink_window {iterm clock} {
   return [list $time $time]
 }
 
+# Give far sinks and banks a buffer of their own
+# On the routed top of back end 5, 52 clock pins passed 60 ps of slew at the
+# typical corner: sinks up to 73 um from their leaf buffer (u_link1.ob_rptr,
+# 178 ps), and leaves that also drive two banks (103 ps). Banks and sinks
+# beyond the radius are grouped around the farthest one and driven by a
+# buffer at the group's centre, before the branches are padded, so that the
+# padding also balances the new stage.
+proc split_far_sinks {root radius} {
+  global bank_master clock_split_buffer split_serial
+  set limit [ord::microns_to_dbu $radius]
+  set groups 0
+  dict for {net entry} [tree_map [[ord::get_db_block] findNet $root]] {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [lindex $entry 1] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $limit || [[[$iterm getInst] getMaster] getName] == $bank_master} {
+        lappend far [list $distance $x $y $iterm]
+      }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] distance seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink distance x y iterm
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1] / double([llength $group])}]
+        set y [expr {$y + [lindex $sink 2] / double([llength $group])}]
+      }
+      insert_buffer -buffer_cell $clock_split_buffer -load_pins [lmap sink $group {sta_pin [lindex $sink 3]}] \
+        -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
+        -buffer_name ${root}_split_$split_serial -net_name ${root}_split_$split_serial
+      incr split_serial
+      incr groups
+      set far $rest
+    }
+  }
+  return $groups
+}
+
+set split_serial 0
+foreach clock {clk_log clk_mesh clk_tb clk_apb} {
+  puts "tree: $clock, [split_far_sinks $clock $clock_sink_radius] groups of far sinks split off"
+}
+
 # Feed the partitions from the port
 # Each partition gets a chain of buffers of its own from one root at the
 # port, down the middle channel and along the row strip beside the banks.
@@ -538,12 +598,78 @@ foreach corner {slow fast} {
 # Repair setup, then hold at both corners
 # Setup repair is held to a few passes. The hold buffers (HB cells) give more
 # delay for their area than plain buffers, and only hold repair may use them.
-repair_design
+repair_design -max_wire_length $signal_wire_length
 repair_timing -setup -setup_margin 0 -max_passes $cts_setup_passes
+unset_dont_use $hold_buffers
+
+# Put hold delay in front of endpoints behind setup-critical pins
+# The resizer inserts hold delay at the first driver of a hold path whose
+# loads allow it, judged by the best setup slack among them. On a shared
+# input such as axi_wready that was the port itself, and three HB4 cells
+# (429 ps) then sat on the worst setup path of back end 5. Where a hold path
+# runs through a pin with less setup slack than the guard, the delay goes
+# in front of its endpoint alone, as long as the endpoint's own setup slack
+# keeps the guard.
+proc endpoint_hold {guard margin} {
+  global endpoint_hold_buffer endpoint_serial
+  # Read the paths' pins by name first, since a slack query can rebuild
+  # the search that the found paths point into
+  sta::worst_slack_cmd max
+  set hold_paths {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    lappend hold_paths [get_full_name $endpoint] \
+      [lmap point [lrange [get_property $path points] 0 end-1] {get_full_name [get_property $point pin]}]
+  }
+  set names {}
+  foreach {name pins} $hold_paths {
+    foreach pin $pins {
+      set object [get_pins -quiet $pin]
+      if {$object == ""} {
+        set object [get_ports $pin]
+      }
+      if {[get_property $object slack_max] < $guard} {
+        lappend names $name
+        break
+      }
+    }
+  }
+
+  # Insert by name, since every insertion invalidates the paths found above
+  set endpoints 0
+  foreach name $names {
+    set endpoint [get_pins $name]
+    set iterm [sta::sta_to_db_pin $endpoint]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set count 0} {$count < 8} {incr count} {
+      if {[get_property $endpoint slack_min] >= $margin || [get_property $endpoint slack_max] < 2 * $guard} {
+        break
+      }
+      insert_buffer -buffer_cell $endpoint_hold_buffer -load_pins $endpoint -location $location \
+        -buffer_name endhold_$endpoint_serial -net_name endhold_$endpoint_serial
+      incr endpoint_serial
+    }
+    if {$count > 0} {
+      incr endpoints
+    }
+  }
+  puts "tree: [llength $names] hold endpoints behind setup-critical pins"
+  return $endpoints
+}
+
+set endpoint_serial 0
+estimate_parasitics -placement
+puts "tree: [endpoint_hold $hold_setup_guard $hold_margin] hold endpoints behind setup-critical pins delayed at the endpoint, $endpoint_serial cells"
+
+# Repair the rest of hold
 # The partitions' 3,640 event inputs need up to 150 ps of hold at their pins
 # against the partition's own clock insertion. That takes several HB cells a
 # bit, more than the resizer's default cap of 20% more cells allows.
-unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use $hold_buffers
 detailed_placement

@@ -4,6 +4,11 @@
 set top_module wl_top
 set synth_blackboxes {wl_port}
 set synth_period_ps 1000
+# Gray pointers launched at the top, and the binary pointers that share their top bit
+set synth_keep_registers {
+  wl_port_link*/w:ob_rptr_gray wl_port_link*/w:ob_rptr
+  wl_port_link*/w:ib_wptr_gray wl_port_link*/w:ib_wptr
+}
 
 # Floorplan
 # The routed partition's views come from its build folder unless PARTITION_DIR names another
@@ -96,6 +101,13 @@ set balance_step 10
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
 set cts_setup_passes 4
+# Hold paths through a pin with less setup slack than this (ps) get their
+# delay in front of the endpoint: setup on clk_log lost 214 ps from the tree's
+# estimate to the routes in back end 5 (-120.6 placed, -334.0 routed).
+set hold_setup_guard 150
+set endpoint_hold_buffer HB4xp67_ASAP7_75t_R
+# Signal nets longer than this (um) get repeaters after the tree
+set signal_wire_length 100
 
 # Routing
 set routing_adjustment 0.3
@@ -109,3 +121,6 @@ set max_routing_layer M7
 set clock_cluster_size 10
 set clock_cluster_diameter 30
 set clock_wire_length 100
+# Sinks farther than this (um) from their leaf buffer get a buffer of their own
+set clock_sink_radius 25
+set clock_split_buffer BUFx8_ASAP7_75t_L
