@@ -821,6 +821,97 @@ The worst setup path of the top (``axi_wready`` to ``u_drain.u_axi.axi_wlast``)
 touches no bank. The partition contains no macro, so its own sign-off figures
 do not rest on the bank's view.
 
+Gray-bus report
+---------------
+
+Every buffer pointer and the timebase cross between the top and a partition
+as a Gray bus, four pointers and the timebase for each of ``u_port0`` to
+``u_port7``. The requirements hold each of the 40 buses, top to partition
+included, to 700 ps of datapath delay and 150 ps of bit-to-bit skew
+("Wavellite-NIR partition hand-off", Targets; "Wavellite-NIR architecture",
+Crossings). The report gives you both figures for every bus at the slow and
+the fast corner, with the registers that launch and capture it.
+
+``make gray-report`` writes it from the sign-off views of both routed levels
+(``build/signoff/LEVEL/layout/final.v`` with ``parasitics/SS.spef`` or
+``FF.spef``), read flat in one sta session a corner, as the own checks read
+them. The partition's SPEF is read into each of the eight instances. Clocks
+are propagated from their ports and the constraints' 5% late derate is
+applied. Each session takes about 6.5 minutes and 5.5 GB on 4 threads.
+
+========================  ================================================
+Column                    Content
+========================  ================================================
+``bus``                   partition pin bus, such as
+                          ``u_port4/lg_ob_rptr_gray``
+``direction``             into or out of the partition
+``launch_registers``      the launching flops, with their side (``top``
+                          or the partition) and clock
+``capture_registers``     the first synchronizer stages that capture them
+``*_delay_ps``            the slowest bit's delay, from the launch
+                          register's clock pin to the capture D pin, clock
+                          insertion excluded
+``*_skew_ps``             the largest less the smallest bit delay of the
+                          bus
+``*_arrival_spread_ps``   the spread of the D-pin arrivals, launch clock
+                          latency included, for reference only
+``*_worst_bit``           the bit with the largest delay
+``*_verdict``             ``pass``, or ``MISS`` with the limit missed
+========================  ================================================
+
+The delay limit is read from ``[timing] max_delay_ns`` of
+``signoff/wl_top.limits.toml``. That file has no key for the skew, so the
+150 ps is taken from the requirements. The text report ends with the number
+of buses within both limits at each corner and a line that lists every miss.
+
+The script fails, and writes no table, when a corner's views cannot be
+read, when a bus has a bit pin too few or a bit without a timing path, when
+a bit does not run from exactly one register to exactly one first stage
+across its pin, or when fewer than 40 buses come out at a corner. Misses of
+the limits do not fail it. ``make selftest-gray-report`` cuts
+``u_port5/lg_ib_wptr_gray[2]`` from its synchronizer
+(``tests/cases/gray_report_cut_bit.tcl``) and requires both steps to reject
+the result.
+
+Nets across the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When each level's SPEF is read apart, a net that crosses a partition pin
+keeps the parasitics of the top's side only in one level and of the
+partition's side only in the other. The timer takes the network of the
+driver's side and times every load beyond the pin with no wire delay. On
+``u_port4/lg_ob_rptr_gray[3]`` the top's wire from ``place23041`` to the pin
+is lost that way, 20.4 ps in a session of the top alone with the partition's
+timing model. ``scripts/handoff/gray_stitch.py`` therefore
+joins the 640 Gray-bus nets of both SPEF files at the pins, and the script
+reads them after the levels. A bit whose path still has a driver with loads
+outside its parasitics fails. The other nets across the pins (clocks, flags,
+data) stay as read, and ``make check-gray`` and the other flat checks read
+all of them without the join.
+
+On top back end 5 and partition run 4 the join adds 1.0 to 45.7 ps to a
+bus's delay at the slow corner. The report first times the bits as read, which gives exactly the
+figures of ``make check-gray``, and lists both at the slow corner:
+
+===========================  ===================  ===================
+Bus (slow corner)            check-gray reading   gray-report
+===========================  ===================  ===================
+``u_port4/lg_ob_rptr_gray``  461.2 ps, 233.0 ps   487.0 ps, 187.4 ps
+``u_port7/lg_ob_rptr_gray``  437.5 ps, 133.6 ps   466.2 ps, 140.8 ps
+``u_port6/lg_ob_rptr_gray``  407.4 ps, 136.5 ps   423.7 ps, 139.5 ps
+``u_port7/lg_ob_wptr_gray``  155.6 ps, 6.5 ps     201.3 ps, 31.0 ps
+===========================  ===================  ===================
+
+The check's skew is the spread of the D-pin arrivals. The report's skew is
+the spread of the bit delays, without the launch clock. The four launch
+flops of ``u_port4/lg_ob_rptr_gray`` are clocked 34.0 ps apart
+(``u_link4.ob_rptr[3]`` last), so its arrival spread is 221.3 ps. The bus
+misses the skew limit either way, at the slow corner only (73.2 ps at the
+fast corner). That makes 39 of 40 buses within both limits at the slow
+corner and 40 of 40 at the fast corner. The ASAP7 extraction has one RC
+set, so ``SS.spef`` and ``FF.spef`` are the same and the corners differ in
+their libraries only.
+
 What is not signed off
 ----------------------
 
