@@ -678,3 +678,139 @@ against its target:
 It exits with 1 on any miss. ``make check-floorplan-selftest`` runs
 ``tests/cases/floorplan_bad.py``, which moves one cluster pin to the log edge
 and takes one flop off its chain, and shows that the check rejects the result.
+
+Hand-off views
+--------------
+
+Chip integration reads each level as a hard block: the partition for its
+eight placements and the top for the die. ``make handoff`` writes the views
+of both levels from their final databases into ``build/handoff/wl_port/``
+and ``build/handoff/wl_top/``, and lists them in
+``build/handoff/manifest.txt``. It depends on ``finish-wl_port`` and
+``finish-wl_top``, so it rebuilds a stage only where those targets would.
+Each step runs in a session of its own on 4 threads and keeps its log in
+``build/handoff/run/LEVEL/``. Run it as ``make -j2 handoff`` to have two
+sessions at a time. The target runs outside CI, and its files are never
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Command
+     - Source database
+   * - routed layout
+     - ``LEVEL.gds``
+     - copy, once ``scripts/handoff/layout.py`` has read it with KLayout
+     - ``build/LEVEL/final.gds``, written from ``final.odb`` (the top's with
+       ``build/wl_port/final.gds`` merged)
+   * - abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``build/LEVEL/final.odb``
+   * - timing models
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model``, one session per corner
+     - ``build/LEVEL/final.odb`` with ``LEVEL.spef``
+   * - netlist
+     - ``LEVEL.v``
+     - ``write_verilog -remove_cells`` (fill and tap cells)
+     - ``build/LEVEL/final.odb``
+   * - LVS netlist
+     - ``LEVEL.lvs.v``
+     - ``write_verilog -include_pwr_gnd``
+     - ``build/LEVEL/final.odb``
+   * - parasitics
+     - ``LEVEL.spef``, linked as ``LEVEL_slow.spef``, ``LEVEL_typical.spef``
+       and ``LEVEL_fast.spef``
+     - ``extract_parasitics`` with ``rcx_patterns.rules``
+     - ``build/LEVEL/final.odb``
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``write_sdc`` after ``read_constraints_after_tree``
+     - ``build/LEVEL/final.odb`` with ``LEVEL.spef``
+   * - clock insertion
+     - ``wl_port_clock_insertion.csv`` (partition only)
+     - ``scripts/handoff/insertion.py``
+     - the partition's three models
+
+The timing models are of the functional mode. A session loads its own
+corner alone, because with several corners loaded the fast model takes the
+slow delays and hides hold at the top. It reads the committed SDC without
+its ``set_driving_cell`` lines, which ``write_timing_model`` would count
+into every arc. The top's models read the partition's hand-off model of the
+same corner and the banks' ``fakeram_256x128.lib``, which has a typical view
+only and serves at every corner under the SDC's 10% derate. The top's slow
+and fast arcs through the banks are therefore estimates. A clock pin's
+model holds its insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path``: the earliest and latest register arrival at that
+corner, without the SDC's derates, which the reading timer applies itself.
+
+The kit gives one extraction rule file with one density model and no RC
+corners, so the parasitics are the same at every corner and the corners
+differ only in their cell libraries. One SPEF is written, and the corner
+names link to it. It matches the final stage's ``build/LEVEL/LEVEL.spef``
+except for the date line, as do the sign-off's SS, TT and FF files.
+
+The SDC of each mode is the committed one as the timer holds it after the
+tree. Every clock is propagated, and each port delay names the register
+nearest the clock's mean arrival with ``-reference_pin``, picked on the
+routed parasitics. An integration flow reads it without the sign-off's
+``sdc.tcl`` and without ``clock_tree_built``. Because the port budgets
+follow the tree, a level that is routed again needs its SDC written again.
+A second session reads the written SDC back and must find the same worst and
+total slack, setup and hold, as under the committed one.
+
+The LVS netlist keeps every fill and tap cell with its ``VDD`` and ``VSS``
+connections. The flow places no decap cells.
+
+Each step fails on a non-zero exit and on an ``ERROR`` line in its log. The
+layout step requires the level as the only top cell and layout in every cell
+but the banks, and at the top it requires ``wl_port`` placed eight times
+with the same extent and shape count on every layer as in the partition's
+own GDS. The timing steps stop on a driver without parasitics and on an SDC
+line that matches nothing. The manifest gives the size of every file and its
+source database with the first digits of that stage's content stamp, and
+fails when a file is missing or empty. ``make handoff-selftest`` shows the
+manifest rejecting a missing and an empty view, the layout step rejecting a
+top with an empty partition cell, and the SDC read-back rejecting a written
+SDC with a faster ``clk_port``.
+
+``make handoff`` also builds ``gray-report``, the per-bus report of Gray-bus
+delay and skew, which is defined in ``mk/gray_report.mk``. While that file
+is absent, the views and the manifest are still written and the target then
+fails with a message that names it.
+
+The hand-off of partition run 4 and top back end 5 (``make -j2 handoff``,
+837 s on the whole) took these times and peak memories:
+
+=====================  ====================  ====================
+Step                   ``wl_port``           ``wl_top``
+=====================  ====================  ====================
+layout                 3 s, 0.3 GB           28 s, 1.9 GB
+physical               14 s, 0.7 GB          92 s, 5.0 GB
+parasitics             32 s, 0.4 GB          50 s, 1.7 GB
+model, each corner     75 to 86 s, 1.2 GB    162 to 176 s, 2.6 GB
+SDC, each mode         71 to 81 s, 1.3 GB    89 to 119 s, 2.7 GB
+SDC read-back, each    53 to 54 s, 1.1 GB    75 to 82 s, 2.6 GB
+=====================  ====================  ====================
+
+The partition's clock insertion in that run, rising edge, from its models:
+
+=========  ===============  ===============  ===============
+Clock pin  Slow (ps)        Typical (ps)     Fast (ps)
+=========  ===============  ===============  ===============
+clk_port   215.1 to 273.7   161.1 to 204.5   130.6 to 166.4
+clk_log    151.6 to 196.0   113.4 to 147.9   92.1 to 121.4
+=========  ===============  ===============  ===============
+
+The partition's own STA at the slow corner, on the same parasitics and
+without derates, gives the same clk_port and clk_log figures. The partition's
+three models are identical to those of ``build/wl_port/views``, which the
+top's own timing read. Every port bit of both levels has arcs in every model
+except the ports that are constant in the functional mode: ``scan_en`` of
+both levels, and the top's 29 tied AXI outputs (``axi_awsize``,
+``axi_arsize``, ``axi_awburst``, ``axi_arburst``, ``axi_awaddr[4:0]``,
+``axi_araddr[4:0]``, ``axi_awlen[7:4]``, ``axi_arlen[7:4]`` and
+``axi_bready``). The clock ports carry only their insertion.
