@@ -79,7 +79,9 @@ What the trial shows
 
 The restitch is a clear gain: the tree stage's hold repair needs 62% fewer
 buffers, and the global route's database holds 1,065 HB cells against
-2,446. It goes into the next partition run.
+2,446. The restitch is kept in ``flow/scan_restitch.tcl``, which the
+partition's tree stage sources from its next run on, after the tree and
+ahead of the repairs.
 
 The repair on the global route's parasitics fails again, as in partition
 run 1b. Its worst path after the incremental route runs from ``ev_irq[2]``
