@@ -1017,40 +1017,39 @@ should know them before you rely on the pass:
 Hand-off views
 --------------
 
-No ``make handoff`` target exists yet. The views that exist today are these,
-from the runs named above:
+``make handoff`` writes the views of both levels from their final
+databases into ``build/handoff/wl_port/`` and ``build/handoff/wl_top/``,
+with the Gray-bus report and a manifest (``build/handoff/manifest.txt``).
+"Wavellite-NIR flow", section "Hand-off views", lists every file and how it
+is made.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``wl_port`` (partition run 4)
-     - ``wl_top`` (top back end 5)
-   * - layout
-     - ``build/wl_port/final.gds``
-     - ``build/wl_top/final.gds``, with the partition's layout merged
+     - Files in ``build/handoff/LEVEL/``
+   * - routed layout
+     - ``LEVEL.gds``, the top's with the partition's layout merged
    * - abstract
-     - ``build/wl_port/views/wl_port.lef``
-     - not built
-   * - timing models
-     - ``build/wl_port/views/wl_port_{slow,typical,fast}.lib``
-     - not built
-   * - netlist
-     - ``build/wl_port/views/wl_port.v``
-     - ``build/wl_top/wl_top.v``
+     - ``LEVEL.lef``
+   * - timing models, one per corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+   * - netlists
+     - ``LEVEL.v``, and ``LEVEL.lvs.v`` with the physical cells and supplies
    * - parasitics
-     - ``build/wl_port/views/wl_port.spef``
-     - ``build/wl_top/wl_top.spef``
+     - ``LEVEL.spef``, the same at every corner, since the kit has one set of
+       extraction rules
    * - constraints
-     - ``constraints/wl_port.func.sdc``, ``constraints/wl_port.shift.sdc``
-     - ``constraints/wl_top.func.sdc``, ``constraints/wl_top.shift.sdc``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, as the timer holds them after
+       the tree
+   * - clock insertion
+     - ``wl_port_clock_insertion.csv``, the partition's earliest and latest
+       register arrival at each clock pin and corner
    * - Gray-bus report
-     -
-     - ``build/checks/wl_top.gray_bus.rpt``, delay and skew of each of the
-       40 buses against 700 ps and 150 ps at SS
+     - ``build/handoff/gray_report.csv`` and ``gray_report.txt``
 
-Because the top has no abstract or timing model of its own, you time it in
-your die from its netlist and parasitics. Read the partition either through
-its timing models, as the top's sign-off does, or flat through its own
-netlist and parasitics, as the project's flat checks do ("Own checks",
-section "Flat timing").
+The top's models read the partition's model of the same corner and the
+banks' typical-only view, so their arcs through the banks are estimates.
+Read the partition either through its timing models, as the top's sign-off
+does, or flat through its own netlist and parasitics, as the project's flat
+checks do.
