@@ -68,3 +68,103 @@ Run
      - 2,128 s
      - no overflow after 20 extra iterations (back end 5: 3); 2,111,273 um
        of wire (back end 5: 1,979,022 um)
+   * - route
+     - 6,604 s, 24.6 GB on 14 threads
+     - 0 violations after 23 iterations (30,898, 8,786, 8,191, 1,901, 933,
+       628, 507, 444, 373, 301, 194, 111, 83, 54, 27, 22, 22, 22, 7, 5, 1,
+       1, 0), no antenna violation
+   * - final
+     - 181 s
+     - see below
+   * - gds
+     - 122 s
+     - partition layout merged
+
+A second build of the tree stage on the same placement, without the 100 um
+signal repeaters, was taken to global route for comparison and not routed
+(``grt`` 2,078 s, 16 extra iterations, 2,016,424 um). Both global routes
+were read in a fresh session on their databases, where the clock and Gray
+nets carry the guides of their own route, against back end 5 read the same
+way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, SS setup
+     - Back end 5
+     - Back end 6
+     - Without the repeaters
+   * - ``clk_log`` WNS, TNS, endpoints
+     - -361.1 ps, -46.2 ns, 503
+     - -420.0 ps, -159.7 ns, 1,321
+     - -419.6 ps, -74.6 ns, 721
+   * - ``clk_mesh``
+     - -100.2 ps
+     - -172.3 ps
+     - -175.0 ps
+   * - bounds (``path delay``)
+     - -146.4 ps
+     - -194.3 ps
+     - -134.6 ps
+   * - hold at FF, ``clk_log``
+     - -3.3 ps
+     - met
+     - met
+
+The repeaters double the failing ``clk_log`` endpoints on the global
+routes and add 94,849 um of wire, so the 100 um limit is no gain at this
+stage. Both builds share the worst path, ``axi_rvalid`` to
+``u_drain.axi_error``, which carries five HB4 cells (700 ps at SS) from the
+resizer's hold repair.
+
+Why the inputs need hold delay
+------------------------------
+
+The input budgets count from the mean clock arrival through a reference
+register, and at the fast corner the tree does not keep that register at
+the mean. On the tree stage's database of this run, ``axi_rvalid`` counts
+from ``u_log.slot_b[10]``, a register behind the clock gate
+``u_log.u_slot_b_gate``, whose clock arrives at 284.8 ps at FF, while the
+capture register ``u_drain.u_axi.read_bursts[2]`` is clocked at 335.5 ps.
+The gated branch is balanced to the others at the slow corner, where the
+padding is measured, and runs 50 ps early at the fast one, so every input
+into ungated registers needs about 50 ps of delay at FF, several HB4 cells
+at SS. The padding has to balance the tree at both corners, or gated and
+free branches have to be built of the same cells, before the input paths
+lose their hold cells.
+
+The final stage
+---------------
+
+On the extracted routes (the flow's final stage), against back end 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Back end 5
+     - Back end 6
+   * - ``clk_log`` setup, SS (WNS, TNS)
+     - -309.5 ps, -55.1 ns
+     - -501.9 ps, -273.8 ns
+   * - ``clk_mesh`` setup, SS
+     - -153.7 ps
+     - -136.0 ps
+   * - ``clk_port<i>`` setup, SS
+     - -205.0 ps
+     - -204.8 ps
+   * - bounds (``path delay``), SS
+     - -161.6 ps
+     - -173.6 ps
+   * - hold at FF, ``clk_log``
+     - -7.8 ps
+     - -5.2 ps
+
+The worst ``clk_log`` path now runs from ``u_log.read_data_pair[0]``
+(clocked at 583.1 ps) to ``u_drain.u_axi.entry0[139]`` (457.3 ps), and
+its cells drive detoured routes in the band: the two-pin net of
+``_22184_`` (AO21x1, 279.0 ps) spans 57.4 um and is routed over 217.2 um,
+and the register's own output net spans 24.8 by 39.4 um and is routed over
+151.1 um. The global route of this run needed 20 extra iterations against
+back end 5's three, with 6.7% more wire, so the band is more crowded than
+in back end 5 and its routes detour.
