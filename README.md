@@ -18,7 +18,7 @@ RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off 
 | Coverage | 90% of lines and branches | passes; 99.8% lines, 99.4% branches on 54d82f0 | sign-off `coverage` on 54d82f0 and in the CI rehearsal of 2412884 |
 | Partition cells | estimate 27,000, ceiling 54,000 | 50,854 | partition sign-off run 4 in [partition run 2](runs/partition_run_2.rst) |
 | Top cells of its own | estimate 16,000, ceiling 32,000 | 23,914 after synthesis | top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
-| Partition utilization | 58% | 53.9% at floorplan, 70.0% routed | `make check-utilization` in [partition run 4](runs/partition_run_4.rst) |
+| Partition utilization | 58% | 57.4% on the placed netlist (scan flops in, before the tree); 53.9% at floorplan, 61.1% after placement repair, 70.0% routed | cell area of the scan and placed databases, and `make check-utilization`, in [partition run 4](runs/partition_run_4.rst) |
 | Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -4.1 ps, top met | [partition run 4](runs/partition_run_4.rst), [top back end 4](runs/top_backend_4.rst) |
 | Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -120.6 ps, partition met | [top back end 4](runs/top_backend_4.rst), [partition run 4](runs/partition_run_4.rst) |
 | Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -68.5 ps | [top back end 4](runs/top_backend_4.rst) |
