@@ -164,3 +164,27 @@ are given once a run reaches the stage that measures them.
      - 0
      - 0 router violations
      - 124,427 um2, 61% utilization with the macros
+   * - :doc:`partition_trial_1`
+     - ``wl_port``
+     - global route, in a build folder of its own, not routed; chains
+       restitched in tree order, 60 um repeaters, repair on the global
+       routes
+     - -3.4 (placed), -5.6 (after tree), -124.2 (global-route repair's
+       estimate), -544.3 (after the incremental route)
+     - -60,077 (global route)
+     - -14.1 at FF (global route); 932 hold buffers from the tree stage
+       against 2,445
+     - 0
+     -
+     - 9,056 um2, 72%
+   * - :doc:`top_backend_6`
+     - ``wl_top``
+     - GDS from synthesis on the views of partition run 4; whole sign-off
+       run SIGNOFF_VERDICT
+     - -181.0 (after tree), -420.0 (global route, fresh session), -501.9
+       (final), SIGNOFF_SETUP (sign-off)
+     - -273,797 (final, ``clk_log``)
+     - -5.2 at FF in func (final), SIGNOFF_HOLD (sign-off)
+     - 0
+     - 0 router violations
+     - 125,619 um2, 61% utilization with the macros
