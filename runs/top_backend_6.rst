@@ -168,3 +168,8 @@ and the register's own output net spans 24.8 by 39.4 um and is routed over
 151.1 um. The global route of this run needed 20 extra iterations against
 back end 5's three, with 6.7% more wire, so the band is more crowded than
 in back end 5 and its routes detour.
+
+.. figure:: pictures/wl_top_readme.png
+
+   The routed top of this run (final database), drawn by
+   ``scripts/readme_picture.py`` with the units' registers shaded.
