@@ -113,10 +113,10 @@ a flow script on the routed design.
        (A reading that ``mesh_out`` missed its 550 ps budget by counting
        insertion was not taken: port budgets count from the mean clock
        arrival at the registers.)
-     - Clock insertion script on the routed top: 330.0 ps at the slow
-       corner, skew 43.3 ps (top back end 5, with the clock nets routed
-       first); 387.6 ps and 88.3 ps in top back end 4, 342.3 ps and
-       60.0 ps in top back end 3.
+     - Clock insertion script on the routed top: 301.5 ps at the slow
+       corner, skew 33.8 ps (top back end 6); 330.0 ps and 43.3 ps in top
+       back end 5, with the clock nets routed first; 387.6 ps and 88.3 ps
+       in top back end 4, 342.3 ps and 60.0 ps in top back end 3.
    * - R10
      - A 122 um band held 14,000 um2 of 68,000 um2.
      - minor
