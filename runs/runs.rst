@@ -180,11 +180,12 @@ are given once a run reaches the stage that measures them.
    * - :doc:`top_backend_6`
      - ``wl_top``
      - GDS from synthesis on the views of partition run 4; whole sign-off
-       run SIGNOFF_VERDICT
+       run SIGNOFF FAIL, 25 checks passed, clocks failed only on a stale
+       pending row (every clocks item passed)
      - -181.0 (after tree), -420.0 (global route, fresh session), -501.9
-       (final), SIGNOFF_SETUP (sign-off)
+       (final), -501.9 (sign-off)
      - -273,797 (final, ``clk_log``)
-     - -5.2 at FF in func (final), SIGNOFF_HOLD (sign-off)
+     - -5.2 at FF in func (final), -5.2 at FF in func, -213.1 at SS in shift (sign-off)
      - 0
      - 0 router violations
      - 125,619 um2, 61% utilization with the macros

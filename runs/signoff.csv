@@ -16,16 +16,16 @@ wl_port,timed_endpoints,43240
 wl_port,wire_length_um,407872
 wl_top,bench_log_words_per_kcycle,2000
 wl_top,bench_port_events_per_kcycle,1000
-wl_top,cell_area_um2,7710.21
+wl_top,cell_area_um2,8901.88
 wl_top,core_area_um2,205194
 wl_top,die_area_um2,207339
 wl_top,excepted_endpoints,1964
 wl_top,exceptions,25
-wl_top,hold_slack_ns,-0.055534
+wl_top,hold_slack_ns,-0.2131
 wl_top,max_delays_ns,1.5
 wl_top,period_ns,1.111
-wl_top,power_mw,186.4
-wl_top,setup_slack_ns,-0.334039
-wl_top,synth_cells,23914
-wl_top,timed_endpoints,42540
-wl_top,wire_length_um,1.84016e+06
+wl_top,power_mw,192.125
+wl_top,setup_slack_ns,-0.501858
+wl_top,synth_cells,24012
+wl_top,timed_endpoints,42604
+wl_top,wire_length_um,1.94677e+06

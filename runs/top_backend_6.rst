@@ -173,3 +173,147 @@ in back end 5 and its routes detour.
 
    The routed top of this run (final database), drawn by
    ``scripts/readme_picture.py`` with the units' registers shaded.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/wl_top.toml -j 12 --record`` ran every check on this
+layout in 5,631 s, beside the own checks below. It ended
+**SIGNOFF FAIL**, with 25 checks passed, slack, electrical and levels
+open, and clocks failed only on a stale row of ``signoff/pending`` (every
+clocks item passed). Against back end 5's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top back end 5
+     - Top back end 6
+   * - ``slack``
+     - 24 of 36 items; setup -334.0 ps at SS (822 endpoints), output
+       budgets -205.0 ps, TT -175.3 ps and FF -107.2 ps on ``scan_in`` to
+       SI, hold -7.8 ps at FF (14), -55.5 ps at SS in shift (85), output
+       hold -51.0 ps in shift (2,130)
+     - 24 of 36 items; setup -501.9 ps at SS (1,839 endpoints,
+       ``u_log.read_data_pair[0]`` to ``u_drain.u_axi.entry0[139]``),
+       output budgets -255.0 ps (``axi_rready``), TT -76.0 ps and FF
+       -25.9 ps on ``scan_in`` to SI, hold -5.2 ps at FF (4), -213.1 ps at
+       SS in shift (110, ``clk_log`` into ``clk_apb`` registers), output
+       hold -99.4 ps in shift (3,639)
+   * - ``clocks``
+     - 17 of 19 items; clock slew 178.1 ps at TT on 52 pins
+     - every clock item passes: clock slew at TT 35.9 ps (0 of 5,009
+       pins over) and every port skew item; the one failing item is the
+       pending row that still listed the clock slew of back end 5, which
+       is now removed
+   * - ``electrical``
+     - slew over 0.32 ns on 2,247 pins at SS, up to 0.96 ns
+     - 2,020 pins at SS (861 at TT, 566 at FF), up to 0.98 ns at
+       ``_30630_/A2``; one pin 95.8 fF against 92.16 fF
+   * - ``levels``
+     - open: the partition's sign-off run 5 is OPEN
+     - the same
+   * - ``ir``
+     - 0.90% (6.31 mV)
+     - 0.93% on VDD (6.50 mV), 0.84% on VSS, against 1.4%
+   * - ``drc`` (420 of 2,100 windows), ``lvs``, ``routing``, ``sdc``,
+       ``constrained``, ``exceptions``, ``crossings``, ``equiv``,
+       ``gatesim``, ``power``, ``grid``, ``macros``, ``placement`` and the
+       RTL checks
+     - pass
+     - pass
+
+Own checks
+----------
+
+On the routed top of this run, read flat with the partition's routed
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top back end 5
+     - Top back end 6
+   * - ``make check-skew``, ``clk_log`` across the levels
+     - 105.3 ps (438.5 to 543.8 ps), miss
+     - 88.3 ps (468.5 to 556.7 ps), pass
+   * - ``make check-skew``, other domains
+     - ``clk_mesh`` 43.3, ``clk_tb`` 47.7, ``clk_apb`` 60.6, ``clk_port<i>``
+       43.4 ps
+     - ``clk_mesh`` 33.8, ``clk_tb`` 56.6, ``clk_apb`` 78.2 (limit 80),
+       ``clk_port<i>`` 43.4 ps
+   * - ``make check-insertion``
+     - ``clk_log`` 543.8, ``clk_mesh`` 330.0, ``clk_port<i>`` 272.5 ps
+     - ``clk_log`` 556.7, ``clk_mesh`` 301.5, ``clk_port<i>`` 272.5 ps;
+       ``clk_apb`` 734.4 ps (no limit)
+   * - ``make check-gray``
+     - 1 of 40 over: ``u_port4/lg_ob_rptr_gray`` 233.0 ps skew
+     - 1 of 40 over: ``u_port5/lg_ob_rptr_gray`` 155.8 ps skew, 413.6 ps
+       delay; ``u_port4`` 51.3 ps
+   * - ``make -k check-flat-timing``, func SS
+     - setup ``clk_log`` -357.6, ``clk_port<i>`` -282.3, ``clk_mesh``
+       -142.5, bounds -161.6 ps; hold met
+     - setup ``clk_log`` -501.9, ``clk_port<i>`` -282.5, ``clk_mesh``
+       -136.8, bounds -173.6 ps; hold met
+   * - func FF
+     - hold ``clk_log`` -7.8, ``clk_port<i>`` -7.3 ps
+     - hold ``clk_log`` -5.2 (6), ``clk_port<i>`` -7.3 ps (45 each)
+   * - shift SS, FF
+     - hold -81.7, -59.2 ps
+     - hold -303.5 (6), -222.4 ps (26)
+   * - ``make check-slvt``, ``check-channels``, ``check-shift-exceptions``
+     - pass
+     - pass: SLVT 0%, channels 9.94 to 10.26 um, 76 of 76 and 108 of 108
+       first stages enabled from ``scan_en``
+
+The u_port5 Gray bus has its four launch flops together now, within
+5.3 um, but bits 0 and 1 also feed the link's own pointer compare, and
+their nets run 69.5 and 48.6 um against 19.5 um for bits 2 and 3.
+
+The shift-mode hold misses grew with ``clk_apb``, whose registers are
+clocked up to 734.4 ps, 180 ps later than in back end 5, so the shift
+clock's paths from ``clk_log`` registers into them need more delay than the
+shift stage gave. The ``rp_*`` output hold in shift counts from the mean
+arrival of the top's registers, while partition registers launch those
+outputs, so it grows with the top's insertion. Neither cause was fixed in
+this run.
+
+Not run or not checked
+----------------------
+
+The two-stage route of the clock and Gray nets was kept as in back end 5.
+The variant without the 100 um repeaters was not routed. The flat checks
+read each level's SPEF apart and so leave out the wire beyond each
+partition pin (see the Gray-bus report); their ``clk_log`` figures into the
+partitions were not read again with the nets joined.
+
+The run's figures were written to ``runs/signoff.csv`` (wire length
+1.9468e+06 um, power 192.1 mW).
+
+Gray-bus report
+---------------
+
+``make gray-report`` on this run's routed views, with the bus nets joined
+across the partition pins (an excerpt of ``build/handoff/gray_report.txt``)::
+
+   u_port0/lg_ob_wptr_gray       4  clk_port0     155.8      5.0        5.4  u_port0/lg_ob_wptr_gray[2]   pass
+   u_port0/lg_ob_rptr_gray       4  clk_log       318.6     32.7       49.6  u_port0/lg_ob_rptr_gray[0]   pass
+   u_port4/lg_ob_rptr_gray       4  clk_log       353.0     71.3       71.4  u_port4/lg_ob_rptr_gray[2]   pass
+   u_port4/lg_ib_wptr_gray       4  clk_log       192.1      6.5        6.6  u_port4/lg_ib_wptr_gray[0]   pass
+   u_port4/lg_ib_rptr_gray       4  clk_port4     181.4     14.9       15.1  u_port4/lg_ib_rptr_gray[0]   pass
+   u_port4/timebase_gray        64  clk_tb        294.7     98.2       95.8  u_port4/timebase_gray[0]     pass
+   u_port5/lg_ob_wptr_gray       4  clk_port5     157.9      3.9        5.1  u_port5/lg_ob_wptr_gray[2]   pass
+   u_port5/lg_ob_rptr_gray       4  clk_log       428.5    152.2      158.9  u_port5/lg_ob_rptr_gray[0]   MISS skew
+   u_port5/lg_ib_wptr_gray       4  clk_log       189.3      4.9        4.9  u_port5/lg_ib_wptr_gray[1]   pass
+      ...
+   gray report: buses within both limits: 39 of 40 at the slow corner, 40 of 40 at the fast corner
+   gray report: 1 misses of the limits: u_port5/lg_ob_rptr_gray at slow (skew, 428.5 ps delay, 152.2 ps skew)
+
+Scan shift
+----------
+
+``make check-scan-shift CHECK_STAGE=final`` flushed all 36 chains of the
+top's final netlist with the partition's: PASS. Chain 32 now holds 3,066
+flops (3,050 in back end 5), since the Gray pointers' top bits have flops
+of their own.

@@ -19,14 +19,14 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 | Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -117.6 ps, partition met | [top back end 6](runs/top_backend_6.rst), [partition run 4](runs/partition_run_4.rst) |
 | Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -52.1 ps | [top back end 6](runs/top_backend_6.rst) |
 | Crossing bounds, placed | every `set_max_delay` met | partition -24.7 ps, top +3.0 ps | [placement trial 2](runs/placement_trial_2.rst) |
-| Gray bus delay and skew | 700 ps, 150 ps | routed: 39 of 40 buses pass; `u_port5/lg_ob_rptr_gray` 155.8 ps skew (413.6 ps delay), whose bits 0 and 1 also drive the link's compare logic; the merged top bit of back end 5 is gone (`u_port4` 51.3 ps) | `make check-gray` in [top back end 6](runs/top_backend_6.rst) |
+| Gray bus delay and skew | 700 ps, 150 ps | routed: 39 of 40 buses pass; `u_port5/lg_ob_rptr_gray` 155.8 ps skew (413.6 ps delay), whose bits 0 and 1 also drive the link's compare logic; the merged top bit of back end 5 is gone (`u_port4` 51.3 ps) ; with the nets joined across the pins (`make gray-report`) 39 of 40 pass at SS and 40 of 40 at FF, `u_port5` 152.2 ps | `make check-gray` and `make gray-report` in [top back end 6](runs/top_backend_6.rst) |
 | Clock insertion | 350 ps `clk_port` and `clk_mesh`, 600 ps `clk_log` | flat, routed: `clk_port<i>` 272.5 ps, `clk_mesh` 301.5 ps, `clk_log` 556.7 ps | `make check-insertion` in [top back end 6](runs/top_backend_6.rst) |
 | Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | flat, routed: `clk_log` 88.3 ps across levels, `clk_mesh` 33.8 ps, `clk_tb` 56.6 ps, `clk_apb` 78.2 ps, `clk_port<i>` 43.4 ps | `make check-skew` in [top back end 6](runs/top_backend_6.rst) |
 | SLVT share | at most 28% | 0% in both routed levels | `make check-slvt` in [top back end 6](runs/top_backend_6.rst) |
-| Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 4](runs/top_backend_4.rst) |
+| Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 6](runs/top_backend_6.rst) |
 | Four-state reset | no control output unknown after reset | 0 of 24 unknown | `make check-fourstate` on 26173a3 |
-| Static IR drop | 0.5% partition, 1.4% top | partition 0.27% at 11.54 mW; top 0.90% (VDD, 6.31 mV) | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `ir` in [top back end 5](runs/top_backend_5.rst) |
-| Setup and hold, SS and FF, both modes | no violation | partition: setup -193.3 ps at SS in func (361 endpoints), hold -8.0 ps at FF on scan inputs in both modes; top: setup -334.0 ps at SS on `clk_log`, hold -7.8 ps at FF, -55.5 ps at SS in shift | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `slack` in [top back end 5](runs/top_backend_5.rst) |
+| Static IR drop | 0.5% partition, 1.4% top | partition 0.27% at 11.54 mW; top 0.93% (VDD, 6.50 mV) | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `ir` in [top back end 6](runs/top_backend_6.rst) |
+| Setup and hold, SS and FF, both modes | no violation | partition: setup -193.3 ps at SS in func (361 endpoints), hold -8.0 ps at FF on scan inputs in both modes; top: setup -501.9 ps at SS on `clk_log`, hold -5.2 ps at FF, -213.1 ps at SS in shift | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `slack` in [top back end 6](runs/top_backend_6.rst) |
 
 At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from the clock port, because `clk_port<i>` reaches no register of the top's own and the mean clock arrival leaves out a block's registers. The partition therefore counts its `throttle` and `rp_*` output budgets from its clock pin as well (`-max 550 -min 0` against `clk_port`, read by sign-off against the pin), so that its tree insertion falls inside the budget; its input budgets are timed from its registers in its own run, and across both levels by `make check-flat-timing`.
 
@@ -50,8 +50,8 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 The design is **not signed off**. Both levels are routed at full size, with clean detailed routes and GDS.
 
 - The partition of [partition run 4](runs/partition_run_4.rst) has a whole sign-off run (run 5): OPEN, 24 checks passed, with slack (setup -193.3 ps at SS on long routed wires, output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs) and electrical (slew up to 1.06 ns on 413 pins) open. [Partition trial 1](runs/partition_trial_1.rst) restitched the chains in clock tree order, which cut the tree stage's hold buffers from 2,445 to 932, and showed that repair on the global routes still fails (-544.3 ps after its incremental route); it was not routed, and the build uses partition run 4.
-- The top of [top back end 6](runs/top_backend_6.rst), on partition run 4's views, has a whole sign-off run: TOP_VERDICT. Its fixes hold: the Gray pointers keep their own flops, `clk_log` spreads 88.3 ps across the levels (limit 100), hold at FF reads -5.2 ps on 4 endpoints. Setup got worse than in [top back end 5](runs/top_backend_5.rst): -501.9 ps at SS on `clk_log`, on routes that detour through a more crowded band, and shift-mode hold reads -213.1 ps into the `clk_apb` registers and -99.4 ps on the partitions' `rp_*` outputs.
-- Every open item is in `signoff/pending` with its figure and cause. The figures above come from the runs named, on the flow of FIGURES_COMMIT.
+- The top of [top back end 6](runs/top_backend_6.rst), on partition run 4's views, has a whole sign-off run: SIGNOFF FAIL with 25 checks passed, slack, electrical and levels open, and clocks failed only on a stale row of `signoff/pending` that listed back end 5's clock slew (every clocks item passed, clock slew at TT 35.9 ps; the row is removed). Its fixes hold: the Gray pointers keep their own flops, `clk_log` spreads 88.3 ps across the levels (limit 100), hold at FF reads -5.2 ps on 4 endpoints. Setup got worse than in [top back end 5](runs/top_backend_5.rst): -501.9 ps at SS on `clk_log`, on routes that detour through a more crowded band, and shift-mode hold reads -213.1 ps into the `clk_apb` registers and -99.4 ps on the partitions' `rp_*` outputs.
+- Every open item is in `signoff/pending` with its figure and cause. The figures above come from the runs named, on the flow of ad988e6 for the top and of 920c01f for the partition; no stage input has changed since.
 
 RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI (99.8% of lines, 99.4% of branches). Release 1.0 has not been cut.
 
