@@ -317,3 +317,10 @@ Scan shift
 top's final netlist with the partition's: PASS. Chain 32 now holds 3,066
 flops (3,050 in back end 5), since the Gray pointers' top bits have flops
 of their own.
+
+Hand-off views
+--------------
+
+``make handoff`` then wrote every view of both levels from the final
+databases (partition run 4 and this run), with the Gray-bus report and the
+manifest, and ended without error.
