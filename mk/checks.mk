@@ -76,11 +76,12 @@ check-flat-timing-%: $(if $(FLAT_STAGE),$(call estimates,$(FLAT_STAGE)))
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(if $(FLAT_STAGE),STAGE=$(FLAT_STAGE)) \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl
 
-# Every check, each run even when an earlier one fails
+# Every check, each run even when an earlier one fails; -k also runs every
+# session of a check that has several (flat timing) when one of them misses
 checks:
 	@failed=""; \
 	for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	  $(MAKE) -k --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
