@@ -470,6 +470,41 @@ both corners with a 10 ps margin (``hold_margin``). Only hold repair may use the
 which give more delay for their area than buffers. With them, hold took
 2,145 cells where plain buffers took 4,719 in placement trial 2.
 
+Clock insertion of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times ``port<i>_ev_*`` from the clock port, and the partition
+captures them one insertion later, so every picosecond of the partition's
+``clk_port`` insertion is hold delay on the top's event inputs. What the
+block needs, at SS with the flow's LVT clock buffers:
+
+- Distance. The clock pin lies on the north edge, so the farthest sink is
+  about 80 um down and 80 um along, 160 um of route. Unbuffered on M5
+  (19 ohm/um, about 0.18 fF/um) that wire alone costs
+  0.5 x 19 ohm/um x 0.18 fF/um x (160 um)^2, about 44 ps; cut into 40 um stages it costs
+  about 3 ps each, and a lightly loaded ``BUFx12f`` stage about 19 ps
+  (the root buffers of partition run 4's tree read 16.8 to 19.3 ps).
+- Fan-out. About 10,300 sinks (9,129 on ``clk_port``, 1,152 on
+  ``clk_log`` in partition run 4), with a leaf buffer driving about nine
+  registers as the builder's leaves do, need four levels of fan-out of
+  about ten, and the stages that span the distance are the same levels.
+  With the port's own 15 ps, free registers need about 15 + 5 x 25, or
+  140 ps, and at most 165 ps.
+- Clock gates. A gate copy stands in for one level of its branch, with
+  about 20 to 30 ps more delay than a buffer, so gated registers need about
+  165 to 190 ps.
+
+The derived insertion is therefore about 190 ps at SS, with the gated and
+free registers within 30 ps of each other. The builder gives 220 to 255 ps
+(on partition run 4's placement; 218 to 272 ps routed), about 65 ps more,
+for two reasons read in its log: the 438 gate copies get a tree of their
+own of depth 4 with four gates a leaf and 123 um of average sink wire, and
+every gate's branch gets two more buffer levels even where its 10 registers
+lie within 10 um; the builder then delays the free registers by four root
+buffers (77 ps) to match. The builder's own options did not reach the
+derived figure (partition trial 2 record), so the stage keeps the stock
+tree.
+
 The tree's non-default rules (double spacing) are taken off before global
 routing. With them the router dropped one rule at a time, each after another
 round of congestion iterations, and did not finish in an hour. Global
