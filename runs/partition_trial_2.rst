@@ -176,7 +176,8 @@ Reading
   own tables (-47.4 ps in trial 2c; partition run 4's table read 0.0 for its -47.1 ps miss).
 - Trial 2b (restitch, proposed RC, fixed tables) is the candidate for the
   next partition run; its detailed route was started in its own build
-  after these figures were taken and is not part of this record.
+  after these figures were taken and is not part of this record. Its
+  changes to the flow are kept as ``runs/partition_trial_2b.patch``.
 
 Clock insertion
 ---------------
