@@ -11,25 +11,33 @@ the mesh pass-through sit in the band between the two rows of partitions.
 The ports and registers are specified in "Wavellite-NIR interface", and the
 rules behind them in "Wavellite-NIR specification".
 
-The figures on this page come from the databases that the hand-off rests on
-and from the whole sign-off runs on them:
+You receive release 1.0 (commit ``f82b79c``, tag ``v1.0``). Its layouts are
+those of two runs:
 
 - partition run 4, whose final database is taken straight from the route
-  without the eco stage, and its partition sign-off run 5
-- top back end 5, built on the views of partition run 4, and its whole
-  sign-off run
+  without the eco stage
+- top back end 6, built on the views of partition run 4
 
-Neither level is signed off. Both sign-off runs ended SIGNOFF OPEN, the
-partition's with 24 checks passed and the top's with 25. The open items are
-listed under `What is not signed off`_.
+A figure on this page comes from the release's own ``make signoff`` (its
+sign-off runs of both levels and the project's own checks) unless it names
+another run. That ``make signoff`` rebuilt no stage, so it read exactly the
+databases of the two runs above, and the partition's figures equal those of
+partition sign-off run 5.
+
+Neither level is signed off. In the release's ``make signoff`` both levels
+ended SIGNOFF OPEN, the partition with 25 checks passed and the top with 26.
+Both release runs (``signoff run ... --release``) fail, because every open
+item fails a release bar. The partition's release run read SIGNOFF FAIL with
+26 checks passed. The open items are listed under `What is not signed off`_.
 
 Outline and placement
 ---------------------
 
 The die of ``wl_top`` is 698.112 x 297.000 um and the outline of ``wl_port``
 162.00 x 81.00 um. Both were fixed at RTL freeze. The placement below was
-read from the final database of top back end 5 with OpenROAD's Python
-interface (odb).
+read from the layout of top back end 6 that release 1.0's sign-off run
+exported (``build/signoff/wl_top/layout/final.def``), and it is the same as
+on top back end 5.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +61,8 @@ interface (odb).
 
 MX mirrors a partition about its horizontal axis, so the cluster edge of
 every partition faces its die edge. The channels between the partitions and
-the die edges are 9.9 to 10.3 um wide, and each holds the port buffers of the
-cluster pins that cross it.
+the die edges are 9.94 to 10.26 um wide (``make check-channels``, limit
+12 um), and each holds the port buffers of the cluster pins that cross it.
 
 Pins
 ----
@@ -73,7 +81,7 @@ Top pins
 ~~~~~~~~
 
 The top has 9,275 signal pins. Positions are pin centres along the edge, read
-from the final database of top back end 5.
+from the same layout of top back end 6. They are those of top back end 5.
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +155,11 @@ Partition pins
 
 In its own frame the partition has 1,278 signal pins on its north (cluster)
 and south (log) edges and none on the east and west edges. The table was read
-from the final database of partition run 4. Its abstract
-``build/wl_port/views/wl_port.lef`` agrees: a block of 162 by 81 um with 638
-signal pins on M3, 640 on M5, and obstructions on M1 to M5.
+from the partition's abstract in the release's hand-off
+(``build/handoff/wl_port/wl_port.lef``, written from the final database of
+partition run 4 and identical to ``build/wl_port/views/wl_port.lef``). It is
+a block of 162 by 81 um with 638 signal pins on M3, 640 on M5, and metal
+obstructions on M1 to M5.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +185,7 @@ signal pins on M3, 640 on M5, and obstructions on M1 to M5.
      - 1
      - 81.036
    * - north
-     - ``ev_start``, ``throttle`` (M5)
+     - ``ev_start`` (M3), ``throttle`` (M5)
      - 1, 1
      - 82.773, 82.956
    * - north
@@ -264,8 +274,9 @@ The partition's tree is described by its timing models
 (``build/wl_port/views/wl_port_{slow,typical,fast}.lib``, written from the
 final database of partition run 4), whose ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs give the earliest and latest arrival at its
-registers from its clock pins. The rising arcs are listed. The falling arcs
-are up to 8.2 ps longer.
+registers from its clock pins. The release's hand-off lists them in
+``build/handoff/wl_port/wl_port_clock_insertion.csv``. The rising arcs are
+listed below. The falling arcs are up to 8.2 ps longer.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +305,8 @@ are up to 8.2 ps longer.
 The top's ``clk_log`` tree is balanced against the partition's ``clk_log``
 insertion in this model. Measured flat across both levels, from the top's
 clock pins to every register, on sign-off's netlists and SS parasitics of
-both levels (``make check-insertion`` and ``make check-skew`` in top back end
-5):
+both levels (``make check-insertion`` and ``make check-skew`` in release
+1.0's ``make signoff``), every domain is within its limits:
 
 .. list-table::
    :header-rows: 1
@@ -305,79 +316,84 @@ both levels (``make check-insertion`` and ``make check-skew`` in top back end
      - Skew at SS
      - Limits (insertion, skew)
    * - ``clk_log``
-     - 438.5 to 543.8 ps over 12,274 sinks
-     - 105.3 ps
-     - 600 ps, 100 ps: the skew misses
+     - 468.5 to 556.7 ps over 12,290 sinks
+     - 88.3 ps
+     - 600 ps, 100 ps
    * - ``clk_port<i>``
-     - latest 272.5 ps
+     - 229.1 to 272.5 ps over 9,129 sinks each
      - 43.4 ps
      - 350 ps, 80 ps
    * - ``clk_mesh``
-     - latest 330.0 ps
-     - 43.3 ps
+     - 267.7 to 301.5 ps over 1,152 sinks
+     - 33.8 ps
      - 350 ps, 80 ps
    * - ``clk_tb``
-     - not recorded
-     - 47.7 ps
+     - 297.8 to 354.4 ps over 589 sinks
+     - 56.6 ps
      - none, 80 ps
    * - ``clk_apb``
-     - not recorded
-     - 60.6 ps
+     - 656.2 to 734.4 ps over 202 sinks
+     - 78.2 ps
      - none, 80 ps
 
 These flat figures were measured at SS only. The top's flat earliest and
-latest arrivals at TT and FF have not been measured. At every corner, sign-off
-gives the mean arrival at each level's own registers, which is also the
-reference of that level's port budgets (below):
+latest arrivals at TT and FF have not been measured. The flat read takes each
+level's SPEF apart, so it leaves out the wire beyond each partition pin (see
+`Nets across the partition pins`_), and the ``clk_log`` arrivals inside the
+partitions have not been read with those nets joined. ``clk_apb`` reaches its
+registers 180 ps later than on top back end 5, for a cause not yet traced,
+and its skew is 1.8 ps inside the limit. At every corner, the release's
+sign-off runs give the mean arrival at each level's own registers, which is
+also the reference of that level's port budgets (below):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Level and run
+     - Level
      - SS
      - TT
      - FF
    * - ``clk_port``
-     - partition, sign-off run 5
+     - partition
      - 258.7 ps
      - 191.6 ps
      - 154.7 ps
    * - ``clk_log``
-     - partition, sign-off run 5
+     - partition
      - 187.3 ps
      - 138.0 ps
      - 110.7 ps
    * - ``clk_shift``
-     - partition, sign-off run 5
+     - partition
      - 250.7 ps
      - 185.6 ps
      - 149.7 ps
    * - ``clk_log``
-     - top, top back end 5
-     - 468.2 ps
-     - 355.2 ps
-     - 291.1 ps
+     - top
+     - 508.3 ps
+     - 385.6 ps
+     - 315.6 ps
    * - ``clk_mesh``
-     - top, top back end 5
-     - 300.6 ps
-     - 235.0 ps
-     - 198.2 ps
+     - top
+     - 277.6 ps
+     - 217.5 ps
+     - 184.0 ps
    * - ``clk_tb``
-     - top, top back end 5
-     - 309.0 ps
-     - 236.3 ps
-     - 195.1 ps
+     - top
+     - 322.7 ps
+     - 243.1 ps
+     - 198.5 ps
    * - ``clk_apb``
-     - top, top back end 5
-     - 498.9 ps
-     - 373.9 ps
-     - 303.3 ps
+     - top
+     - 696.7 ps
+     - 520.9 ps
+     - 419.3 ps
    * - ``clk_shift``
-     - top, top back end 5
-     - 412.0 ps
-     - 314.2 ps
-     - 258.8 ps
+     - top
+     - 441.0 ps
+     - 335.6 ps
+     - 275.8 ps
 
 The top's means count only the top's own registers. ``clk_port<i>`` reaches
 no register of the top, so the top has no mean arrival for it.
@@ -387,10 +403,12 @@ Port budgets and their reference
 
 Sign-off counts a port budget from the mean clock arrival at the level's own
 registers, so the budgets follow the tree ("Wavellite-NIR constraints" gives
-the SDC, and ``signoff help timing`` the rule). The table gives the reference
-as sign-off read it in the top's whole run of top back end 5 (the port delays
-in its ``timing/func/SS`` and ``timing/shift/SS`` constraints). Every minimum
-delay is 0 ps.
+the SDC, and ``signoff help timing`` the rule). At each corner the
+constraints take the register whose clock arrival is nearest that mean as the
+reference pin (``u_drain.trace_base[13]`` for ``clk_log`` at SS). The table
+gives the reference as the top's sign-off run of release 1.0 read it (the
+port delays in its ``timing/func/SS`` and ``timing/shift/SS`` constraints).
+Every minimum delay is 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -410,15 +428,15 @@ delay is 0 ps.
    * - ``axi_*``
      - ``clk_log``
      - 450 ps in and out
-     - the mean ``clk_log`` arrival at the top's registers (468.2 ps at SS)
+     - the mean ``clk_log`` arrival at the top's registers (508.3 ps at SS)
    * - ``mesh_in`` (west), ``mesh_out`` (east)
      - ``clk_mesh``
      - 550 ps in and out
-     - the mean ``clk_mesh`` arrival (300.6 ps at SS)
+     - the mean ``clk_mesh`` arrival (277.6 ps at SS)
    * - ``apb_*``
      - ``clk_apb``
      - 4 ns in and out
-     - the mean ``clk_apb`` arrival (498.9 ps at SS)
+     - the mean ``clk_apb`` arrival (696.7 ps at SS)
    * - ``scan_in``, ``scan_out`` in ``func``, where they are idle
      - the chain's clock
      - 500 ps in and out
@@ -427,7 +445,7 @@ delay is 0 ps.
    * - every port in ``shift``
      - ``clk_shift``
      - 4 ns in and out
-     - the mean ``clk_shift`` arrival at the top's registers (412.0 ps at
+     - the mean ``clk_shift`` arrival at the top's registers (441.0 ps at
        SS)
    * - ``rst_log_n``, ``rst_tb_n``, ``rst_apb_n``
      - asynchronous
@@ -453,9 +471,9 @@ most 450 ps after the edge at ``clk_port<i>`` and may change at the edge
 itself. The partition captures it on registers that its own tree clocks
 215.1 to 273.7 ps after the pin at SS. That insertion is part of the block's
 own path: the timing model folds it into its setup and hold arcs, and the
-top's hold repair covers the 0 ps minimum delay (top back end 4 put 11,754
-hold buffers on 4,342 endpoints, mostly on these inputs). In the top's whole
-run of top back end 5 the event inputs meet hold by 6.8 ps at FF
+top's hold repair covers the 0 ps minimum delay (top back end 6 put 11,855
+hold buffers on 4,426 endpoints, mostly on these inputs). In the top's
+sign-off run of release 1.0 the event inputs meet hold by 6.8 ps at FF
 (``port0_ev_pins[16]``), 39.4 ps at TT and 95.8 ps at SS.
 In the same way, ``throttle`` and ``rp_*`` change no earlier than the edge
 at the pin and settle 500 ps before the next one.
@@ -653,12 +671,10 @@ The top has 36 chains. Chains 4i to 4i+3 run through partition i, and chains
 ``SDFHx1_ASAP7_75t_R`` after synthesis (``flow/scan_swap.py``) and stitched by
 location in stripes 5.4 um tall, one clock domain to a chain
 (``flow/scan_stitch.py``), so no chain needs a lockup latch and none ends on
-a synchronizer's first stage. The lengths below were counted on the final
-databases of partition run 4 and top back end 5, by following each chain
-from ``scan_in`` through the scan inputs, buffers and partition pins to
-``scan_out``. They equal the stitch stages' own counts and the lengths that
-``make check-scan-shift CHECK_STAGE=final`` flushed without error on the
-final netlists of top back end 4, whose netlist top back end 5 keeps.
+a synchronizer's first stage. The lengths below are those that ``make
+check-scan-shift`` traced and flushed without error on the final netlists of
+partition run 4 and top back end 6 (``CHECK_STAGE=final``), and again on
+their placed netlists in release 1.0's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +693,7 @@ final netlists of top back end 4, whose netlist top back end 5 keeps.
      - true
    * - 32
      - ``clk_log``
-     - 3,050
+     - 3,066
      - true
    * - 33
      - ``clk_mesh``
@@ -692,12 +708,13 @@ final netlists of top back end 4, whose netlist top back end 5 keeps.
      - 202
      - true
 
-The block holds 87,241 scan flops: 10,281 in each partition and 4,993 in the
-top. The longest chain has 3,050 flops, so one load or unload takes 3,050
-shift cycles (30.5 us at 100 MHz). ``SDFHx1`` has only an inverting output,
-and the top's wiring adds no inverter to any chain, so a bit comes out of a
-chain inverted when the chain has an odd number of flops, as the last column
-says.
+The block holds 87,257 scan flops: 10,281 in each partition and 5,009 in the
+top. Chain 32 is 16 flops longer than on top back end 5, because the top bit
+of every Gray pointer in the links now has a flop of its own. The longest
+chain has 3,066 flops, so one load or unload takes 3,066 shift cycles
+(30.7 us at 100 MHz). The ``SDFH`` flops have only an inverting output, and
+the top's wiring adds no inverter to any chain, so a bit comes out of a chain
+inverted when the chain has an odd number of flops, as the last column says.
 
 The partitions' chains pass through the top's ``scan_in[31:0]`` and
 ``scan_out[31:0]`` pins on the north and south edges, across the channel from
@@ -722,13 +739,14 @@ straps. M8 and M9 carry power only.
      - ``VDD`` and ``VSS`` on the M9 straps, 1.6 um wide, a ``VSS`` and
        ``VDD`` pair every 10.8 um (64 ``VDD`` and 65 ``VSS`` shapes), the
        ``VDD`` strap 2.0 um east of its ``VSS`` strap
-     - final database of top back end 5, ``flow/wl_top/grid.tcl``
+     - ``build/signoff/wl_top/layout/final.def`` (top back end 6, as
+       release 1.0's sign-off run exported it), ``flow/wl_top/grid.tcl``
    * - ``wl_port``
      - ``VDD`` and ``VSS`` on 30 M5 straps each, 0.12 um wide, every 5.4 um,
        over the full height of the outline, joined by the top from its M6
        straps
-     - ``build/wl_port/views/wl_port.lef`` of partition run 4,
-       ``flow/wl_port/grid.tcl``
+     - ``build/handoff/wl_port/wl_port.lef`` of release 1.0 (partition
+       run 4), ``flow/wl_port/grid.tcl``
 
 Bump pattern
 ~~~~~~~~~~~~
@@ -759,9 +777,10 @@ Each rail sees a 43.2 um square lattice, and the ``VSS`` lattice is offset
 strap, 8 um apart (336 ``VDD`` and 288 ``VSS`` points). The points stand in
 ``signoff/wl_top.power.toml``, written by ``scripts/bump_sources.py``
 (``make bumps``). Run on the final database of top back end 5 into a scratch
-folder, the script wrote exactly the committed list, so the list matches the
-routed grid. Any drop in your package and grid ahead of the bumps is outside
-the figures below.
+folder, the script wrote exactly the committed list. It was not run again on
+top back end 6, but every one of the 624 points lies on an M9 strap of its
+rail in the layout of top back end 6 named above. Any drop in your package
+and grid ahead of the bumps is outside the figures below.
 
 IR drop by level
 ~~~~~~~~~~~~~~~~
@@ -781,23 +800,24 @@ static drops from sign-off's ``ir`` check, on the instance powers of its
      - Run
    * - partition
      - 0.5% (3.5 mV)
-     - 0.27% (1.92 mV) at 11.54 mW
+     - 0.27% (1.92 mV) on ``VSS`` at 11.54 mW, 0.23% on ``VDD``
      - its 30 M5 pins of each rail, taken as ideal supplies
-     - partition sign-off run 5 (partition run 4)
+     - release 1.0, as partition sign-off run 5
    * - top
      - 1.4% (9.8 mV)
-     - 0.90% (6.31 mV), with 3.5 mW charged to every bank and each
-       partition at 11.54 mW
+     - 0.93% (6.50 mV) on ``VDD``, 0.84% on ``VSS``, with 3.5 mW charged
+       to every bank and each partition at 11.54 mW
      - the 336 ``VDD`` and 288 ``VSS`` feed points of the bump list
-     - whole sign-off run of top back end 5
+     - release 1.0
    * - sum
      - 1.9% (13.3 mV), under 2% (14 mV)
-     - 1.17% (8.23 mV)
+     - 1.20% (8.42 mV), the worse rail of each level added
      -
      -
 
-The top's whole run gives 186.4 mW for the block on the testbench's
-``workload`` activity.
+The top's sign-off run gives 192.1 mW for the block at TT on the
+testbench's ``workload`` activity. The activity comes from a run without
+cell delays, so glitch power is left out.
 
 Figures that are estimates
 --------------------------
@@ -809,16 +829,17 @@ top's SDC derates the banks' cell delays by 10% each way for this reason. The
 following figures rest on that view and are therefore estimates:
 
 - the top's setup and hold on every path that starts or ends at a bank, at
-  every corner (sign-off notes it in the ``slack`` check of the top's whole
-  run), and the flat checks' figures on such paths
-- the top's power (186.4 mW) and static IR drop (0.90%), because a bank's
+  every corner (sign-off notes it in the ``slack`` check of the top's run),
+  and the flat checks' figures on such paths
+- the top's power (192.1 mW) and static IR drop (0.93%), because a bank's
   power is only what its Liberty and the 3.5 mW charged to every bank state
 - the partition's ``lg_ib_wdata`` input budget of 550 ps, which was derived
   from the bank's 218 ps typical clock-to-output plus 10% ("Wavellite-NIR
   constraints", section "Log edge")
 
-The worst setup path of the top (``axi_wready`` to ``u_drain.u_axi.axi_wlast``)
-touches no bank. The partition contains no macro, so its own sign-off figures
+The worst setup path of the top (``u_log.read_data_pair[0]`` to
+``u_drain.u_axi.entry0[139]``) runs from register to register and touches no
+bank. The partition contains no macro, so its own sign-off figures
 do not rest on the bank's view.
 
 Gray-bus report
@@ -837,7 +858,8 @@ the fast corner, with the registers that launch and capture it.
 ``FF.spef``), read flat in one sta session a corner, as the own checks read
 them. The partition's SPEF is read into each of the eight instances. Clocks
 are propagated from their ports and the constraints' 5% late derate is
-applied. Each session takes about 6.5 minutes and 5.5 GB on 4 threads.
+applied. In release 1.0's ``make handoff`` each session took about 6.3
+minutes and 5.6 GB on 4 threads.
 
 ========================  ================================================
 Column                    Content
@@ -881,45 +903,49 @@ keeps the parasitics of the top's side only in one level and of the
 partition's side only in the other. The timer takes the network of the
 driver's side and times every load beyond the pin with no wire delay. On
 ``u_port4/lg_ob_rptr_gray[3]`` the top's wire from ``place23041`` to the pin
-is lost that way, 20.4 ps in a session of the top alone with the partition's
-timing model. ``scripts/handoff/gray_stitch.py`` therefore
-joins the 640 Gray-bus nets of both SPEF files at the pins, and the script
-reads them after the levels. A bit whose path still has a driver with loads
-outside its parasitics fails. The other nets across the pins (clocks, flags,
-data) stay as read, and ``make check-gray`` and the other flat checks read
-all of them without the join.
+was lost that way on top back end 5, 20.4 ps in a session of the top alone
+with the partition's timing model. That figure was not measured again on top
+back end 6. ``scripts/handoff/gray_stitch.py`` therefore joins the 640
+Gray-bus nets of both SPEF files at the pins, and the script reads them after
+the levels. A bit whose path still has a driver with loads outside its
+parasitics fails. The other nets across the pins (clocks, flags, data) stay
+as read, and ``make check-gray`` and the other flat checks read all of them
+without the join.
 
-On top back end 5 and partition run 4 the join adds 1.0 to 45.7 ps to a
-bus's delay at the slow corner. The report first times the bits as read, which gives exactly the
-figures of ``make check-gray``, and lists both at the slow corner:
+In the report of release 1.0 the join adds 0.8 to 51.8 ps to a bus's delay at
+the slow corner. The report first times the bits as read, which gives exactly
+the figures of ``make check-gray``, and lists both at the slow corner (delay,
+then skew):
 
 ===========================  ===================  ===================
 Bus (slow corner)            check-gray reading   gray-report
 ===========================  ===================  ===================
-``u_port4/lg_ob_rptr_gray``  461.2 ps, 233.0 ps   487.0 ps, 187.4 ps
-``u_port7/lg_ob_rptr_gray``  437.5 ps, 133.6 ps   466.2 ps, 140.8 ps
-``u_port6/lg_ob_rptr_gray``  407.4 ps, 136.5 ps   423.7 ps, 139.5 ps
-``u_port7/lg_ob_wptr_gray``  155.6 ps, 6.5 ps     201.3 ps, 31.0 ps
+``u_port5/lg_ob_rptr_gray``  413.6 ps, 155.8 ps   428.5 ps, 152.2 ps
+``u_port6/lg_ob_rptr_gray``  406.4 ps, 136.5 ps   421.4 ps, 140.6 ps
+``u_port7/lg_ib_wptr_gray``  290.5 ps, 115.7 ps   308.2 ps, 123.9 ps
+``u_port4/lg_ob_rptr_gray``  301.2 ps, 51.3 ps    353.0 ps, 71.3 ps
 ===========================  ===================  ===================
 
 The check's skew is the spread of the D-pin arrivals. The report's skew is
-the spread of the bit delays, without the launch clock. The four launch
-flops of ``u_port4/lg_ob_rptr_gray`` are clocked 34.0 ps apart
-(``u_link4.ob_rptr[3]`` last), so its arrival spread is 221.3 ps. The bus
-misses the skew limit either way, at the slow corner only (73.2 ps at the
-fast corner). That makes 39 of 40 buses within both limits at the slow
-corner and 40 of 40 at the fast corner. The ASAP7 extraction has one RC
-set, so ``SS.spef`` and ``FF.spef`` are the same and the corners differ in
-their libraries only.
+the spread of the bit delays, without the launch clock. Only
+``u_port5/lg_ob_rptr_gray`` misses the skew limit, either way, and at the
+slow corner only (57.7 ps at the fast corner). Its four launch flops sit
+within 5.3 um of one another, but bits 0 and 1 also drive the link's own
+pointer compare, and their nets run 69.5 and 48.6 um against 19.5 um for
+bits 2 and 3 (top back end 6). That makes 39 of 40 buses within both limits
+at the slow corner and 40 of 40 at the fast corner. The ASAP7 extraction has
+one RC set, so ``SS.spef`` and ``FF.spef`` are the same and the corners
+differ in their libraries only.
 
 What is not signed off
 ----------------------
 
-The partition's sign-off run 5 is OPEN on ``slack`` and ``electrical``, and
-the top's whole run of top back end 5 is OPEN on ``slack``, ``clocks``,
-``electrical`` and ``levels``. The project's own checks list further misses.
-Every item stands in ``signoff/pending``, one row each here, with the figure
-of the databases that you receive.
+In the release's ``make signoff`` the partition is OPEN on ``slack`` and
+``electrical``, and the top on ``slack``, ``electrical`` and ``levels``.
+Every ``clocks`` item of the top passes, clock slew at TT included. The
+project's own checks list further misses. Every item stands in
+``signoff/pending``, one row each here, with the figure of the databases
+that you receive.
 
 .. list-table::
    :header-rows: 1
@@ -928,67 +954,113 @@ of the databases that you receive.
      - Figure
      - Run
    * - ``wl_port`` slack
-     - Setup -193.3 ps at SS in ``func`` (361 of 21,022 endpoints, long
-       routed wires), output budgets -56.5 ps at SS (132 of 598, ``rp_data``),
-       hold -8.0 ps at FF (72 endpoints in ``func``, 76 in ``shift``, scan
-       inputs) and -4.7 ps at SS. Partition sign-off run 4 read -183.6 ps of
-       setup on an earlier database that failed other checks.
-     - partition sign-off run 5 (partition run 4)
+     - Setup -193.3 ps at SS in ``func`` (361 of 21,022 endpoints,
+       ``u_stage.g_queue[6].late_seen`` to ``u_release.rp_irq[13]``, long
+       routed wires), output budgets -56.5 ps at SS (132 of 598,
+       ``rp_data`` from the release lanes), hold -8.0 ps at FF (72 endpoints
+       in ``func``, 76 in ``shift``, scan inputs such as
+       ``u_stage.g_queue[1].g_entry[2].aux[4]/SI``), -4.6 ps at TT and
+       -4.7 ps at SS (``u_encode.pack_length[3]/SI``). The ports into
+       synchronizer first stages meet shift-mode hold.
+     - release 1.0, as partition sign-off run 5 (partition run 4)
    * - ``wl_port`` electrical
      - slew over 0.32 ns on 413 pins at SS (156 at TT, 122 at FF), up to
-       1.06 ns at ``u_unpack.second_info`` D pins
-     - partition sign-off run 5 (partition run 4)
+       1.06 ns at ``u_unpack.second_info`` D pins on long routed nets, which
+       no stage repairs after the tree while the eco stage is left out
+     - release 1.0, as partition sign-off run 5 (partition run 4)
    * - ``wl_top`` slack
-     - Setup -334.0 ps at SS in ``func`` (822 of 16,613 endpoints,
-       ``axi_wready`` to ``u_drain.u_axi.axi_wlast`` through 429 ps of hold
-       delay cells), -175.3 ps at TT and -107.2 ps at FF (``scan_in[32]``).
-       Output budgets -205.0 ps at SS on ``scan_out`` (idle in ``func``),
-       -115.9 ps on ``mesh_out`` and up to -62.8 ps on ``rp_data``. Hold
-       -7.8 ps at FF in ``func`` (14 endpoints), -55.5 ps at SS in
-       ``shift`` (85), and output hold -51.0 ps in ``shift`` on the
-       partitions' ``rp_*`` (2,130 endpoints at SS).
-     - whole sign-off run of top back end 5 (back end 4: setup -408.9 ps,
-       hold -128.4 ps at FF)
-   * - ``wl_top`` clocks
-     - clock slew 178.1 ps at TT against 60 ps on 52 ``clk_log`` pins
-       (``u_link1.ob_rptr[0]/CLK``), in both modes
-     - whole sign-off run of top back end 5
+     - Setup -501.9 ps at SS in ``func`` (1,839 of 16,645 endpoints,
+       ``u_log.read_data_pair[0]`` to ``u_drain.u_axi.entry0[139]``, whose
+       cells drive routes detoured through the crowded band, such as a
+       57.4 um net routed over 217.2 um), -76.0 ps at TT and -25.9 ps at FF
+       on ``scan_in`` to SI pins. Output budgets -255.0 ps at SS (1,141 of
+       4,657, ``u_log.queue_space[1]`` to ``axi_rready``) and -2.9 ps at TT
+       (8 ``scan_out`` endpoints). Hold -5.2 ps at FF in ``func`` (4
+       endpoints, ``u_link7.hold_count``) and -213.1 ps at SS in ``shift``
+       (110 endpoints, ``u_drain.count_value[19]`` to
+       ``u_regs.count_copy[19]``, ``clk_log`` into ``clk_apb`` registers,
+       whose tree reaches 734.4 ps). Output hold -99.4 ps in ``shift`` on
+       the partitions' ``rp_*`` outputs (3,639 endpoints at SS), because the
+       shift SDC counts them from the mean arrival of the top's registers
+       while partition registers launch them.
+     - release 1.0, as the whole sign-off run of top back end 6 (back end 5:
+       setup -334.0 ps)
    * - ``wl_top`` electrical
-     - slew over 0.32 ns on 2,247 pins at SS (942 at TT, 684 at FF), up to
-       0.96 ns at ``place21276/A``
-     - whole sign-off run of top back end 5
+     - slew over 0.32 ns on 2,020 pins at SS (861 at TT, 566 at FF), up to
+       0.98 ns at ``_30630_/A2``, and 95.8 fF against 92.16 fF at
+       ``_29573_/Y``, on long and detoured routed nets, which no stage after
+       the tree repairs while the eco stage is left out
+     - release 1.0, as the whole sign-off run of top back end 6
    * - ``wl_top`` levels
-     - the partition's run is OPEN, not PASS
-     - partition sign-off run 5
-   * - ``clk_log`` skew across the levels
-     - 105.3 ps against 100 ps (438.5 to 543.8 ps at SS)
-     - ``make check-skew``, top back end 5 (back end 4: 237.7 ps)
-   * - Gray buses
-     - 1 of 40 over the 150 ps skew limit: ``u_port4/lg_ob_rptr_gray``
-       233.0 ps (461.2 ps of delay, within 700 ps)
-     - ``make check-gray``, top back end 5
-   * - flat timing
-     - In ``func`` at SS, setup -357.6 ps on ``clk_log`` (994 endpoints),
-       -282.3 ps on ``clk_port<i>``, -142.5 ps on ``clk_mesh`` and -161.6 ps
-       on the bounded crossings. In ``func`` at FF, hold -7.8 ps on
-       ``clk_log`` and -7.3 ps on each ``clk_port<i>``. In ``shift``, hold
-       -81.7 ps at SS and -59.2 ps at FF.
-     - ``make -k check-flat-timing``, top back end 5
+     - The partition's run is not PASS. It is open on slack and electrical,
+       and every other check passes.
+     - release 1.0
    * - setup at placement
-     - ``clk_log`` -120.6 ps and ``clk_mesh`` -68.5 ps against the -56 and
-       -50 ps aims
-     - top back end 4
+     - ``clk_log`` -117.6 ps and ``clk_mesh`` -52.1 ps against the -56 and
+       -50 ps aims. The table's ``path delay`` row reads 0.0 for the reason
+       given under the flow's slack tables. The partition meets its aim
+       (-4.1 ps).
+     - top back end 6, partition run 4
+   * - clock tree
+     - Every domain is within its limits at SS, ``clk_log`` with 88.3 ps of
+       skew across the levels (limit 100) and 556.7 ps of insertion (limit
+       600), ``clk_apb`` with 78.2 ps of skew (limit 80). The ``clk_log``
+       figure into the partitions has not been read with the nets across the
+       pins joined, and the cause of the ``clk_apb`` insertion of 734.4 ps,
+       180 ps later than on back end 5, has not been traced.
+     - ``make check-skew`` and ``make check-insertion``, release 1.0
+   * - Gray buses
+     - 1 of 40 over the 150 ps skew limit: ``u_port5/lg_ob_rptr_gray``
+       155.8 ps (413.6 ps of delay, within 700 ps), 152.2 ps in the Gray-bus
+       report. Bits 0 and 1 also drive the link's own pointer compare, and
+       their nets are the longer ones.
+     - ``make check-gray``, release 1.0
    * - hold repair at the top
-     - 11,754 hold buffers on 4,342 endpoints, mostly on the event inputs
-     - top back end 4
+     - 11,855 hold buffers on 4,426 endpoints, mostly on the partitions'
+       event inputs, which the budgets count from the ``clk_port<i>`` pin
+       while the partition holds them against registers about 250 ps later.
+       On ``clk_log`` inputs the reference register sat behind a clock gate
+       that runs 50 ps early at FF (``u_log.slot_b[10]`` at 284.8 ps against
+       335.5 ps at the capture register on the tree stage's database), so
+       inputs such as ``axi_rvalid`` carry up to five HB4 cells (700 ps at
+       SS) into setup-critical paths. The tree stage's delay at the endpoint
+       moved only 43 endpoints. The partition's ``clk_port`` insertion was
+       not lowered (215.1 to 273.7 ps at SS in its model, against about
+       190 ps derived in "Wavellite-NIR flow"), because no tree option tried
+       in partition trial 2, which is not part of the release, moved its
+       latest registers, which are gated, below 255 ps.
+     - top back end 6
+   * - flat timing
+     - In ``func`` at SS, setup -501.9 ps on ``clk_log`` (4,495 endpoints),
+       -274.6 to -282.5 ps on ``clk_port<i>`` (974 or 975 each, the
+       partition's own paths), -136.8 ps on ``clk_mesh`` (123) and
+       -173.6 ps on the bounded crossings (97), hold met. In ``func`` at FF,
+       hold -5.2 ps on ``clk_log`` (6) and -7.3 ps on each ``clk_port<i>``
+       (45 each, inside the partition), setup -5.7 ps on ``clk_log`` and
+       -25.9 ps on ``clk_mesh`` (one endpoint each). In ``shift``, hold
+       -303.5 ps at SS (6) and -222.4 ps at FF (26). The flat read leaves
+       out the wire beyond each partition pin.
+     - ``make -k check-flat-timing``, all four sessions, release 1.0
    * - the flow's slack tables
-     - 0.0 for the ``path delay`` group on the global route's parasitics,
-       where the path report gives -47.1 ps. The cause has not been found.
-     - partition run 4
+     - 0.0 for the ``path delay`` group on the partition's global routes,
+       where the path report gives -47.1 ps. ``find_timing_paths`` screens
+       each path against ``-slack_max`` before its real slack is known, and
+       drops a ``set_max_delay -ignore_clock_latency`` path into a late
+       capture clock. The fix goes in with the next rebuild of both levels,
+       and ``make selftest-slack-tables`` fails on the committed flow until
+       then. Partition trial 2, which is not part of the release, ran the fix
+       and read the bounded group at -48.0 ps on partition run 4's global
+       routes.
+     - partition run 4, slack tables
    * - the eco stage's route
-     - The detailed route does not converge on the partition. Its repairs
-       reached -26.0 ps of setup on their own estimate, and a fresh global
-       route of the repaired netlist read -354.3 ps.
+     - The detailed route does not converge on the partition. Rerouting
+       every net ran over 2 h 40 min without ending, and rerouting the 1,719
+       changed nets with 22,481 neighbours went 44,650, 13,273, then 56,833
+       violations and was stopped. Its repairs reached -26.0 ps of setup on
+       their own estimate, but a fresh global route of the repaired
+       partition read -354.3 ps against -162.3 ps without the repairs. The
+       default build leaves the stage out (``ECO=no``), so slew and the setup
+       on long routed wires stay unrepaired.
      - partition runs 3 and 4
 
 Some checks passed with limits that sign-off notes in its report. You
@@ -998,7 +1070,7 @@ should know them before you rely on the pass:
    :header-rows: 1
 
    * - Check
-     - Note in the whole runs
+     - Note in the release's sign-off runs
    * - ``drc``
      - The deck ran on 36 of the partition's 153 windows and on 420 of the
        top's 2,100. The banks are black boxes, taken as their LEF pins.
@@ -1013,6 +1085,11 @@ should know them before you rely on the pass:
      - At the top, the crossings inside ``wl_port`` are not seen, and the
        ``shift`` mode was not searched. The partition's own run checks its
        crossings.
+   * - ``gatesim``
+     - The testbench ran on the synthesized and on the final netlist of each
+       level, from three random starts and from all ones, with the cells'
+       Liberty functions and no delay (22 of 22 items at each level). No run
+       with annotated delays was made.
 
 Hand-off views
 --------------
@@ -1020,6 +1097,8 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final
 databases into ``build/handoff/wl_port/`` and ``build/handoff/wl_top/``,
 with the Gray-bus report and a manifest (``build/handoff/manifest.txt``).
+For release 1.0 it wrote 27 files from the final databases of partition
+run 4 and top back end 6.
 "Wavellite-NIR flow", section "Hand-off views", lists every file and how it
 is made.
 
@@ -1037,7 +1116,8 @@ is made.
    * - netlists
      - ``LEVEL.v``, and ``LEVEL.lvs.v`` with the physical cells and supplies
    * - parasitics
-     - ``LEVEL.spef``, the same at every corner, since the kit has one set of
+     - ``LEVEL.spef``, with ``LEVEL_slow.spef``, ``LEVEL_typical.spef`` and
+       ``LEVEL_fast.spef`` linked to it, since the kit has one set of
        extraction rules
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, as the timer holds them after
