@@ -3,8 +3,8 @@ Partition trial 2
 
 Trials of ``wl_port`` from synthesis to global route, each in a build
 folder of its own, on the flow of the release commit with the changes
-below. They were judged at global route and not routed, and none of them is
-in the default build. A session of the clock tree alone tried the tree
+below. They were judged at global route, none of them is in the default
+build, and only trial 2b was routed afterwards. A session of the clock tree alone tried the tree
 builder's options for the partition's clock insertion. The figures before
 are those of partition run 4.
 
@@ -175,9 +175,40 @@ Reading
 - The fixed slack tables now show the bounded group's miss in the flow's
   own tables (-47.4 ps in trial 2c; partition run 4's table read 0.0 for its -47.1 ps miss).
 - Trial 2b (restitch, proposed RC, fixed tables) is the candidate for the
-  next partition run; its detailed route was started in its own build
-  after these figures were taken and is not part of this record. Its
-  changes to the flow are kept as ``runs/partition_trial_2b.patch``.
+  next partition run, and its changes to the flow are kept as
+  ``runs/partition_trial_2b.patch``.
+
+Trial 2b routed
+---------------
+
+After these figures, trial 2b was taken through detailed routing (0
+violations), the final stage and its views in its own build. The final
+stage's tables on its extracted routes, against partition run 4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final stage, SPEF)
+     - Partition run 4
+     - Trial 2b
+   * - setup ``clk_port``, SS
+     - -193.3 ps, TNS -16,512.4 ps
+     - -152.0 ps, TNS -10,894.9 ps
+   * - setup ``clk_log``, SS
+     - -7.2 ps
+     - met
+   * - bounded paths, SS
+     - 0.0 (read through the old screen)
+     - -45.5 ps
+   * - hold ``clk_port`` / ``clk_log``, FF
+     - -8.0 / -0.6 ps
+     - -13.1 / -5.5 ps
+   * - hold ``clk_port``, SS
+     - -4.7 ps
+     - -1.5 ps
+
+Its sign-off run was started at the end of this record and is not part of
+it.
 
 Clock insertion
 ---------------
@@ -243,7 +274,8 @@ stays as in top back end 6.
 Not checked
 -----------
 
-- No trial was routed, so the figures are the global route's estimate.
+- Only trial 2b was routed, and its sign-off run is not in this record;
+  the other figures are the global route's estimate.
 - The variants' clock-pin slew against the 60 ps limit at TT was not read.
 - Hold in shift mode and the top's side of the event inputs were not
   read for any trial.

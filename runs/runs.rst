@@ -189,3 +189,37 @@ are given once a run reaches the stage that measures them.
      - 0
      - 0 router violations
      - 125,619 um2, 61% utilization with the macros
+   * - :doc:`release_1.0`
+     - ``wl_port``
+     - release 1.0's own ``make signoff`` on partition run 4's layout:
+       SIGNOFF OPEN, 25 checks passed; release run SIGNOFF FAIL (slack,
+       electrical)
+     - -193.3 (sign-off)
+     - -14,390 (sign-off)
+     - -8.0 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 8,818 um2 of cells
+   * - :doc:`release_1.0`
+     - ``wl_top``
+     - release 1.0's own ``make signoff`` on top back end 6's layout:
+       SIGNOFF OPEN, 26 checks passed; release run not ended at this record, slack and electrical already failed
+     - -501.9 (sign-off)
+     - -277,600 (sign-off)
+     - -5.2 at FF in func, -213.1 at SS in shift (sign-off)
+     - 0
+     - 0 router violations
+     - 125,619 um2, 61% utilization with the macros
+   * - :doc:`partition_trial_2`
+     - ``wl_port``
+     - global route, three builds of their own, not routed; chains
+       restitched in tree order, fixed slack tables, with the proposed wire
+       RC (2, 2b) and anchored release outputs (2)
+     - -260.6 (2), -154.3 (2b), both on the proposed RC; -268.4 (2c,
+       platform RC)
+     - -64,795 (2), -17,399 (2b), -33,792 (2c)
+     - -48.5 (2), -16.7 (2b), -28.1 (2c) at FF on the global routes; 851,
+       878 and 935 hold buffers from the tree stage against 2,445
+     - 0
+     -
+     -

@@ -40,20 +40,22 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 | LEF abstract | `make handoff` | `build/handoff/LEVEL/LEVEL.lef` |
 | Liberty models at SS, TT and FF, one session each | `make handoff` | `build/handoff/LEVEL/LEVEL_{slow,typical,fast}.lib` |
 | netlist, and with physical cells for LVS | `make handoff` | `build/handoff/LEVEL/LEVEL.v`, `LEVEL.lvs.v` |
-| SPEF (one extraction serves every corner) | `make handoff` | `build/handoff/LEVEL/LEVEL.spef` |
+| SPEF at each corner (one extraction serves them all) | `make handoff` | `build/handoff/LEVEL/LEVEL_{slow,typical,fast}.spef`, `LEVEL.spef` |
 | SDC of `func` and `shift` after the tree | `make handoff` | `build/handoff/LEVEL/LEVEL.func.sdc`, `LEVEL.shift.sdc` |
 | the partition's clock insertion at each corner | `make handoff` | `build/handoff/wl_port/wl_port_clock_insertion.csv` |
 | Gray-bus report, 40 buses at SS and FF | `make gray-report` (part of `make handoff`) | `build/handoff/gray_report.csv`, `gray_report.txt` |
 
 ## Status
 
-The design is **not signed off**. Both levels are routed at full size, with clean detailed routes and GDS.
+**Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`, and it is not signed off.** Its own `make signoff`, from a clean clone of that commit, read SIGNOFF OPEN at both levels, and its release runs (`signoff run ... --release`) read SIGNOFF FAIL for the partition (26 checks passed; slack and electrical fail), while the top's release run had not ended when this status was written and had already failed slack and electrical. Both levels are routed at full size, with clean detailed routes and GDS, and `make handoff` built every view from them.
 
-- The partition of [partition run 4](runs/partition_run_4.rst) has a whole sign-off run (run 5): OPEN, 24 checks passed, with slack (setup -193.3 ps at SS on long routed wires, output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs) and electrical (slew up to 1.06 ns on 413 pins) open. [Partition trial 1](runs/partition_trial_1.rst) restitched the chains in clock tree order, which cut the tree stage's hold buffers from 2,445 to 932, and showed that repair on the global routes still fails (-544.3 ps after its incremental route); it was not routed, and the build uses partition run 4.
-- The top of [top back end 6](runs/top_backend_6.rst), on partition run 4's views, has a whole sign-off run: SIGNOFF FAIL with 25 checks passed, slack, electrical and levels open, and clocks failed only on a stale row of `signoff/pending` that listed back end 5's clock slew (every clocks item passed, clock slew at TT 35.9 ps; the row is removed). Its fixes hold: the Gray pointers keep their own flops, `clk_log` spreads 88.3 ps across the levels (limit 100), hold at FF reads -5.2 ps on 4 endpoints. Setup got worse than in [top back end 5](runs/top_backend_5.rst): -501.9 ps at SS on `clk_log`, on routes that detour through a more crowded band, and shift-mode hold reads -213.1 ps into the `clk_apb` registers and -99.4 ps on the partitions' `rp_*` outputs.
-- Every open item is in `signoff/pending` with its figure and cause. The figures above come from the runs named, on the flow of ad988e6 for the top and of 920c01f for the partition; no stage input has changed since.
+- `wl_port`, the layout of [partition run 4](runs/partition_run_4.rst): SIGNOFF OPEN, 25 checks passed; open are slack (setup -193.3 ps at SS on long routed wires, output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs) and electrical (slew up to 1.06 ns on 413 pins).
+- `wl_top`, the layout of [top back end 6](runs/top_backend_6.rst) on partition run 4's views: SIGNOFF OPEN, 26 checks passed; open are slack (setup -501.9 ps at SS on `clk_log`, on routes that detour through a crowded band; hold -5.2 ps at FF; shift-mode hold -213.1 ps into the `clk_apb` registers and -99.4 ps on the partitions' `rp_*` outputs), electrical (slew on 2,020 pins) and levels (the partition is not PASS). Every clocks item passes (`clk_log` spreads 88.3 ps across the levels, limit 100).
+- Own checks of the release: skew, insertion, SLVT, utilization, channels, scan shift, shift exceptions and four-state reset pass; the Gray-bus check misses on one bus of 40 (155.8 ps of skew), and flat timing misses in all four sessions.
+- [Partition trial 2](runs/partition_trial_2.rst), after the release, tried the chains restitched in clock tree order (hold buffers 2,445 down to 851 to 935), the wire RC of the [RC correlation](runs/rc_correlation.rst), anchored release outputs (rejected) and the fixed slack tables. Its build 2b was routed and reads -152.0 ps of setup on its final stage against partition run 4's -193.3 ps, with hold -13.1 ps at FF; it is not in the default build, and its changes are kept as a patch.
+- Every open item is in `signoff/pending` with its figure and cause. The figures above come from the release runs, on the flow of ad988e6 for the top and of 920c01f for the partition.
 
-RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI (99.8% of lines, 99.4% of branches). Release 1.0 has not been cut.
+RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI (99.8% of lines, 99.4% of branches).
 
 ## Using the repository
 
