@@ -4,9 +4,7 @@ Release 1.0
 Release 1.0 is commit ``f82b79c`` (tag ``v1.0``). **It is not signed off**:
 both levels read SIGNOFF OPEN in the release's own ``make signoff``, and
 the release runs (``signoff run ... --release``) fail, because every open
-item in ``signoff/pending`` fails a release bar: the partition's read SIGNOFF
-FAIL, and the top's had failed slack and electrical but not yet ended when
-this record was written. The figures
+item in ``signoff/pending`` fails a release bar: both read SIGNOFF FAIL. The figures
 below come from these runs alone.
 
 How it was made
@@ -46,7 +44,7 @@ Verdicts
      - SIGNOFF OPEN, 26 passed; open: slack, electrical, levels (6,207 s)
    * - ``signoff run --release``
      - SIGNOFF FAIL, 26 passed; failed: slack, electrical (2,153 s)
-     - not ended when this record was written; after 6,534 s it had failed slack (24 of 36 items) and electrical (1 of 13), and every other check that had ended had passed
+     - SIGNOFF FAIL, 27 passed; failed: slack, electrical, levels
 
 The top's clocks check passes in full now that the stale clock-slew row is
 out of ``signoff/pending`` (top back end 6's whole run had failed only on

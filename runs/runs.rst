@@ -203,7 +203,7 @@ are given once a run reaches the stage that measures them.
    * - :doc:`release_1.0`
      - ``wl_top``
      - release 1.0's own ``make signoff`` on top back end 6's layout:
-       SIGNOFF OPEN, 26 checks passed; release run not ended at this record, slack and electrical already failed
+       SIGNOFF OPEN, 26 checks passed; release run SIGNOFF FAIL (slack, electrical, levels)
      - -501.9 (sign-off)
      - -277,600 (sign-off)
      - -5.2 at FF in func, -213.1 at SS in shift (sign-off)

@@ -47,7 +47,7 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 ## Status
 
-**Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`, and it is not signed off.** Its own `make signoff`, from a clean clone of that commit, read SIGNOFF OPEN at both levels, and its release runs (`signoff run ... --release`) read SIGNOFF FAIL for the partition (26 checks passed; slack and electrical fail), while the top's release run had not ended when this status was written and had already failed slack and electrical. Both levels are routed at full size, with clean detailed routes and GDS, and `make handoff` built every view from them.
+**Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`, and it is not signed off.** Its own `make signoff`, from a clean clone of that commit, read SIGNOFF OPEN at both levels, and its release runs (`signoff run ... --release`) read SIGNOFF FAIL at both levels (partition 26 checks passed, slack and electrical failed; top 27 passed, slack, electrical and levels failed). Both levels are routed at full size, with clean detailed routes and GDS, and `make handoff` built every view from them.
 
 - `wl_port`, the layout of [partition run 4](runs/partition_run_4.rst): SIGNOFF OPEN, 25 checks passed; open are slack (setup -193.3 ps at SS on long routed wires, output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs) and electrical (slew up to 1.06 ns on 413 pins).
 - `wl_top`, the layout of [top back end 6](runs/top_backend_6.rst) on partition run 4's views: SIGNOFF OPEN, 26 checks passed; open are slack (setup -501.9 ps at SS on `clk_log`, on routes that detour through a crowded band; hold -5.2 ps at FF; shift-mode hold -213.1 ps into the `clk_apb` registers and -99.4 ps on the partitions' `rp_*` outputs), electrical (slew on 2,020 pins) and levels (the partition is not PASS). Every clocks item passes (`clk_log` spreads 88.3 ps across the levels, limit 100).
