@@ -62,11 +62,18 @@ proc report_slack {file corner side} {
   foreach group $groups {
     set worst 0.0
     set total 0.0
+    # Take every endpoint and keep the failing ones here. Given -slack_max,
+    # find_timing_paths first screens a set_max_delay -ignore_clock_latency
+    # path against the capture clock's arrival rather than its bound, so a
+    # short bounded path into a late clock is dropped whatever its slack (a
+    # -47.1 ps miss read 0.0 on the global routes of partition run 4).
     foreach path [find_timing_paths -path_group [list $group] -path_delay $side -corner $corner \
-                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                    -group_path_count 100000 -endpoint_path_count 1] {
       set slack [get_property $path slack]
-      set total [expr {$total + $slack}]
-      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        set worst [expr {min($worst, $slack)}]
+      }
     }
     puts [format "timing: %-7s %-4s %-10s WNS %8.1f ps  TNS %10.1f ps" $corner $side $group $worst $total]
     puts $figures [format "%s|%s|%s|%.1f|%.1f" $corner $side $group $worst $total]
@@ -74,10 +81,14 @@ proc report_slack {file corner side} {
   close $figures
 }
 
+# Wire RC of the estimates
+# The platform's layer figures, then the level's own from the correlation of
+# the estimates with the extraction (the RC correlation record), which also
+# sets the clock wires in place of the platform's 51 ohm/um.
 proc set_placement_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  source flow/wire_rc.tcl
 }
 
 # Stop on an unconstrained endpoint or another setup fault

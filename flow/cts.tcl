@@ -15,6 +15,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -dont_use_dummy_load
 detailed_placement
 
+# Restitch each chain in clock tree order, so that neighbours on a chain
+# share a leaf and their QN to SI paths need little hold delay
+source flow/scan_restitch.tcl
+
 # Time the ports from the mean arrival of the tree
 read_constraints_after_tree $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ read_corner_libraries
 read_constraints_after_tree $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 
 # Take the tree's non-default rules off
 # The router otherwise drops them one net at a time, each after another round

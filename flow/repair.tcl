@@ -43,10 +43,14 @@ lappend groups "path delay"
 foreach group $groups {
   set worst 0.0
   set total 0.0
-  foreach path [find_timing_paths -path_group [list $group] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  # Keep the failing endpoints here, since -slack_max drops bounded paths
+  # (see report_slack)
+  foreach path [find_timing_paths -path_group [list $group] -group_path_count 100000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
-    set total [expr {$total + $slack}]
-    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      set worst [expr {min($worst, $slack)}]
+    }
   }
   puts [format "timing: %-10s WNS %8.1f ps  TNS %10.1f ps" $group $worst $total]
   puts $figures [format "%s|%.1f|%.1f" $group $worst $total]

@@ -96,10 +96,18 @@ if {$functional_bounds == 0} {
   error "shift: no functional port bound found in $::env(SDC_FILE)"
 }
 puts "shift: $functional_bounds functional port bounds applied"
+# Every bounded endpoint is taken and the failing ones kept here, since
+# -slack_max screens a set_max_delay -ignore_clock_latency path against the
+# capture clock before its real slack is known (see report_slack)
 set broken [find_timing_paths -path_group [list "path delay"] -path_delay max -corner slow \
-  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  -group_path_count 100000 -endpoint_path_count 1]
 set added_on_bounds {}
+set missed_bounds 0
 foreach path $broken {
+  if {[get_property $path slack] >= 0} {
+    continue
+  }
+  incr missed_bounds
   foreach point [get_property $path points] {
     set pin_name [get_full_name [get_property $point pin]]
     set slash [string last / $pin_name]
@@ -115,7 +123,7 @@ foreach path $broken {
   }
 }
 set added_on_bounds [lsort -unique $added_on_bounds]
-puts "shift: [llength $broken] bounded endpoints missed after hold repair, [llength $added_on_bounds] delay cells on them taken out"
+puts "shift: $missed_bounds bounded endpoints missed after hold repair, [llength $added_on_bounds] delay cells on them taken out"
 # remove_buffers with no name strips every buffer, so it runs only with names
 if {[llength $added_on_bounds] > 0} {
   remove_buffers {*}$added_on_bounds
