@@ -223,3 +223,13 @@ are given once a run reaches the stage that measures them.
      - 0
      -
      -
+   * - :doc:`partition_run_5`
+     - ``wl_port``
+     - GDS and views (the routed build of trial 2b); whole sign-off run 6
+       OPEN (25 checks passed, slack and electrical open)
+     - -154.3 (global route), -152.0 (final and sign-off)
+     - -10,895 (final), -6,001 (sign-off)
+     - -13.1 at FF in func, -16.5 at FF in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 8,905 um2 cells (sign-off), 71%

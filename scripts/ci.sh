@@ -41,6 +41,9 @@ step port_place make place-wl_port
 step port_floorplan make check-floorplan-wl_port
 step floorplan_selftest make check-floorplan-selftest
 
+# check the flow's slack tables against the timer
+step slack_tables make selftest-slack-tables
+
 # hold both levels' constraints to their limits
 step port_early signoff run signoff/wl_port.toml --early build/wl_port/placed.odb --out build/ci/port_early
 step top_synth make synth-wl_top
