@@ -58,6 +58,12 @@ report section).
      - ``check-shift-exceptions``
      - ``shift_exceptions.py`` (OpenDB)
      - each level's database
+   * - Functional-mode exceptions on the scan paths
+     - every scan input reaches only SI pins of SDFH cells enabled from
+       ``scan_en``, and every scan output comes from a chain's last flop
+     - ``check-scan-exceptions``
+     - ``scan_exceptions.py`` (OpenDB)
+     - each level's database
    * - Control outputs after reset
      - none X or Z
      - ``check-fourstate``
@@ -342,6 +348,10 @@ check fails there, for the reason that the input plants:
      - ``checks_shift_exception_tied_enable.py`` moves ``SE`` of one
        partition first stage onto a net of its own
      - that first stage not enabled from ``scan_en``
+   * - ``scan-exceptions``
+     - ``checks_scan_exception_tied_enable.py`` moves ``SE`` of the first
+       flop of the partition's chain 0 onto a net of its own
+     - that flop not enabled from ``scan_en``
    * - ``fourstate``
      - ``checks_fourstate_stuck_sync.sv`` replaces ``wl_sync`` with one whose
        second stage holds itself

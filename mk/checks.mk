@@ -6,7 +6,7 @@ CLOCK_STAGE ?= $(if $(wildcard build/wl_port/cts.odb),cts,$(CHECK_STAGE))
 CHECK_STA := sta -no_splash -exit
 CHECK_OPENROAD := openroad -no_splash -exit
 CHECK_PYTHON := openroad -no_splash -python -exit
-CHECKS := gray skew insertion slvt utilization channels scan-shift shift-exceptions fourstate flat-timing
+CHECKS := gray skew insertion slvt utilization channels scan-shift shift-exceptions scan-exceptions fourstate flat-timing
 
 # Sign-off's routed views; once all are there, the flat checks read them
 FINAL_VIEWS := $(foreach level,wl_port wl_top,build/signoff/$(level)/layout/final.v \
@@ -62,6 +62,10 @@ check-scan-shift: $(CHECKS_DIR)/wl_port/$(CHECK_STAGE).v $(if $(wildcard build/w
 # Synchronizer first stages under the shift-mode hold exception
 check-shift-exceptions:
 	$(CHECK_PYTHON) scripts/checks/shift_exceptions.py $(call level_db,wl_port) $(call level_db,wl_top)
+
+# Scan paths under the functional-mode exceptions
+check-scan-exceptions:
+	$(CHECK_PYTHON) scripts/checks/scan_exceptions.py $(call level_db,wl_port) $(call level_db,wl_top)
 
 # Four-state reset on the RTL
 check-fourstate:
@@ -140,6 +144,12 @@ selftest-shift-exceptions:
 	$(CHECK_PYTHON) tests/cases/checks_shift_exception_tied_enable.py $(call level_db,wl_port) $(SELFTEST)/shift_bad.odb
 	$(call expect_failure,shift-exceptions,$(CHECK_PYTHON) scripts/checks/shift_exceptions.py \
 	  $(SELFTEST)/shift_bad.odb,MISS wl_port: SE of .* comes from no port)
+
+selftest-scan-exceptions:
+	@mkdir -p $(SELFTEST)
+	$(CHECK_PYTHON) tests/cases/checks_scan_exception_tied_enable.py $(call level_db,wl_port) $(SELFTEST)/scan_exception_bad.odb
+	$(call expect_failure,scan-exceptions,$(CHECK_PYTHON) scripts/checks/scan_exceptions.py \
+	  $(SELFTEST)/scan_exception_bad.odb,MISS wl_port: SE of .* comes from no port)
 
 selftest-fourstate:
 	$(call expect_failure,fourstate,python3 scripts/checks/fourstate_reset.py \
