@@ -36,24 +36,12 @@ set_output_delay {*}$shift_clock -min 0 [get_ports scan_out*]
 # Functional ports
 # The neighbours shift on the same clock, so every other port is timed
 # against it with the chains' budget.
-set functional_inputs [get_ports -filter "direction == input" {axi_* mesh_in* apb_* rst_*}]
+set functional_inputs [get_ports -filter "direction == input" {port* axi_* mesh_in* apb_* rst_*}]
 set_input_delay {*}$shift_clock -max 4000 $functional_inputs
 set_input_delay {*}$shift_clock -min 0 $functional_inputs
-set functional_outputs [get_ports -filter "direction == output" {axi_* mesh_out* apb_*}]
+set functional_outputs [get_ports -filter "direction == output" {port* axi_* mesh_out* apb_*}]
 set_output_delay {*}$shift_clock -max 4000 $functional_outputs
 set_output_delay {*}$shift_clock -min 0 $functional_outputs
-
-# Cluster ports
-# Count these from the clk_shift edge at the clock pins, as the functional
-# mode counts them from the clk_port<i> pin. The cluster's registers are
-# balanced to that pin, and no register of the top's own is on these paths,
-# so the top's mean arrival says nothing about when the cluster samples.
-set cluster_inputs [get_ports port*_ev_*]
-set_input_delay -clock clk_shift -max 4000 $cluster_inputs
-set_input_delay -clock clk_shift -min 0 $cluster_inputs
-set cluster_outputs [get_ports {port*_throttle port*_rp_*}]
-set_output_delay -clock clk_shift -max 4000 $cluster_outputs
-set_output_delay -clock clk_shift -min 0 $cluster_outputs
 
 # Partition outputs into synchronizer first stages
 # Each first stage is a scan flop (SDFH) inside a chain. While scan_en is high

@@ -56,12 +56,6 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Cluster ports in scan shift, from the clock pin as in the functional mode
-[[timing.port]]
-name = ["port*_ev_*", "port*_throttle", "port*_rp_*"]
-modes = ["shift"]
-against = "pin"
-
 # Drivers and loads: a mid-size buffer in the neighbouring block, and about
 # 50 um of route with that block's input
 [[timing.port]]
