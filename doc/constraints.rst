@@ -73,9 +73,10 @@ Ports                            Clock              Input      Output
 
 Scan chains 4i to 4i+2 are timed on ``clk_port<i>``, chains 4i+3 and 32
 on ``clk_log``, chain 33 on ``clk_mesh``, 34 on ``clk_tb`` and 35 on
-``clk_apb``. The scan ports are idle in ``func`` but keep a delay, so that no
-port is left unconstrained. The resets are asynchronous and are bounded as
-crossings (see below).
+``clk_apb``. In ``func`` these delays only anchor the scan ports, because
+their paths are set aside in that mode (see "Scan ports in the functional
+mode" below). The budgets that bind the scan ports are those of ``shift``.
+The resets are asynchronous and are bounded as crossings (see below).
 
 Port budgets of the partition
 -----------------------------
@@ -359,6 +360,10 @@ top        through partition output pins           max delay 700 ps, hold cut   
 top        ``rst_log_n``, ``rst_tb_n``,            max delay 700 ps, hold cut      raw resets
            ``rst_apb_n``
 top        the top's own crossings (above)         max delay 700 ps, hold cut      synchronized or qualified
+top        ``scan_in`` to SI pins and to the       setup and hold cut (``func``)   SI is not selected while
+           partitions' ``scan_in`` pins                                            ``scan_en`` is 0
+top        paths into ``scan_out``                 setup and hold cut (``func``)   a chain's last flop, read only in
+                                                                                   ``shift``
 =========  ======================================  ==============================  ==================================
 
 The partition's ``shift`` SDC has no path exception. The top's has one:
@@ -377,6 +382,83 @@ confirms on each level's final netlist that every first stage is an SDFH
 cell whose SE pin is driven from ``scan_en``, and it fails on a netlist
 where one is not.
 
+Scan ports in the functional mode
+---------------------------------
+
+In ``func``, ``scan_en`` is held at 0 and every scan flop is an
+``SDFHx*_ASAP7_75t_R``, which gives QN = !(SE ? SI : D). A value that reaches
+an SI pin is therefore never captured in this mode, and ``scan_out`` shows the
+state of the last flop of its chain, a functional register that nothing
+outside reads while ``scan_en`` is low. The top's ``func`` SDC sets setup and
+hold aside on the paths from the ``scan_in`` ports to the SI pins and to the
+partitions' ``scan_in`` pins, and on every path into a ``scan_out`` port. The
+500 ps delays stay on the ports, so that sign-off finds a delay on every port.
+The same paths are timed in ``shift`` against ``clk_shift`` with the 4 ns
+budgets, and that is where the scan ports must meet their budgets. The
+exception is taken for the ports alone: SI pins inside a chain keep their
+``func`` checks, which cost nothing there.
+
+At TT and FF the scan inputs were the worst setup paths of the mode. The
+table gives the sign-off run of top back end 6 before the exception and own
+sessions after it, on the same layout (that run's ``layout/final.odb`` and
+SPEF, the cell views that sign-off read and the partition's views of
+partition run 4). The SS session without the exception read the same figures
+as sign-off to 0.1 ps.
+
+======================  ================================  ================================
+Corner, check           Before                            After
+======================  ================================  ================================
+SS setup, scan paths    ``scan_in`` -188.0 ps (6 of 36),  none timed
+                        ``scan_out`` -204.8 ps (25)
+SS setup, all           -501.9 ps, 3,010 endpoints        -501.9 ps, 2,979 endpoints
+TT setup                -76.0 ps, ``scan_in[32]`` to      -40.9 ps, 5 endpoints
+                        ``u_drain.count_value[12]/SI``    (``axi_rvalid`` to
+                                                          ``u_drain.axi_error``)
+TT output setup         -2.9 ps, 8 ``scan_out``           +12.3 ps
+                        endpoints
+FF setup                -25.9 ps, ``scan_in[33]`` to      +86.6 ps
+                        ``u_mesh.east_stage[11]/SI``
+hold, SS, TT and FF     +18.0, +6.5 and -5.2 ps           the same
+                        (``u_link7.hold_count`` at FF)
+======================  ================================  ================================
+
+``make check-scan-exceptions`` is the proof. On each level's final database
+it follows every ``scan_in`` port through buffers and inverters and fails
+unless each pin reached is the SI pin of an SDFH cell whose SE pin is driven
+from ``scan_en`` through non-inverting buffers, or a partition's
+``scan_in`` pin. The partition is read first, so its own chain heads are
+checked behind those pins, and every partition's ``scan_en`` pin must follow
+the top's ``scan_en`` port. Every ``scan_out`` port must be driven, through
+buffers, by the QN pin of an SDFH cell or by a partition's ``scan_out`` pin.
+On partition run 4 and top back end 6 it found 4 chain heads in the partition,
+and 4 chain heads and 32 partition scan inputs at the top, with all 36
+scan outputs driven by chain ends. Its selftest moves the SE pin of the first
+flop of the partition's chain 0 onto a net of its own, and the check then
+fails on that flop.
+
+An early sign-off run on the top's tree database of back end 6
+(``signoff run signoff/wl_top.toml --early build/wl_top/cts.odb``) passed
+``lock``, ``sdc``, ``constrained`` (``port_hold`` and ``inputs`` among its
+items) and ``exceptions`` with the exception in place. It counted 27
+exceptions and 2,036 excepted endpoints, against 25 and 1,964 in the whole
+run of back end 6, so the next whole run will show the two in its ``record``
+check until its figures are recorded. No whole run has judged the exception
+on the routed layout yet.
+
+The partition keeps timing its scan ports in ``func``. Its ``func`` SDC is
+also the SDC from which the flow writes the partition's timing models, and
+the top's ``shift`` mode times the partition's chains through those models.
+Paths set aside there would leave no scan arcs in the models, so the top could
+no longer check the partition's scan pins in either mode. The partition's hold
+miss from ``scan_in[0]`` to an SI pin (-1.7 ps at SS in ``func``) must be
+repaired in the layout, since the chain's shift-mode hold needs the same
+delay.
+
+For chip integration this means that ``scan_in`` and ``scan_out`` carry no
+functional budget. Drive ``scan_in`` and read ``scan_out`` only from test
+logic that shifts while ``scan_en`` is high, and time them in your own scan
+shift mode with the budgets under "Scan shift".
+
 Scan shift
 ----------
 
@@ -389,6 +471,112 @@ Sign-off searches crossings in ``func`` only: with ``scan_en`` held at 1
 every flop takes its scan input, and a mode that only shifts is not
 searched. The raw resets are therefore listed for ``func`` alone, and the
 shift mode has no entry of its own.
+
+Cluster ports in shift
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port of ``shift`` counts from the mean ``clk_shift`` arrival at the
+top's registers (441.0 ps at SS, 275.8 ps at FF on top back end 6). For the
+cluster ports (``port<i>_ev_*``, ``port<i>_throttle``, ``port<i>_rp_*``) that
+reference belongs to no register on their paths. The partitions' registers
+launch ``throttle`` and ``rp_*`` and capture ``ev_*``, and the cluster's
+registers on the other side are balanced to the ``clk_port<i>`` pin, which
+is why ``func`` counts these ports from that pin. In ``shift`` the outputs
+must then hold until 441 ps after the edge at the pin, while the partitions
+launch them about 350 ps after it, and sign-off of top back end 6 reads
+output hold -99.4 ps at SS on 3,639 of these endpoints (-84.6 ps at TT,
+-75.0 ps at FF).
+
+The constraint that fits is the ``func`` reference: count the cluster ports
+in ``shift`` from the ``clk_shift`` edge at the clock pins, which the SDC
+gives by naming ``clk_shift`` without a reference pin, with the same 4 ns
+budgets and 0 ps minimum delays. Sign-off must then be told to judge them
+against the pin, by an entry with ``against = "pin"`` for these ports in
+``shift``. That entry cannot stand in ``signoff/wl_top.toml``: an early run
+with it failed ``lock``, because a file that is not locked may not set
+``against`` where the locked limits give these ports a budget. The change
+therefore waits for the locked limits to carry the entry, and the SDC keeps
+the mean until then. Own sessions on the layout of top back end 6, with the
+SDC changed in this way:
+
+=====================================  ==================  ==================
+Check in ``shift``                     Mean (committed)    Pin (proposed)
+=====================================  ==================  ==================
+SS ``rp_*`` output hold                -99.4 ps (3,631)    +347.1 ps
+SS ``throttle`` output hold            -88.5 ps (8)        +358.0 ps
+SS ``ev_*`` input hold                 +542.4 ps           +95.9 ps
+SS ``rp_*``, ``throttle`` setup        +5676.8 ps          +5166.1 ps
+SS hold endpoints below 0              3,749               110
+FF ``rp_*`` output hold                -75.0 ps            +200.9 ps
+FF ``ev_*`` input hold                 +282.7 ps           +6.8 ps
+FF hold endpoints below 0              3,762               122
+=====================================  ==================  ==================
+
+The FF figures of the committed SDC are those of the sign-off run, which the
+SS session reproduced to 0.1 ps.
+
+The input hold at FF is then the ``func`` figure (+6.8 ps at
+``port0_ev_pins[16]``), because both modes count from the same edge through
+the same tree and the partition's model. What stays below 0 is the hold into
+the ``clk_apb`` registers (below) and, at TT and FF, ``scan_out[4i]``.
+
+For chip integration the change means that in ``shift`` ``port<i>_throttle``
+and ``port<i>_rp_*`` change no earlier than the ``clk_shift`` edge at the
+``clk_port<i>`` pin and settle 4 ns before the next edge there, and
+``port<i>_ev_*`` may change at that edge and must settle 4 ns before the
+next. Today's notes count them from the mean arrival, 441.0 ps later at SS.
+Every other port keeps the mean. The scan ports of the partitions' chains
+(``scan_out[4i]`` misses output hold by 19 to 28 ps at TT and FF in the
+sign-off run) are left on the mean, because their far side is the test
+logic and not the cluster.
+
+Hold into the ``clk_apb`` registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The other shift-mode misses of top back end 6 are 110 hold endpoints at SS
+(-213.1 ps, ``u_drain.count_value[19]`` to ``u_regs.count_copy[19]``). They
+are 27 endpoints of ``count_copy`` behind ``clk_log`` registers, 81 behind
+``apb_*`` inputs in ``base_low``, ``base_high``, ``cfg_trace_size`` and
+``cfg_replay_len``, and two synchronizer first stages. In ``func`` the first
+group is a bounded crossing and the second counts from the mean ``clk_apb``
+arrival. In ``shift`` one clock reaches both trees, so the paths are timed as
+if synchronous, and they fail because the ``clk_apb`` registers are clocked
+late. No constraint is proposed for them. The D pins of these SDFH cells are
+not selected while ``scan_en`` is high, but most of the paths start at
+clocked ports, which keep their hold check. The layout can meet all of them
+at no cost, because in ``func`` they are held to a 700 ps bound or a 4 ns
+budget, far above their delays.
+
+The own SS session on top back end 6 reads ``count_copy[19]`` clocked at
+770.4 ps and ``count_value[19]`` at 471.9 ps. Two causes in the top's flow
+add up:
+
+- The pad rounds of the tree stage fix each tree's target at its latest sink
+  and pad every earlier branch up to it. The ``clk_apb`` port is on the
+  east edge (x = 697.9 um), beside the APB registers and their clock gates,
+  but the register tree's root stands at the die centre (x = 378.7 um) and
+  its latest sink is ``u_regs.port_update[0]`` at x = 83.4 um, behind four
+  long-wire repeaters and a split buffer (727.8 ps at the split buffer). The tree stage's log
+  reads ``clk_apb round 0, 202 sinks 392.2 to 725.9 ps against 725.9 ps``,
+  and 128 pad buffers lift the earlier branches to it, nine of them in
+  front of the clock gates' own tree, which the builder had already given
+  21 delay buffers. ``clk_log`` ends at 479.8 to 527.9 ps. A feed of its own
+  from the port for the far ``clk_apb`` registers, like the partitions'
+  ``clk_log`` feeds, would take the target down to about the ``clk_log``
+  insertion. Back end 5's database was not read, so the 180 ps against that
+  run is not split between this and the far-sink split buffers that back
+  end 6 added.
+- The shift stage's hold repair never sees these endpoints. All 108 of the
+  register paths end behind ``clk_apb`` clock gates, and the ICG view of the
+  kit conditions its clock arc (``when : "(ENA) + (!ENA * SE)"``), so with
+  ``SE`` held at 1 OpenSTA passes no edge to their registers. The same
+  session with the flow's cell views instead of sign-off's reads no path into
+  ``count_copy`` and only 63 of the 144 ``apb_*`` input endpoints, and misses
+  hold on two endpoints alone (``rst_apb_n`` into
+  ``u_apb_reset_sync.first_stage`` the worst, -224.7 ps). The shift stage
+  needs the clock gate's view without that condition, as sign-off reads it.
+  Its hold repair then has to put up to about 215 ps of delay at SS on these
+  108 paths, less once the tree is shortened.
 
 Supply bumps
 ------------

@@ -439,7 +439,8 @@ Every minimum delay is 0 ps.
      - the mean ``clk_apb`` arrival (696.7 ps at SS)
    * - ``scan_in``, ``scan_out`` in ``func``, where they are idle
      - the chain's clock
-     - 500 ps in and out
+     - not timed, since no SI pin is selected while ``scan_en`` is low; a
+       500 ps delay only anchors each port
      - chains 4i to 4i+2 the ``clk_port<i>`` pin, the others the mean
        arrival of their clock
    * - every port in ``shift``
