@@ -448,11 +448,15 @@ on the routed layout yet.
 The partition keeps timing its scan ports in ``func``. Its ``func`` SDC is
 also the SDC from which the flow writes the partition's timing models, and
 the top's ``shift`` mode times the partition's chains through those models.
-Paths set aside there would leave no scan arcs in the models, so the top could
-no longer check the partition's scan pins in either mode. The partition's hold
-miss from ``scan_in[0]`` to an SI pin (-1.7 ps at SS in ``func``) must be
-repaired in the layout, since the chain's shift-mode hold needs the same
-delay.
+A slow model written in an own session on the final database of partition
+run 4, with the same two false paths added to the partition's ``func`` SDC,
+had no setup or hold arc left on any ``scan_in`` pin (``scan_out`` kept its
+clock-to-output arc). The top could then no longer check the partition's
+scan inputs in either mode. The partition's hold miss from ``scan_in[0]`` to
+an SI pin (-1.7 ps at SS in ``func``) therefore stays a repair item of the
+partition's layout. The partition could take the exception only if the flow
+wrote its models from a copy of the SDC without it, as it already does
+without ``set_driving_cell``.
 
 For chip integration this means that ``scan_in`` and ``scan_out`` carry no
 functional budget. Drive ``scan_in`` and read ``scan_out`` only from test
