@@ -88,14 +88,12 @@ foreach {chain clock} [list 3 $log_clock 7 $log_clock 11 $log_clock 15 $log_cloc
 }
 
 # Set the scan paths aside
-# With scan_en held low every SDFH takes its D pin (QN = !(SE ? SI : D)), so
-# no value from a scan input is captured and scan_out only shows the last
-# flop of its chain. Setup and hold are set aside from the scan inputs to the
-# SI pins and the partitions' scan inputs, and into the scan outputs, in this
-# mode only. The delays above stay to anchor the ports, and the shift mode
-# times these paths. make check-scan-exceptions confirms that each scan input
-# reaches only SI pins of SDFH cells whose SE follows scan_en, in the top and
-# in the partition, and that each scan output is driven by a chain's last flop.
+# While scan_en is low every SDFH takes D (QN = !(SE ? SI : D)), so nothing
+# from a scan input is captured, and scan_out only shows the last flop of its
+# chain. The delays above just anchor the ports, and the shift mode times
+# these paths. make check-scan-exceptions confirms that every scan input
+# reaches only SI pins of SDFH cells enabled from scan_en, here and in the
+# partition, and that every scan output comes from a chain's last flop.
 set chain_heads [concat [get_pins */SI] [get_pins u_port*/scan_in*]]
 set_false_path -from [get_ports scan_in*] -to $chain_heads
 set_false_path -to [get_ports scan_out*]
