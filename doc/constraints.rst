@@ -395,8 +395,10 @@ partitions' ``scan_in`` pins, and on every path into a ``scan_out`` port. The
 500 ps delays stay on the ports, so that sign-off finds a delay on every port.
 The same paths are timed in ``shift`` against ``clk_shift`` with the 4 ns
 budgets, and that is where the scan ports must meet their budgets. The
-exception is taken for the ports alone: SI pins inside a chain keep their
-``func`` checks, which cost nothing there.
+exception is taken for the ports alone. SI pins inside a chain keep their
+``func`` checks, because the same paths are timed alike in ``shift``: the
+hold miss at FF on ``u_link7.hold_count[2]/SI`` (-5.2 ps) reads the same in
+both modes of the sign-off run, so it must be repaired in any case.
 
 At TT and FF the scan inputs were the worst setup paths of the mode. The
 table gives the sign-off run of top back end 6 before the exception and own
