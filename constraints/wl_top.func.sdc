@@ -87,6 +87,17 @@ foreach {chain clock} [list 3 $log_clock 7 $log_clock 11 $log_clock 15 $log_cloc
   set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# Set the scan paths aside
+# While scan_en is low every SDFH takes D (QN = !(SE ? SI : D)), so nothing
+# from a scan input is captured, and scan_out only shows the last flop of its
+# chain. The delays above just anchor the ports, and the shift mode times
+# these paths. make check-scan-exceptions confirms that every scan input
+# reaches only SI pins of SDFH cells enabled from scan_en, here and in the
+# partition, and that every scan output comes from a chain's last flop.
+set chain_heads [concat [get_pins */SI] [get_pins u_port*/scan_in*]]
+set_false_path -from [get_ports scan_in*] -to $chain_heads
+set_false_path -to [get_ports scan_out*]
+
 # Gray buses and flags into the partitions
 # Bound each bus from its launch register to the partition pin. The
 # partition's timing model charges its own part less its clock insertion,
