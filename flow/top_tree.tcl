@@ -598,7 +598,52 @@ foreach corner {slow fast} {
 # Repair setup, then hold at both corners
 # Setup repair is held to a few passes. The hold buffers (HB cells) give more
 # delay for their area than plain buffers, and only hold repair may use them.
-repair_design -max_wire_length $signal_wire_length
+# Isolate the Gray launch nets
+# A Gray launch flop at the top whose net also feeds the link's own compare
+# logic drags its wire to those gates: on back end 6, bits 0 and 1 of
+# u_port5/lg_ob_rptr_gray ran 69.5 and 48.6 um against 19.5 um for bits 2
+# and 3, and the bus read 155.8 ps of skew. The other loads get a buffer of
+# their own at the flop, so that the flop's net runs to the partition pin.
+set gray_isolated 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != $partition_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp $gray_partition_pins [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    set driver ""
+    set others {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver $load
+      } elseif {$load != $iterm} {
+        lappend others $load
+      }
+    }
+    if {$driver == "" || [llength $others] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $gray_isolation_buffer -load_pins [lmap load $others {sta_pin $load}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gray_isolate_$gray_isolated -net_name gray_isolate_$gray_isolated
+    incr gray_isolated
+  }
+}
+puts "tree: $gray_isolated Gray launch nets isolated from their other loads"
+detailed_placement
+
+# Repair the design without a wire length limit
+# Repeating signal nets over 100 um doubled the failing clk_log endpoints on
+# the global routes of back end 6 (1,321 against 721 without) and added
+# 94,849 um of wire, so the repair keeps to slew and capacitance.
+repair_design
 repair_timing -setup -setup_margin 0 -max_passes $cts_setup_passes
 unset_dont_use $hold_buffers
 

@@ -106,8 +106,10 @@ set cts_setup_passes 4
 # estimate to the routes in back end 5 (-120.6 placed, -334.0 routed).
 set hold_setup_guard 150
 set endpoint_hold_buffer HB4xp67_ASAP7_75t_R
-# Signal nets longer than this (um) get repeaters after the tree
-set signal_wire_length 100
+# Partition pins of the Gray buses that the top launches; each launch net
+# is kept to its pin, other loads behind a buffer at the flop
+set gray_partition_pins {^(lg_ob_rptr_gray|lg_ib_wptr_gray|timebase_gray)\[}
+set gray_isolation_buffer BUFx2_ASAP7_75t_R
 
 # Routing
 set routing_adjustment 0.3
