@@ -25,11 +25,42 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
-# No repair on the routes' parasitics
-# In partition run 1b, slew and hold repair here with the incremental reroute
-# of the nets that moved took setup from -171.6 to -298.4 ps (a 67 um net left
-# on an INVx1), and setup repair took over half an hour without finishing a
-# pass. The routed database is repaired by the eco stage instead.
+# Repair on the routes' parasitics
+# Setup on the routes of partition run 5 is set by weak drivers on long nets
+# that the placement estimate judged short, such as an INVx1 behind a 33.7 fF
+# net (138 ps at SS). The resizer reroutes the nets that it changes on the
+# global-route parasitics, and the nets that legalization moves are rerouted
+# after each repair. Setup repair keeps every buffer, since the tree and
+# shift stages' hold buffers serve the other mode too.
+set slew_margin 20
+set cap_margin 20
+set setup_passes 6
+estimate_parasitics -global_routing
+file delete $out/grt_slack_before.txt
+report_slack $out/grt_slack_before.txt slow max
+report_slack $out/grt_slack_before.txt fast min
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -max_passes $setup_passes -skip_buffer_removal
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_buffers
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair what legalization moved
+# Cells that legalization moves lengthen their nets after the repair has
+# judged them, which once left a 67 um net on an INVx1 (partition run 1b).
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 
 # Report the slack on the routes
 estimate_parasitics -global_routing
