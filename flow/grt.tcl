@@ -52,14 +52,24 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Repair what legalization moved
-# Cells that legalization moves lengthen their nets after the repair has
-# judged them, which once left a 67 um net on an INVx1 (partition run 1b).
-estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# Repair what the reroute moved
+# A net that the incremental route detours can leave its new repeater far
+# from its loads: in the first build of this stage, wire16088 (BUFx16f) drove
+# 54.4 fF to loads 60 um away, 661 ps of slew and 220 ps of wire at SS. The
+# repair runs again on the new routes until none is over its limit.
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts "grt: round $round, $slew_misses slew and $cap_misses capacitance misses on the routes"
+  if {$slew_misses + $cap_misses == 0} {
+    break
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
 check_placement -verbose
 
 # Report the slack on the routes
