@@ -9,10 +9,13 @@ set_placement_rc
 
 # Build the trees
 # Clock wires are estimated on M5, where the tree will be routed, in place
-# of the platform's 51 ohm/um.
+# of the platform's 51 ohm/um. The builder gets no insertion delay: its root
+# delay buffers clocked the free registers 77 ps late to meet the gated ones,
+# and 272 of the 366 failing endpoints on the global routes of partition run
+# 5's repaired build run from a free register into a gated one.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -no_insertion_delay
 detailed_placement
 
 # Restitch each chain in clock tree order, so that neighbours on a chain
