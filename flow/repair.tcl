@@ -18,6 +18,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Give each constant load a tie cell of its own
+# Synthesis maps every constant to one tie cell per level, and on partition
+# run 5 one TIELOx1 in the far corner drove 47 u_unpack.second_info D pins
+# over 77 fF of wire (2.17 ns of slew on the global routes, 0.95 ns in
+# sign-off), which repair_design leaves to constant nets.
+foreach tie [list $tie_low $tie_high] {
+  set cell [lindex [get_lib_cells [lindex $tie 0]] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $cell library]]/[lindex $tie 0]/[lindex $tie 1]
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs
