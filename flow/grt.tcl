@@ -25,11 +25,52 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
-# No repair on the routes' parasitics
-# In partition run 1b, slew and hold repair here with the incremental reroute
-# of the nets that moved took setup from -171.6 to -298.4 ps (a 67 um net left
-# on an INVx1), and setup repair took over half an hour without finishing a
-# pass. The routed database is repaired by the eco stage instead.
+# Repair on the routes' parasitics
+# Setup on the routes of partition run 5 is set by weak drivers on long nets
+# that the placement estimate judged short, such as an INVx1 behind a 33.7 fF
+# net (138 ps at SS). The resizer reroutes the nets that it changes on the
+# global-route parasitics, and the nets that legalization moves are rerouted
+# after each repair. Setup repair keeps every buffer, since the tree and
+# shift stages' hold buffers serve the other mode too.
+set slew_margin 20
+set cap_margin 20
+set setup_passes 6
+estimate_parasitics -global_routing
+file delete $out/grt_slack_before.txt
+report_slack $out/grt_slack_before.txt slow max
+report_slack $out/grt_slack_before.txt fast min
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -max_passes $setup_passes -skip_buffer_removal
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_buffers
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair what the reroute moved
+# A net that the incremental route detours can leave its new repeater far
+# from its loads: in the first build of this stage, wire16088 (BUFx16f) drove
+# 54.4 fF to loads 60 um away, 661 ps of slew and 220 ps of wire at SS. The
+# repair runs again on the new routes until none is over its limit.
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts "grt: round $round, $slew_misses slew and $cap_misses capacitance misses on the routes"
+  if {$slew_misses + $cap_misses == 0} {
+    break
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+check_placement -verbose
 
 # Report the slack on the routes
 estimate_parasitics -global_routing
