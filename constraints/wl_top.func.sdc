@@ -94,7 +94,9 @@ foreach {chain clock} [list 3 $log_clock 7 $log_clock 11 $log_clock 15 $log_cloc
 # these paths. make check-scan-exceptions confirms that every scan input
 # reaches only SI pins of SDFH cells enabled from scan_en, here and in the
 # partition, and that every scan output comes from a chain's last flop.
-set chain_heads [concat [get_pins */SI] [get_pins u_port*/scan_in*]]
+# The registers' data pins stand for the SI pins, which the synthesized
+# netlist does not have yet.
+set chain_heads [concat [all_registers -data_pins] [get_pins u_port*/scan_in*]]
 set_false_path -from [get_ports scan_in*] -to $chain_heads
 set_false_path -to [get_ports scan_out*]
 

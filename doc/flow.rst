@@ -99,7 +99,8 @@ Stages
      - scan chains by location
    * - placed
      - ``flow/repair.tcl``
-     - port buffers, repair of slew and setup, legalization, timing reports
+     - a tie cell for each constant load, port buffers, repair of slew and
+       setup, legalization, timing reports
    * - abstract
      - ``flow/abstract.tcl``
      - LEF and slow-corner Liberty of the placed partition
@@ -108,7 +109,8 @@ Stages
      - clock trees, port delays from the trees, setup and hold repair
    * - grt
      - ``flow/grt.tcl``
-     - global route, slack on the routes
+     - global route, repair of slew, setup and hold on the routes with the
+       incremental global route, slack on the routes
    * - route
      - ``flow/route.tcl``
      - detailed route
@@ -424,14 +426,19 @@ Placement and timing
 
 Global placement is timing driven, with a target density 0.08 above the
 utilization (at least 0.68 in the partition and 0.60 at the top). The repair
-stage buffers the ports, repairs slew, capacitance and fanout, repairs setup,
+stage first gives every constant load a tie cell of its own
+(``repair_tie_fanout``), since synthesis maps each constant to one tie cell
+per level and ``repair_design`` leaves constant nets alone: on partition run
+5 one ``TIELOx1`` in a corner drove 47 D pins over 77 fF, the worst slew of
+its sign-off run. It then buffers the ports, repairs slew, capacitance and fanout, repairs setup,
 and legalizes. Inputs take a ``BUFx2`` port buffer, outputs a ``BUFx6f``
 (``output_buffer``). A ``BUFx2`` took about 60 ps into the 10 fF load of an
 output, a ``BUFx6f`` takes about 27 ps, which the short crossing shares and
 the ``mesh_out`` leg need. The top repairs setup with a 20 ps margin, the
 partition with none, since its worst paths are in the RTL's encode and
-unpack logic and a margin there only lengthens the run. Signal wires take the platform's estimate, and clock wires
-take M5 (19 ohm/um in place of the platform's 51). The stage writes ``placed_paths.rpt``
+unpack logic and a margin there only lengthens the run. Wires take the
+figures of the RC correlation record (``flow/wire_rc.tcl``) in place of the
+platform's, which estimated clock wires at 51 ohm/um. The stage writes ``placed_paths.rpt``
 (``report_checks``), ``placed_slack.txt`` (worst and total slack per clock),
 ``placed_cells.rpt`` and the design area.
 
@@ -460,7 +467,10 @@ registers' clock fell to about 100 ps.
 
 The clock trees of ``clk_port`` and ``clk_log`` are built from
 ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with a ``BUFx12f`` at the root,
-and clock wires are estimated on M5. The stage then sets
+and clock wires are estimated on M5. The builder adds no insertion delay:
+its root delay buffers held the free registers 77 ps back to meet the gated
+ones, and most failing paths of partition run 5 ran from a free register
+into a gated one (partition trials 3 to 5). The stage then sets
 ``clock_tree_built`` to 1 and reads the SDC again, so that the port delays
 count from the mean arrival at the registers. It repairs setup for at most
 ten passes (``cts_setup_passes``) with a 100 ps margin
@@ -502,18 +512,24 @@ own of depth 4 with four gates a leaf and 123 um of average sink wire, and
 every gate's branch gets two more buffer levels even where its 10 registers
 lie within 10 um; the builder then delays the free registers by four root
 buffers (77 ps) to match. The builder's own options did not reach the
-derived figure (partition trial 2 record), so the stage keeps the stock
-tree.
+derived figure (partition trial 2 record). From partition trial 4 on, the
+tree is built without the root delay buffers, which moves the free
+registers earlier and leaves the gated ones where they are.
 
 The tree's non-default rules (double spacing) are taken off before global
 routing. With them the router dropped one rule at a time, each after another
 round of congestion iterations, and did not finish in an hour. Global
 routing uses M2 to M5 for signals and clocks with a 0.3 adjustment on every
-layer, so that nothing but the M5 supply pins lies above M5. The stage
-only reports the slack on the routes' parasitics. In partition run 1b, slew
-and hold repair there, with the incremental reroute of the moved nets, took
-setup from -171.6 to -298.4 ps, and setup repair did not finish one pass in
-half an hour, so the last misses are left to the routed database.
+layer, so that nothing but the M5 supply pins lies above M5. On the
+routes' parasitics the stage then repairs slew and capacitance with 20%
+margins, setup for six passes without removing buffers (the hold cells of
+the tree and shift stages serve the other mode too) and hold with the 10 ps
+margin, each followed by legalization and the incremental global route.
+A net that the reroute lengthens after the repair has judged it can leave a
+weak driver on a long wire, as the 67 um net on an ``INVx1`` of partition
+run 1b and the 54.4 fF net of a new repeater in partition trial 3 did, so
+the design repair runs again on the new routes until no slew or capacitance
+miss is left, four rounds at most.
 
 Between the tree and global routing, the shift stage (``flow/shift.tcl``,
 shared with the top and described there) buffers ``scan_en``, whose 10,800
@@ -621,8 +637,15 @@ whichever side is early, the register tree or the partition feed, until the
 mean arrival at the top's registers and the mean arrival at the partitions'
 registers (pin arrival plus the mean insertion that the partition's model
 gives for ``clk_log``) differ by less than 15 ps. The SDC is then read again
-with ``clock_tree_built`` set, and setup and hold are repaired as in the
-partition. Hold repair may add up to 40% more cells, because the
+with ``clock_tree_built`` set. Before the repairs, every other load of a
+Gray launch net into a partition (``lg_ob_rptr_gray``, ``lg_ib_wptr_gray``,
+``timebase_gray``) gets a ``BUFx2`` of its own at the launch flop, so that
+the flop's net runs to the partition pin alone; on back end 6 the link's
+compare gates drew two bits of ``u_port5/lg_ob_rptr_gray`` 50 um off and
+the bus read 155.8 ps of skew. Setup and hold are then repaired as in the
+partition, with no wire length limit on the design repair, since the
+100 um limit of back end 6 doubled the failing ``clk_log`` endpoints on the
+global routes (top back ends 6 and 7). Hold repair may add up to 40% more cells, because the
 partitions' event inputs need up to 150 ps of hold at their pins.
 
 Both modes hold ``scan_en`` by case analysis, so no repair sees its fanout

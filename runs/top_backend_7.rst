@@ -1,0 +1,91 @@
+Top back end 7
+==============
+
+The seventh pass of ``wl_top``, from synthesis to GDS on the views of
+partition run 5, with the flow of 3ee77ac. The flow's common script
+changed with partition run 5 (wire RC from the correlation, slack tables
+without the screen), so every stage of the top ran again.
+
+Causes and fixes
+----------------
+
+Gray launch nets dragged to the compare logic
+    On back end 6, bits 0 and 1 of ``u_port5/lg_ob_rptr_gray`` ran 69.5
+    and 48.6 um against 19.5 um for bits 2 and 3, because the same net
+    also feeds the link's own compare gates, and the bus read 155.8 ps of
+    skew. The tree stage now gives every other load of a Gray launch net
+    into a partition (``lg_ob_rptr_gray``, ``lg_ib_wptr_gray``,
+    ``timebase_gray``) a ``BUFx2`` of its own at the flop, so that the
+    flop's net runs to the partition pin alone. It isolated 49 nets.
+
+Long signal nets after the tree
+    Back end 6 found that the 100 um limit on signal wires after the tree
+    doubled the failing ``clk_log`` endpoints on the global routes. This
+    pass leaves the limit out (build 7) and, for comparison, keeps it in a
+    second build of the tree stage and the global route on the same
+    placement (build 7b, whose tree stage differs only in that line).
+
+Tree stage and global route
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Back end 6
+     - Build 7
+     - Build 7b (100 um limit)
+   * - hold buffers from the tree stage
+     - 11,855
+     - 14,049
+     - 14,071
+   * - long-wire repeaters after the tree
+     - 6,328
+     - none
+     - 5,088 in 4,438 nets
+   * - global route, extra iterations, wire
+     - 20, 2,111,273 um
+     - 13, 2,006,478 um, no overflow
+     - 17, 2,101,554 um, no overflow
+   * - ``clk_log`` setup at SS, WNS, TNS, endpoints
+     - -420.0 ps, -159.7 ns, 1,321
+     - -469.7 ps, -56.4 ns, 616
+     - -494.0 ps, -210.5 ns, 1,516
+   * - ``clk_mesh`` setup at SS
+     - -172.3 ps
+     - -155.9 ps (116 endpoints)
+     - -89.0 ps (206 endpoints)
+   * - bounded paths at SS
+     - -194.3 ps
+     - -159.6 ps (16 endpoints)
+     - -256.1 ps (102 endpoints)
+   * - ``clk_port<i>`` setup at SS
+     - -207 ps (flow table)
+     - -157.4 to -158.7 ps
+     - the same
+   * - hold at FF, ``clk_port<i>``
+     - met
+     - -43.0 to -47.0 ps (67 to 96 endpoints each)
+     - the same
+
+The global routes were read in a fresh session on each database (the
+project's judging script for the partition, without its output-bus
+rows), with the correlation's wire RC. Build 7 was routed, since it reads
+better on ``clk_log`` and the bounds and the tree stage's estimate of build
+7b was no better. Its setup is far from met at global route, so this pass
+was routed against the rule of the flow document to give the new
+partition views, the Gray-bus isolation and the clock trees a whole
+sign-off run; the misses that set its setup lie in the band and at the
+event inputs, and rerouting does not move them.
+
+The worst ``clk_log`` path at global route is the input ``axi_bvalid``,
+which carries eight HB4 cells (about 900 ps at SS) from hold repair into
+``u_drain.axi_error``. The port budget counts from
+``u_drain.u_axi.entry3[168]``, a register behind a clock gate, clocked at
+537.3 ps at SS, while the capture register is clocked at 467.4 ps.
+
+The new hold misses at FF on ``clk_port<i>`` are the top's scan inputs
+into the partitions' ``scan_in`` pins in the functional mode, where the
+partition run 5 view asks for 195.6 ps of hold. The functional SDC now
+sets these paths aside while ``scan_en`` is low (constraints document),
+but that change came after this build.
