@@ -132,3 +132,64 @@ SS). The placement repair now runs ``repair_tie_fanout`` for both tie
 cells after global placement, which on the partition gave 47 ``TIELOx1``
 and 3 ``TIEHIx1`` cells. The global placement is the same as run 5's, and
 trial 5 takes trial 4's tree and trial 3b's repairs at global route.
+
+Trial 5 at global route
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition run 5
+     - Trial 3b
+     - Trial 5
+   * - tree, ``clk_port`` insertion at SS
+     - 217.0 to 261.8 ps
+     - the same
+     - 164.4 to 268.9 ps
+   * - tree stage: setup before repair (100 ps margin), endpoints
+     - -326.1 ps, 3,685
+     - the same
+     - -230.2 ps, 2,736
+   * - tree stage: hold buffers
+     - 878
+     - the same
+     - 613
+   * - tree stage: ``clk_port`` setup after it
+     - -42.4 ps, TNS -2.9 ns
+     - the same
+     - -13.4 ps, TNS -45.5 ps
+   * - global route before repair: ``clk_port`` setup, hold at FF
+     - -154.3 ps, -16.7 ps
+     - the same
+     - -224.2 ps (TNS -17.8 ns), -41.9 ps
+   * - design repair rounds on the routes (slew misses)
+     -
+     - 187, 69, 49, 47
+     - 65, 13, 0
+   * - global route after repair: ``clk_port`` setup WNS, TNS
+     - no repair
+     - -166.0 ps, -10.8 ns
+     - -77.2 ps, -2.0 ns
+   * - bounded paths, hold at FF
+     - -50.2 ps, -16.7 ps
+     - -2.6 ps, -2.2 ps
+     - met, met
+   * - cells after the stage
+     - 9,041 um2, 72%
+     - 9,041 um2, 72%
+     - 9,007 um2, 71%
+
+The tree without the root delay buffers takes the free registers down to
+164 ps, and setup after the tree improves by 96 ps before repair. On the
+global routes the unrepaired figure reads worse than run 5's (the gated
+capture registers are now the late ones, and hold at FF needs more), but
+the repairs there bring setup to -77.2 ps with hold and the bounds met, and
+no slew miss is left once the tie net is split. The worst path is now an
+output budget, ``u_release.g_lane[1].data[47]`` to ``rp_data[111]``, from a
+gated release-lane register clocked at 322.4 ps, so the lanes' late gated
+clock is what the output budgets still miss by.
+
+Trial 5 was taken through detailed routing as partition run 6; its record
+follows the route. The trials' stage times ran beside top back end 7 and are
+not comparable with run 5's (trial 5's tree stage took 5,584 s).

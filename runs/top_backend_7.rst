@@ -89,3 +89,36 @@ into the partitions' ``scan_in`` pins in the functional mode, where the
 partition run 5 view asks for 195.6 ps of hold. The functional SDC now
 sets these paths aside while ``scan_en`` is low (constraints document),
 but that change came after this build.
+
+Route and final stage
+---------------------
+
+The detailed route ended with no violation after 17 iterations (25,444,
+6,524, 5,594, 759, 240, 147, 122, 117, 97, 97, 10, 10, 2, 2, 1, 1, 0) in
+5,787 s on 14 threads (24.0 GB). The final stage took 235 s and the GDS
+209 s. On the flow's own extraction, against back end 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (final stage)
+     - Back end 6
+     - Back end 7
+   * - ``clk_log`` setup, SS (WNS, TNS)
+     - -501.9 ps, -273.8 ns
+     - -454.8 ps, -95.4 ns
+   * - ``clk_port<i>`` setup, SS
+     - -204.8 ps
+     - -155.2 to -156.3 ps
+   * - ``clk_mesh`` setup, SS
+     - -136.0 ps
+     - -170.8 ps (TNS -0.85 ns against -1.40 ns)
+   * - bounds (``path delay``), SS
+     - -173.6 ps, TNS -6.2 ns
+     - -155.2 ps, TNS -0.73 ns
+   * - hold at FF, ``clk_log``
+     - -5.2 ps
+     - -1.1 ps
+   * - hold at FF, ``clk_port<i>``
+     - met
+     - -11.6 to -11.9 ps

@@ -134,6 +134,13 @@ modes = ["func"]
 reason = "raw port resets, each straight to its partition's pin, behind which the partition's own reset synchronizer sits; its own sign-off checks it"
 
 # Scan
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_port*.scan_in*"]
+modes = ["func"]
+reason = "scan inputs into the partitions' scan pins, held while scan_en is low in the functional mode, where the constraints set these paths aside and make check-scan-exceptions proves that they reach only scan inputs; the shift mode times them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
