@@ -233,3 +233,32 @@ are given once a run reaches the stage that measures them.
      - 0
      - 0 (router and deck)
      - 8,905 um2 cells (sign-off), 71%
+   * - :doc:`partition_trial_3`
+     - ``wl_port``
+     - global route, builds of their own: repair on the global routes (3a,
+       3b), the tree without insertion delay (4, stopped) and a tie cell per
+       constant load (5)
+     - -188.0 (3a), -166.0 (3b), -77.2 (5), against -154.3 for run 5
+     - -12,976 (3a), -10,751 (3b), -2,033 (5)
+     - -1.1 (3a), -2.2 (3b), met (5) at FF on the global routes
+     - 0
+     -
+     - 9,007 um2 (5), 71%
+   * - :doc:`top_backend_7`
+     - ``wl_top``
+     - GDS on partition run 5's views; a second build (7b) to global route
+     - -469.7 (global route), -454.8 (final)
+     - -56,401 (global route), -95,389 (final)
+     - -1.1 at FF on ``clk_log``, -11.9 on ``clk_port<i>`` (final)
+     - 0
+     - 0 router violations
+     - 124,853 um2 at global route, 61%
+   * - :doc:`partition_run_6`
+     - ``wl_port``
+     - GDS and views (the build of trial 5); whole sign-off run 7
+     - -77.2 (global route), -54.8 (final), -24.1 (sign-off)
+     - -402 (final), -166 (sign-off)
+     - met in func; -6.2 at FF on shift-mode output hold (sign-off)
+     - 0
+     - 0 router violations
+     - 9,007 um2 cells, 71%

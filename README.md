@@ -2,7 +2,7 @@
 
 Wavellite-NIR is a deterministic-replay input recorder for a server processor, built in ASAP7. It records, for each of the eight CPU clusters of a compute die, only what a replay cannot reproduce: six crossing-FIFO pushes with 64-bit data, the 32-bit interrupt vector and 32 pin inputs. Eight hardened port partitions (`wl_port`) stamp and encode the events on their clusters' clocks and pack them into 128-bit words. The top (`wl_top`) merges up to two words a cycle into a 32 KB circular log of eight SRAM banks on the 900 MHz log clock and drains it to trace memory over a 256-bit AXI4 master. In replay the same path runs backwards, and each port releases every recorded event on the cycle that its stamp names.
 
-![Routed top of back end 6: partitions, band, banks, mesh stages and the top's units marked](runs/pictures/wl_top_readme.png)
+![Routed top of back end 7: partitions, band, banks, mesh stages and the top's units marked](runs/pictures/wl_top_readme.png)
 
 ## Targets and results
 
@@ -16,17 +16,17 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 | Top cells of its own | estimate 16,000, ceiling 32,000 | 23,914 after synthesis | top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
 | Partition utilization | 58% | 57.4% on the placed netlist (scan flops in, before the tree); 53.9% at floorplan, 61.1% after placement repair, 70.0% routed | cell area of the scan and placed databases, and `make check-utilization`, in [partition run 4](runs/partition_run_4.rst) |
 | Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -4.1 ps, top met | [partition run 4](runs/partition_run_4.rst), [top back end 4](runs/top_backend_4.rst) |
-| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -117.6 ps, partition met | [top back end 6](runs/top_backend_6.rst), [partition run 4](runs/partition_run_4.rst) |
-| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -52.1 ps | [top back end 6](runs/top_backend_6.rst) |
+| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -182.3 ps, partition met | [top back end 7](runs/top_backend_7.rst), [partition run 5](runs/partition_run_5.rst) |
+| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -118.2 ps | [top back end 7](runs/top_backend_7.rst) |
 | Crossing bounds, placed | every `set_max_delay` met | partition -24.7 ps, top +3.0 ps | [placement trial 2](runs/placement_trial_2.rst) |
-| Gray bus delay and skew | 700 ps, 150 ps | routed: 39 of 40 buses pass; `u_port5/lg_ob_rptr_gray` 155.8 ps skew (413.6 ps delay), whose bits 0 and 1 also drive the link's compare logic; the merged top bit of back end 5 is gone (`u_port4` 51.3 ps) ; with the nets joined across the pins (`make gray-report`) 39 of 40 pass at SS and 40 of 40 at FF, `u_port5` 152.2 ps | `make check-gray` and `make gray-report` in [top back end 6](runs/top_backend_6.rst) |
-| Clock insertion | 350 ps `clk_port` and `clk_mesh`, 600 ps `clk_log` | flat, routed: `clk_port<i>` 272.5 ps, `clk_mesh` 301.5 ps, `clk_log` 556.7 ps | `make check-insertion` in [top back end 6](runs/top_backend_6.rst) |
-| Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | flat, routed: `clk_log` 88.3 ps across levels, `clk_mesh` 33.8 ps, `clk_tb` 56.6 ps, `clk_apb` 78.2 ps, `clk_port<i>` 43.4 ps | `make check-skew` in [top back end 6](runs/top_backend_6.rst) |
+| Gray bus delay and skew | 700 ps, 150 ps | routed: 40 of 40 buses pass, worst `u_port5/lg_ob_rptr_gray` 142.5 ps of skew and 408.0 ps of delay, now that each Gray launch net runs to its partition pin alone | `make check-gray` in [top back end 7](runs/top_backend_7.rst) |
+| Clock insertion | 350 ps `clk_port` and `clk_mesh`, 600 ps `clk_log` | flat, routed: `clk_port<i>` 310.0 ps, `clk_mesh` 294.4 ps, `clk_log` 567.7 ps | `make check-insertion CLOCK_STAGE=final` in [top back end 7](runs/top_backend_7.rst) |
+| Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | flat, routed: `clk_log` 96.1 ps across levels, `clk_mesh` 24.3 ps, `clk_tb` 64.1 ps, `clk_apb` 65.0 ps; `clk_port<i>` 87.4 ps, a miss (partition run 5) | `make check-skew CLOCK_STAGE=final` in [top back end 7](runs/top_backend_7.rst) |
 | SLVT share | at most 28% | 0% in both routed levels | `make check-slvt` in [top back end 6](runs/top_backend_6.rst) |
 | Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 6](runs/top_backend_6.rst) |
 | Four-state reset | no control output unknown after reset | 0 of 24 unknown | `make check-fourstate` on 26173a3 |
 | Static IR drop | 0.5% partition, 1.4% top | partition 0.27% at 11.54 mW; top 0.93% (VDD, 6.50 mV) | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `ir` in [top back end 6](runs/top_backend_6.rst) |
-| Setup and hold, SS and FF, both modes | no violation | partition: setup -193.3 ps at SS in func (361 endpoints), hold -8.0 ps at FF on scan inputs in both modes; top: setup -501.9 ps at SS on `clk_log`, hold -5.2 ps at FF, -213.1 ps at SS in shift | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `slack` in [top back end 6](runs/top_backend_6.rst) |
+| Setup and hold, SS and FF, both modes | no violation | partition run 6: setup -24.1 ps at SS (15 endpoints), output budgets -54.8 ps, hold met in func, shift-mode output hold -6.2 ps at FF; top: setup -438.5 ps at SS on `clk_log`, hold -13.7 ps at FF, -174.1 ps at SS in shift | sign-off run 7 in [partition run 6](runs/partition_run_6.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
 
 At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from the clock port, because `clk_port<i>` reaches no register of the top's own and the mean clock arrival leaves out a block's registers. The partition therefore counts its `throttle` and `rp_*` output budgets from its clock pin as well (`-max 550 -min 0` against `clk_port`, read by sign-off against the pin), so that its tree insertion falls inside the budget; its input budgets are timed from its registers in its own run, and across both levels by `make check-flat-timing`.
 
@@ -47,13 +47,13 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 ## Status
 
-**Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`, and it is not signed off.** Its own `make signoff`, from a clean clone of that commit, read SIGNOFF OPEN at both levels, and its release runs (`signoff run ... --release`) read SIGNOFF FAIL at both levels (partition 26 checks passed, slack and electrical failed; top 27 passed, slack, electrical and levels failed). Both levels are routed at full size, with clean detailed routes and GDS, and `make handoff` built every view from them.
+**The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL. The runs since then are these.
 
-- `wl_port`, the layout of [partition run 4](runs/partition_run_4.rst): SIGNOFF OPEN, 25 checks passed; open are slack (setup -193.3 ps at SS on long routed wires, output budgets -56.5 ps, hold -8.0 ps at FF on scan inputs) and electrical (slew up to 1.06 ns on 413 pins).
-- `wl_top`, the layout of [top back end 6](runs/top_backend_6.rst) on partition run 4's views: SIGNOFF OPEN, 26 checks passed; open are slack (setup -501.9 ps at SS on `clk_log`, on routes that detour through a crowded band; hold -5.2 ps at FF; shift-mode hold -213.1 ps into the `clk_apb` registers and -99.4 ps on the partitions' `rp_*` outputs), electrical (slew on 2,020 pins) and levels (the partition is not PASS). Every clocks item passes (`clk_log` spreads 88.3 ps across the levels, limit 100).
-- Own checks of the release: skew, insertion, SLVT, utilization, channels, scan shift, shift exceptions and four-state reset pass; the Gray-bus check misses on one bus of 40 (155.8 ps of skew), and flat timing misses in all four sessions.
-- [Partition trial 2](runs/partition_trial_2.rst), after the release, tried the chains restitched in clock tree order (hold buffers 2,445 down to 851 to 935), the wire RC of the [RC correlation](runs/rc_correlation.rst), anchored release outputs (rejected) and the fixed slack tables. Its build 2b was routed and reads -152.0 ps of setup on its final stage against partition run 4's -193.3 ps, with hold -13.1 ps at FF; it is not in the default build, and its changes are kept as a patch.
-- Every open item is in `signoff/pending` with its figure and cause. The figures above come from the release runs, on the flow of ad988e6 for the top and of 920c01f for the partition.
+- `wl_port`, [partition run 5](runs/partition_run_5.rst) (the layout whose views the top now uses): whole sign-off run 6 SIGNOFF OPEN, 25 checks passed; open are slack (setup -152.0 ps at SS, output budgets -76.5 ps, hold -13.1 ps at FF in func and -16.5 ps in shift) and electrical (slew on 171 pins, most of them behind one tie cell).
+- `wl_port`, [partition run 6](runs/partition_run_6.rst), from [partition trials 3 to 5](runs/partition_trial_3.rst): a tie cell for each constant load, the clock tree without insertion delay, and repair on the global routes. Its whole sign-off run 7 reads setup -24.1 ps at SS on 15 endpoints (against -152.0 ps on 279), output budgets -54.8 ps, hold met in func, shift-mode output hold -6.2 ps at FF and slew 1 ps over on 2 pins, and it fails `clocks`: the tree without insertion delay clocks free port registers such as `u_release.rp_push[2]` 82.5 ps before the mean (limit 50 ps). The top has not yet been rebuilt on its views.
+- `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage` (SIGNOFF PARTIAL) reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
+- The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
+- Every open item is in `signoff/pending` with its figure and cause.
 
 RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI (99.8% of lines, 99.4% of branches).
 
