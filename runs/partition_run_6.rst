@@ -59,9 +59,17 @@ Sign-off run 7
 --------------
 
 ``signoff run signoff/wl_port.toml -j 6 --record`` on the final database,
-every check in both modes at every corner, in the build folder of the run.
+every check in both modes at every corner, in the build folder of the run:
 
 .. code-block:: text
+
+   SIGNOFF FAIL wl_port (not signed off): 24 passed; failed: clocks; open:
+   slack, electrical; not applicable: frozen, macros, antenna, rebuilt,
+   levels, faults, record
+
+   fail port_skew/func/SS/clk_port: 0.082534 ns (at most 0.05),
+        u_release.rp_push[2]$_SDFF_PN0_/CLK at 0.1883, mean 0.2708;
+        32 of 1029 port registers over (TT 63.6 ps, FF 53.2 ps)
 
    fail setup/func/SS: -0.024061 ns, u_stage.g_queue[3].read_choice[3]$_SDFF_PP0_/QN
         to u_release.g_lane[5].data[21]$_DFF_P_/D; 15 of 21022 endpoints miss
@@ -92,3 +100,32 @@ every check in both modes at every corner, in the build folder of the run.
    * - slew over 0.32 ns at SS
      - 171 pins, up to 0.95 ns
      - 2 pins, 0.3211 ns
+   * - port skew at the port registers, SS
+     - passes (93.9 ps over all registers)
+     - 82.5 ps against 50 ps, a miss (32 of 1,029)
+   * - cells, power, static IR drop
+     - 57,979 cells, 8,905 um2, 11.80 mW, 0.26%
+     - 58,485 cells, 8,964 um2, 11.41 mW, 0.24% (1.66 mV)
+   * - DRC, LVS, coverage, mutants
+     - clean, clean, 99.6% / 98.9%, 27 of 30
+     - the same
+
+Reading
+-------
+
+- Setup on the core paths is within 24.1 ps on 15 endpoints, and hold in
+  the functional mode and on the shift-mode registers is met, so the three
+  changes reach the placement-stage figures on the routes for the first
+  time. Trial 4 was stopped, so the three changes were not judged one at
+  a time on the routes, and the gain is not split between them.
+- The run fails ``clocks`` on a new miss. Without the root delay buffers
+  the free registers are clocked from about 164 ps and the gated ones up
+  to 270 ps (tree stage), and the port registers among the free ones (``rp_push``,
+  ``throttle``) sit up to 82.5 ps before the mean arrival that their port
+  budgets count from. The release lanes, gated, launch ``rp_data`` late and
+  still miss their output budget by 54.8 ps. Both point at the same fix:
+  the port registers of one interface clocked together, the free ones
+  padded up to the gated ones at the ports, or the gated lanes moved
+  earlier. That was not built in this run.
+- The top was not rebuilt on this run's views, so top back end 7 still
+  rests on partition run 5.

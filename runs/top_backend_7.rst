@@ -122,3 +122,42 @@ The detailed route ended with no violation after 17 iterations (25,444,
    * - hold at FF, ``clk_port<i>``
      - met
      - -11.6 to -11.9 ps
+
+Sign-off run
+------------
+
+``signoff run signoff/wl_top.toml -j 8 --record --only ...`` on this
+layout with every check but ``drc``, ``mutants`` and ``coverage``, which
+were left out for time: ``drc`` is most of a top's run, and the other two
+judge the frozen RTL, which CI's run checks on every landing. The run
+started at the same time as the partition's route, its sign-off and the
+own checks. It read the functional SDC with the scan exception and the
+static crossing entry for the scan inputs into the partitions, which an
+earlier start of this run had failed on (``crossings``: 32 crossings with
+no entry).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top back end 6 (whole run)
+     - Top back end 7
+   * - ``slack``
+     - setup -501.9 ps at SS (1,839 endpoints), output budgets -255.0 ps,
+       TT -76.0 ps and FF -25.9 ps on ``scan_in`` to SI, hold -5.2 ps at
+       FF (4), -213.1 ps at SS in shift (110), output hold -99.4 ps in
+       shift (3,639)
+     - setup -438.5 ps at SS (985 endpoints, 94.2 ns in all,
+       ``axi_bvalid`` to ``u_drain.axi_error``), output budgets -145.4 ps
+       (810, ``axi_rready``), TT -103.6 ps (32, ``axi_wready`` into a clock
+       gate), hold -13.7 ps at FF (10, ``port3_ev_start`` into
+       ``u_port3``), -174.1 ps at SS in shift (137), output hold -88.7 ps
+       in shift (3,600)
+   * - ``electrical``
+     - slew on 2,020 pins at SS, up to 0.98 ns
+     - slew on 1,980 pins at SS (797 at TT, 579 at FF), up to 1.10 ns at
+       ``place23746/A``
+   * - ``crossings``, ``equiv``, ``gatesim``, ``lvs``, ``grid``,
+       ``power``, ``parasitics``, ``corners``, ``bench`` and the RTL checks
+     - pass
+     - pass
