@@ -161,3 +161,54 @@ no entry).
        ``power``, ``parasitics``, ``corners``, ``bench`` and the RTL checks
      - pass
      - pass
+
+The checks ``placement`` passed as well. When this record was written, the
+run's ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``macros``, ``routing``, ``levels`` and ``record`` had not yet ended, so
+its verdict is not in this record.
+
+Own checks
+----------
+
+On the routed top of this run with partition run 5's routed views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top back end 6
+     - Top back end 7
+   * - ``make check-gray`` (estimated parasitics of the final databases)
+     - 39 of 40, ``u_port5/lg_ob_rptr_gray`` 155.8 ps of skew
+     - 40 of 40, worst ``u_port5/lg_ob_rptr_gray`` 142.5 ps of skew and
+       408.0 ps of delay
+   * - ``make check-skew CLOCK_STAGE=final``
+     - pass, ``clk_port<i>`` 43.4 ps
+     - miss: ``clk_port<i>`` 87.4 ps (222.7 to 310.0 ps) against 80;
+       ``clk_log`` 96.1 ps across the levels (limit 100), ``clk_apb``
+       65.0, ``clk_tb`` 64.1, ``clk_mesh`` 24.3 ps
+   * - ``make check-insertion CLOCK_STAGE=final``
+     - pass
+     - pass: ``clk_log`` 567.7, ``clk_port<i>`` 310.0, ``clk_mesh``
+       294.4 ps
+   * - ``make check-scan-shift CHECK_STAGE=final``
+     - pass
+     - pass, all 36 chains through the partitions' 4
+   * - SLVT, utilization, channels, shift and scan exceptions, four-state
+     - pass
+     - pass (channels 10.26 um widest)
+
+The ``clk_port<i>`` skew is partition run 5's routed tree (217.0 to
+261.8 ps at its tree stage); partition run 4 read 43.4 ps here. The first
+try of these checks gave the skew on the tree stage's estimates, since the
+check defaults to the tree stage where it exists; the figures above name
+the final stage. ``make check-flat-timing`` had not ended when this record
+was written.
+
+Not done in this pass
+---------------------
+
+- ``drc``, ``mutants`` and ``coverage`` were left out of the sign-off run.
+- The top was not rebuilt on partition run 6's views, and the functional
+  SDC's scan exception came after this build, so ``make`` rebuilds the top.
+- Build 7b was not routed.
