@@ -202,8 +202,13 @@ The ``clk_port<i>`` skew is partition run 5's routed tree (217.0 to
 261.8 ps at its tree stage); partition run 4 read 43.4 ps here. The first
 try of these checks gave the skew on the tree stage's estimates, since the
 check defaults to the tree stage where it exists; the figures above name
-the final stage. ``make check-flat-timing`` had not ended when this record
-was written.
+the final stage. ``make check-flat-timing`` read its first session, func at SS, with
+both levels' routed netlists and sign-off's extraction: setup -445.6 ps on
+``clk_log`` (1,505 endpoints), -226.0 ps on each ``clk_port<i>`` (about 849
+endpoints each, the partition's own paths, which read -152.0 ps alone),
+-37.5 ps on ``clk_mesh`` (41; back end 6 -136.8 ps), -75.5 ps on the
+bounded crossings (7; back end 6 -173.6 ps), hold met. Its other three
+sessions had not ended when this record was written.
 
 Not done in this pass
 ---------------------
