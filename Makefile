@@ -17,6 +17,9 @@ RTL_wl_top ?= $(RTL_FILES)
 SDC_wl_port ?= constraints/wl_port.func.sdc
 SDC_wl_top ?= constraints/wl_top.func.sdc
 FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/settings.py flow/stamp.sh
+# The wire figures that set_placement_rc reads, an input of every stage that
+# estimates parasitics
+WIRE_RC := flow/wire_rc.tcl
 
 OPENROAD := openroad -no_splash -exit
 OPENROAD_PYTHON := env PYTHONPATH=flow openroad -python -exit
@@ -58,23 +61,23 @@ $(eval $(call stage,wl_port,pins,floorplan,$(BUILD)/wl_port/floorplan.odb,$(OPEN
 $(eval $(call stage,wl_port,pdn,pins,$(BUILD)/wl_port/pins.odb,$(OPENROAD) flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call stage,wl_port,scan,pdn,$(BUILD)/wl_port/pdn.odb,$(OPENROAD_PYTHON) flow/scan_swap.py,flow/scan_swap.py))
 $(eval $(call stage,wl_port,anchor,scan,$(BUILD)/wl_port/scan.odb,$(OPENROAD_PYTHON) flow/anchors.py,flow/anchors.py))
-$(eval $(call stage,wl_port,global,anchor,$(BUILD)/wl_port/anchor.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,global,anchor,$(BUILD)/wl_port/anchor.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(WIRE_RC) $(SDC_wl_port)))
 $(eval $(call stage,wl_port,stitch,global,$(BUILD)/wl_port/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_port/sync_instances.txt))
-$(eval $(call stage,wl_port,placed,stitch,$(BUILD)/wl_port/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_port)))
-$(eval $(call stage,wl_port,abstract,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(SDC_wl_port)))
-$(eval $(call stage,wl_port,abstract_typical,abstract,$(BUILD)/wl_port/placed.odb,env CORNER=typical $(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(SDC_wl_port)))
-$(eval $(call stage,wl_port,abstract_fast,abstract_typical,$(BUILD)/wl_port/placed.odb,env CORNER=fast $(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,placed,stitch,$(BUILD)/wl_port/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(WIRE_RC) $(SDC_wl_port)))
+$(eval $(call stage,wl_port,abstract,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(WIRE_RC) $(SDC_wl_port)))
+$(eval $(call stage,wl_port,abstract_typical,abstract,$(BUILD)/wl_port/placed.odb,env CORNER=typical $(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(WIRE_RC) $(SDC_wl_port)))
+$(eval $(call stage,wl_port,abstract_fast,abstract_typical,$(BUILD)/wl_port/placed.odb,env CORNER=fast $(OPENROAD) flow/abstract.tcl,flow/abstract.tcl $(WIRE_RC) $(SDC_wl_port)))
 
 # Port partition after placement
 # The views of the routed partition go to build/wl_port/views, one Liberty
 # file a corner, each written in a session of its own.
 $(eval $(call stage,wl_port,gates,placed,$(BUILD)/wl_port/placed.odb,$(OPENROAD_PYTHON) flow/gate_clones.py,flow/gate_clones.py))
-$(eval $(call stage,wl_port,cts,gates,$(BUILD)/wl_port/gates.odb,$(OPENROAD) flow/cts.tcl,flow/cts.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,cts,gates,$(BUILD)/wl_port/gates.odb,$(OPENROAD) flow/cts.tcl,flow/cts.tcl flow/scan_restitch.tcl flow/port_skew.tcl $(WIRE_RC) $(SDC_wl_port)))
 $(eval $(call stage,wl_port,shift,cts,$(BUILD)/wl_port/cts.odb,env SHIFT_SDC=constraints/wl_port.shift.sdc $(OPENROAD) flow/shift.tcl,\
-  flow/shift.tcl constraints/wl_port.shift.sdc $(SDC_wl_port)))
-$(eval $(call stage,wl_port,grt,shift,$(BUILD)/wl_port/shift.odb,$(OPENROAD) flow/grt.tcl,flow/grt.tcl $(SDC_wl_port)))
+  flow/shift.tcl $(WIRE_RC) constraints/wl_port.shift.sdc $(SDC_wl_port)))
+$(eval $(call stage,wl_port,grt,shift,$(BUILD)/wl_port/shift.odb,$(OPENROAD) flow/grt.tcl,flow/grt.tcl $(WIRE_RC) $(SDC_wl_port)))
 $(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
-$(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_port)))
 $(eval $(call stage,wl_port,final,$(FINAL_FROM),$(BUILD)/wl_port/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,gds,final,$(BUILD)/wl_port/final.odb,$(PYTHON_EXE) flow/gds.py wl_port,flow/gds.py))
 $(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
@@ -94,9 +97,9 @@ $(eval $(call stage,wl_top,pins,macros,$(BUILD)/wl_top/macros.odb,$(OPENROAD_PYT
 $(eval $(call stage,wl_top,pdn,pins,$(BUILD)/wl_top/pins.odb,$(OPENROAD) flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call stage,wl_top,scan,pdn,$(BUILD)/wl_top/pdn.odb,$(OPENROAD_PYTHON) flow/scan_swap.py,flow/scan_swap.py))
 $(eval $(call stage,wl_top,anchor,scan,$(BUILD)/wl_top/scan.odb,$(OPENROAD_PYTHON) flow/anchors.py,flow/anchors.py))
-$(eval $(call stage,wl_top,global,anchor,$(BUILD)/wl_top/anchor.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
+$(eval $(call stage,wl_top,global,anchor,$(BUILD)/wl_top/anchor.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_VIEWS)))
 $(eval $(call stage,wl_top,stitch,global,$(BUILD)/wl_top/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_top/sync_instances.txt))
-$(eval $(call stage,wl_top,placed,stitch,$(BUILD)/wl_top/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(SDC_wl_top) $(PARTITION_VIEWS)))
+$(eval $(call stage,wl_top,placed,stitch,$(BUILD)/wl_top/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_VIEWS)))
 
 # Top after placement
 # The tree, the repairs and the final timing read the partition's views at
@@ -105,12 +108,12 @@ $(eval $(call stage,wl_top,placed,stitch,$(BUILD)/wl_top/stitch.odb,$(OPENROAD) 
 PARTITION_CORNERS := $(PARTITION_VIEWS) $(BUILD)/wl_port/views/wl_port_fast.lib
 PARTITION_GDS := $(BUILD)/wl_port/final.gds
 $(eval $(call stage,wl_top,gates,placed,$(BUILD)/wl_top/placed.odb,$(OPENROAD_PYTHON) flow/gate_clones.py,flow/gate_clones.py))
-$(eval $(call stage,wl_top,cts,gates,$(BUILD)/wl_top/gates.odb,$(OPENROAD) flow/top_tree.tcl,flow/top_tree.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,cts,gates,$(BUILD)/wl_top/gates.odb,$(OPENROAD) flow/top_tree.tcl,flow/top_tree.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,shift,cts,$(BUILD)/wl_top/cts.odb,env SHIFT_SDC=constraints/wl_top.shift.sdc $(OPENROAD) flow/shift.tcl,\
-  flow/shift.tcl constraints/wl_top.shift.sdc $(SDC_wl_top) $(PARTITION_CORNERS)))
-$(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+  flow/shift.tcl $(WIRE_RC) constraints/wl_top.shift.sdc $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/top_route.tcl,flow/top_route.tcl))
-$(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,final,$(FINAL_FROM),$(BUILD)/wl_top/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\

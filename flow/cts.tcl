@@ -22,6 +22,14 @@ detailed_placement
 # share a leaf and their QN to SI paths need little hold delay
 source flow/scan_restitch.tcl
 
+# Bring the port registers within the port skew limit of the mean arrival
+# (flow/port_skew.tcl), before the port budgets are set from that mean
+if {$port_skew_rounds > 0} {
+  source flow/port_skew.tcl
+  set_propagated_clock [all_clocks]
+  port_skew_balance
+}
+
 # Time the ports from the mean arrival of the tree
 read_constraints_after_tree $::env(SDC_FILE)
 estimate_parasitics -placement

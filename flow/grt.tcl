@@ -32,7 +32,9 @@ global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 # global-route parasitics, and the nets that legalization moves are rerouted
 # after each repair. Setup repair keeps every buffer, since the tree and
 # shift stages' hold buffers serve the other mode too.
-set slew_margin 20
+# The margin is 30: at 20, two pins of partition run 6 still read 321.1 ps
+# against the 320 ps limit after the detailed route (sign-off run 7).
+set slew_margin 30
 set cap_margin 20
 set setup_passes 6
 estimate_parasitics -global_routing

@@ -41,7 +41,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set cells_before [$inst getName] 1
 }
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 10
 set_dont_use $hold_buffers
 
 # Keep the functional bounds on ports
@@ -142,7 +142,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set short {}
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $hold_margin] {
+                    -endpoint_path_count 1 -slack_max $shift_hold_margin] {
       lappend short [get_full_name [get_property $path endpoint]]
     }
   }

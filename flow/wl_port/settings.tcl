@@ -55,7 +55,18 @@ set clock_gate_group 16
 # Hold is repaired at both corners with a margin, since the partition's hold
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
+# Shift-mode hold is repaired on the placement estimate only, in the shift
+# stage, and partition sign-off run 7 (routed) still missed output hold in
+# shift at FF by 6.2 ps on 75 lg_ob_rdata ports against a 10 ps margin.
+set shift_hold_margin 20
 set cts_setup_passes 10
+
+# Port registers within this many ps of their clock's mean arrival at SS on
+# the placement estimate (signoff's limit is 50 ps at clk_port), in at most
+# this many rounds of pad buffers and higher taps (flow/port_skew.tcl)
+set port_skew_tolerance 25
+set port_skew_rounds 5
+set port_skew_buffer BUFx4_ASAP7_75t_L
 
 # Setup is repaired after the tree with a margin, since in partition run 1b
 # setup read 170 ps worse on the global routes than on the tree stage's

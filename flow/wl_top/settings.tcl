@@ -100,6 +100,7 @@ set balance_step 10
 # Hold is repaired at both corners with a margin, since the partition's hold
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
+set shift_hold_margin 10
 set cts_setup_passes 4
 # Hold paths through a pin with less setup slack than this (ps) get their
 # delay in front of the endpoint: setup on clk_log lost 214 ps from the tree's
