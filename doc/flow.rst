@@ -516,13 +516,26 @@ derived figure (partition trial 2 record). From partition trial 4 on, the
 tree is built without the root delay buffers, which moves the free
 registers earlier and leaves the gated ones where they are.
 
+Without the root delay buffers the port registers spread around the mean
+arrival that their port budgets count from: in partition run 6 the free
+``rp_push`` registers were clocked 82.5 ps before it and the gated release
+lanes 51 ps after it, where sign-off allows 50 ps (5% of the period).
+After the tree and the chain restitch, ``flow/port_skew.tcl`` therefore
+measures every register on a port path at SS on the placement estimate.
+An early one gets a ``BUFx4`` on its clock pin, shared with the early port
+registers of its leaf net. A late one is tapped one stage higher in the
+tree, its clock gate's clock pin where it is gated and its own on a free
+leaf. Each round measures again, until every port register lies within
+25 ps of the mean or five rounds have run.
+
 The tree's non-default rules (double spacing) are taken off before global
 routing. With them the router dropped one rule at a time, each after another
 round of congestion iterations, and did not finish in an hour. Global
 routing uses M2 to M5 for signals and clocks with a 0.3 adjustment on every
 layer, so that nothing but the M5 supply pins lies above M5. On the
-routes' parasitics the stage then repairs slew and capacitance with 20%
-margins, setup for six passes without removing buffers (the hold cells of
+routes' parasitics the stage then repairs slew with a 30% margin and
+capacitance with 20% (at 20% two pins of partition run 6 still read
+321.1 ps against 320 ps once routed), setup for six passes without removing buffers (the hold cells of
 the tree and shift stages serve the other mode too) and hold with the 10 ps
 margin, each followed by legalization and the incremental global route.
 A net that the reroute lengthens after the repair has judged it can leave a
@@ -658,7 +671,10 @@ scan flop takes SI and the neighbours shift too, so the D pins and the functiona
 capture nothing while the chains shift. Sign-off still times their hold
 checks, so the stage repairs hold on every endpoint of the shift mode: the
 chains, the ports into the synchronizers' first stages, the crossings and
-the outputs. Setting the D pins and outputs aside, as the stage did in
+the outputs. Its margin is ``shift_hold_margin``: 20 ps at the partition,
+since no later stage repairs the shift mode and partition run 6 still
+missed output hold in shift at FF by 6.2 ps on 75 ``lg_ob_rdata`` ports
+with 10 ps, and 10 ps at the top. Setting the D pins and outputs aside, as the stage did in
 partition run 2, left 73 endpoints of the partition and 396 of the top
 late in shift mode at sign-off. The functional SDC's bounds that name only
 ports (``set_max_delay`` on quasi-static, reset and Gray ports) are read

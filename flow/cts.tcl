@@ -26,7 +26,11 @@ source flow/scan_restitch.tcl
 # (flow/port_skew.tcl), before the port budgets are set from that mean
 if {$port_skew_rounds > 0} {
   source flow/port_skew.tcl
-  set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
   port_skew_balance
 }
 

@@ -17,23 +17,30 @@
 # The rounds end when every port register is within port_skew_tolerance of
 # its clock's mean, or after port_skew_rounds.
 
+# The clock pins of the registers on port paths, as signoff's clocks check
+# takes them: the capture registers of input paths with a port budget (not
+# only a set_max_delay bound), and every startpoint behind an output budget
 proc port_skew_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_name $port]]} {
-      lappend inputs $port
+    lappend inputs $port
+  }
+  set names {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+      dict set names [get_full_name [[$end target_clk_path] pin]] 1
     }
   }
   set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_name $port]]} {
-      lappend outputs $port
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_output_delay]} {
+      lappend outputs [$end pin]
     }
   }
-  set names {}
-  foreach inst [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
-      [all_fanin -to $outputs -startpoints_only -only_cells]] {
-    dict set names [get_full_name $inst] 1
+  if {[llength $outputs] > 0} {
+    foreach pin [get_fanin -to [lsort -unique $outputs] -flat -startpoints_only] {
+      dict set names [get_full_name $pin] 1
+    }
   }
   return [dict keys $names]
 }
@@ -44,30 +51,32 @@ proc port_skew_arrivals {} {
   set found {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set times {}
+    set objects {}
     dict for {pin corners} $pins {
       if {![dict exists $corners slow]} {
         continue
       }
       dict set times [get_full_name $pin] [dict get $corners slow]
+      dict set objects [get_full_name $pin] $pin
     }
     if {[dict size $times] == 0} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
-    dict set found $clock [dict create mean $mean pins $times]
+    dict set found $clock [dict create mean $mean pins $times objects $objects]
   }
   return $found
 }
 
-# The port registers' offsets from their clock's mean: {pin {clock offset}}
+# The port registers' offsets from their clock's mean: {name {clock offset pin}}
 proc port_skew_offsets {registers} {
   set arrivals [port_skew_arrivals]
   set offsets {}
-  foreach register $registers {
+  foreach pin $registers {
     dict for {clock entry} $arrivals {
-      set pin "$register/CLK"
       if {[dict exists $entry pins $pin]} {
-        dict set offsets $pin [list $clock [expr {[dict get $entry pins $pin] - [dict get $entry mean]}]]
+        dict set offsets $pin [list $clock [expr {[dict get $entry pins $pin] - [dict get $entry mean]}] \
+          [dict get $entry objects $pin]]
       }
     }
   }
@@ -135,13 +144,13 @@ proc port_skew_balance {} {
     set early {}
     set late {}
     dict for {pin entry} $offsets {
-      set offset [lindex $entry 1]
-      set iterm [$block findITerm $pin]
+      lassign $entry clock offset sta_pin
+      set iterm [sta::sta_to_db_pin $sta_pin]
       if {$iterm eq "NULL"} {
         error "port skew: $pin not found in the database"
       }
       if {$offset < -$tolerance} {
-        dict lappend early [[$iterm getNet] getName] $iterm
+        dict lappend early [[$iterm getNet] getName] [list $iterm $sta_pin]
       } elseif {$offset > $tolerance} {
         # Behind a clock gate, the gate moves; on a free leaf, the register
         set driver [port_skew_driver $iterm]
@@ -160,11 +169,12 @@ proc port_skew_balance {} {
       set x 0
       set y 0
       set pins {}
-      foreach iterm $iterms {
+      foreach entry $iterms {
+        lassign $entry iterm sta_pin
         lassign [$iterm getAvgXY] ok ix iy
         set x [expr {$x + $ix}]
         set y [expr {$y + $iy}]
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend pins $sta_pin
       }
       set x [expr {double($x) / [llength $iterms] / $units}]
       set y [expr {double($y) / [llength $iterms] / $units}]
