@@ -165,7 +165,9 @@ no entry).
 The checks ``placement`` passed as well. When this record was written, the
 run's ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
 ``macros``, ``routing``, ``levels`` and ``record`` had not yet ended, so
-its verdict is not in this record.
+its verdict is not in this record. The build folder that held the run
+was not kept afterwards, so these checks were never read; the next top
+build on newer partition views runs them again.
 
 Own checks
 ----------
@@ -208,7 +210,8 @@ both levels' routed netlists and sign-off's extraction: setup -445.6 ps on
 endpoints each, the partition's own paths, which read -152.0 ps alone),
 -37.5 ps on ``clk_mesh`` (41; back end 6 -136.8 ps), -75.5 ps on the
 bounded crossings (7; back end 6 -173.6 ps), hold met. Its other three
-sessions had not ended when this record was written.
+sessions had not ended when this record was written, and were not read
+later, since the build folder was not kept.
 
 Not done in this pass
 ---------------------
