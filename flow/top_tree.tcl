@@ -584,6 +584,42 @@ for {set step 0} {$step < 10} {incr step} {
 }
 detailed_placement
 
+# Bring early port registers up to the mean arrival
+# The port budgets count from the register nearest each clock's mean, so an
+# early capture register loses the difference: on back end 7 the AXI inputs
+# counted from u_drain.u_axi.entry3[168] at 537.3 ps, while
+# u_drain.axi_error captured at 467.4 ps. Each round pads the early port
+# registers of a leaf net, one balance buffer for every two and a half
+# balance steps. Late ones are only reported. Tapped one stage higher, as
+# in the partition, they landed on the repeated clock nets above the leaves
+# (net38753 spans 57 by 19 um) and read later each round: the clk_mesh west
+# stage went from +25.0 to +91.9 ps in five rounds of trial 8.
+source flow/port_skew.tcl
+set port_registers [port_skew_registers]
+set port_tolerance [expr {$port_skew_tolerance * 1e-12}]
+for {set round 0} {$round <= $port_skew_rounds} {incr round} {
+  estimate_parasitics -placement
+  set offsets [port_skew_offsets $port_registers]
+  port_skew_summary "round $round" $offsets $port_tolerance
+  set early {}
+  dict for {pin entry} $offsets {
+    set offset [lindex $entry 1]
+    if {$offset < -$port_tolerance} {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set count [expr {max(1, int(-$offset * 1e12 / (2.5 * $balance_step)))}]
+      dict lappend early [list [lindex $entry 0] [[$iterm getNet] getName] $count] $iterm
+    }
+  }
+  if {$round == $port_skew_rounds || [dict size $early] == 0} {
+    break
+  }
+  dict for {key iterms} $early {
+    lassign $key clock net count
+    pad_pins $clock $iterms $count
+  }
+  detailed_placement
+}
+
 # Time the ports from the mean arrival of the tree
 read_constraints_after_tree $::env(SDC_FILE)
 estimate_parasitics -placement
@@ -670,15 +706,41 @@ proc endpoint_hold {guard margin} {
     lappend hold_paths [get_full_name $endpoint] \
       [lmap point [lrange [get_property $path points] 0 end-1] {get_full_name [get_property $point pin]}]
   }
+  # Hold paths from an input port with more than one endpoint count as well,
+  # since delay at the port's buffer also slows its other endpoints (on trial
+  # 8's placed top, an HB4 at axi_bvalid for u_drain.u_axi.write_responses[0]
+  # added 68 ps at SS to the setup path into u_drain.axi_error). The delay
+  # there costs the endpoint no more than at the port, so the endpoint need
+  # only keep the guard itself.
+  set port_ends {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner fast -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![get_property $endpoint is_port]} {
+      dict set port_ends [get_full_name $endpoint] [get_full_name [get_property $path startpoint]]
+    }
+  }
   set names {}
+  set port_endpoints {}
   foreach {name pins} $hold_paths {
+    if {[dict exists $port_ends $name]} {
+      set start [dict get $port_ends $name]
+      if {![dict exists $port_endpoints $start]} {
+        dict set port_endpoints $start [llength [get_fanout -from [get_ports $start] -flat -endpoints_only]]
+      }
+      set endpoint_cell [[sta::sta_to_db_pin [get_pins $name]] getInst]
+      if {[dict get $port_endpoints $start] > 1 && ![[$endpoint_cell getMaster] isBlock]} {
+        lappend names $name $guard
+        continue
+      }
+    }
     foreach pin $pins {
       set object [get_pins -quiet $pin]
       if {$object == ""} {
         set object [get_ports $pin]
       }
       if {[get_property $object slack_max] < $guard} {
-        lappend names $name
+        lappend names $name [expr {2 * $guard}]
         break
       }
     }
@@ -686,13 +748,13 @@ proc endpoint_hold {guard margin} {
 
   # Insert by name, since every insertion invalidates the paths found above
   set endpoints 0
-  foreach name $names {
+  foreach {name floor} $names {
     set endpoint [get_pins $name]
     set iterm [sta::sta_to_db_pin $endpoint]
     lassign [$iterm getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set count 0} {$count < 8} {incr count} {
-      if {[get_property $endpoint slack_min] >= $margin || [get_property $endpoint slack_max] < 2 * $guard} {
+      if {[get_property $endpoint slack_min] >= $margin || [get_property $endpoint slack_max] < $floor} {
         break
       }
       insert_buffer -buffer_cell $endpoint_hold_buffer -load_pins $endpoint -location $location \
@@ -703,7 +765,7 @@ proc endpoint_hold {guard margin} {
       incr endpoints
     }
   }
-  puts "tree: [llength $names] hold endpoints behind setup-critical pins"
+  puts "tree: [expr {[llength $names] / 2}] hold endpoints behind setup-critical pins or shared input ports"
   return $endpoints
 }
 

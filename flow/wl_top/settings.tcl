@@ -97,6 +97,12 @@ set partition_log_clock clk_log
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 10
 
+# Early port registers are padded to within this many ps of their clock's
+# mean arrival at SS on the placement estimate, in at most this many rounds
+# (signoff's limit is 55.6 ps at clk_log and 50 ps at clk_mesh)
+set port_skew_tolerance 25
+set port_skew_rounds 3
+
 # Hold is repaired at both corners with a margin, since the partition's hold
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
