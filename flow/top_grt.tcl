@@ -138,6 +138,106 @@ puts "grt: [dict size $clock_guides] clock and Gray bus nets routed alone"
 # Route every net
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 
+# Hold the clock and Gray bus nets through the repairs
+# Their nets are marked dont_touch, so that no repair buffers them, and
+# their buffers, clock gates and bus cells keep their places while the new
+# cells are legalized. The registers on the clock nets stay free, since hold
+# repair skips a load on a dont_touch cell.
+proc held_state {names} {
+  set block [ord::get_db_block]
+  set state {}
+  foreach name $names {
+    set pins {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    dict set state $name [lsort $pins]
+  }
+  return $state
+}
+set held_before [held_state [dict keys $clock_guides]]
+set held_cells {}
+dict for {name entry} $clock_guides {
+  set net [$block findNet $name]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED" && ([$net getSigType] ne "CLOCK" || ![[$inst getMaster] isSequential]
+                                                  || [[$inst getMaster] getName] eq $clock_gate_cell)} {
+      dict set held_cells [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $held_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "grt: [dict size $clock_guides] nets and [dict size $held_cells] cells held for the repairs"
+
+# Repair on the routes' parasitics
+# As in the partition: slew and capacitance with margins, setup without
+# removing buffers (the hold cells of the tree and shift stages serve the
+# other mode too), then hold, each with the incremental global route. The
+# repairs come before the clock guides go back, because every incremental
+# route writes the guides of all nets again.
+set slew_margin 30
+set cap_margin 20
+set setup_passes 6
+estimate_parasitics -global_routing
+file delete $out/grt_slack_before.txt
+report_slack $out/grt_slack_before.txt slow max
+report_slack $out/grt_slack_before.txt fast min
+puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the full route"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -max_passes $setup_passes -skip_buffer_removal
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_buffers
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair what the reroute moved
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts "grt: round $round, $slew_misses slew and $cap_misses capacitance misses on the routes"
+  if {$slew_misses + $cap_misses == 0} {
+    break
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+check_placement -verbose
+
+# Release the held nets and cells
+dict for {name inst} $held_cells {
+  $inst setPlacementStatus PLACED
+}
+dict for {name entry} $clock_guides {
+  [$block findNet $name] setDoNotTouch 0
+}
+set held_after [held_state [dict keys $clock_guides]]
+set rewired 0
+set moved 0
+dict for {name pins} $held_before {
+  set now [dict get $held_after $name]
+  if {[llength $now] != [llength $pins] || [lsort [lmap pin $now {lindex $pin 0}]] ne [lsort [lmap pin $pins {lindex $pin 0}]]} {
+    incr rewired
+    puts "grt: $name rewired by the repairs"
+  } elseif {$now ne $pins} {
+    incr moved
+  }
+}
+puts "grt: $rewired held nets rewired, $moved with a register moved or resized"
+
 # Give the clock nets the guides of their own route
 set alone 0.0
 set full 0.0
@@ -169,6 +269,7 @@ foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 9] {
 # The estimate reads the full route, whose clock nets still take their
 # detours, so the clock arrivals here are later than the detailed route's.
 estimate_parasitics -global_routing
+puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the routes"
 file delete $out/grt_slack.txt
 report_slack $out/grt_slack.txt slow max
 report_slack $out/grt_slack.txt fast min
@@ -176,4 +277,6 @@ report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 > $out/
 report_checks -path_delay min -corner fast -group_path_count 2 -digits 1 >> $out/grt_paths.rpt
 report_design_area
 
+global_connect
+check_supply_pins
 write_db $::env(OUT_DB)
