@@ -608,7 +608,8 @@ trees are built.
      - scan enable buffer tree, hold repair in shift mode
    * - grt
      - ``flow/top_grt.tcl``
-     - global route, slack on the routes
+     - global route, repair of slew, setup and hold on the routes, slack on
+       the routes
    * - route
      - ``flow/top_route.tcl``
      - detailed route, then the antenna check
@@ -637,7 +638,14 @@ whichever side is early, the register tree or the partition feed, until the
 mean arrival at the top's registers and the mean arrival at the partitions'
 registers (pin arrival plus the mean insertion that the partition's model
 gives for ``clk_log``) differ by less than 15 ps. The SDC is then read again
-with ``clock_tree_built`` set. Before the repairs, every other load of a
+with ``clock_tree_built`` set. Just before that, early port registers
+are padded with ``BUFx4`` cells on their leaf nets to within 25 ps of their
+clock's mean arrival at SS (``port_skew_tolerance``), measured with the
+procedures of ``flow/port_skew.tcl``. Late ones are only reported, because
+the net above a leaf at the top is often a long repeater net of the tree,
+and registers tapped onto it read later (top trial 8). The banks and the
+partitions are macros and count neither as port registers nor in the
+mean. Before the repairs, every other load of a
 Gray launch net into a partition (``lg_ob_rptr_gray``, ``lg_ib_wptr_gray``,
 ``timebase_gray``) gets a ``BUFx2`` of its own at the launch flop, so that
 the flop's net runs to the partition pin alone; on back end 6 the link's
@@ -645,8 +653,15 @@ compare gates drew two bits of ``u_port5/lg_ob_rptr_gray`` 50 um off and
 the bus read 155.8 ps of skew. Setup and hold are then repaired as in the
 partition, with no wire length limit on the design repair, since the
 100 um limit of back end 6 doubled the failing ``clk_log`` endpoints on the
-global routes (top back ends 6 and 7). Hold repair may add up to 40% more cells, because the
-partitions' event inputs need up to 150 ps of hold at their pins.
+global routes (top back ends 6 and 7). Hold delay for a path that runs
+through a pin with less than 150 ps of setup slack (``hold_setup_guard``),
+or that starts at an input port with more than one endpoint, goes in front
+of its endpoint alone. The resizer would put it at the port's own buffer,
+where it also delays the port's other endpoints: in top trial 8 an HB4 for
+``u_drain.u_axi.write_responses[0]`` sat on the setup path from
+``axi_bvalid`` into ``u_drain.axi_error``. Hold repair may add up to 40%
+more cells, because the partitions' event inputs need up to 150 ps of hold
+at their pins.
 
 Both modes hold ``scan_en`` by case analysis, so no repair sees its fanout
 of about 5,100 pins. The shift stage frees it, lets ``repair_design`` build
@@ -700,6 +715,20 @@ clears the marks, routes every net, and gives each of those nets back the
 guides of its first route, which the detailed router follows. The
 global route's own timing estimate still reads the full route's paths for
 them, so the grt stage's clock arrivals are later than the routed ones.
+
+After the full route, the stage repairs the design on the routes'
+parasitics as the partition's global-route stage does: slew and
+capacitance with 30% and 20% margins, six passes of setup repair that keep
+every buffer, and hold with the 10 ps margin, each followed by legalization
+and the incremental global route, and then the design repair again until no
+slew or capacitance miss is left, four rounds at most. The clock nets and
+the Gray bus nets are marked ``dont_touch`` for the repairs, and their
+buffers, clock gates and bus cells are held in place while the new cells
+are legalized. The registers on the clock nets stay free, because hold
+repair skips a load on a ``dont_touch`` cell. The guides of the first route
+go back after the repairs, since every incremental route writes the guides
+of all nets again, and the stage reports how many of those nets the
+repairs changed.
 In top back end 5 the first route took 2,612 nets (1,376 clock nets and
 1,236 bus nets) and their guides came to 31,737 um against 36,114 um in the
 full route; after the detailed route no clock net was longer than 1.6 times
