@@ -605,7 +605,7 @@ for {set round 0} {$round <= $port_skew_rounds} {incr round} {
   dict for {pin entry} $offsets {
     set offset [lindex $entry 1]
     if {$offset < -$port_tolerance} {
-      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set iterm [sta::sta_to_db_pin [lindex $entry 2]]
       set count [expr {max(1, int(-$offset * 1e12 / (2.5 * $balance_step)))}]
       dict lappend early [list [lindex $entry 0] [[$iterm getNet] getName] $count] $iterm
     }
