@@ -262,3 +262,14 @@ are given once a run reaches the stage that measures them.
      - 0
      - 0 router violations
      - 9,007 um2 cells, 71%
+   * - :doc:`top_trial_8`
+     - ``wl_top``
+     - global route on the placed partition's views (ideal clocks), a
+       baseline and a trial with repair on the routes (stopped in its hold
+       repair); the shift stage failed on those views in both
+     - -572.9 (baseline), -581.0 (trial, before its repairs)
+     - -374,900 (baseline), -339,300 (trial)
+     - -149.5 at FF on ``clk_log`` (baseline)
+     - 0
+     -
+     -
