@@ -270,6 +270,6 @@ are given once a run reaches the stage that measures them.
      - -572.9 (baseline), -581.0 (trial, before its repairs)
      - -374,900 (baseline), -339,300 (trial)
      - -149.5 at FF on ``clk_log`` (baseline)
-     - 0
+     -
      -
      -
