@@ -59,14 +59,19 @@ global_route -end_incremental
 # from its loads: in the first build of this stage, wire16088 (BUFx16f) drove
 # 54.4 fF to loads 60 um away, 661 ps of slew and 220 ps of wire at SS. The
 # repair runs again on the new routes until none is over its limit.
+# The rounds stop once the misses no longer fall: on partition run 7 they
+# went 189, 201, and the third incremental route had not ended after 38
+# minutes.
+set last_misses -1
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
   puts "grt: round $round, $slew_misses slew and $cap_misses capacitance misses on the routes"
-  if {$slew_misses + $cap_misses == 0} {
+  if {$slew_misses + $cap_misses == 0 || ($last_misses >= 0 && $slew_misses + $cap_misses >= $last_misses)} {
     break
   }
+  set last_misses [expr {$slew_misses + $cap_misses}]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
   detailed_placement
