@@ -533,16 +533,18 @@ routing. With them the router dropped one rule at a time, each after another
 round of congestion iterations, and did not finish in an hour. Global
 routing uses M2 to M5 for signals and clocks with a 0.3 adjustment on every
 layer, so that nothing but the M5 supply pins lies above M5. On the
-routes' parasitics the stage then repairs slew with a 30% margin and
-capacitance with 20% (at 20% two pins of partition run 6 still read
-321.1 ps against 320 ps once routed), setup for six passes without removing buffers (the hold cells of
+routes' parasitics the stage then repairs slew and capacitance with 20%
+margins (a 30% slew margin added more buffers and slew misses in
+partition trial 6), setup for six passes without removing buffers (the hold cells of
 the tree and shift stages serve the other mode too) and hold with the 10 ps
 margin, each followed by legalization and the incremental global route.
 A net that the reroute lengthens after the repair has judged it can leave a
 weak driver on a long wire, as the 67 um net on an ``INVx1`` of partition
 run 1b and the 54.4 fF net of a new repeater in partition trial 3 did, so
 the design repair runs again on the new routes until no slew or capacitance
-miss is left, four rounds at most.
+miss is left, four rounds at most. The rounds stop early once the misses
+no longer fall, since in partition trial 6 they rose from 189 to 201 and
+the third round's incremental route had not ended after 38 minutes.
 
 Between the tree and global routing, the shift stage (``flow/shift.tcl``,
 shared with the top and described there) buffers ``scan_en``, whose 10,800
@@ -734,10 +736,11 @@ them, so the grt stage's clock arrivals are later than the routed ones.
 
 After the full route, the stage repairs the design on the routes'
 parasitics as the partition's global-route stage does: slew and
-capacitance with 30% and 20% margins, six passes of setup repair that keep
+capacitance with 20% margins, six passes of setup repair that keep
 every buffer, and hold with the 10 ps margin, each followed by legalization
 and the incremental global route, and then the design repair again until no
-slew or capacitance miss is left, four rounds at most. The clock nets and
+slew or capacitance miss is left, four rounds at most, stopping early once
+the misses no longer fall. The clock nets and
 the Gray bus nets are marked ``dont_touch`` for the repairs, and their
 buffers, clock gates and bus cells are held in place while the new cells
 are legalized. The registers on the clock nets stay free, because hold

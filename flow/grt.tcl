@@ -32,9 +32,10 @@ global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 # global-route parasitics, and the nets that legalization moves are rerouted
 # after each repair. Setup repair keeps every buffer, since the tree and
 # shift stages' hold buffers serve the other mode too.
-# The margin is 30: at 20, two pins of partition run 6 still read 321.1 ps
-# against the 320 ps limit after the detailed route (sign-off run 7).
-set slew_margin 30
+# At 30 instead, the repair rounds of partition trial 6 added more
+# buffers and slew misses than at 20 (189 against 119) and took five times
+# as long, so two pins 1.1 ps over the limit after routing stay listed.
+set slew_margin 20
 set cap_margin 20
 set setup_passes 6
 estimate_parasitics -global_routing

@@ -179,8 +179,9 @@ puts "grt: [dict size $clock_guides] nets and [dict size $held_cells] cells held
 # removing buffers (the hold cells of the tree and shift stages serve the
 # other mode too), then hold, each with the incremental global route. The
 # repairs come before the clock guides go back, because every incremental
-# route writes the guides of all nets again.
-set slew_margin 30
+# route writes the guides of all nets again. The slew margin is the
+# partition's 20%, since 30% added buffers and slew misses there.
+set slew_margin 20
 set cap_margin 20
 set setup_passes 6
 estimate_parasitics -global_routing
@@ -202,14 +203,17 @@ detailed_placement
 global_route -end_incremental
 
 # Repair what the reroute moved
+# The rounds stop once the misses no longer fall, as in the partition.
+set last_misses -1
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
   puts "grt: round $round, $slew_misses slew and $cap_misses capacitance misses on the routes"
-  if {$slew_misses + $cap_misses == 0} {
+  if {$slew_misses + $cap_misses == 0 || ($last_misses >= 0 && $slew_misses + $cap_misses >= $last_misses)} {
     break
   }
+  set last_misses [expr {$slew_misses + $cap_misses}]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
   detailed_placement
