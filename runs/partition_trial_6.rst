@@ -134,7 +134,9 @@ rehearsal.
      [WARNING GRT-0704] Try reduce the layer adjustment from 30.000002% to 25%
      [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-So the repaired partition no longer fits the routing resources at the
+The congestion report of that route names horizontal congestion among the
+event input nets ``ev_data[114]`` to ``ev_data[167]``, whose pins lie on the
+north edge. So the repaired partition no longer fits the routing resources at the
 0.3 layer adjustment, and the incremental route only hides that as
 detours. The larger slew margin makes it worse and slower but is not the
 cause alone. The flow goes back to the 20% margin, and the next builds
