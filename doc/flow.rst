@@ -531,8 +531,8 @@ leaf. Each round measures again, until every port register lies within
 The tree's non-default rules (double spacing) are taken off before global
 routing. With them the router dropped one rule at a time, each after another
 round of congestion iterations, and did not finish in an hour. Global
-routing uses M2 to M5 for signals and clocks with a 0.3 adjustment on every
-layer, so that nothing but the M5 supply pins lies above M5. On the
+routing uses M2 to M5 for signals and clocks with a 0.25 adjustment on every
+layer (at 0.3 the repaired partition of trial 6 overflowed), so that nothing but the M5 supply pins lies above M5. On the
 routes' parasitics the stage then repairs slew and capacitance with 20%
 margins (a 30% slew margin added more buffers and slew misses in
 partition trial 6), setup for six passes without removing buffers (the hold cells of
@@ -688,10 +688,10 @@ scan flop takes SI and the neighbours shift too, so the D pins and the functiona
 capture nothing while the chains shift. Sign-off still times their hold
 checks, so the stage repairs hold on every endpoint of the shift mode: the
 chains, the ports into the synchronizers' first stages, the crossings and
-the outputs. Its margin is ``shift_hold_margin``: 20 ps at the partition,
-since no later stage repairs the shift mode and partition run 6 still
-missed output hold in shift at FF by 6.2 ps on 75 ``lg_ob_rdata`` ports
-with 10 ps, and 10 ps at the top. Setting the D pins and outputs aside, as the stage did in
+the outputs. Its margin is ``shift_hold_margin``, 10 ps at both levels.
+A 20 ps margin at the partition, tried against the 6.2 ps shift-mode output
+hold miss of partition run 6, added 578 hold cells against 331 and crowded
+the global route (partition trial 6). Setting the D pins and outputs aside, as the stage did in
 partition run 2, left 73 endpoints of the partition and 396 of the top
 late in shift mode at sign-off. The functional SDC's bounds that name only
 ports (``set_max_delay`` on quasi-static, reset and Gray ports) are read

@@ -139,15 +139,60 @@ event input nets ``ev_data[114]`` to ``ev_data[167]``, whose pins lie on the
 north edge. So the repaired partition no longer fits the routing resources at the
 0.3 layer adjustment, and the incremental route only hides that as
 detours. The larger slew margin makes it worse and slower but is not the
-cause alone. The flow goes back to the 20% margin, and the next builds
-are judged at the global route on the routing room: the layer adjustment,
-the hold cells of the shift stage's larger margin and the rows where the
-stage-to-lane nets run.
+cause alone, so the flow goes back to the 20% margin.
+
+Builds 6c to 6e
+---------------
+
+Three more builds of the global-route stage, with the 20% slew margin, on
+the two causes that the reading left: the routing room and the shift
+stage's hold cells. 6c routes with the 0.25 adjustment that GRT-0704 asked
+for. 6d runs the shift stage again from the tree stage's database with the
+10 ps margin (331 hold cells against 578). 6e does both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Before the repairs (WNS, TNS)
+     - Slew misses by round
+     - After the repairs (WNS, TNS)
+     - Stage time
+   * - 6a: 0.3, shift margin 20 ps
+     - -433.7 ps, -35.3 ns
+     - 119, 127
+     - -509.0 ps, -30.5 ns
+     - 695 s
+   * - 6c: 0.25, shift margin 20 ps
+     - -114.4 ps, -4.6 ns
+     - 16, 20
+     - -171.5 ps, -0.97 ns
+     - 331 s
+   * - 6d: 0.3, shift margin 10 ps
+     - -170.4 ps, -16.5 ns
+     - 49, 24, 5, 29
+     - -219.8 ps, -7.9 ns
+     - 521 s
+   * - 6e: 0.25, shift margin 10 ps
+     - -84.1 ps, -3.2 ns
+     - 10, 0
+     - -33.3 ps, -0.36 ns
+     - 317 s
+
+In 6c the worst path after the repairs is an event input, ``ev_irq[8]``
+into ``u_capture.irq[8]``, behind an HB4 hold cell of 292.2 ps at SS; 6d
+still crosses a detoured net (604.3 ps into an ``AO21x1``). 6e leaves no
+slew miss, meets the bounds and hold at FF, and its worst path is the
+output budget of ``rp_irq[29]``, at 9,009 um2 (71%). That is 43.9 ps better
+than trial 5's -77.2 ps with the port registers balanced, within the
+range where the flow document starts a detailed route. The flow now
+takes both settings: the 0.25 adjustment and the 10 ps shift-stage
+margin. Build 6e was not routed.
 
 Not run
 -------
 
 - The detailed route (started, then stopped after a few minutes), the
-  final stage, the views and sign-off. Port skew, rp_data's output budget
+  final stage, the views and sign-off, for this build and for 6e. Port skew, rp_data's output budget
   and the shift-mode output hold were therefore not read on routes.
 - The top was not rebuilt.

@@ -276,11 +276,12 @@ are given once a run reaches the stage that measures them.
    * - :doc:`partition_trial_6`
      - ``wl_port``
      - global route (port registers to the mean, shift hold margin 20 ps,
-       slew margin 30%); the detailed route was stopped; 6a and 6b the
-       global-route stage alone (20% margin; full routes, which overflowed)
-     - -16.7 (tree), -627.1 (global route), -509.0 (6a)
-     - -212 (tree), -32,499 (global route), -30,546 (6a)
-     - -11.9 at FF (global route), met (6a)
+       slew margin 30%); the detailed route was stopped; builds 6a to 6e
+       of the global-route stage alone
+     - -16.7 (tree), -627.1 (global route), -509.0 (6a), -33.3 (6e: 0.25
+       adjustment, shift margin 10 ps)
+     - -212 (tree), -32,499 (global route), -30,546 (6a), -361 (6e)
+     - -11.9 at FF (global route), met (6a, 6e)
      - 0 at the first global route; 6b overflowed after a repair
      -
-     - 9,131 um2, 72%
+     - 9,131 um2, 72% (6e: 9,009 um2, 71%)

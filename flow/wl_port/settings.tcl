@@ -55,10 +55,10 @@ set clock_gate_group 16
 # Hold is repaired at both corners with a margin, since the partition's hold
 # reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
-# Shift-mode hold is repaired on the placement estimate only, in the shift
-# stage, and partition sign-off run 7 (routed) still missed output hold in
-# shift at FF by 6.2 ps on 75 lg_ob_rdata ports against a 10 ps margin.
-set shift_hold_margin 20
+# Shift-mode hold keeps the 10 ps margin: at 20 ps the shift stage added
+# 578 hold cells against 331, and the global route of partition trial 6
+# read -433.7 ps before its repairs against -170.4 ps.
+set shift_hold_margin 10
 set cts_setup_passes 10
 
 # Port registers within this many ps of their clock's mean arrival at SS on
@@ -74,5 +74,8 @@ set port_skew_buffer BUFx4_ASAP7_75t_L
 set cts_setup_margin 100
 
 # Routing
-set routing_adjustment 0.3
+# At 0.3 the repaired partition of trial 6 overflowed or detoured nets in
+# the incremental routes (GRT-0704 asked for 0.25); at 0.25 its repairs
+# reached -33.3 ps with no slew miss left (build 6e)
+set routing_adjustment 0.25
 set max_routing_layer M5

@@ -51,7 +51,7 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 - `wl_port`, [partition run 5](runs/partition_run_5.rst) (the layout whose views the top now uses): whole sign-off run 6 SIGNOFF OPEN, 25 checks passed; open are slack (setup -152.0 ps at SS, output budgets -76.5 ps, hold -13.1 ps at FF in func and -16.5 ps in shift) and electrical (slew on 171 pins, most of them behind one tie cell).
 - `wl_port`, [partition run 6](runs/partition_run_6.rst), from [partition trials 3 to 5](runs/partition_trial_3.rst): a tie cell for each constant load, the clock tree without insertion delay, and repair on the global routes. Its whole sign-off run 7 reads setup -24.1 ps at SS on 15 endpoints (against -152.0 ps on 279), output budgets -54.8 ps, hold met in func, shift-mode output hold -6.2 ps at FF and slew 1 ps over on 2 pins, and it fails `clocks`: the tree without insertion delay clocks free port registers such as `u_release.rp_push[2]` 82.5 ps before the mean (limit 50 ps). The top has not yet been rebuilt on its views.
-- `wl_port`, [partition trial 6](runs/partition_trial_6.rst): the tree stage now brings every port register within 25 ps of its clock's mean arrival (202 pad buffers, 81 clock pins tapped one stage higher; the worst on the global routes 50.0 ps from the mean), the shift stage repairs hold with a 20 ps margin, and the design repair on the routes uses a 30% slew margin. The build's global route detoured nets in the crowded rows (one 71 um net on 696 um of guides, 853.8 ps) and read setup -627.1 ps, so it was not routed; partition run 6 stays the best routed partition.
+- `wl_port`, [partition trial 6](runs/partition_trial_6.rst): the tree stage now brings every port register within 25 ps of its clock's mean arrival (202 pad buffers, 81 clock pins tapped one stage higher; the worst on the global routes 50.0 ps from the mean), and a 20 ps shift-stage hold margin and a 30% slew margin were tried and dropped. The build's global route detoured nets in the crowded rows (one 71 um net on 696 um of guides, 853.8 ps) and read setup -627.1 ps, so it was not routed. Builds of the global-route stage alone traced that to the routing room and the shift stage's extra hold cells: with the 0.25 layer adjustment and the 10 ps shift margin (build 6e, now the flow's settings) the repaired global route reads -33.3 ps with no slew miss, against -77.2 ps for run 6. Build 6e was not routed, so partition run 6 stays the best routed partition.
 - `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage`, whose last checks had not ended at this commit, reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
 - `wl_top`, [top trial 8](runs/top_trial_8.rst), on the placed partition's views: hold delay for a shared input port now goes in front of its endpoint (`axi_bvalid` to `u_drain.axi_error` setup +64.5 to +166.3 ps at the tree stage), early port registers are padded to the mean, and the global-route stage repairs on the routes, which has not yet been judged to its end.
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
