@@ -22,8 +22,56 @@ estimate_parasitics -placement
 # fanout of several thousand pins. Freed here, it gets a buffer tree.
 unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 1 [get_ports scan_en]
 puts "shift: scan_en drives [[[ord::get_db_block] findNet scan_en] getITermCount] pins after repair"
+
+# Hold scan_en high at the scan flops alone
+# The kit's clock gate passes no rising edge in the timer while its SE pin
+# is held at 1, so case analysis on the port left every register behind a
+# clock gate untimed here, while sign-off times them: top back end 7 missed
+# shift-mode hold by 174.1 ps on 137 such endpoints. The value is therefore
+# set on the SE pins of the scan flops (and partitions) that the enable's
+# buffer tree reaches, and the clock gates' SE pins stay free, so that
+# their clocks propagate.
+proc scan_enable_loads {net} {
+  # Pins are taken as the timer's objects, since a register's database name
+  # may carry escaped brackets that no get_pins pattern matches
+  set flop_pins {}
+  set gate_pins 0
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net == ""} {
+    error "shift: the timer does not know the scan enable net [$net getName]"
+  }
+  foreach sta_pin [get_pins -quiet -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm == "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      lassign [scan_enable_loads [[$inst findITerm Y] getNet]] below_flops below_gates
+      set flop_pins [concat $flop_pins $below_flops]
+      incr gate_pins $below_gates
+    } elseif {[string match SDFH* $master] && $pin == "SE"} {
+      lappend flop_pins $sta_pin
+    } elseif {[[$inst getMaster] isBlock]} {
+      # A partition's own scan_en pin: its view holds no clock gate
+      lappend flop_pins $sta_pin
+    } elseif {[string match ICG* $master] && $pin == "SE"} {
+      incr gate_pins
+    } else {
+      error "shift: scan_en reaches $master [$inst getName]/$pin, which this stage does not know"
+    }
+  }
+  return [list $flop_pins $gate_pins]
+}
+lassign [scan_enable_loads [[ord::get_db_block] findNet scan_en]] scan_flop_pins scan_gate_pins
+if {[llength $scan_flop_pins] == 0} {
+  error "shift: scan_en reaches no scan flop"
+}
+set_case_analysis 1 $scan_flop_pins
+puts "shift: scan_en held at 1 on [llength $scan_flop_pins] scan flop and partition pins, $scan_gate_pins clock gate pins left free"
 
 # Repair hold in shift mode
 # Sign-off times every hold check of the shift mode: the chains, the ports
