@@ -46,13 +46,18 @@ $(2)-$(1): $(BUILD)/$(1)/$(2).done
 endef
 
 # ECO on the routed database
-# ECO=no, the default, takes the final stage straight from the detailed
+# ECO=no, the default, takes the swap stage straight from the detailed
 # route. ECO=yes runs the eco stage between them, whose detailed route did
 # not end in partition run 3 (every net rerouted, over 2 h 40 min) and grew
 # from 13,273 to 56,833 violations in partition run 4 (changed nets and
 # their neighbours rerouted), so it is not yet part of the default build.
 ECO ?= no
-FINAL_FROM := $(if $(filter yes,$(ECO)),eco,route)
+ROUTED_FROM := $(if $(filter yes,$(ECO)),eco,route)
+# The swap stage (flow/vt_swap.tcl) then swaps RVT cells on the routed
+# setup misses to their LVT twins, which keep every wire, so it needs no
+# router; the final stage reads its database. On build 6e's route it took
+# the slow-corner setup from -37.0 to -7.0 ps (146 cells, one taken back).
+FINAL_FROM := swap
 
 # Port partition
 $(eval $(call stage,wl_port,synth,,$(RTL_wl_port),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
@@ -78,6 +83,7 @@ $(eval $(call stage,wl_port,shift,cts,$(BUILD)/wl_port/cts.odb,env SHIFT_SDC=con
 $(eval $(call stage,wl_port,grt,shift,$(BUILD)/wl_port/shift.odb,$(OPENROAD) flow/grt.tcl,flow/grt.tcl $(WIRE_RC) $(SDC_wl_port)))
 $(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
 $(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_port)))
+$(eval $(call stage,wl_port,swap,$(ROUTED_FROM),$(BUILD)/wl_port/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,final,$(FINAL_FROM),$(BUILD)/wl_port/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,gds,final,$(BUILD)/wl_port/final.odb,$(PYTHON_EXE) flow/gds.py wl_port,flow/gds.py))
 $(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
@@ -114,6 +120,7 @@ $(eval $(call stage,wl_top,shift,cts,$(BUILD)/wl_top/cts.odb,env SHIFT_SDC=const
 $(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/top_route.tcl,flow/top_route.tcl))
 $(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,swap,$(ROUTED_FROM),$(BUILD)/wl_top/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,final,$(FINAL_FROM),$(BUILD)/wl_top/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\

@@ -555,7 +555,7 @@ violations are left, so that sign-off lists them.
 
 The eco stage (``flow/eco.tcl``) repairs the routed database. It runs only
 with ``make ... ECO=yes``: its detailed route has not converged on the
-partition (partition runs 3 and 4), so the default build takes the final
+partition (partition runs 3 and 4), so the default build takes the swap
 stage straight from the route. It extracts
 the routes in a session of its own, since extraction drops the router's
 patches from the database that it runs on, and times every untouched net on
@@ -577,7 +577,27 @@ stage's log as they come. The other mode, ``eco_reroute all``, takes every
 net's wires off and routes the whole block again on the guides; in
 partition run 3 that ran over two hours and forty minutes without ending.
 The
-stage then extracts the new routes and reports the slack. The final stage places
+stage then extracts the new routes and reports the slack.
+
+The swap stage (``flow/vt_swap.tcl``) runs on every build, at both levels,
+between the route (or the eco stage) and the final stage. The kit's LVT and
+RVT cells of one name differ only in their implant layers, so a cell
+swapped from RVT to LVT keeps every pin and wire, and the stage needs no
+router. It extracts the routes in a session of its own and, on that SPEF,
+swaps every RVT cell on each setup path under 5 ps of slack at SS to its
+LVT twin, for up to 12 rounds. Clock-tree cells, clock gates, hold cells
+and partitions are never swapped, so the clock arrivals that the port
+budgets count from stay as routed. After each round it reads the hold
+endpoints under the 10 ps hold margin at both corners, and takes back the
+swaps on the path of any endpoint that has fallen below that margin, or
+below its own slack before the stage where that was already less. It
+writes the swapped cells to ``swap_cells.txt`` and the slack before and
+after to ``swap_before.txt`` and ``swap_after.txt``. On the route of
+partition build 6e it took setup at SS from -37.0 ps (TNS -267.8 ps) to
+-7.0 ps (TNS -21.0 ps) with 146 swaps, one taken back for hold, in two
+minutes; what is left are ``rp_data`` outputs whose paths are LVT already.
+
+The final stage places
 fillers and writes the database, the DEF and the netlist before it extracts
 the routes, because extraction drops the router's patches. It then writes
 ``wl_port.spef`` and reports the slack on the extracted routes.
