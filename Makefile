@@ -54,9 +54,10 @@ endef
 ECO ?= no
 ROUTED_FROM := $(if $(filter yes,$(ECO)),eco,route)
 # The swap stage (flow/vt_swap.tcl) then swaps RVT cells on the routed
-# setup misses to their LVT twins, which keep every wire, so it needs no
-# router; the final stage reads its database. On build 6e's route it took
-# the slow-corner setup from -37.0 to -7.0 ps (146 cells, one taken back).
+# setup misses to their LVT twins, and LVT cells on the paths still short to
+# SLVT; the twins keep every wire, so it needs no router. The final stage
+# reads its database. On build 6e's route it took the slow-corner setup from
+# -37.0 to +5.2 ps (147 cells to LVT, 60 to SLVT, 3 taken back).
 FINAL_FROM := swap
 
 # Port partition
@@ -83,12 +84,12 @@ $(eval $(call stage,wl_port,shift,cts,$(BUILD)/wl_port/cts.odb,env SHIFT_SDC=con
 $(eval $(call stage,wl_port,grt,shift,$(BUILD)/wl_port/shift.odb,$(OPENROAD) flow/grt.tcl,flow/grt.tcl $(WIRE_RC) $(SDC_wl_port)))
 $(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
 $(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_port)))
-$(eval $(call stage,wl_port,swap,$(ROUTED_FROM),$(BUILD)/wl_port/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl $(SDC_wl_port)))
-$(eval $(call stage,wl_port,final,$(FINAL_FROM),$(BUILD)/wl_port/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,swap,$(ROUTED_FROM),$(BUILD)/wl_port/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,final,$(FINAL_FROM),$(BUILD)/wl_port/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl flow/slvt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,gds,final,$(BUILD)/wl_port/final.odb,$(PYTHON_EXE) flow/gds.py wl_port,flow/gds.py))
-$(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
-$(eval $(call stage,wl_port,views_typical,views_slow,$(BUILD)/wl_port/final.odb,env CORNER=typical $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
-$(eval $(call stage,wl_port,views_fast,views_typical,$(BUILD)/wl_port/final.odb,env CORNER=fast $(OPENROAD) flow/views.tcl,flow/views.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl flow/slvt.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,views_typical,views_slow,$(BUILD)/wl_port/final.odb,env CORNER=typical $(OPENROAD) flow/views.tcl,flow/views.tcl flow/slvt.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,views_fast,views_typical,$(BUILD)/wl_port/final.odb,env CORNER=fast $(OPENROAD) flow/views.tcl,flow/views.tcl flow/slvt.tcl $(SDC_wl_port)))
 finish-wl_port: gds-wl_port views_fast-wl_port
 .PHONY: finish-wl_port
 
@@ -120,8 +121,8 @@ $(eval $(call stage,wl_top,shift,cts,$(BUILD)/wl_top/cts.odb,env SHIFT_SDC=const
 $(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/top_route.tcl,flow/top_route.tcl))
 $(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
-$(eval $(call stage,wl_top,swap,$(ROUTED_FROM),$(BUILD)/wl_top/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
-$(eval $(call stage,wl_top,final,$(FINAL_FROM),$(BUILD)/wl_top/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,swap,$(ROUTED_FROM),$(BUILD)/wl_top/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,final,$(FINAL_FROM),$(BUILD)/wl_top/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\
   flow/gds.py $(BUILD)/wl_port/views/wl_port.lef $(PARTITION_GDS)))

@@ -580,22 +580,26 @@ The
 stage then extracts the new routes and reports the slack.
 
 The swap stage (``flow/vt_swap.tcl``) runs on every build, at both levels,
-between the route (or the eco stage) and the final stage. The kit's LVT and
-RVT cells of one name differ only in their implant layers, so a cell
-swapped from RVT to LVT keeps every pin and wire, and the stage needs no
-router. It extracts the routes in a session of its own and, on that SPEF,
-swaps every RVT cell on each setup path under 5 ps of slack at SS to its
-LVT twin, for up to 12 rounds. Clock-tree cells, clock gates, hold cells
-and partitions are never swapped, so the clock arrivals that the port
-budgets count from stay as routed. After each round it reads the hold
+between the route (or the eco stage) and the final stage. The kit's RVT,
+LVT and SLVT cells of one name differ only in their implant layers, so a
+swapped cell keeps every pin and wire, and the stage needs no router. It
+extracts the routes in a session of its own and, on that SPEF, swaps every
+RVT cell on each setup path under 5 ps of slack at SS to its LVT twin, for
+up to 12 rounds, and then every LVT cell on the paths still under 5 ps to
+its SLVT twin. The SLVT cells are read from ``flow/slvt.tcl`` by this stage
+and by every later reader of the databases and netlists (final stage, GDS,
+views, the flat checks and the hand-off). Clock-tree cells, clock gates,
+hold cells and partitions are never swapped, so the clock arrivals that the
+port budgets count from stay as routed. After each round it reads the hold
 endpoints under the 10 ps hold margin at both corners, and takes back the
 swaps on the path of any endpoint that has fallen below that margin, or
 below its own slack before the stage where that was already less. It
 writes the swapped cells to ``swap_cells.txt`` and the slack before and
 after to ``swap_before.txt`` and ``swap_after.txt``. On the route of
 partition build 6e it took setup at SS from -37.0 ps (TNS -267.8 ps) to
--7.0 ps (TNS -21.0 ps) with 146 swaps, one taken back for hold, in two
-minutes; what is left are ``rp_data`` outputs whose paths are LVT already.
++5.2 ps in two minutes: 147 RVT cells went to LVT, which left -7.0 ps on
+``rp_data`` outputs whose paths were LVT already, then 60 to SLVT (0.10% of
+the cells), with 3 swaps taken back for hold.
 
 The final stage places
 fillers and writes the database, the DEF and the netlist before it extracts

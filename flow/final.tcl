@@ -1,19 +1,27 @@
 # Fill, extraction and final timing
 
 source flow/common.tcl
+source flow/slvt.tcl
 read_db $::env(IN_DB)
 
-# Read both corners, with a fast view of each macro where the level has one
+# Read both corners, with a fast view of each macro where the level has one,
+# and the SLVT cells that the swap stage may have placed
 if {[info exists macro_fast_libs]} {
   define_corners slow fast
-  foreach lib [concat $slow_libs $macro_libs] {
+  foreach lib [concat $slow_libs $slvt_slow_libs $macro_libs] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $fast_libs $macro_fast_libs] {
+  foreach lib [concat $fast_libs $slvt_fast_libs $macro_fast_libs] {
     read_liberty -corner fast $lib
   }
 } else {
   read_corner_libraries
+  foreach lib $slvt_slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $slvt_fast_libs {
+    read_liberty -corner fast $lib
+  }
 }
 read_constraints_after_tree $::env(SDC_FILE)
 

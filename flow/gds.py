@@ -33,6 +33,7 @@ options.lefdef_config.lef_files = [
     os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
+    os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef"),
 ] + [os.path.abspath(path) for path in arguments.macro_lef]
 # Take no geometry from the LEFs, so that every cell is filled from its GDS
 options.lefdef_config.macro_resolution_mode = 2
@@ -42,7 +43,8 @@ layout.read(os.path.join(build, "final.def"), options)
 print(f"gds: read {build}/final.def, {layout.cells()} cells", flush=True)
 
 # Replace the cell abstracts with their layouts
-for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"):
+# SLVT cells come only from the swap stage (flow/slvt.tcl)
+for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
     layout.read(os.path.join(platform, "gds", name))
 
 # Merge the hardened macros

@@ -1,9 +1,10 @@
 # Partition views at one corner
 
 source flow/common.tcl
+source flow/slvt.tcl
 set corner $::env(CORNER)
 read_db $::env(IN_DB)
-foreach lib [concat [set ${corner}_libs] $macro_libs] {
+foreach lib [concat [set ${corner}_libs] [set slvt_${corner}_libs] $macro_libs] {
   read_liberty $lib
 }
 

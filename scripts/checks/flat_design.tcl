@@ -1,6 +1,7 @@
 # Flat design of both levels
 
 source flow/platform.tcl
+source flow/slvt.tcl
 suppress_msg 1140 1212
 
 set partitions {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7}
@@ -48,9 +49,9 @@ proc routed {levels corner} {
 # Read the libraries of one corner
 # The banks have a typical view only, so it stands at both corners.
 proc read_corner_libraries {corner} {
-  global slow_libs bank_lib
+  global slow_libs slvt_slow_libs bank_lib
   set libs {}
-  foreach lib $slow_libs {
+  foreach lib [concat $slow_libs $slvt_slow_libs] {
     lappend libs [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
   }
   lappend libs $bank_lib

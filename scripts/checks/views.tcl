@@ -15,7 +15,8 @@ if {![file exists $database]} {
   exit 1
 }
 read_db $database
-foreach lib [concat $slow_libs $bank_lib] {
+source flow/slvt.tcl
+foreach lib [concat $slow_libs $slvt_slow_libs $bank_lib] {
   read_liberty $lib
 }
 

@@ -6,6 +6,10 @@ set_thread_count 4
 set handoff $::env(HANDOFF_DIR)
 read_db $::env(IN_DB)
 read_libraries
+source flow/slvt.tcl
+foreach lib $slvt_slow_libs {
+  read_liberty $lib
+}
 
 # Read the parasitics before the constraints
 # The port budgets then count from the mean arrival on the routes, and the

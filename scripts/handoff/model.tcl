@@ -10,7 +10,8 @@ read_db $::env(IN_DB)
 # Read the cells and macros of this corner
 # The banks have a typical view only, which serves at every corner under
 # the SDC's 10% derate on them.
-set libraries [set ${corner}_libs]
+source flow/slvt.tcl
+set libraries [concat [set ${corner}_libs] [set slvt_${corner}_libs]]
 if {[info exists partition_master]} {
   lappend libraries $bank_lib $partition_dir/${partition_master}_$corner.lib
 }

@@ -5,6 +5,10 @@ source scripts/handoff/slack.tcl
 set_thread_count 4
 read_db $::env(IN_DB)
 read_libraries
+source flow/slvt.tcl
+foreach lib $slvt_slow_libs {
+  read_liberty $lib
+}
 set parasitics $::env(HANDOFF_DIR)/$::env(LEVEL).spef
 set sdc $::env(HANDOFF_DIR)/$::env(LEVEL).$::env(MODE).sdc
 if {[info exists ::env(SDC_CHECK)]} {
