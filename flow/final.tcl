@@ -25,11 +25,16 @@ if {[info exists macro_fast_libs]} {
 }
 read_constraints_after_tree $::env(SDC_FILE)
 
-# Fill the rows with fillers of each threshold voltage that the rows hold
+# Fill the rows with fillers of each threshold voltage that the rows hold,
+# SLVT too where the swap stage placed such cells (the placer asks for a
+# filler of each implant next to its cells, DPL-0050)
 set fillers {}
 foreach cell $filler_cells {
-  foreach tag $vt_tags {
-    lappend fillers [regsub {_R$} $cell _$tag]
+  foreach tag [concat $vt_tags SL] {
+    set filler [regsub {_R$} $cell _$tag]
+    if {[[ord::get_db] findMaster $filler] != "NULL"} {
+      lappend fillers $filler
+    }
   }
 }
 filler_placement $fillers
