@@ -55,10 +55,14 @@ ECO ?= no
 ROUTED_FROM := $(if $(filter yes,$(ECO)),eco,route)
 # The swap stage (flow/vt_swap.tcl) then swaps RVT cells on the routed
 # setup misses to their LVT twins, and LVT cells on the paths still short to
-# SLVT; the twins keep every wire, so it needs no router. The final stage
-# reads its database. On build 6e's route it took the slow-corner setup from
-# -37.0 to +5.2 ps (147 cells to LVT, 60 to SLVT, 3 taken back).
-FINAL_FROM := swap
+# SLVT; the twins keep every wire, so it needs no router. On build 6e's
+# route it took the slow-corner setup from -37.0 to +5.2 ps (147 cells to
+# LVT, 60 to SLVT, 3 taken back).
+# The holdeco stage (flow/hold_eco.tcl) then times the shift mode on the
+# routes and puts a hold cell in front of each scan input short of 5 ps,
+# routing only the changed nets and their neighbours; with none short it
+# passes the database on unchanged. The final stage reads its database.
+FINAL_FROM := holdeco
 
 # Port partition
 $(eval $(call stage,wl_port,synth,,$(RTL_wl_port),yosys -c flow/synth.tcl,flow/synth.tcl flow/abc.script))
@@ -85,6 +89,8 @@ $(eval $(call stage,wl_port,grt,shift,$(BUILD)/wl_port/shift.odb,$(OPENROAD) flo
 $(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/route.tcl,flow/route.tcl))
 $(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_port)))
 $(eval $(call stage,wl_port,swap,$(ROUTED_FROM),$(BUILD)/wl_port/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,holdeco,swap,$(BUILD)/wl_port/swap.odb,env SHIFT_SDC=constraints/wl_port.shift.sdc $(OPENROAD) flow/hold_eco.tcl,\
+  flow/hold_eco.tcl flow/slvt.tcl constraints/wl_port.shift.sdc))
 $(eval $(call stage,wl_port,final,$(FINAL_FROM),$(BUILD)/wl_port/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl flow/slvt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,gds,final,$(BUILD)/wl_port/final.odb,$(PYTHON_EXE) flow/gds.py wl_port,flow/gds.py))
 $(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl flow/slvt.tcl $(SDC_wl_port)))
@@ -122,6 +128,8 @@ $(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/
 $(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/top_route.tcl,flow/top_route.tcl))
 $(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,swap,$(ROUTED_FROM),$(BUILD)/wl_top/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,holdeco,swap,$(BUILD)/wl_top/swap.odb,env SHIFT_SDC=constraints/wl_top.shift.sdc $(OPENROAD) flow/hold_eco.tcl,\
+  flow/hold_eco.tcl flow/slvt.tcl constraints/wl_top.shift.sdc $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,final,$(FINAL_FROM),$(BUILD)/wl_top/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\

@@ -601,6 +601,25 @@ partition build 6e it took setup at SS from -37.0 ps (TNS -267.8 ps) to
 ``rp_data`` outputs whose paths were LVT already, then 60 to SLVT (0.10% of
 the cells), with 3 swaps taken back for hold.
 
+The holdeco stage (``flow/hold_eco.tcl``) follows the swap stage at both
+levels. No stage after the shift stage times the shift mode, and the routes
+move its hold: partition run 7, routed and swapped, met every functional
+check in sign-off and missed shift-mode hold at FF by 1.6 ps on one scan
+input (``scan_in[0]`` to ``u_stage.g_queue[0].g_entry[2].stamp[45]/SI``).
+The stage reads the shift SDC, holds ``scan_en`` at 1 on the scan flops'
+SE pins alone as the shift stage does, and times the extracted routes. It
+puts an ``HB1xp67`` in front of each SI pin under 5 ps of hold slack at
+either corner, for up to three rounds, places the new cells with every
+other cell locked, takes the wires off the changed nets and off the nets
+of every cell within a micron of a new cell, and routes them globally and
+in detail, with the same retry on DRT-1231 as the eco stage. A route that
+ends with violations stops the stage. With no SI pin short of the margin
+it writes the database unchanged and runs no router. Hold misses on other
+pins in shift are listed in its log and left to sign-off, since a delay on
+a functional D pin would cost the functional mode its setup; on partition
+run 7 the flow's own timing lists 196 such D pins of ``u_capture`` at FF
+(down to -7.9 ps) that sign-off does not report, which was not traced.
+
 The final stage places
 fillers and writes the database, the DEF and the netlist before it extracts
 the routes, because extraction drops the router's patches. It then writes
