@@ -285,3 +285,26 @@ are given once a run reaches the stage that measures them.
      - 0 at the first global route; 6b overflowed after a repair
      -
      - 9,131 um2, 72% (6e: 9,009 um2, 71%)
+   * - :doc:`partition_run_7`
+     - ``wl_port``
+     - sign-off: build 6e routed (run 8), build 6e routed and swapped
+       (run 9, SIGNOFF PASS), partition run 7 routed and swapped (run 10,
+       SIGNOFF FAIL on one shift-mode hold)
+     - -37.0 (6e), +5.2 (6e swapped), +5.2 (run 7)
+     - -268 (6e), 0 (swapped)
+     - +4.1 at FF (6e); run 7 +3.4 at FF in func, -1.6 at FF in shift on
+       ``scan_in[0]``
+     - 0
+     - 0 router violations, 0 DRC
+     - 8,965 um2, 71%
+   * - :doc:`top_trial_9`
+     - ``wl_top``
+     - global route on build 6e's routed views, with the shift stage that
+       times the registers behind clock gates
+     - met (placed, ``clk_log``), -81.4 (tree), -425.0 (global route
+       before its repairs), -143.8 (after)
+     - -193,432 (before), -14,461 (after)
+     - -21.4 at FF on ``clk_log`` (after the repairs)
+     - 0
+     -
+     - 124,910 um2, 61%

@@ -1,0 +1,88 @@
+Top trial 9
+===========
+
+``wl_top`` built from its RTL to the global route, in a build folder of its
+own, on the routed views of partition build 6e (the route of partition
+trial 6's build 6e, before the swap stage, written as the partition's
+final stage writes them; see :doc:`partition_run_7`). It runs the flow of
+top trial 8 (hold delay of a shared input in front of its endpoint, early
+port registers padded to the mean, repair on the global routes) with the
+shift stage of 1d9af55, which holds ``scan_en`` at 1 on the scan flops'
+SE pins alone, so that the registers behind clock gates are timed and
+repaired in shift mode. The stages ran one by one with the commands that
+make gives them, with ``PARTITION_DIR`` naming build 6e's views.
+
+Those views differ from partition run 7's: run 7 has the later shift stage
+(8 more hold cells) and the swap stage, which makes its ``rp_*`` outputs
+faster. The LEF abstracts have the same pins and outline and differ only in
+the bloated obstructions.
+
+Figures
+-------
+
+Slow-corner setup and fast-corner hold from each stage's own report
+(``report_slack``), in ps. Top back end 7 rests on partition run 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top back end 7
+     - Trial 9
+   * - placement, ``clk_log`` and ``clk_mesh`` (aims -56 and -50 ps)
+     - -182.3, -118.2
+     - met, -41.7 (TNS -103.0)
+   * - tree stage, ``clk_log``; bounded paths
+     - 
+     - -81.4 (TNS -1,786); -343.3 (``sts_late`` of each partition into
+       ``u_regs.u_port_late_sync``, an unbuffered 380 ps wire on the
+       placement estimate)
+   * - shift stage, hold in shift at SS before and after its repair
+     - not repaired (sign-off -174.1 ps on 137 endpoints)
+     - -269.6 (TNS -32,229) to -158.1 (TNS -162.5); 1,875 hold cells on
+       1,732 endpoints
+   * - global route before its repairs: ``clk_log``, ``clk_port<i>``,
+       ``clk_mesh``, bounded paths
+     - 
+     - -425.0, -70.1 to -75.0, -112.0, -93.2
+   * - global route after its repairs
+     - 
+     - -143.8 (TNS -14,461), -44.4 to -52.6, -86.7 (TNS -9,856), -44.8
+   * - hold at FF after the repairs
+     - 
+     - ``clk_log`` -21.4 (TNS -30.7), every other group met
+   * - slew and capacitance misses on the global routes
+     - 
+     - 1,274 and 0 before the repairs, 54 and 0 after four rounds
+   * - cell area, utilization
+     - 
+     - 124,910 um2, 61%
+
+The global-route stage took 72 minutes (4,297 s); the design repair
+inserted 1,366 buffers in its first round and the hold repair 551 cells on
+540 endpoints.
+
+Reading
+-------
+
+- On routed partition views the top meets its placement aims for the first
+  time: ``clk_log`` met and ``clk_mesh`` -41.7 ps, against -182.3 and
+  -118.2 ps on back end 7.
+- The worst ``clk_log`` path after the repairs runs from the input
+  ``axi_wready`` into the enable of a clone of the AXI entry clock gate
+  (``u_drain.u_axi.u_entry2_gate.u_icg_clone13/ENA``). The input budget
+  counts from the mean arrival at the registers (625.0 ps), while the clock
+  gate is clocked at 424.5 ps, so the gate loses 200 ps of the period, and
+  its path carries a BUFx12f hold cell at the port (``hold48289``), an
+  AND3 and a chain of repair buffers. This is back end 7's setup miss at TT
+  (``axi_wready`` to ``u_entry3_gate``), now the worst at SS. The cause is
+  the gate's early clock against the mean reference; it was not changed
+  in this trial.
+- The bounded crossings ``sts_late`` and ``sts_ready`` into
+  ``u_regs`` read -44.8 and -18.9 ps after the repairs (-343.3 ps at the
+  tree stage, where the wire from each partition to the die centre is
+  unbuffered on the estimate).
+- The shift stage now repairs the ``clk_apb`` registers behind clock gates
+  (-269.6 ps before the repair), which back end 7 left to sign-off.
+- The detailed route of this trial's global route was started after this
+  record's figures and is described in the runs table when read.
