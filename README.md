@@ -16,17 +16,17 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 | Top cells of its own | estimate 16,000, ceiling 32,000 | 23,914 after synthesis | top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
 | Partition utilization | 58% | 57.4% on the placed netlist (scan flops in, before the tree); 53.9% at floorplan, 61.1% after placement repair, 70.0% routed | cell area of the scan and placed databases, and `make check-utilization`, in [partition run 4](runs/partition_run_4.rst) |
 | Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -4.1 ps, top met | [partition run 4](runs/partition_run_4.rst), [top back end 4](runs/top_backend_4.rst) |
-| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top -182.3 ps, partition met | [top back end 7](runs/top_backend_7.rst), [partition run 5](runs/partition_run_5.rst) |
-| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -118.2 ps | [top back end 7](runs/top_backend_7.rst) |
+| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top met in trial 9 on routed partition views (back end 7: -182.3 ps); partition met | [top trial 9](runs/top_trial_9.rst), [top back end 7](runs/top_backend_7.rst), [partition run 5](runs/partition_run_5.rst) |
+| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -41.7 ps in top trial 9 (back end 7: -118.2 ps) | [top trial 9](runs/top_trial_9.rst), [top back end 7](runs/top_backend_7.rst) |
 | Crossing bounds, placed | every `set_max_delay` met | partition -24.7 ps, top +3.0 ps | [placement trial 2](runs/placement_trial_2.rst) |
 | Gray bus delay and skew | 700 ps, 150 ps | routed: 40 of 40 buses pass, worst `u_port5/lg_ob_rptr_gray` 142.5 ps of skew and 408.0 ps of delay, now that each Gray launch net runs to its partition pin alone | `make check-gray` in [top back end 7](runs/top_backend_7.rst) |
 | Clock insertion | 350 ps `clk_port` and `clk_mesh`, 600 ps `clk_log` | flat, routed: `clk_port<i>` 310.0 ps, `clk_mesh` 294.4 ps, `clk_log` 567.7 ps | `make check-insertion CLOCK_STAGE=final` in [top back end 7](runs/top_backend_7.rst) |
 | Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | flat, routed: `clk_log` 96.1 ps across levels, `clk_mesh` 24.3 ps, `clk_tb` 64.1 ps, `clk_apb` 65.0 ps; `clk_port<i>` 87.4 ps, a miss (partition run 5) | `make check-skew CLOCK_STAGE=final` in [top back end 7](runs/top_backend_7.rst) |
-| SLVT share | at most 28% | 0% in both routed levels | `make check-slvt` in [top back end 6](runs/top_backend_6.rst) |
+| SLVT share | at most 28% | partition 0.11% (69 cells from the swap stage); top 0% in back end 6 | swap stage log of [partition run 7](runs/partition_run_7.rst); `make check-slvt` in [top back end 6](runs/top_backend_6.rst) |
 | Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 6](runs/top_backend_6.rst) |
 | Four-state reset | no control output unknown after reset | 0 of 24 unknown | `make check-fourstate` on 26173a3 |
 | Static IR drop | 0.5% partition, 1.4% top | partition 0.27% at 11.54 mW; top 0.93% (VDD, 6.50 mV) | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `ir` in [top back end 6](runs/top_backend_6.rst) |
-| Setup and hold, SS and FF, both modes | no violation | partition run 6: setup -24.1 ps at SS (15 endpoints), output budgets -54.8 ps, hold met in func, shift-mode output hold -6.2 ps at FF; top: setup -438.5 ps at SS on `clk_log`, hold -13.7 ps at FF, -174.1 ps at SS in shift | sign-off run 7 in [partition run 6](runs/partition_run_6.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
+| Setup and hold, SS and FF, both modes | no violation | partition run 7: setup +5.2 ps at SS, output budgets met, hold +3.4 ps at FF in func, -1.6 ps at FF in shift on one scan input; top: setup -438.5 ps at SS on `clk_log`, hold -13.7 ps at FF, -174.1 ps at SS in shift | sign-off run 10 in [partition run 7](runs/partition_run_7.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
 
 At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from the clock port, because `clk_port<i>` reaches no register of the top's own and the mean clock arrival leaves out a block's registers. The partition therefore counts its `throttle` and `rp_*` output budgets from its clock pin as well (`-max 550 -min 0` against `clk_port`, read by sign-off against the pin), so that its tree insertion falls inside the budget; its input budgets are timed from its registers in its own run, and across both levels by `make check-flat-timing`.
 
@@ -49,11 +49,10 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 **The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL. The runs since then are these.
 
-- `wl_port`, [partition run 5](runs/partition_run_5.rst) (the layout whose views the top now uses): whole sign-off run 6 SIGNOFF OPEN, 25 checks passed; open are slack (setup -152.0 ps at SS, output budgets -76.5 ps, hold -13.1 ps at FF in func and -16.5 ps in shift) and electrical (slew on 171 pins, most of them behind one tie cell).
-- `wl_port`, [partition run 6](runs/partition_run_6.rst), from [partition trials 3 to 5](runs/partition_trial_3.rst): a tie cell for each constant load, the clock tree without insertion delay, and repair on the global routes. Its whole sign-off run 7 reads setup -24.1 ps at SS on 15 endpoints (against -152.0 ps on 279), output budgets -54.8 ps, hold met in func, shift-mode output hold -6.2 ps at FF and slew 1 ps over on 2 pins, and it fails `clocks`: the tree without insertion delay clocks free port registers such as `u_release.rp_push[2]` 82.5 ps before the mean (limit 50 ps). The top has not yet been rebuilt on its views.
-- `wl_port`, [partition trial 6](runs/partition_trial_6.rst): the tree stage now brings every port register within 25 ps of its clock's mean arrival (202 pad buffers, 81 clock pins tapped one stage higher; the worst on the global routes 50.0 ps from the mean), and a 20 ps shift-stage hold margin and a 30% slew margin were tried and dropped. The build's global route detoured nets in the crowded rows (one 71 um net on 696 um of guides, 853.8 ps) and read setup -627.1 ps, so it was not routed. Builds of the global-route stage alone traced that to the routing room and the shift stage's extra hold cells: with the 0.25 layer adjustment and the 10 ps shift margin (build 6e, now the flow's settings) the repaired global route reads -33.3 ps with no slew miss, against -77.2 ps for run 6. Build 6e was not routed, so partition run 6 stays the best routed partition.
+- `wl_port`, [partition run 7](runs/partition_run_7.rst), built by `make finish-wl_port`: sign-off run 10 reads SIGNOFF FAIL on one item, shift-mode hold at FF on `scan_in[0]` by 1.6 ps; every other check passes, among them setup (+5.2 ps at SS), the output budgets, hold in func, `clocks` (port skew) and `electrical`. The tree stage puts every port register within 25 ps of its clock's mean, and the new swap stage takes routed setup misses to LVT and, where the paths are LVT already, SLVT cells, which keep every wire (-52.5 to +5.2 ps, 249 cells). The new holdeco stage, which puts a hold cell in front of each scan input short of 5 ps on the routes, had not run its route at this commit. The same flow on build 6e's route, before the shift stage timed the registers behind clock gates, passed sign-off (run 9, SIGNOFF PASS) outside the repository's build. The top has not been built on run 7's views.
 - `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage`, whose last checks had not ended at this commit, reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
-- `wl_top`, [top trial 8](runs/top_trial_8.rst), on the placed partition's views: hold delay for a shared input port now goes in front of its endpoint (`axi_bvalid` to `u_drain.axi_error` setup +64.5 to +166.3 ps at the tree stage), early port registers are padded to the mean, and the global-route stage repairs on the routes, which has not yet been judged to its end.
+- `wl_top`, [top trial 8](runs/top_trial_8.rst), on the placed partition's views: hold delay for a shared input port now goes in front of its endpoint (`axi_bvalid` to `u_drain.axi_error` setup +64.5 to +166.3 ps at the tree stage), early port registers are padded to the mean, and the global-route stage repairs on the routes.
+- `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views: placement meets its aims (`clk_log` met, `clk_mesh` -41.7 ps), the shift stage now repairs the registers behind clock gates, and the global route reads `clk_log` -143.8 ps after its repairs (from -425.0 ps), worst from `axi_wready` into an AXI entry clock gate clocked 200 ps before the mean arrival that the input budget counts from.
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
 - Every open item is in `signoff/pending` with its figure and cause.
 
@@ -68,7 +67,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make ci` | the landing checks, which CI runs (`.ci/run`): sign-off's lock, design, bench and mutant checks, the partition's flow through placement, the floorplan check, the flow's slack-table selftest, and sign-off's early checks of both levels |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make place` | synthesizes and places both levels; the top waits for the routed partition's views |
-| `make finish-wl_port` | takes the partition through clock tree, shift-mode repair, routing, the threshold-voltage swap on the routes, GDS and its views; `ECO=yes` puts the eco stage between them, whose route has not yet ended on the partition |
+| `make finish-wl_port` | takes the partition through clock tree, shift-mode repair, routing, the threshold-voltage swap and the shift-mode hold repair on the routes, GDS and its views; `ECO=yes` puts the eco stage between them, whose route has not yet ended on the partition |
 | `make finish-wl_top` | takes the top through clock trees, scan enable and shift repair, routing and GDS, with the partition's layout merged |
 | `make signoff` | rebuilds both levels to GDS, runs sign-off on each, the own checks and the runs table (hours; not in CI) |
 | `make model` | checks the Murphi models of the buffer handshake and the merge (not in CI) |
