@@ -599,7 +599,12 @@ after to ``swap_before.txt`` and ``swap_after.txt``. On the route of
 partition build 6e it took setup at SS from -37.0 ps (TNS -267.8 ps) to
 +5.2 ps in two minutes: 147 RVT cells went to LVT, which left -7.0 ps on
 ``rp_data`` outputs whose paths were LVT already, then 60 to SLVT (0.10% of
-the cells), with 3 swaps taken back for hold.
+the cells), with 3 swaps taken back for hold. At the top the stage does not
+yet run to its end: on the route of top trial 9 the timer stopped on an
+assertion (``std::vector ... TableBlock<sta::Edge> ... Assertion '__n <
+this->size()' failed``, signal 6) in the first hold check after 692 swaps,
+with the database's ``swapMaster`` and with the timer's ``replace_cell``
+alike, so ``make finish-wl_top`` stops there until the cause is found.
 
 The holdeco stage (``flow/hold_eco.tcl``) follows the swap stage at both
 levels. No stage after the shift stage times the shift mode, and the routes
@@ -612,7 +617,9 @@ puts an ``HB1xp67`` in front of each SI pin under 5 ps of hold slack at
 either corner, for up to three rounds, places the new cells with every
 other cell locked, takes the wires off the changed nets and off the nets
 of every cell within a micron of a new cell, and routes them globally and
-in detail, with the same retry on DRT-1231 as the eco stage. A route that
+in detail, with the same retry on DRT-1231 as the eco stage. On partition
+run 7 it put 4 hold cells on two scan inputs and routed 120 nets with no
+violation in 15 minutes, with 23.8 GB of memory at its peak. A route that
 ends with violations stops the stage. With no SI pin short of the margin
 it writes the database unchanged and runs no router. Hold misses on other
 pins in shift are listed in its log and left to sign-off, since a delay on

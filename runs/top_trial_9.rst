@@ -84,5 +84,29 @@ Reading
   unbuffered on the estimate).
 - The shift stage now repairs the ``clk_apb`` registers behind clock gates
   (-269.6 ps before the repair), which back end 7 left to sign-off.
-- The detailed route of this trial's global route was started after this
-  record's figures and is described in the runs table when read.
+
+Route and swap
+--------------
+
+The detailed route of this trial's global route (``flow/top_route.tcl``,
+14 threads) took 5,780 s and 24.3 GB and ended with 0 violations and no
+antenna violation.
+
+The swap stage stopped on that route. Before its swaps it read, on the
+extracted routes, ``clk_log`` -98.2 ps (TNS -6,594 ps), ``clk_port<i>``
+-38.5 to -45.3 ps, ``clk_mesh`` -57.3 ps (TNS -729.5 ps), the bounded paths
+-48.2 ps and hold at FF -21.3 ps on ``clk_log`` (141 hold endpoints under
+the 10 ps margin). It swapped 692 cells on 308 paths in its first round,
+and the timer then stopped in the hold check:
+
+.. code-block:: text
+
+   /usr/include/c++/14/bits/stl_vector.h:1149: ... std::vector<sta::TableBlock<sta::Edge>*> ...
+   Assertion '__n < this->size()' failed.
+   Signal 6 received
+
+A copy of the stage that swapped with the timer's ``replace_cell`` in place
+of the database's ``swapMaster`` stopped in the same place. The cause was
+not found, so the top's make build stops at the swap stage for now. The
+final stage was run on the route itself, without the swap, for the
+sign-off figures below.
