@@ -173,3 +173,27 @@ Reading
 - The clock skew over all registers reads 134.8 ps in sign-off's figures;
   sign-off sets no limit on it, and the project's skew target (80 ps per
   domain) is judged flat at the top, which was not built on this run.
+
+Holdeco stage and sign-off run 11
+---------------------------------
+
+``make finish-wl_port`` then ran the holdeco stage (6141302) on run 7's
+swapped database and the stages after it. The stage put 4 hold cells on
+two scan inputs in three rounds and routed 120 nets in 15 minutes with 0
+violations (23.8 GB at its peak); one scan input was still under its 5 ps
+margin in the stage's own timing after the third round.
+
+Sign-off run 11 (``signoff run signoff/wl_port.toml -j 6 --record``, with
+the pending row of the shift-mode hold taken out):
+
+.. code-block:: text
+
+   SIGNOFF PASS wl_port: 27 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults, record
+
+Setup +5.2 ps at SS, hold +6.4 ps at FF in func and +0.6 ps at FF in shift,
+58,715 cells, 8,965 um2, 11.97 mW, static IR drop 0.24% (1.66 mV), clock
+latency 259.4 ps, clock slew 35.1 ps. Partition run 7 is the first layout
+of ``wl_port`` that sign-off passes from a make build of the committed
+flow. The shift-mode hold at FF passes by 0.6 ps, so the margin there is
+thin.

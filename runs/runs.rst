@@ -289,7 +289,8 @@ are given once a run reaches the stage that measures them.
      - ``wl_port``
      - sign-off: build 6e routed (run 8), build 6e routed and swapped
        (run 9, SIGNOFF PASS), partition run 7 routed and swapped (run 10,
-       SIGNOFF FAIL on one shift-mode hold)
+       SIGNOFF FAIL on one shift-mode hold), and with the holdeco stage
+       (run 11, SIGNOFF PASS)
      - -37.0 (6e), +5.2 (6e swapped), +5.2 (run 7)
      - -268 (6e), 0 (swapped)
      - +4.1 at FF (6e); run 7 +3.4 at FF in func, -1.6 at FF in shift on

@@ -26,7 +26,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 | Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 6](runs/top_backend_6.rst) |
 | Four-state reset | no control output unknown after reset | 0 of 24 unknown | `make check-fourstate` on 26173a3 |
 | Static IR drop | 0.5% partition, 1.4% top | partition 0.27% at 11.54 mW; top 0.93% (VDD, 6.50 mV) | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `ir` in [top back end 6](runs/top_backend_6.rst) |
-| Setup and hold, SS and FF, both modes | no violation | partition run 7: setup +5.2 ps at SS, output budgets met, hold +3.4 ps at FF in func, -1.6 ps at FF in shift on one scan input; top: setup -438.5 ps at SS on `clk_log`, hold -13.7 ps at FF, -174.1 ps at SS in shift | sign-off run 10 in [partition run 7](runs/partition_run_7.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
+| Setup and hold, SS and FF, both modes | no violation | partition run 7: SIGNOFF PASS, setup +5.2 ps at SS, output budgets met, hold +6.4 ps at FF in func, +0.6 ps at FF in shift; top: setup -438.5 ps at SS on `clk_log`, hold -13.7 ps at FF, -174.1 ps at SS in shift | sign-off run 11 in [partition run 7](runs/partition_run_7.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
 
 At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from the clock port, because `clk_port<i>` reaches no register of the top's own and the mean clock arrival leaves out a block's registers. The partition therefore counts its `throttle` and `rp_*` output budgets from its clock pin as well (`-max 550 -min 0` against `clk_port`, read by sign-off against the pin), so that its tree insertion falls inside the budget; its input budgets are timed from its registers in its own run, and across both levels by `make check-flat-timing`.
 
@@ -49,10 +49,10 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 **The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL. The runs since then are these.
 
-- `wl_port`, [partition run 7](runs/partition_run_7.rst), built by `make finish-wl_port`: sign-off run 10 reads SIGNOFF FAIL on one item, shift-mode hold at FF on `scan_in[0]` by 1.6 ps; every other check passes, among them setup (+5.2 ps at SS), the output budgets, hold in func, `clocks` (port skew) and `electrical`. The tree stage puts every port register within 25 ps of its clock's mean, and the new swap stage takes routed setup misses to LVT and, where the paths are LVT already, SLVT cells, which keep every wire (-52.5 to +5.2 ps, 249 cells). The new holdeco stage, which puts a hold cell in front of each scan input short of 5 ps on the routes, had not run its route at this commit. The same flow on build 6e's route, before the shift stage timed the registers behind clock gates, passed sign-off (run 9, SIGNOFF PASS) outside the repository's build. The top has not been built on run 7's views.
+- `wl_port`, [partition run 7](runs/partition_run_7.rst), built by `make finish-wl_port`: **sign-off run 11 reads SIGNOFF PASS** (27 checks passed), setup +5.2 ps at SS, hold +6.4 ps at FF in func and +0.6 ps at FF in shift. The tree stage puts every port register within 25 ps of its clock's mean, the swap stage takes routed setup misses to LVT and, where the paths are LVT already, SLVT cells, which keep every wire (-52.5 to +5.2 ps, 249 cells), and the holdeco stage put 4 hold cells on two scan inputs on the routes (sign-off run 10, before it, missed that hold by 1.6 ps). The top has not been built on run 7's views.
 - `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage`, whose last checks had not ended at this commit, reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
 - `wl_top`, [top trial 8](runs/top_trial_8.rst), on the placed partition's views: hold delay for a shared input port now goes in front of its endpoint (`axi_bvalid` to `u_drain.axi_error` setup +64.5 to +166.3 ps at the tree stage), early port registers are padded to the mean, and the global-route stage repairs on the routes.
-- `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views: placement meets its aims (`clk_log` met, `clk_mesh` -41.7 ps), the shift stage now repairs the registers behind clock gates, and the global route reads `clk_log` -143.8 ps after its repairs (from -425.0 ps), worst from `axi_wready` into an AXI entry clock gate clocked 200 ps before the mean arrival that the input budget counts from.
+- `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views, routed with 0 violations: placement meets its aims (`clk_log` met, `clk_mesh` -41.7 ps), the shift stage now repairs the registers behind clock gates, and the global route reads `clk_log` -143.8 ps after its repairs (from -425.0 ps), worst from `axi_wready` into an AXI entry clock gate clocked 200 ps before the mean arrival that the input budget counts from. The swap stage stops at the top on a timer assertion after its first 692 swaps, so `make finish-wl_top` stops there until that is solved.
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
 - Every open item is in `signoff/pending` with its figure and cause.
 
