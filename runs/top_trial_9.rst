@@ -110,3 +110,26 @@ of the database's ``swapMaster`` stopped in the same place. The cause was
 not found, so the top's make build stops at the swap stage for now. The
 final stage was run on the route itself, without the swap, for the
 sign-off figures below.
+
+Partial sign-off of the unswapped route
+---------------------------------------
+
+``signoff run signoff/wl_top.toml --only slack,clocks,electrical -j 4`` in
+a worktree whose ``build/wl_top`` held this trial's synthesis netlist and
+final database, with partition run 7's views and layout:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16
+   OPEN  slack        25 of 36
+     setup/func/SS        -76.2 ps, axi_arready to u_drain.u_axi.read_bursts[0]/D; 217 of 16,609
+     output_setup/func/SS -53.7 ps, u_port3/throttle to port3_throttle; 45 of 4,621
+     hold/func/FF         -21.3 ps, u_log.pass_second_b[0] to u_log.pass_a[47]/SI; 111 endpoints
+     hold/shift/FF        -38.6 ps, rst_apb_n to u_apb_reset_sync.first_stage/D; 14 endpoints
+     output_hold/shift/SS -99.4 ps, u_port3/rp_data[110] to port3_rp_data[110]; 3,640 of 4,657
+   OPEN  electrical    7 of 13
+     slew/func/SS         233 pins over 0.32 ns, worst mesh_repeater_268/A 0.595 ns
+
+Against top back end 7 (setup -438.5 ps at SS, slew on 1,980 pins), setup
+and slew fall by about a factor of six, and ``clocks`` passes. The
+shift-mode output hold on ``rp_*`` is the tool row of ``signoff/pending``.
