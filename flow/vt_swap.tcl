@@ -140,8 +140,13 @@ foreach {from to} {R L L SL} {
     incr phase_swaps [dict size $candidates]
 
     # Take swaps back where a hold endpoint lost its margin
+    # Every offending path is read before any cell is swapped back: a swap
+    # changes the timing graph, and a path found before it then points at
+    # edges that no longer exist (top trial 9 stopped on that, in the
+    # timer's edge table, after 692 swaps).
     for {set check 1} {$check <= 5} {incr check} {
       set offenders 0
+      set take_back [dict create]
       dict for {key entry} [hold_endpoints $hold_margin] {
         lassign $entry slack path
         if {[dict exists $hold_before $key]} {
@@ -159,11 +164,14 @@ foreach {from to} {R L L SL} {
           set inst [$iterm getInst]
           set name [$inst getName]
           if {[dict exists $swapped $name]} {
-            $inst swapMaster [$db findMaster [dict get $swapped $name]]
-            dict unset swapped $name
-            incr reverted
+            dict set take_back $name $inst
           }
         }
+      }
+      dict for {name inst} $take_back {
+        $inst swapMaster [$db findMaster [dict get $swapped $name]]
+        dict unset swapped $name
+        incr reverted
       }
       if {$offenders == 0} {
         break
