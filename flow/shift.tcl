@@ -88,6 +88,24 @@ set cells_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set cells_before [$inst getName] 1
 }
+# The partitions' cluster outputs are left out of this repair at the top
+# The shift SDC counts port<i>_rp_* and port<i>_throttle from the mean
+# clk_shift arrival at the top's registers, while the partitions launch them
+# (constraints document, section Cluster ports in shift); counted from the
+# clock pin, as sign-off cannot yet be told to, their hold is met by over
+# 300 ps. Repaired against the mean, they got hold cells that the functional
+# output budgets cannot carry: in top trial 9, 45 outputs missed their
+# functional budget, port3_throttle by 53.7 ps behind a 120.8 ps HB4xp67.
+# The exception lives in this session alone and not in the SDC, and the
+# shift-mode output hold of these ports stays a listed miss of sign-off.
+set cluster_outputs [get_ports -quiet {port*_rp_* port*_throttle}]
+if {$level == "wl_top"} {
+  if {[llength $cluster_outputs] == 0} {
+    error "shift: the top has no port<i>_rp_* or port<i>_throttle output"
+  }
+  set_false_path -hold -to $cluster_outputs
+  puts "shift: [llength $cluster_outputs] cluster outputs left out of the hold repair"
+}
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 10
 set_dont_use $hold_buffers

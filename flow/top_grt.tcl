@@ -109,6 +109,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The mesh pass-through's long nets (mesh_over_*, from the launch buffer
+# beside the west stage to the repeater in the row's middle channel, about
+# 190 um) are routed first too, on the clock nets' layers M5 to M7: in the
+# full route of top trial 9, 283 of the 576 took detours of over 20 um and
+# 108 reached their repeater with a slew over the 320 ps limit at SS
+# (mesh_repeater_268/A 595 ps after 265 um of wire, mostly on M2 to M4,
+# whose resistance per um is 1.7 to 3 times M5's). They are clock nets for
+# this stage alone, so that the router gives them the clock layer range,
+# and signal nets again, with their dont_touch back, before the database is
+# written.
+set mesh_nets {}
+foreach net [$block getNets] {
+  if {[string match mesh_over_* [$net getName]]} {
+    if {[$net getSigType] ne "SIGNAL"} {
+      error "grt: the mesh net [$net getName] is of type [$net getSigType]"
+    }
+    $net setSigType CLOCK
+    lappend mesh_nets $net
+  }
+}
+if {$level == "wl_top" && [llength $mesh_nets] == 0} {
+  error "grt: the top has no mesh_over_* net"
+}
+puts "grt: [llength $mesh_nets] mesh nets routed with the clock nets"
 set held {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && ![dict exists $gray_nets [$net getName]]} {
@@ -280,6 +304,12 @@ report_slack $out/grt_slack.txt fast min
 report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 > $out/grt_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 2 -digits 1 >> $out/grt_paths.rpt
 report_design_area
+
+# The mesh nets are signal nets again, held from the later repairs
+foreach net $mesh_nets {
+  $net setSigType SIGNAL
+  $net setDoNotTouch 1
+}
 
 global_connect
 check_supply_pins
