@@ -5,9 +5,11 @@
 # stage changes no route and needs no router. It swaps the RVT cells on the
 # setup paths that miss at the slow corner, judged on the extracted routes,
 # to LVT round by round, then the LVT cells on the paths still short to
-# SLVT, and takes a swap back where it costs a hold endpoint its margin. Clock-tree cells, clock gates and hold cells are never
-# swapped, so the clock arrivals that the port budgets count from stay as
-# routed.
+# SLVT, and takes a swap back where it costs a hold endpoint its margin.
+# Clock-tree cells and hold cells are never swapped, so the clock arrivals
+# that the port budgets count from stay as routed. A clock gate is swapped
+# in a last phase of its own, and only where its own enable check is still
+# short.
 
 source flow/common.tcl
 source flow/slvt.tcl
@@ -88,14 +90,27 @@ proc swappable {inst from to} {
   return 1
 }
 
-# Hold slack of every endpoint under the margin, at both corners
+# Hold slack of every endpoint under the margin, at both corners, with the
+# cells on its path
+# Each path is read at once: the timer frees the paths of one search when
+# the next begins, so a path kept from the fast corner's search points at
+# freed memory after the slow corner's (top trial 9 stopped there, in the
+# timer's edge table, on its first hold check after 692 swaps).
 proc hold_endpoints {margin} {
   set slacks [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $margin] {
       set key "$corner [get_full_name [get_property $path endpoint]]"
-      dict set slacks $key [list [get_property $path slack] $path]
+      set cells {}
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm != "NULL"} {
+          lappend cells [$iterm getInst]
+        }
+      }
+      set start [sta::sta_to_db_pin [get_property $path startpoint]]
+      dict set slacks $key [list [get_property $path slack] $cells [expr {$start == "NULL" ? "" : [[$start getInst] getName]}]]
     }
   }
   return $slacks
@@ -106,6 +121,9 @@ puts "swap: [dict size $hold_before] hold endpoints under the $hold_margin ps ma
 # Cells swapped so far, each with its master before the swap
 set swapped [dict create]
 set reverted 0
+# Cells taken back are not swapped again: in the top's first swap run the
+# same two cells went to LVT and back in each of eleven rounds
+set taken_back_cells [dict create]
 set phase_counts {}
 foreach {from to} {R L L SL} {
   set phase_swaps 0
@@ -123,7 +141,8 @@ foreach {from to} {R L L SL} {
           continue
         }
         set inst [$iterm getInst]
-        if {![dict exists $candidates [$inst getName]] && [swappable $inst $from $to]} {
+        if {![dict exists $candidates [$inst getName]] && ![dict exists $taken_back_cells [$inst getName]] && \
+              [swappable $inst $from $to]} {
           dict set candidates [$inst getName] $inst
         }
       }
@@ -140,15 +159,11 @@ foreach {from to} {R L L SL} {
     incr phase_swaps [dict size $candidates]
 
     # Take swaps back where a hold endpoint lost its margin
-    # Every offending path is read before any cell is swapped back: a swap
-    # changes the timing graph, and a path found before it then points at
-    # edges that no longer exist (top trial 9 stopped on that, in the
-    # timer's edge table, after 692 swaps).
     for {set check 1} {$check <= 5} {incr check} {
       set offenders 0
       set take_back [dict create]
       dict for {key entry} [hold_endpoints $hold_margin] {
-        lassign $entry slack path
+        lassign $entry slack cells
         if {[dict exists $hold_before $key]} {
           set floor [expr {min([lindex [dict get $hold_before $key] 0], $hold_margin)}]
           if {$slack >= $floor - 0.1} {
@@ -156,12 +171,7 @@ foreach {from to} {R L L SL} {
           }
         }
         incr offenders
-        foreach point [get_property $path points] {
-          set iterm [sta::sta_to_db_pin [get_property $point pin]]
-          if {$iterm == "NULL"} {
-            continue
-          }
-          set inst [$iterm getInst]
+        foreach inst $cells {
           set name [$inst getName]
           if {[dict exists $swapped $name]} {
             dict set take_back $name $inst
@@ -171,6 +181,7 @@ foreach {from to} {R L L SL} {
       dict for {name inst} $take_back {
         $inst swapMaster [$db findMaster [dict get $swapped $name]]
         dict unset swapped $name
+        dict set taken_back_cells $name 1
         incr reverted
       }
       if {$offenders == 0} {
@@ -183,6 +194,134 @@ foreach {from to} {R L L SL} {
   }
   lappend phase_counts "$phase_swaps $from to $to"
 }
+
+# Clock gates on the gating checks still short
+# A clock gate's enable check is the one setup check that no data cell can
+# help once its whole path is swapped: on the top, axi_wready into the AXI
+# entry gates missed by 30.5 ps with every cell on the path SLVT, against an
+# RVT gate's setup time of 89 ps. Such a gate is swapped alone, since it also
+# clocks its registers a few ps earlier; the round is taken back whole if
+# any hold endpoint loses its margin or the worst setup gets worse.
+# The clock gate above a register: the first gate met going up its clock
+# pin's net through buffers and inverters, or nothing
+proc gate_above {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$name == "" || $inst == "NULL"} {
+    return ""
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock == "NULL"} {
+    return ""
+  }
+  set net [$clock getNet]
+  for {set step 0} {$step < 40 && $net != "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set gate_swaps 0
+foreach {from to} {R L L SL} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set worst_before [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+    set gates [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $swap_paths \
+                    -endpoint_path_count 1 -slack_max $swap_setup_margin] {
+      set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$iterm == "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name] && [twin_master $name $from $to] != "NULL" && \
+            ![dict exists $taken_back_cells [$inst getName]]} {
+        dict set gates [$inst getName] $inst
+      }
+    }
+    if {[dict size $gates] == 0} {
+      break
+    }
+    dict for {name inst} $gates {
+      set before [[$inst getMaster] getName]
+      $inst swapMaster [twin_master $before $from $to]
+      dict set swapped $name $before
+    }
+    # A gate whose registers launch a hold path that lost its margin is
+    # taken back, up to three times. A swapped gate also loads its clock
+    # driver differently, which moves the driver's other sinks by a fraction
+    # of a ps (0.1 to 0.2 ps on three scan inputs already under the margin
+    # in the top's first run), so a path that no swapped gate launches
+    # counts only when it loses more than 1 ps. Scan inputs are left to the
+    # holdeco stage, which follows and puts a hold cell in front of every
+    # scan input short in either mode, with no cost to setup.
+    set gates_back 0
+    for {set check 1} {$check <= 3} {incr check} {
+      set offenders 0
+      set back [dict create]
+      dict for {key entry} [hold_endpoints $hold_margin] {
+        lassign $entry slack cells start
+        set floor [expr {[dict exists $hold_before $key] ? min([lindex [dict get $hold_before $key] 0], $hold_margin) : $hold_margin}]
+        if {$slack >= $floor - 0.1 || [string match */SI $key]} {
+          continue
+        }
+        set gate [gate_above $start]
+        if {$gate != "" && [dict exists $gates $gate]} {
+          incr offenders
+          dict set back $gate 1
+        } elseif {$slack < $floor - 1.0} {
+          incr offenders
+        }
+      }
+      if {$offenders == 0 || [dict size $back] == 0} {
+        break
+      }
+      dict for {name one} $back {
+        set inst [dict get $gates $name]
+        $inst swapMaster [$db findMaster [dict get $swapped $name]]
+        dict unset swapped $name
+        dict unset gates $name
+        dict set taken_back_cells $name 1
+        incr reverted
+        incr gates_back
+      }
+    }
+    set worst [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+    if {$gates_back > 0} {
+      puts "swap: clock gates $from to $to, round $round, $gates_back gates taken back for hold"
+    }
+    if {$offenders > 0 || $worst < $worst_before - 0.1} {
+      dict for {name inst} $gates {
+        $inst swapMaster [$db findMaster [dict get $swapped $name]]
+        dict unset swapped $name
+        dict set taken_back_cells $name 1
+        incr reverted
+      }
+      puts [format "swap: clock gates %s to %s, round %d, %d gates taken back (%d hold endpoints under their margin, worst setup %.1f ps against %.1f ps)" \
+              $from $to $round [dict size $gates] $offenders $worst $worst_before]
+      break
+    }
+    incr gate_swaps [dict size $gates]
+    puts [format "swap: clock gates %s to %s, round %d, %d gates swapped, worst setup %.1f ps" \
+            $from $to $round [dict size $gates] $worst]
+  }
+}
+lappend phase_counts "$gate_swaps clock gates"
 
 file delete $out/swap_after.txt
 report_slack $out/swap_after.txt slow max
