@@ -90,7 +90,7 @@ $(eval $(call stage,wl_port,route,grt,$(BUILD)/wl_port/grt.odb,$(OPENROAD) flow/
 $(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_port)))
 $(eval $(call stage,wl_port,swap,$(ROUTED_FROM),$(BUILD)/wl_port/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,holdeco,swap,$(BUILD)/wl_port/swap.odb,env SHIFT_SDC=constraints/wl_port.shift.sdc $(OPENROAD) flow/hold_eco.tcl,\
-  flow/hold_eco.tcl flow/slvt.tcl constraints/wl_port.shift.sdc))
+  flow/hold_eco.tcl flow/hold_eco_func.tcl flow/slvt.tcl constraints/wl_port.shift.sdc $(SDC_wl_port)))
 $(eval $(call stage,wl_port,final,$(FINAL_FROM),$(BUILD)/wl_port/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl flow/slvt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,gds,final,$(BUILD)/wl_port/final.odb,$(PYTHON_EXE) flow/gds.py wl_port,flow/gds.py))
 $(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl flow/slvt.tcl $(SDC_wl_port)))
@@ -129,7 +129,7 @@ $(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/to
 $(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,swap,$(ROUTED_FROM),$(BUILD)/wl_top/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,holdeco,swap,$(BUILD)/wl_top/swap.odb,env SHIFT_SDC=constraints/wl_top.shift.sdc $(OPENROAD) flow/hold_eco.tcl,\
-  flow/hold_eco.tcl flow/slvt.tcl constraints/wl_top.shift.sdc $(PARTITION_CORNERS)))
+  flow/hold_eco.tcl flow/hold_eco_func.tcl flow/slvt.tcl constraints/wl_top.shift.sdc $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,final,$(FINAL_FROM),$(BUILD)/wl_top/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\

@@ -588,44 +588,88 @@ RVT cell on each setup path under 5 ps of slack at SS to its LVT twin, for
 up to 12 rounds, and then every LVT cell on the paths still under 5 ps to
 its SLVT twin. The SLVT cells are read from ``flow/slvt.tcl`` by this stage
 and by every later reader of the databases and netlists (final stage, GDS,
-views, the flat checks and the hand-off). Clock-tree cells, clock gates,
-hold cells and partitions are never swapped, so the clock arrivals that the
-port budgets count from stay as routed. After each round it reads the hold
-endpoints under the 10 ps hold margin at both corners, and takes back the
-swaps on the path of any endpoint that has fallen below that margin, or
-below its own slack before the stage where that was already less. It
-writes the swapped cells to ``swap_cells.txt`` and the slack before and
-after to ``swap_before.txt`` and ``swap_after.txt``. On the route of
-partition build 6e it took setup at SS from -37.0 ps (TNS -267.8 ps) to
-+5.2 ps in two minutes: 147 RVT cells went to LVT, which left -7.0 ps on
-``rp_data`` outputs whose paths were LVT already, then 60 to SLVT (0.10% of
-the cells), with 3 swaps taken back for hold. At the top the stage does not
-yet run to its end: on the route of top trial 9 the timer stopped on an
-assertion (``std::vector ... TableBlock<sta::Edge> ... Assertion '__n <
-this->size()' failed``, signal 6) in the first hold check after 692 swaps,
-with the database's ``swapMaster`` and with the timer's ``replace_cell``
-alike, so ``make finish-wl_top`` stops there until the cause is found.
+views, the flat checks and the hand-off). Clock-tree cells, hold cells and
+partitions are never swapped, so the clock arrivals that the port budgets
+count from stay as routed. After each round it reads the hold endpoints
+under the 10 ps hold margin at both corners, and takes back the swaps on
+the path of any endpoint that has fallen below that margin, or below its
+own slack before the stage where that was already less; a cell taken back
+is not swapped again. Each hold path is read as soon as it is found,
+since the timer frees the paths of one search when the next begins: kept
+from the fast corner's search past the slow corner's, they pointed at
+freed memory, and on the route of top trial 9 the timer stopped there on
+an assertion (``std::vector ... TableBlock<sta::Edge> ... Assertion '__n <
+this->size()' failed``, signal 6) in the first hold check after 692 swaps.
+A last phase swaps clock gates, RVT to LVT and then LVT to SLVT, but only
+those whose own enable check is still under the margin: once every cell on
+such a path is SLVT, the gate's setup time (89 ps for an RVT ``ICGx1`` on
+the top's ``axi_wready`` paths) is what is left to gain. A gate also clocks
+its registers a few ps earlier, so a gate round is taken back whole if the
+worst setup gets worse, and a gate is taken back if a hold path that its
+registers launch loses its margin; a hold path that no swapped gate
+launches counts only when it loses more than 1 ps, since a swapped gate
+loads its clock driver differently and moves the driver's other sinks by a
+fraction of a ps, and scan inputs are left to the holdeco stage, which
+follows. The stage writes the swapped cells to ``swap_cells.txt`` and the
+slack before and after to ``swap_before.txt`` and ``swap_after.txt``. On
+the route of partition build 6e it took setup at SS from -37.0 ps (TNS
+-267.8 ps) to +5.2 ps in two minutes: 147 RVT cells went to LVT, which
+left -7.0 ps on ``rp_data`` outputs whose paths were LVT already, then 60
+to SLVT (0.10% of the cells), with 3 swaps taken back for hold; on partition
+run 7's route the stage of this commit writes the same database as the one
+of partition run 7, byte for byte. Run on the route of top trial 9 as a
+trial of the stage, it took ``clk_log`` from -93.7 ps on its own
+extraction to met in 2 minutes: 692 cells to LVT, 163 to SLVT and 32 clock
+gates to LVT, 25 taken back, SLVT 0.22% of the cells. What it left were
+the ``clk_port<i>`` outputs behind the shift stage's hold cells (down to
+-39.6 ps, see the shift stage) and hold at FF and SS on scan inputs of
+``u_log`` (-21.4 and -30.5 ps), which the holdeco stage takes.
 
 The holdeco stage (``flow/hold_eco.tcl``) follows the swap stage at both
 levels. No stage after the shift stage times the shift mode, and the routes
-move its hold: partition run 7, routed and swapped, met every functional
-check in sign-off and missed shift-mode hold at FF by 1.6 ps on one scan
-input (``scan_in[0]`` to ``u_stage.g_queue[0].g_entry[2].stamp[45]/SI``).
-The stage reads the shift SDC, holds ``scan_en`` at 1 on the scan flops'
-SE pins alone as the shift stage does, and times the extracted routes. It
-puts an ``HB1xp67`` in front of each SI pin under 5 ps of hold slack at
-either corner, for up to three rounds, places the new cells with every
-other cell locked, takes the wires off the changed nets and off the nets
-of every cell within a micron of a new cell, and routes them globally and
-in detail, with the same retry on DRT-1231 as the eco stage. On partition
-run 7 it put 4 hold cells on two scan inputs and routed 120 nets with no
-violation in 15 minutes, with 23.8 GB of memory at its peak. A route that
-ends with violations stops the stage. With no SI pin short of the margin
-it writes the database unchanged and runs no router. Hold misses on other
-pins in shift are listed in its log and left to sign-off, since a delay on
-a functional D pin would cost the functional mode its setup; on partition
-run 7 the flow's own timing lists 196 such D pins of ``u_capture`` at FF
-(down to -7.9 ps) that sign-off does not report, which was not traced.
+move hold in both modes: partition run 7, routed and swapped, met every
+functional check in sign-off and missed shift-mode hold at FF by 1.6 ps on
+one scan input (``scan_in[0]`` to
+``u_stage.g_queue[0].g_entry[2].stamp[45]/SI``), and the route of top
+trial 9 missed functional hold at FF by 21.3 ps on 111 scan inputs of
+``u_log`` after the global route's last slew repairs, and shift-mode hold
+by 38.6 ps from ``rst_apb_n`` into ``u_apb_reset_sync.first_stage/D``. The
+stage reads the shift SDC, holds ``scan_en`` at 1 on the scan flops' SE
+pins alone as the shift stage does, and times the extracted routes; each
+round it also times the functional mode on the round's database in a
+session of its own (``flow/hold_eco_func.tcl``, with the functional SDC
+and the same parasitics). It puts a hold cell in front of each SI pin under
+5 ps of hold slack in either mode at either corner, and, at the top, in
+front of each register D pin under that margin whose setup keeps 100 ps at
+SS in both modes, the most that one ``HB1xp67`` adds there (22 to 60 ps
+for input slews up to 40 ps and loads up to 2.9 fF in the kit's SS
+Liberty). At the partition the stage's shift timing lists D pins short
+that sign-off passes (``u_capture.data`` and the synchronizers' first
+stages, 41 pins on the route of partition run 7, a difference not traced),
+and a trial there put 286 hold cells on them in two rounds, so the
+partition repairs SI pins alone. After the rounds every D pin that took a
+cell must keep 5 ps of setup in both modes, or the stage stops. It runs up
+to three rounds, places the new cells with every other cell locked, takes
+the wires off the changed nets and off the nets of every cell within a
+micron of a new cell, and routes them globally and in detail, with the same
+retry on DRT-1231 as the eco stage. A route that ends with violations stops
+the stage. With no pin short of the margin it writes the database unchanged
+and runs no router. Other hold misses are listed in its log and left to
+sign-off. On partition run 7 it put 4 hold cells on two scan inputs and
+routed 120 nets with no violation in 15 minutes, with 23.8 GB of memory at
+its peak; the two-mode stage, before the hold cells were sized, wrote the
+same database there, byte for byte (a run in a scratch folder; the sized
+cells below leave the partition's rule as it was, which was not run
+again). Run on top trial 9's swapped route as a trial, with one ``HB1xp67``
+a round, it put 349 cells in three rounds (on 146, 111 and 92 pins; 127 on
+D pins, which kept 86.1 to 551.5 ps of functional setup), left 60 pins
+short, and took the wires off 2,835 nets. The stage now picks for each scan
+input the smallest of ``HB1xp67`` to ``HB4xp67`` whose delay covers its
+shortfall at both corners (20.4 to 45.1 ps at FF and 39.1 to 88.1 ps at SS
+for a 20 ps input slew and a 1.44 fF load, from the kit's RVT Liberty); D
+pins keep ``HB1xp67``, which their setup room is sized for, and the
+partition keeps one ``HB1xp67`` a round, the rule that made partition run 7,
+whose views the top is built on.
 
 The final stage places
 fillers and writes the database, the DEF and the netlist before it extracts
@@ -739,6 +783,16 @@ capture nothing while the chains shift. Sign-off still times their hold
 checks, so the stage repairs hold on every endpoint of the shift mode: the
 chains, the ports into the synchronizers' first stages, the crossings and
 the outputs. Its margin is ``shift_hold_margin``, 10 ps at both levels.
+At the top the partitions' cluster outputs (``port<i>_rp_*`` and
+``port<i>_throttle``, 3,640 endpoints) are left out of this repair by a
+hold false path in the stage's own session. The shift SDC counts them from
+the mean ``clk_shift`` arrival at the top's registers while the partitions
+launch them (:doc:`constraints`, section Cluster ports in shift); counted
+from the clock pin, as sign-off cannot yet be told to, their hold is met by
+over 300 ps. Repaired against the mean, they got hold cells that their
+functional output budgets cannot carry: in top trial 9, 45 of them missed
+the budget at SS, ``port3_throttle`` by 53.7 ps behind a 120.8 ps
+``HB4xp67``. Their shift-mode output hold stays a listed miss of sign-off.
 A 20 ps margin at the partition, tried against the 6.2 ps shift-mode output
 hold miss of partition run 6, added 578 hold cells against 331 and crowded
 the global route (partition trial 6). Setting the D pins and outputs aside, as the stage did in
@@ -783,6 +837,19 @@ clears the marks, routes every net, and gives each of those nets back the
 guides of its first route, which the detailed router follows. The
 global route's own timing estimate still reads the full route's paths for
 them, so the grt stage's clock arrivals are later than the routed ones.
+
+The mesh pass-through's long nets (``mesh_over_*``, from each launch buffer
+beside the west stage to its repeater in the row's middle channel, about
+190 um between the pins) are routed in that first pass too, as clock nets
+for this stage alone so that they take the clock layers M5 to M7, and are
+signal nets with ``dont_touch`` again before the database is written. In
+the full route of top trial 9, 283 of the 576 took detours of over 20 um
+and 108 reached their repeater with a slew over the 320 ps limit at SS in
+sign-off (``mesh_repeater_268/A`` 595 ps after 265 um of wire). No net of
+198 um or less was over, while some of 260 to 272 um met the limit, so the
+layers that a route takes weigh as much as its length: M2 to M4 have 1.05
+to 2.4 times M5's resistance per um in the kit's RC table, and M6 and M7
+0.6 times. The layers of each route were not read.
 
 After the full route, the stage repairs the design on the routes'
 parasitics as the partition's global-route stage does: slew and

@@ -1,16 +1,21 @@
-# Shift-mode hold on the routed database
+# Hold on the routed database, in both modes
 #
 # No stage after the shift stage times the shift mode, and the routes move
-# its hold: partition run 7 routed and swapped met every functional check
-# and missed shift-mode hold at FF by 1.6 ps on one scan input
-# (scan_in[0] to u_stage.g_queue[0].g_entry[2].stamp[45]/SI). This stage
-# times the shift mode on the extracted routes and puts one hold cell in
-# front of each scan-input (SI) pin that is short of the margin, places the
-# new cells without moving the others, and routes only the changed nets and
-# their neighbours. With no pin short of the margin it writes the database
-# unchanged and runs no router. Hold misses elsewhere in shift are reported
-# and left to sign-off, since a delay on a functional D pin would cost the
-# functional mode its setup.
+# hold in both modes: partition run 7 routed and swapped met every
+# functional check and missed shift-mode hold at FF by 1.6 ps on one scan
+# input (scan_in[0] to u_stage.g_queue[0].g_entry[2].stamp[45]/SI), and the
+# route of top trial 9 missed functional hold at FF by 21.3 ps on 111 scan
+# inputs of u_log (u_log.pass_second_b[0] to u_log.pass_a[47]/SI), after the
+# global route's last slew repairs, and shift-mode hold by 38.6 ps from
+# rst_apb_n into u_apb_reset_sync.first_stage/D. This stage times the shift
+# mode on the extracted routes in its own session and the functional mode in
+# a session of its own each round, and puts one hold cell in front of each
+# pin that is short of the margin in either mode: every scan-input (SI) pin,
+# and a register's D pin where both modes leave it the setup room for one
+# hold cell. It places the new cells without moving the others and routes
+# only the changed nets and their neighbours. With no pin short of the
+# margin it writes the database unchanged and runs no router. Hold misses
+# elsewhere are reported and left to sign-off.
 
 source flow/common.tcl
 source flow/slvt.tcl
@@ -33,8 +38,37 @@ read_constraints_after_tree $::env(SHIFT_SDC)
 # Hold margin of this stage and the cell put in front of a short pin
 set shift_eco_margin 5
 set shift_eco_cell HB1xp67_ASAP7_75t_R
+# A scan input takes the smallest hold cell whose delay covers its
+# shortfall at both corners: the kit's RVT Liberty gives these rise delays
+# for a 20 ps input slew and a 1.44 fF load, in ps. A D pin takes the
+# smallest alone, which its setup room is sized for. On the route of top
+# trial 9 one HB1xp67 a round left 111 of 146 scan inputs still short after
+# the second round.
+set shift_eco_cells {
+  HB1xp67_ASAP7_75t_R {fast 20.4 slow 39.1}
+  HB2xp67_ASAP7_75t_R {fast 28.4 slow 54.0}
+  HB3xp67_ASAP7_75t_R {fast 36.5 slow 70.2}
+  HB4xp67_ASAP7_75t_R {fast 45.1 slow 88.1}
+}
+# At the partition the stage keeps one HB1xp67 a round, the rule that made
+# partition run 7, whose views the top is built on; sized cells were not
+# tried there.
+if {$level != "wl_top"} {
+  set shift_eco_cells [list $shift_eco_cell [dict get $shift_eco_cells $shift_eco_cell]]
+}
 set shift_eco_rounds 3
-set eco_route_memory [expr {$level == "wl_top" ? 26 : 22}]
+# Setup room that a D pin needs in both modes at the slow corner before it
+# takes a hold cell: an HB1xp67 adds 22 to 60 ps at SS for input slews up to
+# 40 ps and loads up to 2.9 fF (the kit's SS Liberty, cell_rise), so 100 ps
+# leaves the margin after one cell.
+set shift_eco_setup_room 100
+# D pins are repaired at the top alone. At the partition this stage's shift
+# timing lists D pins short that sign-off passes (u_capture.data and the
+# synchronizers' first stages, 41 pins on the route of partition run 7, a
+# difference not yet traced), and a trial there put 286 hold cells on them
+# in two rounds; partition sign-off run 11 passes every D pin without them.
+set shift_eco_d_pins [expr {$level == "wl_top"}]
+set eco_route_memory [expr {$level == "wl_top" ? 29 : 24}]
 
 # Extract the routes in a session of their own, since extraction drops the
 # router's patches from the database that it runs on
@@ -86,7 +120,9 @@ file delete $out/hold_eco_before.txt
 report_slack $out/hold_eco_before.txt fast min
 report_slack $out/hold_eco_before.txt slow min
 
-# Pins short of the margin at either corner
+# Pins short of the margin at either corner in this session's mode (shift):
+# the SI pins, and the other endpoints as {corner pin slack} with a flag for
+# a register's D pin
 proc short_pins {margin} {
   set scan_pins {}
   set others {}
@@ -96,13 +132,143 @@ proc short_pins {margin} {
       set pin [get_property $path endpoint]
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm != "NULL" && [[$iterm getMTerm] getName] == "SI"} {
-        lappend scan_pins [get_full_name $pin]
+        lappend scan_pins [list [get_full_name $pin] $corner [get_property $path slack]]
       } else {
-        lappend others [format "%s %s %.1f ps" $corner [get_full_name $pin] [get_property $path slack]]
+        set register_d [expr {$iterm != "NULL" && [[$iterm getMTerm] getName] == "D" && \
+                                [[[$iterm getInst] getMaster] isSequential]}]
+        lappend others [list $corner [get_full_name $pin] [get_property $path slack] $register_d]
       }
     }
   }
-  return [list [lsort -unique $scan_pins] $others]
+  return [list $scan_pins $others]
+}
+
+# The hold cell for a pin short by the given amounts at each corner
+proc hold_cell {needs} {
+  global shift_eco_cells
+  set last ""
+  foreach {cell delays} $shift_eco_cells {
+    set last $cell
+    set covers 1
+    dict for {corner need} $needs {
+      if {[dict get $delays $corner] < $need} {
+        set covers 0
+      }
+    }
+    if {$covers} {
+      return $cell
+    }
+  }
+  return $last
+}
+
+# Setup slack of a pin in this session's mode, all corners, in ps; an
+# unconstrained pin reads a large figure
+proc setup_slack {name} {
+  set slack [get_property [get_pins $name] slack_max]
+  if {$slack == "" || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+# The functional mode is timed in a session of its own each round
+# (flow/hold_eco_func.tcl), on the database of that round.
+# Run the functional session on a database and return its hold misses as
+# {corner pin slack kind} and the setup slack of the named pins
+proc func_check {db_file candidates margin} {
+  global out
+  set file [open $out/hold_eco_candidates.txt w]
+  puts $file [join $candidates "\n"]
+  close $file
+  file delete $out/hold_eco_func.txt
+  exec env HOLD_ECO_DB=$db_file HOLD_ECO_MARGIN=$margin openroad -no_splash -exit flow/hold_eco_func.tcl \
+    > $out/hold_eco_func.log 2>@ stderr
+  if {![file exists $out/hold_eco_func.txt]} {
+    error "hold eco: the functional session wrote no result, see $out/hold_eco_func.log"
+  }
+  set holds {}
+  set setups [dict create]
+  set file [open $out/hold_eco_func.txt]
+  foreach line [split [read $file] "\n"] {
+    if {$line == ""} {
+      continue
+    }
+    switch [lindex $line 0] {
+      hold {
+        lappend holds [lrange $line 1 end]
+      }
+      setup {
+        dict set setups [lindex $line 1] [lindex $line 2]
+      }
+      default {
+        error "hold eco: cannot read the functional session's line: $line"
+      }
+    }
+  }
+  close $file
+  foreach name $candidates {
+    if {![dict exists $setups $name]} {
+      error "hold eco: the functional session gave no setup slack for $name"
+    }
+  }
+  return [list $holds $setups]
+}
+
+# The pins of a round: every SI pin short in either mode, and every register
+# D pin short in either mode whose setup keeps the room in both; the rest
+# is returned as lines for the report
+proc round_pins {db_file margin room} {
+  lassign [short_pins $margin] scan_entries others
+  # Shortfall of each scan input at each corner, in either mode
+  set needs [dict create]
+  foreach entry $scan_entries {
+    lassign $entry name corner slack
+    set need [expr {$margin - $slack}]
+    if {![dict exists $needs $name $corner] || [dict get $needs $name $corner] < $need} {
+      dict set needs $name $corner $need
+    }
+  }
+  set d_pins [dict create]
+  set left {}
+  foreach entry $others {
+    lassign $entry corner name slack register_d
+    if {$register_d && $::shift_eco_d_pins} {
+      dict set d_pins $name 1
+    } else {
+      lappend left [format "shift %s %s %.1f ps" $corner $name $slack]
+    }
+  }
+  # The functional misses, and the functional setup of every D pin short in
+  # either mode
+  lassign [func_check $db_file [dict keys $d_pins] $margin] func_holds setups
+  foreach entry $func_holds {
+    lassign $entry corner name slack kind
+    if {$kind == "si"} {
+      set need [expr {$margin - $slack}]
+      if {![dict exists $needs $name $corner] || [dict get $needs $name $corner] < $need} {
+        dict set needs $name $corner $need
+      }
+    } elseif {$kind == "d" && $::shift_eco_d_pins} {
+      dict set d_pins $name 1
+    } else {
+      lappend left [format "func %s %s %.1f ps" $corner $name $slack]
+    }
+  }
+  set targets [dict create]
+  dict for {name pin_needs} $needs {
+    dict set targets $name [hold_cell $pin_needs]
+  }
+  dict for {name one} $d_pins {
+    set func_setup [dict get $setups $name]
+    set shift_setup [setup_slack $name]
+    if {$func_setup >= $room && $shift_setup >= $room} {
+      dict set targets $name $::shift_eco_cell
+    } else {
+      lappend left [format "D pin %s without the setup room (%.1f ps func, %.1f ps shift)" $name $func_setup $shift_setup]
+    }
+  }
+  return [list $targets $left]
 }
 
 # Record every cell's master and place, and every net's pins
@@ -137,30 +303,61 @@ if {$level == "wl_top"} {
 global_route -start_incremental
 
 set inserted 0
+set hold_pins {}
+set db_file $::env(IN_DB)
 for {set round 1} {$round <= $shift_eco_rounds} {incr round} {
-  lassign [short_pins $shift_eco_margin] scan_pins others
-  if {[llength $scan_pins] == 0} {
+  if {$inserted > 0} {
+    set db_file $out/hold_eco_round.odb
+    write_db $db_file
+  }
+  lassign [round_pins $db_file $shift_eco_margin $shift_eco_setup_room] targets left
+  if {[dict size $targets] == 0} {
     break
   }
-  foreach name $scan_pins {
+  set sizes [dict create]
+  foreach name [lsort [dict keys $targets]] {
+    set cell [dict get $targets $name]
+    dict incr sizes $cell
     incr inserted
-    insert_buffer -buffer_cell $shift_eco_cell -load_pins [get_pins $name] \
+    lappend hold_pins $name
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
       -buffer_name shift_eco_hold_$inserted -net_name shift_eco_hold_net_$inserted
   }
   estimate_parasitics -placement
   read_spef -corner slow $out/hold_eco.spef
   read_spef -corner fast $out/hold_eco.spef
-  puts "hold eco: round $round, [llength $scan_pins] scan inputs short of $shift_eco_margin ps, $inserted hold cells in all"
+  puts "hold eco: round $round, [dict size $targets] pins short of $shift_eco_margin ps in either mode ([join [lmap {cell count} $sizes {format {%d %s} $count $cell}] {, }]), $inserted hold cells in all"
 }
-lassign [short_pins $shift_eco_margin] scan_pins others
-puts "hold eco: [llength $scan_pins] scan inputs still short of $shift_eco_margin ps after the rounds"
-foreach line [lsort -unique $others] {
-  puts "hold eco: left to sign-off, not a scan input: $line"
+if {$inserted > 0} {
+  set db_file $out/hold_eco_round.odb
+  write_db $db_file
 }
+lassign [round_pins $db_file $shift_eco_margin $shift_eco_setup_room] targets left
+puts "hold eco: [dict size $targets] pins still short of $shift_eco_margin ps after the rounds"
+dict for {name cell} $targets {
+  puts "hold eco: still short: $name"
+}
+foreach line [lsort -unique $left] {
+  puts "hold eco: left to sign-off: $line"
+}
+# A D pin that took a cell must keep its setup in both modes
+set d_targets [lsearch -all -inline -not -glob [lsort -unique $hold_pins] */SI]
+if {[llength $d_targets] > 0} {
+  lassign [func_check $db_file $d_targets $shift_eco_margin] func_holds setups
+  foreach name $d_targets {
+    set func_setup [dict get $setups $name]
+    set shift_setup [setup_slack $name]
+    puts [format "hold eco: D pin %s keeps %.1f ps of setup in func, %.1f ps in shift" $name $func_setup $shift_setup]
+    if {$func_setup < $shift_eco_margin || $shift_setup < $shift_eco_margin} {
+      error "hold eco: the hold cell on $name leaves it short of setup"
+    }
+  }
+}
+file delete $out/hold_eco_round.odb
 
 if {$inserted == 0} {
   global_route -end_incremental
-  puts "hold eco: no scan input short of the margin; the database is written unchanged"
+  puts "hold eco: no pin short of the margin; the database is written unchanged"
   write_db $::env(OUT_DB)
   exit
 }
