@@ -38,25 +38,31 @@ read_constraints_after_tree $::env(SHIFT_SDC)
 # Hold margin of this stage and the cell put in front of a short pin
 set shift_eco_margin 5
 set shift_eco_cell HB1xp67_ASAP7_75t_R
-# A scan input takes the smallest hold cell whose delay covers its
-# shortfall at both corners: the kit's RVT Liberty gives these rise delays
-# for a 20 ps input slew and a 1.44 fF load, in ps. A D pin takes the
-# smallest alone, which its setup room is sized for. On the route of top
-# trial 9 one HB1xp67 a round left 111 of 146 scan inputs still short after
-# the second round.
+# A pin takes the smallest hold cell whose delay covers its shortfall at
+# both corners, or an HB4xp67 and then the smallest cell that covers the
+# rest: the kit's RVT Liberty gives these rise delays for a 20 ps input
+# slew and a 0.72 fF load (about one SI or D pin and its short net), in ps.
+# A D pin takes them only where its setup has room for them (below).
 set shift_eco_cells {
-  HB1xp67_ASAP7_75t_R {fast 20.4 slow 39.1}
-  HB2xp67_ASAP7_75t_R {fast 28.4 slow 54.0}
-  HB3xp67_ASAP7_75t_R {fast 36.5 slow 70.2}
-  HB4xp67_ASAP7_75t_R {fast 45.1 slow 88.1}
+  HB1xp67_ASAP7_75t_R {fast 17.3 slow 31.8}
+  HB2xp67_ASAP7_75t_R {fast 25.0 slow 45.9}
+  HB3xp67_ASAP7_75t_R {fast 32.7 slow 61.3}
+  HB4xp67_ASAP7_75t_R {fast 40.8 slow 78.3}
 }
-# At the partition the stage keeps one HB1xp67 a round, the rule that made
-# partition run 7, whose views the top is built on; sized cells were not
-# tried there.
+# At the partition the stage keeps one HB1xp67 a round for up to three
+# rounds, the rule that made partition run 7, whose views the top is built
+# on. At the top it makes one round: after a cell goes in, the timer reads
+# the net in front of it on the placement estimate, since the routes' SPEF
+# no longer matches its pins, so a second round's shortfalls are not the
+# routes'. On the swapped route of top trial 9 they moved both ways
+# (u_drain.dist_word1[54]/D from 1.6 to 22.1 ps short at FF behind a new
+# HB1xp67, u_drain.u_axi.stamped/D from 38.4 to 2.9 ps behind an HB4xp67).
 if {$level != "wl_top"} {
-  set shift_eco_cells [list $shift_eco_cell [dict get $shift_eco_cells $shift_eco_cell]]
+  set shift_eco_cells [list $shift_eco_cell {fast 17.3 slow 31.8}]
+  set shift_eco_rounds 3
+} else {
+  set shift_eco_rounds 1
 }
-set shift_eco_rounds 3
 # Setup room that a D pin needs in both modes at the slow corner before it
 # takes a hold cell: an HB1xp67 adds 22 to 60 ps at SS for input slews up to
 # 40 ps and loads up to 2.9 fF (the kit's SS Liberty, cell_rise), so 100 ps
@@ -143,12 +149,13 @@ proc short_pins {margin} {
   return [list $scan_pins $others]
 }
 
-# The hold cell for a pin short by the given amounts at each corner
-proc hold_cell {needs} {
+# The hold cells for a pin short by the given amounts at each corner: the
+# smallest that covers them, or at the top the largest and then the
+# smallest that covers the rest; at the partition one smallest cell
+proc hold_cells {needs} {
   global shift_eco_cells
-  set last ""
+  set largest [lindex $shift_eco_cells end-1]
   foreach {cell delays} $shift_eco_cells {
-    set last $cell
     set covers 1
     dict for {corner need} $needs {
       if {[dict get $delays $corner] < $need} {
@@ -156,10 +163,17 @@ proc hold_cell {needs} {
       }
     }
     if {$covers} {
-      return $cell
+      return [list $cell]
     }
   }
-  return $last
+  if {[llength $shift_eco_cells] == 2} {
+    return [list $largest]
+  }
+  set rest [dict create]
+  dict for {corner need} $needs {
+    dict set rest $corner [expr {$need - [dict get [lindex $shift_eco_cells end] $corner]}]
+  }
+  return [concat [list $largest] [lindex [hold_cells $rest] 0]]
 }
 
 # Setup slack of a pin in this session's mode, all corners, in ps; an
@@ -170,6 +184,15 @@ proc setup_slack {name} {
     return 1e6
   }
   return $slack
+}
+
+# Delay of a list of hold cells at SS, in ps
+proc cells_slow_delay {cells} {
+  set delay 0.0
+  foreach cell $cells {
+    set delay [expr {$delay + [dict get [dict get $::shift_eco_cells $cell] slow]}]
+  }
+  return $delay
 }
 
 # The functional mode is timed in a session of its own each round
@@ -234,7 +257,10 @@ proc round_pins {db_file margin room} {
   foreach entry $others {
     lassign $entry corner name slack register_d
     if {$register_d && $::shift_eco_d_pins} {
-      dict set d_pins $name 1
+      set need [expr {$margin - $slack}]
+      if {![dict exists $d_pins $name $corner] || [dict get $d_pins $name $corner] < $need} {
+        dict set d_pins $name $corner $need
+      }
     } else {
       lappend left [format "shift %s %s %.1f ps" $corner $name $slack]
     }
@@ -250,20 +276,39 @@ proc round_pins {db_file margin room} {
         dict set needs $name $corner $need
       }
     } elseif {$kind == "d" && $::shift_eco_d_pins} {
-      dict set d_pins $name 1
+      set need [expr {$margin - $slack}]
+      if {![dict exists $d_pins $name $corner] || [dict get $d_pins $name $corner] < $need} {
+        dict set d_pins $name $corner $need
+      }
     } else {
       lappend left [format "func %s %s %.1f ps" $corner $name $slack]
     }
   }
   set targets [dict create]
   dict for {name pin_needs} $needs {
-    dict set targets $name [hold_cell $pin_needs]
+    dict set targets $name [hold_cells $pin_needs]
   }
-  dict for {name one} $d_pins {
+  # A D pin takes the cells that cover its shortfall where its setup has
+  # room for them: the room of a set of cells is their delay at SS plus the
+  # spread that the smallest cell's room allows for (100 ps against the
+  # 39.1 ps of an HB1xp67 at 1.44 fF). Where it has not, it takes the
+  # smallest cell that fits, if any.
+  set spread [expr {$room - 39.1}]
+  dict for {name pin_needs} $d_pins {
     set func_setup [dict get $setups $name]
     set shift_setup [setup_slack $name]
-    if {$func_setup >= $room && $shift_setup >= $room} {
-      dict set targets $name $::shift_eco_cell
+    set have [expr {min($func_setup, $shift_setup)}]
+    set cells [hold_cells $pin_needs]
+    if {$have < [cells_slow_delay $cells] + $spread} {
+      set cells {}
+      foreach {cell delays} $::shift_eco_cells {
+        if {$have >= [dict get $delays slow] + $spread} {
+          set cells [list $cell]
+        }
+      }
+    }
+    if {[llength $cells] > 0} {
+      dict set targets $name $cells
     } else {
       lappend left [format "D pin %s without the setup room (%.1f ps func, %.1f ps shift)" $name $func_setup $shift_setup]
     }
@@ -316,12 +361,13 @@ for {set round 1} {$round <= $shift_eco_rounds} {incr round} {
   }
   set sizes [dict create]
   foreach name [lsort [dict keys $targets]] {
-    set cell [dict get $targets $name]
-    dict incr sizes $cell
-    incr inserted
     lappend hold_pins $name
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-      -buffer_name shift_eco_hold_$inserted -net_name shift_eco_hold_net_$inserted
+    foreach cell [dict get $targets $name] {
+      dict incr sizes $cell
+      incr inserted
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -buffer_name shift_eco_hold_$inserted -net_name shift_eco_hold_net_$inserted
+    }
   }
   estimate_parasitics -placement
   read_spef -corner slow $out/hold_eco.spef
@@ -333,14 +379,17 @@ if {$inserted > 0} {
   write_db $db_file
 }
 lassign [round_pins $db_file $shift_eco_margin $shift_eco_setup_room] targets left
-puts "hold eco: [dict size $targets] pins still short of $shift_eco_margin ps after the rounds"
+puts "hold eco: [dict size $targets] pins still short of $shift_eco_margin ps after the rounds, on the placement estimate of the nets in front of the new cells"
 dict for {name cell} $targets {
   puts "hold eco: still short: $name"
 }
 foreach line [lsort -unique $left] {
   puts "hold eco: left to sign-off: $line"
 }
-# A D pin that took a cell must keep its setup in both modes
+# A D pin that took a cell must keep its setup in both modes. The figures
+# read the net in front of the new cells on the placement estimate, so the
+# stage stops only on a pin short of setup on that estimate, and lists those
+# under the margin for sign-off.
 set d_targets [lsearch -all -inline -not -glob [lsort -unique $hold_pins] */SI]
 if {[llength $d_targets] > 0} {
   lassign [func_check $db_file $d_targets $shift_eco_margin] func_holds setups
@@ -348,8 +397,10 @@ if {[llength $d_targets] > 0} {
     set func_setup [dict get $setups $name]
     set shift_setup [setup_slack $name]
     puts [format "hold eco: D pin %s keeps %.1f ps of setup in func, %.1f ps in shift" $name $func_setup $shift_setup]
-    if {$func_setup < $shift_eco_margin || $shift_setup < $shift_eco_margin} {
-      error "hold eco: the hold cell on $name leaves it short of setup"
+    if {$func_setup < 0 || $shift_setup < 0} {
+      error "hold eco: the hold cells on $name leave it short of setup"
+    } elseif {$func_setup < $shift_eco_margin || $shift_setup < $shift_eco_margin} {
+      puts "hold eco: left to sign-off: D pin $name under the $shift_eco_margin ps setup margin on the estimate"
     }
   }
 }
