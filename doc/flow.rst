@@ -638,38 +638,51 @@ stage reads the shift SDC, holds ``scan_en`` at 1 on the scan flops' SE
 pins alone as the shift stage does, and times the extracted routes; each
 round it also times the functional mode on the round's database in a
 session of its own (``flow/hold_eco_func.tcl``, with the functional SDC
-and the same parasitics). It puts a hold cell in front of each SI pin under
-5 ps of hold slack in either mode at either corner, and, at the top, in
-front of each register D pin under that margin whose setup keeps 100 ps at
-SS in both modes, the most that one ``HB1xp67`` adds there (22 to 60 ps
-for input slews up to 40 ps and loads up to 2.9 fF in the kit's SS
-Liberty). At the partition the stage's shift timing lists D pins short
-that sign-off passes (``u_capture.data`` and the synchronizers' first
-stages, 41 pins on the route of partition run 7, a difference not traced),
-and a trial there put 286 hold cells on them in two rounds, so the
-partition repairs SI pins alone. After the rounds every D pin that took a
-cell must keep 5 ps of setup in both modes, or the stage stops. It runs up
-to three rounds, places the new cells with every other cell locked, takes
-the wires off the changed nets and off the nets of every cell within a
-micron of a new cell, and routes them globally and in detail, with the same
-retry on DRT-1231 as the eco stage. A route that ends with violations stops
-the stage. With no pin short of the margin it writes the database unchanged
-and runs no router. Other hold misses are listed in its log and left to
-sign-off. On partition run 7 it put 4 hold cells on two scan inputs and
+and the same parasitics). It puts hold cells in front of each SI pin under 5 ps of hold slack in
+either mode at either corner and, at the top, in front of each register D
+pin under that margin whose setup has room for them in both modes. A pin
+takes the smallest of ``HB1xp67`` to ``HB4xp67`` whose delay covers its
+shortfall at both corners, or an ``HB4xp67`` and then the smallest that
+covers the rest (17.3 to 40.8 ps at FF and 31.8 to 78.3 ps at SS for a
+20 ps input slew and a 0.72 fF load, from the kit's RVT Liberty). A D pin's
+room for a set of cells is their delay at SS plus 60.9 ps, the spread that
+100 ps leaves over one ``HB1xp67`` (which adds 22 to 60 ps at SS for input
+slews up to 40 ps and loads up to 2.9 fF); where the covering set does not
+fit, the D pin takes the largest single cell that does, if any. After the
+insertion each D pin that took a cell is timed again in both modes; the
+stage stops if one is short of setup, and lists those under the 5 ps
+margin. These later figures read the net in front of each new cell on the
+placement estimate, since the routes' SPEF no longer matches its pins, so
+the top makes one round: on top trial 9's swapped route a second round's
+shortfalls moved both ways (``u_drain.dist_word1[54]/D`` from 1.6 to
+22.1 ps short at FF behind a new ``HB1xp67``, ``u_drain.u_axi.stamped/D``
+from 38.4 to 2.9 ps behind an ``HB4xp67``). The partition keeps its rule of
+partition run 7, one ``HB1xp67`` a round for up to three rounds, on SI pins
+alone: there the stage's shift timing lists D pins short that sign-off
+passes (``u_capture.data`` and the synchronizers' first stages, 41 pins on
+the route of partition run 7, a difference not traced), and a trial put
+286 hold cells on them in two rounds. The stage then places the new cells
+with every other cell locked, takes the wires off the changed nets and off
+the nets of every cell within a micron of a new cell, and routes them
+globally and in detail, with the same retry on DRT-1231 as the eco stage.
+A route that ends with violations stops the stage. With no pin short of
+the margin it writes the database unchanged and runs no router. Other
+hold misses are listed in its log and left to sign-off.
+
+On partition run 7 the stage put 4 hold cells on two scan inputs and
 routed 120 nets with no violation in 15 minutes, with 23.8 GB of memory at
-its peak; the two-mode stage, before the hold cells were sized, wrote the
-same database there, byte for byte (a run in a scratch folder; the sized
-cells below leave the partition's rule as it was, which was not run
-again). Run on top trial 9's swapped route as a trial, with one ``HB1xp67``
-a round, it put 349 cells in three rounds (on 146, 111 and 92 pins; 127 on
-D pins, which kept 86.1 to 551.5 ps of functional setup), left 60 pins
-short, and took the wires off 2,835 nets. The stage now picks for each scan
-input the smallest of ``HB1xp67`` to ``HB4xp67`` whose delay covers its
-shortfall at both corners (20.4 to 45.1 ps at FF and 39.1 to 88.1 ps at SS
-for a 20 ps input slew and a 1.44 fF load, from the kit's RVT Liberty); D
-pins keep ``HB1xp67``, which their setup room is sized for, and the
-partition keeps one ``HB1xp67`` a round, the rule that made partition run 7,
-whose views the top is built on.
+its peak; the two-mode stage with one ``HB1xp67`` a round wrote the same
+database there, byte for byte (a run in a scratch folder; the sized cells
+leave the partition's rule as it was, and that version was not run there
+again). Trials on top trial 9's swapped route: with one ``HB1xp67`` a round
+for three rounds the stage put 349 cells on 146, 111 and 92 pins (127 D
+pins, which kept 86.1 to 551.5 ps of functional setup on the estimate),
+took the wires off 2,835 nets and routed them with no violation in 55
+minutes, with 28.5 GB at its peak; with the sized cells in one round it put
+165 cells on 146 pins (97 ``HB1xp67``, 20 ``HB2xp67``, 17 ``HB3xp67``, 31
+``HB4xp67``), stopped before the route as a trial, and listed 11 D pins
+without the setup room, ``u_drain.u_axi.length_tail/D`` (34.8 ps of
+functional setup) the least.
 
 The final stage places
 fillers and writes the database, the DEF and the netlist before it extracts
