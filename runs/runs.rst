@@ -309,3 +309,26 @@ are given once a run reaches the stage that measures them.
      - 0
      -
      - 124,910 um2, 61%
+   * - :doc:`top_trial_9`
+     - ``wl_top``
+     - route, then the mended swap stage, the two-mode holdeco stage and
+       the final stage, in scratch folders
+     - -98.2 (before the swap), met (after it), -1.2 (final, on
+       ``clk_log``); ``clk_port<i>`` -39.6 behind the shift stage's
+       hold cells
+     - -6,594 (before the swap), -1.2 (final, ``clk_log``)
+     - -21.3 at FF before the swap, met after holdeco (349 cells)
+     - 0
+     - 0 router violations after holdeco's route of 2,835 nets
+     -
+   * - :doc:`top_backend_8`
+     - ``wl_top``
+     - detailed route, not ended at the record (``make finish-wl_top`` on
+       partition run 7's views)
+     - met (placed, ``clk_log``), -82.3 (tree), -615.0 (global route
+       before its repairs), -218.1 (after)
+     - -309,705 (before), -13,935 (after)
+     - -42.9 at FF on ``clk_log`` (after the repairs)
+     - 0
+     - 2,197 router violations after 11 iterations
+     - 124,894 um2, 61%

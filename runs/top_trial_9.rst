@@ -133,3 +133,59 @@ final database, with partition run 7's views and layout:
 Against top back end 7 (setup -438.5 ps at SS, slew on 1,980 pins), setup
 and slew fall by about a factor of six, and ``clocks`` passes. The
 shift-mode output hold on ``rp_*`` is the tool row of ``signoff/pending``.
+
+Swap and holdeco on the route, with the later stages
+----------------------------------------------------
+
+After this record the swap stage was mended (16be097) and the holdeco
+stage extended to both modes (7af5dfe). Both ran on this trial's route in
+scratch folders, with the stages' commands and build 6e's views, as trials
+of the stages before the make build of the top reaches them
+(:doc:`top_backend_8`).
+
+The swap stage ran to its end in 2 minutes. The assertion above came from
+its hold check: it kept the paths of the fast corner's search past the slow
+corner's, and the timer frees one search's paths when the next begins, so
+they pointed at freed memory. With each path read at once:
+
+.. code-block:: text
+
+   swap: R to L, round 1, 308 paths under the margin, 692 cells swapped, 668 in all, 24 taken back, worst setup -93.7 ps
+   swap: L to SL, round 2, 94 paths under the margin, 10 cells swapped, 815 in all, 24 taken back, worst setup -39.6 ps
+   swap: clock gates R to L, round 1, 1 gates taken back for hold
+   swap: clock gates R to L, round 1, 32 gates swapped, worst setup -39.6 ps
+   swap: 692 R to L, 163 L to SL, 32 clock gates swaps (a cell may be swapped twice), 847 kept, 25 taken back; LVT 18.2%, SLVT 0.22% of 75181 cells
+
+On its own extraction ``clk_log`` went from -98.2 ps (TNS -6,594) to met,
+``clk_mesh`` from -57.3 ps and the bounded paths from -48.2 ps to met.
+Before the clock-gate phase, ``axi_wready`` into
+``u_drain.u_axi.u_entry0_gate.u_icg`` was left at -30.5 ps with every
+cell on its path SLVT, against the RVT gate's 89.3 ps setup time. What it
+left were the ``clk_port<i>`` outputs behind the shift stage's hold cells
+(-32.7 to -39.6 ps, which back end 8's shift stage no longer puts there) and
+hold on ``u_log`` scan inputs (-21.4 ps at FF, -30.5 ps at SS).
+
+The holdeco stage of 7af5dfe (one ``HB1xp67`` a round, three rounds) then
+put 349 cells on 146, 111 and 92 pins, 127 of them on D pins, took the
+wires off 2,835 nets and routed them with 0 violations in 55 minutes, with
+28.5 GB at its peak. The final stage on its database read, on the
+extracted routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Before the swap
+     - After swap, holdeco and final
+   * - ``clk_log`` setup at SS
+     - -98.2 (TNS -6,594)
+     - -1.2 (one endpoint)
+   * - ``clk_port<i>`` setup at SS
+     - -38.5 to -45.3
+     - -32.7 to -39.6
+   * - ``clk_mesh`` setup at SS, bounded paths
+     - -57.3, -48.2
+     - met, met
+   * - hold at FF and at SS (functional SDC)
+     - ``clk_log`` -21.3 at FF, -30.5 at SS
+     - met at both

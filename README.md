@@ -16,8 +16,8 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 | Top cells of its own | estimate 16,000, ceiling 32,000 | 23,914 after synthesis | top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
 | Partition utilization | 58% | 57.4% on the placed netlist (scan flops in, before the tree); 53.9% at floorplan, 61.1% after placement repair, 70.0% routed | cell area of the scan and placed databases, and `make check-utilization`, in [partition run 4](runs/partition_run_4.rst) |
 | Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -4.1 ps, top met | [partition run 4](runs/partition_run_4.rst), [top back end 4](runs/top_backend_4.rst) |
-| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top met in trial 9 on routed partition views (back end 7: -182.3 ps); partition met | [top trial 9](runs/top_trial_9.rst), [top back end 7](runs/top_backend_7.rst), [partition run 5](runs/partition_run_5.rst) |
-| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -41.7 ps in top trial 9 (back end 7: -118.2 ps) | [top trial 9](runs/top_trial_9.rst), [top back end 7](runs/top_backend_7.rst) |
+| Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top met in back end 8, built by make on partition run 7's views; partition met | [top back end 8](runs/top_backend_8.rst), [partition run 5](runs/partition_run_5.rst) |
+| Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -17.5 ps in top back end 8 | [top back end 8](runs/top_backend_8.rst) |
 | Crossing bounds, placed | every `set_max_delay` met | partition -24.7 ps, top +3.0 ps | [placement trial 2](runs/placement_trial_2.rst) |
 | Gray bus delay and skew | 700 ps, 150 ps | routed: 40 of 40 buses pass, worst `u_port5/lg_ob_rptr_gray` 142.5 ps of skew and 408.0 ps of delay, now that each Gray launch net runs to its partition pin alone | `make check-gray` in [top back end 7](runs/top_backend_7.rst) |
 | Clock insertion | 350 ps `clk_port` and `clk_mesh`, 600 ps `clk_log` | flat, routed: `clk_port<i>` 310.0 ps, `clk_mesh` 294.4 ps, `clk_log` 567.7 ps | `make check-insertion CLOCK_STAGE=final` in [top back end 7](runs/top_backend_7.rst) |
@@ -49,10 +49,11 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 **The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL. The runs since then are these.
 
-- `wl_port`, [partition run 7](runs/partition_run_7.rst), built by `make finish-wl_port`: **sign-off run 11 reads SIGNOFF PASS** (27 checks passed), setup +5.2 ps at SS, hold +6.4 ps at FF in func and +0.6 ps at FF in shift. The tree stage puts every port register within 25 ps of its clock's mean, the swap stage takes routed setup misses to LVT and, where the paths are LVT already, SLVT cells, which keep every wire (-52.5 to +5.2 ps, 249 cells), and the holdeco stage put 4 hold cells on two scan inputs on the routes (sign-off run 10, before it, missed that hold by 1.6 ps). The top has not been built on run 7's views.
+- `wl_port`, [partition run 7](runs/partition_run_7.rst), built by `make finish-wl_port`: **sign-off run 11 reads SIGNOFF PASS** (27 checks passed), setup +5.2 ps at SS, hold +6.4 ps at FF in func and +0.6 ps at FF in shift. The tree stage puts every port register within 25 ps of its clock's mean, the swap stage takes routed setup misses to LVT and, where the paths are LVT already, SLVT cells, which keep every wire (-52.5 to +5.2 ps, 249 cells), and the holdeco stage put 4 hold cells on two scan inputs on the routes (sign-off run 10, before it, missed that hold by 1.6 ps). The top is being built on run 7's views (back end 8 below).
 - `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage`, whose last checks had not ended at this commit, reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
 - `wl_top`, [top trial 8](runs/top_trial_8.rst), on the placed partition's views: hold delay for a shared input port now goes in front of its endpoint (`axi_bvalid` to `u_drain.axi_error` setup +64.5 to +166.3 ps at the tree stage), early port registers are padded to the mean, and the global-route stage repairs on the routes.
-- `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views, routed with 0 violations: placement meets its aims (`clk_log` met, `clk_mesh` -41.7 ps), the shift stage now repairs the registers behind clock gates, and the global route reads `clk_log` -143.8 ps after its repairs (from -425.0 ps), worst from `axi_wready` into an AXI entry clock gate clocked 200 ps before the mean arrival that the input budget counts from. The swap stage stops at the top on a timer assertion after its first 692 swaps, so `make finish-wl_top` stops there until that is solved.
+- `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views, routed with 0 violations. The swap stage now runs there (the timer had stopped on paths that its next search had freed): on its own extraction `clk_log` went from -98.2 ps to met with 847 cells swapped, 32 of them clock gates whose enable checks were still short with every cell on the path SLVT. The holdeco stage, which now times both modes, put 349 hold cells on scan inputs and D pins and rerouted 2,835 nets with 0 violations; the final stage then reads `clk_log` -1.2 ps and hold met at FF and SS on the extracted routes.
+- `wl_top`, [top back end 8](runs/top_backend_8.rst), the first `make finish-wl_top` on partition run 7's views: placement meets both aims (`clk_log` met, `clk_mesh` -17.5 ps), the shift stage leaves the partitions' `rp_*` and `throttle` outputs out of its hold repair (573 hold cells against 1,875 in trial 9, and every `clk_port<i>` group meets setup on the global routes), and the mesh nets are routed first on M5 to M7. Its detailed route converges more slowly than trial 9's (2,197 violations after 11 iterations) and had not ended at this commit, so the top has no sign-off on run 7's views yet.
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
 - Every open item is in `signoff/pending` with its figure and cause.
 
@@ -67,8 +68,8 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | `make ci` | the landing checks, which CI runs (`.ci/run`): sign-off's lock, design, bench and mutant checks, the partition's flow through placement, the floorplan check, the flow's slack-table selftest, and sign-off's early checks of both levels |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make place` | synthesizes and places both levels; the top waits for the routed partition's views |
-| `make finish-wl_port` | takes the partition through clock tree, shift-mode repair, routing, the threshold-voltage swap and the shift-mode hold repair on the routes, GDS and its views; `ECO=yes` puts the eco stage between them, whose route has not yet ended on the partition |
-| `make finish-wl_top` | takes the top through clock trees, scan enable and shift repair, routing and GDS, with the partition's layout merged |
+| `make finish-wl_port` | takes the partition through clock tree, shift-mode repair, routing, the threshold-voltage swap and the hold repair on the routes, GDS and its views; `ECO=yes` puts the eco stage between them, whose route has not yet ended on the partition |
+| `make finish-wl_top` | takes the top through clock trees, scan enable and shift repair, routing, the threshold-voltage swap, the hold repair on the routes in both modes, and GDS, with the partition's layout merged |
 | `make signoff` | rebuilds both levels to GDS, runs sign-off on each, the own checks and the runs table (hours; not in CI) |
 | `make model` | checks the Murphi models of the buffer handshake and the merge (not in CI) |
 | `make checks` | the project's own checks beyond sign-off |
