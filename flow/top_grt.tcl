@@ -114,8 +114,9 @@ foreach inst [$block getInsts] {
 # 190 um) are routed first too, on the clock nets' layers M5 to M7: in the
 # full route of top trial 9, 283 of the 576 took detours of over 20 um and
 # 108 reached their repeater with a slew over the 320 ps limit at SS
-# (mesh_repeater_268/A 595 ps after 265 um of wire, mostly on M2 to M4,
-# whose resistance per um is 1.7 to 3 times M5's). They are clock nets for
+# (mesh_repeater_268/A 595 ps after 265 um of wire), while some nets of 260
+# to 272 um met it; M2 to M4 have 1.05 to 2.4 times M5's resistance per um
+# in the kit's RC table, M6 and M7 0.6 times. They are clock nets for
 # this stage alone, so that the router gives them the clock layer range,
 # and signal nets again, with their dont_touch back, before the database is
 # written.
