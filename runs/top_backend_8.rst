@@ -21,7 +21,9 @@ holdeco stages of this build will run the scripts of the later commits
 (16be097 and 088d408). The Makefile that the run parsed is that of
 4b86ce4; 7af5dfe later adds ``flow/hold_eco_func.tcl`` and the functional
 SDC to the holdeco stage's inputs, so a later ``make`` runs both levels'
-holdeco stages again.
+holdeco stages again. 955065b changes a comment in ``flow/top_grt.tcl``,
+so a later ``make`` also runs the top's global route and every stage after
+it again.
 
 Figures
 -------

@@ -189,3 +189,31 @@ extracted routes:
    * - hold at FF and at SS (functional SDC)
      - ``clk_log`` -21.3 at FF, -30.5 at SS
      - met at both
+
+A partial sign-off of that final database, ``signoff run
+signoff/wl_top.toml --only slack,clocks,electrical -j 4`` in a worktree of
+5784d9a whose ``build/wl_top`` held this trial's synthesis netlist and the
+new final database, with partition run 7's views and layout:
+
+.. code-block:: text
+
+   OPEN  slack        30 of 36 items passed, 1319 s
+     output_setup/func/SS -47.8 ps, u_port3/throttle to port3_throttle; 43 of 4,621
+     hold/func/FF         -16.2 ps, port3_ev_data[79] to u_port3/ev_data[79]; 100 of 15,860
+     output_hold/shift/SS -99.0 ps, u_port3/rp_data[110] to port3_rp_data[110]; 3,640 of 4,657
+     hold/shift/FF         -2.9 ps, rst_apb_n to u_apb_reset_sync.first_stage/D; 1 of 16,061
+   OPEN  electrical    7 of 13 items passed, 1319 s
+     slew/func/SS         233 pins over 0.32 ns, worst mesh_repeater_268/A 0.595 ns
+
+Against the unswapped route above: setup passes at every corner in both
+modes (-76.2 ps at SS on 217 endpoints before), the functional hold on the
+``u_log`` scan inputs passes, and the shift-mode hold from ``rst_apb_n``
+falls from -38.6 ps on 14 endpoints to -2.9 ps on one. The output budgets
+still miss behind the shift stage's hold cells, which back end 8's shift
+stage no longer puts there. The functional hold misses now lie on the
+partitions' event inputs at their pins (``port<i>_ev_*`` into
+``u_port<i>``), which the holdeco stage does not repair, since it repairs
+SI and register D pins; this trial's stages timed build 6e's views, while
+sign-off read partition run 7's, so the two saw different hold
+requirements at those pins. The mesh repeaters' slew is unchanged, as this
+route predates the mesh nets' first-pass route.
