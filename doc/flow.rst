@@ -640,7 +640,14 @@ round it also times the functional mode on the round's database in a
 session of its own (``flow/hold_eco_func.tcl``, with the functional SDC
 and the same parasitics). It puts hold cells in front of each SI pin under 5 ps of hold slack in
 either mode at either corner and, at the top, in front of each register D
-pin under that margin whose setup has room for them in both modes. A pin
+pin and each input pin of a partition or bank under that margin whose
+setup has room for them in both modes (below, "D pins"). The partitions'
+input pins were added after the partial sign-off of top trial 9's
+holdeco database read hold -16.2 ps at FF on 100 of them
+(``port3_ev_data[79]`` into ``u_port3``); on that database with partition
+run 7's views, the stage then took 285 of them in its round, which kept
+77.4 to 292.6 ps of functional setup on the estimate (a trial stopped
+before the route). A pin
 takes the smallest of ``HB1xp67`` to ``HB4xp67`` whose delay covers its
 shortfall at both corners, or an ``HB4xp67`` and then the smallest that
 covers the rest (17.3 to 40.8 ps at FF and 31.8 to 78.3 ps at SS for a

@@ -128,7 +128,9 @@ report_slack $out/hold_eco_before.txt slow min
 
 # Pins short of the margin at either corner in this session's mode (shift):
 # the SI pins, and the other endpoints as {corner pin slack} with a flag for
-# a register's D pin
+# a data pin that a hold cell may take: a register's D pin or an input pin
+# of a partition or bank, where the functional hold of top trial 9 missed
+# by 16.2 ps at FF after this stage (port3_ev_data[79] into u_port3)
 proc short_pins {margin} {
   set scan_pins {}
   set others {}
@@ -140,8 +142,9 @@ proc short_pins {margin} {
       if {$iterm != "NULL" && [[$iterm getMTerm] getName] == "SI"} {
         lappend scan_pins [list [get_full_name $pin] $corner [get_property $path slack]]
       } else {
-        set register_d [expr {$iterm != "NULL" && [[$iterm getMTerm] getName] == "D" && \
-                                [[[$iterm getInst] getMaster] isSequential]}]
+        set register_d [expr {$iterm != "NULL" && \
+                                (([[$iterm getMTerm] getName] == "D" && [[[$iterm getInst] getMaster] isSequential]) || \
+                                 ([[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]))}]
         lappend others [list $corner [get_full_name $pin] [get_property $path slack] $register_d]
       }
     }

@@ -5,7 +5,8 @@
 # the stage's extraction, and writes to hold_eco_func.txt one line for each
 # endpoint whose functional hold at either corner is under HOLD_ECO_MARGIN
 # ps ("hold CORNER PIN SLACK KIND", KIND si for a scan input, d for a
-# register's D pin, other for the rest), and one line with the functional
+# register's D pin or an input pin of a partition or bank, other for the
+# rest), and one line with the functional
 # setup slack of each such D pin and of each pin named in
 # hold_eco_candidates.txt ("setup PIN SLACK", 1e6 where none is timed).
 
@@ -38,7 +39,9 @@ foreach corner {fast slow} {
     set kind other
     if {$iterm != "NULL" && [[$iterm getMTerm] getName] == "SI"} {
       set kind si
-    } elseif {$iterm != "NULL" && [[$iterm getMTerm] getName] == "D" && [[[$iterm getInst] getMaster] isSequential]} {
+    } elseif {$iterm != "NULL" && \
+                (([[$iterm getMTerm] getName] == "D" && [[[$iterm getInst] getMaster] isSequential]) || \
+                 ([[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]))} {
       set kind d
       lappend d_pins [get_full_name $pin]
     }
