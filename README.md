@@ -26,7 +26,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 | Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 6](runs/top_backend_6.rst) |
 | Four-state reset | no control output unknown after reset | 0 of 24 unknown | `make check-fourstate` on 26173a3 |
 | Static IR drop | 0.5% partition, 1.4% top | partition 0.27% at 11.54 mW; top 0.93% (VDD, 6.50 mV) | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `ir` in [top back end 6](runs/top_backend_6.rst) |
-| Setup and hold, SS and FF, both modes | no violation | partition run 7: SIGNOFF PASS, setup +5.2 ps at SS, output budgets met, hold +6.4 ps at FF in func, +0.6 ps at FF in shift; top: setup -438.5 ps at SS on `clk_log`, hold -13.7 ps at FF, -174.1 ps at SS in shift | sign-off run 11 in [partition run 7](runs/partition_run_7.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
+| Setup and hold, SS and FF, both modes | no violation | partition run 7: SIGNOFF PASS, setup +5.2 ps at SS, output budgets met, hold +6.4 ps at FF in func, +0.6 ps at FF in shift; top, trial 9 through the swap and holdeco stages: setup met at every corner, output budgets -47.8 ps, hold -16.2 ps at FF, -2.9 ps at FF in shift, and the shift-mode `rp_*` output hold of the tool row (-99.0 ps); back end 7 (make): setup -438.5 ps at SS | sign-off run 11 in [partition run 7](runs/partition_run_7.rst), partial sign-off in [top trial 9](runs/top_trial_9.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
 
 At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from the clock port, because `clk_port<i>` reaches no register of the top's own and the mean clock arrival leaves out a block's registers. The partition therefore counts its `throttle` and `rp_*` output budgets from its clock pin as well (`-max 550 -min 0` against `clk_port`, read by sign-off against the pin), so that its tree insertion falls inside the budget; its input budgets are timed from its registers in its own run, and across both levels by `make check-flat-timing`.
 
@@ -52,7 +52,7 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 - `wl_port`, [partition run 7](runs/partition_run_7.rst), built by `make finish-wl_port`: **sign-off run 11 reads SIGNOFF PASS** (27 checks passed), setup +5.2 ps at SS, hold +6.4 ps at FF in func and +0.6 ps at FF in shift. The tree stage puts every port register within 25 ps of its clock's mean, the swap stage takes routed setup misses to LVT and, where the paths are LVT already, SLVT cells, which keep every wire (-52.5 to +5.2 ps, 249 cells), and the holdeco stage put 4 hold cells on two scan inputs on the routes (sign-off run 10, before it, missed that hold by 1.6 ps). The top is being built on run 7's views (back end 8 below).
 - `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage`, whose last checks had not ended at this commit, reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
 - `wl_top`, [top trial 8](runs/top_trial_8.rst), on the placed partition's views: hold delay for a shared input port now goes in front of its endpoint (`axi_bvalid` to `u_drain.axi_error` setup +64.5 to +166.3 ps at the tree stage), early port registers are padded to the mean, and the global-route stage repairs on the routes.
-- `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views, routed with 0 violations. The swap stage now runs there (the timer had stopped on paths that its next search had freed): on its own extraction `clk_log` went from -98.2 ps to met with 847 cells swapped, 32 of them clock gates whose enable checks were still short with every cell on the path SLVT. The holdeco stage, which now times both modes, put 349 hold cells on scan inputs and D pins and rerouted 2,835 nets with 0 violations; the final stage then reads `clk_log` -1.2 ps and hold met at FF and SS on the extracted routes.
+- `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views, routed with 0 violations. The swap stage now runs there (the timer had stopped on paths that its next search had freed): on its own extraction `clk_log` went from -98.2 ps to met with 847 cells swapped, 32 of them clock gates whose enable checks were still short with every cell on the path SLVT. The holdeco stage, which now times both modes, put 349 hold cells on scan inputs and D pins and rerouted 2,835 nets with 0 violations; the final stage then reads `clk_log` -1.2 ps and hold met at FF and SS on the extracted routes. A partial sign-off of that database (slack, clocks and electrical, with partition run 7's views): setup passes at every corner in both modes, for the first time at the top; output budgets miss by 47.8 ps behind the shift stage's hold cells on `throttle` (no longer put there in back end 8), hold by 16.2 ps at FF on 100 partition event inputs (which the holdeco stage now takes too) and by 2.9 ps in shift on `rst_apb_n`, and slew on 233 pins, 108 of them mesh repeaters.
 - `wl_top`, [top back end 8](runs/top_backend_8.rst), the first `make finish-wl_top` on partition run 7's views: placement meets both aims (`clk_log` met, `clk_mesh` -17.5 ps), the shift stage leaves the partitions' `rp_*` and `throttle` outputs out of its hold repair (573 hold cells against 1,875 in trial 9, and every `clk_port<i>` group meets setup on the global routes), and the mesh nets are routed first on M5 to M7. Its detailed route converges more slowly than trial 9's (2,197 violations after 11 iterations) and had not ended at this commit, so the top has no sign-off on run 7's views yet.
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
 - Every open item is in `signoff/pending` with its figure and cause.
