@@ -618,7 +618,7 @@ left -7.0 ps on ``rp_data`` outputs whose paths were LVT already, then 60
 to SLVT (0.10% of the cells), with 3 swaps taken back for hold; on partition
 run 7's route the stage of this commit writes the same database as the one
 of partition run 7, byte for byte. Run on the route of top trial 9 as a
-trial of the stage, it took ``clk_log`` from -93.7 ps on its own
+trial of the stage, it took ``clk_log`` from -98.2 ps on its own
 extraction to met in 2 minutes: 692 cells to LVT, 163 to SLVT and 32 clock
 gates to LVT, 25 taken back, SLVT 0.22% of the cells. What it left were
 the ``clk_port<i>`` outputs behind the shift stage's hold cells (down to
