@@ -204,6 +204,11 @@ new final database, with partition run 7's views and layout:
      hold/shift/FF         -2.9 ps, rst_apb_n to u_apb_reset_sync.first_stage/D; 1 of 16,061
    OPEN  electrical    7 of 13 items passed, 1319 s
      slew/func/SS         233 pins over 0.32 ns, worst mesh_repeater_268/A 0.595 ns
+   PASS  clocks       16 of 16 items passed, 4502 s
+
+Setup at SS passes by 2.8 ps (``u_port0/sts_late`` into
+``u_regs.u_port_late_sync.first_stage[0]``, a bounded crossing), and hold
+at SS in both modes by 16.0 ps.
 
 Against the unswapped route above: setup passes at every corner in both
 modes (-76.2 ps at SS on 217 endpoints before), the functional hold on the
