@@ -124,6 +124,9 @@ this record. It converges more slowly than trial 9's:
    * - 10
      - 39
      - 2,197
+   * - 13
+     -
+     - 1,559 (the last before this record)
 
 Trial 9 went on to 0 in 5,780 s. Back end 8's iterations from the 6th
 take 5 to 9 minutes each and the count falls by 7 to 13% an iteration, so the route, the swap and holdeco stages and

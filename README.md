@@ -53,7 +53,7 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 - `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage`, whose last checks had not ended at this commit, reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
 - `wl_top`, [top trial 8](runs/top_trial_8.rst), on the placed partition's views: hold delay for a shared input port now goes in front of its endpoint (`axi_bvalid` to `u_drain.axi_error` setup +64.5 to +166.3 ps at the tree stage), early port registers are padded to the mean, and the global-route stage repairs on the routes.
 - `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views, routed with 0 violations. The swap stage now runs there (the timer had stopped on paths that its next search had freed): on its own extraction `clk_log` went from -98.2 ps to met with 847 cells swapped, 32 of them clock gates whose enable checks were still short with every cell on the path SLVT. The holdeco stage, which now times both modes, put 349 hold cells on scan inputs and D pins and rerouted 2,835 nets with 0 violations; the final stage then reads `clk_log` -1.2 ps and hold met at FF and SS on the extracted routes. A partial sign-off of that database (slack, clocks and electrical, with partition run 7's views): setup passes at every corner in both modes, for the first time at the top; output budgets miss by 47.8 ps behind the shift stage's hold cells on `throttle` (no longer put there in back end 8), hold by 16.2 ps at FF on 100 partition event inputs (which the holdeco stage now takes too) and by 2.9 ps in shift on `rst_apb_n`, and slew on 233 pins, 108 of them mesh repeaters.
-- `wl_top`, [top back end 8](runs/top_backend_8.rst), the first `make finish-wl_top` on partition run 7's views: placement meets both aims (`clk_log` met, `clk_mesh` -17.5 ps), the shift stage leaves the partitions' `rp_*` and `throttle` outputs out of its hold repair (573 hold cells against 1,875 in trial 9, and every `clk_port<i>` group meets setup on the global routes), and the mesh nets are routed first on M5 to M7. Its detailed route converges more slowly than trial 9's (2,197 violations after 11 iterations) and had not ended at this commit, so the top has no sign-off on run 7's views yet.
+- `wl_top`, [top back end 8](runs/top_backend_8.rst), the first `make finish-wl_top` on partition run 7's views: placement meets both aims (`clk_log` met, `clk_mesh` -17.5 ps), the shift stage leaves the partitions' `rp_*` and `throttle` outputs out of its hold repair (573 hold cells against 1,875 in trial 9, and every `clk_port<i>` group meets setup on the global routes), and the mesh nets are routed first on M5 to M7. Its detailed route converges more slowly than trial 9's (1,559 violations after 14 iterations) and had not ended at this commit, so the top has no sign-off on run 7's views yet.
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
 - Every open item is in `signoff/pending` with its figure and cause.
 
