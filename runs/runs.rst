@@ -330,5 +330,5 @@ are given once a run reaches the stage that measures them.
      - -309,705 (before), -13,935 (after)
      - -42.9 at FF on ``clk_log`` (after the repairs)
      - 0
-     - 2,197 router violations after 11 iterations
+     - 1,559 router violations after 14 iterations
      - 124,894 um2, 61%
