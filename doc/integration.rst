@@ -649,11 +649,12 @@ needs the whole recording from its opening base records on, so make the
 region larger than the longest recording that you intend to replay, and
 check that ``TRACE_COUNT`` did not exceed ``TRACE_SIZE``.
 
-A recording runs as follows. Set the region, write record to ``CTRL``, let
-each cluster assert ``ev_start``, and later write idle. Wait for the drain
-busy bit of ``STATUS`` (bit 10) to fall, then read ``TRACE_COUNT``, ``LOST``
-and ``LATE``. Start a new recording only while ``STATUS`` shows the drain
-idle.
+A recording runs as follows. Set the region, write record to ``CTRL`` and
+let each cluster assert ``ev_start``. Read ``LOST`` before you write idle,
+because a change of mode clears it ("Wavellite-NIR interface", section
+"Registers"). Then write idle, wait for the drain busy bit of ``STATUS``
+(bit 10) to fall, and read ``TRACE_COUNT``. Start a new recording only while
+``STATUS`` shows the drain idle.
 
 A replay runs as follows. Write the ``TRACE_COUNT`` of the recording to
 ``REPLAY_LEN``, write replay to ``CTRL``, wait until the port queues have
