@@ -663,6 +663,12 @@ status bit shows the queues full, so wait a fixed time. Each port holds 272
 words of lookahead (its 256-word queue, its inbound buffer and the second
 stage), and the drain moves two words a ``clk_log`` cycle, so filling all
 eight ports takes about 1,090 cycles (1.2 us) plus the memory's read latency.
+Records that a port holds ahead of its first start record add to the wait,
+because the port releases them only as it unpacks them, one record a port
+cycle, and their words pass through the drain as well. Add one cycle of the
+slowest port clock for each such record, counted over all ports because a
+full queue holds up the drain for every port, and one ``clk_log`` cycle for
+every two words that these records fill.
 Read ``LATE`` when ``STATUS`` shows replay done (bit 12).
 
 Scan chains
