@@ -564,11 +564,11 @@ domain loses". Each row is covered by the testbench run named in it.
      - Lost
      - Run
    * - ``rst_port<i>_n``
-     - ``port<i>_throttle`` is high from two port cycles after the fall (the
-       testbench checks it from the third) until both halves of the port's
-       buffers run again, at least 32 port cycles after the release.
-       ``port<i>_rp_push`` is low, and ``port<i>_rp_irq`` and
-       ``port<i>_rp_pins`` are driven to zero while the reset lasts.
+     - From the fourth ``clk_port<i>`` edge after the fall, the cluster
+       samples ``port<i>_throttle`` high and ``port<i>_rp_irq`` and
+       ``port<i>_rp_pins`` zero. ``throttle`` stays high until both halves
+       of the port's buffers run again, at least 32 port cycles after the
+       release. ``port<i>_rp_push`` is low while the reset lasts.
        ``rp_data`` holds. Bit i of ``LOST`` is set if ``CTRL`` holds record.
        No other port, the AXI master and the APB slave are touched.
      - every event that port i held, and those it sampled until the cluster
@@ -621,7 +621,8 @@ Cluster side
 ``port<i>_throttle``
    It is registered. While the cluster samples it high, the cluster must
    start no new push and must hold ``ev_irq`` and ``ev_pins``. It is high
-   from the first cycle of a port or log reset until the port runs again.
+   during a port or log reset until the port runs again (`A reset of one
+   domain alone`_ gives when it rises).
 
 ``port<i>_rp_*``
    In replay you select these in place of the live cluster inputs. The

@@ -477,8 +477,8 @@ against.
   cycles of ``clk_log``.
 - Words that a half writes on a stale high view of the other's ready are
   dropped by the next round's clear and counted in ``sts_lost``.
-- The port half keeps ``throttle`` high from the first cycle of either reset
-  until it runs again.
+- The port half raises ``throttle`` in either reset and keeps it high until
+  it runs again.
 
 Replay
 ------

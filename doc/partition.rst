@@ -246,9 +246,11 @@ once with ``sts_late``. A base record with bit 63 set keeps the remembered
 Resets and status
 -----------------
 
-``rst_port_n`` reaches only the two-flop reset synchronizer ``u_reset_sync``,
-so a reset takes effect two cycles after it is asserted. ``lg_rst_n`` gates
-the inbound storage writes and the outbound read register.
+``rst_port_n`` reaches only the two-flop reset synchronizer ``u_reset_sync``.
+The throttle register, ``rp_irq`` and ``rp_pins`` therefore take their reset
+values at the third ``clk_port`` edge after ``rst_port_n`` falls, and the
+cluster samples them from the fourth. ``lg_rst_n`` gates the inbound storage
+writes and the outbound read register.
 
 Handshake
 ~~~~~~~~~

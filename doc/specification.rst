@@ -364,9 +364,9 @@ the log half needs. A hold of 16 cycles would leave only 1.1 ns at 250 MHz.
 The hold sets a second floor under the port clock, next to the replay
 lookahead.
 
-``throttle`` is high from the first cycle of the synchronized port reset, and
-from the first cycle at which the port half sees the log half's ready low,
-until both halves run again.
+``throttle`` rises in a port reset (see the next section) and after the port
+half sees the log half's ready low, and it stays high until both halves run
+again.
 
 What a reset of one domain loses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,14 +376,15 @@ In record mode:
 ``rst_port<i>_n``
    Port i's capture stage, queues, packer and both halves of its two buffers
    are emptied, and the port's count, mode and sticky status are cleared.
-   The reset takes effect two port cycles after ``rst_port<i>_n`` falls,
-   because it passes a two-flop synchronizer, and ``throttle`` is high from
-   that edge. Lost are every event that port i had sampled and whose word its
-   link had not granted when the link saw ``lg_port_ready`` fall, and every
-   event sampled after that until the cluster sees ``throttle``. The log
-   therefore holds a prefix of the port's stream, followed by a new stream
-   that opens with a base, an interrupt and a pin record once the port is
-   ready and has received the record mode again. Other ports lose nothing.
+   Because the reset passes a two-flop synchronizer, the cluster samples
+   ``throttle`` high from the fourth ``clk_port<i>`` edge after
+   ``rst_port<i>_n`` falls. Lost are every event that port i had sampled and
+   whose word its link had not granted when the link saw ``lg_port_ready``
+   fall, and every event sampled after that until the cluster sees
+   ``throttle``. The log therefore holds a prefix of the port's stream,
+   followed by a new stream that opens with a base, an interrupt and a pin
+   record once the port is ready and has received the record mode again.
+   Other ports lose nothing.
    Until the cluster restarts the count with ``ev_start``, the stamps after
    the base record count from the reset. The port cannot flag this loss,
    because the reset clears ``sts_lost``. The trace shows it as a base

@@ -181,8 +181,11 @@ Interfaces
   otherwise, zero read data with an error.
 * Mesh: ``mesh_out`` at each ``clk_mesh`` edge equals ``mesh_in`` sampled two
   edges earlier.
-* Throttle: high from the seventh cycle of a port's own reset, in the first
-  cycle after it, and during a log reset from 20 log cycles after it begins.
+* Throttle: high during a port's own reset from the edge that
+  "Wavellite-NIR specification" gives in "What a reset of one domain loses"
+  (``reset_port`` checks it from there, and the cluster model from the
+  seventh edge in every run), in the first cycle after the reset, and during
+  a log reset from 20 log cycles after it begins.
 * Throttle: the cluster model runs an ideal encoder (one record a cycle,
   oldest first, no latency). If it ever holds more than ``STAGE_DEPTH`` + 1
   (queue and capture register) events of one channel, the throttle came too
@@ -241,11 +244,11 @@ Port clocks run at 1.000 ns unless the table says otherwise; ``clk_log`` at
    * - ``reset_port``
      - ``rst_port3_n`` for 12 cycles in mid-traffic, port 3 at 4 ns and
        ports 1, 4, 6 at 1.3, 1.7, 2.2 ns
-     - ``throttle`` high from 3 cycles into the reset, in the first cycle
-       after it and until the port runs; port 3 loses only what it held and
-       writes a base record with bit 63 set, then a start record at a new
-       ``ev_start`` 100 cycles later; other ports lose nothing; every bit
-       of ``LOST`` set
+     - ``throttle`` high through the reset from the edge under Checks, in
+       the first cycle after it and until the port runs; port 3 loses only
+       what it held and writes a base record with bit 63 set, then a start
+       record at a new ``ev_start`` 100 cycles later; other ports lose
+       nothing; every bit of ``LOST`` set
    * - ``reset_log``
      - ``rst_log_n`` in mid-burst (6 or more beats left), ready at 70%,
        ports 2, 4, 6, 7 at 1.5, 2.5, 1.2, 4.0 ns; then a replay with
