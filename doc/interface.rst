@@ -289,6 +289,7 @@ kinds is base, start, channels 0 to 7, sync.
 The cluster starts no push and changes neither ``ev_irq`` nor ``ev_pins`` at
 the edge that samples ``ev_start``. Replay cannot know that edge a cycle
 ahead, so a record stamped 0 is released one cycle late and sets ``sts_late``.
+A sync record never sets ``sts_late``.
 
 Words
 ~~~~~
