@@ -515,6 +515,11 @@ setting has reached every domain before the next is sent. An address that is
 not listed, or a write to a read-only register, answers with ``apb_pslverr``
 high and changes nothing; a read then returns zero.
 
+The read/write registers reset to 0. The read-only registers follow the other
+domains, and after a reset of every domain they read 0, except the ready and
+timebase bits of ``STATUS``, which rise as the domains leave reset. Bits
+outside the listed fields read 0 and ignore writes.
+
 .. list-table::
    :header-rows: 1
 
@@ -543,7 +548,7 @@ high and changes nothing; a read then returns zero.
    * - 0x010
      - ``TRACE_BASE_LO``
      - read/write
-     - 31..9 address bits 31..9 (bits 8..0 read zero)
+     - 31..9 address bits 31..9
    * - 0x014
      - ``TRACE_BASE_HI``
      - read/write
