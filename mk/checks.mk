@@ -6,7 +6,8 @@ CLOCK_STAGE ?= $(if $(wildcard build/wl_port/cts.odb),cts,$(CHECK_STAGE))
 CHECK_STA := sta -no_splash -exit
 CHECK_OPENROAD := openroad -no_splash -exit
 CHECK_PYTHON := openroad -no_splash -python -exit
-CHECKS := gray skew insertion slvt utilization channels scan-shift shift-exceptions scan-exceptions fourstate flat-timing
+CHECKS := gray skew insertion slvt utilization channels scan-shift shift-exceptions scan-exceptions fourstate flat-timing \
+  output-hold-shift
 
 # Sign-off's routed views; once all are there, the flat checks read them
 FINAL_VIEWS := $(foreach level,wl_port wl_top,build/signoff/$(level)/layout/final.v \
@@ -79,6 +80,30 @@ check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_SESSIONS))
 check-flat-timing-%: $(if $(FLAT_STAGE),$(call estimates,$(FLAT_STAGE)))
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(if $(FLAT_STAGE),STAGE=$(FLAT_STAGE)) \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl
+
+# Shift-mode output hold of the routed top, one session per corner
+# It reads sign-off's parasitics, so they must not be older than the
+# database. A session passes only when its log ends in its PASS line.
+OUTPUT_HOLD_CORNERS := slow fast
+OUTPUT_HOLD_DIR := $(CHECKS_DIR)/output_hold_shift
+output_hold_spef = build/signoff/wl_top/parasitics/$(if $(filter fast,$(1)),FF,SS).spef
+
+# Run one session into a log: name, settings, corner
+define output_hold_session
+	@mkdir -p $(OUTPUT_HOLD_DIR)
+	@{ $(2) CORNER=$(3) $(CHECK_OPENROAD) scripts/checks/output_hold_shift.tcl; echo "output hold: openroad exit $$?"; } 2>&1 | \
+	  tee $(OUTPUT_HOLD_DIR)/$(1).log
+	@grep -q "^output hold: openroad exit 0$$" $(OUTPUT_HOLD_DIR)/$(1).log && \
+	  [ "$$(grep -v "^output hold: openroad exit" $(OUTPUT_HOLD_DIR)/$(1).log | tail -n 1)" = "PASS output hold shift $(3)" ] || \
+	  { echo "output hold: $(1) did not pass, see $(OUTPUT_HOLD_DIR)/$(1).log"; exit 1; }
+endef
+
+check-output-hold-shift: $(addprefix check-output-hold-shift-,$(OUTPUT_HOLD_CORNERS))
+check-output-hold-shift-%:
+	@if [ -e $(call output_hold_spef,$*) ] && [ -e build/wl_top/final.odb ] && \
+	  [ $(call output_hold_spef,$*) -ot build/wl_top/final.odb ]; then \
+	  echo "FAIL output hold shift $*: $(call output_hold_spef,$*) is older than build/wl_top/final.odb"; exit 1; fi
+	$(call output_hold_session,$*,,$*)
 
 # Every check, each run even when an earlier one fails; -k also runs every
 # session of a check that has several (flat timing) when one of them misses
@@ -160,6 +185,27 @@ selftest-fourstate:
 selftest-flat-timing:
 	$(call expect_failure,flat-timing,FAULT=tests/cases/checks_flat_timing_tight_clock.tcl MODE=func CORNER=slow \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl,no routed views|func +slow +setup +clk_log +-[0-9])
+
+# On a small top with one partition: both corners pass, and each bad input
+# fails for its own reason
+OUTPUT_HOLD_CASE := $(SELFTEST)/output_hold_shift
+OUTPUT_HOLD_INPUTS := DATABASE=$(OUTPUT_HOLD_CASE)/case.odb PARTITION_LIB=tests/cases/output_hold_shift_port.lib \
+  OUT_DIR=$(OUTPUT_HOLD_CASE)
+OUTPUT_HOLD_SPEF := SPEF=tests/cases/output_hold_shift_top.spef
+selftest-output-hold-shift: OUTPUT_HOLD_DIR := $(OUTPUT_HOLD_CASE)
+selftest-output-hold-shift:
+	@mkdir -p $(OUTPUT_HOLD_CASE)
+	@echo "selftest: output-hold-shift, writing the case database"
+	@CASE_DB=$(OUTPUT_HOLD_CASE)/case.odb $(CHECK_OPENROAD) tests/cases/output_hold_shift_case.tcl \
+	  > $(OUTPUT_HOLD_CASE)/case.log 2>&1 || { tail -n 5 $(OUTPUT_HOLD_CASE)/case.log; exit 1; }
+	$(call output_hold_session,good_slow,$(OUTPUT_HOLD_INPUTS) $(OUTPUT_HOLD_SPEF),slow)
+	$(call output_hold_session,good_fast,$(OUTPUT_HOLD_INPUTS) $(OUTPUT_HOLD_SPEF),fast)
+	$(call expect_failure,output-hold-shift-budget,$(OUTPUT_HOLD_INPUTS) $(OUTPUT_HOLD_SPEF) CORNER=fast \
+	  FAULT=tests/cases/checks_output_hold_shift_mesh_budget.tcl $(CHECK_OPENROAD) scripts/checks/output_hold_shift.tcl,^MISS mesh_out mesh_out -[0-9.]+ ps)
+	$(call expect_failure,output-hold-shift-mean,$(OUTPUT_HOLD_INPUTS) $(OUTPUT_HOLD_SPEF) CORNER=slow \
+	  FAULT=tests/cases/checks_output_hold_shift_mean_reference.tcl $(CHECK_OPENROAD) scripts/checks/output_hold_shift.tcl,^MISS cluster port0_(rp_push|throttle) -[0-9.]+ ps)
+	$(call expect_failure,output-hold-shift-parasitics,$(OUTPUT_HOLD_INPUTS) SPEF=$(OUTPUT_HOLD_CASE)/none.spef CORNER=slow \
+	  $(CHECK_OPENROAD) scripts/checks/output_hold_shift.tcl,^FAIL output hold shift slow: missing .*none.spef)
 
 checks-selftest:
 	@failed=""; \
