@@ -526,6 +526,20 @@ The input hold at FF is then the ``func`` figure (+6.8 ps at
 the same tree and the partition's model. What stays below 0 is the hold into
 the ``clk_apb`` registers (below) and, at TT and FF, ``scan_out[4i]``.
 
+Until the locked limits carry the entry, ``make check-output-hold-shift``
+stands in for sign-off's shift-mode output hold, which the list of open
+items sets aside for every output of the top. It times the routed top with
+sign-off's parasitics and the partition's timing model, one session at SS
+and one at FF. The cluster outputs ``port<i>_rp_*`` and ``port<i>_throttle``
+are counted from the clock pins as proposed here, and every other output
+from the mean arrival as the SDC has it. The check fails on any output hold
+miss and on an output that is neither timed nor constant. Its report
+(``build/checks/output_hold_shift/CORNER.rpt``) lists the cluster outputs
+apart from ``scan_out``, ``mesh_out``, ``axi_*`` and ``apb_*``.
+``make signoff`` runs it with the project's own checks. It has not yet timed
+a routed top, and ``make selftest-output-hold-shift`` shows it on a small
+top with one partition model.
+
 For chip integration the change means that in ``shift`` ``port<i>_throttle``
 and ``port<i>_rp_*`` change no earlier than the ``clk_shift`` edge at the
 ``clk_port<i>`` pin and settle 4 ns before the next edge there, and
