@@ -74,6 +74,12 @@ report section).
      - ``check-flat-timing``
      - ``flat_timing.tcl`` (sta)
      - routed netlists and SPEF
+   * - Shift-mode output hold of every top output, the cluster outputs
+       counted from the clock pins
+     - no negative slack at SS and FF
+     - ``check-output-hold-shift``
+     - ``output_hold_shift.tcl`` (OpenROAD)
+     - the top's database, sign-off's SPEF, the partition's timing models
 
 Running the checks
 ------------------
@@ -360,3 +366,9 @@ check fails there, for the reason that the input plants:
      - ``checks_flat_timing_tight_clock.tcl`` redefines ``clk_log`` at
        300 ps; before routing, the missing views
      - ``clk_log`` setup, or no routed views
+   * - ``output-hold-shift``
+     - on the small top ``output_hold_shift_top.v``:
+       ``checks_output_hold_shift_mesh_budget.tcl`` (200 ps hold budget on
+       ``mesh_out``), ``checks_output_hold_shift_mean_reference.tcl``
+       (cluster outputs counted from the mean arrival), a missing SPEF
+     - ``mesh_out`` or a cluster output short of hold, or the missing file

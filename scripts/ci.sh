@@ -44,6 +44,9 @@ step floorplan_selftest make check-floorplan-selftest
 # check the flow's slack tables against the timer
 step slack_tables make selftest-slack-tables
 
+# check the shift-mode output hold check on its small case
+step output_hold_selftest make selftest-output-hold-shift
+
 # hold both levels' constraints to their limits
 step port_early signoff run signoff/wl_port.toml --early build/wl_port/placed.odb --out build/ci/port_early
 step top_synth make synth-wl_top
