@@ -92,18 +92,23 @@ module wl_port_release
   assign unalign = marker_pop & head_base & head_no_origin;
 
   // Let the head group go in the free state, when due, or when late
+  // Nothing goes outside replay or in reset, because the queues then hold
+  // record entries, or replay entries for one cycle after replay ends.
   logic head_go;
+  logic state_go;
   (* keep *)
   logic release_enable;
 
   always_comb begin
     case (state)
-      FREE: head_go = 1'b1;
-      TIMED: head_go = due | late_head | start_early;
-      WAIT: head_go = due;
-      default: head_go = 1'b0;
+      FREE: state_go = 1'b1;
+      TIMED: state_go = due | late_head | start_early;
+      WAIT: state_go = due;
+      default: state_go = 1'b0;
     endcase
   end
+
+  assign head_go = state_go & rst_n & !clear;
 
   // Let ev_start only enable the release that waits for it
   // ev_start arrives late in the cycle, so below it only selects between
