@@ -40,6 +40,7 @@ module wl_port_release
   logic [2:0]                   write_bank;
   logic [REPLAY_COUNT_BITS-1:0] total;
   logic                         start_seen;
+  logic                         start_waits;
   logic [CHANNELS-1:0]          head_held;
   logic [CHANNELS-1:0]          head_started;
   logic [REPLAY_COUNT_BITS-1:0] total_held;
@@ -81,11 +82,16 @@ module wl_port_release
   assign beyond_valid = total > REPLAY_COUNT_BITS'(CHANNELS);
 
   // Pop a base or start marker at the head
+  // A start record that reaches the head while the port waits at an earlier
+  // start stays there until that start's ev_start has been taken, so that it
+  // waits for its own.
+  logic marker_held;
   logic marker_pop;
   logic align;
   logic unalign;
 
-  assign marker_pop = head_present & head_marker;
+  assign marker_held = (state == WAIT) & start_waits & !head_base;
+  assign marker_pop = head_present & head_marker & !marker_held;
 
   // Align at a start record, or at a base record with an origin while free
   assign align = marker_pop & (!head_base | ((state == FREE) & !head_no_origin));
@@ -332,6 +338,7 @@ module wl_port_release
     if (clear) begin
       state <= FREE;
       start_early <= 1'b0;
+      start_waits <= 1'b0;
       head_held <= CHANNELS'(1);
       head_started <= CHANNELS'(1);
       write_bank <= '0;
@@ -346,6 +353,11 @@ module wl_port_release
         state <= FREE;
       end else if (state == WAIT && ev_start) begin
         state <= TIMED;
+      end
+
+      // Note whether the port aligned at a start record
+      if (align) begin
+        start_waits <= !head_base;
       end
 
       // Keep an ev_start that no wait has taken for the next alignment
