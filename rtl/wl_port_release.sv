@@ -81,6 +81,25 @@ module wl_port_release
 
   assign beyond_valid = total > REPLAY_COUNT_BITS'(CHANNELS);
 
+  // Compare every bank's head stamp with 0, 1 and 2
+  // A head behind a marker, or behind a group that leaves at ev_start, has
+  // no compare of its own in the cycle before it can leave, so its due flag
+  // comes from these.
+  logic [CHANNELS-1:0] bank_early;
+  logic [CHANNELS-1:0] bank_at_two;
+  logic                head_at_one;
+
+  always_comb begin
+    for (int b = 0; b < CHANNELS; b++) begin
+      logic low_only;
+      low_only = head_stamp[b][STAMP_BITS-1:2] == '0;
+      bank_early[b] = head_valid[b] & low_only & !head_stamp[b][1];
+      bank_at_two[b] = head_valid[b] & low_only & head_stamp[b][1] & !head_stamp[b][0];
+    end
+  end
+
+  assign head_at_one = stamp == STAMP_BITS'(1);
+
   // Pop a base or start marker at the head
   // A start record that reaches the head while the port waits at an earlier
   // start stays there until that start's ev_start has been taken, so that it
@@ -175,6 +194,7 @@ module wl_port_release
   logic [CHANNELS-1:0] bank_last;
   logic [CHANNELS-1:0] group_end;
   logic                next_successor_flag;
+  logic                next_at_two;
   logic                next_valid;
 
   assign group_first = head_present & !head_marker & head_go;
@@ -191,15 +211,34 @@ module wl_port_release
     end
     group_end[CHANNELS-1] = &bank_group;
     next_successor_flag = 1'b0;
+    next_at_two = 1'b0;
     next_valid = 1'b0;
     for (int b = 0; b < CHANNELS; b++) begin
       next_successor_flag = next_successor_flag |
                             (bank_last[(b + CHANNELS - 1) % CHANNELS] & head_aux[b][AUX_SUCCESSOR]);
+      next_at_two = next_at_two | (bank_last[(b + CHANNELS - 1) % CHANNELS] & bank_at_two[b]);
       next_valid = next_valid | (bank_last[(b + CHANNELS - 1) % CHANNELS] & head_valid[b]);
     end
     if (group_end[CHANNELS-1]) begin
       next_successor_flag = behind_successor;
+      next_at_two = behind_successor & head_at_one;
       next_valid = beyond_valid;
+    end
+  end
+
+  // Find the entry behind a marker
+  logic marker_next_valid;
+  logic marker_next_early;
+  logic marker_next_at_two;
+
+  always_comb begin
+    marker_next_valid = 1'b0;
+    marker_next_early = 1'b0;
+    marker_next_at_two = 1'b0;
+    for (int h = 0; h < CHANNELS; h++) begin
+      marker_next_valid = marker_next_valid | (head_select[h] & head_valid[(h + 1) % CHANNELS]);
+      marker_next_early = marker_next_early | (head_select[h] & bank_early[(h + 1) % CHANNELS]);
+      marker_next_at_two = marker_next_at_two | (head_select[h] & bank_at_two[(h + 1) % CHANNELS]);
     end
   end
 
@@ -229,8 +268,8 @@ module wl_port_release
   logic       entry_early;
   logic       head_at_two;
   logic       entry_at_two;
-  logic       head_at_one;
   logic       head_at_zero;
+  logic       marker_waits;
   logic [1:0] due_choice;
   logic       due_next;
   logic       late_next;
@@ -241,12 +280,17 @@ module wl_port_release
   assign entry_early = entry_stamp[STAMP_BITS-1:1] == '0;
   assign head_at_two = stamp == STAMP_BITS'(2);
   assign entry_at_two = entry_stamp == STAMP_BITS'(2);
-  assign head_at_one = stamp == STAMP_BITS'(1);
   assign head_at_zero = stamp == '0;
+
+  // Note whether a marker leaves the port waiting for ev_start
+  assign marker_waits = (state == WAIT) | (align & !start_early);
 
   // Work the due flag out for either value of ev_start
   // The head is then due exactly when its stamp follows by one after an
-  // on-time group, and when its stamp or the written one matches otherwise.
+  // on-time group, when it is 2 behind a group or a marker that leaves at
+  // ev_start, when it is 0 or 1 behind a marker that leaves the port waiting,
+  // and when its stamp or the written one matches otherwise. Behind a marker
+  // that leaves the port timed, only a written head is compared.
   always_comb begin
     for (int started = 0; started < 2; started++) begin
       logic                         match_head;
@@ -265,8 +309,7 @@ module wl_port_release
         match_head = head_at_target;
         match_entry = entry_at_target;
       end
-      on_time = (started == 1) ? ((state == WAIT) & head_at_one) :
-                                 ((state == TIMED) & due & !start_early);
+      on_time = (state == TIMED) & due & !start_early;
       taken_here = ((state != WAIT) | (started == 1)) & group_first;
       step_here = '0;
       for (int k = 0; k < CHANNELS; k++) begin
@@ -279,9 +322,17 @@ module wl_port_release
       end
       entry_next = entry_write & (total == step_here);
       if (marker_pop) begin
-        due_choice[started] = 1'b0;
+        if (started == 1) begin
+          due_choice[started] = marker_next_valid ? marker_next_at_two : (entry_next & entry_at_two);
+        end else if (marker_waits) begin
+          due_choice[started] = marker_next_valid ? marker_next_early : (entry_next & entry_early);
+        end else begin
+          due_choice[started] = !marker_next_valid & entry_next & entry_at_target;
+        end
       end else if (!taken_here) begin
         due_choice[started] = head_present ? match_head : (entry_next & match_entry);
+      end else if (started == 1) begin
+        due_choice[started] = next_valid ? next_at_two : (entry_next & match_entry);
       end else begin
         due_choice[started] = next_valid ? (next_successor_flag & on_time) : (entry_next & match_entry);
       end
