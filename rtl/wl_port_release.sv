@@ -342,8 +342,10 @@ module wl_port_release
   assign due_next = (ev_start & due_choice[1]) | (!ev_start & due_choice[0]);
 
   // Release a head that the count has passed in the next cycle
-  assign late_next = !ev_start & (state == TIMED) & !group_first & !marker_pop & head_present &
-                     passed(next_target, stamp);
+  // The successor of a late group is late as well, so it follows at once.
+  assign late_next = !ev_start & (state == TIMED) &
+                     ((!group_first & !marker_pop & head_present & passed(next_target, stamp)) |
+                      (group_first & late_head & next_valid & next_successor_flag));
 
   // Advance the head bank and the count
   // Both are worked out with and without a release at ev_start and registered
