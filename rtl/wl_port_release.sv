@@ -104,23 +104,28 @@ module wl_port_release
   // A start record that reaches the head while the port waits at an earlier
   // start stays there until that start's ev_start has been taken, so that it
   // waits for its own.
-  logic marker_held;
   logic marker_pop;
+  logic head_aligns;
   logic align;
   logic unalign;
 
-  assign marker_held = (state == WAIT) & start_waits & !head_base;
-  assign marker_pop = head_present & head_marker & !marker_held;
+  assign marker_pop = head_present & head_marker & !(start_waits & !head_base);
 
   // Align at a start record, or at a base record with an origin while free
-  assign align = marker_pop & (!head_base | ((state == FREE) & !head_no_origin));
+  assign head_aligns = !head_base | ((state == FREE) & !head_no_origin);
+  assign align = marker_pop & head_aligns;
   assign unalign = marker_pop & head_base & head_no_origin;
 
   // Let the head group go in the free state, when due, or when late
   // Nothing goes outside replay or in reset, because the queues then hold
-  // record entries, or replay entries for one cycle after replay ends.
+  // record entries, or replay entries for one cycle after replay ends. The
+  // replay term comes from the wide run flag, so it is kept a net of its
+  // own, which keeps synthesis from mapping the release cone behind that
+  // flag's fanout.
   logic head_go;
   logic state_go;
+  (* keep *)
+  logic release_on;
   (* keep *)
   logic release_enable;
 
@@ -133,7 +138,8 @@ module wl_port_release
     endcase
   end
 
-  assign head_go = state_go & rst_n & !clear;
+  assign release_on = rst_n & !clear;
+  assign head_go = state_go & release_on;
 
   // Let ev_start only enable the release that waits for it
   // ev_start arrives late in the cycle, so below it only selects between
@@ -283,7 +289,7 @@ module wl_port_release
   assign head_at_zero = stamp == '0;
 
   // Note whether a marker leaves the port waiting for ev_start
-  assign marker_waits = (state == WAIT) | (align & !start_early);
+  assign marker_waits = (state == WAIT) | (head_aligns & !start_early);
 
   // Work the due flag out for either value of ev_start
   // The head is then due exactly when its stamp follows by one after an
@@ -408,9 +414,11 @@ module wl_port_release
         state <= TIMED;
       end
 
-      // Note whether the port aligned at a start record
+      // Note a wait entered at a start record
       if (align) begin
-        start_waits <= !head_base;
+        start_waits <= !head_base & !start_early & !ev_start;
+      end else if (unalign || ev_start) begin
+        start_waits <= 1'b0;
       end
 
       // Keep an ev_start that no wait has taken for the next alignment
