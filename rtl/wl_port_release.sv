@@ -119,9 +119,9 @@ module wl_port_release
   // Let the head group go in the free state, when due, or when late
   // Nothing goes outside replay or in reset, because the queues then hold
   // record entries, or replay entries for one cycle after replay ends. The
-  // replay term comes from the wide run flag, so it is kept a net of its
-  // own, which keeps synthesis from mapping the release cone behind that
-  // flag's fanout.
+  // reset and replay term is kept as a net, which ABC treats as a boundary,
+  // so that the wide fanout of the run flag behind it stays out of the
+  // release cone.
   logic head_go;
   logic state_go;
   (* keep *)
