@@ -40,6 +40,7 @@ module wl_port_release
   logic [2:0]                   write_bank;
   logic [REPLAY_COUNT_BITS-1:0] total;
   logic                         start_seen;
+  logic                         start_waits;
   logic [CHANNELS-1:0]          head_held;
   logic [CHANNELS-1:0]          head_started;
   logic [REPLAY_COUNT_BITS-1:0] total_held;
@@ -80,30 +81,65 @@ module wl_port_release
 
   assign beyond_valid = total > REPLAY_COUNT_BITS'(CHANNELS);
 
+  // Compare every bank's head stamp with 0, 1 and 2
+  // A head behind a marker, or behind a group that leaves at ev_start, has
+  // no compare of its own in the cycle before it can leave, so its due flag
+  // comes from these.
+  logic [CHANNELS-1:0] bank_early;
+  logic [CHANNELS-1:0] bank_at_two;
+  logic                head_at_one;
+
+  always_comb begin
+    for (int b = 0; b < CHANNELS; b++) begin
+      logic low_only;
+      low_only = head_stamp[b][STAMP_BITS-1:2] == '0;
+      bank_early[b] = head_valid[b] & low_only & !head_stamp[b][1];
+      bank_at_two[b] = head_valid[b] & low_only & head_stamp[b][1] & !head_stamp[b][0];
+    end
+  end
+
+  assign head_at_one = stamp == STAMP_BITS'(1);
+
   // Pop a base or start marker at the head
+  // A start record that reaches the head while the port waits at an earlier
+  // start stays there until that start's ev_start has been taken, so that it
+  // waits for its own.
   logic marker_pop;
+  logic head_aligns;
   logic align;
   logic unalign;
 
-  assign marker_pop = head_present & head_marker;
+  assign marker_pop = head_present & head_marker & !(start_waits & !head_base);
 
   // Align at a start record, or at a base record with an origin while free
-  assign align = marker_pop & (!head_base | ((state == FREE) & !head_no_origin));
+  assign head_aligns = !head_base | ((state == FREE) & !head_no_origin);
+  assign align = marker_pop & head_aligns;
   assign unalign = marker_pop & head_base & head_no_origin;
 
   // Let the head group go in the free state, when due, or when late
+  // Nothing goes outside replay or in reset, because the queues then hold
+  // record entries, or replay entries for one cycle after replay ends. The
+  // reset and replay term is kept as a net, which ABC treats as a boundary,
+  // so that the wide fanout of the run flag behind it stays out of the
+  // release cone.
   logic head_go;
+  logic state_go;
+  (* keep *)
+  logic release_on;
   (* keep *)
   logic release_enable;
 
   always_comb begin
     case (state)
-      FREE: head_go = 1'b1;
-      TIMED: head_go = due | late_head | start_early;
-      WAIT: head_go = due;
-      default: head_go = 1'b0;
+      FREE: state_go = 1'b1;
+      TIMED: state_go = due | late_head | start_early;
+      WAIT: state_go = due;
+      default: state_go = 1'b0;
     endcase
   end
+
+  assign release_on = rst_n & !clear;
+  assign head_go = state_go & release_on;
 
   // Let ev_start only enable the release that waits for it
   // ev_start arrives late in the cycle, so below it only selects between
@@ -164,6 +200,7 @@ module wl_port_release
   logic [CHANNELS-1:0] bank_last;
   logic [CHANNELS-1:0] group_end;
   logic                next_successor_flag;
+  logic                next_at_two;
   logic                next_valid;
 
   assign group_first = head_present & !head_marker & head_go;
@@ -180,15 +217,34 @@ module wl_port_release
     end
     group_end[CHANNELS-1] = &bank_group;
     next_successor_flag = 1'b0;
+    next_at_two = 1'b0;
     next_valid = 1'b0;
     for (int b = 0; b < CHANNELS; b++) begin
       next_successor_flag = next_successor_flag |
                             (bank_last[(b + CHANNELS - 1) % CHANNELS] & head_aux[b][AUX_SUCCESSOR]);
+      next_at_two = next_at_two | (bank_last[(b + CHANNELS - 1) % CHANNELS] & bank_at_two[b]);
       next_valid = next_valid | (bank_last[(b + CHANNELS - 1) % CHANNELS] & head_valid[b]);
     end
     if (group_end[CHANNELS-1]) begin
       next_successor_flag = behind_successor;
+      next_at_two = behind_successor & head_at_one;
       next_valid = beyond_valid;
+    end
+  end
+
+  // Find the entry behind a marker
+  logic marker_next_valid;
+  logic marker_next_early;
+  logic marker_next_at_two;
+
+  always_comb begin
+    marker_next_valid = 1'b0;
+    marker_next_early = 1'b0;
+    marker_next_at_two = 1'b0;
+    for (int h = 0; h < CHANNELS; h++) begin
+      marker_next_valid = marker_next_valid | (head_select[h] & head_valid[(h + 1) % CHANNELS]);
+      marker_next_early = marker_next_early | (head_select[h] & bank_early[(h + 1) % CHANNELS]);
+      marker_next_at_two = marker_next_at_two | (head_select[h] & bank_at_two[(h + 1) % CHANNELS]);
     end
   end
 
@@ -218,8 +274,8 @@ module wl_port_release
   logic       entry_early;
   logic       head_at_two;
   logic       entry_at_two;
-  logic       head_at_one;
   logic       head_at_zero;
+  logic       marker_waits;
   logic [1:0] due_choice;
   logic       due_next;
   logic       late_next;
@@ -230,12 +286,17 @@ module wl_port_release
   assign entry_early = entry_stamp[STAMP_BITS-1:1] == '0;
   assign head_at_two = stamp == STAMP_BITS'(2);
   assign entry_at_two = entry_stamp == STAMP_BITS'(2);
-  assign head_at_one = stamp == STAMP_BITS'(1);
   assign head_at_zero = stamp == '0;
+
+  // Note whether a marker leaves the port waiting for ev_start
+  assign marker_waits = (state == WAIT) | (head_aligns & !start_early);
 
   // Work the due flag out for either value of ev_start
   // The head is then due exactly when its stamp follows by one after an
-  // on-time group, and when its stamp or the written one matches otherwise.
+  // on-time group, when it is 2 behind a group or a marker that leaves at
+  // ev_start, when it is 0 or 1 behind a marker that leaves the port waiting,
+  // and when its stamp or the written one matches otherwise. Behind a marker
+  // that leaves the port timed, only a written head is compared.
   always_comb begin
     for (int started = 0; started < 2; started++) begin
       logic                         match_head;
@@ -254,8 +315,7 @@ module wl_port_release
         match_head = head_at_target;
         match_entry = entry_at_target;
       end
-      on_time = (started == 1) ? ((state == WAIT) & head_at_one) :
-                                 ((state == TIMED) & due & !start_early);
+      on_time = (state == TIMED) & due & !start_early;
       taken_here = ((state != WAIT) | (started == 1)) & group_first;
       step_here = '0;
       for (int k = 0; k < CHANNELS; k++) begin
@@ -268,9 +328,17 @@ module wl_port_release
       end
       entry_next = entry_write & (total == step_here);
       if (marker_pop) begin
-        due_choice[started] = 1'b0;
+        if (started == 1) begin
+          due_choice[started] = marker_next_valid ? marker_next_at_two : (entry_next & entry_at_two);
+        end else if (marker_waits) begin
+          due_choice[started] = marker_next_valid ? marker_next_early : (entry_next & entry_early);
+        end else begin
+          due_choice[started] = !marker_next_valid & entry_next & entry_at_target;
+        end
       end else if (!taken_here) begin
         due_choice[started] = head_present ? match_head : (entry_next & match_entry);
+      end else if (started == 1) begin
+        due_choice[started] = next_valid ? next_at_two : (entry_next & match_entry);
       end else begin
         due_choice[started] = next_valid ? (next_successor_flag & on_time) : (entry_next & match_entry);
       end
@@ -280,8 +348,10 @@ module wl_port_release
   assign due_next = (ev_start & due_choice[1]) | (!ev_start & due_choice[0]);
 
   // Release a head that the count has passed in the next cycle
-  assign late_next = !ev_start & (state == TIMED) & !group_first & !marker_pop & head_present &
-                     passed(next_target, stamp);
+  // The successor of a late group is late as well, so it follows at once.
+  assign late_next = !ev_start & (state == TIMED) &
+                     ((!group_first & !marker_pop & head_present & passed(next_target, stamp)) |
+                      (group_first & late_head & next_valid & next_successor_flag));
 
   // Advance the head bank and the count
   // Both are worked out with and without a release at ev_start and registered
@@ -327,6 +397,7 @@ module wl_port_release
     if (clear) begin
       state <= FREE;
       start_early <= 1'b0;
+      start_waits <= 1'b0;
       head_held <= CHANNELS'(1);
       head_started <= CHANNELS'(1);
       write_bank <= '0;
@@ -341,6 +412,13 @@ module wl_port_release
         state <= FREE;
       end else if (state == WAIT && ev_start) begin
         state <= TIMED;
+      end
+
+      // Note a wait entered at a start record
+      if (align) begin
+        start_waits <= !head_base & !start_early & !ev_start;
+      end else if (unalign || ev_start) begin
+        start_waits <= 1'b0;
       end
 
       // Keep an ev_start that no wait has taken for the next alignment
