@@ -173,8 +173,9 @@ module wl_drain (
   end
 
   // Take the region and length only when a recording or replay starts
-  // A flush after a stop therefore stays in the region it was recorded in.
-  assign region_load = load && ((cfg_mode == wl_pkg::MODE_RECORD) || (cfg_mode == wl_pkg::MODE_REPLAY));
+  // A flush after a stop, and a setting sent again after a reset, stay in
+  // the region of the recording or replay that is under way.
+  assign region_load = record_start || replay_new;
 
   wl_clock_gate u_settings_gate (
     .clk         (clk_log),
