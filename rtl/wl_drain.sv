@@ -74,6 +74,7 @@ module wl_drain (
 
   logic         rst_q;
   logic         axi_rst_q;
+  logic [3:0]   ready_hold;
 
   logic         update_sync;
   logic         update_seen;
@@ -148,7 +149,21 @@ module wl_drain (
     axi_rst_q <= rst_n || axi_rst_n;
   end
 
-  assign log_ready = rst_q;
+  // Hold the log domain's ready low for 16 cycles after the reset
+  // The register block samples it on clk_apb, as slow as 100 MHz, so the low
+  // must outlast one clk_apb period (10 ns) with margin to be seen and to
+  // give the rise that re-sends the setting. 16 cycles are 17.8 ns.
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      ready_hold <= '0;
+    end else if (!(&ready_hold)) begin
+      ready_hold <= ready_hold + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_log) begin
+    log_ready <= rst_q && (&ready_hold);
+  end
 
   // Receive the settings on each toggle of the update line
   wl_sync u_update_sync (
