@@ -24,6 +24,7 @@ module wl_drain (
   // Merge and log
   output logic         flush_mode,
   output logic         replay_active,
+  input  logic [7:0]   port_request,
   input  logic [11:0]  reserve_pointer,
   input  logic [11:0]  commit_pointer,
   output logic [11:0]  read_pointer,
@@ -117,6 +118,8 @@ module wl_drain (
   logic [39:0]  burst_address;
   logic [2:0]   credit;
   logic         log_empty;
+  logic [6:0]   quiet;
+  logic         ports_quiet;
 
   logic         write_free;
   logic         read_free;
@@ -140,6 +143,8 @@ module wl_drain (
   logic         count_ack_sync;
   logic         count_clk;
   logic         count_load;
+  logic         copy_current;
+  logic         count_delivered;
 
   // Register the log reset and the AXI reset
   // The AXI bookkeeping resets only while both the log and the register
@@ -231,9 +236,23 @@ module wl_drain (
     end
   end
 
-  // Start replay once the log is empty and every write burst is done
+  // Wait out the ports' last words after the log domain leaves record
+  // The ports take a new mode after the log domain and then close their
+  // streams. The drain counts 64 cycles without a link request, as the merge
+  // does before a filler, before it takes every port's last word as granted.
+  always_ff @(posedge clk_log) begin
+    if (!rst_q || !flush_mode || (|port_request)) begin
+      quiet <= '0;
+    end else if (!quiet[6]) begin
+      quiet <= quiet + 7'd1;
+    end
+  end
+
+  assign ports_quiet = quiet[6];
+
+  // Start replay once the ports are quiet, the log is empty and every write burst is done
   assign log_empty = reserve_pointer == read_pointer;
-  assign replay_begin = rst_q && replay_mode && !replay_active && log_empty && !axi_busy && !completing;
+  assign replay_begin = rst_q && replay_mode && !replay_active && ports_quiet && log_empty && !axi_busy && !completing;
 
   always_ff @(posedge clk_log) begin
     if (!rst_q || !replay_mode) begin
@@ -459,7 +478,8 @@ module wl_drain (
     end else begin
       replay_done <= replay_active && (remaining == 27'd0) && !axi_busy
                   && !dist_valid0 && !dist_valid1;
-      drain_busy <= !log_empty || axi_busy || completing || (replay_active && !replay_done);
+      drain_busy <= !log_empty || axi_busy || completing || (replay_active && !replay_done)
+                 || (flush_mode && !ports_quiet) || !count_delivered;
     end
   end
 
@@ -489,6 +509,22 @@ module wl_drain (
     end else begin
       count_request <= !count_request;
       count_value <= trace_count;
+    end
+  end
+
+  // Track whether the register block holds the current count
+  // Each load follows the acknowledge of the copy before it, so the copy
+  // is delivered once a load finds it still equal to the count.
+  always_ff @(posedge clk_log) begin
+    if (!axi_rst_q) begin
+      copy_current <= 1'b1;
+      count_delivered <= 1'b0;
+    end else if (beat_counted || record_start) begin
+      copy_current <= 1'b0;
+      count_delivered <= 1'b0;
+    end else if (count_load) begin
+      copy_current <= 1'b1;
+      count_delivered <= copy_current;
     end
   end
 

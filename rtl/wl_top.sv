@@ -808,6 +808,7 @@ module wl_top (
     .count_ack       (count_ack),
     .flush_mode      (flush_mode),
     .replay_active   (replay_active),
+    .port_request    (request_one),
     .reserve_pointer (reserve_pointer),
     .commit_pointer  (commit_pointer),
     .read_pointer    (read_pointer),
