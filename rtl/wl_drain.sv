@@ -134,6 +134,11 @@ module wl_drain (
   logic         capture;
   logic         beat_clk;
   logic         rdata_error;
+  logic [7:0]   lost_ports;
+  logic [7:0]   port_first;
+  logic [7:0]   port_second;
+  logic         mark_first;
+  logic         mark_second;
   logic [26:0]  trace_position;
   logic [26:0]  position_next;
   logic [26:0]  position_written;
@@ -440,9 +445,28 @@ module wl_drain (
     .gated_clk   (beat_clk)
   );
 
+  // Mark the first word for each port after a beat with an error response
+  // Its header bit 7 then says that words were lost ahead of it, because
+  // the dropped words could have been any port's. Fillers carry the bit
+  // already and never reach a port.
+  assign port_first = (8'd1 << axi_rdata[6:4]) & {8{!axi_rdata[7]}};
+  assign port_second = (8'd1 << axi_rdata[134:132]) & {8{!axi_rdata[135]}};
+  assign mark_first = |(lost_ports & port_first);
+  assign mark_second = |(lost_ports & port_second & ~port_first);
+
+  always_ff @(posedge clk_log) begin
+    if (!rst_q || !replay_active) begin
+      lost_ports <= '0;
+    end else if (capture && rdata_error) begin
+      lost_ports <= '1;
+    end else if (capture) begin
+      lost_ports <= lost_ports & ~port_first & ~port_second;
+    end
+  end
+
   always_ff @(posedge beat_clk) begin
-    dist_word0 <= axi_rdata[127:0];
-    dist_word1 <= axi_rdata[255:128];
+    dist_word0 <= {axi_rdata[127:8], axi_rdata[7] || mark_first, axi_rdata[6:0]};
+    dist_word1 <= {axi_rdata[255:136], axi_rdata[135] || mark_second, axi_rdata[134:128]};
     dist_bank0 <= 8'd1 << axi_rdata[6:4];
     dist_bank1 <= 8'd1 << axi_rdata[134:132];
     dist_same_bank <= axi_rdata[6:4] == axi_rdata[134:132];
