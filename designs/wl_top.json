@@ -154,6 +154,7 @@
       "tb/wl_tb_cluster.sv",
       "tb/wl_tb_mesh.sv",
       "tb/wl_tb_timebase.sv",
+      "tb/wl_tb_mode_hold.sv",
       "tb/wl_top_tb.sv"
     ],
     "inc": [],

@@ -48,6 +48,9 @@ module wl_apb_regs (
 
   logic        access;
   logic        ctrl_write;
+  logic        ctrl_setup;
+  logic        log_rise_merged;
+  logic        port_rise_merged;
   logic [2:0]  wait_count;
   logic        write_done;
   logic        known;
@@ -162,6 +165,16 @@ module wl_apb_regs (
     .q     (timebase_valid_sync)
   );
 
+  // Leave a ready rise in a CTRL write's first cycles to the write's own toggle
+  // A port at 250 MHz samples cfg_mode 8 to 12.5 ns after a toggle, and a
+  // write changes cfg_mode at the end of its first access cycle, so a toggle
+  // at the end of the setup cycle would meet the new mode on its way to the
+  // pins. A rise seen up to the write's toggle is carried by that toggle,
+  // which also keeps the log ahead of the ports.
+  assign ctrl_setup = apb_psel && !apb_penable && apb_pwrite && (apb_paddr == ADDR_CTRL);
+  assign log_rise_merged = ctrl_setup || (ctrl_write && (wait_count == 3'd0));
+  assign port_rise_merged = log_rise_merged || (ctrl_write && (wait_count == 3'd1));
+
   // Toggle a domain's update line after a CTRL write and when it gets ready
   always_ff @(posedge clk_apb) begin
     if (!rst_n) begin
@@ -178,11 +191,12 @@ module wl_apb_regs (
       log_update <= 1'b0;
       port_update <= '0;
     end else begin
-      if ((ctrl_write && (wait_count == 3'd1)) || (log_status_sync[0] && !log_ready_seen)) begin
+      if ((ctrl_write && (wait_count == 3'd1)) || (log_status_sync[0] && !log_ready_seen && !log_rise_merged)) begin
         log_update <= !log_update;
       end
       for (int port = 0; port < 8; port++) begin
-        if ((ctrl_write && (wait_count == 3'd2)) || (port_ready_sync[port] && !port_ready_seen[port])) begin
+        if ((ctrl_write && (wait_count == 3'd2))
+            || (port_ready_sync[port] && !port_ready_seen[port] && !port_rise_merged)) begin
           port_update[port] <= !port_update[port];
         end
       end
