@@ -24,6 +24,7 @@ module wl_drain (
   // Merge and log
   output logic         flush_mode,
   output logic         replay_active,
+  input  logic [7:0]   port_request,
   input  logic [11:0]  reserve_pointer,
   input  logic [11:0]  commit_pointer,
   output logic [11:0]  read_pointer,
@@ -74,6 +75,7 @@ module wl_drain (
 
   logic         rst_q;
   logic         axi_rst_q;
+  logic [3:0]   ready_hold;
 
   logic         update_sync;
   logic         update_seen;
@@ -116,6 +118,8 @@ module wl_drain (
   logic [39:0]  burst_address;
   logic [2:0]   credit;
   logic         log_empty;
+  logic [6:0]   quiet;
+  logic         ports_quiet;
 
   logic         write_free;
   logic         read_free;
@@ -130,6 +134,11 @@ module wl_drain (
   logic         capture;
   logic         beat_clk;
   logic         rdata_error;
+  logic [7:0]   lost_ports;
+  logic [7:0]   port_first;
+  logic [7:0]   port_second;
+  logic         mark_first;
+  logic         mark_second;
   logic [26:0]  trace_position;
   logic [26:0]  position_next;
   logic [26:0]  position_written;
@@ -139,6 +148,8 @@ module wl_drain (
   logic         count_ack_sync;
   logic         count_clk;
   logic         count_load;
+  logic         copy_current;
+  logic         count_delivered;
 
   // Register the log reset and the AXI reset
   // The AXI bookkeeping resets only while both the log and the register
@@ -148,7 +159,21 @@ module wl_drain (
     axi_rst_q <= rst_n || axi_rst_n;
   end
 
-  assign log_ready = rst_q;
+  // Hold the log domain's ready low for 16 cycles after the reset
+  // The register block samples it on clk_apb, as slow as 100 MHz, so the low
+  // must outlast one clk_apb period (10 ns) with margin to be seen and to
+  // give the rise that re-sends the setting. 16 cycles are 17.8 ns.
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      ready_hold <= '0;
+    end else if (!(&ready_hold)) begin
+      ready_hold <= ready_hold + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_log) begin
+    log_ready <= rst_q && (&ready_hold);
+  end
 
   // Receive the settings on each toggle of the update line
   wl_sync u_update_sync (
@@ -173,8 +198,9 @@ module wl_drain (
   end
 
   // Take the region and length only when a recording or replay starts
-  // A flush after a stop therefore stays in the region it was recorded in.
-  assign region_load = load && ((cfg_mode == wl_pkg::MODE_RECORD) || (cfg_mode == wl_pkg::MODE_REPLAY));
+  // A flush after a stop, and a setting sent again after a reset, stay in
+  // the region of the recording or replay that is under way.
+  assign region_load = record_start || replay_new;
 
   wl_clock_gate u_settings_gate (
     .clk         (clk_log),
@@ -215,9 +241,23 @@ module wl_drain (
     end
   end
 
-  // Start replay once the log is empty and every write burst is done
+  // Wait out the ports' last words after the log domain leaves record
+  // The ports take a new mode after the log domain and then close their
+  // streams. The drain counts 64 cycles without a link request, as the merge
+  // does before a filler, before it takes every port's last word as granted.
+  always_ff @(posedge clk_log) begin
+    if (!rst_q || !flush_mode || (|port_request)) begin
+      quiet <= '0;
+    end else if (!quiet[6]) begin
+      quiet <= quiet + 7'd1;
+    end
+  end
+
+  assign ports_quiet = quiet[6];
+
+  // Start replay once the ports are quiet, the log is empty and every write burst is done
   assign log_empty = reserve_pointer == read_pointer;
-  assign replay_begin = rst_q && replay_mode && !replay_active && log_empty && !axi_busy && !completing;
+  assign replay_begin = rst_q && replay_mode && !replay_active && ports_quiet && log_empty && !axi_busy && !completing;
 
   always_ff @(posedge clk_log) begin
     if (!rst_q || !replay_mode) begin
@@ -405,9 +445,28 @@ module wl_drain (
     .gated_clk   (beat_clk)
   );
 
+  // Mark the first word for each port after a beat with an error response
+  // Its header bit 7 then says that words were lost ahead of it, because
+  // the dropped words could have been any port's. Fillers carry the bit
+  // already and never reach a port.
+  assign port_first = (8'd1 << axi_rdata[6:4]) & {8{!axi_rdata[7]}};
+  assign port_second = (8'd1 << axi_rdata[134:132]) & {8{!axi_rdata[135]}};
+  assign mark_first = |(lost_ports & port_first);
+  assign mark_second = |(lost_ports & port_second & ~port_first);
+
+  always_ff @(posedge clk_log) begin
+    if (!rst_q || !replay_active) begin
+      lost_ports <= '0;
+    end else if (capture && rdata_error) begin
+      lost_ports <= '1;
+    end else if (capture) begin
+      lost_ports <= lost_ports & ~port_first & ~port_second;
+    end
+  end
+
   always_ff @(posedge beat_clk) begin
-    dist_word0 <= axi_rdata[127:0];
-    dist_word1 <= axi_rdata[255:128];
+    dist_word0 <= {axi_rdata[127:8], axi_rdata[7] || mark_first, axi_rdata[6:0]};
+    dist_word1 <= {axi_rdata[255:136], axi_rdata[135] || mark_second, axi_rdata[134:128]};
     dist_bank0 <= 8'd1 << axi_rdata[6:4];
     dist_bank1 <= 8'd1 << axi_rdata[134:132];
     dist_same_bank <= axi_rdata[6:4] == axi_rdata[134:132];
@@ -443,7 +502,8 @@ module wl_drain (
     end else begin
       replay_done <= replay_active && (remaining == 27'd0) && !axi_busy
                   && !dist_valid0 && !dist_valid1;
-      drain_busy <= !log_empty || axi_busy || completing || (replay_active && !replay_done);
+      drain_busy <= !log_empty || axi_busy || completing || (replay_active && !replay_done)
+                 || (flush_mode && !ports_quiet) || !count_delivered;
     end
   end
 
@@ -473,6 +533,22 @@ module wl_drain (
     end else begin
       count_request <= !count_request;
       count_value <= trace_count;
+    end
+  end
+
+  // Track whether the register block holds the current count
+  // Each load follows the acknowledge of the copy before it, so the copy
+  // is delivered once a load finds it still equal to the count.
+  always_ff @(posedge clk_log) begin
+    if (!axi_rst_q) begin
+      copy_current <= 1'b1;
+      count_delivered <= 1'b0;
+    end else if (beat_counted || record_start) begin
+      copy_current <= 1'b0;
+      count_delivered <= 1'b0;
+    end else if (count_load) begin
+      copy_current <= 1'b1;
+      count_delivered <= copy_current;
     end
   end
 
