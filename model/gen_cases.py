@@ -15,12 +15,14 @@ DEFAULT_OUT = os.path.join(HERE, "..", "tests", "cases")
 # Entry layout (160 bits, one per line):
 #   [159:152] type, [151:144] port, [143:128] channel, flags or byte mask,
 #   [127:96] cycle, [95:64] latest cycle of a late release, [63:0] value;
-#   words use [127:0].
+#   words use [127:0]. A timed release carries in [143:140] the number of
+#   ev_start pulses that its cycle counts from (0 before the first).
 TYPE_PARAM = 0x01
 TYPE_EVENT = 0x02
 TYPE_WORD = 0x03
 TYPE_IMAGE = 0x04
 TYPE_RELEASE = 0x05
+TYPE_TIMED = 0x06
 TYPE_END = 0xFF
 
 PARAM_IRQ = 1
@@ -30,8 +32,10 @@ PARAM_PERIOD_PS = 4
 PARAM_LATE_MASK = 5
 PARAM_IMAGE_WORDS = 6
 PARAM_START_DELAY_NS = 7
+PARAM_START_GAP = 8
 
 FLAG_LATE = 0x100
+SEGMENT_SHIFT = 12
 NO_CYCLE = 0xFFFFFFFF
 
 
@@ -546,8 +550,205 @@ def replay_unpack_positions():
     return case
 
 
+# Release cases: constructed streams with several ev_start pulses
+
+
+def segment_stream(port, irq, pins, segments, record_start=50):
+    """Records of a recording whose cluster pulses ev_start once for every
+    segment: an unaligned base and the levels, then for each segment a start
+    record, its events and its sync records. segments holds (cycles, events),
+    events as (stamp, channel, value); cycles is the distance to the next
+    pulse, and for the last segment the end of its sync records."""
+    sync_payload = sync_value(port)
+    prefix_time = -10 ** 6
+    records = m.schedule([
+        m.Record(m.KIND_BASE, record_start, record_start | m.BASE_UNALIGNED, time=prefix_time),
+        m.Record(m.KIND_IRQ, record_start, irq, time=prefix_time),
+        m.Record(m.KIND_PINS, record_start, pins, time=prefix_time)])
+    body = []
+    origin = 0
+    for cycles, events in segments:
+        stimulus = m.PortStimulus(port, irq=irq, pins=pins, end_cycle=cycles - 1)
+        for event in events:
+            stimulus.push(*event)
+        stimulus.check()
+        for stamp, channel, value in events:
+            if channel == m.CH_IRQ:
+                irq = value
+            elif channel == m.CH_PINS:
+                pins = value
+        rest = [m.Record(channel, stamp, value, time=origin + stamp) for stamp, channel, value in events]
+        rest += [m.Record(m.KIND_SYNC, stamp, sync_payload(stamp), time=origin + stamp)
+                 for stamp in range(0, cycles, m.SYNC_PERIOD)]
+        body += [m.Record(m.KIND_START, 0, time=origin)] + sorted(rest, key=m.order_key)
+        origin += cycles
+    return records + m.schedule(body)
+
+
+def add_timed_releases(case, port, records):
+    """Every release in stream order twice: as a release ahead of any start
+    record for the cluster model's order and value check, and with its cycle
+    and the number of the ev_start pulse it counts from."""
+    pulses = []
+    index = 0
+    for record in records:
+        if record.kind == m.KIND_START:
+            index += 1
+        elif record.kind <= m.CH_PINS:
+            pulses.append(index)
+    timed = m.releases(records)
+    add_releases(case, port, [m.Release(r.channel, r.value, None) for r in timed])
+    for pulse, release in zip(pulses, timed):
+        aux = release.channel | (FLAG_LATE if release.late else 0) | (pulse << SEGMENT_SHIFT)
+        cycle = NO_CYCLE if release.cycle is None else release.cycle
+        latest = release.latest if release.late else 0
+        case.lines.append(entry(TYPE_TIMED, port, aux, cycle, latest, release.value))
+
+
+def release_case(name, summary, streams, periods_ps, gaps, late_mask):
+    """Trace image, ev_start distances in port cycles and timed releases."""
+    case = Case(name, summary)
+    for port in streams:
+        case.param(PARAM_PERIOD_PS, periods_ps[port], port)
+        for gap in gaps.get(port, []):
+            case.param(PARAM_START_GAP, gap, port)
+    words = {port: m.pack(records, port) for port, records in streams.items()}
+    image = m.interleave(words, periods_ps, {port: 4000 for port in streams})
+    case.param(PARAM_IMAGE_WORDS, len(image))
+    case.param(PARAM_LATE_MASK, late_mask)
+    for word in image:
+        case.lines.append(entry(TYPE_IMAGE, word=word.value()))
+    for port, port_words in words.items():
+        decoded = [r for r in m.unpack(port_words, port) if r.kind != m.KIND_PAD]
+        if decoded != streams[port]:
+            raise m.ModelError("%s: port %d does not round trip" % (name, port))
+        add_timed_releases(case, port, decoded)
+    return case
+
+
+def replay_empty_segment():
+    """Start records with nothing behind them: pulses at R, R+100 and R+300
+    (port 0) or R+500 (port 1, whose empty segment holds a sync record at
+    256), then pushes at stamps 2, 7, ... that count from the third pulse."""
+    rng = random.Random(606)
+    streams = {}
+    gaps = {}
+    for port, empty in ((0, 200), (1, 400)):
+        irq = rng.getrandbits(32)
+        pins = rng.getrandbits(32)
+        first = [(3, 1, rng.getrandbits(64)), (10, 4, rng.getrandbits(64)), (40, m.CH_IRQ, irq ^ 0x100),
+                 (60, 2, rng.getrandbits(64))]
+        last = [(stamp, (port + stamp) % m.FIFO_CHANNELS, rng.getrandbits(64)) for stamp in (2, 7, 12, 30)]
+        last += [(45, m.CH_PINS, pins ^ 0x8000), (70, 5, rng.getrandbits(64))]
+        streams[port] = segment_stream(port, irq, pins, [(100, first), (empty, []), (120, last)])
+        gaps[port] = [100, empty]
+    return release_case("replay_empty_segment",
+                        "release run: a start record with nothing behind it, three ev_start pulses",
+                        streams, {0: 1000, 1: 1000}, gaps, late_mask=0)
+
+
+def replay_start_behind():
+    """A start record 40 cycles after the first; port 0 has a push at 39, the
+    cycle before it, port 1 its last push at 38. The second segment opens
+    with pushes at 1, 2, 3, an interrupt change at 4 and a push at 10."""
+    rng = random.Random(707)
+    streams = {}
+    for port, last in ((0, 39), (1, 38)):
+        irq = rng.getrandbits(32)
+        pins = rng.getrandbits(32)
+        first = [(stamp, stamp % m.FIFO_CHANNELS, rng.getrandbits(64)) for stamp in range(1, 21)]
+        first.append((last, 3, rng.getrandbits(64)))
+        second = [(1, 0, rng.getrandbits(64)), (2, 1, rng.getrandbits(64)), (3, 2, rng.getrandbits(64)),
+                  (4, m.CH_IRQ, irq ^ 0x4), (10, 5, rng.getrandbits(64))]
+        streams[port] = segment_stream(port, irq, pins, [(40, first), (30, second)])
+    return release_case("replay_start_behind",
+                        "release run: a start record in the cycle behind the last group of a segment",
+                        streams, {0: 1000, 1: 1000}, {0: [40], 1: [40]}, late_mask=0)
+
+
+def replay_after_stamp_zero():
+    """Streams recorded from the edge of ev_start: base of count 0, start,
+    interrupt and pin records stamped 0, then a push at stamp 2 (port 0),
+    pushes at 1 and 2 (port 1), a push and a pin change at 3 (port 2)."""
+    rng = random.Random(808)
+    tails = {0: [(2, 0)], 1: [(1, 2), (2, 3)], 2: [(3, 4), (3, m.CH_PINS)]}
+    streams = {}
+    for port, tail in tails.items():
+        irq = rng.getrandbits(32)
+        pins = rng.getrandbits(32)
+        records = [m.Record(m.KIND_BASE, 0, m.BASE_UNALIGNED, time=0), m.Record(m.KIND_START, 0, time=0),
+                   m.Record(m.KIND_IRQ, 0, irq, time=0), m.Record(m.KIND_PINS, 0, pins, time=0),
+                   m.Record(m.KIND_SYNC, 0, sync_value(port)(0), time=0)]
+        for stamp, channel in tail:
+            value = pins ^ 0x10 if channel == m.CH_PINS else rng.getrandbits(64)
+            records.append(m.Record(channel, stamp, value, time=stamp))
+        streams[port] = m.schedule(records)
+    return release_case("replay_after_stamp_zero",
+                        "release run: a group stamped 1 to 3 behind the records stamped 0",
+                        streams, {p: 1000 for p in tails}, {}, late_mask=0x7)
+
+
+def replay_port_reset():
+    """A push every cycle from stamp 1 to 200, for a port reset in the middle
+    of it; port 5 runs at 1.6 ns."""
+    rng = random.Random(909)
+    streams = {}
+    for port in (0, 5):
+        irq = rng.getrandbits(32) | 1
+        pins = rng.getrandbits(32) | 1
+        events = [(stamp, stamp % m.FIFO_CHANNELS, rng.getrandbits(64)) for stamp in range(1, 201)]
+        streams[port] = segment_stream(port, irq, pins, [(201, events)])
+    return release_case("replay_port_reset",
+                        "release run: one push released every cycle, cut by a port reset",
+                        streams, {0: 1000, 5: 1600}, {}, late_mask=0)
+
+
+# Record-then-replay workloads
+
+
+def replay_lookahead():
+    """Port 1 at 250 MHz changes all eight channels in two successive cycles
+    every 60 to 120 cycles, while port 0 bursts from the bench."""
+    rng = random.Random(1010)
+    case = Case("replay_lookahead", "lookahead run: events of the slow port beside a port at one record a cycle")
+    stimulus = m.PortStimulus(1, irq=rng.getrandbits(32), pins=rng.getrandbits(32), end_cycle=700)
+    levels = Levels(stimulus, rng)
+    cycle = 20
+    while cycle < 680:
+        for step in range(2):
+            for channel in range(m.FIFO_CHANNELS):
+                stimulus.push(cycle + step, channel, rng.getrandbits(64))
+            levels.irq_change(cycle + step)
+            levels.pins_change(cycle + step)
+        cycle += rng.randrange(60, 121)
+    case.param(PARAM_PERIOD_PS, 4000, 1)
+    add_stimulus(case, stimulus)
+    return case
+
+
+def record_burst_groups():
+    """Every channel at four successive stamps every 32 to 34 cycles, on
+    ports 0 and 5."""
+    rng = random.Random(1111)
+    case = Case("record_burst_groups", "burst run: every channel at four successive stamps every 32 to 34 cycles")
+    for port in (0, 5):
+        stimulus = m.PortStimulus(port, irq=rng.getrandbits(32), pins=rng.getrandbits(32), end_cycle=440)
+        levels = Levels(stimulus, rng)
+        cycle = 20 + 7 * port
+        while cycle < 420:
+            for step in range(4):
+                for channel in range(m.FIFO_CHANNELS):
+                    stimulus.push(cycle + step, channel, rng.getrandbits(64))
+                levels.irq_change(cycle + step)
+                levels.pins_change(cycle + step)
+            cycle += rng.randrange(32, 35)
+        add_stimulus(case, stimulus)
+    return case
+
+
 CASES = [record_all_channels, record_backpressure, replay_sparse_behind_burst, replay_dvfs_all_ports,
-         replay_unpack_positions]
+         replay_unpack_positions, replay_empty_segment, replay_start_behind, replay_after_stamp_zero,
+         replay_port_reset, replay_lookahead, record_burst_groups]
 
 
 def main():
