@@ -172,7 +172,14 @@
       "+test=reset_log",
       "+test=reset_tb",
       "+test=reset_apb",
-      "+test=record_stop"
+      "+test=record_stop",
+      "+test=replay_empty_segment",
+      "+test=replay_start_behind",
+      "+test=replay_lookahead",
+      "+test=replay_burst_groups",
+      "+test=replay_after_stamp_zero",
+      "+test=reset_port_release",
+      "+test=release_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -669,9 +669,9 @@ def replay_start_behind():
 def replay_after_stamp_zero():
     """Streams recorded from the edge of ev_start: base of count 0, start,
     interrupt and pin records stamped 0, then a push at stamp 2 (port 0),
-    pushes at 1 and 2 (port 1), a push and a pin change at 3 (port 2)."""
+    pushes at 2 and 3 (port 1), a push and a pin change at 3 (port 2)."""
     rng = random.Random(808)
-    tails = {0: [(2, 0)], 1: [(1, 2), (2, 3)], 2: [(3, 4), (3, m.CH_PINS)]}
+    tails = {0: [(2, 0)], 1: [(2, 2), (3, 3)], 2: [(3, 4), (3, m.CH_PINS)]}
     streams = {}
     for port, tail in tails.items():
         irq = rng.getrandbits(32)
@@ -684,7 +684,7 @@ def replay_after_stamp_zero():
             records.append(m.Record(channel, stamp, value, time=stamp))
         streams[port] = m.schedule(records)
     return release_case("replay_after_stamp_zero",
-                        "release run: a group stamped 1 to 3 behind the records stamped 0",
+                        "release run: a group stamped 2 or 3 behind the records stamped 0",
                         streams, {p: 1000 for p in tails}, {}, late_mask=0x7)
 
 

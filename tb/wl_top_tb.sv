@@ -1217,6 +1217,8 @@ module wl_top_tb;
     u_apb.expect_read(REG_CTRL, 0);
   endtask
 
+  `include "tb/wl_tb_release_runs.svh"
+
   // Run selection
   initial begin
     real period;
@@ -1277,6 +1279,13 @@ module wl_top_tb;
       "reset_tb": run_reset_tb();
       "reset_apb": run_reset_apb();
       "record_stop": run_record_stop();
+      "replay_empty_segment": run_replay_empty_segment();
+      "replay_start_behind": run_replay_start_behind();
+      "replay_lookahead": run_replay_lookahead();
+      "replay_burst_groups": run_replay_burst_groups();
+      "replay_after_stamp_zero": run_replay_after_stamp_zero();
+      "reset_port_release": run_reset_port_release();
+      "release_hold": run_release_hold();
       default: error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
