@@ -172,7 +172,14 @@
       "+test=reset_log",
       "+test=reset_tb",
       "+test=reset_apb",
-      "+test=record_stop"
+      "+test=record_stop",
+      "+test=replay_cut_stream",
+      "+test=replay_read_error",
+      "+test=replay_stop_writes",
+      "+test=replay_after_stop",
+      "+test=drain_busy",
+      "+test=reset_log_short",
+      "+test=record_region_held"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,6 +37,7 @@ module wl_tb_apb
   int issued = 0;
   int completed = 0;
   logic [31:0] read_data = '0;
+  realtime sample_time = 0;
 
   // One transfer; waits counts the access cycles with pready low.  Inputs
   // change a little after the edge, because a task drives them blocking.
@@ -64,6 +65,7 @@ module wl_tb_apb
     end
     rdata = apb_prdata;
     slverr = apb_pslverr;
+    sample_time = $realtime;
     #0.2;
     apb_psel = 0;
     apb_penable = 0;

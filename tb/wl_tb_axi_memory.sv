@@ -45,6 +45,10 @@ module wl_tb_axi_memory
   longint unsigned region_base = 0;
   longint unsigned region_size = 0;
   longint unsigned read_limit = 0;
+  bit writes_forbidden = 0;
+  string forbidden_reason = "";
+  bit rresp_error_armed = 0;
+  longint unsigned rresp_error_address = 0;
 
   // counters
   longint unsigned write_words = 0;
@@ -55,6 +59,10 @@ module wl_tb_axi_memory
   longint unsigned read_bytes = 0;
   int bursts_open = 0;
   int errors_sent = 0;
+  int rresp_errors_sent = 0;
+  longint unsigned write_bursts = 0;
+  longint unsigned last_aw_address = 0;
+  realtime last_write_time = 0;
 
   burst_t aw_queue [$];
   burst_t ar_queue [$];
@@ -120,10 +128,12 @@ module wl_tb_axi_memory
         line[8*b +: 8] = data[8*b +: 8];
     memory[address >> 5] = line;
     write_beats++;
-    if (strobe == 0)
+    if (strobe == 0) begin
       empty_beats++;
-    else
+    end else begin
       written_end = region_next(address, 32);
+      last_write_time = $realtime;
+    end
     for (int h = 0; h < 2; h++) begin
       logic [15:0] half;
       logic [127:0] word;
@@ -164,7 +174,9 @@ module wl_tb_axi_memory
 
     // write address
     if (axi_awvalid && axi_awready) begin
-      if (checks_on) begin
+      if (checks_on && writes_forbidden) begin
+        error($sformatf("AXI AW: burst of %0d beats at %010x %s", axi_awlen + 1, axi_awaddr, forbidden_reason));
+      end else if (checks_on) begin
         check_burst("AW", axi_awaddr, axi_awlen, axi_awsize, axi_awburst);
         if (resume_check) begin
           if (axi_awaddr != written_end)
@@ -176,6 +188,8 @@ module wl_tb_axi_memory
         resume_check = 0;
       end
       aw_queue.push_back('{axi_awaddr, axi_awlen + 1});
+      write_bursts++;
+      last_aw_address = axi_awaddr;
       next_write = region_next(axi_awaddr, (axi_awlen + 1) * 32);
       next_write_valid = 1;
       bursts_open++;
@@ -260,6 +274,13 @@ module wl_tb_axi_memory
         axi_rdata <= memory.exists(address >> 5) ? memory[address >> 5] : '0;
         axi_rlast <= r_beat == ar_queue[0].beats - 1;
         axi_rresp <= 2'b00;
+
+        // Answer one armed beat with SLVERR, its data unchanged
+        if (rresp_error_armed && address == rresp_error_address) begin
+          axi_rresp <= 2'b10;
+          rresp_error_armed = 0;
+          rresp_errors_sent++;
+        end
       end else begin
         axi_rvalid <= 0;
         axi_rlast <= 0;

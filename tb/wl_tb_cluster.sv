@@ -45,6 +45,8 @@ module wl_tb_cluster
   int reset_edges = 0;
   bit in_reset = 0;
   int replay_pulses = 0;
+  logic [31:0] plan_level [8];
+  bit plan_loaded = 0;
   logic [63:0] noise = 64'h9E37_79B9_7F4A_7C15 ^ (64'(PORT) << 32);
 
   initial begin
@@ -243,6 +245,115 @@ module wl_tb_cluster
       error($sformatf("port %0d: %0d records ahead of the start record not released by cycle zero", PORT, left));
   endfunction
 
+  // Replay against a plan
+
+  // A record stamped 0 goes out one cycle late, as the interface says
+  function automatic longint unsigned due_cycle(planned_t e);
+    return e.stamp == 0 ? 1 : e.stamp;
+  endfunction
+
+  function automatic bit on_time(planned_t e, longint unsigned n);
+    return e.epoch == plan_epoch[PORT] && (!e.timed || due_cycle(e) == n);
+  endfunction
+
+  function automatic bit overdue(planned_t e, longint unsigned n);
+    return e.epoch < plan_epoch[PORT] || (e.timed && e.epoch == plan_epoch[PORT] && due_cycle(e) < n);
+  endfunction
+
+  function automatic string describe(int c);
+    planned_t e;
+    if (planned[PORT][c].size() == 0)
+      return "none is left";
+    e = planned[PORT][c][0];
+    if (e.timed)
+      return $sformatf("next %016x at stamp %0d of replay epoch %0d", e.value, e.stamp, e.epoch);
+    return $sformatf("next %016x, untimed in replay epoch %0d", e.value, e.epoch);
+  endfunction
+
+  function automatic void plan_error(string message);
+    error($sformatf("port %0d: %s", PORT, message));
+    plan_failed[PORT] = 1;
+  endfunction
+
+  // Every release must be the next recorded record of its channel, on its
+  // stamp; records marked optional may be missing, never out of place
+  function automatic void check_plan(longint unsigned n);
+    for (int c = 0; c < FIFO_CHANNELS; c++) begin
+      if (plan_failed[PORT])
+        return;
+      if (rp_push[c]) begin
+        bit matched;
+        matched = 0;
+        while (planned[PORT][c].size() > 0 && !matched) begin
+          if (on_time(planned[PORT][c][0], n) && planned[PORT][c][0].value == rp_data[64*c +: 64]) begin
+            matched = 1;
+            plan_released[PORT]++;
+          end else if (planned[PORT][c][0].optional) begin
+            plan_dropped[PORT]++;
+          end else begin
+            break;
+          end
+          void'(planned[PORT][c].pop_front());
+        end
+        if (!matched)
+          plan_error($sformatf("rp_push[%0d] at cycle %0d of replay epoch %0d with data %016x, which the trace does not hold there (%s)",
+                               c, n, plan_epoch[PORT], rp_data[64*c +: 64], describe(c)));
+      end else begin
+        while (planned[PORT][c].size() > 0 && planned[PORT][c][0].optional && overdue(planned[PORT][c][0], n)) begin
+          void'(planned[PORT][c].pop_front());
+          plan_dropped[PORT]++;
+        end
+        if (planned[PORT][c].size() > 0 && overdue(planned[PORT][c][0], n))
+          plan_error($sformatf("FIFO %0d not released by cycle %0d of replay epoch %0d (%s)", c, n, plan_epoch[PORT],
+                               describe(c)));
+      end
+    end
+
+    // A level record of the level already shown changes nothing
+    for (int c = CH_IRQ; c <= CH_PINS; c++) begin
+      logic [31:0] value;
+      string name;
+      if (plan_failed[PORT])
+        return;
+      value = c == CH_IRQ ? rp_irq : rp_pins;
+      name = c == CH_IRQ ? "rp_irq" : "rp_pins";
+      if (value !== plan_level[c]) begin
+        bit matched;
+        matched = 0;
+        while (planned[PORT][c].size() > 0 && !matched) begin
+          if (planned[PORT][c][0].value[31:0] == value && on_time(planned[PORT][c][0], n)) begin
+            matched = 1;
+            plan_released[PORT]++;
+          end else if (planned[PORT][c][0].value[31:0] == plan_level[c]) begin
+            plan_released[PORT]++;
+          end else if (planned[PORT][c][0].optional) begin
+            plan_dropped[PORT]++;
+          end else begin
+            break;
+          end
+          void'(planned[PORT][c].pop_front());
+        end
+        if (!matched)
+          plan_error($sformatf("%s changed to %08x at cycle %0d of replay epoch %0d, which the trace does not hold there (%s)",
+                               name, value, n, plan_epoch[PORT], describe(c)));
+        plan_level[c] = value;
+      end else begin
+        while (planned[PORT][c].size() > 0 &&
+               (planned[PORT][c][0].value[31:0] == plan_level[c] ||
+                (planned[PORT][c][0].optional && overdue(planned[PORT][c][0], n)))) begin
+          if (planned[PORT][c][0].value[31:0] == plan_level[c])
+            plan_released[PORT]++;
+          else
+            plan_dropped[PORT]++;
+          void'(planned[PORT][c].pop_front());
+        end
+        if (planned[PORT][c].size() > 0 && overdue(planned[PORT][c][0], n))
+          plan_error($sformatf("%s not changed by cycle %0d of replay epoch %0d (%s)", name, n, plan_epoch[PORT],
+                               describe(c)));
+      end
+    end
+  endfunction
+
   // Ideal encoder: one record a cycle, oldest first, no latency
   function automatic void check_backlog(longint unsigned n);
     int best;
@@ -296,6 +407,9 @@ module wl_tb_cluster
     if (ev_start && replay_check[PORT])
       replay_pulses++;
     if (ev_start) begin
+      start_edge[PORT].push_back(count[PORT] + 1);
+      if (plan_check[PORT])
+        plan_epoch[PORT]++;
       count[PORT] = 0;
       if (started[PORT])
         epoch[PORT]++;
@@ -337,8 +451,18 @@ module wl_tb_cluster
     end
     if (replay_check[PORT] && !expected_loaded)
       load_releases();
+    if (!plan_check[PORT])
+      plan_loaded = 0;
+    if (plan_check[PORT] && !plan_loaded) begin
+      plan_level[CH_IRQ] = rp_irq;
+      plan_level[CH_PINS] = rp_pins;
+      plan_loaded = 1;
+    end
     if (checks_on && rst_n) begin
-      if (replay_check[PORT] && replay_pulses == replay_pulse_target[PORT] && !ev_start)
+      if (plan_check[PORT] || replay_unchecked[PORT]) begin
+        if (plan_check[PORT])
+          check_plan(n);
+      end else if (replay_check[PORT] && replay_pulses == replay_pulse_target[PORT] && !ev_start)
         check_replay(n);
       else if (replay_check[PORT] && ev_start && replay_pulses == replay_pulse_target[PORT]) begin
         if (rp_push != 0)
@@ -352,6 +476,9 @@ module wl_tb_cluster
         rp_data_valid = 1;
       end else if (replay_check[PORT] && !replay_from_trace[PORT] && replay_pulses < replay_pulse_target[PORT])
         check_ahead();
+      else if (replay_check[PORT] && replay_pulses < replay_pulse_target[PORT] && rp_push != 0)
+        error($sformatf("port %0d: rp_push %02x before the cluster's cycle zero, where the recording holds no push",
+                        PORT, rp_push));
       else if (rp_push != 0)
         error($sformatf("port %0d: rp_push %02x outside replay", PORT, rp_push));
     end
@@ -367,6 +494,11 @@ module wl_tb_cluster
     pins = started[PORT] ? ev_pins : initial_pins[PORT];
     pulse = start_request[PORT];
     start_request[PORT] = 0;
+    if (plan_check[PORT] && plan_epoch[PORT] > 0 && plan_pulse_at[PORT].size() > 0 && !ev_start &&
+        n + 1 >= plan_pulse_at[PORT][0]) begin
+      pulse = 1;
+      void'(plan_pulse_at[PORT].pop_front());
+    end
     ev_start <= pulse;
     if (pulse && vector_traffic[PORT])
       load_plan();

@@ -124,6 +124,37 @@ package wl_tb_pkg;
   int record_epoch [PORTS];
   bit reset_unaligned [PORTS];
 
+  // Replay plan: the records that a replay must release, per port and channel
+  // The epoch is the replay ev_start that a record is timed against; an
+  // untimed record goes out in that epoch as soon as it is unpacked.
+  typedef struct {
+    int epoch;
+    bit timed;
+    bit optional;
+    longint unsigned stamp;
+    logic [63:0] value;
+  } planned_t;
+
+  planned_t planned [PORTS][8][$];
+  longint unsigned plan_pulse_at [PORTS][$];
+  bit plan_check [PORTS];
+  bit replay_unchecked [PORTS];
+  int plan_epoch [PORTS];
+  int plan_released [PORTS];
+  int plan_dropped [PORTS];
+  bit plan_failed [PORTS];
+  string run_rule = "";
+
+  // count at which each ev_start was sampled, in the epoch before it
+  longint unsigned start_edge [PORTS][$];
+
+  // trace words in memory order with their byte addresses, and for each
+  // decoded record the words that hold its first and last byte
+  longint unsigned trace_address [PORTS][$];
+  int decoded_first [PORTS][$];
+  int decoded_last [PORTS][$];
+  int cut_records [PORTS];
+
   // timebase replica
   realtime tb_edges [$];
   realtime tb_reset_start [$];
@@ -291,11 +322,15 @@ package wl_tb_pkg;
   // record after it must then be a base record.
   function automatic bit decode_port(int port, bit allow_gap);
     byte unsigned stream [$];
+    int stream_word [$];
     longint unsigned previous;
     bit have_previous;
     bit gap;
     bit after_pad;
     decoded[port].delete();
+    decoded_first[port].delete();
+    decoded_last[port].delete();
+    cut_records[port] = 0;
     have_previous = 0;
     gap = 0;
     after_pad = 0;
@@ -323,15 +358,20 @@ package wl_tb_pkg;
                           port, w, offset, expected));
           return 0;
         end
+        if (stream.size() > 0)
+          cut_records[port]++;
         stream.delete();
+        stream_word.delete();
         gap = 1;
         after_pad = 0;
         if (offset == 0)
           continue;
         first = offset;
       end
-      for (int b = first; b < 16; b++)
+      for (int b = first; b < 16; b++) begin
         stream.push_back(word[8*b +: 8]);
+        stream_word.push_back(w);
+      end
       while (stream.size() > 0) begin
         record_t r;
         int length;
@@ -348,6 +388,7 @@ package wl_tb_pkg;
         r.kind = int'(stream[0][3:0]);
         if (r.kind == KIND_PAD) begin
           stream.delete();
+          stream_word.delete();
           after_pad = 1;
           break;
         end
@@ -389,7 +430,12 @@ package wl_tb_pkg;
         previous = r.stamp;
         have_previous = 1;
         decoded[port].push_back(r);
-        repeat (length) void'(stream.pop_front());
+        decoded_first[port].push_back(stream_word[0]);
+        decoded_last[port].push_back(stream_word[length - 1]);
+        repeat (length) begin
+          void'(stream.pop_front());
+          void'(stream_word.pop_front());
+        end
       end
     end
     if (stream.size() > 0) begin
@@ -440,6 +486,7 @@ package wl_tb_pkg;
     bit offset_known;
     longint unsigned next_sync;
     bit sync_after_base;
+    bit unaligned;
     if (!decode_port(port, allow_loss[port]))
       return;
     if (decoded[port].size() < 4 || decoded[port][0].kind != KIND_BASE) begin
@@ -475,6 +522,7 @@ package wl_tb_pkg;
     levels_at = -1;
     rebases = 0;
     lost = 0;
+    unaligned = reset_unaligned[port];
     while (i < decoded[port].size()) begin
       record_t r;
       longint unsigned bench_stamp;
@@ -509,9 +557,9 @@ package wl_tb_pkg;
         levels_at = level_index(port, i);
         if (levels_at < 0)
           return;
-        if (r.payload[63] != reset_unaligned[port])
+        if (r.payload[63] != unaligned)
           error($sformatf("port %0d: base record after the reset has bit 63 %0d, expected %0d", port,
-                          r.payload[63], reset_unaligned[port]));
+                          r.payload[63], unaligned));
 
         // without an origin, the first event after the base gives the offset
         if (r.payload[63]) begin
@@ -556,6 +604,8 @@ package wl_tb_pkg;
           return;
         end
         at_epoch++;
+        if (rebases > 0)
+          unaligned = 0;
         offset = 0;
         offset_known = 1;
         next_sync = 0;
@@ -598,6 +648,79 @@ package wl_tb_pkg;
       error($sformatf("port %0d: no base record after the reset", port));
     note($sformatf("port %0d: %0d words, %0d records, %0d events, %0d lost", port, trace[port].size(),
                    decoded[port].size(), pushed[port].size(), lost));
+  endfunction
+
+  // Replay plan
+
+  // Build the port's plan from its decoded trace, as the replay states of
+  // the interface release it. A record that ends at or behind a read beat
+  // answered with an error may be dropped, and so may every later record of
+  // the port up to the first base or start record that begins behind that
+  // beat. Returns 0 when the beat cuts a base or start record, whose loss
+  // would leave the replay pulses undefined.
+  function automatic bit plan_port(int port, longint unsigned error_address, bit error_beat);
+    int replay_epoch;
+    int rec_epoch;
+    bit aligned;
+    bit dropping;
+    bit resynced;
+    for (int c = 0; c < 8; c++)
+      planned[port][c].delete();
+    plan_pulse_at[port].delete();
+    replay_epoch = 0;
+    rec_epoch = record_epoch[port] - 1;
+    aligned = 0;
+    dropping = 0;
+    resynced = 0;
+    foreach (decoded[port][i]) begin
+      record_t r;
+      longint unsigned first;
+      longint unsigned last;
+      bit marker;
+      r = decoded[port][i];
+      first = trace_address[port][decoded_first[port][i]];
+      last = trace_address[port][decoded_last[port][i]];
+      marker = r.kind == KIND_BASE || r.kind == KIND_START;
+      if (error_beat && !resynced) begin
+        if (marker && first < error_address + 32 && last >= error_address)
+          return 0;
+        if (last >= error_address)
+          dropping = 1;
+        if (dropping && marker && first >= error_address + 32) begin
+          dropping = 0;
+          resynced = 1;
+        end
+      end
+
+      // Markers move the release state; each start record waits for its own ev_start
+      if (r.kind == KIND_START) begin
+        rec_epoch++;
+        replay_epoch++;
+        aligned = 1;
+        if (replay_epoch > 1)
+          plan_pulse_at[port].push_back(start_edge[port][rec_epoch] + 20);
+      end else if (r.kind == KIND_BASE) begin
+        if (r.payload[63]) begin
+          aligned = 0;
+        end else if (!aligned) begin
+          replay_epoch++;
+          aligned = 1;
+        end
+      end else if (r.kind <= CH_PINS) begin
+        planned[port][r.kind].push_back('{replay_epoch, aligned, dropping, r.stamp, r.payload});
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int plan_left(int port, bit required_only);
+    int left;
+    left = 0;
+    for (int c = 0; c < 8; c++)
+      foreach (planned[port][c][i])
+        if (!required_only || !planned[port][c][i].optional)
+          left++;
+    return left;
   endfunction
 
   // Word for word against the model's words

@@ -290,13 +290,16 @@ module wl_top_tb;
       clk_port[p] = 0;
       wait (clocks_go);
       #(0.1 + 0.137 * p);
+      // Take the period once a cycle, so that a change never gives a negative delay
       forever begin
+        real period;
         real high;
-        high = $rtoi(period_port[p] * 500.0) / 1000.0;
+        period = period_port[p];
+        high = $rtoi(period * 500.0) / 1000.0;
         clk_port[p] = 1;
         #(high);
         clk_port[p] = 0;
-        #(period_port[p] - high);
+        #(period - high);
       end
     end
   end
@@ -558,6 +561,8 @@ module wl_top_tb;
   task automatic finish_run();
     if (errors == 0)
       $display("BENCH PASS");
+    else if (run_rule != "")
+      $display("BENCH FAIL: %s: %0d errors, the first: %s", run_rule, errors, first_error);
     else
       $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
     $finish;
@@ -1177,6 +1182,553 @@ module wl_top_tb;
     u_apb.write(REG_CTRL, 0);
   endtask
 
+  // Trace memory in memory order, split by the word headers' port index
+  task automatic collect_trace(longint unsigned base, longint unsigned bytes);
+    for (int p = 0; p < PORTS; p++) begin
+      trace[p].delete();
+      trace_address[p].delete();
+    end
+    for (longint unsigned offset = 0; offset < bytes; offset += 32) begin
+      logic [255:0] line;
+      line = memory.exists((base + offset) >> 5) ? memory[(base + offset) >> 5] : '0;
+      for (int h = 0; h < 2; h++) begin
+        logic [127:0] word;
+        word = line[128*h +: 128];
+        if (word[7:0] == 8'h80)
+          continue;
+        trace[word[6:4]].push_back(word);
+        trace_address[word[6:4]].push_back(base + offset + 16 * h);
+      end
+    end
+  endtask
+
+  // Decode the trace just written and plan every port's releases
+  function automatic bit plan_all(longint unsigned error_address, bit error_beat);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!decode_port(p, 1))
+        return 0;
+      if (!plan_port(p, error_address, error_beat))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Pulse ev_start on every port for the replay: once when the queues are
+  // full, then once more behind each port's start record
+  task automatic start_replay_clusters();
+    #1000;
+    for (int p = 0; p < PORTS; p++)
+      start_request[p] = 1;
+    #(4 * slowest_port() + 1);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_count(p, record_pulse[p] + 20);
+      start_request[p] = 1;
+    end
+  endtask
+
+  function automatic void replay_memory(longint unsigned bytes);
+    u_memory.read_limit = bytes;
+    u_memory.read_bytes = 0;
+    u_memory.next_read = u_memory.region_base;
+  endfunction
+
+  // Replay the trace just recorded against its plan: every record on its
+  // stamp, in the replay epoch that its start record gives, and nothing else
+  task automatic replay_planned(longint unsigned error_address, bit error_beat, realtime limit);
+    longint unsigned bytes;
+    realtime began;
+    realtime reported;
+    bit waiting;
+    bytes = u_memory.write_bytes;
+    collect_trace(u_memory.region_base, bytes);
+    if (!plan_all(error_address, error_beat)) begin
+      error("bench: the trace cannot be planned for replay");
+      return;
+    end
+    for (int p = 0; p < PORTS; p++)
+      note($sformatf("port %0d: %0d records to release, %0d of them optional, %0d ev_start pulses behind the first",
+                     p, plan_left(p, 0), plan_left(p, 0) - plan_left(p, 1), plan_pulse_at[p].size()));
+    replay_memory(bytes);
+    if (error_beat) begin
+      u_memory.rresp_error_address = error_address;
+      u_memory.rresp_error_armed = 1;
+    end
+    u_apb.write(REG_REPLAY_LEN, bytes);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_epoch[p] = 0;
+      plan_released[p] = 0;
+      plan_dropped[p] = 0;
+      plan_failed[p] = 0;
+      plan_check[p] = 1;
+    end
+    u_apb.write(REG_CTRL, 2);
+    note($sformatf("replay of the %0d bytes just recorded, the ports fill", bytes));
+    #1000;
+    for (int p = 0; p < PORTS; p++)
+      start_request[p] = 1;
+    note("every cluster at its first cycle zero");
+    began = $realtime;
+    reported = began;
+    do begin
+      #50;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (!plan_failed[p] && plan_left(p, 1) > 0)
+          waiting = 1;
+      if ($realtime - reported >= 1000) begin
+        int left;
+        left = 0;
+        for (int p = 0; p < PORTS; p++)
+          left += plan_left(p, 1);
+        note($sformatf("%0d bytes read, %0d recorded records still to release", u_memory.read_bytes, left));
+        reported = $realtime;
+      end
+    end while (waiting && $realtime - began < limit);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!plan_failed[p] && plan_left(p, 1) > 0)
+        error($sformatf("port %0d: %0d recorded records not released %0.1f ns after the first ev_start",
+                        p, plan_left(p, 1), limit));
+      note($sformatf("port %0d: %0d records released, %0d dropped", p, plan_released[p], plan_dropped[p]));
+    end
+  endtask
+
+  task automatic replay_planned_end();
+    u_apb.write(REG_CTRL, 0);
+    #100;
+    for (int p = 0; p < PORTS; p++)
+      plan_check[p] = 0;
+  endtask
+
+  // Pulse rst_log_n while recording; every port may lose its recent events
+  task automatic pulse_log_reset(int cycles);
+    for (int p = 0; p < PORTS; p++) begin
+      allow_loss[p] = 1;
+      keep_before[p] = count[p] > LOSS_WINDOW ? count[p] - LOSS_WINDOW : 0;
+    end
+    @(posedge clk_log);
+    #0.3;
+    rst_log_n = 0;
+    repeat (cycles) @(posedge clk_log);
+    #0.2;
+    rst_log_n = 1;
+    u_memory.resume_check = 1;
+    note($sformatf("rst_log_n low for %0d clk_log cycles", cycles));
+  endtask
+
+  // Clear the last recording's words, so that the next one is checked alone;
+  // the levels it left open the next one
+  task automatic next_recording();
+    for (int p = 0; p < PORTS; p++) begin
+      trace[p].delete();
+      stop_prefix[p] = 1;
+      initial_irq[p] = ev_irq[p];
+      initial_pins[p] = ev_pins[p];
+    end
+    u_memory.write_bytes = 0;
+  endtask
+
+  task automatic record_moderate(realtime length);
+    start_recording();
+    moderate_traffic();
+    #(length);
+    traffic_off();
+    #100;
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    check_trace_count();
+  endtask
+
+  // A port reset and then a log reset cut the recording; the replay of the
+  // whole trace releases the whole records of each prefix, then the new stream
+  task automatic run_replay_cut_stream();
+    int cuts;
+    run_rule = "a stream cut by a reset replays its whole records, then nothing until the new stream's base record";
+    random_levels();
+    period_port[1] = 1.3;
+    period_port[4] = 2.0;
+    period_port[6] = 1.6;
+    bring_up();
+    configure(40'h00_3000_0000, 32'h0004_0000);
+    start_recording();
+    moderate_traffic();
+
+    // Dense traffic on the reset ports, so that a record straddles the last word granted
+    for (int p = 2; p < PORTS; p += 3) begin
+      push_permille[p] = 80;
+      level_permille[p] = 40;
+    end
+    #500;
+    reset_one_port(2, 30);
+    reset_one_port(5, 9);
+    #300;
+    pulse_log_reset(50);
+    wait_ready();
+    #400;
+    traffic_off();
+    #100;
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    check_trace_count();
+    cuts = 0;
+    for (int p = 0; p < PORTS; p++)
+      cuts += cut_records[p];
+    note($sformatf("%0d records cut by the resets, %0d of them on port 2 and %0d on port 5, which were reset alone too",
+                   cuts, cut_records[2], cut_records[5]));
+    if (cuts == 0)
+      error("bench: no reset cut a record, so the run shows nothing");
+    replay_planned(0, 0, 4000);
+    replay_planned_end();
+  endtask
+
+  // One read beat answered with SLVERR in mid-trace: the replay ends, every
+  // port resumes at its next start record, and nothing unrecorded is released
+  task automatic run_replay_read_error();
+    longint unsigned bytes;
+    longint unsigned error_address;
+    logic [31:0] status;
+    int polls;
+    bit found;
+    run_rule = "a read beat with an error response drops its words and the replay goes on to replay done";
+    random_levels();
+    period_port[3] = 1.4;
+    period_port[5] = 2.5;
+    bring_up();
+    configure(40'h00_4000_0000, 32'h0004_0000);
+    start_recording();
+    moderate_traffic();
+    #1200;
+    note("a second ev_start on every port");
+    for (int p = 0; p < PORTS; p++)
+      start_request[p] = 1;
+    #1000;
+    traffic_off();
+    #100;
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    check_trace_count();
+
+    // Pick a beat about a third into the trace that cuts no base or start record
+    bytes = u_memory.write_bytes;
+    collect_trace(u_memory.region_base, bytes);
+    found = 0;
+    error_address = u_memory.region_base + (bytes / 3 & ~longint'(31));
+    for (int tries = 0; tries < 64 && !found; tries++) begin
+      if (plan_all(error_address, 1))
+        found = 1;
+      else
+        error_address += 32;
+    end
+    if (!found)
+      error("bench: no beat near a third of the trace leaves every base and start record whole");
+    note($sformatf("the read beat at %010x is answered with SLVERR", error_address));
+    replay_planned(error_address, 1, 4000);
+    if (u_memory.rresp_errors_sent != 1)
+      error($sformatf("bench: %0d beats answered with SLVERR, expected 1", u_memory.rresp_errors_sent));
+
+    // Replay done once every byte has been read
+    polls = 0;
+    do begin
+      u_apb.read(REG_STATUS, status);
+      polls++;
+    end while (!status[12] && polls < 100);
+    if (!status[12])
+      error($sformatf("STATUS %08x: replay done not set, %0d of %0d bytes read, %0d ns after the first ev_start",
+                      status, u_memory.read_bytes, bytes, 4000 + 30 * polls));
+    else
+      note($sformatf("replay done after %0d more reads of STATUS", polls));
+    if (u_memory.read_bytes != bytes)
+      error($sformatf("replay read %0d bytes, REPLAY_LEN is %0d", u_memory.read_bytes, bytes));
+    if (!status[11])
+      error($sformatf("STATUS %08x: AXI error not flagged after a read beat with SLVERR", status));
+    replay_planned_end();
+  endtask
+
+  // Idle written in mid-replay: nothing is written to trace memory
+  task automatic run_replay_stop_writes();
+    logic [255:0] image [longint unsigned];
+    longint unsigned bytes;
+    longint unsigned base;
+    longint unsigned bursts;
+    realtime began;
+    int changed;
+    run_rule = "trace memory holds the recording, and idle written in mid-replay writes nothing";
+    random_levels();
+    bring_up();
+    base = 40'h00_5000_0000;
+    configure(base, 32'h0001_0000);
+    record_moderate(1500);
+    bytes = u_memory.write_bytes;
+    for (longint unsigned offset = 0; offset < bytes; offset += 32)
+      image[(base + offset) >> 5] = memory[(base + offset) >> 5];
+
+    // Stop while the ports fill, while they wait at the start record, and while they release
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        replay_unchecked[p] = 1;
+      replay_memory(bytes);
+      u_apb.write(REG_REPLAY_LEN, bytes);
+      bursts = u_memory.write_bursts;
+      u_memory.forbidden_reason = "after idle was written in mid-replay";
+      u_memory.writes_forbidden = 1;
+      u_apb.write(REG_CTRL, 2);
+      began = $realtime;
+      if (round == 0) begin
+        #600;
+      end else if (round == 1) begin
+        #1000;
+        for (int p = 0; p < PORTS; p++)
+          start_request[p] = 1;
+        #400;
+      end else begin
+        start_replay_clusters();
+        #600;
+      end
+      u_apb.write(REG_CTRL, 0);
+      note($sformatf("round %0d: idle written %0.1f ns into the replay, %0d bytes read", round,
+                     $realtime - began, u_memory.read_bytes));
+      #1000;
+      u_memory.writes_forbidden = 0;
+      if (u_memory.write_bursts != bursts)
+        error($sformatf("round %0d: %0d write bursts after idle was written in mid-replay, the last at %010x",
+                        round, u_memory.write_bursts - bursts, u_memory.last_aw_address));
+      // Put a changed beat back, so that each round is judged alone
+      changed = 0;
+      for (longint unsigned offset = 0; offset < bytes; offset += 32)
+        if (memory[(base + offset) >> 5] != image[(base + offset) >> 5]) begin
+          if (changed == 0)
+            error($sformatf("round %0d: the recording's beat at %010x changed after the replay", round, base + offset));
+          memory[(base + offset) >> 5] = image[(base + offset) >> 5];
+          changed++;
+        end
+      note($sformatf("round %0d: %0d write bursts, %0d beats of the recording changed", round,
+                     u_memory.write_bursts - bursts, changed));
+      for (int p = 0; p < PORTS; p++)
+        replay_unchecked[p] = 0;
+    end
+  endtask
+
+  // A replay stopped early, then a new recording in another region and its
+  // replay, which must release exactly its own trace
+  task automatic run_replay_after_stop();
+    longint unsigned bytes;
+    longint unsigned bursts;
+    run_rule = "every replay starts in the free state and releases the records of its own trace";
+    random_levels();
+    bring_up();
+    configure(40'h00_6000_0000, 32'h0001_0000);
+    record_moderate(1500);
+    bytes = u_memory.write_bytes;
+
+    // The first replay runs 0.6 us past the second ev_start, then stops
+    for (int p = 0; p < PORTS; p++)
+      replay_unchecked[p] = 1;
+    replay_memory(bytes);
+    u_apb.write(REG_REPLAY_LEN, bytes);
+    u_apb.write(REG_CTRL, 2);
+    note("first replay");
+    start_replay_clusters();
+    #600;
+    bursts = u_memory.write_bursts;
+    u_memory.region_check = 0;
+    u_apb.write(REG_CTRL, 0);
+    note($sformatf("idle written in mid-replay, %0d of %0d bytes read", u_memory.read_bytes, bytes));
+    #800;
+    u_memory.region_check = 1;
+    if (u_memory.write_bursts != bursts)
+      note($sformatf("%0d write bursts after the stop, which the run replay_stop_writes checks",
+                     u_memory.write_bursts - bursts));
+    for (int p = 0; p < PORTS; p++)
+      replay_unchecked[p] = 0;
+
+    note("second recording, in another region");
+    next_recording();
+    configure(40'h00_6100_0000, 32'h0001_0000);
+    record_moderate(1500);
+    replay_recording();
+  endtask
+
+  // STATUS shows the drain busy until the last beat is in trace memory, and
+  // TRACE_COUNT read behind it is final
+  task automatic run_drain_busy();
+    logic [31:0] status;
+    logic [31:0] bytes;
+    realtime idle_seen;
+    realtime idle_written;
+    int polls;
+    run_rule = "STATUS shows the drain busy until the last beat is in trace memory, then TRACE_COUNT is final";
+    random_levels();
+    bring_up();
+    for (int round = 0; round < 12; round++) begin
+      // Port clocks change only while every port is idle
+      for (int p = 0; p < PORTS; p++) begin
+        if (round % 3 == 0)
+          period_port[p] = 1.0;
+        else if (round % 3 == 1)
+          period_port[p] = 1.0 + 0.25 * $urandom_range(12);
+        else
+          period_port[p] = 1.0 + 0.25 * $urandom_range(4);
+        port_period[p] = period_port[p];
+      end
+      next_recording();
+      configure(40'h00_7000_0000 + 40'h10_0000 * round, 32'h0001_0000);
+      start_recording();
+      for (int p = 0; p < PORTS; p++) begin
+        push_permille[p] = $urandom_range(60, 5);
+        level_permille[p] = $urandom_range(20);
+        random_traffic[p] = 1;
+      end
+      #(200 + $urandom_range(200));
+      stop_recording();
+      idle_written = $realtime;
+
+      // Poll from the end of the idle write
+      repeat (round / 3 % 3) @(posedge clk_apb);
+      polls = 0;
+      do begin
+        u_apb.read(REG_STATUS, status);
+        polls++;
+        if (polls == 2)
+          traffic_off();
+      end while (status[10] && polls < 200);
+      idle_seen = u_apb.sample_time;
+      u_apb.read(REG_TRACE_COUNT, bytes);
+      traffic_off();
+      #600;
+      if (status[10])
+        error($sformatf("round %0d: drain still busy after %0d reads of STATUS", round, polls));
+      if (u_memory.last_write_time > idle_seen)
+        error($sformatf("round %0d: STATUS read %08x (drain idle) at %0.1f ns, a beat was written at %0.1f ns",
+                        round, status, idle_seen, u_memory.last_write_time));
+      if (bytes != (u_memory.write_bytes & 32'hFFFF_FFE0))
+        error($sformatf("round %0d: TRACE_COUNT read after the drain went idle is %0d, trace memory received %0d bytes",
+                        round, bytes, u_memory.write_bytes));
+      note($sformatf("round %0d: drain idle after %0d reads of STATUS, TRACE_COUNT %0d, last beat %0.1f ns before, written %0.1f ns after idle",
+                     round, polls, bytes, idle_seen - u_memory.last_write_time, u_memory.last_write_time - idle_written));
+      check_streams(0);
+      check_trace_count();
+    end
+  endtask
+
+  // Pulse rst_log_n for a few cycles inside one clk_apb cycle
+  task automatic short_log_reset(int cycles);
+    @(posedge clk_apb);
+    #1;
+    pulse_log_reset(cycles);
+  endtask
+
+  // A log reset of 3 clk_log cycles, in record and in replay; no CTRL write follows
+  task automatic run_reset_log_short();
+    longint unsigned words;
+    longint unsigned cycles;
+    longint unsigned fillers;
+    longint unsigned length;
+    logic [31:0] status;
+    int polls;
+    run_rule = "after a log reset of at least two cycles the log domain takes the mode again and resumes";
+    random_levels();
+    bring_up();
+    configure(40'h00_9000_0000, 32'h0004_0000);
+    start_recording();
+    moderate_traffic();
+    #500;
+    short_log_reset(3);
+    wait_ready();
+
+    // Two words a cycle: every channel of every port active each cycle
+    note("every channel of every port active each cycle");
+    for (int p = 0; p < PORTS; p++) begin
+      push_permille[p] = 1000;
+      level_permille[p] = 1000;
+    end
+    repeat (400) @(posedge clk_log);
+    words = u_memory.write_words;
+    cycles = log_cycles;
+    repeat (1000) @(posedge clk_log);
+    words = u_memory.write_words - words;
+    cycles = log_cycles - cycles;
+    note($sformatf("log takes %0d words a kcycle after the log reset", words * 1000 / cycles));
+    if (words * 1000 / cycles < 1950)
+      error($sformatf("log takes %0d words a kcycle after a log reset of 3 cycles, expected 2000 while recording",
+                      words * 1000 / cycles));
+
+    // No filler in a recording: two quiet spells, one word apart
+    traffic_off();
+    fillers = u_memory.filler_words;
+    #300;
+    lone_cycle[0] = count[0] + 4;
+    #300;
+    lone_cycle[0] = 0;
+    if (u_memory.filler_words != fillers)
+      error($sformatf("%0d filler words written into the recording after a log reset of 3 cycles",
+                      u_memory.filler_words - fillers));
+    moderate_traffic();
+    #300;
+    traffic_off();
+    #100;
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    check_trace_count();
+
+    // Replay the first 8 KiB, and reset the log while it is read
+    length = 32'h0000_2000;
+    for (int p = 0; p < PORTS; p++)
+      replay_unchecked[p] = 1;
+    replay_memory(length);
+    u_memory.region_check = 0;
+    u_apb.write(REG_REPLAY_LEN, length);
+    u_apb.write(REG_CTRL, 2);
+    while (u_memory.read_bytes < 2048)
+      @(posedge clk_log);
+    short_log_reset(3);
+    polls = 0;
+    do begin
+      u_apb.read(REG_STATUS, status);
+      polls++;
+    end while (!status[12] && polls < 100);
+    if (!status[12] || u_memory.read_bytes != length)
+      error($sformatf("STATUS %08x: replay not done %0d ns after a log reset of 3 cycles, %0d of %0d bytes read",
+                      status, 30 * polls, u_memory.read_bytes, length));
+    else
+      note($sformatf("replay done %0d reads of STATUS after the log reset", polls));
+    u_apb.write(REG_CTRL, 0);
+    #100;
+    for (int p = 0; p < PORTS; p++)
+      replay_unchecked[p] = 0;
+  endtask
+
+  // A new region written in mid-recording, then a log reset, then record sent
+  // again: every beat stays in the region taken when the recording started
+  task automatic run_record_region_held();
+    run_rule = "a recording writes only the region taken when it started";
+    random_levels();
+    bring_up();
+    configure(40'h00_0020_0000, 32'h0004_0000);
+    start_recording();
+    moderate_traffic();
+    #1000;
+    note("TRACE_BASE 0x4000000 and TRACE_SIZE 512 written for the next recording");
+    u_apb.write(REG_TRACE_BASE_LO, 32'h0400_0000);
+    u_apb.write(REG_TRACE_BASE_HI, 32'h0000_0000);
+    u_apb.write(REG_TRACE_SIZE, 32'h0000_0200);
+    #100;
+    pulse_log_reset(60);
+    wait_ready();
+    #600;
+    note("record written to CTRL again");
+    u_apb.write(REG_CTRL, 1);
+    #600;
+    traffic_off();
+    #100;
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    check_trace_count();
+  endtask
+
   // rst_apb_n alone: registers to reset values, recording stops
   task automatic run_reset_apb();
     logic [31:0] data;
@@ -1236,6 +1788,11 @@ module wl_top_tb;
       steady_period[p] = 0;
       lone_cycle[p] = 0;
       start_request[p] = 0;
+      plan_check[p] = 0;
+      replay_unchecked[p] = 0;
+      plan_epoch[p] = 0;
+      plan_failed[p] = 0;
+      cut_records[p] = 0;
       replay_check[p] = 0;
       replay_from_trace[p] = 0;
       replay_pulse_target[p] = 1;
@@ -1271,6 +1828,13 @@ module wl_top_tb;
       "replay": run_replay("replay_sparse_behind_burst", 1);
       "replay_dvfs": run_replay("replay_dvfs_all_ports", 0);
       "replay_unpack": run_replay("replay_unpack_positions", 0);
+      "replay_cut_stream": run_replay_cut_stream();
+      "replay_read_error": run_replay_read_error();
+      "replay_stop_writes": run_replay_stop_writes();
+      "replay_after_stop": run_replay_after_stop();
+      "drain_busy": run_drain_busy();
+      "reset_log_short": run_reset_log_short();
+      "record_region_held": run_record_region_held();
       "workload": run_workload();
       "reset_port": run_reset_port();
       "reset_log": run_reset_log();
