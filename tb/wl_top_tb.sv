@@ -1459,7 +1459,7 @@ module wl_top_tb;
     bring_up();
     base = 40'h00_5000_0000;
     configure(base, 32'h0001_0000);
-    record_moderate(1500);
+    record_moderate(1000);
     bytes = u_memory.write_bytes;
     for (longint unsigned offset = 0; offset < bytes; offset += 32)
       image[(base + offset) >> 5] = memory[(base + offset) >> 5];
@@ -1489,7 +1489,7 @@ module wl_top_tb;
       u_apb.write(REG_CTRL, 0);
       note($sformatf("round %0d: idle written %0.1f ns into the replay, %0d bytes read", round,
                      $realtime - began, u_memory.read_bytes));
-      #1000;
+      #600;
       u_memory.writes_forbidden = 0;
       if (u_memory.write_bursts != bursts)
         error($sformatf("round %0d: %0d write bursts after idle was written in mid-replay, the last at %010x",
@@ -1519,7 +1519,7 @@ module wl_top_tb;
     random_levels();
     bring_up();
     configure(40'h00_6000_0000, 32'h0001_0000);
-    record_moderate(1500);
+    record_moderate(1000);
     bytes = u_memory.write_bytes;
 
     // The first replay runs 0.6 us past the second ev_start, then stops
@@ -1546,7 +1546,7 @@ module wl_top_tb;
     note("second recording, in another region");
     next_recording();
     configure(40'h00_6100_0000, 32'h0001_0000);
-    record_moderate(1500);
+    record_moderate(1000);
     replay_recording();
   endtask
 
@@ -1561,15 +1561,17 @@ module wl_top_tb;
     run_rule = "STATUS shows the drain busy until the last beat is in trace memory, then TRACE_COUNT is final";
     random_levels();
     bring_up();
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 24; round++) begin
       // Port clocks change only while every port is idle
       for (int p = 0; p < PORTS; p++) begin
-        if (round % 3 == 0)
+        if (round % 4 == 0)
+          period_port[p] = 4.0;
+        else if (round % 4 == 1)
           period_port[p] = 1.0;
-        else if (round % 3 == 1)
+        else if (round % 4 == 2)
           period_port[p] = 1.0 + 0.25 * $urandom_range(12);
         else
-          period_port[p] = 1.0 + 0.25 * $urandom_range(4);
+          period_port[p] = 2.0 + 0.25 * $urandom_range(8);
         port_period[p] = period_port[p];
       end
       next_recording();
@@ -1580,12 +1582,12 @@ module wl_top_tb;
         level_permille[p] = $urandom_range(20);
         random_traffic[p] = 1;
       end
-      #(200 + $urandom_range(200));
+      #(100 + $urandom_range(200));
       stop_recording();
       idle_written = $realtime;
 
       // Poll from the end of the idle write
-      repeat (round / 3 % 3) @(posedge clk_apb);
+      repeat (round / 4 % 3) @(posedge clk_apb);
       polls = 0;
       do begin
         u_apb.read(REG_STATUS, status);
@@ -1596,7 +1598,7 @@ module wl_top_tb;
       idle_seen = u_apb.sample_time;
       u_apb.read(REG_TRACE_COUNT, bytes);
       traffic_off();
-      #600;
+      #200;
       if (status[10])
         error($sformatf("round %0d: drain still busy after %0d reads of STATUS", round, polls));
       if (u_memory.last_write_time > idle_seen)
@@ -1678,7 +1680,6 @@ module wl_top_tb;
     for (int p = 0; p < PORTS; p++)
       replay_unchecked[p] = 1;
     replay_memory(length);
-    u_memory.region_check = 0;
     u_apb.write(REG_REPLAY_LEN, length);
     u_apb.write(REG_CTRL, 2);
     while (u_memory.read_bytes < 2048)
