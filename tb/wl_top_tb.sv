@@ -1234,12 +1234,11 @@ module wl_top_tb;
 
   // Replay the trace just recorded against its plan: every record on its
   // stamp, in the replay epoch that its start record gives, and nothing else
-  task automatic replay_planned(longint unsigned error_address, bit error_beat, realtime limit);
-    longint unsigned bytes;
+  task automatic replay_planned(longint unsigned bytes, longint unsigned error_address, bit error_beat,
+                                realtime limit);
     realtime began;
     realtime reported;
     bit waiting;
-    bytes = u_memory.write_bytes;
     collect_trace(u_memory.region_base, bytes);
     if (!plan_all(error_address, error_beat)) begin
       error("bench: the trace cannot be planned for replay");
@@ -1262,7 +1261,7 @@ module wl_top_tb;
       plan_check[p] = 1;
     end
     u_apb.write(REG_CTRL, 2);
-    note($sformatf("replay of the %0d bytes just recorded, the ports fill", bytes));
+    note($sformatf("replay of %0d bytes, the ports fill", bytes));
     #1000;
     for (int p = 0; p < PORTS; p++)
       start_request[p] = 1;
@@ -1339,9 +1338,75 @@ module wl_top_tb;
     check_trace_count();
   endtask
 
+
+  // Constructed trace
+
+  byte unsigned image_stream [$];
+  int image_starts [$];
+  logic [127:0] image_words [$];
+
+  function automatic void put_record(logic [7:0] header, int delta_bytes, longint unsigned delta,
+                                     int payload_bytes, logic [63:0] payload);
+    image_starts.push_back(image_stream.size());
+    image_stream.push_back(header);
+    for (int i = 0; i < delta_bytes; i++)
+      image_stream.push_back(8'(delta >> (8 * i)));
+    for (int i = 0; i < payload_bytes; i++)
+      image_stream.push_back(payload[8*i +: 8]);
+  endfunction
+
+  // Pack the stream into words of the port, keeping at most the given number
+  // of words; a kept word header gives its first record start
+  function automatic void pack_image(int port, int kept);
+    int words;
+    words = (image_stream.size() + 14) / 15;
+    if (kept < words)
+      words = kept;
+    for (int w = 0; w < words; w++) begin
+      logic [127:0] word;
+      int offset;
+      offset = 0;
+      foreach (image_starts[i])
+        if (offset == 0 && image_starts[i] >= 15 * w && image_starts[i] < 15 * w + 15)
+          offset = image_starts[i] - 15 * w + 1;
+      word = '0;
+      word[7:0] = {1'b0, 3'(port), 4'(offset)};
+      for (int b = 0; b < 15 && 15 * w + b < image_stream.size(); b++)
+        word[8 * (b + 1) +: 8] = image_stream[15 * w + b];
+      image_words.push_back(word);
+    end
+    image_stream.delete();
+    image_starts.delete();
+  endfunction
+
+  // Port 3: a stream cut inside its twelfth push, as a log reset leaves it,
+  // then a new stream from a base record; returns the image's bytes
+  function automatic longint unsigned build_cut_image(longint unsigned base);
+    image_words.delete();
+    put_record(8'hBA, 0, 0, 8, 64'd100);
+    put_record(8'h46, 1, 0, 4, 64'h0000_0000_0F0F_0001);
+    put_record(8'h47, 1, 0, 4, 64'h0000_0000_A5A5_0002);
+    for (int k = 0; k < 12; k++)
+      put_record(8'h80 | 8'(k % FIFO_CHANNELS), 1, k == 0 ? 10 : 7, 8, 64'h3009_6000_0000_0000 | 64'(k));
+    pack_image(3, 9);
+    put_record(8'hBA, 0, 0, 8, 64'd900);
+    put_record(8'h46, 1, 0, 4, 64'h0000_0000_0F0F_0003);
+    put_record(8'h47, 1, 0, 4, 64'h0000_0000_A5A5_0002);
+    for (int k = 0; k < 8; k++)
+      put_record(8'h80 | 8'(k % FIFO_CHANNELS), 1, 5, 8, 64'hDCDD_3000_0000_0000 | 64'(k));
+    put_record(8'h3F, 0, 0, 0, 0);
+    pack_image(3, 16);
+    if (image_words.size() % 2 != 0)
+      image_words.push_back({120'h0, 8'h80});
+    for (int i = 0; i < image_words.size(); i += 2)
+      memory[(base + 16 * i) >> 5] = {image_words[i + 1], image_words[i]};
+    return 16 * image_words.size();
+  endfunction
+
   // A port reset and then a log reset cut the recording; the replay of the
   // whole trace releases the whole records of each prefix, then the new stream
   task automatic run_replay_cut_stream();
+    longint unsigned bursts;
     int cuts;
     run_rule = "a stream cut by a reset replays its whole records, then nothing until the new stream's base record";
     random_levels();
@@ -1349,6 +1414,22 @@ module wl_top_tb;
     period_port[4] = 2.0;
     period_port[6] = 1.6;
     bring_up();
+
+    // A constructed trace cut inside a record
+    note("constructed trace: port 3 cut inside its twelfth push");
+    configure(40'h00_3100_0000, 32'h0001_0000);
+    replay_planned(build_cut_image(40'h00_3100_0000), 0, 0, 2000);
+    bursts = u_memory.write_bursts;
+    u_memory.region_check = 0;
+    replay_planned_end();
+    #200;
+    u_memory.region_check = 1;
+    if (u_memory.write_bursts != bursts)
+      note($sformatf("%0d write bursts after the replay, which the run replay_stop_writes checks",
+                     u_memory.write_bursts - bursts));
+
+    note("recording cut by a port reset and a log reset");
+    next_recording();
     configure(40'h00_3000_0000, 32'h0004_0000);
     start_recording();
     moderate_traffic();
@@ -1378,7 +1459,7 @@ module wl_top_tb;
                    cuts, cut_records[2], cut_records[5]));
     if (cuts == 0)
       error("bench: no reset cut a record, so the run shows nothing");
-    replay_planned(0, 0, 4000);
+    replay_planned(u_memory.write_bytes, 0, 0, 4000);
     replay_planned_end();
   endtask
 
@@ -1424,7 +1505,7 @@ module wl_top_tb;
     if (!found)
       error("bench: no beat near a third of the trace leaves every base and start record whole");
     note($sformatf("the read beat at %010x is answered with SLVERR", error_address));
-    replay_planned(error_address, 1, 4000);
+    replay_planned(bytes, error_address, 1, 4000);
     if (u_memory.rresp_errors_sent != 1)
       error($sformatf("bench: %0d beats answered with SLVERR, expected 1", u_memory.rresp_errors_sent));
 
