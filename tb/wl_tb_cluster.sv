@@ -275,8 +275,8 @@ module wl_tb_cluster
     plan_failed[PORT] = 1;
   endfunction
 
-  // Every release must be the next recorded record of its channel, on its
-  // stamp; records marked optional may be missing, never out of place
+  // Check that every release is the next recorded record of its channel, on
+  // its stamp. A record marked optional may be missing, but never out of place.
   function automatic void check_plan(longint unsigned n);
     for (int c = 0; c < FIFO_CHANNELS; c++) begin
       if (plan_failed[PORT])

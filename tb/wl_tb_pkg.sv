@@ -124,8 +124,8 @@ package wl_tb_pkg;
   int record_epoch [PORTS];
   bit reset_unaligned [PORTS];
 
-  // Replay plan: the records that a replay must release, per port and channel
-  // The epoch is the replay ev_start that a record is timed against; an
+  // Replay plan, per port and channel
+  // The epoch is the replay ev_start that a record is timed against. An
   // untimed record goes out in that epoch as soon as it is unpacked.
   typedef struct {
     int epoch;
@@ -692,7 +692,7 @@ package wl_tb_pkg;
         end
       end
 
-      // Markers move the release state; each start record waits for its own ev_start
+      // Move the release state at each marker, and let every start record wait for its own ev_start
       if (r.kind == KIND_START) begin
         rec_epoch++;
         replay_epoch++;

@@ -1182,7 +1182,7 @@ module wl_top_tb;
     u_apb.write(REG_CTRL, 0);
   endtask
 
-  // Trace memory in memory order, split by the word headers' port index
+  // Split trace memory by the word headers' port index, in memory order
   task automatic collect_trace(longint unsigned base, longint unsigned bytes);
     for (int p = 0; p < PORTS; p++) begin
       trace[p].delete();
@@ -1213,8 +1213,8 @@ module wl_top_tb;
     return 1;
   endfunction
 
-  // Pulse ev_start on every port for the replay: once when the queues are
-  // full, then once more behind each port's start record
+  // Pulse ev_start on every port once the queues are full, and again behind
+  // each port's start record
   task automatic start_replay_clusters();
     #1000;
     for (int p = 0; p < PORTS; p++)
@@ -1232,8 +1232,8 @@ module wl_top_tb;
     u_memory.next_read = u_memory.region_base;
   endfunction
 
-  // Replay the trace just recorded against its plan: every record on its
-  // stamp, in the replay epoch that its start record gives, and nothing else
+  // Replay a trace against its plan, every record on its stamp in the replay
+  // epoch that its start record gives, and nothing else
   task automatic replay_planned(longint unsigned bytes, longint unsigned error_address, bit error_beat,
                                 realtime limit);
     realtime began;
@@ -1298,7 +1298,7 @@ module wl_top_tb;
       plan_check[p] = 0;
   endtask
 
-  // Pulse rst_log_n while recording; every port may lose its recent events
+  // Pulse rst_log_n while recording, and let every port lose its recent events
   task automatic pulse_log_reset(int cycles);
     for (int p = 0; p < PORTS; p++) begin
       allow_loss[p] = 1;
@@ -1314,8 +1314,8 @@ module wl_top_tb;
     note($sformatf("rst_log_n low for %0d clk_log cycles", cycles));
   endtask
 
-  // Clear the last recording's words, so that the next one is checked alone;
-  // the levels it left open the next one
+  // Clear the last recording's words, so that the next one is checked alone.
+  // Its levels open the next one.
   task automatic next_recording();
     for (int p = 0; p < PORTS; p++) begin
       trace[p].delete();
@@ -1355,8 +1355,8 @@ module wl_top_tb;
       image_stream.push_back(payload[8*i +: 8]);
   endfunction
 
-  // Pack the stream into words of the port, keeping at most the given number
-  // of words; a kept word header gives its first record start
+  // Pack the stream into the port's words and keep at most the given number.
+  // Each header gives the first record start in its word.
   function automatic void pack_image(int port, int kept);
     int words;
     words = (image_stream.size() + 14) / 15;
@@ -1379,8 +1379,8 @@ module wl_top_tb;
     image_starts.delete();
   endfunction
 
-  // Port 3: a stream cut inside its twelfth push, as a log reset leaves it,
-  // then a new stream from a base record; returns the image's bytes
+  // Build port 3's stream cut inside its twelfth push, as a log reset leaves
+  // it, and a new stream from a base record behind it. Returns the image's bytes.
   function automatic longint unsigned build_cut_image(longint unsigned base);
     image_words.delete();
     put_record(8'hBA, 0, 0, 8, 64'd100);
@@ -1403,8 +1403,8 @@ module wl_top_tb;
     return 16 * image_words.size();
   endfunction
 
-  // A port reset and then a log reset cut the recording; the replay of the
-  // whole trace releases the whole records of each prefix, then the new stream
+  // Cut a recording with a port reset and then a log reset, and replay the
+  // whole trace. Each prefix gives its whole records, then the new stream follows.
   task automatic run_replay_cut_stream();
     longint unsigned bursts;
     int cuts;
@@ -1415,7 +1415,7 @@ module wl_top_tb;
     period_port[6] = 1.6;
     bring_up();
 
-    // A constructed trace cut inside a record
+    // Replay a constructed trace cut inside a record
     note("constructed trace: port 3 cut inside its twelfth push");
     configure(40'h00_3100_0000, 32'h0001_0000);
     replay_planned(build_cut_image(40'h00_3100_0000), 0, 0, 2000);
@@ -1434,7 +1434,7 @@ module wl_top_tb;
     start_recording();
     moderate_traffic();
 
-    // Dense traffic on the reset ports, so that a record straddles the last word granted
+    // Give the reset ports dense traffic, so that a record straddles the last word granted
     for (int p = 2; p < PORTS; p += 3) begin
       push_permille[p] = 80;
       level_permille[p] = 40;
@@ -1463,8 +1463,8 @@ module wl_top_tb;
     replay_planned_end();
   endtask
 
-  // One read beat answered with SLVERR in mid-trace: the replay ends, every
-  // port resumes at its next start record, and nothing unrecorded is released
+  // Answer one read beat in mid-trace with SLVERR. The replay still ends,
+  // every port resumes at its next start record and nothing unrecorded is released.
   task automatic run_replay_read_error();
     longint unsigned bytes;
     longint unsigned error_address;
@@ -1509,7 +1509,7 @@ module wl_top_tb;
     if (u_memory.rresp_errors_sent != 1)
       error($sformatf("bench: %0d beats answered with SLVERR, expected 1", u_memory.rresp_errors_sent));
 
-    // Replay done once every byte has been read
+    // Wait for replay done, which follows the last byte read
     polls = 0;
     do begin
       u_apb.read(REG_STATUS, status);
@@ -1527,7 +1527,7 @@ module wl_top_tb;
     replay_planned_end();
   endtask
 
-  // Idle written in mid-replay: nothing is written to trace memory
+  // Write idle in mid-replay, which must write nothing to trace memory
   task automatic run_replay_stop_writes();
     logic [255:0] image [longint unsigned];
     longint unsigned bytes;
@@ -1591,8 +1591,8 @@ module wl_top_tb;
     end
   endtask
 
-  // A replay stopped early, then a new recording in another region and its
-  // replay, which must release exactly its own trace
+  // Stop a replay early, then record in another region and replay that, which
+  // must release exactly its own trace
   task automatic run_replay_after_stop();
     longint unsigned bytes;
     longint unsigned bursts;
@@ -1603,7 +1603,7 @@ module wl_top_tb;
     record_moderate(1000);
     bytes = u_memory.write_bytes;
 
-    // The first replay runs 0.6 us past the second ev_start, then stops
+    // Run the first replay 0.6 us past the second ev_start, then stop it
     for (int p = 0; p < PORTS; p++)
       replay_unchecked[p] = 1;
     replay_memory(bytes);
@@ -1631,8 +1631,8 @@ module wl_top_tb;
     replay_recording();
   endtask
 
-  // STATUS shows the drain busy until the last beat is in trace memory, and
-  // TRACE_COUNT read behind it is final
+  // Poll STATUS after each stop. The drain shows busy until the last beat is
+  // in trace memory, and TRACE_COUNT read behind it is final.
   task automatic run_drain_busy();
     logic [31:0] status;
     logic [31:0] bytes;
@@ -1643,7 +1643,7 @@ module wl_top_tb;
     random_levels();
     bring_up();
     for (int round = 0; round < 24; round++) begin
-      // Port clocks change only while every port is idle
+      // Change the port clocks only while every port is idle
       for (int p = 0; p < PORTS; p++) begin
         if (round % 4 == 0)
           period_port[p] = 4.0;
@@ -1702,7 +1702,8 @@ module wl_top_tb;
     pulse_log_reset(cycles);
   endtask
 
-  // A log reset of 3 clk_log cycles, in record and in replay; no CTRL write follows
+  // Reset the log for 3 clk_log cycles in record and in replay, with no CTRL
+  // write behind it
   task automatic run_reset_log_short();
     longint unsigned words;
     longint unsigned cycles;
@@ -1720,7 +1721,7 @@ module wl_top_tb;
     short_log_reset(3);
     wait_ready();
 
-    // Two words a cycle: every channel of every port active each cycle
+    // Measure the log rate with every channel of every port active each cycle
     note("every channel of every port active each cycle");
     for (int p = 0; p < PORTS; p++) begin
       push_permille[p] = 1000;
@@ -1737,7 +1738,7 @@ module wl_top_tb;
       error($sformatf("log takes %0d words a kcycle after a log reset of 3 cycles, expected 2000 while recording",
                       words * 1000 / cycles));
 
-    // No filler in a recording: two quiet spells, one word apart
+    // Look for fillers over two quiet spells, one word apart
     traffic_off();
     fillers = u_memory.filler_words;
     #300;
@@ -1782,8 +1783,8 @@ module wl_top_tb;
       replay_unchecked[p] = 0;
   endtask
 
-  // A new region written in mid-recording, then a log reset, then record sent
-  // again: every beat stays in the region taken when the recording started
+  // Write a new region in mid-recording, reset the log, then send record
+  // again. Every beat stays in the region taken when the recording started.
   task automatic run_record_region_held();
     run_rule = "a recording writes only the region taken when it started";
     random_levels();
