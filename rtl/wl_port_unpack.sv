@@ -90,6 +90,8 @@ module wl_port_unpack
   logic [8*STREAM_BYTES-1:0]                    second_bytes;
   logic [3:0]                                   first_start;
   logic [3:0]                                   second_start;
+  logic                                         first_mark;
+  logic                                         second_mark;
   byte_info_t [STREAM_BYTES-1:0]                first_info;
   byte_info_t [STREAM_BYTES-1:0]                second_info;
   logic [1:0]                                   window_valid;
@@ -187,11 +189,40 @@ module wl_port_unpack
     end
   end
 
+  // Check the second word's header against the first record boundary in it
+  // A step that wraps into the second word must land where that word's
+  // header says the first record starts. A word that does not agree, or
+  // one marked for words lost ahead of it, cuts the stream there. A cut
+  // record that took bytes of that word is dropped.
+  logic [STREAM_BYTES-1:0]                   second_offset;
+  logic [STREAM_BYTES-1:0][STREAM_BYTES-1:0] boundary;
+  logic [STREAM_BYTES-1:0]                   step_cut;
+  logic [STREAM_BYTES-1:0]                   step_straddles;
+
+  always_comb begin
+    for (int j = 0; j < STREAM_BYTES; j++) begin
+      second_offset[j] = second_start == 4'(j + 1);
+    end
+    for (int k = 0; k < STREAM_BYTES; k++) begin
+      if (pad_at[k]) begin
+        boundary[k] = STREAM_BYTES'(1);
+      end else if (crosses[k]) begin
+        boundary[k] = first_end[k][WINDOW_BYTES-1:STREAM_BYTES];
+      end else begin
+        boundary[k] = pair_end[k][WINDOW_BYTES-1:STREAM_BYTES];
+      end
+      step_cut[k] = second_mark | !(|(boundary[k] & second_offset));
+      step_straddles[k] = !pad_at[k] & crosses[k] & !fits[k];
+    end
+  end
+
   // Select the step at the current position
   logic                    take;
   logic                    pair;
   logic                    pad;
   logic                    wraps;
+  logic                    cut_here;
+  logic                    straddles;
   logic [WINDOW_BYTES-1:0] advance;
   logic [WINDOW_BYTES-1:0] sync_position;
   logic                    room;
@@ -205,10 +236,14 @@ module wl_port_unpack
     pair = 1'b0;
     pad = 1'b0;
     wraps = 1'b0;
+    cut_here = 1'b0;
+    straddles = 1'b0;
     advance = '0;
     sync_position = '0;
     for (int k = 0; k < STREAM_BYTES; k++) begin
       take = take | (position[k] & step_take[k]);
+      cut_here = cut_here | (position[k] & step_cut[k]);
+      straddles = straddles | (position[k] & step_straddles[k]);
       wraps = wraps | (position[k] & step_wraps[k]);
       pair = pair | (position[k] & step_pair[k]);
       pad = pad | (position[k] & pad_at[k]);
@@ -222,10 +257,34 @@ module wl_port_unpack
   logic u3_valid;
 
   assign room = (32'(buffer_count) + 32'(u1_valid) + 32'(u2_valid) + 32'(u3_valid)) < REPLAY_ENTRIES;
-  assign proceed = synced & window_valid[0] & take & room;
+
+  // Check a word that enters an empty window against the position
+  // The record before it ended with the last word, so its header must show
+  // a record start at the position. The check reads flops only, so that it
+  // stays off the step.
+  logic                    fresh;
+  logic [STREAM_BYTES-1:0] first_offset;
+  logic                    entry_cut;
+  logic                    aligned;
+  logic                    cut;
+  logic                    forget;
+
+  always_comb begin
+    for (int j = 0; j < STREAM_BYTES; j++) begin
+      first_offset[j] = first_start == 4'(j + 1);
+    end
+  end
+
+  assign entry_cut = fresh & synced & (first_mark | !(|(position & first_offset)));
+  assign aligned = synced & !entry_cut;
+  assign proceed = aligned & window_valid[0] & take & room;
+
+  // Cut the stream where a wrapping step disagrees with the second word
+  assign cut = proceed & wraps & window_valid[1] & cut_here;
+  assign forget = cut | entry_cut;
 
   // Drop words whose header shows no record start until the stream is found
-  assign realign = !synced & window_valid[0];
+  assign realign = !aligned & window_valid[0];
   assign consume = (proceed & wraps) | (realign & (first_start == 4'd0));
 
   // Fold an end in the second word back onto the first
@@ -240,7 +299,6 @@ module wl_port_unpack
 
   // Shift the window by a word and load the next one behind it
   logic [1:0] valid_shifted;
-  logic       filler;
   logic       slot_free;
   logic       load;
   logic       first_load;
@@ -249,10 +307,9 @@ module wl_port_unpack
   logic       second_clk;
 
   assign valid_shifted = consume ? {1'b0, window_valid[1]} : window_valid;
-  assign filler = word[7];
   assign slot_free = consume | !(window_valid[0] & window_valid[1]);
-  assign word_pop = word_valid & (filler | slot_free);
-  assign load = word_valid & !filler & slot_free;
+  assign word_pop = word_valid & slot_free;
+  assign load = word_valid & slot_free;
   assign first_load = (consume & window_valid[1]) | (load & !valid_shifted[0]);
   assign second_load = load & valid_shifted[0];
 
@@ -275,6 +332,7 @@ module wl_port_unpack
       window_valid <= 2'b00;
       position <= STREAM_BYTES'(1);
       synced <= 1'b0;
+      fresh <= 1'b0;
     end else begin
       window_valid <= valid_shifted;
       if (load) begin
@@ -285,9 +343,12 @@ module wl_port_unpack
         end
       end
       position <= position_next;
-      if (realign && first_start != 4'd0) begin
-        synced <= 1'b1;
+      if (realign) begin
+        synced <= first_start != 4'd0;
+      end else if (cut) begin
+        synced <= 1'b0;
       end
+      fresh <= load & !valid_shifted[0];
     end
   end
 
@@ -297,12 +358,14 @@ module wl_port_unpack
   always_ff @(posedge first_clk) begin
     first_bytes <= window_valid[1] ? second_bytes : word[WORD_BITS-1:8];
     first_start <= window_valid[1] ? second_start : word[3:0];
+    first_mark <= window_valid[1] ? second_mark : word[7];
     first_info <= window_valid[1] ? second_info : word_info;
   end
 
   always_ff @(posedge second_clk) begin
     second_bytes <= word[WORD_BITS-1:8];
     second_start <= word[3:0];
+    second_mark <= word[7];
     second_info <= word_info;
   end
 
@@ -335,11 +398,16 @@ module wl_port_unpack
   logic [31:0]               u1_sync_delta;
   logic                      u1_pair;
 
+  logic u1_forget;
+  logic u2_forget;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       u1_valid <= 1'b0;
+      u1_forget <= 1'b0;
     end else begin
-      u1_valid <= proceed & !pad;
+      u1_valid <= proceed & !pad & !(cut & straddles);
+      u1_forget <= forget;
     end
   end
 
@@ -386,8 +454,10 @@ module wl_port_unpack
   always_ff @(posedge clk) begin
     if (clear) begin
       u2_valid <= 1'b0;
+      u2_forget <= 1'b0;
     end else begin
       u2_valid <= u1_valid;
+      u2_forget <= u1_forget;
     end
   end
 
@@ -443,7 +513,8 @@ module wl_port_unpack
 
   // Drop records until a base or start record gives a stamp
   // Pass base and start records on as marker entries, so that the release unit
-  // changes its state in stream order.
+  // changes its state in stream order. A cut travels behind the last record
+  // ahead of it and drops the stamp after that record.
   always_ff @(posedge clk) begin
     if (clear) begin
       previous <= '0;
@@ -453,7 +524,9 @@ module wl_port_unpack
       if (u2_valid) begin
         previous <= stamp_last;
       end
-      if (u2_valid && (is_base || is_start)) begin
+      if (u2_forget) begin
+        known <= 1'b0;
+      end else if (u2_valid && (is_base || is_start)) begin
         known <= 1'b1;
       end
       u3_valid <= u2_valid & ((is_event & known) | is_base | is_start);
