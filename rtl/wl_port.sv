@@ -255,6 +255,13 @@ module wl_port
     .overflow       (stage_overflow)
   );
 
+  // Keep the record path off the staging entries until replay has left them
+  // The entries are cleared one cycle after replay_on falls, so the encoder
+  // and the throttle would read replay entries as records in that cycle.
+  logic                    record_path;
+
+  assign record_path = !replay_on & !replay_previous;
+
   logic                    word_space;
   logic                    word_write;
   logic [WORD_BITS-1:0]    word;
@@ -268,7 +275,7 @@ module wl_port
     .scan_en             (scan_en),
     .record_on           (record_on),
     .port_id             (cfg_port_id),
-    .head_valid          (kept_valid & {CHANNELS{!replay_on}}),
+    .head_valid          (kept_valid & {CHANNELS{record_path}}),
     .head_stamp          (head_stamp),
     .head_payload        (head_payload),
     .head_aux            (kept_aux),
@@ -331,6 +338,7 @@ module wl_port
 
   wl_port_ibuf u_ibuf (
     .clk_port            (clk_port),
+    .running             (running),
     .sync_clear          (sync_clear),
     .pointer_clear       (pointer_clear),
     .pointer_zero        (inbound_zero),
@@ -401,7 +409,7 @@ module wl_port
     .clk              (clk_port),
     .rst_n            (port_rst_n),
     .hold             (!port_rst_n | !running),
-    .record_path      (!replay_on),
+    .record_path      (record_path),
     .occupancy        (occupancy),
     .write            (capture_write),
     .pop              (encode_pop),
