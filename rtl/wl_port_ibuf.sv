@@ -3,6 +3,7 @@ module wl_port_ibuf
   import wl_pkg::*;
 (
   input  logic                     clk_port,
+  input  logic                     running,
   input  logic                     sync_clear,
   input  logic                     pointer_clear,
   output logic                     pointer_zero,
@@ -39,6 +40,7 @@ module wl_port_ibuf
   logic                                available;
   logic                                stage_full;
   logic                                move;
+  logic                                discard;
 
   // Write the storage on log-side gated clocks
   for (genvar e = 0; e < BUF_DEPTH; e++) begin : g_entry
@@ -80,7 +82,35 @@ module wl_port_ibuf
   assign available = write_pointer != read_pointer;
   assign stage_full = (stage_write_pointer - stage_read_pointer) == BUF_PTR_BITS'(BUF_DEPTH);
   assign move = replay & available & !stage_full;
-  assign read_pointer_next = read_pointer + BUF_PTR_BITS'(move);
+
+  // Discard the words that an ended replay leaves, one a cycle
+  // The log half takes a new mode before the port and stops writing a few
+  // log cycles later, so every word that it wrote in replay is seen here
+  // within a cycle after the port leaves replay. Discarding stops once the
+  // buffer has been empty for four cycles, so the words of a replay that
+  // follows, or that the port takes up again after a reset, are kept.
+  logic       leftover;
+  logic [1:0] empty_cycles;
+
+  always_ff @(posedge clk_port) begin
+    if (pointer_clear) begin
+      leftover <= 1'b0;
+      empty_cycles <= '0;
+    end else if (replay) begin
+      leftover <= 1'b1;
+      empty_cycles <= '0;
+    end else if (available) begin
+      empty_cycles <= '0;
+    end else if (leftover) begin
+      empty_cycles <= empty_cycles + 2'd1;
+      if (empty_cycles == 2'd3) begin
+        leftover <= 1'b0;
+      end
+    end
+  end
+
+  assign discard = running & !replay & leftover & available;
+  assign read_pointer_next = read_pointer + BUF_PTR_BITS'(move | discard);
 
   // Hold the Gray launch register inverted, so that the scan flop's QN output
   // drives the pin without an inverter
