@@ -189,43 +189,16 @@ module wl_port_unpack
     end
   end
 
-  // Check the second word's header against the first record boundary in it
-  // A step that wraps into the second word must land where that word's
-  // header says the first record starts. A word that does not agree, or
-  // one marked for words lost ahead of it, cuts the stream there. A cut
-  // record that took bytes of that word is dropped.
-  logic [STREAM_BYTES-1:0]                   second_offset;
-  logic [STREAM_BYTES-1:0][STREAM_BYTES-1:0] boundary;
-  logic [STREAM_BYTES-1:0]                   step_cut;
-  logic [STREAM_BYTES-1:0]                   step_straddles;
-
-  always_comb begin
-    for (int j = 0; j < STREAM_BYTES; j++) begin
-      second_offset[j] = second_start == 4'(j + 1);
-    end
-    for (int k = 0; k < STREAM_BYTES; k++) begin
-      if (pad_at[k]) begin
-        boundary[k] = STREAM_BYTES'(1);
-      end else if (crosses[k]) begin
-        boundary[k] = first_end[k][WINDOW_BYTES-1:STREAM_BYTES];
-      end else begin
-        boundary[k] = pair_end[k][WINDOW_BYTES-1:STREAM_BYTES];
-      end
-      step_cut[k] = second_mark | !(|(boundary[k] & second_offset));
-      step_straddles[k] = !pad_at[k] & crosses[k] & !fits[k];
-    end
-  end
-
   // Select the step at the current position
   logic                    take;
   logic                    pair;
   logic                    pad;
   logic                    wraps;
-  logic                    cut_here;
   logic                    straddles;
   logic [WINDOW_BYTES-1:0] advance;
   logic [WINDOW_BYTES-1:0] sync_position;
   logic                    room;
+  logic                    aligned;
   logic                    proceed;
   logic                    realign;
   logic                    consume;
@@ -236,14 +209,12 @@ module wl_port_unpack
     pair = 1'b0;
     pad = 1'b0;
     wraps = 1'b0;
-    cut_here = 1'b0;
     straddles = 1'b0;
     advance = '0;
     sync_position = '0;
     for (int k = 0; k < STREAM_BYTES; k++) begin
       take = take | (position[k] & step_take[k]);
-      cut_here = cut_here | (position[k] & step_cut[k]);
-      straddles = straddles | (position[k] & step_straddles[k]);
+      straddles = straddles | (position[k] & crosses[k] & !fits[k] & !pad_at[k]);
       wraps = wraps | (position[k] & step_wraps[k]);
       pair = pair | (position[k] & step_pair[k]);
       pad = pad | (position[k] & pad_at[k]);
@@ -258,30 +229,29 @@ module wl_port_unpack
 
   assign room = (32'(buffer_count) + 32'(u1_valid) + 32'(u2_valid) + 32'(u3_valid)) < REPLAY_ENTRIES;
 
-  // Check a word that enters an empty window against the position
-  // The record before it ended with the last word, so its header must show
-  // a record start at the position. The check reads flops only, so that it
-  // stays off the step.
-  logic                    fresh;
+  // Check the header of each word that becomes the first word
+  // Its header must show a record start at the end of the record that
+  // crossed into it, else at the position. The check comes one cycle later
+  // from flops, so that it stays off the step. A word that does not agree, or one
+  // marked for words lost ahead of it, cuts the stream: the record that took
+  // bytes of it is dropped and the window realigns to its header.
+  logic                    check;
+  logic                    crossed;
+  logic [STREAM_BYTES-1:0] crossed_end;
+  logic [STREAM_BYTES-1:0] boundary;
   logic [STREAM_BYTES-1:0] first_offset;
-  logic                    entry_cut;
-  logic                    aligned;
   logic                    cut;
-  logic                    forget;
 
   always_comb begin
+    boundary = crossed ? crossed_end : position;
     for (int j = 0; j < STREAM_BYTES; j++) begin
       first_offset[j] = first_start == 4'(j + 1);
     end
   end
 
-  assign entry_cut = fresh & synced & (first_mark | !(|(position & first_offset)));
-  assign aligned = synced & !entry_cut;
+  assign cut = check & synced & (first_mark | !(|(boundary & first_offset)));
+  assign aligned = synced & !cut;
   assign proceed = aligned & window_valid[0] & take & room;
-
-  // Cut the stream where a wrapping step disagrees with the second word
-  assign cut = proceed & wraps & window_valid[1] & cut_here;
-  assign forget = cut | entry_cut;
 
   // Drop words whose header shows no record start until the stream is found
   assign realign = !aligned & window_valid[0];
@@ -332,7 +302,8 @@ module wl_port_unpack
       window_valid <= 2'b00;
       position <= STREAM_BYTES'(1);
       synced <= 1'b0;
-      fresh <= 1'b0;
+      check <= 1'b0;
+      crossed <= 1'b0;
     end else begin
       window_valid <= valid_shifted;
       if (load) begin
@@ -345,11 +316,14 @@ module wl_port_unpack
       position <= position_next;
       if (realign) begin
         synced <= first_start != 4'd0;
-      end else if (cut) begin
-        synced <= 1'b0;
       end
-      fresh <= load & !valid_shifted[0];
+      check <= first_load;
+      crossed <= proceed & (|sync_position[WINDOW_BYTES-1:STREAM_BYTES]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    crossed_end <= sync_position[WINDOW_BYTES-1:STREAM_BYTES];
   end
 
   // Move the second word up whenever it is valid, else take the new word
@@ -398,16 +372,14 @@ module wl_port_unpack
   logic [31:0]               u1_sync_delta;
   logic                      u1_pair;
 
-  logic u1_forget;
+  logic u1_straddles;
   logic u2_forget;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       u1_valid <= 1'b0;
-      u1_forget <= 1'b0;
     end else begin
-      u1_valid <= proceed & !pad & !(cut & straddles);
-      u1_forget <= forget;
+      u1_valid <= proceed & !pad;
     end
   end
 
@@ -420,6 +392,7 @@ module wl_port_unpack
       u1_sync_size <= size_select(sync_header[5:4]);
       u1_sync_delta <= sync_bytes;
       u1_pair <= pair;
+      u1_straddles <= straddles;
     end
   end
 
@@ -456,8 +429,8 @@ module wl_port_unpack
       u2_valid <= 1'b0;
       u2_forget <= 1'b0;
     end else begin
-      u2_valid <= u1_valid;
-      u2_forget <= u1_forget;
+      u2_valid <= u1_valid & !(cut & u1_straddles);
+      u2_forget <= cut;
     end
   end
 
