@@ -225,16 +225,15 @@ module wl_port_unpack
 
   logic u1_valid;
   logic u2_valid;
-  logic u3_valid;
 
-  assign room = (32'(buffer_count) + 32'(u1_valid) + 32'(u2_valid) + 32'(u3_valid)) < REPLAY_ENTRIES;
+  assign room = (32'(buffer_count) + 32'(u1_valid) + 32'(u2_valid)) < REPLAY_ENTRIES;
 
   // Check the header of each word that becomes the first word
   // Its header must show a record start at the end of the record that
   // crossed into it, else at the position. The check comes one cycle later
-  // from flops, so that it stays off the step. A word that does not agree, or one
-  // marked for words lost ahead of it, cuts the stream: the record that took
-  // bytes of it is dropped and the window realigns to its header.
+  // from flops, so that it stays off the step. A word that does not agree,
+  // or one marked for words lost ahead of it, cuts the stream: the record
+  // that took bytes of it is dropped and the window realigns to its header.
   logic                    check;
   logic                    crossed;
   logic [STREAM_BYTES-1:0] crossed_end;
@@ -343,9 +342,8 @@ module wl_port_unpack
     second_info <= word_info;
   end
 
-  // Register the record bytes and the paired sync record's delta
-  // Both are picked with the one-hot positions, and the size fields are
-  // registered decoded for the field select behind them.
+  // Pick the record bytes and the paired sync record's delta
+  // Both are picked with the one-hot positions.
 
   logic [RECORD_BITS-1:0]    record_bytes;
   logic [7:0]                sync_header;
@@ -364,16 +362,39 @@ module wl_port_unpack
     end
   end
 
-  logic [3:0]                u1_kind;
-  logic [RECORD_BITS-9:0]    u1_record;
-  logic [3:0]                u1_delta_size;
-  logic [3:0]                u1_payload_size;
-  logic [3:0]                u1_sync_size;
-  logic [31:0]               u1_sync_delta;
-  logic                      u1_pair;
+  // Decode the fields as they are registered
+  // The position is a flop, so the field selects sit ahead of the first
+  // stage, and the stamp stage behind it starts from registered deltas.
+  // A record therefore reaches the replay buffer three cycles after its
+  // step, which gives the release of a full buffer the cycle that the
+  // densest burst needs.
+  logic [3:0]              delta_size;
+  logic [3:0]              payload_size;
+  logic [3:0]              sync_size;
+  logic [RECORD_BITS-9:0]  record_body;
+  logic [PAYLOAD_BITS-1:0] record_payload;
 
-  logic u1_straddles;
-  logic u2_forget;
+  assign delta_size = size_select(record_bytes[5:4]);
+  assign payload_size = size_select(record_bytes[7:6]);
+  assign sync_size = size_select(sync_header[5:4]);
+  assign record_body = record_bytes[RECORD_BITS-1:8];
+
+  // Find the payload behind the delta, then cut it to its size
+  always_comb begin
+    record_payload = ({PAYLOAD_BITS{delta_size[DELTA_8]}} & record_body[8 +: PAYLOAD_BITS]) |
+                     ({PAYLOAD_BITS{delta_size[DELTA_16]}} & record_body[16 +: PAYLOAD_BITS]) |
+                     ({PAYLOAD_BITS{delta_size[DELTA_32]}} & record_body[32 +: PAYLOAD_BITS]) |
+                     ({PAYLOAD_BITS{delta_size[DELTA_NONE]}} & record_body[0 +: PAYLOAD_BITS]);
+    record_payload = record_payload & {{32{payload_size[PAYLOAD_64]}},
+                                       {32{payload_size[PAYLOAD_64] | payload_size[PAYLOAD_32]}}};
+  end
+
+  logic [3:0]              u1_kind;
+  logic [31:0]             u1_delta;
+  logic [PAYLOAD_BITS-1:0] u1_payload;
+  logic [31:0]             u1_sync_delta;
+  logic                    u1_pair;
+  logic                    u1_straddles;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -386,132 +407,98 @@ module wl_port_unpack
   always_ff @(posedge clk) begin
     if (proceed) begin
       u1_kind <= record_bytes[3:0];
-      u1_record <= record_bytes[RECORD_BITS-1:8];
-      u1_delta_size <= size_select(record_bytes[5:4]);
-      u1_payload_size <= size_select(record_bytes[7:6]);
-      u1_sync_size <= size_select(sync_header[5:4]);
-      u1_sync_delta <= sync_bytes;
+      u1_delta <= select_delta(delta_size, record_body[31:0]);
+      u1_payload <= record_payload;
+      u1_sync_delta <= select_delta(sync_size, sync_bytes);
       u1_pair <= pair;
       u1_straddles <= straddles;
     end
   end
 
-  // Decode the fields
-
-  logic [3:0]              record_kind;
-  logic [31:0]             record_delta1;
-  logic [PAYLOAD_BITS-1:0] record_payload;
-  logic [31:0]             record_delta2;
-
-  logic [3:0]              u2_kind;
-  logic [31:0]             u2_delta;
-  logic [PAYLOAD_BITS-1:0] u2_payload;
-  logic                    u2_pair;
-  logic [31:0]             u2_sync_delta;
-  logic [32:0]             u2_delta_sum;
-
-  assign record_kind = u1_kind;
-  assign record_delta1 = select_delta(u1_delta_size, u1_record[31:0]);
-  assign record_delta2 = select_delta(u1_sync_size, u1_sync_delta);
-
-  // Find the payload behind the delta, then cut it to its size
-  always_comb begin
-    record_payload = ({PAYLOAD_BITS{u1_delta_size[DELTA_8]}} & u1_record[8 +: PAYLOAD_BITS]) |
-                     ({PAYLOAD_BITS{u1_delta_size[DELTA_16]}} & u1_record[16 +: PAYLOAD_BITS]) |
-                     ({PAYLOAD_BITS{u1_delta_size[DELTA_32]}} & u1_record[32 +: PAYLOAD_BITS]) |
-                     ({PAYLOAD_BITS{u1_delta_size[DELTA_NONE]}} & u1_record[0 +: PAYLOAD_BITS]);
-    record_payload = record_payload & {{32{u1_payload_size[PAYLOAD_64]}},
-                                       {32{u1_payload_size[PAYLOAD_64] | u1_payload_size[PAYLOAD_32]}}};
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      u2_valid <= 1'b0;
-      u2_forget <= 1'b0;
-    end else begin
-      u2_valid <= u1_valid & !(cut & u1_straddles);
-      u2_forget <= cut;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (u1_valid) begin
-      u2_kind <= record_kind;
-      u2_delta <= record_delta1;
-      u2_payload <= record_payload;
-      u2_pair <= u1_pair;
-      u2_sync_delta <= record_delta2;
-      u2_delta_sum <= 33'(record_delta1) + 33'(record_delta2);
-    end
-  end
-
   // Rebuild the stamps from the base, start and deltas
+  // The paired sync record's delta enters the sum through a carry-save
+  // stage, so that the pair costs one full adder level and not a second
+  // adder in series.
 
   logic [STAMP_BITS-1:0]   previous;
   logic                    known;
   logic                    is_base;
   logic                    is_start;
   logic                    is_event;
+  logic                    dropped;
+  logic [STAMP_BITS-1:0]   delta_wide;
+  logic [STAMP_BITS-1:0]   sync_wide;
+  logic [STAMP_BITS-1:0]   save_sum;
+  logic [STAMP_BITS-1:0]   save_majority;
+  logic [STAMP_BITS-1:0]   save_carry;
   logic [STAMP_BITS-1:0]   stamp_first;
   logic [STAMP_BITS-1:0]   stamp_last;
 
-  logic [STAMP_BITS-1:0]   u3_stamp;
-  logic [PAYLOAD_BITS-1:0] u3_payload;
-  logic [2:0]              u3_channel;
-  logic                    u3_marker;
+  logic [STAMP_BITS-1:0]   u2_stamp;
+  logic [PAYLOAD_BITS-1:0] u2_payload;
+  logic [2:0]              u2_channel;
+  logic                    u2_marker;
 
-  assign is_base = u2_kind == KIND_BASE;
-  assign is_start = u2_kind == KIND_START;
-  assign is_event = !u2_kind[3];
+  assign is_base = u1_kind == KIND_BASE;
+  assign is_start = u1_kind == KIND_START;
+  assign is_event = !u1_kind[3];
+
+  assign delta_wide = STAMP_BITS'(u1_delta);
+  assign sync_wide = STAMP_BITS'(u1_sync_delta);
+  assign save_sum = previous ^ delta_wide ^ sync_wide;
+  assign save_majority = (previous & delta_wide) | (previous & sync_wide) | (delta_wide & sync_wide);
+  assign save_carry = {save_majority[STAMP_BITS-2:0], 1'b0};
 
   always_comb begin
     if (is_base) begin
-      stamp_first = u2_payload[STAMP_BITS-1:0];
+      stamp_first = u1_payload[STAMP_BITS-1:0];
     end else if (is_start) begin
       stamp_first = '0;
     end else begin
-      stamp_first = previous + STAMP_BITS'(u2_delta);
+      stamp_first = previous + delta_wide;
     end
     stamp_last = stamp_first;
-    if (u2_pair) begin
+    if (u1_pair) begin
       if (is_base) begin
-        stamp_last = u2_payload[STAMP_BITS-1:0] + STAMP_BITS'(u2_sync_delta);
+        stamp_last = u1_payload[STAMP_BITS-1:0] + sync_wide;
       end else if (is_start) begin
-        stamp_last = STAMP_BITS'(u2_sync_delta);
+        stamp_last = sync_wide;
       end else begin
-        stamp_last = previous + STAMP_BITS'(u2_delta_sum);
+        stamp_last = save_sum + save_carry;
       end
     end
   end
 
   // Drop records until a base or start record gives a stamp
   // Pass base and start records on as marker entries, so that the release unit
-  // changes its state in stream order. A cut travels behind the last record
-  // ahead of it and drops the stamp after that record.
+  // changes its state in stream order. A cut drops the record that took bytes
+  // of the cut word, and the stamp after the record ahead of it.
+  assign dropped = cut & u1_straddles;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       previous <= '0;
       known <= 1'b0;
-      u3_valid <= 1'b0;
+      u2_valid <= 1'b0;
     end else begin
-      if (u2_valid) begin
+      if (u1_valid) begin
         previous <= stamp_last;
       end
-      if (u2_forget) begin
+      if (cut) begin
         known <= 1'b0;
-      end else if (u2_valid && (is_base || is_start)) begin
+      end else if (u1_valid && (is_base || is_start)) begin
         known <= 1'b1;
       end
-      u3_valid <= u2_valid & ((is_event & known) | is_base | is_start);
+      u2_valid <= u1_valid & !dropped & ((is_event & known) | is_base | is_start);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (u2_valid) begin
-      u3_stamp <= stamp_first;
-      u3_payload <= u2_payload;
-      u3_channel <= u2_kind[2:0];
-      u3_marker <= is_base | is_start;
+    if (u1_valid) begin
+      u2_stamp <= stamp_first;
+      u2_payload <= u1_payload;
+      u2_channel <= u1_kind[2:0];
+      u2_marker <= is_base | is_start;
     end
   end
 
@@ -524,28 +511,28 @@ module wl_port_unpack
   logic                  same;
   logic                  successor;
 
-  assign same = last_valid & !last_marker & !u3_marker & (u3_stamp == last_stamp);
-  assign successor = last_valid & !u3_marker & (u3_stamp == last_successor);
+  assign same = last_valid & !last_marker & !u2_marker & (u2_stamp == last_stamp);
+  assign successor = last_valid & !u2_marker & (u2_stamp == last_successor);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       last_valid <= 1'b0;
-    end else if (u3_valid) begin
+    end else if (u2_valid) begin
       last_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (u3_valid) begin
-      last_stamp <= u3_stamp;
-      last_successor <= u3_stamp + STAMP_BITS'(1);
-      last_marker <= u3_marker;
+    if (u2_valid) begin
+      last_stamp <= u2_stamp;
+      last_successor <= u2_stamp + STAMP_BITS'(1);
+      last_marker <= u2_marker;
     end
   end
 
-  assign entry_write = u3_valid;
-  assign entry_stamp = u3_stamp;
-  assign entry_payload = u3_payload;
-  assign entry_aux = {1'b0, successor, same, u3_marker, u3_channel};
+  assign entry_write = u2_valid;
+  assign entry_stamp = u2_stamp;
+  assign entry_payload = u2_payload;
+  assign entry_aux = {1'b0, successor, same, u2_marker, u2_channel};
 
 endmodule
