@@ -565,15 +565,14 @@ domain loses". Each row is covered by the testbench run named in it.
      - Run
    * - ``rst_port<i>_n``
      - From the fourth ``clk_port<i>`` edge after the fall, the cluster
-       samples ``port<i>_throttle`` high and ``port<i>_rp_irq`` and
-       ``port<i>_rp_pins`` zero. ``throttle`` stays high until both halves
-       of the port's buffers run again, at least 32 port cycles after the
-       release. ``port<i>_rp_push`` is low while the reset lasts.
-       ``rp_data`` holds. Bit i of ``LOST`` is set if ``CTRL`` holds record.
+       samples ``port<i>_throttle`` high, ``port<i>_rp_push`` low and
+       ``port<i>_rp_irq`` and ``port<i>_rp_pins`` zero. ``throttle`` stays
+       high until both halves of the port's buffers run again, at least 32
+       port cycles after the release. ``rp_data`` holds. Bit i of ``LOST`` is set if ``CTRL`` holds record.
        No other port, the AXI master and the APB slave are touched.
      - every event that port i held, and those it sampled until the cluster
        saw ``throttle``
-     - ``reset_port``
+     - ``reset_port``, ``reset_port_release``
    * - ``rst_log_n``
      - Every port's ``throttle`` rises (the testbench checks it from 20
        ``clk_log`` cycles into the reset). On AXI, an address already valid

@@ -308,8 +308,11 @@ bits 8k+7 .. 8k. Records run across word boundaries.
    * - 6..4
      - Port index
    * - 7
-     - Filler: 1 for a filler word (header 0x80, the rest zero), which
-       replay drops
+     - In trace memory, 1 for a filler word (header 0x80, the rest zero),
+       which the drain drops in replay. On a word that the drain sends to a
+       port in replay, 1 when words were lost ahead of it (a read beat with
+       an error response), so the port drops the record in progress and
+       resumes at a base or start record
 
 A port closes a partial word with a pad record after 8 port cycles without
 a new record, and when recording stops, so that no record waits for later
@@ -568,8 +571,10 @@ outside the listed fields read 0 and ignore writes.
 
 Each setting crosses to its domain as a held value with a toggling update
 line, which the domain synchronizes. ``wl_apb_regs`` toggles a domain's update
-line after each write of ``CTRL`` and again whenever that domain's ready rises,
-so a domain that leaves reset receives the setting once more. Status bits are
+line after each write of ``CTRL`` and again whenever that domain's ready rises
+outside a ``CTRL`` write, so a domain that leaves reset receives the setting
+once more. A rise seen during a ``CTRL`` write is carried by the write's own
+toggle. Status bits are
 synchronized into ``clk_apb``; ``TRACE_COUNT`` crosses as a held value with a
 handshake. The sticky bits clear when a domain takes a mode that differs from
 its current one, so a setting sent again after a reset keeps them.

@@ -165,13 +165,32 @@ base or start record, in one cycle. Every byte is decoded as its word enters
 the window (record length one-hot, sync and pad kinds), the position is
 one-hot, and the words are loaded on gated clocks, so the step from one record
 to the next is a chain of AND-OR selects that ends at two clock enables. Its
-three stages register the record bytes, then the fields, then the rebuilt
-stamp. Stamps restart from every base and start record and add the deltas in
+two stages register the decoded fields, then the rebuilt stamp, so a record
+reaches the replay buffer three cycles after its step. Stamps restart from every base and start record and add the deltas in
 turn, two deltas a cycle when a sync record is paired.
 
 After a reset or a mode change the unpacker skips words until a header shows a
 record start, and drops records until a base or start record gives a stamp.
-Filler words are dropped when they are loaded.
+In the cycle after a word becomes the first word of the window, its header
+offset is compared with the end of the record that crossed into it. A word
+that disagrees, or whose header bit 7 is set (words were lost ahead of it),
+cuts the stream: the record that took bytes of it is dropped, parsing resumes
+at the header's offset, and records are dropped until a base or start record
+gives a stamp. A cut that falls exactly on a record boundary of a word whose
+first record starts at byte 1 cannot be seen. It needs no repair, because the
+stream that follows a reset opens with a base record. Outside replay the
+inbound buffer discards the words that an ended replay left, one a cycle,
+until it has been empty for four cycles, so the next replay starts on its own
+words.
+
+A burst of 8 x ``STAGE_DEPTH`` records fills the replay buffer. The next burst
+is unpacked one record a cycle as the first group leaves, and each record
+reaches the buffer three cycles after its step, so bursts of that size must
+be at least 32 cycles apart, the spacing that the throttle gives the
+specification's worst case (every channel at four successive stamps). A sync
+record that ends on the last byte of the window's second word cannot pair and
+costs a cycle, so a run of bursts exactly 32 cycles apart can fall one cycle
+behind.
 
 The staging entries form the replay buffer. Entry i is written to queue i mod
 8, so the eight records at the head of the stream are the eight queue heads and
@@ -182,7 +201,10 @@ the low bits of the kind in the channel field and the base payload with its
 bit 63, so that they change the release state in stream order. Each cycle the
 release unit pops a marker at the head or releases the group at the head: the
 head entry and every following entry with the same-stamp flag, up to 8, never
-across a marker. A marker takes one cycle and one entry. The head bank is held
+across a marker. A marker takes one cycle and one entry. A start record that
+reaches the head while the port waits at an earlier start record stays there
+until that start's ``ev_start`` has been taken, so every start record waits
+for its own ``ev_start``. The head bank is held
 one-hot, and a bank takes part in the group when its queue is not empty, which
 the round-robin order makes the same as the entry count reaching it.
 
@@ -222,9 +244,14 @@ sampled by the cluster at t+2, so the release unit compares against the count
 plus 2. The due flag of the next head is registered. It comes from a compare
 of the head stamp when the head stays, from the successor flag when an
 on-time group has just left, and from a compare of the written stamp when the
-head is written in that cycle. ``ev_start`` only selects between prepared
-flags and enables the release in the wait state. A head whose stamp has passed
-is found one cycle later and released with ``sts_late``. Records stamped 0 are
+head is written in that cycle. Behind a marker, or behind a group that leaves
+at ``ev_start``, it comes from a compare of every bank's head stamp with 0, 1
+and 2. Behind a marker that leaves the port timed without ``ev_start``, a head
+already in the queues is compared one cycle later. ``ev_start`` only selects
+between prepared flags and enables the release in the wait state. A head whose
+stamp has passed is found one cycle later and released with ``sts_late``, and
+a head with the successor flag behind a late group is late as well and leaves
+in the next cycle. Records stamped 0 are
 released one cycle after the edge that samples ``ev_start``, because that edge
 cannot be known in advance, and set ``sts_late``.
 
@@ -247,9 +274,12 @@ Resets and status
 -----------------
 
 ``rst_port_n`` reaches only the two-flop reset synchronizer ``u_reset_sync``.
-The throttle register, ``rp_irq`` and ``rp_pins`` therefore take their reset
-values at the third ``clk_port`` edge after ``rst_port_n`` falls, and the
-cluster samples them from the fourth. ``lg_rst_n`` gates the inbound storage
+The throttle register, ``rp_push``, ``rp_irq`` and ``rp_pins`` therefore take
+their reset values at the third ``clk_port`` edge after ``rst_port_n`` falls,
+and the cluster samples them from the fourth. The release unit loads
+``rp_data``, ``rp_irq`` and ``rp_pins`` only when it releases a record in
+replay, so they hold their values in record mode, in a reset and after a
+replay ends. ``lg_rst_n`` gates the inbound storage
 writes and the outbound read register.
 
 Handshake

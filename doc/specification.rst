@@ -42,7 +42,8 @@ port cycles. When the cluster asserts ``port<i>_ev_start`` on its cycle zero,
 the port writes a start record and its count restarts at zero. Writing idle
 stops the recording. Every port then closes its partial word with a pad
 record, and the merge completes the last 256-bit beat with a filler word.
-``STATUS`` shows the drain busy until the last beat is in trace memory.
+``STATUS`` shows the drain busy until the last beat is in trace memory and
+``TRACE_COUNT`` holds its final value.
 
 In replay mode the drain reads ``REPLAY_LEN`` bytes of the trace region. Each
 port releases the records ahead of its first start record as soon as it has
@@ -130,8 +131,8 @@ ignored. No record therefore waits for later traffic.
 
 A filler word (header 0x80, the rest zero) is written by the merge outside
 recording when the log holds an odd number of words and no port has
-requested for 64 cycles, so that the drain's last beat is whole. Replay drops
-filler words.
+requested for 64 cycles, so that the drain's last beat is whole. The drain
+drops filler words in replay.
 
 Units and pipelines
 -------------------
@@ -451,8 +452,11 @@ Settings after a reset
 
 Settings live in the ``clk_apb`` domain. A domain out of reset is idle until
 it receives the setting. ``wl_apb_regs`` toggles a domain's update line after
-every ``CTRL`` write and again whenever the domain's ready rises, so a domain
-that leaves reset gets the current setting once more. A ``CTRL`` write takes 4
+every ``CTRL`` write and again whenever the domain's ready rises outside a
+``CTRL`` write, so a domain that leaves reset gets the current setting once
+more. A rise during a write is carried by the write's own toggle, so
+``cfg_mode`` is stable for at least 20 ns after every toggle, more than the
+12.6 ns in which a 250 MHz port samples it. A ``CTRL`` write takes 4
 wait states (50 ns for the whole access), more than the 3 cycles of the
 slowest receiver (12 ns at 250 MHz), so each setting has reached every domain
 before the next can be written.

@@ -166,16 +166,22 @@ domain takes a mode that differs from the one it took last.
 Replay
 ~~~~~~
 
-When replay is written, the drain waits until the log is empty and every
-write burst has its response, then reads ``REPLAY_LEN`` bytes from
+When replay is written, the drain waits until no link has requested a word
+for 64 cycles, the log is empty and every write burst has its response, then
+reads ``REPLAY_LEN`` bytes from
 ``TRACE_BASE`` in bursts of up to 16 beats, wrapping at ``TRACE_SIZE``. Each
 beat is taken into the distributor register, which holds ``RREADY`` low
 until both of its words have gone to their banks. A word goes to the queue
 of the port in its header (bits 6..4) if that queue has a free entry; the
 second word waits for the first if both go to the same port. Filler words,
-and both words of a beat with an error response, are dropped. Replay done
-(``STATUS`` bit 12) is set when every byte has been read and the
-distributor is empty.
+and both words of a beat with an error response, are dropped. The dropped
+words may have belonged to any port, so the drain then sets header bit 7 of
+the next word that it sends to each port. A port that receives such a word
+drops the record it was completing and resumes at the next base or start
+record, so it releases nothing that was not recorded and loses only the
+records up to that point, which can be the rest of the trace. Replay done
+(``STATUS`` bit 12) is set when every byte has been read and the distributor
+is empty, whether or not a beat had an error.
 
 Each link asks for a queue word while its inbound buffer, counting the words
 in flight, has room. The log acknowledges the request in the same cycle,
@@ -243,11 +249,17 @@ its first access cycle, toggles the log's update line in the second and the
 ports' lines in the third, and completes after 4 wait states, so the log
 domain always has a new mode before any port. A domain's line also toggles
 when ``wl_apb_regs`` sees that domain's ready rise (``lg_port_ready`` of a
-port, the log domain's own ready for the log).
+port, the log domain's own ready for the log). A rise seen in a ``CTRL``
+write's setup cycle, or in its access before the write toggles that domain's
+line, is carried by the write's own toggle. ``cfg_mode`` therefore changes
+only on the edge of a toggle or at least two ``clk_apb`` edges (20 ns) after
+one, while a 250 MHz port samples it up to 12.5 ns after its toggle and the
+value reaches its pins within 0.6 ns.
 
 The log domain takes the mode on every update. It takes ``TRACE_BASE``,
-``TRACE_SIZE`` and ``REPLAY_LEN`` only with record or replay, so a flush
-after a stop stays in the region of the recording. A recording starts (the
+``TRACE_SIZE`` and ``REPLAY_LEN`` only when a recording or a replay starts,
+so a recording and a replay stay in the region taken when they started, and
+a flush after a stop stays in the region of the recording. A recording starts (the
 offset, the trace position and ``TRACE_COUNT`` clear) only when record
 follows another mode; the same holds for a replay, whose offset and length
 are taken when it becomes active. The mode that the log domain last took is
@@ -262,6 +274,14 @@ crosses with a handshake: the log domain holds a copy and toggles a request,
 returns the request as its acknowledge, and the log domain then holds a new
 copy. A read of ``TRACE_COUNT`` is therefore at most a few ``clk_apb``
 cycles old.
+
+The drain busy bit (``STATUS`` bit 10) is high while the log holds words or a
+burst is owed, while a replay is active and not done, in a flush until no
+link has requested for 64 cycles, and until the register block holds the
+current ``TRACE_COUNT``. The ports take a new mode after the log domain, and
+a 250 MHz port's last word is requested about 30 ns after the log domain
+takes idle, inside the 64 cycles (71 ns). A ``TRACE_COUNT`` read after
+``STATUS`` shows the drain idle is therefore final.
 
 A port reset clears the port's own ``sts_lost``, so ``wl_apb_regs`` keeps a
 second sticky bit for each port. It is set when the synchronized
@@ -297,7 +317,11 @@ the register reset are asserted.
    * - ``rst_log_n``
      - The log, the merge pipeline, the links and the distributor are
        emptied and the log domain's mode becomes idle. Each link lowers
-       ``lg_log_ready`` and drives ``lg_rst_n`` low. The trace position,
+       ``lg_log_ready`` and drives ``lg_rst_n`` low. The log domain's ready
+       (``STATUS`` bit 8) stays low for 16 ``clk_log`` cycles after the
+       reset, longer than one period of the slowest ``clk_apb``, so
+       ``wl_apb_regs`` sees it rise and sends the setting again, which
+       resumes the recording or the replay in its own region. The trace position,
        ``TRACE_COUNT``, the AXI error bit, the region settings and the last
        mode taken are kept.
    * - ``rst_port<i>_n``

@@ -272,6 +272,92 @@ Port clocks run at 1.000 ns unless the table says otherwise; ``clk_log`` at
    * - ``replay_unpack``, ``record_stop``
      - see the runs for mutants under Status
      - see there
+   * - ``replay_cut_stream`` and the runs below
+     - see Runs for the replay, drain and register rules
+     - see there
+
+Runs for the replay, drain and register rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these runs failed on the RTL before the rule that it checks was met
+in the design, and passes now. The replay plan of the first two reads the
+trace back from trace memory and splits it into records by each word
+header's offset, so that every ``rp_*`` change must be the next recorded
+record of its channel on its stamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks, and against what
+   * - ``replay_cut_stream``
+     - a constructed trace cut inside a record, then a recording cut by
+       resets of ports 2 and 5 and a 50-cycle log reset, replayed
+     - the whole prefix records, then nothing until the new stream's base
+       or start record, then the new stream; no release that was not
+       recorded
+   * - ``replay_read_error``
+     - one read beat about a third into the trace answered with ``SLVERR``,
+       a second ``ev_start`` on every port
+     - no release out of place (a port may drop records up to its next base
+       or start record), replay done, every byte read, the AXI error bit
+   * - ``replay_stop_writes``
+     - idle written 0.6, 1.4 and about 1.9 us into three replays of one
+       recording
+     - no AXI write after idle, the recording unchanged in trace memory
+   * - ``replay_after_stop``
+     - replay, idle in mid-replay, record in another region, replay that
+     - the second replay exact
+   * - ``drain_busy``
+     - 24 short recordings, port clocks 1.0 to 4.0 ns, ``STATUS`` polled
+       from the end of the idle write
+     - no beat written after ``STATUS`` shows the drain idle,
+       ``TRACE_COUNT`` then equal to the bytes written
+   * - ``reset_log_short``
+     - ``rst_log_n`` low for 3 ``clk_log`` cycles inside one ``clk_apb``
+       cycle, in a recording and in a replay, with no ``CTRL`` write
+     - the log rate (at least 1,950 words per 1,000 cycles), no filler in
+       the recording, the replay finishes
+   * - ``record_region_held``
+     - new ``TRACE_BASE`` and ``TRACE_SIZE`` written in mid-recording, then
+       a 60-cycle log reset, then record written again
+     - every beat in the region taken when the recording started
+   * - ``replay_empty_segment``
+     - constructed streams with a start record that has nothing behind it,
+       ``ev_start`` at R, R+100 and R+300 (or R+500 with a sync record in
+       the empty segment)
+     - each start record waits for its own ``ev_start``
+   * - ``replay_start_behind``
+     - pushes at stamps 1 to 20 and 39, a start record 40 cycles after the
+       first, then pushes at 1, 2, 3, an interrupt change at 4 and a push at
+       10
+     - stamp s sampled at the second ``ev_start`` plus s
+   * - ``replay_lookahead``
+     - port 0 at 1.0 GHz pushes a FIFO record every cycle for 3,000 cycles,
+       port 1 at 250 MHz changes all eight channels in two cycles every 60
+       to 120 cycles; replayed with the recorded distances between the
+       clusters' cycle zeros
+     - every record on its stamp, ``LATE`` zero
+   * - ``replay_burst_groups``
+     - ports 0 and 5: every channel at four successive stamps every 32 to 34
+       cycles at 1.0 GHz, recorded and replayed
+     - the whole group on its stamp
+   * - ``replay_after_stamp_zero``
+     - base of count 0, start, levels stamped 0, then pushes at 2 and 3
+     - the records behind the stamp-0 group on their stamps
+   * - ``reset_port_release``
+     - ports 0 and 5 release a push every cycle when their port reset falls
+     - ``rp_push`` low and ``rp_irq`` and ``rp_pins`` zero from the same
+       edge, ``rp_data`` held
+   * - ``release_hold``
+     - record mode with traffic, a log reset during a burst of one release a
+       cycle, idle written during such a burst
+     - ``rp_data``, ``rp_irq`` and ``rp_pins`` change only with a release
+
+``wl_tb_mode_hold`` is bound into ``wl_apb_regs`` in every run. It fails a
+run when ``cfg_mode`` changes within 12.6 ns after a toggle of any update
+line, other than on the toggle's own edge.
 
 Figures
 ~~~~~~~
