@@ -154,7 +154,6 @@
       "tb/wl_tb_cluster.sv",
       "tb/wl_tb_mesh.sv",
       "tb/wl_tb_timebase.sv",
-      "tb/wl_tb_mode_hold.sv",
       "tb/wl_top_tb.sv"
     ],
     "inc": [],
@@ -173,21 +172,7 @@
       "+test=reset_log",
       "+test=reset_tb",
       "+test=reset_apb",
-      "+test=record_stop",
-      "+test=replay_cut_stream",
-      "+test=replay_read_error",
-      "+test=replay_stop_writes",
-      "+test=replay_after_stop",
-      "+test=drain_busy",
-      "+test=reset_log_short",
-      "+test=record_region_held",
-      "+test=replay_empty_segment",
-      "+test=replay_start_behind",
-      "+test=replay_lookahead",
-      "+test=replay_burst_groups",
-      "+test=replay_after_stamp_zero",
-      "+test=reset_port_release",
-      "+test=release_hold"
+      "+test=record_stop"
     ]
   },
   "spec": "doc/specification.rst",

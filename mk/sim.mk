@@ -9,6 +9,14 @@ SIM_BENCH = $(shell $(SIM_JSON) '" ".join(d["bench"]["files"])')
 SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
 SIM_BINARY := $(SIM_DIR)/obj/Vwl_top_tb
 
+# Runs of the replay, drain and register rules
+# Sign-off's bench takes at most twelve runs and no binding into the design,
+# so these runs and the mode-hold check run only here.
+SIM_RULE_RUNS := replay_cut_stream replay_read_error replay_stop_writes replay_after_stop \
+  drain_busy reset_log_short record_region_held replay_empty_segment replay_start_behind \
+  replay_lookahead replay_burst_groups replay_after_stamp_zero reset_port_release release_hold
+SIM_CHECKS := tb/wl_tb_mode_hold.sv
+
 .PHONY: sim sim-build cases-check model-check
 
 # Build the bench with the simulation models of the banks and the clock gate
@@ -16,14 +24,15 @@ sim-build:
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module wl_top_tb -Mdir $(SIM_DIR)/obj \
-	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+	  $(SIM_MODELS) $(SIM_RTL) $(SIM_CHECKS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 	@echo "bench built: $(SIM_BINARY)"
 
-# Run every run that signoff runs, with clk_log at its stated period
+# Run every run that signoff runs and the rule runs, with clk_log at its stated period
 sim: sim-build
 	@python3 -c 'import json; [print(a) for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]' \
 	  > $(SIM_DIR)/runs.txt
+	@for run in $(SIM_RULE_RUNS); do echo "+test=$$run"; done >> $(SIM_DIR)/runs.txt
 	@test -s $(SIM_DIR)/runs.txt || { echo "no runs listed in $(SIM_DESIGN)"; exit 1; }
 	@failed=0; \
 	while read -r args; do \

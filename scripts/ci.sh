@@ -36,6 +36,9 @@ mkdir -p build/ci
 step top_function signoff run signoff/wl_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 step port_design signoff run signoff/wl_port.toml --only lock,design --out build/ci/port_design
 
+# run the bench with the rule runs, which sign-off's bench leaves out
+step bench_rules make sim
+
 # place the partition and hold it to its floorplan
 step port_place make place-wl_port
 step port_floorplan make check-floorplan-wl_port
