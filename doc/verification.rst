@@ -280,7 +280,9 @@ Runs for the replay, drain and register rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of these runs failed on the RTL before the rule that it checks was met
-in the design, and passes now. The replay plan of the first two reads the
+in the design. ``make sim`` and CI run them beside the eleven runs above,
+while sign-off's bench, which takes at most twelve runs, keeps only those
+eleven, so its mutant and coverage figures do not count these runs. The replay plan of the first two reads the
 trace back from trace memory and splits it into records by each word
 header's offset, so that every ``rp_*`` change must be the next recorded
 record of its channel on its stamp.
