@@ -51,22 +51,53 @@ module wl_log (
   logic [7:0][8:0]  queue_head;
   logic [7:0][8:0]  queue_tail;
   logic [7:0]       queue_space;
+  logic [7:0]       queue_room_two;
   logic [7:0]       queue_empty;
-  logic [7:0]       queue_single;
-  logic [7:0]       dist_open;
+  logic [7:0][7:0]  tail_bank;
+  logic [7:0][7:0]  tail_bank_after;
+  logic [7:0][7:0]  head_bank;
+  logic [7:0][4:0]  tail_row_after;
+  logic [7:0][1:0]  tail_add;
+  logic [7:0][8:0]  tail_next;
+  logic [7:0][8:0]  head_next;
+  logic [7:0][8:0]  used_next;
+
+  logic [2:0]       dist_port0;
+  logic [2:0]       dist_port1;
+  logic [7:0]       word0_bank;
+  logic [7:0]       word1_bank_alone;
+  logic [7:0]       word1_bank_after;
+  logic [7:0]       word1_bank;
+  logic [4:0]       word0_row;
+  logic [4:0]       word1_row;
+  logic             dist_pair;
+  logic             dist_clash;
   logic             dist_take0;
   logic             dist_take1;
-  logic [7:0]       dist_place;
-  logic [7:0]       dist_pass;
-  logic [7:0]       dist_write;
+  logic             dist_pass0;
+  logic             dist_pass1;
+  logic             dist_bypass1;
+  logic             dist_write0;
+  logic             dist_write1;
+  logic [7:0]       write_a_bank;
+  logic [7:0]       write_b_bank;
+
+  logic [7:0]       link_want;
+  logic [7:0][7:0]  link_request;
+  logic [7:0][7:0]  link_upper;
+  logic [7:0][7:0]  link_pick;
+  logic [7:0][7:0]  link_grant;
+  logic [7:0][2:0]  link_granted;
+  logic [7:0][2:0]  link_priority;
+  logic [7:0]       bank_free;
+  logic [7:0]       bank_read;
+  logic [7:0][7:0]  read_addr;
   logic [7:0]       link_read;
 
   logic [7:0]       next_ce;
   logic [7:0]       next_we;
   logic [7:0]       next_select_b;
   logic [7:0][7:0]  next_addr;
-  logic [7:0]       tail_row;
-  logic [7:0]       head_row;
   logic [7:0]       bank_ce;
   logic [7:0]       bank_we;
   logic [7:0]       bank_select_b;
@@ -80,17 +111,22 @@ module wl_log (
   logic [127:0]     slot_a;
   logic [127:0]     slot_b;
 
+  logic [7:0]       read_first;
+  logic [7:0][2:0]  read_first_bank;
   logic [7:0]       pass_first_a;
   logic [7:0]       pass_first_b;
+  logic [7:0][7:0]  read_second_bank;
   logic [7:0]       pass_second_a;
   logic [7:0]       pass_second_b;
-  logic [7:0]       pass_second_bank;
   logic             pass_load_a;
   logic             pass_load_b;
   logic             pass_a_clk;
   logic             pass_b_clk;
   logic [127:0]     pass_a;
   logic [127:0]     pass_b;
+  logic [7:0]       return_load;
+  logic [7:0]       return_clk;
+  logic [7:0][127:0] return_word;
 
   logic             read_issued;
   logic [1:0]       read_issued_pair;
@@ -119,56 +155,152 @@ module wl_log (
   assign pair_conflict = |(record_write & pair_banks);
   assign read_ack = read_request && !replay_active && !pair_conflict;
 
-  // Find the queues that hold one word
+  // Place the queue slots: slot s of port p in bank s mod 8, row 32p + s / 8
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      queue_single[bank] = (queue_tail[bank] - queue_head[bank]) == 9'd1;
+    for (int port = 0; port < 8; port++) begin
+      tail_bank[port] = 8'd1 << queue_tail[port][2:0];
+      tail_bank_after[port] = {tail_bank[port][6:0], tail_bank[port][7]};
+      head_bank[port] = 8'd1 << queue_head[port][2:0];
+      tail_row_after[port] = queue_tail[port][7:3] + 5'(queue_tail[port][2:0] == 3'd7);
     end
   end
 
-  // Give a link that asks for a word its bank ahead of the distributor
-  // A link asks only while its inbound buffer has room, so the distributor
-  // gets the bank whenever the port has enough words. The decision uses
-  // flops only, because the distributor's acks reach RREADY in this cycle.
-  assign link_read = queue_read & ~queue_empty & {8{replay_active}};
-  assign dist_open = queue_space & (~queue_read | queue_empty);
-  assign dist_take0 = replay_active && dist_valid0 && (|(dist_bank0 & dist_open));
-  assign dist_take1 = replay_active && dist_valid1 && (|(dist_bank1 & dist_open))
-                   && !(dist_valid0 && dist_same_bank);
-  assign dist_place = (dist_bank0 & {8{dist_take0}}) | (dist_bank1 & {8{dist_take1}});
+  // Find the ports and slots of the distributor's words
+  always_comb begin
+    dist_port0 = '0;
+    dist_port1 = '0;
+    word0_bank = '0;
+    word1_bank_alone = '0;
+    word1_bank_after = '0;
+    word0_row = '0;
+    word1_row = '0;
+    for (int port = 0; port < 8; port++) begin
+      if (dist_bank0[port]) begin
+        dist_port0 = dist_port0 | 3'(port);
+        word0_bank = word0_bank | tail_bank[port];
+        word0_row = word0_row | queue_tail[port][7:3];
+      end
+      if (dist_bank1[port]) begin
+        dist_port1 = dist_port1 | 3'(port);
+        word1_bank_alone = word1_bank_alone | tail_bank[port];
+        word1_bank_after = word1_bank_after | tail_bank_after[port];
+        word1_row = word1_row | (dist_pair && !dist_pass0 ? tail_row_after[port] : queue_tail[port][7:3]);
+      end
+    end
+  end
 
-  // Pass a word straight to a link that asks while its queue is empty
-  // The word skips the bank, so a drained queue still moves one word a cycle
-  // instead of a write and a read per word.
-  assign dist_pass = dist_place & queue_read & queue_empty;
-  assign dist_write = dist_place & ~dist_pass;
+  // Take the distributor's words, from flops only
+  // The acks reach RREADY in this cycle, so they depend on queue room and on
+  // the slots' banks, never on the links. Both words of one port go in one
+  // cycle, because its consecutive slots are in different banks. The second
+  // word of another port waits only while the first is written into the
+  // same bank and it would be written too, so a full queue never holds back a
+  // word for another port.
+  assign dist_pair = dist_valid0 && dist_same_bank;
+  assign dist_take0 = replay_active && dist_valid0 && (|(dist_bank0 & queue_space));
+  assign dist_clash = dist_write0 && !dist_same_bank && !dist_bypass1
+                   && (|(word0_bank & word1_bank_alone));
+  assign dist_take1 = replay_active && dist_valid1
+                   && (dist_pair ? (|(dist_bank1 & queue_room_two))
+                                 : ((|(dist_bank1 & queue_space)) && !dist_clash));
   assign dist_ack0 = dist_take0;
   assign dist_ack1 = dist_take1;
-  assign queue_ack = link_read | dist_pass;
+
+  // Pass a word straight to a link that asks while its queue is empty
+  // A link takes one word a cycle, so the second word of a pair is written.
+  assign dist_pass0 = dist_take0 && (|(dist_bank0 & queue_read & queue_empty));
+  assign dist_bypass1 = |(dist_bank1 & queue_read & queue_empty);
+  assign dist_pass1 = dist_take1 && !dist_pair && dist_bypass1;
+  assign dist_write0 = dist_take0 && !dist_pass0;
+  assign dist_write1 = dist_take1 && !dist_pass1;
+  assign word1_bank = dist_pair && !dist_pass0 ? word1_bank_after : word1_bank_alone;
+  assign write_a_bank = word0_bank & {8{dist_write0}};
+  assign write_b_bank = word1_bank & {8{dist_write1}};
+
+  // Give the banks the distributor leaves free to the links, rotating per bank
+  // A link waits for the distributor on one bank for at most 9 cycles in a
+  // row, because every write moves its port's tail to the next bank and two
+  // words a cycle cannot bring the 8 tails back to one bank any sooner.
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      link_want[port] = replay_active && queue_read[port] && !queue_empty[port];
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int port = 0; port < 8; port++) begin
+        link_request[bank][port] = link_want[port] && head_bank[port][bank];
+      end
+      link_upper[bank] = link_request[bank] & ~((8'd1 << link_priority[bank]) - 8'd1);
+      link_pick[bank] = (|link_upper[bank]) ? link_upper[bank] : link_request[bank];
+      bank_free[bank] = !(write_a_bank[bank] || write_b_bank[bank]);
+      link_grant[bank] = link_pick[bank] & (~link_pick[bank] + 8'd1) & {8{bank_free[bank]}};
+      bank_read[bank] = |link_grant[bank];
+    end
+  end
+
+  always_comb begin
+    link_read = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      link_granted[bank] = '0;
+      read_addr[bank] = '0;
+      for (int port = 0; port < 8; port++) begin
+        if (link_grant[bank][port]) begin
+          link_granted[bank] = link_granted[bank] | 3'(port);
+          read_addr[bank] = read_addr[bank] | {3'(port), queue_head[port][7:3]};
+        end
+      end
+      link_read = link_read | link_grant[bank];
+    end
+  end
+
+  always_ff @(posedge clk_log) begin
+    if (!rst_q || !replay_active) begin
+      link_priority <= '0;
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (bank_read[bank]) begin
+          link_priority[bank] <= link_granted[bank] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      queue_ack[port] = link_read[port]
+                     || (dist_pass0 && dist_bank0[port])
+                     || (dist_pass1 && dist_bank1[port]);
+    end
+  end
 
   // Queue state, cleared outside replay
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      tail_add[port] = 2'(dist_write0 && dist_bank0[port]) + 2'(dist_write1 && dist_bank1[port]);
+      tail_next[port] = queue_tail[port] + 9'(tail_add[port]);
+      head_next[port] = queue_head[port] + 9'(link_read[port]);
+      used_next[port] = tail_next[port] - head_next[port];
+    end
+  end
+
   always_ff @(posedge clk_log) begin
     if (!rst_q || !replay_active) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_space <= '0;
+      queue_room_two <= '0;
       queue_empty <= '1;
     end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        if (dist_write[bank]) begin
-          queue_tail[bank] <= queue_tail[bank] + 9'd1;
-        end
-        if (link_read[bank]) begin
-          queue_head[bank] <= queue_head[bank] + 9'd1;
-        end
-        queue_space[bank] <= (queue_tail[bank] - queue_head[bank]) < 9'd255;
-        queue_empty[bank] <= !dist_write[bank]
-                          && (queue_empty[bank] || (queue_single[bank] && link_read[bank]));
+      for (int port = 0; port < 8; port++) begin
+        queue_tail[port] <= tail_next[port];
+        queue_head[port] <= head_next[port];
+        queue_space[port] <= used_next[port] < 9'd256;
+        queue_room_two[port] <= used_next[port] < 9'd255;
+        queue_empty[port] <= used_next[port] == 9'd0;
       end
     end
   end
 
-  // Check the empty flags against the pointers
+  // Check the queues and the bank choices
   // The check starts one cycle after the first edge inside a reset, because
   // in simulation the flags and rst_q itself hold random values until then.
   logic reset_seen = 1'b0;
@@ -177,25 +309,30 @@ module wl_log (
     if (!rst_q) begin
       reset_seen <= 1'b1;
     end
-    for (int bank = 0; bank < 8; bank++) begin
-      if (reset_seen && rst_q && replay_active) begin
-        assert (queue_empty[bank] == (queue_tail[bank] == queue_head[bank]));
+    if (reset_seen && rst_q && replay_active) begin
+      assert ((write_a_bank & write_b_bank) == 8'd0);
+      assert ((link_read & queue_empty) == 8'd0);
+      for (int port = 0; port < 8; port++) begin
+        assert (queue_empty[port] == (queue_tail[port] == queue_head[port]));
+        assert ((queue_tail[port] - queue_head[port]) <= 9'd256);
       end
     end
   end
 
   // Bank controls for the next cycle
   always_comb begin
-    tail_row = '0;
-    head_row = '0;
     for (int bank = 0; bank < 8; bank++) begin
       if (replay_active) begin
-        next_ce[bank] = dist_write[bank] || link_read[bank];
-        next_we[bank] = dist_write[bank];
-        next_select_b[bank] = dist_bank1[bank] && dist_take1;
-        tail_row = 8'(queue_tail[bank]);
-        head_row = 8'(queue_head[bank]);
-        next_addr[bank] = dist_write[bank] ? tail_row : head_row;
+        next_ce[bank] = write_a_bank[bank] || write_b_bank[bank] || bank_read[bank];
+        next_we[bank] = write_a_bank[bank] || write_b_bank[bank];
+        next_select_b[bank] = write_b_bank[bank];
+        if (write_a_bank[bank]) begin
+          next_addr[bank] = {dist_port0, word0_row};
+        end else if (write_b_bank[bank]) begin
+          next_addr[bank] = {dist_port1, word1_row};
+        end else begin
+          next_addr[bank] = read_addr[bank];
+        end
       end else begin
         next_ce[bank] = record_write[bank] || (read_ack && pair_banks[bank]);
         next_we[bank] = record_write[bank];
@@ -352,23 +489,36 @@ module wl_log (
     endcase
   end
 
-  // Delay a passed word to the cycle in which the bank's read data would arrive
+  // Follow each link's word from its bank or pass register
   always_ff @(posedge clk_log) begin
     if (!rst_q) begin
+      read_first <= '0;
       pass_first_a <= '0;
       pass_first_b <= '0;
+      read_second_bank <= '0;
       pass_second_a <= '0;
       pass_second_b <= '0;
-      pass_second_bank <= '1;
     end else begin
-      pass_first_a <= dist_pass & dist_bank0 & {8{dist_take0}};
-      pass_first_b <= dist_pass & dist_bank1 & {8{dist_take1}};
+      read_first <= link_read;
+      pass_first_a <= dist_bank0 & {8{dist_pass0}};
+      pass_first_b <= dist_bank1 & {8{dist_pass1}};
+      for (int port = 0; port < 8; port++) begin
+        read_second_bank[port] <= (8'd1 << read_first_bank[port]) & {8{read_first[port]}};
+      end
       pass_second_a <= pass_first_a;
       pass_second_b <= pass_first_b;
-      pass_second_bank <= ~(pass_first_a | pass_first_b);
     end
   end
 
+  always_ff @(posedge clk_log) begin
+    for (int port = 0; port < 8; port++) begin
+      if (link_read[port]) begin
+        read_first_bank[port] <= queue_head[port][2:0];
+      end
+    end
+  end
+
+  // Delay a passed word to the cycle in which bank read data arrives
   assign pass_load_a = |pass_first_a;
   assign pass_load_b = |pass_first_b;
 
@@ -394,14 +544,33 @@ module wl_log (
     pass_b <= slot_b;
   end
 
-  // Hand each link its bank's read data or its passed word
-  // The selects are one-hot flops, so the bank output sees one AND-OR gate.
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      queue_data[bank] = (bank_rdata[bank] & {128{pass_second_bank[bank]}})
-                       | (pass_a & {128{pass_second_a[bank]}})
-                       | (pass_b & {128{pass_second_b[bank]}});
+  // Register each link's word from any bank or pass register
+  // The register sits at the link, so the partition pin lg_ib_wdata sees a
+  // flop and a short route however far the bank is.
+  for (genvar port = 0; port < 8; port++) begin : g_return
+    logic [127:0] return_next;
+
+    assign return_load[port] = (|read_second_bank[port]) || pass_second_a[port] || pass_second_b[port];
+
+    always_comb begin
+      return_next = (pass_a & {128{pass_second_a[port]}}) | (pass_b & {128{pass_second_b[port]}});
+      for (int bank = 0; bank < 8; bank++) begin
+        return_next = return_next | (bank_rdata[bank] & {128{read_second_bank[port][bank]}});
+      end
     end
+
+    wl_clock_gate u_return_gate (
+      .clk         (clk_log),
+      .enable      (return_load[port]),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk[port])
+    );
+
+    always_ff @(posedge return_clk[port]) begin
+      return_word[port] <= return_next;
+    end
+
+    assign queue_data[port] = return_word[port];
   end
 
 endmodule

@@ -57,6 +57,7 @@ module wl_port_link (
   logic [3:0] ib_committed;
   logic       ib_first_read;
   logic       ib_second_read;
+  logic       ib_third_read;
 
   // Register the log reset for the link and its partition
   // Keep one register per link, because each drives its own partition pin.
@@ -189,7 +190,8 @@ module wl_port_link (
 
   // Count inbound entries written, in flight and asked for
   assign ib_committed = (ib_wptr - ib_rptr) + {3'b000, ib_first_read}
-                      + {3'b000, ib_second_read} + {3'b000, queue_read};
+                      + {3'b000, ib_second_read} + {3'b000, ib_third_read}
+                      + {3'b000, queue_read};
 
   // Ask the log for a queue word while the inbound buffer has room
   always_ff @(posedge clk_log) begin
@@ -197,15 +199,17 @@ module wl_port_link (
       queue_read <= 1'b0;
       ib_first_read <= 1'b0;
       ib_second_read <= 1'b0;
+      ib_third_read <= 1'b0;
     end else begin
       queue_read <= staying && (ib_committed < 4'd8);
       ib_first_read <= queue_ack;
       ib_second_read <= ib_first_read;
+      ib_third_read <= ib_second_read;
     end
   end
 
-  // Write the queue word into the inbound buffer two cycles after the ack
-  assign lg_ib_we = ib_second_read && running;
+  // Write the queue word into the inbound buffer three cycles after the ack
+  assign lg_ib_we = ib_third_read && running;
   assign lg_ib_waddr = ib_wptr[2:0];
   assign lg_ib_wdata = queue_data;
   assign ib_wptr_next = ib_wptr + 4'd1;
