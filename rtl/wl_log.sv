@@ -303,7 +303,20 @@ module wl_log (
   // Check the queues and the bank choices
   // The check starts one cycle after the first edge inside a reset, because
   // in simulation the flags and rst_q itself hold random values until then.
-  logic reset_seen = 1'b0;
+  // A link that asks without a break waits at most 18 cycles: 7 grants to
+  // other links and at most (2n + 56) / 8 distributor writes in n cycles.
+  logic            reset_seen = 1'b0;
+  logic [7:0][4:0] link_wait;
+
+  always_ff @(posedge clk_log) begin
+    for (int port = 0; port < 8; port++) begin
+      if (!rst_q || !link_want[port] || link_read[port]) begin
+        link_wait[port] <= '0;
+      end else if (link_wait[port] != 5'd31) begin
+        link_wait[port] <= link_wait[port] + 5'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk_log) begin
     if (!rst_q) begin
@@ -315,6 +328,7 @@ module wl_log (
       for (int port = 0; port < 8; port++) begin
         assert (queue_empty[port] == (queue_tail[port] == queue_head[port]));
         assert ((queue_tail[port] - queue_head[port]) <= 9'd256);
+        assert (link_wait[port] <= 5'd18);
       end
     end
   end
