@@ -47,6 +47,7 @@ model:
 	mkdir -p $(MODEL_BUILD)
 	$(call model_pass,buffers,stuttering)
 	$(call model_pass,merge,off)
+	$(call model_pass,queues,off)
 	$(call model_broken,buffers,1,stuttering,read pointer never passes write pointer)
 	$(call model_broken,buffers,2,stuttering,no torn pointer used)
 	$(call model_broken,buffers,3,stuttering,no torn pointer used)
@@ -58,4 +59,9 @@ model:
 	$(call model_broken,merge,2,off,word read from an empty entry)
 	$(call model_broken,merge,3,off,requesting port not granted within the bound)
 	$(call model_broken,merge,4,off,every word reaches the log after writes end)
+	$(call model_broken,queues,1,off,two words for one link in a cycle)
+	$(call model_broken,queues,2,off,two operations on one bank)
+	$(call model_broken,queues,3,off,queue holds more than its slots)
+	$(call model_broken,queues,4,off,two operations on one bank)
+	$(call model_broken,queues,5,off,distributor word held back more than one cycle)
 	@echo "model: all checks passed"
