@@ -121,9 +121,9 @@ Log edge
 ~~~~~~~~
 
 The ``clk_log`` ports on the south edge meet the port's link
-(``wl_port_link``) in the band under or over the partition, the merge, and
-the bank that holds the port's replay queue (``lg_ib_wdata`` is that bank's
-read data). The top side of each path is estimated at the slow corner from
+(``wl_port_link``) in the band under or over the partition and the merge.
+``lg_ib_wdata`` comes from a read register at the link, which takes the word
+from any of the eight banks. The top side of each path is estimated at the slow corner from
 these parts:
 
 =====================================================  ===========
@@ -148,8 +148,8 @@ Ports                                      Top side                  Estimate   
 ``lg_rst_n``, ``lg_ob_rd``,                link register, band,      270 ps      400 ps
 ``lg_ob_raddr``, ``lg_ib_we``,             channel, skew
 ``lg_ib_waddr`` (input)
-``lg_ib_wdata`` (input)                    bank output, band,        450 ps      550 ps
-                                           channel, skew
+``lg_ib_wdata`` (input)                    link read register,       270 ps      550 ps
+                                           band, channel, skew
 ``lg_ob_rdata`` (output)                   channel, band, merge      310 ps      400 ps
                                            mux, setup, skew
 =========================================  ========================  ==========  ========

@@ -74,8 +74,9 @@ a flow script on the routed design.
      - serious
      - Both halves, the queues and the packer held empty until both sides
        are ready, receiving synchronizers held in reset across a pointer
-       jump; ``lg_rst_n`` into the partition; throttle high from the first
-       cycle of either reset; timebase valid bit; settings sent again; the
+       jump; ``lg_rst_n`` into the partition; throttle high from the
+       fourth port edge after a port reset falls (the integration notes'
+       reset table) and during a log reset; timebase valid bit; settings sent again; the
        losses of each reset listed.
      - ``reset_port``, ``reset_log``, ``reset_tb``, ``reset_apb``, each in
        mid-traffic with an access in the first cycle after the reset; the
@@ -133,12 +134,16 @@ a flow script on the routed design.
        and the pad wait. A held only 37 words, so the shared stream stalled
        on A and B's record was late. Second review.
      - serious
-     - In replay each port has its own 256-word queue (bank p), and the
-       distributor stalls only when the addressed queue is full. Lag sized
-       at a 250 MHz minimum port clock, staging wait included: at most 260
-       of 272 words.
+     - In replay each port has its own 256-word queue, striped over the
+       eight banks (slot s in bank s mod 8), and the distributor stalls only
+       when the addressed queue is full. Each bank serves the distributor's
+       writes first and the links in rotation, so a port that needs 0.74
+       words a log cycle keeps its queue full. Lag sized at a 250 MHz
+       minimum port clock, staging wait included: at most 260 of 272 words.
      - ``replay`` (port 1 placed 64 cycles late behind port 0's burst),
-       ``replay_dvfs`` (port clocks from 1.0 to 4.0 ns).
+       ``replay_dvfs`` (port clocks from 1.0 to 4.0 ns),
+       ``replay_lookahead`` (a 1 GHz port at one FIFO record a cycle for
+       3,000 cycles beside a 250 MHz port), ``model/murphi/queues.m``.
    * - C2
      - Interrupt and pin levels already set at record start were never
        recorded, and an interrupt change during a log-only reset was

@@ -841,9 +841,8 @@ following figures rest on that view and are therefore estimates:
   and the flat checks' figures on such paths
 - the top's power (192.1 mW) and static IR drop (0.93%), because a bank's
   power is only what its Liberty and the 3.5 mW charged to every bank state
-- the partition's ``lg_ib_wdata`` input budget of 550 ps, which was derived
-  from the bank's 218 ps typical clock-to-output plus 10% ("Wavellite-NIR
-  constraints", section "Log edge")
+- the top's paths from every bank to the links' read registers, which
+  carry the replay words across the band
 
 The worst setup path of the top (``u_log.read_data_pair[0]`` to
 ``u_drain.u_axi.entry0[139]``) runs from register to register and touches no

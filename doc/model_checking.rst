@@ -6,7 +6,8 @@ of the elastic buffer and its link on ``clk_log`` exchange Gray pointers and
 ready flags, and the merge reads the buffers under registered requests. Two
 Murphi models check it before the RTL is written. ``model/murphi/buffers.m``
 holds the messages between the halves, with resets. ``model/murphi/merge.m``
-holds the merge pipeline cycle by cycle. Both are checked with rumur (Debian
+holds the merge pipeline cycle by cycle. ``model/murphi/queues.m`` holds the
+replay queues striped over the banks, cycle by cycle. All three are checked with rumur (Debian
 package ``rumur``), and what they found is written into ``doc/interface.rst``.
 
 Running the models
@@ -41,8 +42,13 @@ run leaves its log, with the counterexample, in ``build/murphi/NAME.log``.
      - 1,970,595
      - 96 s
      - no error
+   * - ``queues.m``
+     - 203,424
+     - 1,004,624
+     - 33 s
+     - no error
 
-The whole target, with the eleven broken copies, takes about 3 min 50 s on
+The whole target, with the sixteen broken copies, takes about 5 min 50 s on
 one core with rumur 2025.02.02 as Debian packages it. The liveness property takes about half of the time in
 ``buffers.m`` and two thirds in ``merge.m``.
 
@@ -293,3 +299,44 @@ The checks for an invented word and for a word logged twice never fail in
 these copies, because the torn-pointer and pointer-order checks catch each
 broken rule earlier. The merge's double read (merge 1) is the case in which a
 word would be logged twice.
+
+Replay queue model
+------------------
+
+``queues.m`` contains two ports, two banks and two slots a queue, one
+``clk_log`` cycle a rule, with the log's decisions as the RTL takes them: the
+distributor's writes first, both words of one port in one cycle, the second
+word of another port held while the first is written into the same bank,
+the pass of an empty queue, a rotating link priority in each bank, room and
+empty flags registered from the new pointers, and the bank read one cycle
+after the acknowledge. The link requests are free inputs. It checks each
+port's word order, that no empty slot is read and no unread slot is
+overwritten, one access a bank and one word a link a cycle, the queue's
+occupancy, that a word with room waits at most one cycle, and that every
+word reaches its link once beats stop, which covers deadlock.
+
+It leaves out the inbound buffer's counting of words in flight, and it
+cannot check the 18-cycle bound on a link's wait, because with two banks the
+distributor alone can take one bank every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Broken as
+     - Fails on
+   * - queues 1
+     - a word passed to the link while its queue holds words
+     - two words for one link in a cycle
+   * - queues 2
+     - both words of one port written to the same slot
+     - two operations on one bank
+   * - queues 3
+     - room taken from the count before the update
+     - queue holds more than its slots
+   * - queues 4
+     - no bank check for the second word of another port
+     - two operations on one bank
+   * - queues 5
+     - the second word held whenever both words name one bank
+     - distributor word held back more than one cycle

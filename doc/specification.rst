@@ -243,9 +243,10 @@ delays the read, never a write. The merge grants nothing while the log holds
 then fill and their throttles rise, so a slow trace memory never costs a
 record.
 
-In replay bank p holds port p's queue of 256 words. The distributor takes
-each word of a read beat to the queue named by its header's port index and
-stalls only when that queue is full. Each link moves its queue into the
+In replay each port has a queue of 256 words, striped over the eight banks
+(slot s in bank s mod 8). The distributor takes each word of a read beat to
+the queue named by its header's port index and stalls only when that queue
+is full. Each link moves its queue into the
 port's inbound buffer.
 
 Model checking
@@ -658,15 +659,17 @@ Step                                Outbound             Inbound
 writer's pointer register           1 port cycle         1 log cycle
 Gray crossing to the reader         2 to 3 log cycles    2 to 3 port
                                                          cycles
-reader's decision                   request and grant,   read and pointer
-                                    2 log cycles         register, 1 port
-                                                         cycle
+reader's decision                   request and grant,   none (the move
+                                    2 log cycles         takes the
+                                                         crossing's second
+                                                         cycle)
 Gray crossing back                  2 to 3 port cycles   2 to 3 log cycles
-writer's next write                 none                 bank grant and
-                                                         read, 2 to 3 log
-                                                         cycles
-round trip                          7.4 to 9.6 ns        8.6 to 11.8 ns
-words in flight at 0.667 words/ns   5.0 to 6.4           5.7 to 7.9
+writer's next write                 none                 bank grant, read
+                                                         and read
+                                                         register, 3 to 4
+                                                         log cycles
+round trip                          7.4 to 9.6 ns        8.7 to 11.9 ns
+words in flight at 0.667 words/ns   5.0 to 6.4           5.8 to 7.9
 ==================================  ===================  =================
 
 Both fit in 8 words. The inbound stream is further limited by its link to
@@ -680,8 +683,8 @@ Record-to-log lag and replay lookahead
 Replay reads the trace in log order. If port B's record waits long before
 its word reaches the log, a busy port A logs many words in between, and in
 replay A must hold all of them that are not yet due while B's word is fetched
-behind them. Each port therefore has its own replay queue of 256 words (bank
-p holds port p's queue), behind which sit its inbound buffer and the second
+behind them. Each port therefore has its own replay queue of 256 words
+(striped over the eight banks, see Replay rate per port), behind which sit its inbound buffer and the second
 stage, 272 words of lookahead in all. The distributor stalls only when the
 queue that a word is addressed to is full.
 
@@ -740,15 +743,16 @@ its last record about 96 ns in staging and the pad wait while port A at
 Replay rate per port
 ~~~~~~~~~~~~~~~~~~~~
 
-A replay queue is one single-port bank, and each word that waits in it passes
-through it twice (the distributor's write and the link's read). The link
-therefore takes the bank first whenever its port needs a word, and the
-distributor writes in the cycles the link leaves free; when the queue is
-empty the distributor's word passes straight to the link. The link then
-sustains min(1, 8 / (6 + 3T)) words a log cycle, T being the port period in
-log cycles: about 0.92 at 1 GHz, where one event a cycle needs 0.74, and one
-word a port cycle at 750 MHz and below. The derivation is in the top's unit
-description.
+A replay queue is striped over the eight banks (slot s in bank s mod 8).
+Each word that waits in it takes two bank accesses (the distributor's write
+and the link's read), so a port at 1 GHz with one event a cycle needs 1.48 of
+the 8 accesses that the banks give each cycle. The distributor's writes take
+their banks first, and the links share the rest with a rotating priority.
+When the queue is empty the distributor's word passes straight to the link.
+The link then sustains min(1, 8 / (7 + 3T)) words a log cycle, T being the
+port period in log cycles: about 0.82 at 1 GHz, where one event a cycle needs
+0.74, and one word a port cycle at 640 MHz and below. The derivation is in
+the top's unit description.
 
 Clock insertion per level
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -172,8 +172,12 @@ reads ``REPLAY_LEN`` bytes from
 ``TRACE_BASE`` in bursts of up to 16 beats, wrapping at ``TRACE_SIZE``. Each
 beat is taken into the distributor register, which holds ``RREADY`` low
 until both of its words have gone to their banks. A word goes to the queue
-of the port in its header (bits 6..4) if that queue has a free entry; the
-second word waits for the first if both go to the same port. Filler words,
+of the port in its header (bits 6..4) if that queue has a free entry. Slot s
+of port p's queue is in bank s mod 8, row 32p + s/8, so a port's consecutive
+words are in consecutive banks. Both words of a beat for one port are written
+in the same cycle when the queue has two free entries. A second word for
+another port waits one cycle when it would be written into the bank that
+takes the first word. Filler words,
 and both words of a beat with an error response, are dropped. The dropped
 words may have belonged to any port, so the drain then sets header bit 7 of
 the next word that it sends to each port. A port that receives such a word
@@ -185,22 +189,27 @@ is empty, whether or not a beat had an error.
 
 Each link asks for a queue word while its inbound buffer, counting the words
 in flight, has room. The log acknowledges the request in the same cycle,
-from the bank if the queue holds a word, or from the distributor if the
-queue is empty and the distributor has a word for that port. Such a word
-passes the bank without being written. One of two pass registers (one for
-each word of the distributor register) holds it until the cycle in which
-bank read data would arrive, so words keep their order. Two cycles after the
-acknowledge, the link writes the word into the inbound entry at its write
-pointer and advances the pointer and its Gray copy.
+from the bank that holds the queue's head slot if the queue holds a word and
+that bank is free, or from the distributor if the queue is empty and the
+distributor has a word for that port. Such a word passes the bank without
+being written. One of two pass registers (one for each word of the
+distributor register) holds it until the cycle in which bank read data would
+arrive, so words keep their order. In the next cycle a register at each link
+takes the word from any of the eight banks or either pass register. Three
+cycles after the acknowledge, the link writes the word into the inbound
+entry at its write pointer and advances the pointer and its Gray copy.
 
-The decision between the link and the distributor is taken from flops only
-(the link's request and the queue's empty flag), because the distributor's
-acknowledge reaches ``axi_rready`` in the same cycle. The bank's read data
-reaches ``lg_ib_wdata`` through one AND-OR gate whose selects are flops.
-
-Note that while a link reads every cycle from a queue that holds words, a
-distributor word for that port waits, and with it the rest of its beat and
-``RREADY``. The other ports' queues cover the wait.
+Each bank takes one access a cycle. The distributor's writes go first, and
+the links share the banks that it leaves free, with a rotating priority in
+each bank. All of these choices are taken from flops (queue room and empty
+flags, the tails' banks, the words' ports and the links' requests), because
+the distributor's acknowledge reaches ``axi_rready`` in the same cycle. The
+distributor therefore never waits for a link, and a distributor word waits
+only while its queue is full, or for one cycle behind the other word of its
+beat. A link that asks without a break waits at most 18 cycles: at most 7
+other links are served first, and every write moves its port's tail to the
+next bank, so the distributor writes one bank in at most (2n + 56) / 8 of any
+n cycles. ``lg_ib_wdata`` is driven by the link's read register.
 
 Replay rate
 ~~~~~~~~~~~
@@ -216,30 +225,30 @@ again. With ``T`` the port period in log cycles (0.9 at 1.0 GHz, 3.6 at
 
    * - Step
      - Log cycles
-   * - request and acknowledge, bank read or pass register, inbound write
-     - 3
+   * - request and acknowledge, bank read or pass register, read
+       register, inbound write
+     - 4
    * - Gray crossing into the port, move to the second stage
      - 2T to 3T
    * - Gray crossing back and the next request
      - 2 to 3
    * - round trip
-     - 5 + 2T to 6 + 3T
+     - 6 + 2T to 7 + 3T
 
 With a port that empties the buffer every port cycle, the link therefore
-sustains at least the smaller of 1 and 8 / (6 + 3T) words a log cycle, and
-the port takes 1/T. The round trip limits the link only above 750 MHz
-(T below 1.2), where it still allows at least 0.83 words a log cycle (0.92 at
+sustains at least the smaller of 1 and 8 / (7 + 3T) words a log cycle, and
+the port takes 1/T. The round trip limits the link only above 640 MHz
+(T below 1.4), where it still allows at least 0.71 words a log cycle (0.82 at
 1.0 GHz). A port at 1.0 GHz that pushes one FIFO record every cycle needs
-0.74. At 750 MHz and below the link keeps up with the port, one word a port
-cycle. In simulation of a link with its bank and the port's inbound side, a
-link wrote 1.00 words a log cycle with the port at 1.0 GHz and one word a
-port cycle at 800, 720, 500 and 250 MHz.
+0.74. At 640 MHz and below the link keeps up with the port, one word a port
+cycle. In simulation with a full queue and the port taking a word every port
+cycle, a link wrote 0.89 words a log cycle with the port at 1.0 GHz, 0.81 at
+800 MHz, and one word a port cycle at 720, 500 and 250 MHz.
 
-A queue that holds words passes them to the port at the link's rate and is
-refilled in the cycles that the link leaves free, so a full queue drains
-while a port needs more than half the bank's cycles. Once it is empty, the
-distributor's words for that port pass the bank, and the port is fed at the
-rate of the read data, up to one word a cycle for each of two ports.
+A port's reads and the distributor's writes to its queue spread over all
+eight banks. A port at 1.0 GHz that pushes one FIFO record every cycle uses
+1.48 of the 8 bank accesses a cycle, so its queue stays full and the
+distributor keeps reading ahead for the other ports.
 
 Settings and status
 -------------------
