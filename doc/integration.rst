@@ -671,6 +671,18 @@ full queue holds up the drain for every port, and one ``clk_log`` cycle for
 every two words that these records fill.
 Read ``LATE`` when ``STATUS`` shows replay done (bit 12).
 
+The replay reproduces the recording's timing only as far as the lookahead
+reaches. With ``STAGE_DEPTH`` 4 the recording needs at most 206 of each
+port's 272 words ("Wavellite-NIR specification", section "Record-to-log lag
+and replay lookahead"), which leaves 66 words. A port that logs at the full
+rate of 0.67 words/ns uses them up in about 98 ns. Start each cluster within
+about 95 ns of its recorded distance from the others, and keep each port
+clock at its recorded frequency, so that the time by which a cluster runs
+ahead of or behind its recording, relative to the others, never passes that
+figure. Ports that logged at a lower rate tolerate proportionally more (66
+words at their own rate). Beyond the limit the records are released late
+with ``sts_late``, never out of order.
+
 Scan chains
 -----------
 
