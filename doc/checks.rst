@@ -80,6 +80,12 @@ report section).
      - ``check-output-hold-shift``
      - ``output_hold_shift.tcl`` (OpenROAD)
      - the top's database, sign-off's SPEF, the partition's timing models
+   * - ``cfg_mode`` steady at the ``clk_apb`` edge after every toggle of an
+       update line
+     - no change at that edge other than by a reset, proved unbounded
+     - ``check-mode-hold``
+     - ``mode_hold_proof.sby`` (SymbiYosys)
+     - ``wl_apb_regs``, its clock-gate cells cut
 
 Running the checks
 ------------------
@@ -372,3 +378,7 @@ check fails there, for the reason that the input plants:
        ``mesh_out``), ``checks_output_hold_shift_mean_reference.tcl``
        (cluster outputs counted from the mean arrival), a missing SPEF
      - ``mesh_out`` or a cluster output short of hold, or the missing file
+   * - ``mode-hold``
+     - ``wl_apb_regs`` of commit e4e2372, which toggles a port's line on a
+       ready rise in a ``CTRL`` write's setup cycle
+     - ``hold_after_toggle`` disproved

@@ -7,7 +7,7 @@ CHECK_STA := sta -no_splash -exit
 CHECK_OPENROAD := openroad -no_splash -exit
 CHECK_PYTHON := openroad -no_splash -python -exit
 CHECKS := gray skew insertion slvt utilization channels scan-shift shift-exceptions scan-exceptions fourstate flat-timing \
-  output-hold-shift
+  output-hold-shift mode-hold
 
 # Sign-off's routed views; once all are there, the flat checks read them
 FINAL_VIEWS := $(foreach level,wl_port wl_top,build/signoff/$(level)/layout/final.v \
@@ -104,6 +104,38 @@ check-output-hold-shift-%:
 	  [ $(call output_hold_spef,$*) -ot build/wl_top/final.odb ]; then \
 	  echo "FAIL output hold shift $*: $(call output_hold_spef,$*) is older than build/wl_top/final.odb"; exit 1; fi
 	$(call output_hold_session,$*,,$*)
+
+# Mode hold around the update toggles, proved on wl_apb_regs alone
+# A task passes only when sby proves every property unbounded. A bounded,
+# undecided or missing result fails.
+MODE_HOLD_DIR := $(CHECKS_DIR)/mode_hold
+MODE_HOLD_PROPERTIES := hold_after_toggle hold_after_reset_clear
+
+# Prove one task of the proof into its folder and list each property: task
+define mode_hold_run
+( mkdir -p $(MODE_HOLD_DIR); \
+  echo "mode hold: proving $(1), log in $(MODE_HOLD_DIR)/$(1).log"; \
+  start=$$(date +%s); \
+  sby -f -d $(MODE_HOLD_DIR)/$(1) tests/cases/mode_hold_proof.sby $(1) > $(MODE_HOLD_DIR)/$(1).log 2>&1; \
+  code=$$?; \
+  grep -E 'summary: +(engine_|counterexample|failed assertion)' $(MODE_HOLD_DIR)/$(1).log | \
+    sed 's/^.*summary: */mode hold: /'; \
+  status=$$(sby --status --latest $(MODE_HOLD_DIR)/$(1) 2>&1); \
+  echo "$$status" | sed 's/^mode_hold_proof\./mode hold: /'; \
+  echo "mode hold: sby exit $$code after $$(( $$(date +%s) - start )) s"; \
+  missed=""; \
+  for property in $(MODE_HOLD_PROPERTIES); do \
+    echo "$$status" | grep -q "^mode_hold_proof\.$$property PASS$$" || missed="$$missed $$property"; \
+  done; \
+  if [ $$code -eq 0 ] && [ -z "$$missed" ] && grep -q 'DONE (PASS' $(MODE_HOLD_DIR)/$(1).log; then \
+    echo "PASS mode hold $(1)"; \
+  else \
+    echo "FAIL mode hold $(1): not proved:$${missed:- see the log}"; exit 1; \
+  fi )
+endef
+
+check-mode-hold:
+	@$(call mode_hold_run,rtl)
 
 # Every check, each run even when an earlier one fails; -k also runs every
 # session of a check that has several (flat timing) when one of them misses
@@ -206,6 +238,13 @@ selftest-output-hold-shift:
 	  FAULT=tests/cases/checks_output_hold_shift_mean_reference.tcl $(CHECK_OPENROAD) scripts/checks/output_hold_shift.tcl,^MISS cluster port0_(rp_push|throttle) -[0-9.]+ ps)
 	$(call expect_failure,output-hold-shift-parasitics,$(OUTPUT_HOLD_INPUTS) SPEF=$(OUTPUT_HOLD_CASE)/none.spef CORNER=slow \
 	  $(CHECK_OPENROAD) scripts/checks/output_hold_shift.tcl,^FAIL output hold shift slow: missing .*none.spef)
+
+# The registers of e4e2372 toggle a port's line on a ready rise in a CTRL
+# write's setup cycle, one edge before the write changes cfg_mode.
+selftest-mode-hold:
+	@mkdir -p $(MODE_HOLD_DIR)
+	git show e4e2372:rtl/wl_apb_regs.sv > $(MODE_HOLD_DIR)/wl_apb_regs_e4e2372.sv
+	$(call expect_failure,mode-hold,$(call mode_hold_run,e4e2372),hold_after_toggle (FAIL|at ))
 
 checks-selftest:
 	@failed=""; \

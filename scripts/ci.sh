@@ -23,7 +23,7 @@ step() {
 }
 
 # check the tools first
-for tool in signoff openroad yosys verilator python3 make; do
+for tool in signoff openroad yosys sby verilator python3 make; do
   if ! command -v "$tool" >/dev/null; then
     echo "missing tool: $tool"
     exit 1
@@ -43,6 +43,10 @@ step floorplan_selftest make check-floorplan-selftest
 
 # check the flow's slack tables against the timer
 step slack_tables make selftest-slack-tables
+
+# prove the mode hold of the registers, and see the proof fail on e4e2372
+step mode_hold make check-mode-hold
+step mode_hold_selftest make selftest-mode-hold
 
 # check the shift-mode output hold check on its small case
 step output_hold_selftest make selftest-output-hold-shift
