@@ -154,7 +154,6 @@
       "tb/wl_tb_cluster.sv",
       "tb/wl_tb_mesh.sv",
       "tb/wl_tb_timebase.sv",
-      "tb/wl_tb_mode_hold.sv",
       "tb/wl_top_tb.sv"
     ],
     "inc": [],

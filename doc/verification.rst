@@ -355,9 +355,9 @@ record of its channel on its stamp.
        cycle, idle written during such a burst
      - ``rp_data``, ``rp_irq`` and ``rp_pins`` change only with a release
 
-``wl_tb_mode_hold`` is bound into ``wl_apb_regs`` in every run. It fails a
-run when ``cfg_mode`` changes within 12.6 ns after a toggle of any update
-line, other than on the toggle's own edge.
+The hold of ``cfg_mode`` around the update toggles is covered by the proof
+that ``make check-mode-hold`` runs on ``wl_apb_regs`` for every APB
+sequence, ready input and reset, not by a run (Own checks).
 
 Figures
 ~~~~~~~
