@@ -341,8 +341,10 @@ the register reset are asserted.
    * - ``rst_tb_n``
      - The counter clears and the valid bits fall.
    * - ``rst_apb_n``
-     - Every register returns to its reset value and every update line is
-       toggled, so each ready domain becomes idle. ``apb_pready`` stays low
+     - Every register returns to its reset value. The reset clears every
+       update line, and each line toggles again at the first edge after the
+       reset unless a ``CTRL`` write's own toggle follows, so each ready
+       domain becomes idle whatever its line held. ``apb_pready`` stays low
        while the synchronized reset is asserted.
 
 Link handshake

@@ -64,6 +64,7 @@ module wl_apb_regs (
   logic        mode_change;
   logic [4:0]  log_status_sync;
   logic        log_ready_seen;
+  logic        reset_previous;
   logic        timebase_valid_sync;
   logic [26:0] count_copy;
   logic        count_clk;
@@ -81,8 +82,12 @@ module wl_apb_regs (
   // Hold a CTRL write for four wait states
   // The log's update line toggles in the second cycle and the ports' in the
   // third, so the log domain always has a new mode before any port.
+  // A write held across a reset restarts from 7, so that its mode change
+  // comes two edges after the reset has cleared the update lines.
   always_ff @(posedge clk_apb) begin
-    if (!rst_n || !ctrl_write || apb_pready) begin
+    if (!rst_n) begin
+      wait_count <= 3'd7;
+    end else if (!ctrl_write || apb_pready) begin
       wait_count <= '0;
     end else begin
       wait_count <= wait_count + 3'd1;
@@ -172,7 +177,7 @@ module wl_apb_regs (
   // pins. A rise seen up to the write's toggle is carried by that toggle,
   // which also keeps the log ahead of the ports.
   assign ctrl_setup = apb_psel && !apb_penable && apb_pwrite && (apb_paddr == ADDR_CTRL);
-  assign log_rise_merged = ctrl_setup || (ctrl_write && (wait_count == 3'd0));
+  assign log_rise_merged = ctrl_setup || (ctrl_write && ((wait_count == 3'd0) || (wait_count == 3'd7)));
   assign port_rise_merged = log_rise_merged || (ctrl_write && (wait_count == 3'd1));
 
   // Toggle a domain's update line after a CTRL write and when it gets ready
@@ -186,17 +191,26 @@ module wl_apb_regs (
     end
   end
 
+  // Toggle every line once after a reset
+  // The reset clears the lines, which a domain whose line was already low
+  // would not see, so each line toggles again at the first edge after it
+  // unless a CTRL write's toggle follows.
+  always_ff @(posedge clk_apb) begin
+    reset_previous <= !rst_n;
+  end
+
   always_ff @(posedge clk_apb) begin
     if (!rst_n) begin
       log_update <= 1'b0;
       port_update <= '0;
     end else begin
-      if ((ctrl_write && (wait_count == 3'd1)) || (log_status_sync[0] && !log_ready_seen && !log_rise_merged)) begin
+      if ((ctrl_write && (wait_count == 3'd1))
+          || (((log_status_sync[0] && !log_ready_seen) || reset_previous) && !log_rise_merged)) begin
         log_update <= !log_update;
       end
       for (int port = 0; port < 8; port++) begin
         if ((ctrl_write && (wait_count == 3'd2))
-            || (port_ready_sync[port] && !port_ready_seen[port] && !port_rise_merged)) begin
+            || (((port_ready_sync[port] && !port_ready_seen[port]) || reset_previous) && !port_rise_merged)) begin
           port_update[port] <= !port_update[port];
         end
       end
