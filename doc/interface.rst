@@ -488,8 +488,8 @@ Replay
 ------
 
 In replay the AXI master reads the trace region, and a distributor sends each
-word by its header's port index into that port's replay queue: bank p of the
-log holds port p's queue of 256 words. Each link moves its port's words into
+word by its header's port index into that port's replay queue of 256 words,
+which is striped over the log's eight banks. Each link moves its port's words into
 the inbound buffer. A port unpacks words back to records in stream order,
 rebuilds each stamp from the base and the deltas, and releases each record
 so that the cluster samples it at the edge whose count equals its stamp. A

@@ -667,7 +667,10 @@ Gray crossing back                  2 to 3 port cycles   2 to 3 log cycles
 writer's next write                 none                 bank grant, read
                                                          and read
                                                          register, 3 to 4
-                                                         log cycles
+                                                         log cycles, and
+                                                         any wait for the
+                                                         bank (top, Replay
+                                                         rate)
 round trip                          7.4 to 9.6 ns        8.7 to 11.9 ns
 words in flight at 0.667 words/ns   5.0 to 6.4           5.8 to 7.9
 ==================================  ===================  =================

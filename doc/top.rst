@@ -121,12 +121,11 @@ written in that cycle, the read waits a cycle; the merge always wins. Once
 the drain and the merge both move at one pair a cycle, their distance stays
 the same and they do not meet again.
 
-In replay bank p holds port p's queue of 256 words. The distributor's write
-and link p's read share the bank, and the link goes first: while link p asks
-for a word and the queue holds one, a distributor word for bank p waits. A
-link asks only while its inbound buffer has room, so the distributor gets the
-bank in every cycle in which the port has enough words. The queue's tail and
-head pointers and its empty flag clear whenever replay is not active.
+In replay each port's queue of 256 words is striped over the eight banks
+(slot s of port p in bank s mod 8, row 32p + s/8). The distributor's writes
+take their banks first, and the links share the banks that are left with a
+rotating priority in each bank (see Replay). The queue's tail and head
+pointers and its empty flag clear whenever replay is not active.
 
 Drain
 -----
@@ -244,6 +243,13 @@ the port takes 1/T. The round trip limits the link only above 640 MHz
 cycle. In simulation with a full queue and the port taking a word every port
 cycle, a link wrote 0.89 words a log cycle with the port at 1.0 GHz, 0.81 at
 800 MHz, and one word a port cycle at 720, 500 and 250 MHz.
+
+A request can also wait for its bank while the distributor writes that
+bank, at most 18 cycles as derived under Replay. The figures above take no
+wait. One cycle of wait in every round trip gives 8 / (8 + 3T), 0.75 words a
+log cycle at 1.0 GHz, still above the 0.74 that the port needs, and a longer
+wait in every round trip would fall below it. The distributor writes any one
+bank in at most a quarter of the cycles,.
 
 A port's reads and the distributor's writes to its queue spread over all
 eight banks. A port at 1.0 GHz that pushes one FIFO record every cycle uses
