@@ -9,7 +9,10 @@ the design's own hazards), recomputed its budgets, and reported only faults
 that they could show with a failing case. The plan was fixed for each fault
 (R1 to R10), and two readings were not taken (N1, N2). A second review of the
 fixed plan found six more cases (C1 to C6), and the plan was fixed for those
-as well. The fixes are part of "Wavellite-NIR specification".
+as well. When the replay path changed (queues striped over the banks, the
+mark after a read error, the drain busy window and the ready hold after a log
+reset), the change was reviewed in the same way and three more cases were
+found (D1 to D3). The fixes are part of "Wavellite-NIR specification".
 
 Each finding is covered by a run of the top-level testbench (``make sim``,
 runs as named in "Verification"), by the Murphi models (``make model``), or by
@@ -192,6 +195,31 @@ a flow script on the routed design.
        valid bit is high in its sample and in the next.
      - ``reset_tb``: sync kinds and timebase values around the reset,
        with staggered port starts.
+   * - D1
+     - ``axi_rready`` followed the log's acknowledge in the same cycle, from
+       a link's request through the queue flags and the bank check, across
+       the band and to the east edge: about 708 ps against the 628 ps that
+       the 450 ps output delay leaves, and earlier layouts had missed this
+       budget by 145 to 255 ps. Third review.
+     - serious
+     - ``axi_rready`` comes from a flop: a skid register of one read beat
+       sits between the R channel and the distributor register.
+     - The top's output budgets in sign-off, once the new freeze is laid
+       out; every replay run of the bench.
+   * - D2
+     - The top's bank conflict paragraph and the interface's replay
+       paragraph still gave each port one bank, with the link first. Third
+       review.
+     - minor
+     - Both describe the striped queues, with the distributor first.
+     - Documents only.
+   * - D3
+     - The inbound buffer's round trip left out the wait for a bank that the
+       distributor writes, up to 18 cycles. Third review.
+     - minor
+     - The wait is added to the derivation: one cycle of wait in every
+       round trip still gives 0.75 words a log cycle at 1.0 GHz.
+     - ``replay_lookahead``.
    * - N1
      - The cell ceiling of 54,000 does not fit the outline at 58%.
      - none
