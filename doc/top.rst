@@ -170,8 +170,14 @@ When replay is written, the drain waits until no link has requested a word
 for 64 cycles, the log is empty and every write burst has its response, then
 reads ``REPLAY_LEN`` bytes from
 ``TRACE_BASE`` in bursts of up to 16 beats, wrapping at ``TRACE_SIZE``. Each
-beat is taken into the distributor register, which holds ``RREADY`` low
-until both of its words have gone to their banks. A word goes to the queue
+beat is taken into the distributor register once both words of the beat
+before it have gone to their banks. A beat that arrives while the
+distributor register is full is held in a skid register of one beat, and the
+distributor register takes the held beat before any beat from the R channel.
+``RREADY`` is driven by a flop and is high while the skid register is empty.
+It falls at the clock edge that fills the skid register and rises at the
+edge at which the distributor register takes the held beat, so no path leads
+from ``RVALID`` to ``RREADY`` within a cycle. A word goes to the queue
 of the port in its header (bits 6..4) if that queue has a free entry. Slot s
 of port p's queue is in bank s mod 8, row 32p + s/8, so a port's consecutive
 words are in consecutive banks. Both words of a beat for one port are written
@@ -184,8 +190,8 @@ the next word that it sends to each port. A port that receives such a word
 drops the record it was completing and resumes at the next base or start
 record, so it releases nothing that was not recorded and loses only the
 records up to that point, which can be the rest of the trace. Replay done
-(``STATUS`` bit 12) is set when every byte has been read and the distributor
-is empty, whether or not a beat had an error.
+(``STATUS`` bit 12) is set when every byte has been read and the skid and
+distributor registers are empty, whether or not a beat had an error.
 
 Each link asks for a queue word while its inbound buffer, counting the words
 in flight, has room. The log acknowledges the request in the same cycle,

@@ -131,9 +131,15 @@ module wl_drain (
   logic         completing;
   logic         axi_busy;
 
+  logic         skid_load;
+  logic         skid_full;
+  logic         skid_clk;
+  logic [255:0] skid_data;
+  logic         skid_error;
+  logic [255:0] dist_beat;
+  logic         dist_error;
   logic         capture;
   logic         beat_clk;
-  logic         rdata_error;
   logic [7:0]   lost_ports;
   logic [7:0]   port_first;
   logic [7:0]   port_second;
@@ -435,8 +441,42 @@ module wl_drain (
   // Filler words and the words of an errored beat are dropped here.
   assign read_open = !replay_active
                   || ((!dist_valid0 || dist_ack0) && (!dist_valid1 || dist_ack1));
-  assign capture = read_beat && replay_active;
-  assign rdata_error = axi_rresp != 2'b00;
+
+  // Hold a beat that the distributor cannot take
+  // The skid register keeps its own copy of RREADY's state, so the RREADY
+  // flop drives little besides the output. The two always agree.
+  assign skid_load = read_beat && !read_open;
+
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      skid_full <= 1'b0;
+    end else begin
+      skid_full <= !read_open && (skid_full || read_beat);
+    end
+  end
+
+  always_ff @(posedge clk_log) begin
+    if (rst_q) begin
+      assert (skid_full != axi_rready);
+    end
+  end
+
+  wl_clock_gate u_skid_gate (
+    .clk         (clk_log),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= axi_rdata;
+    skid_error <= axi_rresp != 2'b00;
+  end
+
+  // Take the held beat first, else the one on the R channel
+  assign dist_beat = skid_full ? skid_data : axi_rdata;
+  assign dist_error = skid_full ? skid_error : (axi_rresp != 2'b00);
+  assign capture = (skid_full || read_beat) && read_open && replay_active;
 
   wl_clock_gate u_beat_gate (
     .clk         (clk_log),
@@ -449,15 +489,15 @@ module wl_drain (
   // Its header bit 7 then says that words were lost ahead of it, because
   // the dropped words could have been any port's. Fillers carry the bit
   // already and never reach a port.
-  assign port_first = (8'd1 << axi_rdata[6:4]) & {8{!axi_rdata[7]}};
-  assign port_second = (8'd1 << axi_rdata[134:132]) & {8{!axi_rdata[135]}};
+  assign port_first = (8'd1 << dist_beat[6:4]) & {8{!dist_beat[7]}};
+  assign port_second = (8'd1 << dist_beat[134:132]) & {8{!dist_beat[135]}};
   assign mark_first = |(lost_ports & port_first);
   assign mark_second = |(lost_ports & port_second & ~port_first);
 
   always_ff @(posedge clk_log) begin
     if (!rst_q || !replay_active) begin
       lost_ports <= '0;
-    end else if (capture && rdata_error) begin
+    end else if (capture && dist_error) begin
       lost_ports <= '1;
     end else if (capture) begin
       lost_ports <= lost_ports & ~port_first & ~port_second;
@@ -465,11 +505,11 @@ module wl_drain (
   end
 
   always_ff @(posedge beat_clk) begin
-    dist_word0 <= {axi_rdata[127:8], axi_rdata[7] || mark_first, axi_rdata[6:0]};
-    dist_word1 <= {axi_rdata[255:136], axi_rdata[135] || mark_second, axi_rdata[134:128]};
-    dist_bank0 <= 8'd1 << axi_rdata[6:4];
-    dist_bank1 <= 8'd1 << axi_rdata[134:132];
-    dist_same_bank <= axi_rdata[6:4] == axi_rdata[134:132];
+    dist_word0 <= {dist_beat[127:8], dist_beat[7] || mark_first, dist_beat[6:0]};
+    dist_word1 <= {dist_beat[255:136], dist_beat[135] || mark_second, dist_beat[134:128]};
+    dist_bank0 <= 8'd1 << dist_beat[6:4];
+    dist_bank1 <= 8'd1 << dist_beat[134:132];
+    dist_same_bank <= dist_beat[6:4] == dist_beat[134:132];
   end
 
   always_ff @(posedge clk_log) begin
@@ -477,8 +517,8 @@ module wl_drain (
       dist_valid0 <= 1'b0;
       dist_valid1 <= 1'b0;
     end else if (capture) begin
-      dist_valid0 <= !axi_rdata[7] && !rdata_error;
-      dist_valid1 <= !axi_rdata[135] && !rdata_error;
+      dist_valid0 <= !dist_beat[7] && !dist_error;
+      dist_valid1 <= !dist_beat[135] && !dist_error;
     end else begin
       dist_valid0 <= dist_valid0 && !dist_ack0;
       dist_valid1 <= dist_valid1 && !dist_ack1;
@@ -501,7 +541,7 @@ module wl_drain (
       drain_busy <= 1'b0;
     end else begin
       replay_done <= replay_active && (remaining == 27'd0) && !axi_busy
-                  && !dist_valid0 && !dist_valid1;
+                  && !skid_full && !dist_valid0 && !dist_valid1;
       drain_busy <= !log_empty || axi_busy || completing || (replay_active && !replay_done)
                  || (flush_mode && !ports_quiet) || !count_delivered;
     end

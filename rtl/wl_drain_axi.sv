@@ -285,8 +285,18 @@ module wl_drain_axi (
     end
   end
 
-  // Take read data at once while completing, else when the distributor has room
-  assign axi_rready = completing || read_open;
+  // Register RREADY as an empty skid register
+  // A beat that the distributor cannot take goes to the skid register in
+  // the drain, and RREADY stays low until the distributor has taken it. No
+  // beat is kept while completing, so read data is then taken at once.
+  always_ff @(posedge clk_log) begin
+    if (log_reset) begin
+      axi_rready <= 1'b1;
+    end else begin
+      axi_rready <= read_open || (axi_rready && !read_beat);
+    end
+  end
+
   assign read_beat = r_fire && !completing;
 
   assign response_error = (b_fire && (axi_bresp != 2'b00)) || (r_fire && (axi_rresp != 2'b00));
