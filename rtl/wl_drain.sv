@@ -443,8 +443,8 @@ module wl_drain (
                   || ((!dist_valid0 || dist_ack0) && (!dist_valid1 || dist_ack1));
 
   // Hold a beat that the distributor cannot take
-  // The skid register keeps its own copy of RREADY's state, so the RREADY
-  // flop drives little besides the output. The two always agree.
+  // The skid state has a flop of its own for the 256-bit select, to keep the
+  // load on the RREADY flop small. It is always the inverse of RREADY.
   assign skid_load = read_beat && !read_open;
 
   always_ff @(posedge clk_log) begin

@@ -285,10 +285,9 @@ module wl_drain_axi (
     end
   end
 
-  // Register RREADY as an empty skid register
-  // A beat that the distributor cannot take goes to the skid register in
-  // the drain, and RREADY stays low until the distributor has taken it. No
-  // beat is kept while completing, so read data is then taken at once.
+  // Register RREADY from the skid state
+  // RREADY is high while the drain's skid register is empty. No beat is held
+  // while completing, so read data is then taken at once.
   always_ff @(posedge clk_log) begin
     if (log_reset) begin
       axi_rready <= 1'b1;
