@@ -285,8 +285,17 @@ module wl_drain_axi (
     end
   end
 
-  // Take read data at once while completing, else when the distributor has room
-  assign axi_rready = completing || read_open;
+  // Register RREADY from the skid state
+  // RREADY is high while the drain's skid register is empty. No beat is held
+  // while completing, so read data is then taken at once.
+  always_ff @(posedge clk_log) begin
+    if (log_reset) begin
+      axi_rready <= 1'b1;
+    end else begin
+      axi_rready <= read_open || (axi_rready && !read_beat);
+    end
+  end
+
   assign read_beat = r_fire && !completing;
 
   assign response_error = (b_fire && (axi_bresp != 2'b00)) || (r_fire && (axi_rresp != 2'b00));
