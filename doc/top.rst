@@ -208,7 +208,8 @@ Each bank takes one access a cycle. The distributor's writes go first, and
 the links share the banks that it leaves free, with a rotating priority in
 each bank. All of these choices are taken from flops (queue room and empty
 flags, the tails' banks, the words' ports and the links' requests), because
-the distributor's acknowledge reaches ``axi_rready`` in the same cycle. The
+the distributor's acknowledge decides in the same cycle whether the
+distributor register takes a beat and whether the skid register loads. The
 distributor therefore never waits for a link, and a distributor word waits
 only while its queue is full, or for one cycle behind the other word of its
 beat. A link that asks without a break waits at most 18 cycles: at most 7
