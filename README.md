@@ -47,7 +47,11 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 ## Status
 
-**The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL. The runs since then are these.
+**The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL.
+
+**A new RTL freeze is declared at 39ccbde**, and no layout of it has been signed off yet. It mends replay, drain and register defects, each with a bench run that failed before the mend ([verification](doc/verification.rst), "Runs for the replay, drain and register rules"): a stream cut by a reset or by a read beat with an error response is resynchronized at the next base or start record, idle in mid-replay writes nothing and leaves no words for the next replay, each start record waits for its own `ev_start`, records behind a marker or a stamp-0 group and the specification's worst-case bursts leave on their stamps, `rp_*` hold without a release and clear at the reset edge, the drain stays busy until the last beat and the final `TRACE_COUNT`, a short log reset resumes the recording, a recording keeps the region taken at its start, and `cfg_mode` is held around every update toggle (a SymbiYosys proof, `make check-mode-hold`). In the top, every replay queue is striped over the eight banks, so a port at one record a cycle keeps its lookahead, and `axi_rready` comes from a flop behind a one-beat skid register; the design review's D1 to D3 cover the change. The partition is being laid out again on this freeze (partition run 8 below); the top's layouts below are all of the previous freeze (89918b6 and the RTL up to e4e2372) and must be built again.
+
+The runs on the previous freeze are these.
 
 - `wl_port`, [partition run 7](runs/partition_run_7.rst), built by `make finish-wl_port`: **sign-off run 11 reads SIGNOFF PASS** (27 checks passed), setup +5.2 ps at SS, hold +6.4 ps at FF in func and +0.6 ps at FF in shift. The tree stage puts every port register within 25 ps of its clock's mean, the swap stage takes routed setup misses to LVT and, where the paths are LVT already, SLVT cells, which keep every wire (-52.5 to +5.2 ps, 249 cells), and the holdeco stage put 4 hold cells on two scan inputs on the routes (sign-off run 10, before it, missed that hold by 1.6 ps). The top is being built on run 7's views (back end 8 below).
 - `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage`, whose last checks had not ended at this commit, reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
@@ -57,7 +61,7 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
 - Every open item is in `signoff/pending` with its figure and cause.
 
-RTL freeze is declared at 89918b6: the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI (99.8% of lines, 99.4% of branches).
+RTL freeze is declared at 39ccbde (before it, at 89918b6): the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI.
 
 ## Using the repository
 
