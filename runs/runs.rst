@@ -332,3 +332,23 @@ are given once a run reaches the stage that measures them.
      - 0
      - 1,559 router violations after 14 iterations
      - 124,894 um2, 61%
+   * - :doc:`partition_run_8`
+     - ``wl_port``
+     - shift stage done, global route running at the record (``make
+       finish-wl_port`` on the freeze of 39ccbde)
+     - -8.2 (placed), -36.0 (tree)
+     - -46.2 (placed), -1,438.7 (tree)
+     - -11.4 at FF in shift after the shift stage
+     -
+     -
+     - 8,926 um2, 71% (after the shift stage)
+   * - :doc:`top_trial_10`
+     - ``wl_top``
+     - placement repair, on partition run 8's placed views (freeze of
+       39ccbde)
+     - met (``clk_log``), -86.0 (``clk_mesh``), -61.4 (crossing bounds)
+     - -639.2 (``clk_mesh``), -222.0 (crossing bounds)
+     - not measured
+     -
+     -
+     - 124,303 um2, 61%

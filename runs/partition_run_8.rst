@@ -1,0 +1,53 @@
+Partition run 8
+===============
+
+``wl_port`` built by ``make finish-wl_port`` on the RTL freeze of 39ccbde,
+with the flow of partition run 7 unchanged. The partition's RTL changed in
+the unpacker (the header offset of every new word is checked against the
+record being completed, a marked word resynchronizes the stream, and the
+field decode moved ahead of the first stage so that a record reaches the
+replay buffer a cycle earlier), in the inbound buffer (words that an ended
+replay leaves are discarded), in the release unit (each start record waits
+for its own ``ev_start``, the due flags behind markers and stamp-0 groups,
+``rp_*`` loaded only by a release) and in ``wl_port`` (the encoder is kept
+off the staging entries until replay has left them). The partition's RTL
+files did not change after the build began at 34bf3ed, so the build is of
+the freeze.
+
+Figures from each stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 7
+     - Run 8
+   * - synthesis
+     - 50,854 cells
+     - 50,697 cells, 120 s
+   * - placement repair
+     - -4.1 ps (run 4)
+     - ``clk_port`` -8.2 ps (TNS -46.2 ps), 7,898 um2, 63%
+   * - tree
+     - port registers 610 over 25 ps of the mean to 0 in three rounds;
+       setup -16.7 ps, TNS -211.9 ps
+     - port registers 621 over 25 ps of the mean to 0 in three rounds; setup
+       -240.6 ps over 3,296 endpoints before the repair and -36.0 ps (TNS
+       -1,438.7 ps) after it; 8,735 um2, 69%; 8,083 s
+   * - shift
+     - 360 hold endpoints, 339 hold cells
+     - 323 hold cells; fast-corner hold -11.4 ps on one endpoint after the
+       repair; 8,926 um2, 71%; 299 s
+
+The tree stage took 8,083 s, against 2,795 to 5,584 s in earlier runs. Its
+setup repair starts from 3,296 endpoints under its 100 ps margin, against
+2,809 for the RTL of run 7 rebuilt on this machine the same morning (-230.2
+ps before the repair, a build that was stopped in the repair when the new
+RTL was ready). The worst path before the repair ends at the enable of a clone of the
+unpacker's first-stage clock gate (``u_unpack.u_first_gate``); on the RTL of
+run 7 it ended at the second-stage gate, which the new RTL no longer has.
+Why the repair takes so much longer was not traced. The tree stage ends 19.3 ps worse than run 7's (-36.0
+against -16.7 ps), which the swap stage on the routes will have to make up.
+
+The global route, the detailed route, the swap, holdeco and final stages,
+the views and sign-off had not run at this record.
