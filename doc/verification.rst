@@ -11,15 +11,17 @@ Running the bench
 -----------------
 
 ``make sim`` builds the bench with Verilator (``--binary --timing``) and runs
-every run that ``designs/wl_top.json`` lists, with ``+period_ns=1.111`` as
-sign-off adds it. It prints one verdict line per run and the ``FIGURE`` lines,
+every run that ``designs/wl_top.json`` lists and the runs of the replay,
+drain and register rules that ``mk/sim.mk`` lists, with ``+period_ns=1.111``
+as sign-off adds it. It prints one verdict line per run and the ``FIGURE`` lines,
 and fails if any run fails. To repeat one run::
 
    build/bench/sim/obj/Vwl_top_tb +test=reset_log +period_ns=1.111
 
 A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
-watchdog ends every run at 60 us. All eleven runs take about 20 s on the RTL.
+watchdog ends every run at 60 us. Sign-off's runs take about 45 s on the
+RTL, and all runs about 160 s.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
