@@ -703,6 +703,59 @@ def replay_port_reset():
                         streams, {0: 1000, 5: 1600}, {}, late_mask=0)
 
 
+def replay_segments():
+    """Fifteen short segments on every port, the most that the timed entries
+    count. Each opens with a group stamped 1, or 2 on odd ports, and its last
+    group falls 1 to 5 cycles ahead of the next ev_start, while the distances
+    sweep up from the least that a port allows in steps of one cycle. The
+    middle five segments end in three groups of every channel, which leave
+    the buffer a group a cycle, so that the start record behind them meets a
+    buffer with little of the next segment queued."""
+    rng = random.Random(1212)
+    least = 8 * 4 + 4
+    streams = {}
+    gaps = {}
+    for port in range(8):
+        irq = rng.getrandbits(32)
+        pins = rng.getrandbits(32)
+        levels = (irq, pins)
+        segments = []
+        for index in range(15):
+            cycles = least + index
+            last = cycles - 1 - (index + port) % 5
+            first = 2 if port % 2 and index >= 10 else 1
+            channel = (index + port) % m.CHANNELS
+
+            # open with one or two records, then one a cycle later
+            kinds = [(first, channel)]
+            if index % 2:
+                kinds.append((first, (channel + 3) % m.CHANNELS))
+            kinds.append((first + 1, (channel + 1) % m.CHANNELS))
+
+            # close with a lone record, or with groups of every channel
+            if 5 <= index < 10:
+                kinds += [(stamp, kind) for stamp in range(last - 2, last + 1) for kind in range(m.CHANNELS)]
+            else:
+                kinds.append((last, (channel + 5) % m.CHANNELS))
+            events = []
+            for stamp, kind in sorted(set(kinds)):
+                if kind == m.CH_IRQ:
+                    irq ^= 1 << rng.randrange(32)
+                    value = irq
+                elif kind == m.CH_PINS:
+                    pins ^= rng.getrandbits(32) | 1
+                    value = pins
+                else:
+                    value = rng.getrandbits(64)
+                events.append((stamp, kind, value))
+            segments.append((cycles, events))
+        streams[port] = segment_stream(port, *levels, segments)
+        gaps[port] = [cycles for cycles, _ in segments[:-1]]
+    return release_case("replay_segments",
+                        "release run: short segments, ev_start distances swept up from the least",
+                        streams, {p: 1000 for p in range(8)}, gaps, late_mask=0)
+
+
 # Record-then-replay workloads
 
 
@@ -748,7 +801,7 @@ def record_burst_groups():
 
 CASES = [record_all_channels, record_backpressure, replay_sparse_behind_burst, replay_dvfs_all_ports,
          replay_unpack_positions, replay_empty_segment, replay_start_behind, replay_after_stamp_zero,
-         replay_port_reset, replay_lookahead, record_burst_groups]
+         replay_port_reset, replay_lookahead, record_burst_groups, replay_segments]
 
 
 def main():

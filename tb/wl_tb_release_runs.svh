@@ -407,6 +407,15 @@
     finish_rule();
   endtask
 
+  // Start records reached at every distance from their ev_start
+  task automatic run_replay_segments();
+    rule_name = "every record behind a start record sampled at the edge whose count is its stamp";
+    start_image_replay("replay_segments");
+    pulse_every_port();
+    finish_image_replay();
+    finish_rule();
+  endtask
+
   // rst_portN_n while the port releases a push every cycle
   task automatic reset_releasing_port(int port, longint unsigned at);
     int cleared;

@@ -1931,6 +1931,7 @@ module wl_top_tb;
       "replay_lookahead": run_replay_lookahead();
       "replay_burst_groups": run_replay_burst_groups();
       "replay_after_stamp_zero": run_replay_after_stamp_zero();
+      "replay_segments": run_replay_segments();
       "reset_port_release": run_reset_port_release();
       "release_hold": run_release_hold();
       default: error($sformatf("no run named %s", test_name));
