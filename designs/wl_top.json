@@ -172,7 +172,8 @@
       "+test=reset_log",
       "+test=reset_tb",
       "+test=reset_apb",
-      "+test=record_stop"
+      "+test=record_stop",
+      "+test=replay_segments"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,8 @@ and fails if any run fails. To repeat one run::
 
 A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
-watchdog ends every run at 60 us. All eleven runs take about 20 s on the RTL.
+watchdog ends every run at 60 us. The eleven runs in the table below take about
+20 s on the RTL, and ``replay_segments`` takes about 3 s.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
@@ -280,9 +281,10 @@ Runs for the replay, drain and register rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of these runs failed on the RTL before the rule that it checks was met
-in the design. ``make sim`` and CI run them beside the eleven runs above,
-while sign-off's bench, which takes at most twelve runs, keeps only those
-eleven, so its mutant and coverage figures do not count these runs. The replay plan of the first two reads the
+in the design. ``make sim`` and CI run them beside the eleven runs above
+and ``replay_segments`` (Runs and checks for mutants), which fill sign-off's
+bench of at most twelve runs, so its mutant and coverage figures do not
+count these runs. The replay plan of the first two reads the
 trace back from trace memory and splits it into records by each word
 header's offset, so that every ``rp_*`` change must be the next recorded
 record of its channel on its stamp.
@@ -493,7 +495,8 @@ Status
 ------
 
 On the current RTL every run passes. ``workload`` gives 1,000 events and
-2,000 words per 1,000 cycles, and the eleven runs take about 27 s together.
+2,000 words per 1,000 cycles, the eleven runs take about 27 s together, and
+``replay_segments`` takes about 3 s.
 Sign-off's bench check passes. For the top, its mutants check catches 27 of
 the 30 mutants drawn over all modules (the bar is 26) and 19 of the 20 drawn
 in control logic (the bar is 14). For the partition, where every mutant acts
@@ -510,7 +513,7 @@ the same steps, still catches 27 of 30 and 19 of 20, and coverage reads
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two runs, two checks and three further steps answer mutants that the runs
+Three runs, two checks and three further steps answer mutants that the runs
 above left alive.
 
 .. list-table::
@@ -533,6 +536,22 @@ above left alive.
        a different phase
      - records against the events, the stop rule, the pad check below,
        ``TRACE_COUNT``
+   * - ``replay_segments``
+     - image ``replay_segments``: 15 segments on each of the 8 ports, with
+       distances from 36 to 49 port cycles in steps of one. Each segment
+       opens with one or two records stamped 1 (2 in the last five segments
+       of the odd ports) and a record a cycle later, and its last record
+       falls 1 to 5 cycles ahead of the next ``ev_start``. The middle five
+       segments close with three groups of every channel.
+     - every release on its cycle after its own ``ev_start``, against the
+       model. The run answers the stuck ``marker_next_early`` term in port 0,
+       where a record stamped 1 behind a start record that leaves one cycle
+       before ``ev_start`` is not released on time, and bit 7 of the bank
+       clash of the two words of a read beat in the log, where the log's
+       assertion fires. It leaves the inverted ``marker_next_valid`` term in
+       port 3 alive, because no segment reaches its start record with only
+       that record in the buffer and the record behind it written in the
+       same cycle.
 
 The prefixes of ``replay_unpack_positions`` put 2- and 4-byte deltas in
 front of sync records and leave out the pads of long gaps. A recording never
