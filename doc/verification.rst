@@ -496,20 +496,24 @@ Status
 ------
 
 On the current RTL every run passes. ``workload`` gives 1,000 events and
-2,000 words per 1,000 cycles, the eleven runs take about 27 s together, and
-``replay_segments`` takes about 3 s.
-Sign-off's bench check passes. For the top, its mutants check catches 27 of
-the 30 mutants drawn over all modules (the bar is 26) and 19 of the 20 drawn
-in control logic (the bar is 14). For the partition, where every mutant acts
-in all eight ports, its mutants check in partition sign-off run 3 caught 27 of 30 (the
-bar is 26) and 18 of the 20 drawn in control logic, with the steps below in
-the bench. Its survivors are the staging queue 4 successor flag (not
-analysed), bit 100 of the second word in the unpacker and bit 0 of
-``whole_words`` (both under Survivors), and in control logic a stuck
-``length`` bit of the unpacker's pair step and an inverted pop term of the
-staging queues' accept (neither analysed). The top's mutants check, with
-the same steps, still catches 27 of 30 and 19 of 20, and coverage reads
-99.8% of lines and 99.4% of branches.
+2,000 words per 1,000 cycles. Sign-off's bench, coverage and mutants checks
+pass on the RTL of the freeze at 39ccbde with the twelve runs of
+``designs/wl_top.json`` (CI rehearsal of 19fb68d). For the top, the mutants
+check catches 26 of the 30 mutants drawn over all modules (the bar is 26)
+and 16 of the 20 drawn in control logic (the bar is 14). The survivors over
+all modules are the ``marker_next_early`` term of the release unit stuck at
+0, which only shows when ``ev_start`` comes in the first cycle after a start
+record pops with a stamp-0 or stamp-1 record already queued behind it, a
+``length`` bit of the unpacker's pair end stuck at 0 (a sync record behind a
+6-byte record then takes a cycle of its own), bit 6 of the encoder's tag
+difference, and a term of the merge's ``two_below`` prefix. In control logic
+they are a bit of the encoder's sync value write, the ``wait_count`` term of
+``log_rise_merged`` in ``wl_apb_regs`` stuck at 1 (twice), which merges a
+ready rise into every cycle of a ``CTRL`` write, and an inverted term of the
+unpacker's ``straddles``. None was analysed further. Before
+``replay_segments`` was added, the check caught 24 of 30. The partition's
+mutants check last ran in partition sign-off run 3, on the RTL of the
+previous freeze (27 of 30, 18 of 20).
 
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -545,14 +549,15 @@ above left alive.
        falls 1 to 5 cycles ahead of the next ``ev_start``. The middle five
        segments close with three groups of every channel.
      - every release on its cycle after its own ``ev_start``, against the
-       model. The run answers the stuck ``marker_next_early`` term in port 0,
-       where a record stamped 1 behind a start record that leaves one cycle
-       before ``ev_start`` is not released on time, and bit 7 of the bank
-       clash of the two words of a read beat in the log, where the log's
-       assertion fires. It leaves the inverted ``marker_next_valid`` term in
-       port 3 alive, because no segment reaches its start record with only
-       that record in the buffer and the record behind it written in the
-       same cycle.
+       model. In sign-off's mutants check of 19fb68d the run answers bit 7 of
+       the bank clash of the two words of a read beat in the log and the
+       inverted ``marker_next_valid`` term of the release unit, while the
+       stuck ``marker_next_early`` term survives there. In a bench built by
+       hand with each mutant applied in one named port, the run failed with
+       ``marker_next_early`` stuck in port 0 and passed with
+       ``marker_next_valid`` inverted in port 3, so which of the two it
+       catches depends on where the mutant acts. The difference was not
+       traced.
 
 The prefixes of ``replay_unpack_positions`` put 2- and 4-byte deltas in
 front of sync records and leave out the pads of long gaps. A recording never
