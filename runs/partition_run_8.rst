@@ -38,6 +38,9 @@ Figures from each stage's log:
      - 360 hold endpoints, 339 hold cells
      - 323 hold cells; fast-corner hold -11.4 ps on one endpoint after the
        repair; 8,926 um2, 71%; 299 s
+   * - global route
+     - -70.1 ps before the repairs, -39.7 ps (TNS -546.1 ps) after
+     - -70.5 ps before the repairs, -75.4 ps (TNS -654.1 ps) after; 518 s
 
 The tree stage took 8,083 s, against 2,795 to 5,584 s in earlier runs. Its
 setup repair starts from 3,296 endpoints under its 100 ps margin, against
@@ -49,5 +52,10 @@ run 7 it ended at the second-stage gate, which the new RTL no longer has.
 Why the repair takes so much longer was not traced. The tree stage ends 19.3 ps worse than run 7's (-36.0
 against -16.7 ps), which the swap stage on the routes will have to make up.
 
-The global route, the detailed route, the swap, holdeco and final stages,
-the views and sign-off had not run at this record.
+The global route stage read setup -70.5 ps (TNS -5,633.6 ps) on the routes
+before its repairs and -75.4 ps (TNS -654.1 ps) after them, against run 7's
+-70.1 and -39.7 ps; its slew misses went from 12 to 0 in two rounds; 8,957
+um2, 71%; 518 s. The detailed route was in its second optimization iteration
+(12,288 violations, against 35,628 at the start of the first) when this
+record was written. The swap, holdeco and final stages, the views and
+sign-off had not run.

@@ -334,10 +334,10 @@ are given once a run reaches the stage that measures them.
      - 124,894 um2, 61%
    * - :doc:`partition_run_8`
      - ``wl_port``
-     - shift stage done, global route running at the record (``make
-       finish-wl_port`` on the freeze of 39ccbde)
-     - -8.2 (placed), -36.0 (tree)
-     - -46.2 (placed), -1,438.7 (tree)
+     - detailed route, not ended at the record (``make finish-wl_port`` on
+       the freeze of 39ccbde)
+     - -8.2 (placed), -36.0 (tree), -75.4 (global route after its repairs)
+     - -46.2 (placed), -1,438.7 (tree), -654.1 (global route)
      - -11.4 at FF in shift after the shift stage
      -
      -
