@@ -49,7 +49,10 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 **The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL.
 
-**A new RTL freeze is declared at 39ccbde**, and no layout of it has been signed off yet. It mends replay, drain and register defects, each with a bench run that failed before the mend ([verification](doc/verification.rst), "Runs for the replay, drain and register rules"): a stream cut by a reset or by a read beat with an error response is resynchronized at the next base or start record, idle in mid-replay writes nothing and leaves no words for the next replay, each start record waits for its own `ev_start`, records behind a marker or a stamp-0 group and the specification's worst-case bursts leave on their stamps, `rp_*` hold without a release and clear at the reset edge, the drain stays busy until the last beat and the final `TRACE_COUNT`, a short log reset resumes the recording, a recording keeps the region taken at its start, and `cfg_mode` is held around every update toggle (a SymbiYosys proof, `make check-mode-hold`). In the top, every replay queue is striped over the eight banks, so a port at one record a cycle keeps its lookahead, and `axi_rready` comes from a flop behind a one-beat skid register; the design review's D1 to D3 cover the change. The partition is being laid out again on this freeze (partition run 8 below); the top's layouts below are all of the previous freeze (89918b6 and the RTL up to e4e2372) and must be built again.
+**A new RTL freeze is declared at 39ccbde**, and no layout of it has been signed off yet. It mends replay, drain and register defects, each with a bench run that failed before the mend ([verification](doc/verification.rst), "Runs for the replay, drain and register rules"): a stream cut by a reset or by a read beat with an error response is resynchronized at the next base or start record, idle in mid-replay writes nothing and leaves no words for the next replay, each start record waits for its own `ev_start`, records behind a marker or a stamp-0 group and the specification's worst-case bursts leave on their stamps, `rp_*` hold without a release and clear at the reset edge, the drain stays busy until the last beat and the final `TRACE_COUNT`, a short log reset resumes the recording, a recording keeps the region taken at its start, and `cfg_mode` is held around every update toggle (a SymbiYosys proof, `make check-mode-hold`). In the top, every replay queue is striped over the eight banks, so a port at one record a cycle keeps its lookahead, and `axi_rready` comes from a flop behind a one-beat skid register; the design review's D1 to D3 cover the change. The top's layouts below are all of the previous freeze (89918b6 and the RTL up to e4e2372) and must be built again. On the new freeze:
+
+- `wl_port`, [partition run 8](runs/partition_run_8.rst), `make finish-wl_port`: placed -8.2 ps, tree -36.0 ps (run 7: -16.7 ps) after a tree stage of 8,083 s, global route -75.4 ps after its repairs (run 7: -39.7 ps); the detailed route had not ended at this commit, so the swap stage, the views and sign-off are still to run.
+- `wl_top`, [top trial 10](runs/top_trial_10.rst), placed by hand on run 8's placed views: `clk_log` met, `clk_mesh` -86.0 ps (`mesh_out` behind wire buffers), the `cfg_mode` crossing bound -61.4 ps.
 
 The runs on the previous freeze are these.
 
