@@ -293,4 +293,28 @@ for side, (west_box, east_box, bits) in routes.items():
         place_fixed(repeater, slot)
     print(f"macros: {len(bits)} mesh bits repeated in the {side} row's middle channel", flush=True)
 
+# Put the east stage's output inverters beside it
+# SDFH has only QN, so an inverter drives each mesh_out bit. Left to the
+# placer, such inverters went to the channel above the north row (top trial
+# 10), a detour of about 100 um on a path with 450 ps to the pin.
+output_inverters = []
+for flop in east_stage:
+    net = flop.findITerm("QN").getNet()
+    inverters = [iterm.getInst() for iterm in net.getITerms()
+                 if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("INV")] if net else []
+    if len(inverters) != 1:
+        fail(f"{flop.getName()} drives {len(inverters)} inverters, not one")
+    output_inverters.append(inverters[0])
+inverter_width = max(inst.getMaster().getWidth() for inst in output_inverters)
+east_right = row_right + halo + east_offset + stage_width
+inverter_rows = channel_slots(east_right, east_right + stage_width, band_bottom + halo, band_top - halo,
+                              inverter_width)
+inverter_slots = spread(inverter_rows, len(output_inverters))
+if inverter_slots is None:
+    fail(f"{len(output_inverters)} mesh output inverters do not fit beside the east stage")
+inverter_slots.sort(key=lambda slot: (slot[1], slot[0]))
+for inst, slot in zip(output_inverters, inverter_slots):
+    place_fixed(inst, slot)
+print(f"macros: {len(output_inverters)} mesh output inverters beside the east stage", flush=True)
+
 save_design(design)
