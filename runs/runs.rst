@@ -352,3 +352,14 @@ are given once a run reaches the stage that measures them.
      -
      -
      - 124,303 um2, 61%
+   * - :doc:`top_trial_11`
+     - ``wl_top``
+     - tree stage, on partition run 8's placed views (freeze of 39ccbde),
+       east mesh stage's output inverters placed beside it
+     - met (``clk_log``), -15.2 (``clk_mesh``), -29.8 (crossing bounds) at
+       placement
+     - -17.5 (``clk_mesh``), -67.2 (crossing bounds) at placement
+     - not measured on these views
+     -
+     -
+     - 124,248 um2, 61%
