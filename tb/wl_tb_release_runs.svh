@@ -328,6 +328,17 @@
     note("replay started, the ports fill");
   endtask
 
+  // Replay a second image in the same run
+  // The cluster models reload their releases only after a cycle without
+  // replay checks, and the trace memory counts the new image's reads from zero.
+  task automatic next_image_replay(string name);
+    for (int p = 0; p < PORTS; p++)
+      replay_check[p] = 0;
+    #100;
+    u_memory.read_bytes = 0;
+    start_image_replay(name);
+  endtask
+
   // Pulse ev_start once on every port of the case, then at the distances from the monitors
   task automatic pulse_every_port();
     bit waiting;
@@ -407,10 +418,14 @@
     finish_rule();
   endtask
 
-  // Start records reached at every distance from their ev_start
+  // Start records reached at every distance from their ev_start, then at every bank just before it
   task automatic run_replay_segments();
     rule_name = "every record behind a start record sampled at the edge whose count is its stamp";
     start_image_replay("replay_segments");
+    pulse_every_port();
+    finish_image_replay();
+    finish_rule();
+    next_image_replay("replay_start_banks");
     pulse_every_port();
     finish_image_replay();
     finish_rule();
