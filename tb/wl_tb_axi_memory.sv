@@ -47,8 +47,7 @@ module wl_tb_axi_memory
   longint unsigned read_limit = 0;
   bit writes_forbidden = 0;
   string forbidden_reason = "";
-  bit rresp_error_armed = 0;
-  longint unsigned rresp_error_address = 0;
+  longint unsigned rresp_error_beats [$];
 
   // counters
   longint unsigned write_words = 0;
@@ -275,12 +274,14 @@ module wl_tb_axi_memory
         axi_rlast <= r_beat == ar_queue[0].beats - 1;
         axi_rresp <= 2'b00;
 
-        // Answer one armed beat with SLVERR, its data unchanged
-        if (rresp_error_armed && address == rresp_error_address) begin
-          axi_rresp <= 2'b10;
-          rresp_error_armed = 0;
-          rresp_errors_sent++;
-        end
+        // Answer each armed beat once with SLVERR, its data unchanged
+        foreach (rresp_error_beats[i])
+          if (address == rresp_error_beats[i]) begin
+            axi_rresp <= 2'b10;
+            rresp_error_beats.delete(i);
+            rresp_errors_sent++;
+            break;
+          end
       end else begin
         axi_rvalid <= 0;
         axi_rlast <= 0;

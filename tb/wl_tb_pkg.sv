@@ -652,18 +652,21 @@ package wl_tb_pkg;
 
   // Replay plan
 
+  // Read beats that the trace memory answers with SLVERR in the planned replay, ascending
+  longint unsigned error_beats [$];
+
   // Build the port's plan from its decoded trace, as the replay states of
   // the interface release it. A record that ends at or behind a read beat
   // answered with an error may be dropped, and so may every later record of
   // the port up to the first base or start record that begins behind that
-  // beat. Returns 0 when the beat cuts a base or start record, whose loss
+  // beat. Returns 0 when a beat cuts a base or start record, whose loss
   // would leave the replay pulses undefined.
-  function automatic bit plan_port(int port, longint unsigned error_address, bit error_beat);
+  function automatic bit plan_port(int port);
     int replay_epoch;
     int rec_epoch;
+    int beat;
     bit aligned;
     bit dropping;
-    bit resynced;
     for (int c = 0; c < 8; c++)
       planned[port][c].delete();
     plan_pulse_at[port].delete();
@@ -671,7 +674,7 @@ package wl_tb_pkg;
     rec_epoch = record_epoch[port] - 1;
     aligned = 0;
     dropping = 0;
-    resynced = 0;
+    beat = 0;
     foreach (decoded[port][i]) begin
       record_t r;
       longint unsigned first;
@@ -681,15 +684,17 @@ package wl_tb_pkg;
       first = trace_address[port][decoded_first[port][i]];
       last = trace_address[port][decoded_last[port][i]];
       marker = r.kind == KIND_BASE || r.kind == KIND_START;
-      if (error_beat && !resynced) begin
-        if (marker && first < error_address + 32 && last >= error_address)
+
+      // a marker behind a beat ends the drop, and is checked against the next beat in turn
+      while (beat < error_beats.size()) begin
+        if (marker && first < error_beats[beat] + 32 && last >= error_beats[beat])
           return 0;
-        if (last >= error_address)
+        if (last >= error_beats[beat])
           dropping = 1;
-        if (dropping && marker && first >= error_address + 32) begin
-          dropping = 0;
-          resynced = 1;
-        end
+        if (!(dropping && marker && first >= error_beats[beat] + 32))
+          break;
+        dropping = 0;
+        beat++;
       end
 
       // Move the release state at each marker, and let every start record wait for its own ev_start

@@ -1203,11 +1203,11 @@ module wl_top_tb;
   endtask
 
   // Decode the trace just written and plan every port's releases
-  function automatic bit plan_all(longint unsigned error_address, bit error_beat);
+  function automatic bit plan_all();
     for (int p = 0; p < PORTS; p++) begin
       if (!decode_port(p, 1))
         return 0;
-      if (!plan_port(p, error_address, error_beat))
+      if (!plan_port(p))
         return 0;
     end
     return 1;
@@ -1234,13 +1234,12 @@ module wl_top_tb;
 
   // Replay a trace against its plan, every record on its stamp in the replay
   // epoch that its start record gives, and nothing else
-  task automatic replay_planned(longint unsigned bytes, longint unsigned error_address, bit error_beat,
-                                realtime limit);
+  task automatic replay_planned(longint unsigned bytes, realtime limit);
     realtime began;
     realtime reported;
     bit waiting;
     collect_trace(u_memory.region_base, bytes);
-    if (!plan_all(error_address, error_beat)) begin
+    if (!plan_all()) begin
       error("bench: the trace cannot be planned for replay");
       return;
     end
@@ -1248,10 +1247,8 @@ module wl_top_tb;
       note($sformatf("port %0d: %0d records to release, %0d of them optional, %0d ev_start pulses behind the first",
                      p, plan_left(p, 0), plan_left(p, 0) - plan_left(p, 1), plan_pulse_at[p].size()));
     replay_memory(bytes);
-    if (error_beat) begin
-      u_memory.rresp_error_address = error_address;
-      u_memory.rresp_error_armed = 1;
-    end
+    u_memory.rresp_error_beats = error_beats;
+    u_memory.rresp_errors_sent = 0;
     u_apb.write(REG_REPLAY_LEN, bytes);
     for (int p = 0; p < PORTS; p++) begin
       plan_epoch[p] = 0;
@@ -1418,7 +1415,8 @@ module wl_top_tb;
     // Replay a constructed trace cut inside a record
     note("constructed trace: port 3 cut inside its twelfth push");
     configure(40'h00_3100_0000, 32'h0001_0000);
-    replay_planned(build_cut_image(40'h00_3100_0000), 0, 0, 2000);
+    error_beats.delete();
+    replay_planned(build_cut_image(40'h00_3100_0000), 2000);
     bursts = u_memory.write_bursts;
     u_memory.region_check = 0;
     replay_planned_end();
@@ -1459,7 +1457,7 @@ module wl_top_tb;
                    cuts, cut_records[2], cut_records[5]));
     if (cuts == 0)
       error("bench: no reset cut a record, so the run shows nothing");
-    replay_planned(u_memory.write_bytes, 0, 0, 4000);
+    replay_planned(u_memory.write_bytes, 4000);
     replay_planned_end();
   endtask
 
@@ -1497,7 +1495,8 @@ module wl_top_tb;
     found = 0;
     error_address = u_memory.region_base + (bytes / 3 & ~longint'(31));
     for (int tries = 0; tries < 64 && !found; tries++) begin
-      if (plan_all(error_address, 1))
+      error_beats = '{error_address};
+      if (plan_all())
         found = 1;
       else
         error_address += 32;
@@ -1505,7 +1504,7 @@ module wl_top_tb;
     if (!found)
       error("bench: no beat near a third of the trace leaves every base and start record whole");
     note($sformatf("the read beat at %010x is answered with SLVERR", error_address));
-    replay_planned(bytes, error_address, 1, 4000);
+    replay_planned(bytes, 4000);
     if (u_memory.rresp_errors_sent != 1)
       error($sformatf("bench: %0d beats answered with SLVERR, expected 1", u_memory.rresp_errors_sent));
 
@@ -1821,7 +1820,14 @@ module wl_top_tb;
     u_apb.write(REG_REPLAY_LEN, 32'h0000_1000);
     start_recording();
     moderate_traffic();
-    #800;
+
+    // Pulse ev_start four times, for the read beats of the replay below
+    repeat (4) begin
+      #160;
+      for (int p = 0; p < PORTS; p++)
+        start_request[p] = 1;
+    end
+    #160;
     for (int p = 0; p < PORTS; p++) begin
       stop_prefix[p] = 1;
       stop_cycle[p] = count[p];
@@ -1850,6 +1856,136 @@ module wl_top_tb;
     wait_drained();
     check_streams(0);
     u_apb.expect_read(REG_CTRL, 0);
+    replay_whole_before_error(40'h02_0000_0000, 32'h0001_0000);
+  endtask
+
+  // Tell whether the port's last word ahead of a beat ends with a whole event record
+  // The unpacker steps over that record as it leaves the word, so a cut at
+  // the port's next word finds it in flight, and the port must release it.
+  function automatic bit ends_with_word(int port, longint unsigned error_address);
+    int w;
+    int b;
+    logic [127:0] word;
+    w = -1;
+    foreach (trace_address[port][i])
+      if (trace_address[port][i] < error_address)
+        w = i;
+    if (w < 0 || w + 1 >= trace[port].size() || trace_address[port][w + 1] < error_address + 32)
+      return 0;
+    word = trace[port][w];
+    b = int'(word[3:0]);
+    if (b == 0)
+      return 0;
+    while (b < 16) begin
+      logic [7:0] header;
+      int length;
+      header = word[8*b +: 8];
+      length = record_length(header);
+      if (length == 0 || int'(header[3:0]) == KIND_PAD)
+        return 0;
+      if (b + length == 16)
+        return int'(header[3:0]) <= CH_PINS;
+      b += length;
+    end
+    return 0;
+  endfunction
+
+  // Replay the recording with a read beat answered with SLVERR between each two start records
+  // Each beat goes where the most ports not yet covered end their last word
+  // ahead of it with a whole event record. A start record of every port lies
+  // between two beats, so each port meets every beat with its stream in step.
+  // No beat goes ahead of the second start records: until the ports wait at
+  // their first one, an unpacker can leave a word before the next has
+  // arrived, and the record ahead of the cut is then no longer in flight.
+  task automatic replay_whole_before_error(logic [39:0] base, logic [31:0] size);
+    longint unsigned bytes;
+    longint unsigned starts_first [PORTS][$];
+    longint unsigned starts_last [PORTS][$];
+    logic [7:0] covered;
+    int windows;
+    logic [31:0] status;
+    int polls;
+    configure(base, size);
+    bytes = u_memory.write_bytes;
+    collect_trace(base, bytes);
+    error_beats.delete();
+    if (!plan_all()) begin
+      error("bench: the recording cannot be planned for replay");
+      return;
+    end
+
+    // Find every port's start records
+    windows = 1000;
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (decoded[p][i])
+        if (decoded[p][i].kind == KIND_START) begin
+          starts_first[p].push_back(trace_address[p][decoded_first[p][i]]);
+          starts_last[p].push_back(trace_address[p][decoded_last[p][i]]);
+        end
+      if (starts_first[p].size() < windows)
+        windows = starts_first[p].size();
+    end
+
+    // Pick one beat between each two start records of every port
+    covered = 0;
+    for (int k = 1; k < windows; k++) begin
+      longint unsigned lower;
+      longint unsigned upper;
+      longint unsigned chosen;
+      logic [7:0] chosen_ports;
+      int best;
+      lower = 0;
+      upper = base + bytes;
+      for (int p = 0; p < PORTS; p++) begin
+        if ((starts_last[p][k] & ~longint'(31)) + 32 > lower)
+          lower = (starts_last[p][k] & ~longint'(31)) + 32;
+        if (k + 1 < windows && (starts_first[p][k + 1] & ~longint'(31)) < upper)
+          upper = starts_first[p][k + 1] & ~longint'(31);
+      end
+      best = 0;
+      chosen = 0;
+      chosen_ports = 0;
+      for (longint unsigned address = lower; address < upper; address += 32) begin
+        logic [7:0] ports;
+        int gain;
+        gain = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          ports[p] = ends_with_word(p, address);
+          gain += ports[p] && !covered[p];
+        end
+        if (gain > best) begin
+          best = gain;
+          chosen = address;
+          chosen_ports = ports;
+        end
+      end
+      if (best > 0) begin
+        error_beats.push_back(chosen);
+        covered |= chosen_ports;
+        note($sformatf("the read beat at %010x is answered with SLVERR, ports %08b end their word ahead of it with a whole event record",
+                       chosen, chosen_ports));
+      end
+    end
+    if (error_beats.size() == 0) begin
+      error("bench: no beat follows a whole event record at the end of a word on any port");
+      return;
+    end
+    if (covered != 8'hFF)
+      note($sformatf("ports %08b meet no beat behind a whole event record at the end of a word", ~covered));
+    replay_planned(bytes, 3000);
+    if (u_memory.rresp_errors_sent != error_beats.size())
+      error($sformatf("bench: %0d beats answered with SLVERR, expected %0d", u_memory.rresp_errors_sent,
+                      error_beats.size()));
+    polls = 0;
+    do begin
+      u_apb.read(REG_STATUS, status);
+      polls++;
+    end while (!status[12] && polls < 100);
+    if (!status[12])
+      error($sformatf("STATUS %08x: replay done not set after read beats with SLVERR", status));
+    if (!status[11])
+      error($sformatf("STATUS %08x: AXI error not flagged after read beats with SLVERR", status));
+    replay_planned_end();
   endtask
 
   `include "tb/wl_tb_release_runs.svh"
