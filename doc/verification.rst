@@ -268,9 +268,10 @@ Port clocks run at 1.000 ns unless the table says otherwise; ``clk_log`` at
        replay of the recording, every event on its stamp
    * - ``reset_apb``
      - ``rst_apb_n`` for 3 cycles in mid-traffic, ``CTRL`` read in the first
-       cycle after it
+       cycle after it; then a replay of the recording with one read beat
+       answered with ``SLVERR`` (Runs and checks for mutants)
      - registers back to zero, recording stopped (prefix rule), AXI
-       protocol
+       protocol; the replay against its plan
    * - ``replay_unpack``, ``record_stop``
      - see the runs for mutants under Status
      - see there
@@ -501,17 +502,16 @@ pass on the RTL of the freeze at 39ccbde with the twelve runs of
 ``designs/wl_top.json`` (CI rehearsal of 19fb68d), and coverage reads 99.5% of lines and 98.9% of
 branches. For the top, the mutants
 check catches 26 of the 30 mutants drawn over all modules (the bar is 26)
-and 16 of the 20 drawn in control logic (the bar is 14). The survivors over
-all modules are the ``marker_next_early`` term of the release unit stuck at
-0, which only shows when ``ev_start`` comes in the first cycle after a start
-record pops with a stamp-0 or stamp-1 record already queued behind it, a
-``length`` bit of the unpacker's pair end stuck at 0 (a sync record behind a
-6-byte record then takes a cycle of its own), bit 6 of the encoder's tag
-difference, and a term of the merge's ``two_below`` prefix. In control logic
-they are a bit of the encoder's sync value write, the ``wait_count`` term of
-``log_rise_merged`` in ``wl_apb_regs`` stuck at 1 (twice), which merges a
-ready rise into every cycle of a ``CTRL`` write, and an inverted term of the
-unpacker's ``straddles``. None was analysed further. Before
+and 16 of the 20 drawn in control logic (the bar is 14). Since then
+``replay_segments`` and ``reset_apb`` have been extended for two of its
+eight survivors, the ``marker_next_early`` term of the release unit stuck at
+0 in port 0 and the inverted ``straddles`` term of the unpacker in port 4
+(Runs and checks for mutants). Each of the two runs fails with its mutant in
+a bench built like sign-off's, from sign-off's mutated netlist with its
+simulator options and the run's seed, and passes without it, so the check
+should now read 27 of 30 and 17 of 20. Sign-off has not been run on these
+runs yet. No check against the interface can tell the other six
+survivors from the RTL (Survivors). Before
 ``replay_segments`` was added, the check caught 24 of 30. The partition's
 mutants check last ran in partition sign-off run 3, on the RTL of the
 previous freeze (27 of 30, 18 of 20).
@@ -548,17 +548,13 @@ above left alive.
        opens with one or two records stamped 1 (2 in the last five segments
        of the odd ports) and a record a cycle later, and its last record
        falls 1 to 5 cycles ahead of the next ``ev_start``. The middle five
-       segments close with three groups of every channel.
+       segments close with three groups of every channel. Then image
+       ``replay_start_banks``: 9 segments of 40 cycles on each port, with
+       events at stamps 1, 2, one between 3 and 32, and 39.
      - every release on its cycle after its own ``ev_start``, against the
-       model. In sign-off's mutants check of 19fb68d the run answers bit 7 of
-       the bank clash of the two words of a read beat in the log and the
-       inverted ``marker_next_valid`` term of the release unit, while the
-       stuck ``marker_next_early`` term survives there. In a bench built by
-       hand with each mutant applied in one named port, the run failed with
-       ``marker_next_early`` stuck in port 0 and passed with
-       ``marker_next_valid`` inverted in port 3, so which of the two it
-       catches depends on where the mutant acts. The difference was not
-       traced.
+       model. In sign-off's mutants check of 19fb68d the first image answers
+       bit 7 of the bank clash of the two words of a read beat in the log and
+       the inverted ``marker_next_valid`` term of the release unit.
 
 The prefixes of ``replay_unpack_positions`` put 2- and 4-byte deltas in
 front of sync records and leave out the pads of long gaps. A recording never
@@ -567,6 +563,31 @@ writes that, because it writes a sync record every 256 cycles and a pad after
 any other stream. The image holds about 4,400 words, so the bench gives it a
 128 KB trace region and waits 3.5 us before ``ev_start`` (parameter key 7,
 in ns) until every prefix is out.
+
+A start record whose segment ends with a record stamped one cycle before the
+next ``ev_start`` leaves the release buffer in the cycle before that
+``ev_start``, and the due flag of the record stamped 1 behind it then comes
+from the bank that follows the start record's bank, a term of its own for each
+of the eight banks. In ``replay_segments`` that timing falls on banks 5 and 7
+of port 0 only. Every segment of ``replay_start_banks`` has that timing and
+five buffer entries (the start record and four events), and the base,
+interrupt and pin records put the first start record at bank 3, so the eight
+later start records of each port meet the eight banks in turn. The generator
+``tests/cases/gen_replay_start_banks.py`` writes the image (``--check``
+compares it with the committed file).
+
+``reset_apb`` pulses ``ev_start`` four times while it records and then
+replays the recording with one read beat answered with ``SLVERR`` between each
+two start records from the second on, checked against the replay plan that
+``replay_read_error`` uses. Every port cuts its stream at its first word
+behind a beat, drops the record that took bytes of the lost words, and
+resumes at its next start record. The bench places each beat where the most
+ports not yet covered end their last word ahead of it with a whole event
+record, and notes any port that it could not cover. That record is still in
+the unpacker when the cut comes and must be released, so a port that drops
+it, or that keeps a record cut by the beat, fails. Ahead of the second start
+records an unpacker can leave a word before the next one has arrived, so no
+beat goes there.
 
 * Before cycle zero the cluster model compares every FIFO push and every
   change of ``rp_irq`` and ``rp_pins`` with the records ahead of the start
@@ -649,6 +670,18 @@ named fails, and without it every run passes.
      - An ``ev_start`` sampled in record mode before the port runs is not
        counted, and ``LOST`` reads 0.
      - ``reset_port``
+   * - ``wl_port_release``, port 0: the ``marker_next_early`` term of bank 3
+       stuck at 0
+     - A record stamped 1 behind a start record at bank 3 that leaves the
+       buffer in the cycle before its ``ev_start`` is not due at that
+       ``ev_start`` and comes a cycle late.
+     - ``replay_segments`` (second image)
+   * - ``wl_port_unpack``, port 4: ``straddles`` inverted after the term of
+       stream byte 7
+     - At a cut the port drops a whole record that ends with its word, or
+       releases one that started at byte 7 or below and took bytes of the
+       lost words.
+     - ``reset_apb``
 
 A stopped unpacker also stalls the other ports, because the distributor waits
 for the stopped port's replay queue, so the first error may name another
@@ -657,7 +690,7 @@ port.
 Survivors
 ~~~~~~~~~
 
-The survivors below change nothing that a run within the interface can show.
+No check against the interface can tell the survivors below from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -690,18 +723,22 @@ The survivors below change nothing that a run within the interface can show.
        the sync stamp. The two differ only if that bit changes in the few
        cycles between, and it first changes 2^50 ``clk_tb`` cycles (52 days)
        after ``rst_tb_n``.
-   * - ``wl_port_unpack``: bit 100 of the second word stuck at 0 where
-       ``stream`` is formed
-     - The bit is window byte 27. A record select starts at byte 14 at the
-       latest and ends at byte 26. Only a sync record at window byte 23 to 27
-       reads byte 27 for its header or delta, and such a record, at least 10
-       bytes long, ends past the 30-byte window, so it is never paired and
-       is unpacked on its own once the window has moved on.
-   * - ``wl_port_encode``: bit 0 of ``whole_words`` stuck at 1
-     - The throttle counts one packer word more than the packer holds, so it
-       rises one word earlier when the outbound buffer is nearly full. No
-       event is lost either way, and the interface gives no buffer level for
-       ``throttle`` to check against.
+   * - ``wl_apb_regs``: the ``wait_count == 3'd0`` term of
+       ``log_rise_merged`` stuck at 1 (two mutants, one for each cell of the
+       term)
+     - Every ready rise seen during a ``CTRL`` write is then merged into the
+       write's own toggle, as "Wavellite-NIR interface" (Registers) words it,
+       where the RTL also toggles for a rise seen in wait states 2 to 4
+       (log domain) or 3 and 4 (ports). A domain leaves reset 16 log cycles
+       (17.8 ns) or 32 port cycles before its ready rises, and
+       ``wl_apb_regs`` sees a rise two ``clk_apb`` edges late, so a domain
+       whose rise is seen by wait state 4 was out of reset when the write's
+       toggle (wait state 1 for the log, 2 for the ports) reached it, and it
+       took the new mode from that toggle. The extra toggle sends the same
+       mode again. Only a second reset of that domain that swallows the
+       write's toggle tells the two apart. Its ready then falls, and the
+       rise after it, seen after the write, sends the mode about 30 ns later
+       than the RTL does, a delay that the interface leaves open.
 
 Two faults that earlier RTL showed are covered by the runs named: a port held
 in reset longer than the link's low phase never ran again (``reset_port``),
