@@ -20,8 +20,8 @@ and fails if any run fails. To repeat one run::
 
 A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
-watchdog ends every run at 60 us. Sign-off's twelve runs take about 45 s on
-the RTL, and all runs about 160 s.
+watchdog ends every run at 60 us. Sign-off's twelve runs take about 50 s on
+the RTL, and all runs about 165 s.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
