@@ -499,22 +499,18 @@ Status
 On the current RTL every run passes. ``workload`` gives 1,000 events and
 2,000 words per 1,000 cycles. Sign-off's bench, coverage and mutants checks
 pass on the RTL of the freeze at 39ccbde with the twelve runs of
-``designs/wl_top.json`` (CI rehearsal of 19fb68d), and coverage reads 99.5% of lines and 98.9% of
-branches. For the top, the mutants
-check catches 26 of the 30 mutants drawn over all modules (the bar is 26)
-and 16 of the 20 drawn in control logic (the bar is 14). Since then
-``replay_segments`` and ``reset_apb`` have been extended for two of its
-eight survivors, the ``marker_next_early`` term of the release unit stuck at
-0 in port 0 and the inverted ``straddles`` term of the unpacker in port 4
-(Runs and checks for mutants). Each of the two runs fails with its mutant in
-a bench built like sign-off's, from sign-off's mutated netlist with its
-simulator options and the run's seed, and passes without it, so the check
-should now read 27 of 30 and 17 of 20. Sign-off has not been run on these
-runs yet. No check against the interface can tell the other six
-survivors from the RTL (Survivors). Before
-``replay_segments`` was added, the check caught 24 of 30. The partition's
-mutants check last ran in partition sign-off run 3, on the RTL of the
-previous freeze (27 of 30, 18 of 20).
+``designs/wl_top.json`` (CI rehearsal of ea9a514), and coverage reads 99.8%
+of lines and 99.3% of branches. For the top, the
+mutants check catches 27 of the 30 mutants drawn over all modules (the bar
+is 26) and 17 of the 20 drawn in control logic (the bar is 14). The runs
+``replay_segments`` and ``reset_apb`` were extended for two survivors of the
+check at 19fb68d (26 and 16), the ``marker_next_early`` term of the release
+unit stuck at 0 in port 0 and the inverted ``straddles`` term of the
+unpacker in port 4 (Runs and checks for mutants), and sign-off's check now
+catches both. No check against the interface can tell the other six
+survivors from the RTL (Survivors). The partition's mutants check last ran
+in partition sign-off run 3, on the RTL of the previous freeze (27 of 30,
+18 of 20).
 
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
