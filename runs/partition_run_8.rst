@@ -41,6 +41,21 @@ Figures from each stage's log:
    * - global route
      - -70.1 ps before the repairs, -39.7 ps (TNS -546.1 ps) after
      - -70.5 ps before the repairs, -75.4 ps (TNS -654.1 ps) after; 518 s
+   * - route
+     - 0 violations, 2,467 s, 21.2 GB
+     - 0 violations after 19 iterations, 7,604 s, 21.0 GB; no antenna
+       violation
+   * - swap
+     - -52.5 ps (TNS -404.8 ps) to +5.2 ps: 180 cells to LVT, 69 to SLVT
+     - -17.8 ps to +4.5 ps: 170 cells to LVT, 15 to SLVT, none taken back;
+       LVT 13.6%, SLVT 0.02% of 60,165 cells; 187 s
+   * - holdeco
+     - 4 hold cells on two scan inputs
+     - 1 hold cell, routed with 0 violations; 1,665 s
+   * - final
+     - setup and hold met in the functional mode on the extracted routes
+     - setup and hold met in the functional mode at both corners on the
+       extracted routes; 8,958 um2, 71%
 
 The tree stage took 8,083 s, against 2,795 to 5,584 s in earlier runs. Its
 setup repair starts from 3,296 endpoints under its 100 ps margin, against
@@ -49,13 +64,33 @@ ps before the repair, a build that was stopped in the repair when the new
 RTL was ready). The worst path before the repair ends at the enable of a clone of the
 unpacker's first-stage clock gate (``u_unpack.u_first_gate``); on the RTL of
 run 7 it ended at the second-stage gate, which the new RTL no longer has.
-Why the repair takes so much longer was not traced. The tree stage ends 19.3 ps worse than run 7's (-36.0
-against -16.7 ps), which the swap stage on the routes will have to make up.
+The stage's log shows where the time goes: the setup repair took 5,100
+moves over the 3,296 endpoints (WNS -240.6 to -59.2 ps, 4,019 cells resized,
+332 buffers, 20 clones) and ended at -13.2 ps, and the hold repair that
+follows put 961 hold buffers in and left -36.0 ps. Why this RTL needs so
+many more moves than run 7's was not traced further. The stage ends 19.3 ps
+worse than run 7's (-36.0 against -16.7 ps); the routes made that up (below).
 
 The global route stage read setup -70.5 ps (TNS -5,633.6 ps) on the routes
 before its repairs and -75.4 ps (TNS -654.1 ps) after them, against run 7's
--70.1 and -39.7 ps; its slew misses went from 12 to 0 in two rounds; 8,957
-um2, 71%; 518 s. The detailed route was in its second optimization iteration
-(12,288 violations, against 35,628 at the start of the first) when this
-record was written. The swap, holdeco and final stages, the views and
-sign-off had not run.
+-70.1 and -39.7 ps; its slew misses went from 12 to 0 in two rounds. The
+extracted detailed route read only -17.8 ps, so the swap stage needed fewer
+cells than in run 7.
+
+The detailed route took three times run 7's 2,467 s. The first iterations
+went 35,628, 12,008 and 11,940 violations before the router's later passes
+brought them down, and the last ten iterations ran on about one core each
+(8 minutes of CPU in 7 minutes for the iteration at 55 violations), so most
+of the time went into a few stubborn tiles. Where they lay was not read.
+
+The holdeco stage's shift timing lists 15 D pins short (u_reset_sync's first
+stage -18.6 ps at FF, the others 1.1 to 4.7 ps above zero), which this stage
+leaves to sign-off at the partition, as in run 7.
+
+The views were written one corner a session (70, 64 and 61 s).
+
+Sign-off
+--------
+
+Sign-off run 12 (``signoff run signoff/wl_port.toml -j 4 --record``) had not
+ended at this record.
