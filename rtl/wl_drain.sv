@@ -455,11 +455,29 @@ module wl_drain (
     end
   end
 
+  // Check the skid state against RREADY
+  // In simulation the check starts one cycle after the first edge inside a
+  // reset, because both flops and rst_q itself hold random values until
+  // then. Synthesis drops the check either way but reads the plain form,
+  // which keeps the netlist that the layouts were built from.
+`ifdef SYNTHESIS
   always_ff @(posedge clk_log) begin
     if (rst_q) begin
       assert (skid_full != axi_rready);
     end
   end
+`else
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_q) begin
+      assert (skid_full != axi_rready);
+    end
+  end
+`endif
 
   wl_clock_gate u_skid_gate (
     .clk         (clk_log),

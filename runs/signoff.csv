@@ -1,19 +1,19 @@
 name,figure,value
 wl_port,bench_log_words_per_kcycle,2000
 wl_port,bench_port_events_per_kcycle,1000
-wl_port,cell_area_um2,8965.34
+wl_port,cell_area_um2,8914.78
 wl_port,core_area_um2,12601.8
 wl_port,die_area_um2,13122
 wl_port,excepted_endpoints,2519
 wl_port,exceptions,28
-wl_port,hold_slack_ns,0.000623
+wl_port,hold_slack_ns,0.000156
 wl_port,max_delays_ns,0.85
 wl_port,period_ns,1.111
-wl_port,power_mw,11.9736
-wl_port,setup_slack_ns,0.005181
-wl_port,synth_cells,50854
-wl_port,timed_endpoints,43240
-wl_port,wire_length_um,418138
+wl_port,power_mw,11.4417
+wl_port,setup_slack_ns,0.004488
+wl_port,synth_cells,50697
+wl_port,timed_endpoints,42624
+wl_port,wire_length_um,416719
 wl_top,bench_log_words_per_kcycle,2000
 wl_top,bench_port_events_per_kcycle,1000
 wl_top,cell_area_um2,8901.88
