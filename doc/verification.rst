@@ -508,9 +508,17 @@ check at 19fb68d (26 and 16), the ``marker_next_early`` term of the release
 unit stuck at 0 in port 0 and the inverted ``straddles`` term of the
 unpacker in port 4 (Runs and checks for mutants), and sign-off's check now
 catches both. No check against the interface can tell the other six
-survivors from the RTL (Survivors). The partition's mutants check last ran
-in partition sign-off run 3, on the RTL of the previous freeze (27 of 30,
-18 of 20).
+survivors from the RTL (Survivors). The partition's mutants check, which
+draws its own mutants inside ``wl_port``, catches 26 of 30 (the bar is 26)
+and 18 of 20 in partition sign-off run 12 on the freeze of 39ccbde
+(partition run 8). Its survivors are the inbound buffer's
+``pointer_clear`` stuck at 1 in ``empty_cycles``, an inverted
+``successor_next`` term of the staging queue, bit 100 of the unpacker's
+second word (Survivors), bit 0 of the encoder's ``whole_words`` stuck at 1
+(Survivors), and in control logic an unpacker ``length`` bit in
+``step_pair`` and an inverted term of the staging queue's ``accept``. The
+first two and the last two were not analysed, and no test has been written
+for them yet.
 
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,6 +743,20 @@ No check against the interface can tell the survivors below from the RTL.
        write's toggle tells the two apart. Its ready then falls, and the
        rise after it, seen after the write, sends the mode about 30 ns later
        than the RTL does, a delay that the interface leaves open.
+   * - ``wl_port_unpack``: bit 100 of the second word stuck at 0 where
+       ``stream`` is formed
+     - The bit is window byte 27. A record select starts at byte 14 at the
+       latest and ends at byte 26. Only a sync record at window byte 23 to 27
+       reads byte 27 for its header or delta, and such a record, at least 10
+       bytes long, ends past the 30-byte window, so it is never paired and
+       is unpacked on its own once the window has moved on. This was argued
+       on the unpacker before the freeze of 39ccbde and not checked again on
+       its new field decode.
+   * - ``wl_port_encode``: bit 0 of ``whole_words`` stuck at 1
+     - The throttle counts one packer word more than the packer holds, so it
+       rises one word earlier when the outbound buffer is nearly full. No
+       event is lost either way, and the interface gives no buffer level for
+       ``throttle`` to check against.
 
 Two faults that earlier RTL showed are covered by the runs named: a port held
 in reset longer than the link's low phase never ran again (``reset_port``),
