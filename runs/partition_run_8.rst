@@ -92,5 +92,37 @@ The views were written one corner a session (70, 64 and 61 s).
 Sign-off
 --------
 
-Sign-off run 12 (``signoff run signoff/wl_port.toml -j 4 --record``) had not
-ended at this record.
+Sign-off run 12 (``signoff run signoff/wl_port.toml -j 4 --record``) on the
+holdeco database through the final stage read SIGNOFF FAIL, with 25 checks
+passed and two failed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1425 s
+         fail slew/func/SS: 4 pins over; worst _52810_/B 0.3269 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 1426 s
+   FAIL  gatesim      0 of 22 items passed, 2823 s
+         fail synth/test=record: fails from seed3, ones: %Error: wl_drain.sv:460:
+         Assertion failed in wl_top_tb.dut.u_drain: 'assert' failed.
+   PASS  mutants      2 of 2 items passed, 3194 s
+
+Slack passes at every corner in both modes. The four slew pins are the
+loads of one net, ``net9051``, behind an RVT BUFx6f (``place9059``), which the
+swap stage's own report also listed. A new slew stage between holdeco and
+final (``flow/slew_swap.tcl``, 8962ca6) swaps the driver of each net over
+the limit less 10 ps to its faster twin without a router; here it took
+``place9059`` to LVT and then SLVT and left no pin over 320 ps (162 s). The
+final stage and the views were then written again from its database, and
+the three timing views and the abstract came out byte-identical to the
+first ones.
+
+Gatesim failed on the top's RTL around the partition, not on the partition:
+the skid-state check in ``wl_drain`` fired at the first ``clk_log`` edge when
+the simulator starts every flop at one, before the reset synchronizer had
+cleared ``rst_q``. 9cc9a19 starts that check after the first reset in
+simulation; both levels' synthesized netlists are byte-identical to those
+of 39ccbde, so no layout changes.
+
+Mutants caught 26 of 30 (bar 26) and 18 of 20 in control logic; the
+survivors are listed in the verification document (Status). Coverage read
+99.6% of lines and 99.0% of branches.

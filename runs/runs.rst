@@ -363,3 +363,15 @@ are given once a run reaches the stage that measures them.
      -
      -
      - 124,248 um2, 61%
+   * - :doc:`top_backend_9`
+     - ``wl_top``
+     - global route, not ended at the record (``make finish-wl_top`` on
+       partition run 8's views)
+     - met (``clk_log``) and -6.6 (``clk_mesh``) placed; -115.9
+       (``clk_log``) and -389.8 (bounded paths) at the tree
+     - -5,155.9 (``clk_log``), -2,007.3 (bounded paths) at the tree
+     - met at FF after the tree stage; shift -339.7 at SS before the
+       repairs of later stages
+     -
+     -
+     - 125,755 um2, 61% (after the shift stage)

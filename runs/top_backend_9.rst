@@ -1,0 +1,56 @@
+Top back end 9
+==============
+
+``wl_top`` built by ``make finish-wl_top`` on the views of partition run 8
+(the freeze of 39ccbde), started at 8962ca6. Its flow differs from back end
+8 in the macro stage, which places the east mesh stage's output inverters
+beside the stage (top trial 11). 9cc9a19 changes only a simulation check in
+the RTL, and the top's synthesized netlist of that commit is byte-identical
+to the one this build used, so a later ``make`` reruns synthesis and keeps
+every stage after it.
+
+Figures
+-------
+
+Slow-corner setup from each stage's own report, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Back end 8 (previous freeze)
+     - Back end 9
+   * - placement repair
+     - ``clk_log`` met, ``clk_mesh`` -17.5
+     - ``clk_log`` met, ``clk_mesh`` -6.6, crossing bounds -19.0
+       (``cfg_mode`` into ``u_port0``); 1,063 s
+   * - tree
+     - ``clk_log`` -82.3, bounded paths -492.8
+     - ``clk_log`` -115.9 (TNS -5,155.9), ``clk_mesh`` -5.4, bounded paths
+       -389.8 (TNS -2,007.3), hold met at both corners; every port
+       register within 25 ps of its clock's mean (worst +20.8 ps); 849 s
+   * - shift
+     - hold in shift -328.8 to -218.4 at SS
+     - hold in shift -339.7 to -226.1 at SS, -224.6 to -171.9 at FF; 543 s
+
+The worst bounded path at the tree stage is ``u_port0/lg_port_ready`` into
+``u_regs.u_port_ready_sync.first_stage[0]``, whose last wire from a repair
+buffer in the band to the synchronizer at the register block takes 368.2 ps
+and leaves a slew that costs 182.3 ps of setup at the flop:
+
+.. code-block:: text
+
+   327.1  327.1 ^ u_port0/lg_port_ready (wl_port)
+    99.7  539.3 ^ place25799/Y (BUFx6f_ASAP7_75t_L)
+   368.2  907.5 ^ u_regs.u_port_ready_sync.first_stage[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+  -389.8   slack (VIOLATED)
+
+The synchronizers' first stages of the partitions' status outputs sit with
+the register block at the east edge, up to about 600 um from the west
+partitions; no script places them, as ``flow/anchors.py`` does for the
+launch registers of the partitions' inputs. The worst ``clk_log`` path is
+``axi_wready`` into the enable of a clone of the AXI entry gate, as in back
+end 7 and trial 9, where the swap stage took it to SLVT.
+
+The global route had started at this record; the route, swap, holdeco,
+slew and final stages and sign-off had not run.
