@@ -126,3 +126,39 @@ of 39ccbde, so no layout changes.
 Mutants caught 26 of 30 (bar 26) and 18 of 20 in control logic; the
 survivors are listed in the verification document (Status). Coverage read
 99.6% of lines and 99.0% of branches.
+
+Sign-off run 13 (same command, at 9cc9a19, on the database of the slew
+stage) reads **SIGNOFF PASS** with 27 checks passed (electrical 13 of 13,
+gatesim 22 of 22, slack 30 of 30; 3,528 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off run 13
+   * - setup at SS, func and shift
+     - +4.5 ps, +5,017.1 ps
+   * - hold at FF, func and shift
+     - +1.5 ps, +0.2 ps
+   * - port skew, clock skew, clock slew
+     - 69.0 ps, 121.1 ps, 38.8 ps
+   * - cell area, utilization, router violations, DRC
+     - 8,914.8 um2, 71.1%, 0, 0
+   * - IR drop, power at the workload
+     - 0.24% (1.7 mV), 11.44 mW
+   * - coverage, mutants
+     - 99.6% of lines, 99.0% of branches; 26 of 30, 18 of 20
+
+Hold passes by 1.5 ps in func and 0.2 ps in shift at FF, thinner than run
+7's 6.4 and 0.6 ps; flat timing across both levels, which read hold inside
+a block a few ps worse than alone elsewhere, has not run on this partition.
+
+The project's own checks on the final database (``make check-scan-shift
+check-utilization CHECK_STAGE=final`` and the partition halves of
+``check-slvt``, ``check-shift-exceptions`` and ``check-scan-exceptions``,
+whose top halves fail for want of a routed top): all four chains shift
+(2,991, 2,992, 2,992 and 1,152 flops, 0 errors), utilization 53.4% at the
+floorplan (limit 58%), SLVT 0.0% of 58,700 cells (15 cells), 76 of 76
+first stages scan flops enabled from ``scan_en``, 4 of 4 scan outputs from
+chain ends. They ran before the slew stage swapped one more buffer.
+

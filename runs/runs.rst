@@ -334,14 +334,15 @@ are given once a run reaches the stage that measures them.
      - 124,894 um2, 61%
    * - :doc:`partition_run_8`
      - ``wl_port``
-     - detailed route, not ended at the record (``make finish-wl_port`` on
-       the freeze of 39ccbde)
-     - -8.2 (placed), -36.0 (tree), -75.4 (global route after its repairs)
+     - sign-off run 13, SIGNOFF PASS (``make finish-wl_port`` on the freeze
+       of 39ccbde, with the slew stage)
+     - -8.2 (placed), -36.0 (tree), -75.4 (global route), -17.8 (route),
+       +4.5 (swap; sign-off)
      - -46.2 (placed), -1,438.7 (tree), -654.1 (global route)
-     - -11.4 at FF in shift after the shift stage
-     -
-     -
-     - 8,926 um2, 71% (after the shift stage)
+     - +1.5 at FF in func, +0.2 at FF in shift (sign-off)
+     - 0
+     - 0
+     - 8,914.8 um2, 71.1%
    * - :doc:`top_trial_10`
      - ``wl_top``
      - placement repair, on partition run 8's placed views (freeze of

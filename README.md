@@ -22,11 +22,11 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 | Gray bus delay and skew | 700 ps, 150 ps | routed: 40 of 40 buses pass, worst `u_port5/lg_ob_rptr_gray` 142.5 ps of skew and 408.0 ps of delay, now that each Gray launch net runs to its partition pin alone | `make check-gray` in [top back end 7](runs/top_backend_7.rst) |
 | Clock insertion | 350 ps `clk_port` and `clk_mesh`, 600 ps `clk_log` | flat, routed: `clk_port<i>` 310.0 ps, `clk_mesh` 294.4 ps, `clk_log` 567.7 ps | `make check-insertion CLOCK_STAGE=final` in [top back end 7](runs/top_backend_7.rst) |
 | Clock skew | 80 ps per domain, 100 ps `clk_log` across levels | flat, routed: `clk_log` 96.1 ps across levels, `clk_mesh` 24.3 ps, `clk_tb` 64.1 ps, `clk_apb` 65.0 ps; `clk_port<i>` 87.4 ps, a miss (partition run 5) | `make check-skew CLOCK_STAGE=final` in [top back end 7](runs/top_backend_7.rst) |
-| SLVT share | at most 28% | partition 0.11% (69 cells from the swap stage); top 0% in back end 6 | swap stage log of [partition run 7](runs/partition_run_7.rst); `make check-slvt` in [top back end 6](runs/top_backend_6.rst) |
+| SLVT share | at most 28% | partition 0.03% (16 cells from the swap and slew stages, partition run 8); top 0% in back end 6 | swap and slew stage logs of [partition run 8](runs/partition_run_8.rst); `make check-slvt` in [top back end 6](runs/top_backend_6.rst) |
 | Scan shift | every chain flushed on the final netlists | all 36 chains of the top's final netlist, with the partition's, pass | `make check-scan-shift CHECK_STAGE=final` in [top back end 6](runs/top_backend_6.rst) |
 | Four-state reset | no control output unknown after reset | 0 of 24 unknown | `make check-fourstate` on 26173a3 |
 | Static IR drop | 0.5% partition, 1.4% top | partition 0.27% at 11.54 mW; top 0.93% (VDD, 6.50 mV) | partition sign-off run 5 in [partition run 4](runs/partition_run_4.rst), sign-off `ir` in [top back end 6](runs/top_backend_6.rst) |
-| Setup and hold, SS and FF, both modes | no violation | partition run 7: SIGNOFF PASS, setup +5.2 ps at SS, output budgets met, hold +6.4 ps at FF in func, +0.6 ps at FF in shift; top, trial 9 through the swap and holdeco stages: setup met at every corner, output budgets -47.8 ps, hold -16.2 ps at FF, -2.9 ps at FF in shift, and the shift-mode `rp_*` output hold of the tool row (-99.0 ps); back end 7 (make): setup -438.5 ps at SS | sign-off run 11 in [partition run 7](runs/partition_run_7.rst), partial sign-off in [top trial 9](runs/top_trial_9.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
+| Setup and hold, SS and FF, both modes | no violation | partition run 8 (freeze of 39ccbde): SIGNOFF PASS, setup +4.5 ps at SS, hold +1.5 ps at FF in func, +0.2 ps at FF in shift; the top on that freeze is not routed yet; on the previous freeze, partition run 7: SIGNOFF PASS, setup +5.2 ps at SS, hold +6.4 ps at FF in func, +0.6 ps at FF in shift; top, trial 9 through the swap and holdeco stages: setup met at every corner, output budgets -47.8 ps, hold -16.2 ps at FF, -2.9 ps at FF in shift, and the shift-mode `rp_*` output hold of the tool row (-99.0 ps); back end 7 (make): setup -438.5 ps at SS | sign-off run 13 in [partition run 8](runs/partition_run_8.rst), sign-off run 11 in [partition run 7](runs/partition_run_7.rst), partial sign-off in [top trial 9](runs/top_trial_9.rst), sign-off `slack` in [top back end 7](runs/top_backend_7.rst) |
 
 At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from the clock port, because `clk_port<i>` reaches no register of the top's own and the mean clock arrival leaves out a block's registers. The partition therefore counts its `throttle` and `rp_*` output budgets from its clock pin as well (`-max 550 -min 0` against `clk_port`, read by sign-off against the pin), so that its tree insertion falls inside the budget; its input budgets are timed from its registers in its own run, and across both levels by `make check-flat-timing`.
 
@@ -49,10 +49,10 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 **The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL.
 
-**A new RTL freeze is declared at 39ccbde**, and no layout of it has been signed off yet. It mends replay, drain and register defects, each with a bench run that failed before the mend ([verification](doc/verification.rst), "Runs for the replay, drain and register rules"): a stream cut by a reset or by a read beat with an error response is resynchronized at the next base or start record, idle in mid-replay writes nothing and leaves no words for the next replay, each start record waits for its own `ev_start`, records behind a marker or a stamp-0 group and the specification's worst-case bursts leave on their stamps, `rp_*` hold without a release and clear at the reset edge, the drain stays busy until the last beat and the final `TRACE_COUNT`, a short log reset resumes the recording, a recording keeps the region taken at its start, and `cfg_mode` is held around every update toggle (a SymbiYosys proof, `make check-mode-hold`). In the top, every replay queue is striped over the eight banks, so a port at one record a cycle keeps its lookahead, and `axi_rready` comes from a flop behind a one-beat skid register; the design review's D1 to D3 cover the change. The top's layouts below are all of the previous freeze (89918b6 and the RTL up to e4e2372) and must be built again. On the new freeze:
+**A new RTL freeze is declared at 39ccbde.** Its partition is signed off (partition run 8, sign-off run 13); its top is not yet routed. It mends replay, drain and register defects, each with a bench run that failed before the mend ([verification](doc/verification.rst), "Runs for the replay, drain and register rules"): a stream cut by a reset or by a read beat with an error response is resynchronized at the next base or start record, idle in mid-replay writes nothing and leaves no words for the next replay, each start record waits for its own `ev_start`, records behind a marker or a stamp-0 group and the specification's worst-case bursts leave on their stamps, `rp_*` hold without a release and clear at the reset edge, the drain stays busy until the last beat and the final `TRACE_COUNT`, a short log reset resumes the recording, a recording keeps the region taken at its start, and `cfg_mode` is held around every update toggle (a SymbiYosys proof, `make check-mode-hold`). In the top, every replay queue is striped over the eight banks, so a port at one record a cycle keeps its lookahead, and `axi_rready` comes from a flop behind a one-beat skid register; the design review's D1 to D3 cover the change. The top's layouts below are all of the previous freeze (89918b6 and the RTL up to e4e2372) and must be built again. On the new freeze:
 
-- `wl_port`, [partition run 8](runs/partition_run_8.rst), `make finish-wl_port`: placed -8.2 ps, tree -36.0 ps (run 7: -16.7 ps) after a tree stage of 8,083 s, global route -75.4 ps after its repairs (run 7: -39.7 ps); the detailed route had not ended at this commit, so the swap stage, the views and sign-off are still to run.
-- `wl_top`, [top trial 10](runs/top_trial_10.rst), placed by hand on run 8's placed views: `clk_log` met, `clk_mesh` -86.0 ps (`mesh_out` behind wire buffers), the `cfg_mode` crossing bound -61.4 ps.
+- `wl_port`, [partition run 8](runs/partition_run_8.rst), `make finish-wl_port`: routed with 0 violations (7,604 s), setup -17.8 ps on the extracted route and +4.5 ps after the swap stage (170 cells to LVT, 15 to SLVT). Sign-off run 12 passed slack at every corner in both modes and failed electrical on one net 6.9 ps over the slew limit and gatesim on a simulation check in the top's RTL that fired before reset; a new slew stage (`flow/slew_swap.tcl`) and 9cc9a19, which leaves both netlists byte-identical, mend them. **Sign-off run 13 on the result reads SIGNOFF PASS** (27 checks): setup +4.5 ps at SS, hold +1.5 ps at FF in func and +0.2 ps at FF in shift, mutants 26 of 30 and 18 of 20.
+- `wl_top`, [top back end 9](runs/top_backend_9.rst), `make finish-wl_top` on run 8's views: placement `clk_log` met and `clk_mesh` -6.6 ps once the east mesh stage's output inverters stand beside it ([top trial 11](runs/top_trial_11.rst)); at the tree stage `clk_log` -115.9 ps and the bounded paths from the partitions' status outputs to their synchronizers at the register block -389.8 ps. Its global route was running at this commit, so the top of this freeze has no route or sign-off yet.
 
 The runs on the previous freeze are these.
 
@@ -64,7 +64,7 @@ The runs on the previous freeze are these.
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
 - Every open item is in `signoff/pending` with its figure and cause.
 
-RTL freeze is declared at 39ccbde (before it, at 89918b6): the RTL of both levels is the one signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI.
+RTL freeze is declared at 39ccbde (before it, at 89918b6): the RTL of both levels is the one signed off from then on (9cc9a19 changes only the skid-state check in `wl_drain`, which synthesis drops, and both levels' synthesized netlists are byte-identical to those of 39ccbde), and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI.
 
 ## Using the repository
 
