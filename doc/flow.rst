@@ -691,6 +691,18 @@ minutes, with 28.5 GB at its peak; with the sized cells in one round it put
 without the setup room, ``u_drain.u_axi.length_tail/D`` (34.8 ps of
 functional setup) the least.
 
+The slew stage (``flow/slew_swap.tcl``) follows the holdeco stage at both
+levels. It extracts the routes in a session of its own, tightens the
+kit's 320 ps slew limit at SS by 10 ps, and swaps the driver of each net
+over it to its faster twin (RVT to LVT, then LVT to SLVT) in up to three
+rounds. Clock-tree cells, clock gates, hold cells and macros keep their
+flavour. A twin keeps every pin and wire, so no router runs. A round is
+taken back whole if the worst hold at either corner falls under the hold
+margin and below its figure before the round. On partition run 8 it took
+``place9059`` (a BUFx6f driving four pins at 326.9 ps, which partition
+sign-off run 12 failed on) to SLVT in two rounds and left no pin over the
+limit (162 s).
+
 The final stage places
 fillers and writes the database, the DEF and the netlist before it extracts
 the routes, because extraction drops the router's patches. It then writes
