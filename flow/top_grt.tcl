@@ -214,6 +214,10 @@ file delete $out/grt_slack_before.txt
 report_slack $out/grt_slack_before.txt slow max
 report_slack $out/grt_slack_before.txt fast min
 puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the full route"
+# The worst paths and every slew miss before the repairs, to read where the
+# full route's detours cost most
+report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 > $out/grt_paths_before.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/grt_slew_before.rpt
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
