@@ -553,6 +553,14 @@ module wl_tb_cluster
           push[burst_channel[PORT]] = 1;
         burst_left[PORT]--;
       end
+      // Change every channel in one cycle, then push FIFO 0 alone in the next
+      if (group_period[PORT] > 0 && (n + 1) % group_period[PORT] == 0) begin
+        push = '1;
+        irq = irq ^ 32'h0001_0001;
+        pins = pins ^ 32'h8000_0001;
+      end
+      if (group_period[PORT] > 0 && (n + 1) % group_period[PORT] == 1)
+        push[0] = 1;
     end else if (started[PORT] && throttled && vector_traffic[PORT] && plan.size() > 0 &&
                  plan[0].stamp + slip == n + 1) begin
       slip++;

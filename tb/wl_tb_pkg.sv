@@ -94,6 +94,7 @@ package wl_tb_pkg;
   int burst_left [PORTS];
   int steady_period [PORTS];
   longint unsigned lone_cycle [PORTS];
+  int group_period [PORTS];
   bit start_request [PORTS];
   bit replay_check [PORTS];
   bit replay_from_trace [PORTS];

@@ -473,6 +473,7 @@ module wl_top_tb;
       sync_ties[p] = 0;
       burst_left[p] = 0;
       steady_period[p] = 0;
+      group_period[p] = 0;
     end
   endtask
 
@@ -785,7 +786,14 @@ module wl_top_tb;
     for (int p = 0; p < PORTS; p++)
       if (p != 0 && p != 5)
         lone_cycle[p] = 2 * SYNC_PERIOD;
+
+    // Then change every channel of port 2 at once every 23 cycles, with a push
+    // on the next stamp. Each group and its follower take nine replay entries,
+    // so the groups start at each staging queue in turn.
+    wait_count(2, 2 * SYNC_PERIOD + 8);
+    group_period[2] = 23;
     wait_count(0, 1260);
+    group_period[2] = 0;
     for (int p = 0; p < PORTS; p++)
       lone_cycle[p] = 0;
     stop_recording();
@@ -2008,6 +2016,7 @@ module wl_top_tb;
       burst_left[p] = 0;
       steady_period[p] = 0;
       lone_cycle[p] = 0;
+      group_period[p] = 0;
       start_request[p] = 0;
       plan_check[p] = 0;
       replay_unchecked[p] = 0;
