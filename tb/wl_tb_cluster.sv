@@ -568,6 +568,14 @@ module wl_tb_cluster
         note($sformatf("port %0d: throttled at cycle %0d, its vector events slip", PORT, n));
       slip_reported = 1;
     end
+
+    // Overrun the queues: change every channel in every cycle, throttle or not
+    if (started[PORT] && !pulse && overrun_left[PORT] > 0) begin
+      push = '1;
+      irq = irq ^ (32'h1 << (n % 32));
+      pins = pins + 32'h1;
+      overrun_left[PORT]--;
+    end
     ev_push <= push;
     ev_data <= data;
     ev_irq <= irq;

@@ -95,6 +95,7 @@ package wl_tb_pkg;
   int steady_period [PORTS];
   longint unsigned lone_cycle [PORTS];
   int group_period [PORTS];
+  int overrun_left [PORTS];
   bit start_request [PORTS];
   bit replay_check [PORTS];
   bit replay_from_trace [PORTS];
@@ -117,6 +118,10 @@ package wl_tb_pkg;
   // stream rules, per port
   bit allow_loss [PORTS];
   longint unsigned keep_before [PORTS];
+  bit overrun_loss [PORTS];
+  int overrun_epoch [PORTS];
+  longint unsigned overrun_first [PORTS];
+  longint unsigned overrun_last [PORTS];
   bit stop_prefix [PORTS];
   longint unsigned stop_cycle [PORTS];
   longint unsigned stop_latest [PORTS];
@@ -472,6 +477,12 @@ package wl_tb_pkg;
                       decoded[port][j].stamp, irq, pins));
   endfunction
 
+  // An event that the overrun of a cluster ignoring throttle may have lost
+  function automatic bit overrun_dropped(int port, int e);
+    return overrun_loss[port] && pushed[port][e].epoch == overrun_epoch[port] &&
+           pushed[port][e].stamp >= overrun_first[port] && pushed[port][e].stamp <= overrun_last[port];
+  endfunction
+
   function automatic bit same_event(event_t e, record_t r);
     return e.channel == r.kind && (r.kind < FIFO_CHANNELS ? e.value == r.payload : e.value[31:0] == r.payload[31:0]);
   endfunction
@@ -541,6 +552,10 @@ package wl_tb_pkg;
         if (r.stamp != next_sync && !(sync_after_base && r.stamp == next_sync + SYNC_PERIOD))
           error($sformatf("port %0d: sync record at %0d, expected one at %0d", port, r.stamp, next_sync));
         sync_after_base = 0;
+        while (next < pushed[port].size() && overrun_dropped(port, next) && pushed[port][next].stamp <= bench_stamp) begin
+          lost++;
+          next++;
+        end
         if (next < pushed[port].size() && pushed[port][next].epoch == at_epoch && offset_known &&
             pushed[port][next].stamp <= bench_stamp)
           error($sformatf("port %0d: sync record at %0d ahead of an event at %0d",
@@ -599,6 +614,10 @@ package wl_tb_pkg;
         sync_after_base = r.stamp % SYNC_PERIOD == 0;
         i++;
       end else if (r.kind == KIND_START) begin
+        while (next < pushed[port].size() && overrun_dropped(port, next)) begin
+          lost++;
+          next++;
+        end
         if (next < pushed[port].size() && pushed[port][next].epoch == at_epoch) begin
           error($sformatf("port %0d: event of channel %0d at %0d missing before the start record", port,
                           pushed[port][next].channel, pushed[port][next].stamp));
@@ -613,6 +632,12 @@ package wl_tb_pkg;
         sync_after_base = 0;
         i++;
       end else if (r.kind <= CH_PINS) begin
+        // Pass over the events that an overrun lost, up to the one that the record shows
+        while (next < pushed[port].size() && overrun_dropped(port, next) &&
+               !(pushed[port][next].stamp == bench_stamp && same_event(pushed[port][next], r))) begin
+          lost++;
+          next++;
+        end
         if (next >= pushed[port].size()) begin
           error($sformatf("port %0d: record of channel %0d at %0d that no event matches",
                           port, r.kind, r.stamp));
@@ -635,6 +660,11 @@ package wl_tb_pkg;
 
     // every event up to the stop
     while (next < pushed[port].size()) begin
+      if (overrun_dropped(port, next)) begin
+        lost++;
+        next++;
+        continue;
+      end
       if (!stop_prefix[port] || pushed[port][next].epoch != epoch[port] ||
           pushed[port][next].stamp < stop_cycle[port]) begin
         error($sformatf("port %0d: event of channel %0d at %0d missing from trace memory (%0d more after it)",

@@ -474,6 +474,7 @@ module wl_top_tb;
       burst_left[p] = 0;
       steady_period[p] = 0;
       group_period[p] = 0;
+      overrun_left[p] = 0;
     end
   endtask
 
@@ -1105,6 +1106,38 @@ module wl_top_tb;
       check_streams(0);
       check_trace_count();
     end
+    overrun_port(2, 40);
+  endtask
+
+  // Change every channel of one port in every cycle while its cluster ignores
+  // throttle. The interface forbids this, and sts_lost reports the overflow
+  // that follows. Which events are lost is left open, so every record must
+  // still be an event that the port sampled, in stamp order.
+  task automatic overrun_port(int port, int cycles);
+    logic [31:0] lost;
+    next_recording();
+    configure(40'h00_0430_0000, 32'h0001_0000);
+    start_recording();
+    note($sformatf("port %0d: every channel changes for %0d cycles, throttle ignored", port, cycles));
+    overrun_loss[port] = 1;
+    overrun_epoch[port] = epoch[port];
+    overrun_first[port] = count[port];
+    overrun_left[port] = cycles;
+    while (overrun_left[port] > 0)
+      @(posedge clk_port[port]);
+    overrun_last[port] = count[port] + 2;
+    port_cycles(port, 60);
+    repeat (4) @(posedge clk_apb);
+    u_apb.read(REG_LOST, lost);
+    if (lost != 32'h1 << port)
+      error($sformatf("LOST %08x after port %0d overran its queues, expected %08x", lost, port, 32'h1 << port));
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    check_trace_count();
+    if (lost_events[port] == 0)
+      error($sformatf("bench: the overrun of port %0d lost no event", port));
+    overrun_loss[port] = 0;
   endtask
 
   // rst_tb_n alone: sync records invalid around it, never torn
@@ -2017,6 +2050,11 @@ module wl_top_tb;
       steady_period[p] = 0;
       lone_cycle[p] = 0;
       group_period[p] = 0;
+      overrun_left[p] = 0;
+      overrun_loss[p] = 0;
+      overrun_epoch[p] = 0;
+      overrun_first[p] = 0;
+      overrun_last[p] = 0;
       start_request[p] = 0;
       plan_check[p] = 0;
       replay_unchecked[p] = 0;
