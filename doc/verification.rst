@@ -511,14 +511,18 @@ catches both. No check against the interface can tell the other six
 survivors from the RTL (Survivors). The partition's mutants check, which
 draws its own mutants inside ``wl_port``, catches 26 of 30 (the bar is 26)
 and 18 of 20 in partition sign-off run 12 on the freeze of 39ccbde
-(partition run 8). Its survivors are the inbound buffer's
-``pointer_clear`` stuck at 1 in ``empty_cycles``, an inverted
-``successor_next`` term of the staging queue, bit 100 of the unpacker's
-second word (Survivors), bit 0 of the encoder's ``whole_words`` stuck at 1
-(Survivors), and in control logic an unpacker ``length`` bit in
-``step_pair`` and an inverted term of the staging queue's ``accept``. The
-first two and the last two were not analysed, and no test has been written
-for them yet.
+(partition run 8). The draw of partition sign-off run 13 leaves the same
+six survivors: the inbound buffer's ``pointer_clear`` stuck at 1 in
+``empty_cycles``, an inverted ``successor_next`` term of staging queue 4,
+bit 100 of the unpacker's second word, bit 0 of the encoder's
+``whole_words`` stuck at 1, and in control logic bit 2 of the unpacker's
+``length`` decode at stream byte 7 in ``step_pair`` and an inverted term of
+the staging queue's ``accept``. The runs ``replay`` and ``record_stop`` were
+extended for the second and the last (Runs and checks for mutants). Each of
+them fails with its mutant in the mutant bench built from the draw of
+partition sign-off run 13, and every run of ``designs/wl_port.json`` passes
+there with no mutant selected. The other four stay (Survivors). No
+partition sign-off run has been made with the extended runs yet.
 
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,9 +547,26 @@ above left alive.
    * - ``record_stop``
      - three recordings in turn, each with a record every third cycle on
        every port (FIFO pushes and interrupt changes alternately), stopped at
-       a different phase
+       a different phase. Then a fourth, in which the cluster of port 2
+       ignores ``throttle`` and changes every channel in every cycle for 40
+       cycles.
      - records against the events, the stop rule, the pad check below,
-       ``TRACE_COUNT``
+       ``TRACE_COUNT``. In the fourth recording ``LOST`` must show port 2
+       alone, and every record of port 2 must be an event that it sampled,
+       in stamp order. Events of the 40 cycles may be missing, because the
+       interface leaves open which events an overflow loses, but at least
+       one must be. This answers the inverted pop term of the staging
+       queue's ``accept`` (partition mutant 102), which writes a full queue
+       over its head, so a newer event leaves ahead of older ones.
+   * - ``replay`` (its recording)
+     - from cycle 520 of the recording, port 2 changes every channel in one
+       cycle every 23 cycles and pushes FIFO 0 on the next stamp. Each group
+       and the push behind it fill nine replay entries, so the groups start
+       at every staging queue in turn.
+     - every event released on its stamp in the replay of the recording.
+       This answers the inverted ``successor_next`` term of staging queue 4
+       (partition mutant 22), which releases the push behind a group of
+       eight that starts at that queue a cycle late.
    * - ``replay_segments``
      - image ``replay_segments``: 15 segments on each of the 8 ports, with
        distances from 36 to 49 port cycles in steps of one. Each segment
@@ -757,6 +778,24 @@ No check against the interface can tell the survivors below from the RTL.
        rises one word earlier when the outbound buffer is nearly full. No
        event is lost either way, and the interface gives no buffer level for
        ``throttle`` to check against.
+   * - ``wl_port_unpack``: ``length[7][2]`` (bit 100 of ``length``) stuck
+       at 0 in the ``next_fits`` term of ``step_pair`` (partition mutant 99)
+     - The term pairs a 2-byte record at stream byte 7 with a sync record
+       at byte 9. No record is 2 bytes long: every record with a delta
+       carries a payload of 4 or 8 bytes, so it is at least 6 bytes long,
+       and base, start and pad records have no delta.
+   * - ``wl_port_ibuf``: ``pointer_clear`` stuck at 1 where it clears
+       ``empty_cycles`` (partition mutant 6)
+     - The port then discards inbound words outside replay until a reset of
+       either side, which would drop the first words of a later replay if
+       they reached the port before it takes replay. They never do: the log
+       domain takes the mode 10 ns before the ports, and its first word
+       needs about 20 ns to the link's write and two port cycles of pointer
+       synchronizer, while an idle port takes replay 3 to 4 of its cycles
+       after its update toggle (at most 16 ns at 250 MHz). A probe on the RTL,
+       outside the repository, measured one and two port cycles to spare
+       for the 4 ns port of ``replay_dvfs`` in a replay after reset and in
+       a second one after 200 ns of idle.
 
 Two faults that earlier RTL showed are covered by the runs named: a port held
 in reset longer than the link's low phase never ran again (``reset_port``),
