@@ -553,12 +553,28 @@ module wl_tb_cluster
           push[burst_channel[PORT]] = 1;
         burst_left[PORT]--;
       end
+      // Change every channel in one cycle, then push FIFO 0 alone in the next
+      if (group_period[PORT] > 0 && (n + 1) % group_period[PORT] == 0) begin
+        push = '1;
+        irq = irq ^ 32'h0001_0001;
+        pins = pins ^ 32'h8000_0001;
+      end
+      if (group_period[PORT] > 0 && (n + 1) % group_period[PORT] == 1)
+        push[0] = 1;
     end else if (started[PORT] && throttled && vector_traffic[PORT] && plan.size() > 0 &&
                  plan[0].stamp + slip == n + 1) begin
       slip++;
       if (!slip_reported)
         note($sformatf("port %0d: throttled at cycle %0d, its vector events slip", PORT, n));
       slip_reported = 1;
+    end
+
+    // Overrun the queues: change every channel in every cycle, throttle or not
+    if (started[PORT] && !pulse && overrun_left[PORT] > 0) begin
+      push = '1;
+      irq = irq ^ (32'h1 << (n % 32));
+      pins = pins + 32'h1;
+      overrun_left[PORT]--;
     end
     ev_push <= push;
     ev_data <= data;

@@ -473,6 +473,8 @@ module wl_top_tb;
       sync_ties[p] = 0;
       burst_left[p] = 0;
       steady_period[p] = 0;
+      group_period[p] = 0;
+      overrun_left[p] = 0;
     end
   endtask
 
@@ -785,7 +787,14 @@ module wl_top_tb;
     for (int p = 0; p < PORTS; p++)
       if (p != 0 && p != 5)
         lone_cycle[p] = 2 * SYNC_PERIOD;
+
+    // Then change every channel of port 2 at once every 23 cycles, with a push
+    // on the next stamp. Each group and its follower take nine replay entries,
+    // so the groups start at each staging queue in turn.
+    wait_count(2, 2 * SYNC_PERIOD + 8);
+    group_period[2] = 23;
     wait_count(0, 1260);
+    group_period[2] = 0;
     for (int p = 0; p < PORTS; p++)
       lone_cycle[p] = 0;
     stop_recording();
@@ -1097,6 +1106,38 @@ module wl_top_tb;
       check_streams(0);
       check_trace_count();
     end
+    overrun_port(2, 40);
+  endtask
+
+  // Change every channel of one port in every cycle while its cluster ignores
+  // throttle. The interface forbids this, and sts_lost reports the overflow
+  // that follows. Which events are lost is left open, so every record must
+  // still be an event that the port sampled, in stamp order.
+  task automatic overrun_port(int port, int cycles);
+    logic [31:0] lost;
+    next_recording();
+    configure(40'h00_0430_0000, 32'h0001_0000);
+    start_recording();
+    note($sformatf("port %0d: every channel changes for %0d cycles, throttle ignored", port, cycles));
+    overrun_loss[port] = 1;
+    overrun_epoch[port] = epoch[port];
+    overrun_first[port] = count[port];
+    overrun_left[port] = cycles;
+    while (overrun_left[port] > 0)
+      @(posedge clk_port[port]);
+    overrun_last[port] = count[port] + 2;
+    port_cycles(port, 60);
+    repeat (4) @(posedge clk_apb);
+    u_apb.read(REG_LOST, lost);
+    if (lost != 32'h1 << port)
+      error($sformatf("LOST %08x after port %0d overran its queues, expected %08x", lost, port, 32'h1 << port));
+    stop_recording();
+    wait_drained();
+    check_streams(0);
+    check_trace_count();
+    if (lost_events[port] == 0)
+      error($sformatf("bench: the overrun of port %0d lost no event", port));
+    overrun_loss[port] = 0;
   endtask
 
   // rst_tb_n alone: sync records invalid around it, never torn
@@ -2008,6 +2049,12 @@ module wl_top_tb;
       burst_left[p] = 0;
       steady_period[p] = 0;
       lone_cycle[p] = 0;
+      group_period[p] = 0;
+      overrun_left[p] = 0;
+      overrun_loss[p] = 0;
+      overrun_epoch[p] = 0;
+      overrun_first[p] = 0;
+      overrun_last[p] = 0;
       start_request[p] = 0;
       plan_check[p] = 0;
       replay_unchecked[p] = 0;
