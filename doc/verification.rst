@@ -20,8 +20,9 @@ and fails if any run fails. To repeat one run::
 
 A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
-watchdog ends every run at 60 us. Sign-off's twelve runs take about 50 s on
-the RTL, and all runs about 165 s.
+watchdog ends every run at 60 us. Sign-off's twelve runs took about 50 s on
+the RTL before ``record_stop`` gained its fourth recording (about 1 s more),
+and all runs about 165 s.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
@@ -148,7 +149,9 @@ count has no origin, so the first event record after the base gives the
 offset between the port's stamps and the bench's count, and every record up to
 the next start record must keep that offset. The events lost are those between
 the last record before the gap and the base record; none of them may be more
-than 512 port cycles older than the reset. A stop in mid-traffic must keep
+than 512 port cycles older than the reset. A cluster that ignores
+``throttle`` may lose events inside the window of its overrun, and ``LOST``
+then shows that port. A stop in mid-traffic must keep
 every event sampled before the stop began and no record stamped more than 64
 cycles after it took effect.
 
@@ -227,7 +230,9 @@ Port clocks run at 1.000 ns unless the table says otherwise; ``clk_log`` at
        port 3 a base record that moves the count back, start records at
        seven word bytes; then a recording of one push a cycle on port 0
        (1,200 cycles) and port 5 (600) at a new ``TRACE_BASE``, and one push
-       at cycle 512 on every other port (a two-byte delta), replayed
+       at cycle 512 on every other port (a two-byte delta), with port 2
+       changing every channel in one cycle every 23 cycles from cycle 520
+       and pushing FIFO 0 on the next stamp, replayed
      - every release against the model, ``LATE`` = port 3, replay done;
        ``TRACE_COUNT`` of the new recording; every burst push released on
        its stamp
@@ -527,8 +532,8 @@ partition sign-off run has been made with the extended runs yet.
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three runs, two checks and three further steps answer mutants that the runs
-above left alive.
+Three runs, two checks, three further steps and the extended ``record_stop``
+and ``replay`` runs answer mutants that the runs above left alive.
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +630,9 @@ beat goes there.
   written before the encoder is empty shows.
 
 Three steps answer the mutants that sign-off draws for the partition, which
-act in all eight ports at once.
+act in all eight ports at once, besides the fourth recording of
+``record_stop`` and port 2's groups in the recording of ``replay`` (table
+above).
 
 * ``replay_unpack``: port 0 walks on to stream byte 4 before its tail, so its
   start record is 1 byte long at byte 4 and the sync record paired with it
