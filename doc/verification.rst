@@ -526,8 +526,10 @@ the staging queue's ``accept``. The runs ``replay`` and ``record_stop`` were
 extended for the second and the last (Runs and checks for mutants). Each of
 them fails with its mutant in the mutant bench built from the draw of
 partition sign-off run 13, and every run of ``designs/wl_port.json`` passes
-there with no mutant selected. The other four stay (Survivors). No
-partition sign-off run has been made with the extended runs yet.
+there with no mutant selected. The other four stay (Survivors). Partition
+sign-off run 14, the mutants check alone at 0221122, catches 27 of 30 (one
+more proved equivalent) and 19 of 20 with the extended runs; its survivors
+are mutants 6, 29 and 30 of the whole draw and 99 of the control logic.
 
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
