@@ -10,7 +10,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 |---|---|---|---|
 | Log throughput | at least 2,000 words per 1,000 `clk_log` cycles | 2,000 | bench `workload` in the CI run of 0eeb431 |
 | Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload` in the CI run of 0eeb431 |
-| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30, 17 of 20; partition 26 of 30, 18 of 20 (four partition survivors not yet analysed); both on the freeze of 39ccbde | sign-off `mutants` in the CI rehearsal of ea9a514 ([verification](doc/verification.rst), Status); partition sign-off run 12 ([partition run 8](runs/partition_run_8.rst)) |
+| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30, 17 of 20; partition 27 of 30, 19 of 20 with the extended `replay` and `record_stop` runs (the four survivors that remain are argued or listed in [verification](doc/verification.rst), Survivors); both on the freeze of 39ccbde | sign-off `mutants` in the CI rehearsal of ea9a514 ([verification](doc/verification.rst), Status); partition sign-off run 14, the mutants check alone at 0221122 |
 | Coverage | 90% of lines and branches | passes; 99.8% lines, 99.3% branches on the freeze of 39ccbde | sign-off `coverage` in the CI rehearsal of ea9a514 |
 | Partition cells | estimate 27,000, ceiling 54,000 | 50,697 after synthesis of the 39ccbde freeze (50,854 before) | `make synth-wl_port` in [partition run 8](runs/partition_run_8.rst); partition sign-off run 4 in [partition run 2](runs/partition_run_2.rst) |
 | Top cells of its own | estimate 16,000, ceiling 32,000 (sign-off's size check allows 1.5 times) | 33,168 after synthesis of the 39ccbde freeze, over the ceiling: the striped replay queues' link read registers and multiplexers and the skid register add about 1,400 flops; 23,914 before | `make synth-wl_top` on 39ccbde; top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
