@@ -114,7 +114,8 @@ $(eval $(call stage,wl_top,pins,macros,$(BUILD)/wl_top/macros.odb,$(OPENROAD_PYT
 $(eval $(call stage,wl_top,pdn,pins,$(BUILD)/wl_top/pins.odb,$(OPENROAD) flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call stage,wl_top,scan,pdn,$(BUILD)/wl_top/pdn.odb,$(OPENROAD_PYTHON) flow/scan_swap.py,flow/scan_swap.py))
 $(eval $(call stage,wl_top,anchor,scan,$(BUILD)/wl_top/scan.odb,$(OPENROAD_PYTHON) flow/anchors.py,flow/anchors.py))
-$(eval $(call stage,wl_top,global,anchor,$(BUILD)/wl_top/anchor.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_VIEWS)))
+$(eval $(call stage,wl_top,outputs,anchor,$(BUILD)/wl_top/anchor.odb,$(OPENROAD_PYTHON) flow/anchor_outputs.py,flow/anchor_outputs.py))
+$(eval $(call stage,wl_top,global,outputs,$(BUILD)/wl_top/outputs.odb,$(OPENROAD) flow/place.tcl,flow/place.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_VIEWS)))
 $(eval $(call stage,wl_top,stitch,global,$(BUILD)/wl_top/global.odb,$(OPENROAD_PYTHON) flow/scan_stitch.py,flow/scan_stitch.py $(BUILD)/wl_top/sync_instances.txt))
 $(eval $(call stage,wl_top,placed,stitch,$(BUILD)/wl_top/stitch.odb,$(OPENROAD) flow/repair.tcl,flow/repair.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_VIEWS)))
 

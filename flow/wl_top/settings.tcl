@@ -76,6 +76,11 @@ set anchor_partition_pins {
   {cfg_mode 1.0} {cfg_update 0.0}
   {lg_ob_rptr_gray 0.3} {lg_ob_raddr 0.3}
 }
+# Synchronizers of partition outputs: pin pattern and the fraction of the
+# way from the pin to the center of the band (flow/anchor_outputs.py)
+set anchor_partition_outputs {
+  {lg_port_ready 0.0} {sts_late 0.0} {sts_lost 0.0}
+}
 
 # Placement
 set place_density 0.60
