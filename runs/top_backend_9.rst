@@ -52,5 +52,43 @@ launch registers of the partitions' inputs. The worst ``clk_log`` path is
 ``axi_wready`` into the enable of a clone of the AXI entry gate, as in back
 end 7 and trial 9, where the swap stage took it to SLVT.
 
-The global route had started at this record; the route, swap, holdeco,
-slew and final stages and sign-off had not run.
+Global route
+------------
+
+The global-route stage ran twice: once at the end of the session that
+started the build, when it was cut short, and again from the shift stage's
+database with the flow of 61c8c9e, which adds reports of the worst paths
+and slew misses ahead of the repairs. Its full route took 1 h 16 min and
+ended without overflow after 21 of its congestion passes (M2 at 32.8% of
+its derated tracks, 2,381,291 um of wire). On that route, before the
+repairs:
+
+.. code-block:: text
+
+   grt: 3546 slew and 14 capacitance misses on the full route
+   slow max clk_log     WNS -1152.7 ps  TNS -331572.5 ps
+   slow max clk_mesh    WNS  -134.8 ps
+   slow max path delay  WNS  -272.5 ps   (u_regs.u_port_lost_sync.first_stage[0])
+   fast min clk_log     WNS  -321.9 ps  TNS -105194.5 ps
+
+Back end 8 read -615.0 ps on ``clk_log`` and 1,255 slew misses at the same
+point. The worst path runs from ``u_log.pass_second_b[3]`` to
+``u_log.return_word[497]``, and its launch register is clocked 788.7 ps
+after the source, where the tree stage's report gives at most 529.8 ps for
+any ``clk_log`` register. That is the full route's detours of the clock
+nets, which the detailed route does not get (it follows the guides of the
+clock nets' first pass). The path also crosses the select tree of the
+return-word multiplexer, where ``_15624_`` (an INVx4 to six buffers, 126 um
+between its pins) reaches ``place22907/A`` with a slew of 1,833.5 ps.
+
+The stage's first ``repair_design`` had placed few repeaters after an hour
+and was still running at this record. Its stack, read three times with gdb,
+was each time in the incremental global router's full-grid passes
+(``FastRouteCore::getOverflow3D``, ``check2DEdgesUsage``,
+``rebuildUsedGrids``) under ``EstimateParasitics::ensureWireParasitic``,
+which ``RepairDesign::makeRepeater`` calls for every new repeater when the
+parasitics come from the global route. Top trial 13 takes the repairs off
+that estimate.
+
+The route, swap, holdeco, slew and final stages and sign-off had not run
+at this record.
