@@ -91,6 +91,10 @@ Stages
    * - anchor
      - ``flow/anchors.py``
      - crossing registers placed and fixed at their pins
+   * - outputs
+     - ``flow/anchor_outputs.py``
+     - synchronizers of the partitions' status outputs placed and fixed at
+       their pins (top only)
    * - global
      - ``flow/place.tcl``
      - timing-driven global placement
@@ -387,6 +391,18 @@ partition pins, the grant path to ``u_link7``, about 200 um from the merge,
 missed by 61 ps while the read address kept 57 ps. Pulling the registers 30%
 of the way toward the merge moves about 60 um of wire from the first path to
 the second.
+
+The partitions' status outputs cross to synchronizers in the top, on a
+path bounded from the partition pin to the first stage. The top's
+``outputs`` stage (``flow/anchor_outputs.py``), between the anchor stage and
+global placement, puts the first stage behind each pin named in
+``anchor_partition_outputs`` (``lg_port_ready``, ``sts_late`` and
+``sts_lost``) at that pin and its second stage beside it, so the
+synchronized value has a whole period of its clock to reach the register
+block or the log. Left to global placement, the ``clk_apb`` synchronizers
+sat with the register block at the east edge, and the bound from
+``u_port0/lg_port_ready`` missed by 389.8 ps after the tree (top back end
+9); with the stage every bounded path met after the tree (top trial 12).
 
 Scan
 ----
