@@ -129,7 +129,7 @@ $(eval $(call stage,wl_top,gates,placed,$(BUILD)/wl_top/placed.odb,$(OPENROAD_PY
 $(eval $(call stage,wl_top,cts,gates,$(BUILD)/wl_top/gates.odb,$(OPENROAD) flow/top_tree.tcl,flow/top_tree.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,shift,cts,$(BUILD)/wl_top/cts.odb,env SHIFT_SDC=constraints/wl_top.shift.sdc $(OPENROAD) flow/shift.tcl,\
   flow/shift.tcl $(WIRE_RC) constraints/wl_top.shift.sdc $(SDC_wl_top) $(PARTITION_CORNERS)))
-$(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,grt,shift,$(BUILD)/wl_top/shift.odb,$(OPENROAD) flow/top_grt.tcl,flow/top_grt.tcl flow/spef_merge.py $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,route,grt,$(BUILD)/wl_top/grt.odb,$(OPENROAD) flow/top_route.tcl,flow/top_route.tcl))
 $(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/eco.tcl,flow/eco.tcl $(WIRE_RC) $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,swap,$(ROUTED_FROM),$(BUILD)/wl_top/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))

@@ -143,6 +143,25 @@ foreach net [$block getNets] {
 }
 puts "grt: [llength $held] signal nets held back for the route of the clock nets and [dict size $gray_nets] Gray bus nets"
 global_route -verbose
+
+# Keep the parasitics of the first pass's routes
+# The full route takes the clock nets through its congestion passes too, and
+# in back end 9 their detours made u_log.pass_second_b[3] clocked 788.7 ps
+# after the source against at most 529.8 ps after the tree, so the repairs
+# below chased setup and hold misses that the detailed route, which gets the
+# first pass's guides, doesn't have. Each estimate on the full route
+# therefore takes these nets' parasitics from the first pass: read_spef
+# replaces every net's estimate, so the two SPEF files are merged net by net.
+estimate_parasitics -global_routing -spef_file $out/grt_alone.spef
+proc estimate_routes {} {
+  global out
+  estimate_parasitics -global_routing -spef_file $out/grt_full.spef
+  foreach corner {slow fast} {
+    puts [exec python3 flow/spef_merge.py $out/grt_full_$corner.spef $out/grt_alone_$corner.spef $out/grt_merged_$corner.spef]
+    read_spef -corner $corner $out/grt_merged_$corner.spef
+  }
+}
+
 set clock_guides [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || ([$net getSigType] ne "CLOCK" && ![dict exists $gray_nets [$net getName]])} {
@@ -159,6 +178,7 @@ foreach net $held {
   $net clearSpecial
 }
 puts "grt: [dict size $clock_guides] clock and Gray bus nets routed alone"
+
 
 # Route every net
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose
@@ -209,7 +229,7 @@ puts "grt: [dict size $clock_guides] nets and [dict size $held_cells] cells held
 set slew_margin 20
 set cap_margin 20
 set setup_passes 6
-estimate_parasitics -global_routing
+estimate_routes
 file delete $out/grt_slack_before.txt
 report_slack $out/grt_slack_before.txt slow max
 report_slack $out/grt_slack_before.txt fast min
@@ -222,7 +242,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_routes
 repair_timing -setup -setup_margin 0 -max_passes $setup_passes -skip_buffer_removal
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
@@ -235,7 +255,7 @@ global_route -end_incremental
 # The rounds stop once the misses no longer fall, as in the partition.
 set last_misses -1
 for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -global_routing
+  estimate_routes
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
   puts "grt: round $round, $slew_misses slew and $cap_misses capacitance misses on the routes"
@@ -301,7 +321,7 @@ foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 9] {
 # Report the slack on the routes
 # The estimate reads the full route, whose clock nets still take their
 # detours, so the clock arrivals here are later than the detailed route's.
-estimate_parasitics -global_routing
+estimate_routes
 puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the routes"
 file delete $out/grt_slack.txt
 report_slack $out/grt_slack.txt slow max
