@@ -152,10 +152,16 @@ global_route -verbose
 # first pass's guides, doesn't have. Each estimate on the full route
 # therefore takes these nets' parasitics from the first pass: read_spef
 # replaces every net's estimate, so the two SPEF files are merged net by net.
+# The placement estimate goes under the merged files, so that the repairs
+# estimate the nets that they change from their Steiner trees. On the
+# global-route estimate each new repeater reran the incremental router over
+# the whole grid, and back end 9's first repair_design had not ended after
+# an hour.
 estimate_parasitics -global_routing -spef_file $out/grt_alone.spef
 proc estimate_routes {} {
   global out
   estimate_parasitics -global_routing -spef_file $out/grt_full.spef
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     puts [exec python3 flow/spef_merge.py $out/grt_full_$corner.spef $out/grt_alone_$corner.spef $out/grt_merged_$corner.spef]
     read_spef -corner $corner $out/grt_merged_$corner.spef
@@ -238,16 +244,19 @@ puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violat
 # full route's detours cost most
 report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 > $out/grt_paths_before.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/grt_slew_before.rpt
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# The incremental route starts ahead of each repair, so that it knows the
+# nets that the repair makes.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental
 estimate_routes
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -max_passes $setup_passes -skip_buffer_removal
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_buffers
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
@@ -263,8 +272,8 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   set last_misses [expr {$slew_misses + $cap_misses}]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   global_route -end_incremental
 }
