@@ -882,9 +882,16 @@ special, which the global router skips, and routes the clock nets and the
 bus nets (every net on a partition pin named ``*_gray*`` and the nets behind
 or after it through buffers and inverters) alone, in seconds. It then
 clears the marks, routes every net, and gives each of those nets back the
-guides of its first route, which the detailed router follows. The
-global route's own timing estimate still reads the full route's paths for
-them, so the grt stage's clock arrivals are later than the routed ones.
+guides of its first route, which the detailed router follows. The stage
+times these nets on their first route too. ``read_spef`` drops every net's
+estimate, not only the nets that it reads, so each estimate writes the full
+route's parasitics to SPEF, ``flow/spef_merge.py`` puts the first route's in
+place of those nets', and the stage reads the merged file at each corner.
+Timed on the full route, back end 9 clocked a ``u_log`` register 788.7 ps
+after the source, where the tree stage gives at most 529.8 ps, and read
+-321.9 ps of hold at FF that the layout would not have. On the merged
+parasitics, top trial 13 read clock arrivals near the tree stage's and no
+hold miss before the repairs.
 
 The mesh pass-through's long nets (``mesh_over_*``, from each launch buffer
 beside the west stage to its repeater in the row's middle channel, about
@@ -899,8 +906,13 @@ layers that a route takes weigh as much as its length: M2 to M4 have 1.05
 to 2.4 times M5's resistance per um in the kit's RC table, and M6 and M7
 0.6 times. The layers of each route were not read.
 
-After the full route, the stage repairs the design on the routes'
-parasitics as the partition's global-route stage does: slew and
+After the full route, the stage repairs the design on those parasitics,
+read over a placement estimate, so that the nets that a repair makes or
+changes are estimated from their Steiner trees until the next incremental
+route. On the global route's own estimate, each new repeater reran the
+incremental router over the whole grid, and back end 9's first design
+repair took about 70 minutes. The repairs follow the partition's
+global-route stage: slew and
 capacitance with 20% margins, six passes of setup repair that keep
 every buffer, and hold with the 10 ps margin, each followed by legalization
 and the incremental global route, and then the design repair again until no
