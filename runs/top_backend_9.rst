@@ -81,14 +81,17 @@ clock nets' first pass). The path also crosses the select tree of the
 return-word multiplexer, where ``_15624_`` (an INVx4 to six buffers, 126 um
 between its pins) reaches ``place22907/A`` with a slew of 1,833.5 ps.
 
-The stage's first ``repair_design`` had placed few repeaters after an hour
-and was still running at this record. Its stack, read three times with gdb,
+The stage's first ``repair_design`` took about 70 minutes (2,679 buffers
+on 1,849 nets, 611 cells resized, from 2,036 slew misses with the 20%
+margin). Its stack, read three times with gdb while it ran,
 was each time in the incremental global router's full-grid passes
 (``FastRouteCore::getOverflow3D``, ``check2DEdgesUsage``,
 ``rebuildUsedGrids``) under ``EstimateParasitics::ensureWireParasitic``,
 which ``RepairDesign::makeRepeater`` calls for every new repeater when the
-parasitics come from the global route. Top trial 13 takes the repairs off
-that estimate.
-
-The route, swap, holdeco, slew and final stages and sign-off had not run
-at this record.
+parasitics come from the global route. The setup repair then took
+``clk_log`` from -534.4 to -315.2 ps (730 endpoints left) in about 40
+minutes, and the hold repair started on 2,029 endpoints at -329.2 ps at FF,
+misses of the detoured clock nets. It had run for an hour when the stage
+was stopped, since top trial 13 takes the repairs off that estimate. The
+route, swap, holdeco, slew and final stages and sign-off of this build did
+not run.

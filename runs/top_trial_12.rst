@@ -66,7 +66,21 @@ Global route
 ------------
 
 The global-route stage of this build ran with the flow of back end 9
-(``flow/top_grt.tcl`` of 61c8c9e). As in back end 9, its first
-``repair_design`` on the global-route estimate reruns the incremental
-router over the whole grid for each repeater (top trial 13), so it had not
-ended at this record.
+(``flow/top_grt.tcl`` of 61c8c9e). Its full route took 1 h 38 min, and
+before the repairs it read:
+
+.. code-block:: text
+
+   grt: 3802 slew and 9 capacitance misses on the full route
+   slow max clk_log     WNS  -784.2 ps  TNS -257081.7 ps
+   slow max clk_mesh    WNS  -224.7 ps
+   slow max path delay  WNS  -351.0 ps   (u_regs.cfg_mode[0] into u_port4)
+   fast min clk_log     WNS  -229.8 ps
+   fast min clk_apb     WNS  -130.3 ps
+
+The ``cfg_mode`` register at the center of the band, which met its bound
+after the tree, reaches ``u_port4`` through a 339.0 ps stage on the full
+route. As in back end 9, the first ``repair_design`` on the global-route
+estimate took about an hour; the stage was stopped in its setup repair
+(from -534.2 ps), and top trial 13 ran it again with the repairs on merged
+parasitics.
