@@ -81,6 +81,6 @@ before the repairs it read:
 The ``cfg_mode`` register at the center of the band, which met its bound
 after the tree, reaches ``u_port4`` through a 339.0 ps stage on the full
 route. As in back end 9, the first ``repair_design`` on the global-route
-estimate took about an hour; the stage was stopped in its setup repair
+estimate took over an hour; the stage was stopped in its setup repair
 (from -534.2 ps), and top trial 13 ran it again with the repairs on merged
 parasitics.
