@@ -67,4 +67,78 @@ mechanism, not the gain.
 Figures
 -------
 
-Not yet read at this record.
+Slow-corner setup and fast-corner hold on the global routes, in ps, from
+the stage's own reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Back end 9
+     - Trial 12
+     - Trial 13
+   * - before the repairs: ``clk_log``, ``clk_mesh``, bounded paths
+     - -1,152.7, -134.8, -272.5
+     - -784.2, -224.7, -351.0
+     - -765.6, -69.6, -346.9
+   * - before the repairs: hold at FF
+     - ``clk_log`` -321.9, ``clk_apb`` -35.3
+     - ``clk_log`` -229.8, ``clk_apb`` -130.3, ``clk_mesh`` -93.8
+     - met
+   * - slew misses before the repairs
+     - 3,546
+     - 3,802
+     - 3,506
+   * - first ``repair_design``
+     - about 70 min, 2,679 buffers
+     - over an hour
+     - minutes, 918 buffers on 1,844 nets
+   * - setup repair, on its own estimate
+     - -534.4 to -315.2 in about 40 min
+     - stopped
+     - -800.0 to -140.5 in minutes (81 endpoints left, ``axi_wready``
+       into an AXI entry gate clone)
+   * - hold repair
+     - 2,029 endpoints at -329.2, stopped after an hour
+     - not reached
+     - 94 endpoints at -24.3 (scan inputs), 84 hold buffers
+   * - after the repairs and four rounds: ``clk_log``, ``clk_mesh``,
+       bounded paths
+     -
+     -
+     - -663.3 (TNS -54,839.3), -116.1, -161.8; hold met at FF
+   * - slew misses after the rounds
+     -
+     -
+     - 1,297, 1,116, 1,074, 1,072
+   * - stage time, cell area
+     -
+     -
+     - 7,385 s (full route 1 h 30 min); 126,061 um2, 61%
+
+The merged parasitics give the clock nets their first-pass arrivals, and
+the hold misses of the old estimate are gone, so the hold repair puts 84
+cells where back end 9's would have put thousands. Setup does not hold:
+the repairs judged the nets that they changed on their Steiner trees, and
+each incremental route put those nets back on detours. The worst path after
+the rounds runs from ``u_log.read_data_pair[1]`` into
+``u_drain.u_axi.entry0[79]`` with two stages of 483.8 ps (``_36115_``, an
+AO22x1) and 342.9 ps (``_36117_``, an AO21x1) on routed wires. For the same
+reason the slew rounds stall near 1,070 misses: ``repair_design`` finds
+each miss on the merged parasitics but re-estimates the net from its tree,
+where it meets the limit, and adds almost nothing (14 buffers for 1,141
+misses in the last round).
+
+The full route detours heavily. The clock and Gray bus nets take 141,815 um
+of guides routed alone and 205,295 um in the full route, with
+``clknet_leaf_5_clk_log`` at 63.8 um alone and 484.5 um in the full route.
+Signal nets detour alike, and they keep their full-route guides in the
+detailed route. The top's own logic grew by about 40% with the freeze of
+39ccbde (33,168 cells after synthesis against 23,914), mostly the striped
+replay queues, whose link read registers and multiplexers reach every bank.
+Where the detours concentrate was not read; the final congestion report
+shows no overflow, and M2 carries 32.8% of its derated tracks over the
+whole die.
+
+The route stage of this build started at 00:14 on 14 threads. Its figures
+were not read at this record.
