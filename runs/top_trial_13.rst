@@ -117,8 +117,8 @@ the stage's own reports.
      - 7,385 s (full route 1 h 30 min); 126,061 um2, 61%
 
 The merged parasitics give the clock nets their first-pass arrivals, and
-the hold misses of the old estimate are gone, so the hold repair puts 84
-cells where back end 9's would have put thousands. Setup does not hold:
+the hold misses of the old estimate are gone: the hold repair put 84 cells
+on 94 endpoints, where back end 9's started on 2,029. Setup does not hold:
 the repairs judged the nets that they changed on their Steiner trees, and
 each incremental route put those nets back on detours. The worst path after
 the rounds runs from ``u_log.read_data_pair[1]`` into
@@ -140,5 +140,5 @@ Where the detours concentrate was not read; the final congestion report
 shows no overflow, and M2 carries 32.8% of its derated tracks over the
 whole die.
 
-The route stage of this build started at 00:14 on 14 threads. Its figures
-were not read at this record.
+The route stage of this build started when the stage ended, on 14
+threads. Its figures were not read at this record.
