@@ -366,13 +366,37 @@ are given once a run reaches the stage that measures them.
      - 124,248 um2, 61%
    * - :doc:`top_backend_9`
      - ``wl_top``
-     - global route, not ended at the record (``make finish-wl_top`` on
+     - global route, stopped in its hold repair (``make finish-wl_top`` on
        partition run 8's views)
      - met (``clk_log``) and -6.6 (``clk_mesh``) placed; -115.9
-       (``clk_log``) and -389.8 (bounded paths) at the tree
+       (``clk_log``) and -389.8 (bounded paths) at the tree; -1,152.7
+       before the global route's repairs, -315.2 after its setup repair
      - -5,155.9 (``clk_log``), -2,007.3 (bounded paths) at the tree
-     - met at FF after the tree stage; shift -339.7 at SS before the
-       repairs of later stages
-     -
+     - met at FF after the tree stage; -329.2 at FF on the full route
+       (detoured clock nets)
+     - 0
      -
      - 125,755 um2, 61% (after the shift stage)
+   * - :doc:`top_trial_12`
+     - ``wl_top``
+     - global route, stopped in its setup repair; the partitions' status
+       synchronizers placed at their pins
+     - met (``clk_log``), -13.1 (``clk_mesh``) placed; -109.7
+       (``clk_log``), -52.4 (``clk_mesh``), bounded paths met at the tree;
+       -784.2 before the global route's repairs
+     - -5,674.3 (``clk_log``) at the tree
+     - -22.9 at FF at the tree; shift met after the shift stage
+     - 0
+     -
+     - 125,772 um2, 61% (after the shift stage)
+   * - :doc:`top_trial_13`
+     - ``wl_top``
+     - global route with repairs on merged route parasitics (trial 12's
+       database); detailed route not read
+     - -765.6 before the repairs, -663.3 after (``clk_log``); -116.1
+       (``clk_mesh``), -161.8 (bounded paths)
+     - -54,839.3 (``clk_log``, after the repairs)
+     - met at FF on the global routes (84 hold cells)
+     - 0
+     -
+     - 126,061 um2, 61%
