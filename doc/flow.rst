@@ -911,7 +911,11 @@ read over a placement estimate, so that the nets that a repair makes or
 changes are estimated from their Steiner trees until the next incremental
 route. On the global route's own estimate, each new repeater reran the
 incremental router over the whole grid, and back end 9's first design
-repair took about 70 minutes. The repairs follow the partition's
+repair took about 70 minutes. Note that the Steiner estimate misses the
+full route's detours: in top trial 13 setup repair reached -140.5 ps on its
+own estimate and read -663.3 ps once the changed nets were routed again, and
+the slew rounds stalled near 1,070 misses, which ``repair_design`` sees but
+judges met on the nets' trees. The repairs follow the partition's
 global-route stage: slew and
 capacitance with 20% margins, six passes of setup repair that keep
 every buffer, and hold with the 10 ps margin, each followed by legalization
