@@ -138,7 +138,11 @@ detailed route. The top's own logic grew by about 40% with the freeze of
 replay queues, whose link read registers and multiplexers reach every bank.
 Where the detours concentrate was not read; the final congestion report
 shows no overflow, and M2 carries 32.8% of its derated tracks over the
-whole die.
+whole die. The picture of the stage's database (``scripts/layout_picture.py``)
+shows the top's own cells packed around the bank row in the middle of the
+band and east of it, while the band's west half holds few:
+
+.. image:: pictures/wl_top_trial_13_grt.png
 
 The route stage of this build started when the stage ended, on 14
 threads. Its figures were not read at this record.
