@@ -136,9 +136,21 @@ Signal nets detour alike, and they keep their full-route guides in the
 detailed route. The top's own logic grew by about 40% with the freeze of
 39ccbde (33,168 cells after synthesis against 23,914), mostly the striped
 replay queues, whose link read registers and multiplexers reach every bank.
-Where the detours concentrate was not read; the final congestion report
-shows no overflow, and M2 carries 32.8% of its derated tracks over the
-whole die. The picture of the stage's database (``scripts/layout_picture.py``)
+The final congestion report shows no overflow, and M2 carries 32.8% of its
+derated tracks over the whole die, but the detours sit at the bank row. A
+session on the stage's database summed each signal net's guides (long side
+less short side, as the stage counts them) against its half-perimeter:
+2,107,773 um of guides for 1,737,835 um over 75,855 nets. Of the excess on
+nets that run 20 um or more over, 114,868 um lies on nets centered in x 300
+to 400 um and y 100 to 150 um, and nearly all of it between x 300 and
+500 um, the bank row and the logic east of it. The longest are the banks'
+read data: ``u_log.bank_rdata[214]`` takes 649.8 um of guides for 103.3 um
+between its three pins, and ten of the thirty worst are ``bank_rdata``
+bits. Each pair of banks faces its pins across a 14 um gap
+(``bank_pin_gap``), so that channel carries both banks' pins, and over the
+banks M6 is the only horizontal layer. The striped replay queues read every
+bank, so the read data now fans out to more places than before the freeze.
+The picture of the stage's database (``scripts/layout_picture.py``)
 shows the top's own cells packed around the bank row in the middle of the
 band and east of it, while the band's west half holds few:
 
