@@ -392,7 +392,7 @@ are given once a run reaches the stage that measures them.
    * - :doc:`top_trial_13`
      - ``wl_top``
      - global route with repairs on merged route parasitics (trial 12's
-       database); detailed route not read
+       database); detailed route stopped in its first iteration
      - -765.6 before the repairs, -663.3 after (``clk_log``); -116.1
        (``clk_mesh``), -161.8 (bounded paths)
      - -54,839.3 (``clk_log``, after the repairs)

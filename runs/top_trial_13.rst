@@ -157,4 +157,6 @@ band and east of it, while the band's west half holds few:
 .. image:: pictures/wl_top_trial_13_grt.png
 
 The route stage of this build started when the stage ended, on 14
-threads. Its figures were not read at this record.
+threads. It had 35,042 violations at 20% of its first iteration (top trial
+9 ended that iteration with 28,374) and was stopped there, since the
+detours above call for another bank row before the top is routed.
