@@ -400,3 +400,12 @@ are given once a run reaches the stage that measures them.
      - 0
      -
      - 126,061 um2, 61%
+   * - :doc:`top_trial_14`
+     - ``wl_top``
+     - placement repair, bank pairs facing across 34 um
+     - met (``clk_log``, ``clk_mesh`` and crossing bounds)
+     -
+     - not measured
+     -
+     -
+     - 124,159 um2, 61%
