@@ -29,7 +29,7 @@ set partition_master wl_port
 set north_row {u_port0 u_port1 u_port2 u_port3}
 set south_row {u_port4 u_port5 u_port6 u_port7}
 set bank_master fakeram_256x128
-set bank_pin_gap 14.0
+set bank_pin_gap 34.0
 set bank_pair_gap 6.0
 set macro_halo 2.0
 set mesh_stage_width 4.0
