@@ -248,8 +248,10 @@ The band holds, west to east: the west mesh stage, the eight banks, the east
 mesh stage, and then the drain and register logic at the east edge. The
 banks keep orientation N or FN, because their pins are M4 squares on one
 edge. They stand in four pairs, the west bank of each pair flipped so that
-the pins of both face the 14 um gap between them, which holds the pair's
-bank control. Pairs are 6 um apart. The bank row is centered under the middle
+the pins of both face the 34 um gap between them, which holds the pair's
+bank control. Pairs are 6 um apart. With a 14 um gap, the full route of top
+trial 13 took the banks' read data over the banks on long detours, since
+the gap could not carry both banks' pins (top trial 14). The bank row is centered under the middle
 channel, where ``clk_log``, ``clk_tb`` and ``clk_mesh`` enter.
 
 The two mesh stages are found by query (the flops whose data comes from

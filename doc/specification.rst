@@ -544,9 +544,9 @@ estimate was about 560 x 260 um). The figure is set by the floorplan run.
   partitions within the crossing bound (placement trial 2); the APB's 4 ns
   budgets cover the longer wires.
 - The banks stay N and FN. Their pins are 24 nm M4 squares on one edge and
-  lose M4 access when turned. Four pairs of 16.72 um banks, 14 um apart at
-  their pins and 6 um between pairs, make a row about 208 um wide, centered
-  under the clock entry, so each mesh stage lies about 110 um from it.
+  lose M4 access when turned. Four pairs of 16.72 um banks, 34 um apart at
+  their pins and 6 um between pairs, make a row about 288 um wide, centered
+  under the clock entry, so each mesh stage lies about 150 um from it.
 - Each ``wl_port_link`` and the timebase launch register of its port sit in
   the band under or over their partition.
 - ``clk_log``, ``clk_tb`` and ``clk_mesh`` enter at the north edge in the
