@@ -55,6 +55,7 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 - `wl_top`, [top back end 9](runs/top_backend_9.rst), `make finish-wl_top` on run 8's views: placement `clk_log` met and `clk_mesh` -6.6 ps once the east mesh stage's output inverters stand beside it ([top trial 11](runs/top_trial_11.rst)); at the tree stage `clk_log` -115.9 ps and the bounded paths from the partitions' status outputs to their synchronizers at the register block -389.8 ps. Its global-route stage read `clk_log` -1,152.7 ps before its repairs, mostly from the full route's clock detours, and its repairs on the global-route estimate ran for hours.
 - `wl_top`, [top trial 12](runs/top_trial_12.rst): a new `outputs` stage places those synchronizers at their partition pins, and the tree stage then meets every bounded path (`clk_log` -109.7 ps, `clk_mesh` -52.4 ps); shift-mode hold is met after the shift stage.
 - `wl_top`, [top trial 13](runs/top_trial_13.rst): trial 12's global route, timed and repaired on the first-pass parasitics of the clock, mesh and Gray bus nets merged into the full route's, over a placement estimate. Before the repairs it reads no hold miss at FF (back end 9: -321.9 ps) and clock arrivals near the tree stage's; `clk_log` setup still reads -765.6 ps there, on routed data nets whose placement-stage drivers are too weak (3,506 slew misses). Its first design repair took minutes instead of about 70, and hold needed 84 cells. Setup does not hold, though: repairs judged on the changed nets' Steiner trees went back onto the full route's detours, so after the repairs `clk_log` reads -663.3 ps and 1,072 slew misses remain. The full route detours heavily, nearly all of it at the bank row, where the banks' read data leave through the 14 um pin channels of the bank pairs (`u_log.bank_rdata[214]`: 649.8 um of guides for 103.3 um between its pins), and the top's own logic is 40% larger with this freeze. Its detailed route was stopped in its first iteration (35,042 violations at 20%); the top of this freeze has no route or sign-off yet.
+- `wl_top`, [top trial 14](runs/top_trial_14.rst): the bank pairs now face their pins across 34 um instead of 14 um; placement meets `clk_log`, `clk_mesh` and every crossing bound. Its global route has not run, so whether the detours are gone is open.
 
 The runs on the previous freeze are these.
 
