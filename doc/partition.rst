@@ -277,9 +277,9 @@ Resets and status
 The throttle register, ``rp_push``, ``rp_irq`` and ``rp_pins`` therefore take
 their reset values at the third ``clk_port`` edge after ``rst_port_n`` falls,
 and the cluster samples them from the fourth. The release unit loads
-``rp_data``, ``rp_irq`` and ``rp_pins`` only when it releases a record in
-replay, so they hold their values in record mode, in a reset and after a
-replay ends. ``lg_rst_n`` gates the inbound storage
+``rp_data`` only when it releases a record in replay, so ``rp_data`` holds its
+value in record mode, in a reset and after a replay ends. ``rp_irq`` and
+``rp_pins`` hold their values outside a reset. ``lg_rst_n`` gates the inbound storage
 writes and the outbound read register.
 
 Handshake
