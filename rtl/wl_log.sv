@@ -79,8 +79,15 @@ module wl_log (
   logic             dist_bypass1;
   logic             dist_write0;
   logic             dist_write1;
+  logic             defer0;
+  logic             defer1;
   logic [7:0]       write_a_bank;
   logic [7:0]       write_b_bank;
+  logic [7:0]       write_c_bank;
+  logic             defer_valid;
+  logic             defer_from_b;
+  logic [7:0]       defer_bank;
+  logic [7:0]       defer_addr;
 
   logic [7:0]       link_want;
   logic [7:0][7:0]  link_request;
@@ -97,10 +104,12 @@ module wl_log (
   logic [7:0]       next_ce;
   logic [7:0]       next_we;
   logic [7:0]       next_select_b;
+  logic [7:0]       next_select_c;
   logic [7:0][7:0]  next_addr;
   logic [7:0]       bank_ce;
   logic [7:0]       bank_we;
   logic [7:0]       bank_select_b;
+  logic [7:0]       bank_select_c;
   logic [7:0][7:0]  bank_addr;
   logic [7:0][127:0] bank_rdata;
 
@@ -110,6 +119,8 @@ module wl_log (
   logic             slot_b_clk;
   logic [127:0]     slot_a;
   logic [127:0]     slot_b;
+  logic             slot_c_clk;
+  logic [127:0]     slot_c;
 
   logic [7:0]       read_first;
   logic [7:0][2:0]  read_first_bank;
@@ -155,12 +166,15 @@ module wl_log (
   assign pair_conflict = |(record_write & pair_banks);
   assign read_ack = read_request && !replay_active && !pair_conflict;
 
-  // Place the queue slots: slot s of port p in bank s mod 8, row 32p + s / 8
+  // Place the queue slots: slot s of port p in bank (s + p) mod 8, row 32p + s / 8
+  // The offset puts queue heads and tails that stand at the same slot, as
+  // they do at the start of a replay and for evenly loaded ports, in
+  // different banks.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      tail_bank[port] = 8'd1 << queue_tail[port][2:0];
+      tail_bank[port] = 8'd1 << (queue_tail[port][2:0] + 3'(port));
       tail_bank_after[port] = {tail_bank[port][6:0], tail_bank[port][7]};
-      head_bank[port] = 8'd1 << queue_head[port][2:0];
+      head_bank[port] = 8'd1 << (queue_head[port][2:0] + 3'(port));
       tail_row_after[port] = queue_tail[port][7:3] + 5'(queue_tail[port][2:0] == 3'd7);
     end
   end
@@ -190,16 +204,17 @@ module wl_log (
   end
 
   // Take the distributor's words, from flops only
-  // The acks reach RREADY in this cycle, so they depend on queue room and on
-  // the slots' banks, never on the links. Both words of one port go in one
-  // cycle, because its consecutive slots are in different banks. The second
-  // word of another port waits only while the first is written into the
-  // same bank and it would be written too, so a full queue never holds back a
-  // word for another port.
+  // The acks reach RREADY in this cycle, so they depend on queue room, the
+  // slots' banks and the deferred write, never on the links' grants. A word
+  // whose bank is taken by the other word or by the deferred write is
+  // written one cycle later from the deferred slot, which that cycle's
+  // deferred write frees. Only a second word of another port whose bank
+  // equals both the first word's and the deferred write's waits, so a full
+  // queue never holds back a word for another port.
   assign dist_pair = dist_valid0 && dist_same_bank;
   assign dist_take0 = replay_active && dist_valid0 && (|(dist_bank0 & queue_space));
   assign dist_clash = dist_write0 && !dist_same_bank && !dist_bypass1
-                   && (|(word0_bank & word1_bank_alone));
+                   && (|(word0_bank & word1_bank_alone & write_c_bank));
   assign dist_take1 = replay_active && dist_valid1
                    && (dist_pair ? (|(dist_bank1 & queue_room_two))
                                  : ((|(dist_bank1 & queue_space)) && !dist_clash));
@@ -214,13 +229,32 @@ module wl_log (
   assign dist_write0 = dist_take0 && !dist_pass0;
   assign dist_write1 = dist_take1 && !dist_pass1;
   assign word1_bank = dist_pair && !dist_pass0 ? word1_bank_after : word1_bank_alone;
-  assign write_a_bank = word0_bank & {8{dist_write0}};
-  assign write_b_bank = word1_bank & {8{dist_write1}};
+
+  // Defer a word whose bank is written by another word in this cycle
+  assign write_c_bank = defer_bank & {8{defer_valid}};
+  assign defer0 = dist_write0 && (|(word0_bank & write_c_bank));
+  assign defer1 = dist_write1 && ((|(word1_bank & write_c_bank))
+                               || (dist_write0 && (|(word1_bank & word0_bank))));
+  assign write_a_bank = word0_bank & {8{dist_write0 && !defer0}};
+  assign write_b_bank = word1_bank & {8{dist_write1 && !defer1}};
+
+  always_ff @(posedge clk_log) begin
+    if (!rst_q || !replay_active) begin
+      defer_valid <= 1'b0;
+    end else begin
+      defer_valid <= defer0 || defer1;
+    end
+  end
+
+  always_ff @(posedge clk_log) begin
+    if (defer0 || defer1) begin
+      defer_from_b <= defer1;
+      defer_bank <= defer1 ? word1_bank : word0_bank;
+      defer_addr <= defer1 ? {dist_port1, word1_row} : {dist_port0, word0_row};
+    end
+  end
 
   // Give the banks the distributor leaves free to the links, rotating per bank
-  // A link waits for the distributor on one bank for at most 9 cycles in a
-  // row, because every write moves its port's tail to the next bank and two
-  // words a cycle cannot bring the 8 tails back to one bank any sooner.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       link_want[port] = replay_active && queue_read[port] && !queue_empty[port];
@@ -231,7 +265,7 @@ module wl_log (
       end
       link_upper[bank] = link_request[bank] & ~((8'd1 << link_priority[bank]) - 8'd1);
       link_pick[bank] = (|link_upper[bank]) ? link_upper[bank] : link_request[bank];
-      bank_free[bank] = !(write_a_bank[bank] || write_b_bank[bank]);
+      bank_free[bank] = !(write_a_bank[bank] || write_b_bank[bank] || write_c_bank[bank]);
       link_grant[bank] = link_pick[bank] & (~link_pick[bank] + 8'd1) & {8{bank_free[bank]}};
       bank_read[bank] = |link_grant[bank];
     end
@@ -304,7 +338,7 @@ module wl_log (
   // The check starts one cycle after the first edge inside a reset, because
   // in simulation the flags and rst_q itself hold random values until then.
   // A link that asks without a break waits at most 18 cycles: 7 grants to
-  // other links and at most (2n + 56) / 8 distributor writes in n cycles.
+  // other links and at most (2n + 57) / 8 distributor writes in n cycles.
   logic            reset_seen = 1'b0;
   logic [7:0][4:0] link_wait;
 
@@ -324,6 +358,9 @@ module wl_log (
     end
     if (reset_seen && rst_q && replay_active) begin
       assert ((write_a_bank & write_b_bank) == 8'd0);
+      assert ((write_a_bank & write_c_bank) == 8'd0);
+      assert ((write_b_bank & write_c_bank) == 8'd0);
+      assert (!(defer0 && defer1));
       assert ((link_read & queue_empty) == 8'd0);
       for (int port = 0; port < 8; port++) begin
         assert (queue_empty[port] == (queue_tail[port] == queue_head[port]));
@@ -336,14 +373,18 @@ module wl_log (
   // Bank controls for the next cycle
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
+      next_select_c[bank] = 1'b0;
       if (replay_active) begin
-        next_ce[bank] = write_a_bank[bank] || write_b_bank[bank] || bank_read[bank];
-        next_we[bank] = write_a_bank[bank] || write_b_bank[bank];
+        next_ce[bank] = write_a_bank[bank] || write_b_bank[bank] || write_c_bank[bank] || bank_read[bank];
+        next_we[bank] = write_a_bank[bank] || write_b_bank[bank] || write_c_bank[bank];
         next_select_b[bank] = write_b_bank[bank];
+        next_select_c[bank] = write_c_bank[bank];
         if (write_a_bank[bank]) begin
           next_addr[bank] = {dist_port0, word0_row};
         end else if (write_b_bank[bank]) begin
           next_addr[bank] = {dist_port1, word1_row};
+        end else if (write_c_bank[bank]) begin
+          next_addr[bank] = defer_addr;
         end else begin
           next_addr[bank] = read_addr[bank];
         end
@@ -375,6 +416,7 @@ module wl_log (
       if (next_ce[bank]) begin
         bank_addr[bank] <= next_addr[bank];
         bank_select_b[bank] <= next_select_b[bank];
+        bank_select_c[bank] <= next_select_c[bank];
       end
     end
   end
@@ -405,13 +447,25 @@ module wl_log (
     slot_b <= replay_active ? dist_word1 : word_b;
   end
 
+  // Hold a deferred word for its write in the next cycle
+  wl_clock_gate u_slot_c_gate (
+    .clk         (clk_log),
+    .enable      (defer_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slot_c_clk)
+  );
+
+  always_ff @(posedge slot_c_clk) begin
+    slot_c <= defer_from_b ? slot_b : slot_a;
+  end
+
   // Banks
   wl_log_bank u_bank0 (
     .clk   (clk_log),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
-    .wdata (bank_select_b[0] ? slot_b : slot_a),
+    .wdata (bank_select_c[0] ? slot_c : (bank_select_b[0] ? slot_b : slot_a)),
     .rdata (bank_rdata[0])
   );
 
@@ -420,7 +474,7 @@ module wl_log (
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
-    .wdata (bank_select_b[1] ? slot_b : slot_a),
+    .wdata (bank_select_c[1] ? slot_c : (bank_select_b[1] ? slot_b : slot_a)),
     .rdata (bank_rdata[1])
   );
 
@@ -429,7 +483,7 @@ module wl_log (
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_addr[2]),
-    .wdata (bank_select_b[2] ? slot_b : slot_a),
+    .wdata (bank_select_c[2] ? slot_c : (bank_select_b[2] ? slot_b : slot_a)),
     .rdata (bank_rdata[2])
   );
 
@@ -438,7 +492,7 @@ module wl_log (
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_addr[3]),
-    .wdata (bank_select_b[3] ? slot_b : slot_a),
+    .wdata (bank_select_c[3] ? slot_c : (bank_select_b[3] ? slot_b : slot_a)),
     .rdata (bank_rdata[3])
   );
 
@@ -447,7 +501,7 @@ module wl_log (
     .ce    (bank_ce[4]),
     .we    (bank_we[4]),
     .addr  (bank_addr[4]),
-    .wdata (bank_select_b[4] ? slot_b : slot_a),
+    .wdata (bank_select_c[4] ? slot_c : (bank_select_b[4] ? slot_b : slot_a)),
     .rdata (bank_rdata[4])
   );
 
@@ -456,7 +510,7 @@ module wl_log (
     .ce    (bank_ce[5]),
     .we    (bank_we[5]),
     .addr  (bank_addr[5]),
-    .wdata (bank_select_b[5] ? slot_b : slot_a),
+    .wdata (bank_select_c[5] ? slot_c : (bank_select_b[5] ? slot_b : slot_a)),
     .rdata (bank_rdata[5])
   );
 
@@ -465,7 +519,7 @@ module wl_log (
     .ce    (bank_ce[6]),
     .we    (bank_we[6]),
     .addr  (bank_addr[6]),
-    .wdata (bank_select_b[6] ? slot_b : slot_a),
+    .wdata (bank_select_c[6] ? slot_c : (bank_select_b[6] ? slot_b : slot_a)),
     .rdata (bank_rdata[6])
   );
 
@@ -474,7 +528,7 @@ module wl_log (
     .ce    (bank_ce[7]),
     .we    (bank_we[7]),
     .addr  (bank_addr[7]),
-    .wdata (bank_select_b[7] ? slot_b : slot_a),
+    .wdata (bank_select_c[7] ? slot_c : (bank_select_b[7] ? slot_b : slot_a)),
     .rdata (bank_rdata[7])
   );
 
@@ -527,7 +581,7 @@ module wl_log (
   always_ff @(posedge clk_log) begin
     for (int port = 0; port < 8; port++) begin
       if (link_read[port]) begin
-        read_first_bank[port] <= queue_head[port][2:0];
+        read_first_bank[port] <= queue_head[port][2:0] + 3'(port);
       end
     end
   end

@@ -84,13 +84,13 @@ module wl_port_ibuf
   assign move = replay & available & !stage_full;
 
   // Discard the words that an ended replay leaves, one a cycle
-  // The log half takes a new mode before the port and stops writing a few
-  // log cycles later, so every word that it wrote in replay is seen here
-  // within a cycle after the port leaves replay. Discarding stops once the
-  // buffer has been empty for four cycles, so the words of a replay that
-  // follows, or that the port takes up again after a reset, are kept.
+  // The log half can leave replay up to 2.5 port cycles after the port at
+  // 1 GHz, and its last write shows here up to 3 cycles later. Discarding
+  // stops once the buffer has been empty for eight cycles, so the words of a
+  // replay that follows, or that the port takes up again after a reset, are
+  // kept.
   logic       leftover;
-  logic [1:0] empty_cycles;
+  logic [2:0] empty_cycles;
 
   always_ff @(posedge clk_port) begin
     if (pointer_clear) begin
@@ -102,8 +102,8 @@ module wl_port_ibuf
     end else if (available) begin
       empty_cycles <= '0;
     end else if (leftover) begin
-      empty_cycles <= empty_cycles + 2'd1;
-      if (empty_cycles == 2'd3) begin
+      empty_cycles <= empty_cycles + 3'd1;
+      if (empty_cycles == 3'd7) begin
         leftover <= 1'b0;
       end
     end

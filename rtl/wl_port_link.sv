@@ -2,6 +2,7 @@
 module wl_port_link (
   input  logic         clk_log,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Partition, log edge
   output logic         lg_rst_n,
@@ -23,6 +24,7 @@ module wl_port_link (
   input  logic         grant,
 
   // Replay queue in the log
+  input  logic         replay,
   output logic         queue_read,
   input  logic         queue_ack,
   input  logic [127:0] queue_data
@@ -54,10 +56,23 @@ module wl_port_link (
   logic [3:0] ib_wptr;
   logic [3:0] ib_wptr_next;
   logic [3:0] ib_wptr_gray;
-  logic [3:0] ib_committed;
+  logic [3:0] ib_used;
+  logic       ib_room;
+  logic [4:0] ib_committed;
   logic       ib_first_read;
   logic       ib_second_read;
   logic       ib_third_read;
+
+  logic         hold_keep;
+  logic         hold_shift;
+  logic         hold_valid0;
+  logic         hold_valid1;
+  logic [127:0] hold_word0;
+  logic [127:0] hold_word1;
+  logic         hold_load0;
+  logic         hold_load1;
+  logic         hold_clk0;
+  logic         hold_clk1;
 
   // Register the log reset for the link and its partition
   // Keep one register per link, because each drives its own partition pin.
@@ -188,12 +203,16 @@ module wl_port_link (
     request_two <= staying && (ob_used > 4'd1);
   end
 
-  // Count inbound entries written, in flight and asked for
-  assign ib_committed = (ib_wptr - ib_rptr) + {3'b000, ib_first_read}
-                      + {3'b000, ib_second_read} + {3'b000, ib_third_read}
-                      + {3'b000, queue_read};
+  // Count inbound entries written, held, in flight and asked for
+  // The two hold registers let the link read ahead of the inbound buffer's
+  // room, so a wait for a bank costs the port nothing while they are full.
+  assign ib_used = ib_wptr - ib_rptr;
+  assign ib_room = ib_used < 4'd8;
+  assign ib_committed = 5'(ib_used) + 5'(hold_valid0) + 5'(hold_valid1)
+                      + 5'(ib_first_read) + 5'(ib_second_read) + 5'(ib_third_read)
+                      + 5'(queue_read);
 
-  // Ask the log for a queue word while the inbound buffer has room
+  // Ask the log for a queue word while the buffer and the holds have room
   always_ff @(posedge clk_log) begin
     if (!rst_q) begin
       queue_read <= 1'b0;
@@ -201,17 +220,70 @@ module wl_port_link (
       ib_second_read <= 1'b0;
       ib_third_read <= 1'b0;
     end else begin
-      queue_read <= staying && (ib_committed < 4'd8);
+      queue_read <= staying && replay && (ib_committed < 5'd10);
       ib_first_read <= queue_ack;
       ib_second_read <= ib_first_read;
       ib_third_read <= ib_second_read;
     end
   end
 
-  // Write the queue word into the inbound buffer three cycles after the ack
-  assign lg_ib_we = ib_third_read && running;
+  // Hold each queue word until the inbound buffer has room
+  // A word that arrives after replay or the link has stopped is dropped, so
+  // no word of an ended replay reaches the port.
+  assign lg_ib_we = hold_valid0 && ib_room && running && replay;
+  assign hold_keep = rst_q && running && replay;
+  assign hold_shift = lg_ib_we && hold_valid1;
+  assign hold_load0 = hold_keep && ib_third_read && (!hold_valid0 || (lg_ib_we && !hold_valid1));
+  assign hold_load1 = hold_keep && ib_third_read && hold_valid0 && !(lg_ib_we && !hold_valid1);
+
+  always_ff @(posedge clk_log) begin
+    if (!hold_keep) begin
+      hold_valid0 <= 1'b0;
+      hold_valid1 <= 1'b0;
+    end else begin
+      hold_valid0 <= hold_load0 || hold_shift || (hold_valid0 && !lg_ib_we);
+      hold_valid1 <= hold_load1 || (hold_valid1 && !hold_shift);
+    end
+  end
+
+  wl_clock_gate u_hold0_gate (
+    .clk         (clk_log),
+    .enable      (hold_load0 || hold_shift),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk0)
+  );
+
+  wl_clock_gate u_hold1_gate (
+    .clk         (clk_log),
+    .enable      (hold_load1),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk1)
+  );
+
+  always_ff @(posedge hold_clk0) begin
+    hold_word0 <= hold_shift ? hold_word1 : queue_data;
+  end
+
+  always_ff @(posedge hold_clk1) begin
+    hold_word1 <= queue_data;
+  end
+
+  // Check that the holds never overflow
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_log) begin
+    if (!rst_q) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_q) begin
+      assert (!(ib_third_read && hold_valid0 && hold_valid1 && !lg_ib_we));
+      assert (hold_valid0 || !hold_valid1);
+    end
+  end
+
+  // Write the first held word into the inbound buffer
   assign lg_ib_waddr = ib_wptr[2:0];
-  assign lg_ib_wdata = queue_data;
+  assign lg_ib_wdata = hold_word0;
   assign ib_wptr_next = ib_wptr + 4'd1;
 
   always_ff @(posedge clk_log) begin

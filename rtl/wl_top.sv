@@ -558,6 +558,7 @@ module wl_top (
   wl_port_link u_link0 (
     .clk_log         (clk_log),
     .rst_n           (log_rst_n),
+    .scan_en         (scan_en),
     .lg_rst_n        (lg_rst_n[0]),
     .lg_log_ready    (lg_log_ready[0]),
     .lg_port_ready   (lg_port_ready[0]),
@@ -573,6 +574,7 @@ module wl_top (
     .request_one     (request_one[0]),
     .request_two     (request_two[0]),
     .grant           (grant[0]),
+    .replay          (replay_active),
     .queue_read      (queue_read[0]),
     .queue_ack       (queue_ack[0]),
     .queue_data      (queue_data[0])
@@ -581,6 +583,7 @@ module wl_top (
   wl_port_link u_link1 (
     .clk_log         (clk_log),
     .rst_n           (log_rst_n),
+    .scan_en         (scan_en),
     .lg_rst_n        (lg_rst_n[1]),
     .lg_log_ready    (lg_log_ready[1]),
     .lg_port_ready   (lg_port_ready[1]),
@@ -596,6 +599,7 @@ module wl_top (
     .request_one     (request_one[1]),
     .request_two     (request_two[1]),
     .grant           (grant[1]),
+    .replay          (replay_active),
     .queue_read      (queue_read[1]),
     .queue_ack       (queue_ack[1]),
     .queue_data      (queue_data[1])
@@ -604,6 +608,7 @@ module wl_top (
   wl_port_link u_link2 (
     .clk_log         (clk_log),
     .rst_n           (log_rst_n),
+    .scan_en         (scan_en),
     .lg_rst_n        (lg_rst_n[2]),
     .lg_log_ready    (lg_log_ready[2]),
     .lg_port_ready   (lg_port_ready[2]),
@@ -619,6 +624,7 @@ module wl_top (
     .request_one     (request_one[2]),
     .request_two     (request_two[2]),
     .grant           (grant[2]),
+    .replay          (replay_active),
     .queue_read      (queue_read[2]),
     .queue_ack       (queue_ack[2]),
     .queue_data      (queue_data[2])
@@ -627,6 +633,7 @@ module wl_top (
   wl_port_link u_link3 (
     .clk_log         (clk_log),
     .rst_n           (log_rst_n),
+    .scan_en         (scan_en),
     .lg_rst_n        (lg_rst_n[3]),
     .lg_log_ready    (lg_log_ready[3]),
     .lg_port_ready   (lg_port_ready[3]),
@@ -642,6 +649,7 @@ module wl_top (
     .request_one     (request_one[3]),
     .request_two     (request_two[3]),
     .grant           (grant[3]),
+    .replay          (replay_active),
     .queue_read      (queue_read[3]),
     .queue_ack       (queue_ack[3]),
     .queue_data      (queue_data[3])
@@ -650,6 +658,7 @@ module wl_top (
   wl_port_link u_link4 (
     .clk_log         (clk_log),
     .rst_n           (log_rst_n),
+    .scan_en         (scan_en),
     .lg_rst_n        (lg_rst_n[4]),
     .lg_log_ready    (lg_log_ready[4]),
     .lg_port_ready   (lg_port_ready[4]),
@@ -665,6 +674,7 @@ module wl_top (
     .request_one     (request_one[4]),
     .request_two     (request_two[4]),
     .grant           (grant[4]),
+    .replay          (replay_active),
     .queue_read      (queue_read[4]),
     .queue_ack       (queue_ack[4]),
     .queue_data      (queue_data[4])
@@ -673,6 +683,7 @@ module wl_top (
   wl_port_link u_link5 (
     .clk_log         (clk_log),
     .rst_n           (log_rst_n),
+    .scan_en         (scan_en),
     .lg_rst_n        (lg_rst_n[5]),
     .lg_log_ready    (lg_log_ready[5]),
     .lg_port_ready   (lg_port_ready[5]),
@@ -688,6 +699,7 @@ module wl_top (
     .request_one     (request_one[5]),
     .request_two     (request_two[5]),
     .grant           (grant[5]),
+    .replay          (replay_active),
     .queue_read      (queue_read[5]),
     .queue_ack       (queue_ack[5]),
     .queue_data      (queue_data[5])
@@ -696,6 +708,7 @@ module wl_top (
   wl_port_link u_link6 (
     .clk_log         (clk_log),
     .rst_n           (log_rst_n),
+    .scan_en         (scan_en),
     .lg_rst_n        (lg_rst_n[6]),
     .lg_log_ready    (lg_log_ready[6]),
     .lg_port_ready   (lg_port_ready[6]),
@@ -711,6 +724,7 @@ module wl_top (
     .request_one     (request_one[6]),
     .request_two     (request_two[6]),
     .grant           (grant[6]),
+    .replay          (replay_active),
     .queue_read      (queue_read[6]),
     .queue_ack       (queue_ack[6]),
     .queue_data      (queue_data[6])
@@ -719,6 +733,7 @@ module wl_top (
   wl_port_link u_link7 (
     .clk_log         (clk_log),
     .rst_n           (log_rst_n),
+    .scan_en         (scan_en),
     .lg_rst_n        (lg_rst_n[7]),
     .lg_log_ready    (lg_log_ready[7]),
     .lg_port_ready   (lg_port_ready[7]),
@@ -734,6 +749,7 @@ module wl_top (
     .request_one     (request_one[7]),
     .request_two     (request_two[7]),
     .grant           (grant[7]),
+    .replay          (replay_active),
     .queue_read      (queue_read[7]),
     .queue_ack       (queue_ack[7]),
     .queue_data      (queue_data[7])
