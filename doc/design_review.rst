@@ -138,15 +138,21 @@ a flow script on the routed design.
        on A and B's record was late. Second review.
      - serious
      - In replay each port has its own 256-word queue, striped over the
-       eight banks (slot s in bank s mod 8), and the distributor stalls only
-       when the addressed queue is full. Each bank serves the distributor's
-       writes first and the links in rotation, so a port that needs 0.74
-       words a log cycle keeps its queue full. Lag sized at a 250 MHz
-       minimum port clock, staging wait included: at most 260 of 272 words.
+       eight banks (slot s of port p in bank (s + p) mod 8), and the
+       distributor stalls only when the addressed queue is full. Each bank
+       serves the deferred write and the distributor's writes first and the
+       links in rotation. A word whose bank is taken is written a cycle
+       later, and each link holds two words ahead of its inbound buffer, so
+       a port that needs 0.74 words a log cycle keeps its queue full while
+       all ports replay two words a cycle. Lag sized at a 250 MHz minimum
+       port clock, staging wait included: at most 260 of 274 words.
      - ``replay`` (port 1 placed 64 cycles late behind port 0's burst),
        ``replay_dvfs`` (port clocks from 1.0 to 4.0 ns),
        ``replay_lookahead`` (a 1 GHz port at one FIFO record a cycle for
-       3,000 cycles beside a 250 MHz port), ``model/murphi/queues.m``.
+       3,000 cycles beside a 250 MHz port), ``replay_log_rate`` (eight
+       ports recorded and replayed at the log's full rate),
+       ``replay_busy_link`` (a 1 GHz port at one FIFO record a cycle beside
+       four busy ports, and a constructed stream), ``model/murphi/queues.m``.
    * - C2
      - Interrupt and pin levels already set at record start were never
        recorded, and an interrupt change during a log-only reset was
@@ -217,9 +223,12 @@ a flow script on the routed design.
      - The inbound buffer's round trip left out the wait for a bank that the
        distributor writes, up to 18 cycles. Third review.
      - minor
-     - The wait is added to the derivation: one cycle of wait in every
-       round trip still gives 0.75 words a log cycle at 1.0 GHz.
-     - ``replay_lookahead``.
+     - The wait is in the derivation, and each link holds two words ahead
+       of the inbound buffer and asks again behind them, so a wait costs the
+       port nothing while the holds are full. An average wait of 2.8 cycles
+       a word still gives the 0.74 words a log cycle that a 1.0 GHz port at
+       one FIFO record a cycle needs (top, Replay rate).
+     - ``replay_lookahead``, ``replay_busy_link``, ``replay_log_rate``.
    * - N1
      - The cell ceiling of 54,000 does not fit the outline at 58%.
      - none

@@ -659,10 +659,11 @@ because a change of mode clears it ("Wavellite-NIR interface", section
 A replay runs as follows. Write the ``TRACE_COUNT`` of the recording to
 ``REPLAY_LEN``, write replay to ``CTRL``, wait until the port queues have
 been filled, then let the clusters start, each asserting ``ev_start``. No
-status bit shows the queues full, so wait a fixed time. Each port holds 272
-words of lookahead (its 256-word queue, its inbound buffer and the second
-stage), and the drain moves two words a ``clk_log`` cycle, so filling all
-eight ports takes about 1,090 cycles (1.2 us) plus the memory's read latency.
+status bit shows the queues full, so wait a fixed time. Each port holds 274
+words of lookahead (its 256-word queue, its link's two hold registers, its
+inbound buffer and the second stage), and the drain moves two words a
+``clk_log`` cycle, so filling all eight ports takes about 1,100 cycles
+(1.2 us) plus the memory's read latency.
 Records that a port holds ahead of its first start record add to the wait,
 because the port releases them only as it unpacks them, one record a port
 cycle, and their words pass through the drain as well. Add one cycle of the
@@ -673,9 +674,9 @@ Read ``LATE`` when ``STATUS`` shows replay done (bit 12).
 
 The replay reproduces the recording's timing only as far as the lookahead
 reaches. With ``STAGE_DEPTH`` 4 the recording needs at most 206 of each
-port's 272 words ("Wavellite-NIR specification", section "Record-to-log lag
-and replay lookahead"), which leaves 66 words. A port that logs at the full
-rate of 0.67 words/ns uses them up in about 98 ns. Start each cluster within
+port's 274 words ("Wavellite-NIR specification", section "Record-to-log lag
+and replay lookahead"), which leaves 68 words. A port that logs at the full
+rate of 0.67 words/ns uses them up in about 101 ns. Start each cluster within
 about 95 ns of its recorded distance from the others, and keep each port
 clock at its recorded frequency, so that the time by which a cluster runs
 ahead of or behind its recording, relative to the others, never passes that

@@ -244,10 +244,10 @@ then fill and their throttles rise, so a slow trace memory never costs a
 record.
 
 In replay each port has a queue of 256 words, striped over the eight banks
-(slot s in bank s mod 8). The distributor takes each word of a read beat to
-the queue named by its header's port index and stalls only when that queue
-is full. Each link moves its queue into the
-port's inbound buffer.
+(slot s of port p in bank (s + p) mod 8). The distributor takes each word of
+a read beat to the queue named by its header's port index and stalls only
+when that queue is full. Each link moves its queue into the port's inbound
+buffer.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -664,19 +664,18 @@ reader's decision                   request and grant,   none (the move
                                                          crossing's second
                                                          cycle)
 Gray crossing back                  2 to 3 port cycles   2 to 3 log cycles
-writer's next write                 none                 bank grant, read
-                                                         and read
-                                                         register, 3 to 4
-                                                         log cycles, and
-                                                         any wait for the
-                                                         bank (top, Replay
+writer's next write                 none                 none while the
+                                                         link's two hold
+                                                         registers are
+                                                         full (top, Replay
                                                          rate)
-round trip                          7.4 to 9.6 ns        8.7 to 11.9 ns
-words in flight at 0.667 words/ns   5.0 to 6.4           5.8 to 7.9
+round trip                          7.4 to 9.6 ns        5.3 to 7.4 ns
+words in flight at 0.667 words/ns   5.0 to 6.4           3.6 to 5.0
 ==================================  ===================  =================
 
 Both fit in 8 words. The inbound stream is further limited by its link to
-one word a log cycle (see Replay rate per port). At a lower port clock the port cycles lengthen but the
+one word a log cycle and by the link's reads from the banks (see Replay rate
+per port). At a lower port clock the port cycles lengthen but the
 port's word rate falls in proportion, so the need stays below the 1 GHz
 figures.
 
@@ -687,8 +686,9 @@ Replay reads the trace in log order. If port B's record waits long before
 its word reaches the log, a busy port A logs many words in between, and in
 replay A must hold all of them that are not yet due while B's word is fetched
 behind them. Each port therefore has its own replay queue of 256 words
-(striped over the eight banks, see Replay rate per port), behind which sit its inbound buffer and the second
-stage, 272 words of lookahead in all. The distributor stalls only when the
+(striped over the eight banks, see Replay rate per port), behind which sit
+its link's two hold registers, its inbound buffer and the second stage, 274
+words of lookahead in all. The distributor stalls only when the
 queue that a word is addressed to is full.
 
 The largest lag L from a record's stamp to its word in the log, for a port at
@@ -733,7 +733,7 @@ waiting records of 10 bytes (35 words). It counts because while the log is full 
 stops for every port, and A's words produced then are logged ahead of B's
 once it resumes.
 
-260 words fit in 272 with 12 to spare (66 with ``STAGE_DEPTH`` 4, where L is
+260 words fit in 274 with 14 to spare (68 with ``STAGE_DEPTH`` 4, where L is
 253 ns and the total 206). The bound adds every wait at its worst, so the
 margin is a floor. The lag depends on the slowest port, so you must
 not run a recording port below 250 MHz.
@@ -741,21 +741,28 @@ not run a recording port below 250 MHz.
 In the case that showed the need (second review, C1), port B at 250 MHz kept
 its last record about 96 ns in staging and the pad wait while port A at
 1 GHz logged 64 words. A had only 16 words of lookahead and 21 of staging,
-37 in all, so its records came late. With the per-port queues A holds 272.
+37 in all, so its records came late. With the per-port queues A holds 274.
 
 Replay rate per port
 ~~~~~~~~~~~~~~~~~~~~
 
-A replay queue is striped over the eight banks (slot s in bank s mod 8).
-Each word that waits in it takes two bank accesses (the distributor's write
+A replay queue is striped over the eight banks (slot s of port p in bank
+(s + p) mod 8), so queues that stand at the same slot, as they do when a
+replay starts and while ports are evenly loaded, use different banks. Each
+word that waits in a queue takes two bank accesses (the distributor's write
 and the link's read), so a port at 1 GHz with one event a cycle needs 1.48 of
-the 8 accesses that the banks give each cycle. The distributor's writes take
-their banks first, and the links share the rest with a rotating priority.
-When the queue is empty the distributor's word passes straight to the link.
-The link then sustains min(1, 8 / (7 + 3T)) words a log cycle, T being the
-port period in log cycles: about 0.82 at 1 GHz, where one event a cycle needs
-0.74, and one word a port cycle at 640 MHz and below. The derivation is in
-the top's unit description.
+the 8 accesses that the banks give each cycle, and the log's full rate of two
+words a cycle needs 4. The distributor's writes take their banks first. A
+word whose bank is taken is written a cycle later from a deferred slot, so
+the distributor keeps one beat a cycle. The links share the rest with a
+rotating priority. When the queue is empty the distributor's word passes
+straight to the link. Each link holds up to two words ahead of its port's
+inbound buffer and asks again behind them, so a wait for a bank costs the
+port nothing while the holds are full. The link then sustains
+min(1, 10 / (8 + 3T + w)) words a log cycle, T being the port period in log
+cycles and w the average wait for a bank: 0.93 at 1 GHz without waits, where
+one event a cycle needs 0.74, which allows an average wait of 2.8 cycles.
+The derivation is in the top's unit description.
 
 Clock insertion per level
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -122,9 +122,9 @@ the drain and the merge both move at one pair a cycle, their distance stays
 the same and they do not meet again.
 
 In replay each port's queue of 256 words is striped over the eight banks
-(slot s of port p in bank s mod 8, row 32p + s/8). The distributor's writes
-take their banks first, and the links share the banks that are left with a
-rotating priority in each bank (see Replay). The queue's tail and head
+(slot s of port p in bank (s + p) mod 8, row 32p + s/8). The distributor's
+writes take their banks first, and the links share the banks that are left
+with a rotating priority in each bank (see Replay). The queue's tail and head
 pointers and its empty flag clear whenever replay is not active.
 
 Drain
@@ -178,11 +178,16 @@ It falls at the clock edge that fills the skid register and rises at the
 edge at which the distributor register takes the held beat, so no path leads
 from ``RVALID`` to ``RREADY`` within a cycle. A word goes to the queue
 of the port in its header (bits 6..4) if that queue has a free entry. Slot s
-of port p's queue is in bank s mod 8, row 32p + s/8, so a port's consecutive
-words are in consecutive banks. Both words of a beat for one port are written
-in the same cycle when the queue has two free entries. A second word for
-another port waits one cycle when it would be written into the bank that
-takes the first word. Filler words,
+of port p's queue is in bank (s + p) mod 8, row 32p + s/8. A port's
+consecutive words are therefore in consecutive banks, and queues whose heads
+or tails stand at the same slot, as every queue does when a replay starts,
+use eight different banks. Both words of a beat for one port are written in
+the same cycle when the queue has two free entries. A word whose bank is
+taken in that cycle by the other word of its beat, or by the deferred write,
+is still taken and goes to the deferred slot register, which writes it in
+the next cycle ahead of any other access to that bank. Only a second word
+for another port whose bank is that of both the first word and the deferred
+write waits a cycle, because the deferred slot holds one word. Filler words,
 and both words of a beat with an error response, are dropped. The dropped
 words may have belonged to any port, so the drain then sets header bit 7 of
 the next word that it sends to each port. A port that receives such a word
@@ -192,76 +197,88 @@ records up to that point, which can be the rest of the trace. Replay done
 (``STATUS`` bit 12) is set when every byte has been read and the skid and
 distributor registers are empty, whether or not a beat had an error.
 
-Each link asks for a queue word while its inbound buffer, counting the words
-in flight, has room. The log acknowledges the request in the same cycle,
+Each link asks for a queue word while its inbound entries, its two hold
+registers, the words in flight and its pending request add up to fewer than
+10. The log acknowledges the request in the same cycle,
 from the bank that holds the queue's head slot if the queue holds a word and
 that bank is free, or from the distributor if the queue is empty and the
 distributor has a word for that port. Such a word passes the bank without
 being written. One of two pass registers (one for each word of the
 distributor register) holds it until the cycle in which bank read data would
 arrive, so words keep their order. In the next cycle a register at each link
-takes the word from any of the eight banks or either pass register. Three
-cycles after the acknowledge, the link writes the word into the inbound
-entry at its write pointer and advances the pointer and its Gray copy.
+takes the word from any of the eight banks or either pass register, and in
+the cycle after that the word enters the link's first free hold register.
+The link writes the first held word into the inbound entry at its write
+pointer whenever the inbound buffer has room, and advances the pointer and
+its Gray copy. It drops its held and arriving words when the log leaves
+replay or the link stops, so nothing reaches the port after the log domain
+has left replay.
 
-Each bank takes one access a cycle. The distributor's writes go first, and
-the links share the banks that it leaves free, with a rotating priority in
-each bank. All of these choices are taken from flops (queue room and empty
-flags, the tails' banks, the words' ports and the links' requests), because
-the distributor's acknowledge decides in the same cycle whether the
-distributor register takes a beat and whether the skid register loads. The
-distributor therefore never waits for a link, and a distributor word waits
-only while its queue is full, or for one cycle behind the other word of its
-beat. A link that asks without a break waits at most 18 cycles: at most 7
-other links are served first, and every write moves its port's tail to the
-next bank, so the distributor writes one bank in at most (2n + 56) / 8 of any
-n cycles. ``lg_ib_wdata`` is driven by the link's read register.
+Each bank takes one access a cycle. The deferred write and the
+distributor's writes go first, and the links share the banks that they leave
+free, with a rotating priority in each bank. All of these choices are taken
+from flops (queue room and empty flags, the tails' banks, the deferred
+write's bank, the words' ports and the links' requests), because the
+distributor's acknowledge decides in the same cycle whether the distributor
+register takes a beat and whether the skid register loads. The distributor
+therefore never waits for a link, and a distributor word waits only while its
+queue is full, or for one cycle in the case above. A link that asks without a
+break waits at most 18 cycles: at most 7 other links are served first, and
+every write moves its port's tail to the next bank, so the distributor writes
+one bank in at most (2n + 57) / 8 of any n cycles. ``lg_ib_wdata`` is driven
+by the link's first hold register.
 
 Replay rate
 ~~~~~~~~~~~
 
 A link moves at most one word a ``clk_log`` cycle into its port's inbound
-buffer. The buffer's 8 entries must cover the round trip of an entry, from
-the cycle in which the link asks for the word until it may ask for that entry
-again. With ``T`` the port period in log cycles (0.9 at 1.0 GHz, 3.6 at
-250 MHz):
+buffer. Its 10 credits (8 inbound entries and 2 hold registers) must cover
+the round trip of a word, from the cycle in which the link asks for it until
+its inbound entry is free again as seen by the link. With ``T`` the port
+period in log cycles (0.9 at 1.0 GHz, 3.6 at 250 MHz) and ``w`` the cycles
+that the request waits for its bank:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Log cycles
-   * - request and acknowledge, bank read or pass register, read
-       register, inbound write
+   * - request and acknowledge
+     - 1 + w
+   * - bank read or pass register, read register, hold register
      - 4
-   * - Gray crossing into the port, move to the second stage
+   * - inbound write, Gray crossing into the port, move to the second stage
      - 2T to 3T
-   * - Gray crossing back and the next request
+   * - Gray crossing back
      - 2 to 3
    * - round trip
-     - 6 + 2T to 7 + 3T
+     - 7 + 2T + w to 8 + 3T + w
 
 With a port that empties the buffer every port cycle, the link therefore
-sustains at least the smaller of 1 and 8 / (7 + 3T) words a log cycle, and
-the port takes 1/T. The round trip limits the link only above 640 MHz
-(T below 1.4), where it still allows at least 0.71 words a log cycle (0.82 at
-1.0 GHz). A port at 1.0 GHz that pushes one FIFO record every cycle needs
-0.74. At 640 MHz and below the link keeps up with the port, one word a port
-cycle. In simulation with a full queue and the port taking a word every port
-cycle, a link wrote 0.89 words a log cycle with the port at 1.0 GHz, 0.81 at
-800 MHz, and one word a port cycle at 720, 500 and 250 MHz.
+sustains at least the smaller of 1 and 10 / (8 + 3T + w) words a log cycle,
+and the port takes 1/T. At 1.0 GHz that is 0.93 without waits. A port at
+1.0 GHz that pushes one FIFO record every cycle needs 0.74, which the link
+still sustains with an average wait of 2.8 cycles for every word. A wait
+costs nothing while the holds are full, because the link writes the inbound
+buffer from the holds and asks again behind them. A port never needs more
+than 2/3 of a word a port cycle, and at lower port clocks T grows faster
+than the need: at 500 MHz (T of 1.8) the link keeps up with an average wait
+of 13 cycles.
 
-A request can also wait for its bank while the distributor writes that
-bank, at most 18 cycles as derived under Replay. The figures above take no
-wait. One cycle of wait in every round trip gives 8 / (8 + 3T), 0.75 words a
-log cycle at 1.0 GHz, still above the 0.74 that the port needs, and a longer
-wait in every round trip would fall below it. The distributor writes any one
-bank in at most a quarter of the cycles,.
+A request waits for its bank only while the deferred write, the
+distributor or another link takes that bank, at most 18 cycles as derived
+under Replay. Queues that stand at the same slot use different banks, so
+evenly loaded ports, whose heads and tails advance together, ask for
+different banks. A port's reads and the distributor's writes to its queue
+spread over all eight banks. A port at 1.0 GHz that pushes one FIFO record
+every cycle uses 1.48 of the 8 bank accesses a cycle, and all links and the
+distributor together use at most 4 at the log's full rate of two words a
+cycle.
 
-A port's reads and the distributor's writes to its queue spread over all
-eight banks. A port at 1.0 GHz that pushes one FIFO record every cycle uses
-1.48 of the 8 bank accesses a cycle, so its queue stays full and the
-distributor keeps reading ahead for the other ports.
+The distributor sustains two words a cycle, one beat, because a word whose
+bank is taken is written a cycle later from the deferred slot. It waits only
+when both words of a beat are for different ports and their banks and the
+deferred write's are one and the same.
 
 Settings and status
 -------------------
