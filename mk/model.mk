@@ -60,8 +60,12 @@ model:
 	$(call model_broken,merge,3,off,requesting port not granted within the bound)
 	$(call model_broken,merge,4,off,every word reaches the log after writes end)
 	$(call model_broken,queues,1,off,two words for one link in a cycle)
-	$(call model_broken,queues,2,off,two operations on one bank)
+	$(call model_broken,queues,2,off,word not written exactly once into its own slot)
 	$(call model_broken,queues,3,off,queue holds more than its slots)
 	$(call model_broken,queues,4,off,two operations on one bank)
 	$(call model_broken,queues,5,off,distributor word held back more than one cycle)
+	$(call model_broken,queues,6,off,two operations on one bank)
+	$(call model_broken,queues,7,off,word read before its write)
+	$(call model_broken,queues,8,off,word not written exactly once into its own slot)
+	$(call model_broken,queues,9,off,distributor word held back more than one cycle)
 	@echo "model: all checks passed"
