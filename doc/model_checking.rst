@@ -7,8 +7,9 @@ ready flags, and the merge reads the buffers under registered requests. Two
 Murphi models check it before the RTL is written. ``model/murphi/buffers.m``
 holds the messages between the halves, with resets. ``model/murphi/merge.m``
 holds the merge pipeline cycle by cycle. ``model/murphi/queues.m`` holds the
-replay queues striped over the banks, cycle by cycle. All three are checked with rumur (Debian
-package ``rumur``), and what they found is written into ``doc/interface.rst``.
+replay queues striped over the banks, cycle by cycle. All three are checked
+with rumur (Debian package ``rumur``), and what they found is written into
+the interface description.
 
 Running the models
 ------------------
@@ -43,14 +44,15 @@ run leaves its log, with the counterexample, in ``build/murphi/NAME.log``.
      - 96 s
      - no error
    * - ``queues.m``
-     - 203,424
-     - 1,004,624
-     - 33 s
+     - 212,656
+     - 949,316
+     - 35 s
      - no error
 
-The whole target, with the sixteen broken copies, takes about 5 min 50 s on
-one core with rumur 2025.02.02 as Debian packages it. The liveness property takes about half of the time in
-``buffers.m`` and two thirds in ``merge.m``.
+The whole target, with the twenty broken copies, takes about 7 min 20 s on
+one core with rumur 2025.02.02 as Debian packages it. The liveness property
+takes about half of the time in ``buffers.m``, two thirds in ``merge.m`` and
+three fifths in ``queues.m``.
 
 Buffer and handshake model
 --------------------------
@@ -304,20 +306,67 @@ Replay queue model
 ------------------
 
 ``queues.m`` contains two ports, two banks and two slots a queue, one
-``clk_log`` cycle a rule, with the log's decisions as the RTL takes them: the
-distributor's writes first, both words of one port in one cycle, the second
-word of another port held while the first is written into the same bank,
-the pass of an empty queue, a rotating link priority in each bank, room and
-empty flags registered from the new pointers, and the bank read one cycle
-after the acknowledge. The link requests are free inputs. It checks each
-port's word order, that no empty slot is read and no unread slot is
-overwritten, one access a bank and one word a link a cycle, the queue's
-occupancy, that a word with room waits at most one cycle, and that every
-word reaches its link once beats stop, which covers deadlock.
+``clk_log`` cycle a rule, with the log's decisions as the RTL takes them.
+Slot s of port p is in bank (s + p) mod 2. The distributor's writes are
+registered first, both words of one port in one cycle. A word whose bank
+is taken by the other word of its beat or by the deferred write is still
+acknowledged, and it is written one cycle later from the deferred slot
+register, whose write goes first at its bank. Only a second word of
+another port whose bank equals both the first word's and the deferred
+write's is held. The links share the banks that these writes leave free,
+with a rotating priority in each bank. The model also has the pass of an
+empty queue, room and empty flags registered from the new pointers, and
+the bank read one cycle after the acknowledge. The link requests are free
+inputs.
 
-It leaves out the inbound buffer's counting of words in flight, and it
-cannot check the 18-cycle bound on a link's wait, because with two banks the
-distributor alone can take one bank every cycle.
+A beat word can also go to one of the other ports. Such an outside word
+names the bank of its tail, its queue always has room, and its link never
+asks. A chain of deferrals needs three ports and a held second word needs
+four, so the other ports are modelled this way rather than in full. Every
+deferral case is reached: a deferred first word, a second word deferred
+behind either write, a held second word whose ports are both modelled,
+and a link that asks for its deferred slot in the cycle of the deferred
+write.
+
+Each word is checked where it leaves the queue, a bank read in the cycle
+it runs and a passed word at its acknowledge. Both paths take three cycles
+from there to the inbound buffer, so the link receives the words in this
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - No word read before its write
+     - a bank read never finds its slot empty, and a slot whose word has
+       been acknowledged but is still deferred counts as empty
+   * - One operation a bank a cycle
+     - the deferred write, the distributor's writes and the link reads
+       never name one bank in one cycle, and at most one word is deferred
+   * - Each word written once, into its own slot
+     - every write lands in an empty slot and carries the word that was
+       acknowledged for that slot, which is the slot after its port's
+       previous word
+   * - Order and data
+     - each link receives its port's words in the order the distributor
+       took them, none lost
+   * - One word a link a cycle
+     - a link is never given a bank read and a passed word, or two passed
+       words, in one cycle
+   * - Occupancy
+     - a queue never holds more than its slots
+   * - Words held at most one cycle
+     - a distributor word whose queue has room is acknowledged after at
+       most one cycle of waiting
+   * - Every word delivered
+     - once beats stop, every word reaches its link (liveness), which covers
+       deadlock
+
+It leaves out the inbound buffer's counting of words in flight and the
+link's hold registers, so a link can ask in any cycle. It cannot check the
+18-cycle bound on a link's wait, because with two banks the distributor
+alone can take one bank every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +379,7 @@ distributor alone can take one bank every cycle.
      - two words for one link in a cycle
    * - queues 2
      - both words of one port written to the same slot
-     - two operations on one bank
+     - word not written exactly once into its own slot
    * - queues 3
      - room taken from the count before the update
      - queue holds more than its slots
@@ -339,4 +388,18 @@ distributor alone can take one bank every cycle.
      - two operations on one bank
    * - queues 5
      - the second word held whenever both words name one bank
+     - distributor word held back more than one cycle
+   * - queues 6
+     - the links given the deferred write's bank
+     - two operations on one bank
+   * - queues 7
+     - the links served first at the deferred write's bank, which then
+       waits in its register
+     - word read before its write
+   * - queues 8
+     - the deferred slot register always loaded from the first word's
+       register
+     - word not written exactly once into its own slot
+   * - queues 9
+     - a second word on the deferred write's bank held instead of deferred
      - distributor word held back more than one cycle
