@@ -756,6 +756,65 @@ def replay_segments():
                         streams, {p: 1000 for p in range(8)}, gaps, late_mask=0)
 
 
+PACED_BURSTS = 42
+
+
+def replay_paced_bursts(period):
+    """Port 0 at 1 GHz changes every channel at four successive stamps in
+    bursts period cycles apart from stamp 3, the pace that the throttle
+    allows. Each sync record shifts the bursts behind it to other word
+    bytes, so the five that the bursts pass meet the unpacker at five
+    alignments. Ports 2 and 5 are sparse."""
+    rng = random.Random(3000 + period)
+    streams = {}
+    irq = rng.getrandbits(32)
+    pins = rng.getrandbits(32)
+    levels = (irq, pins)
+    events = []
+    for burst in range(PACED_BURSTS):
+        for stamp in range(3 + burst * period, 7 + burst * period):
+            for channel in range(m.FIFO_CHANNELS):
+                events.append((stamp, channel, rng.getrandbits(64)))
+            irq ^= 1 << rng.randrange(32)
+            pins ^= rng.getrandbits(32) | 1
+            events.append((stamp, m.CH_IRQ, irq))
+            events.append((stamp, m.CH_PINS, pins))
+    cycles = PACED_BURSTS * period + 8
+    streams[0] = segment_stream(0, *levels, [(cycles, events)])
+
+    # sparse ports: a push every 37 cycles, an interrupt change every 90
+    for port in (2, 5):
+        irq = rng.getrandbits(32)
+        pins = rng.getrandbits(32)
+        levels = (irq, pins)
+        events = [(stamp, (port + stamp) % m.FIFO_CHANNELS, rng.getrandbits(64))
+                  for stamp in range(10 + port, cycles - 8, 37)]
+        for stamp in range(45 + port, cycles - 8, 90):
+            irq ^= 1 << rng.randrange(32)
+            events.append((stamp, m.CH_IRQ, irq))
+        streams[port] = segment_stream(port, *levels, [(cycles, sorted(events))])
+    return release_case("replay_paced_bursts_%d" % period,
+                        "release run: every channel at four successive stamps, bursts %d cycles apart" % period,
+                        streams, {p: 1000 for p in streams}, {}, late_mask=0)
+
+
+def replay_full_rate_stream():
+    """Port 0 pushes on every cycle from stamp 1 to 600 and the other seven
+    ports on every fourth, all at 1 GHz, so that the drain and the busy
+    port's link run near their full rates once the busy queue is down."""
+    rng = random.Random(3100)
+    streams = {}
+    for port in range(8):
+        irq = rng.getrandbits(32)
+        pins = rng.getrandbits(32)
+        step = 1 if port == 0 else 4
+        events = [(stamp, (port + stamp) % m.FIFO_CHANNELS, rng.getrandbits(64)) for stamp in range(step, 601, step)]
+        streams[port] = segment_stream(port, irq, pins, [(610, events)])
+    return release_case("replay_full_rate_stream",
+                        "release run: one push a cycle on port 0, one every fourth cycle on the other ports",
+                        streams, {p: 1000 for p in streams}, {}, late_mask=0)
+
+
 # Record-then-replay workloads
 
 
@@ -801,7 +860,9 @@ def record_burst_groups():
 
 CASES = [record_all_channels, record_backpressure, replay_sparse_behind_burst, replay_dvfs_all_ports,
          replay_unpack_positions, replay_empty_segment, replay_start_behind, replay_after_stamp_zero,
-         replay_port_reset, replay_lookahead, record_burst_groups, replay_segments]
+         replay_port_reset, replay_lookahead, record_burst_groups, replay_segments,
+         lambda: replay_paced_bursts(32), lambda: replay_paced_bursts(33), lambda: replay_paced_bursts(34),
+         replay_full_rate_stream]
 
 
 def main():

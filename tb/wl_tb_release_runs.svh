@@ -500,7 +500,7 @@
   // Replay the last recording with the distances between the recorded cycle zeros
   // The first ev_start gives every count an origin again, the second is each
   // cluster's cycle zero, placed as far from the others as in the recording.
-  task automatic replay_at_recorded_zeros(real releases_ns, bit wait_releases = 1);
+  task automatic replay_at_recorded_zeros(real releases_ns, bit wait_releases = 1, real fill_ns = 1000.0);
     longint unsigned bytes;
     realtime earliest;
     realtime first;
@@ -522,7 +522,7 @@
       load_recorded(p);
     end
     u_apb.write(REG_CTRL, 2);
-    #1000;
+    #(fill_ns);
     for (int p = 0; p < PORTS; p++)
       start_request[p] = 1;
     first = $realtime;

@@ -2030,6 +2030,7 @@ module wl_top_tb;
   endtask
 
   `include "tb/wl_tb_release_runs.svh"
+  `include "tb/wl_tb_rate_runs.svh"
 
   // Run selection
   initial begin
@@ -2117,6 +2118,10 @@ module wl_top_tb;
       "replay_segments": run_replay_segments();
       "reset_port_release": run_reset_port_release();
       "release_hold": run_release_hold();
+      "replay_log_rate": run_replay_log_rate();
+      "replay_busy_link": run_replay_busy_link();
+      "replay_paced_bursts": run_replay_paced_bursts();
+      "replay_after_apb_reset": run_replay_after_apb_reset();
       default: error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
