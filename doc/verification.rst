@@ -365,6 +365,35 @@ record of its channel on its stamp.
      - record mode with traffic, a log reset during a burst of one release a
        cycle, idle written during such a burst
      - ``rp_data``, ``rp_irq`` and ``rp_pins`` change only with a release
+   * - ``replay_log_rate``
+     - eight ports at 1.0 GHz push each FIFO with probability 0.1 and change
+       each level with probability 0.02 a cycle for 3 us (seed 30101, about
+       5,500 words at 2,000 words per 1,000 log cycles), then the recording
+       is replayed 2 us after the ``CTRL`` write with the recorded distances
+       between the clusters' cycle zeros. ``+seed=`` and ``+rounds=`` add
+       recordings in further regions.
+     - every record on its stamp, ``LATE`` zero
+   * - ``replay_busy_link``
+     - port 0 pushes FIFO 0 every cycle beside ports 1 to 4 at FIFO 0.05 and
+       levels 0.03 to 0.05 a cycle for 3 us (seed 1), recorded and replayed
+       as in ``replay_log_rate``; then image ``replay_full_rate_stream``
+       (port 0 pushes every cycle for 600 cycles, the other seven ports every
+       fourth cycle)
+     - every record on its stamp, ``LATE`` zero
+   * - ``replay_paced_bursts``
+     - images ``replay_paced_bursts_32`` to ``_34``: port 0 changes every
+       channel at four successive stamps in 42 bursts 32, 33 or 34 cycles
+       apart from stamp 3, past five sync records, ports 2 and 5 sparse
+     - every group on its stamp, ``LATE`` zero
+   * - ``replay_after_apb_reset``
+     - two constructed traces in which every port repeats a base record with
+       bit 63 set, a push and an interrupt change; 16 replays, alternating
+       between the traces, each ended by ``rst_apb_n`` low for 2 to 6
+       ``clk_apb`` cycles 120 to 380 ns after the ``CTRL`` write, and one
+       clock cycle of each domain stretched between replays so that the
+       reset meets other clock phases
+     - each replay from its ``CTRL`` write against its own trace, so no
+       record of the trace before the reset may be released
 
 The hold of ``cfg_mode`` around the update toggles is covered by the proof
 that ``make check-mode-hold`` runs on ``wl_apb_regs`` for every APB

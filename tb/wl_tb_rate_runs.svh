@@ -3,6 +3,8 @@
   localparam int SEED_LOG_RATE = 30_101;
   localparam int SEED_BUSY_LINK = 1;
   localparam int SEED_STALE_WORDS = 30_301;
+  localparam int STALE_ROUNDS = 16;
+  localparam int STALE_RECORDS = 300;
 
   // The integration notes give about 1.2 us to fill every queue, plus the read latency
   localparam real FULL_FILL_NS = 2000.0;
@@ -186,13 +188,15 @@
 
   // Stale inbound words after rst_apb_n
 
-  // Build a trace whose ports release every record as they unpack it: a base
-  // record with bit 63 set, the levels, then FIFO pushes and interrupt changes
-  // one cycle apart with no start record. Every payload carries the tag. The
-  // first ports hold long streams and the others short ones. Each port's
-  // words go into memory in runs, so that a link has several words in flight.
-  function automatic longint unsigned build_unaligned_image(longint unsigned base, logic [7:0] tag, int long_ports,
-                                                            int records, int longest_run);
+  // Build a trace whose ports release every record as they unpack it. Each
+  // port repeats a base record with bit 63 set, a FIFO push and an interrupt
+  // change, with 4-byte deltas, so the port unpacks faster than the drain
+  // feeds it and its inbound buffer stays nearly empty. The base records give
+  // most words a stamp of their own, so a word kept from this trace would be
+  // unpacked by the next replay and not dropped as a record without a stamp.
+  // Every payload carries the tag. Each port's words go into memory in runs
+  // of one to four, so that a link sometimes has several words in flight.
+  function automatic longint unsigned build_unaligned_image(longint unsigned base, logic [7:0] tag);
     logic [127:0] port_words [PORTS][$];
     logic [127:0] words [$];
     int next [PORTS];
@@ -202,11 +206,13 @@
       put_record(8'hBA, 0, 0, 8, 64'h8000_0000_0000_0000 | 64'(100 + p));
       put_record(8'h46, 1, 0, 4, {32'h0, tag, 8'(p), 16'h0000});
       put_record(8'h47, 1, 0, 4, {32'h0, tag, 8'(p), 16'hFFFF});
-      for (int k = 1; k <= (p < long_ports ? records : 12); k++)
-        if (k % 5 == 0)
-          put_record(8'h46, 1, 1, 4, {32'h0, tag, 8'(p), 16'(k)});
+      for (int k = 1; k <= STALE_RECORDS; k++)
+        if (k % 3 == 0)
+          put_record(8'hBA, 0, 0, 8, 64'h8000_0000_0000_0000 | (64'(k) << 20) | 64'(p));
+        else if (k % 3 == 1)
+          put_record(8'hA0 | 8'(k % FIFO_CHANNELS), 4, 65536, 8, {tag, 8'(p), 16'(k), 32'($urandom)});
         else
-          put_record(8'h80 | 8'(k % FIFO_CHANNELS), 1, 1, 8, {tag, 8'(p), 16'(k), 32'($urandom)});
+          put_record(8'h66, 4, 65536, 4, {32'h0, tag, 8'(p), 16'(k)});
       put_record(8'h3F, 0, 0, 0, 0);
       pack_image(p, 1 << 20);
       port_words[p] = image_words;
@@ -217,7 +223,7 @@
       left = 0;
       for (int p = 0; p < PORTS; p++) begin
         int run;
-        run = 1 + $urandom_range(longest_run - 1);
+        run = 1 + $urandom_range(3);
         while (run > 0 && next[p] < port_words[p].size()) begin
           words.push_back(port_words[p][next[p]]);
           next[p]++;
@@ -257,43 +263,29 @@
   // Replay one of two traces, pull rst_apb_n low in mid-replay, and replay
   // the other trace once every domain is ready. Each replay is checked from
   // its CTRL write against its own trace, so a record of the trace before
-  // the reset that a port keeps shows as a release out of place.
+  // the reset that a port keeps shows as a release out of place. The last
+  // replay is stopped by idle.
   task automatic run_replay_after_apb_reset();
     logic [39:0] bases [2];
     longint unsigned bytes [2];
     int rounds;
-    int long_ports;
-    int records;
-    int longest_run;
-    int first_ns;
-    int step_ps;
-    int log_step_ps;
-    int port_step_ps;
     int checked;
     int failed_ports;
     rule_name = "no word of a replay stopped by rst_apb_n reaches the next replay";
-    rounds = setting("rounds", 16);
-    long_ports = setting("long_ports", 8);
-    records = setting("records", 400);
-    longest_run = setting("longest_run", 4);
-    first_ns = setting("first_ns", 120);
-    step_ps = setting("step_ps", 17300);
-    log_step_ps = setting("log_step_ps", 290);
-    port_step_ps = setting("port_step_ps", 230);
+    rounds = setting("rounds", STALE_ROUNDS);
     void'($urandom(setting("seed", SEED_STALE_WORDS)));
     random_levels();
     bring_up();
     bases[0] = 40'h00_3400_0000;
     bases[1] = 40'h00_3500_0000;
-    bytes[0] = build_unaligned_image(bases[0], 8'hA0, long_ports, records, longest_run);
-    bytes[1] = build_unaligned_image(bases[1], 8'hB1, long_ports, records, longest_run);
-    note($sformatf("traces of %0d and %0d bytes, ports 0 to %0d unpack continuously", bytes[0], bytes[1],
-                   long_ports - 1));
+    bytes[0] = build_unaligned_image(bases[0], 8'hA0);
+    bytes[1] = build_unaligned_image(bases[1], 8'hB1);
+    note($sformatf("traces of %0d and %0d bytes, every port unpacks continuously", bytes[0], bytes[1]));
     checked = 0;
     failed_ports = 0;
     for (int p = 0; p < PORTS; p++)
       replay_unchecked[p] = 1;
-    for (int round = 0; round < rounds; round++) begin
+    for (int round = 0; round <= rounds; round++) begin
       int image;
       int low_cycles;
       real offset;
@@ -319,14 +311,19 @@
       u_apb.write(REG_REPLAY_LEN, bytes[image]);
       u_apb.write(REG_CTRL, 2);
 
-      // Sweep the reset across the replay and across the clk_apb phase
-      offset = first_ns + step_ps * round / 1000.0;
+      // Sweep the reset across the replay, 120 to 380 ns after the CTRL write
+      offset = 120.0 + 17.3 * round;
       low_cycles = 2 + round % 5;
       #(offset);
       for (int p = 0; p < PORTS; p++) begin
         plan_check[p] = 0;
         checked += plan_released[p];
         failed_ports += plan_failed[p];
+      end
+      if (round == rounds) begin
+        u_apb.write(REG_CTRL, 0);
+        note($sformatf("round %0d: trace %0d, idle written %0.1f ns after the CTRL write", round, image, offset));
+        break;
       end
       u_memory.region_check = 0;
       rst_apb_n = 0;
@@ -337,12 +334,13 @@
                      round, image, low_cycles, offset, u_memory.read_bytes));
       repeat (4) @(posedge clk_apb);
       wait_ready();
-      shift_phases(log_step_ps / 1000.0, port_step_ps / 1000.0);
+      shift_phases(0.29, 0.23);
     end
+    #100;
     for (int p = 0; p < PORTS; p++)
       replay_unchecked[p] = 0;
     $display("FIGURE apb_reset_interruptions %0d", rounds);
     $display("FIGURE apb_reset_records_checked %0d", checked);
-    $display("FIGURE apb_reset_replays_out_of_place %0d", failed_ports);
+    $display("FIGURE apb_reset_replays_with_records_out_of_place %0d", failed_ports);
     finish_rule();
   endtask
