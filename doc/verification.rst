@@ -21,8 +21,10 @@ and fails if any run fails. To repeat one run::
 A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
 watchdog ends every run at 60 us. Sign-off's twelve runs took about 50 s on
-the RTL before ``record_stop`` gained its fourth recording (about 1 s more),
-and all runs about 165 s.
+the RTL before ``record_stop`` gained its fourth recording (about 1 s more).
+All 30 runs took about 265 s on a shared machine, 63 s of it in
+``replay_log_rate``, ``replay_busy_link``, ``replay_paced_bursts`` and
+``replay_after_apb_reset``.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
@@ -376,22 +378,23 @@ record of its channel on its stamp.
    * - ``replay_busy_link``
      - port 0 pushes FIFO 0 every cycle beside ports 1 to 4 at FIFO 0.05 and
        levels 0.03 to 0.05 a cycle for 3 us (seed 1), recorded and replayed
-       as in ``replay_log_rate``; then image ``replay_full_rate_stream``
-       (port 0 pushes every cycle for 600 cycles, the other seven ports every
-       fourth cycle)
+       as in ``replay_log_rate``. Then image ``replay_full_rate_stream``, in
+       which port 0 pushes every cycle for 600 cycles and the other seven
+       ports every fourth cycle.
      - every record on its stamp, ``LATE`` zero
    * - ``replay_paced_bursts``
-     - images ``replay_paced_bursts_32`` to ``_34``: port 0 changes every
-       channel at four successive stamps in 42 bursts 32, 33 or 34 cycles
-       apart from stamp 3, past five sync records, ports 2 and 5 sparse
+     - images ``replay_paced_bursts_32`` to ``_34``, in which port 0 changes
+       every channel at four successive stamps in 42 bursts 32, 33 or 34
+       cycles apart from stamp 3. The bursts pass five sync records, and
+       ports 2 and 5 are sparse.
      - every group on its stamp, ``LATE`` zero
    * - ``replay_after_apb_reset``
      - two constructed traces in which every port repeats a base record with
-       bit 63 set, a push and an interrupt change; 16 replays, alternating
-       between the traces, each ended by ``rst_apb_n`` low for 2 to 6
-       ``clk_apb`` cycles 120 to 380 ns after the ``CTRL`` write, and one
-       clock cycle of each domain stretched between replays so that the
-       reset meets other clock phases
+       bit 63 set, a push and an interrupt change. Seventeen replays
+       alternate between the traces, the first 16 ended by ``rst_apb_n`` low for 2 to
+       6 ``clk_apb`` cycles 120 to 380 ns after the ``CTRL`` write and the
+       last by idle. Between replays one cycle of ``clk_log`` and of every
+       port clock is stretched, so that each reset meets other clock phases.
      - each replay from its ``CTRL`` write against its own trace, so no
        record of the trace before the reset may be released
 

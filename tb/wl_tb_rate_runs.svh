@@ -6,7 +6,7 @@
   localparam int STALE_ROUNDS = 16;
   localparam int STALE_RECORDS = 300;
 
-  // The integration notes give about 1.2 us to fill every queue, plus the read latency
+  // Filling every queue takes about 1.2 us plus the read latency
   localparam real FULL_FILL_NS = 2000.0;
 
   // Take a setting from the command line, so that other seeds and lengths can be tried
@@ -36,6 +36,7 @@
     $display("FIGURE %s_worst_offset_cycles %0d", name, worst);
   endtask
 
+  // Write idle and return the cluster models to their record checks
   task automatic end_recorded_replay();
     u_apb.write(REG_CTRL, 0);
     #100;
@@ -43,8 +44,6 @@
       replay_check[p] = 0;
       replay_from_trace[p] = 0;
       replay_pulse_target[p] = 1;
-      use_vectors[p] = 0;
-      vector_traffic[p] = 0;
     end
     #20;
   endtask
@@ -93,6 +92,7 @@
         level_permille[p] = 20;
         random_traffic[p] = 1;
       end
+      // Measure the log rate from 300 log cycles in to the stop
       repeat (300) @(posedge clk_log);
       words = u_memory.write_words;
       cycles = log_cycles;
@@ -140,6 +140,7 @@
       level_permille[p] = 25 + 5 * p;
       random_traffic[p] = 1;
     end
+    // Measure the log rate from 300 log cycles in to 100 ns before the burst ends
     repeat (300) @(posedge clk_log);
     words = u_memory.write_words;
     cycles = log_cycles;
