@@ -223,10 +223,21 @@ module wl_port_unpack
     end
   end
 
+  // Step while the first stage is free or its record moves on
+  // Both stages hold their records while the replay buffer is full, so the
+  // records stepped ahead enter the buffer in the cycle after a group
+  // leaves. The condition comes from flops alone, because it heads the step.
   logic u1_valid;
   logic u2_valid;
+  logic u1_enters;
+  logic u1_moves;
+  logic u2_ready;
+  logic buffer_free;
 
-  assign room = (32'(buffer_count) + 32'(u1_valid) + 32'(u2_valid)) < REPLAY_ENTRIES;
+  assign buffer_free = buffer_count < REPLAY_COUNT_BITS'(REPLAY_ENTRIES);
+  assign u2_ready = !u2_valid | buffer_free;
+  assign u1_moves = u1_valid & (u2_ready | !u1_enters);
+  assign room = !u1_valid | u2_ready | !u1_enters;
 
   // Check the header of each word that becomes the first word
   // Its header must show a record start at the end of the record that
@@ -365,9 +376,6 @@ module wl_port_unpack
   // Decode the fields as they are registered
   // The position is a flop, so the field selects sit ahead of the first
   // stage, and the stamp stage behind it starts from registered deltas.
-  // A record therefore reaches the replay buffer three cycles after its
-  // step, which gives the release of a full buffer the cycle that the
-  // densest burst needs.
   logic [3:0]              delta_size;
   logic [3:0]              payload_size;
   logic [3:0]              sync_size;
@@ -400,7 +408,7 @@ module wl_port_unpack
     if (clear) begin
       u1_valid <= 1'b0;
     end else begin
-      u1_valid <= proceed & !pad;
+      u1_valid <= (u1_valid & !u1_moves) | (proceed & !pad);
     end
   end
 
@@ -425,6 +433,8 @@ module wl_port_unpack
   logic                    is_base;
   logic                    is_start;
   logic                    is_event;
+  logic                    cut_held;
+  logic                    cut_here;
   logic                    dropped;
   logic [STAMP_BITS-1:0]   delta_wide;
   logic [STAMP_BITS-1:0]   sync_wide;
@@ -473,28 +483,34 @@ module wl_port_unpack
   // Pass base and start records on as marker entries, so that the release unit
   // changes its state in stream order. A cut drops the record that took bytes
   // of the cut word, and the stamp after the record ahead of it.
-  assign dropped = cut & u1_straddles;
+  // A cut that meets a held record stays with it until it moves, because
+  // that record still counts from the stamp ahead of the cut.
+  assign u1_enters = (is_event & known) | is_base | is_start;
+  assign cut_here = cut | cut_held;
+  assign dropped = cut_here & u1_straddles;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       previous <= '0;
       known <= 1'b0;
+      cut_held <= 1'b0;
       u2_valid <= 1'b0;
     end else begin
-      if (u1_valid) begin
+      if (u1_moves) begin
         previous <= stamp_last;
       end
-      if (cut) begin
+      if ((cut && !u1_valid) || (cut_here && u1_moves)) begin
         known <= 1'b0;
-      end else if (u1_valid && (is_base || is_start)) begin
+      end else if (u1_moves && (is_base || is_start)) begin
         known <= 1'b1;
       end
-      u2_valid <= u1_valid & !dropped & ((is_event & known) | is_base | is_start);
+      cut_held <= cut_here & u1_valid & !u1_moves;
+      u2_valid <= (u2_valid & !buffer_free) | (u1_moves & u1_enters & !dropped);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (u1_valid) begin
+    if (u1_valid && u2_ready) begin
       u2_stamp <= stamp_first;
       u2_payload <= u1_payload;
       u2_channel <= u1_kind[2:0];
@@ -517,20 +533,20 @@ module wl_port_unpack
   always_ff @(posedge clk) begin
     if (clear) begin
       last_valid <= 1'b0;
-    end else if (u2_valid) begin
+    end else if (entry_write) begin
       last_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (u2_valid) begin
+    if (entry_write) begin
       last_stamp <= u2_stamp;
       last_successor <= u2_stamp + STAMP_BITS'(1);
       last_marker <= u2_marker;
     end
   end
 
-  assign entry_write = u2_valid;
+  assign entry_write = u2_valid & buffer_free;
   assign entry_stamp = u2_stamp;
   assign entry_payload = u2_payload;
   assign entry_aux = {1'b0, successor, same, u2_marker, u2_channel};
