@@ -165,9 +165,16 @@ base or start record, in one cycle. Every byte is decoded as its word enters
 the window (record length one-hot, sync and pad kinds), the position is
 one-hot, and the words are loaded on gated clocks, so the step from one record
 to the next is a chain of AND-OR selects that ends at two clock enables. Its
-two stages register the decoded fields, then the rebuilt stamp, so a record
-reaches the replay buffer three cycles after its step. Stamps restart from every base and start record and add the deltas in
-turn, two deltas a cycle when a sync record is paired.
+two stages register the decoded fields, then the rebuilt stamp. The second
+stage writes the replay buffer whenever the buffer has a free entry, and each
+stage holds its record while the stage behind it is full, so the unpacker goes
+on stepping with the buffer full until both stages hold a record. A record
+that makes no entry (a sync record that did not pair, or an event before the
+first stamp) leaves the first stage without waiting. A record that is not held
+reaches the buffer three cycles after its step. The step depends only on
+flops, the buffer count among them, and never on a release in the same cycle.
+Stamps restart from every base and start record and add the deltas in turn,
+two deltas a cycle when a sync record is paired.
 
 After a reset or a mode change the unpacker skips words until a header shows a
 record start, and drops records until a base or start record gives a stamp.
@@ -183,14 +190,25 @@ inbound buffer discards the words that an ended replay left, one a cycle,
 until it has been empty for four cycles, so the next replay starts on its own
 words.
 
-A burst of 8 x ``STAGE_DEPTH`` records fills the replay buffer. The next burst
-is unpacked one record a cycle as the first group leaves, and each record
-reaches the buffer three cycles after its step, so bursts of that size must
-be at least 32 cycles apart, the spacing that the throttle gives the
-specification's worst case (every channel at four successive stamps). A sync
-record that ends on the last byte of the window's second word cannot pair and
-costs a cycle, so a run of bursts exactly 32 cycles apart can fall one cycle
-behind.
+A burst of 8 x ``STAGE_DEPTH`` records fills the replay buffer, and the two
+stages then hold the first two records of the next burst. The throttle gives
+the specification's worst case (every channel at four successive stamps) such
+bursts at least 32 cycles apart. If the first group of a burst is chosen in
+cycle c, the buffer takes one record of the next burst a cycle from c + 1
+while words wait at the unpacker, so its last record is in the buffer at
+c + 33. With bursts P cycles apart that record's group is chosen at
+c + P + 3, which leaves P - 30 cycles, 2 at the throttle's spacing.
+
+A sync record that ends on the last byte of the window's second word cannot
+pair and takes a step of its own. In the worst case above this happens when
+the pins record ahead of it starts on the last byte of a word. Between bursts
+33 or more cycles apart the step falls in the wait for a free entry and costs
+nothing. Inside a burst it takes one cycle from that burst's margin. Bursts
+exactly 32 cycles apart keep the unpacker stepping on every cycle, so each
+such step takes one of the 2 cycles until the bursts spread out. In that case
+it happens once in 15 sync periods (3,840 cycles), because a period of 8
+bursts and a sync record holds 2,314 bytes, 4 bytes more than a whole number
+of words.
 
 The staging entries form the replay buffer. Entry i is written to queue i mod
 8, so the eight records at the head of the stream are the eight queue heads and
