@@ -483,8 +483,8 @@ module wl_port_unpack
   // Pass base and start records on as marker entries, so that the release unit
   // changes its state in stream order. A cut drops the record that took bytes
   // of the cut word, and the stamp after the record ahead of it.
-  // A cut that meets a held record stays with it until it moves, because
-  // that record still counts from the stamp ahead of the cut.
+  // A cut that meets a record held in the first stage waits with it, so
+  // that the record is kept or dropped, and the stamp given up, as it moves.
   assign u1_enters = (is_event & known) | is_base | is_start;
   assign cut_here = cut | cut_held;
   assign dropped = cut_here & u1_straddles;
