@@ -81,10 +81,10 @@ module wl_port_unpack
 
   // Hold two words of the stream with their bytes decoded
   // Each byte is decoded once, as its word arrives. The words are loaded on
-  // gated clocks and the first word's input is selected by the second word's
-  // valid flag, so the step below reaches two clock enables and no data mux.
-  // The byte position is one-hot, so that every step is an AND-OR select and
-  // the loop through the window needs no adder or compare.
+  // gated clocks, so the step below reaches two clock enables and the first
+  // word's input select. The byte position is one-hot, so that every step is
+  // an AND-OR select and the loop through the window needs no adder or
+  // compare.
 
   logic [8*STREAM_BYTES-1:0]                    first_bytes;
   logic [8*STREAM_BYTES-1:0]                    second_bytes;
@@ -113,9 +113,12 @@ module wl_port_unpack
 
   // Take the decoded bytes of the window, the second word's as zero bytes while it is not valid
   // A sync record at a byte can be paired when it ends inside the valid
-  // words and inside the window. The record after the pair then starts in
-  // the next word when the sync record crosses, or whenever it lies in the
-  // second word.
+  // words. The record after the pair then starts in the next word when the
+  // sync record crosses, or whenever it lies in the second word.
+  // A pair that ends on the last byte of the window consumes the second word
+  // before that word is ever checked as the first word. Such a pair is
+  // therefore only taken when the second word is unmarked and its header
+  // shows a record start at the sync record, else the event goes alone.
   localparam byte_info_t ZERO_INFO = decode_byte(8'h00, 4'd0);
 
   logic [WINDOW_BYTES-1:0][RECORD_BYTES:0] length;
@@ -125,6 +128,13 @@ module wl_port_unpack
   logic [WINDOW_BYTES-1:0]                 pair_wraps;
   logic [STREAM_BYTES-1:0]                 fits;
   logic [STREAM_BYTES-1:0]                 crosses;
+  logic [STREAM_BYTES-1:0]                 second_agrees;
+
+  always_comb begin
+    for (int j = 0; j < STREAM_BYTES; j++) begin
+      second_agrees[j] = !second_mark & (second_start == 4'(j + 1));
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < WINDOW_BYTES; j++) begin
@@ -137,7 +147,7 @@ module wl_port_unpack
         pair_wraps[j] = info.crosses;
       end else begin
         info = window_valid[1] ? second_info[j % STREAM_BYTES] : ZERO_INFO;
-        pair_fits[j] = info.sync & !info.crosses;
+        pair_fits[j] = info.sync & (!info.crosses | (info.fits & second_agrees[j % STREAM_BYTES]));
         pair_wraps[j] = 1'b1;
       end
       length[j] = info.length;
@@ -149,7 +159,9 @@ module wl_port_unpack
   // Find where a step from each start position in the first word ends
   // The ends are one-hot over the window, for the next position. Whether the
   // step is taken, is a pair, and moves the window comes from the flags of
-  // two bytes alone.
+  // two bytes alone. A pair that ends on the last byte of the window ends
+  // at byte 0, which no other step reaches, and that bit alone marks a step
+  // that consumes both words.
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] first_end;
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] pair_end;
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] step_end;
@@ -170,9 +182,9 @@ module wl_port_unpack
         next_fits = next_fits | (length[k][m] & pair_fits[k + m]);
         next_wraps = next_wraps | (length[k][m] & pair_wraps[k + m]);
         for (int n = 1; n <= RECORD_BYTES; n++) begin
-          if (k + m + n < WINDOW_BYTES) begin
-            pair_end[k][k + m + n] = pair_end[k][k + m + n] |
-                                     (length[k][m] & sync_at[k + m] & length[k + m][n]);
+          if (k + m + n <= WINDOW_BYTES) begin
+            pair_end[k][(k + m + n) % WINDOW_BYTES] = pair_end[k][(k + m + n) % WINDOW_BYTES] |
+                                                      (length[k][m] & sync_at[k + m] & length[k + m][n]);
           end
         end
       end
@@ -202,6 +214,7 @@ module wl_port_unpack
   logic                    proceed;
   logic                    realign;
   logic                    consume;
+  logic                    drain;
   logic [STREAM_BYTES-1:0] position_next;
 
   always_comb begin
@@ -214,7 +227,7 @@ module wl_port_unpack
     sync_position = '0;
     for (int k = 0; k < STREAM_BYTES; k++) begin
       take = take | (position[k] & step_take[k]);
-      straddles = straddles | (position[k] & crosses[k] & !fits[k] & !pad_at[k]);
+      straddles = straddles | (position[k] & crosses[k] & !fits[k] & !pad_at[k] & !step_end[k][0]);
       wraps = wraps | (position[k] & step_wraps[k]);
       pair = pair | (position[k] & step_pair[k]);
       pad = pad | (position[k] & pad_at[k]);
@@ -266,6 +279,7 @@ module wl_port_unpack
   // Drop words whose header shows no record start until the stream is found
   assign realign = !aligned & window_valid[0];
   assign consume = (proceed & wraps) | (realign & (first_start == 4'd0));
+  assign drain = proceed & advance[0];
 
   // Fold an end in the second word back onto the first
   always_comb begin
@@ -286,11 +300,14 @@ module wl_port_unpack
   logic       first_clk;
   logic       second_clk;
 
-  assign valid_shifted = consume ? {1'b0, window_valid[1]} : window_valid;
+  logic       move_up;
+
+  assign move_up = window_valid[1] & !drain;
+  assign valid_shifted = consume ? {1'b0, move_up} : window_valid;
   assign slot_free = consume | !(window_valid[0] & window_valid[1]);
   assign word_pop = word_valid & slot_free;
   assign load = word_valid & slot_free;
-  assign first_load = (consume & window_valid[1]) | (load & !valid_shifted[0]);
+  assign first_load = (consume & move_up) | (load & !valid_shifted[0]);
   assign second_load = load & valid_shifted[0];
 
   wl_clock_gate u_first_gate (
@@ -328,7 +345,7 @@ module wl_port_unpack
         synced <= first_start != 4'd0;
       end
       check <= first_load;
-      crossed <= proceed & (|sync_position[WINDOW_BYTES-1:STREAM_BYTES]);
+      crossed <= proceed & !advance[0] & (|sync_position[WINDOW_BYTES-1:STREAM_BYTES]);
     end
   end
 
@@ -336,14 +353,14 @@ module wl_port_unpack
     crossed_end <= sync_position[WINDOW_BYTES-1:STREAM_BYTES];
   end
 
-  // Move the second word up whenever it is valid, else take the new word
-  // The second word is only valid behind a valid first word, so its flag
-  // tells the two cases apart without the step.
+  // Move the second word up whenever it is valid and kept, else take the new word
+  // A step that consumes both words selects the new word. That select is
+  // the only data mux that the step reaches.
   always_ff @(posedge first_clk) begin
-    first_bytes <= window_valid[1] ? second_bytes : word[WORD_BITS-1:8];
-    first_start <= window_valid[1] ? second_start : word[3:0];
-    first_mark <= window_valid[1] ? second_mark : word[7];
-    first_info <= window_valid[1] ? second_info : word_info;
+    first_bytes <= move_up ? second_bytes : word[WORD_BITS-1:8];
+    first_start <= move_up ? second_start : word[3:0];
+    first_mark <= move_up ? second_mark : word[7];
+    first_info <= move_up ? second_info : word_info;
   end
 
   always_ff @(posedge second_clk) begin
