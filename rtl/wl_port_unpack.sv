@@ -126,6 +126,7 @@ module wl_port_unpack
   logic [WINDOW_BYTES-1:0]                 pad_at;
   logic [WINDOW_BYTES-1:0]                 pair_fits;
   logic [WINDOW_BYTES-1:0]                 pair_wraps;
+  logic [WINDOW_BYTES-1:0]                 pair_last;
   logic [STREAM_BYTES-1:0]                 fits;
   logic [STREAM_BYTES-1:0]                 crosses;
   logic [STREAM_BYTES-1:0]                 second_agrees;
@@ -145,9 +146,11 @@ module wl_port_unpack
         crosses[j % STREAM_BYTES] = info.crosses;
         pair_fits[j] = info.sync & (window_valid[1] | info.fits);
         pair_wraps[j] = info.crosses;
+        pair_last[j] = 1'b0;
       end else begin
         info = window_valid[1] ? second_info[j % STREAM_BYTES] : ZERO_INFO;
-        pair_fits[j] = info.sync & (!info.crosses | (info.fits & second_agrees[j % STREAM_BYTES]));
+        pair_last[j] = info.sync & info.fits & info.crosses & second_agrees[j % STREAM_BYTES];
+        pair_fits[j] = (info.sync & !info.crosses) | pair_last[j];
         pair_wraps[j] = 1'b1;
       end
       length[j] = info.length;
@@ -159,36 +162,40 @@ module wl_port_unpack
   // Find where a step from each start position in the first word ends
   // The ends are one-hot over the window, for the next position. Whether the
   // step is taken, is a pair, and moves the window comes from the flags of
-  // two bytes alone. A pair that ends on the last byte of the window ends
-  // at byte 0, which no other step reaches, and that bit alone marks a step
-  // that consumes both words.
+  // two bytes alone. A pair that ends on the last byte of the window has no
+  // end bit. It consumes both words, and the next step starts at byte 0.
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] first_end;
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] pair_end;
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] step_end;
   logic [STREAM_BYTES-1:0]                   step_take;
   logic [STREAM_BYTES-1:0]                   step_pair;
+  logic [STREAM_BYTES-1:0]                   step_drains;
   logic [STREAM_BYTES-1:0]                   step_wraps;
 
   always_comb begin
     for (int k = 0; k < STREAM_BYTES; k++) begin
       logic next_fits;
       logic next_wraps;
+      logic next_last;
       first_end[k] = '0;
       pair_end[k] = '0;
       next_fits = 1'b0;
       next_wraps = 1'b0;
+      next_last = 1'b0;
       for (int m = 1; m <= RECORD_BYTES; m++) begin
         first_end[k][k + m] = length[k][m];
         next_fits = next_fits | (length[k][m] & pair_fits[k + m]);
         next_wraps = next_wraps | (length[k][m] & pair_wraps[k + m]);
+        next_last = next_last | (length[k][m] & pair_last[k + m]);
         for (int n = 1; n <= RECORD_BYTES; n++) begin
-          if (k + m + n <= WINDOW_BYTES) begin
-            pair_end[k][(k + m + n) % WINDOW_BYTES] = pair_end[k][(k + m + n) % WINDOW_BYTES] |
-                                                      (length[k][m] & sync_at[k + m] & length[k + m][n]);
+          if (k + m + n < WINDOW_BYTES) begin
+            pair_end[k][k + m + n] = pair_end[k][k + m + n] |
+                                     (length[k][m] & sync_at[k + m] & length[k + m][n]);
           end
         end
       end
       step_pair[k] = !sync_at[k] & !pad_at[k] & next_fits;
+      step_drains[k] = !sync_at[k] & !pad_at[k] & next_last;
       step_take[k] = pad_at[k] | window_valid[1] | fits[k];
       step_wraps[k] = pad_at[k] | (step_pair[k] ? next_wraps : crosses[k]);
       if (pad_at[k]) begin
@@ -214,7 +221,7 @@ module wl_port_unpack
   logic                    proceed;
   logic                    realign;
   logic                    consume;
-  logic                    drain;
+  logic                    drains;
   logic [STREAM_BYTES-1:0] position_next;
 
   always_comb begin
@@ -223,11 +230,13 @@ module wl_port_unpack
     pad = 1'b0;
     wraps = 1'b0;
     straddles = 1'b0;
+    drains = 1'b0;
     advance = '0;
     sync_position = '0;
     for (int k = 0; k < STREAM_BYTES; k++) begin
       take = take | (position[k] & step_take[k]);
-      straddles = straddles | (position[k] & crosses[k] & !fits[k] & !pad_at[k] & !step_end[k][0]);
+      straddles = straddles | (position[k] & crosses[k] & !fits[k] & !pad_at[k] & !step_drains[k]);
+      drains = drains | (position[k] & step_drains[k]);
       wraps = wraps | (position[k] & step_wraps[k]);
       pair = pair | (position[k] & step_pair[k]);
       pad = pad | (position[k] & pad_at[k]);
@@ -279,19 +288,22 @@ module wl_port_unpack
   // Drop words whose header shows no record start until the stream is found
   assign realign = !aligned & window_valid[0];
   assign consume = (proceed & wraps) | (realign & (first_start == 4'd0));
-  assign drain = proceed & advance[0];
 
   // Fold an end in the second word back onto the first
   always_comb begin
     position_next = position;
     if (proceed) begin
-      position_next = advance[STREAM_BYTES-1:0] | advance[WINDOW_BYTES-1:STREAM_BYTES];
+      position_next = advance[STREAM_BYTES-1:0] | advance[WINDOW_BYTES-1:STREAM_BYTES] | STREAM_BYTES'(drains);
     end else if (realign && first_start != 4'd0) begin
       position_next = STREAM_BYTES'(1) << (first_start - 4'd1);
     end
   end
 
-  // Shift the window by a word and load the next one behind it
+  // Shift the window by a word, or by two after a pair that ends on its last byte
+  // A step that consumes both words enables the same loads as a shift by one
+  // word, and the valid flags say which word is kept. The clock enables then
+  // do not wait for the pair decode, and only the first word's input select
+  // does.
   logic [1:0] valid_shifted;
   logic       slot_free;
   logic       load;
@@ -299,16 +311,15 @@ module wl_port_unpack
   logic       second_load;
   logic       first_clk;
   logic       second_clk;
-
   logic       move_up;
 
-  assign move_up = window_valid[1] & !drain;
+  assign move_up = window_valid[1] & !(aligned & drains);
   assign valid_shifted = consume ? {1'b0, move_up} : window_valid;
   assign slot_free = consume | !(window_valid[0] & window_valid[1]);
   assign word_pop = word_valid & slot_free;
   assign load = word_valid & slot_free;
-  assign first_load = (consume & move_up) | (load & !valid_shifted[0]);
-  assign second_load = load & valid_shifted[0];
+  assign first_load = (consume & window_valid[1]) | (word_valid & (consume | !window_valid[0]));
+  assign second_load = word_valid & (consume ? window_valid[1] : window_valid[0] & !window_valid[1]);
 
   wl_clock_gate u_first_gate (
     .clk         (clk),
@@ -344,8 +355,8 @@ module wl_port_unpack
       if (realign) begin
         synced <= first_start != 4'd0;
       end
-      check <= first_load;
-      crossed <= proceed & !advance[0] & (|sync_position[WINDOW_BYTES-1:STREAM_BYTES]);
+      check <= first_load & (valid_shifted[0] | word_valid);
+      crossed <= proceed & !drains & (|sync_position[WINDOW_BYTES-1:STREAM_BYTES]);
     end
   end
 
@@ -354,8 +365,6 @@ module wl_port_unpack
   end
 
   // Move the second word up whenever it is valid and kept, else take the new word
-  // A step that consumes both words selects the new word. That select is
-  // the only data mux that the step reaches.
   always_ff @(posedge first_clk) begin
     first_bytes <= move_up ? second_bytes : word[WORD_BITS-1:8];
     first_start <= move_up ? second_start : word[3:0];
