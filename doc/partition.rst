@@ -160,35 +160,42 @@ Replay path
 Words leave the inbound storage under the synchronized write pointer into the
 outbound storage, which is idle in replay and forms a second stage of 8 words.
 The unpacker keeps a window of two words and finds the record at its current
-byte position, together with a sync record that directly follows an event,
-base or start record, in one cycle. Every byte is decoded as its word enters
-the window (record length one-hot, sync and pad kinds), the position is
-one-hot, and the words are loaded on gated clocks, so the step from one record
-to the next is a chain of AND-OR selects that ends at two clock enables. Its
-two stages register the decoded fields, then the rebuilt stamp. The second
-stage writes the replay buffer whenever the buffer has a free entry, and each
-stage holds its record while the stage behind it is full, so the unpacker goes
-on stepping with the buffer full until both stages hold a record. A record
-that makes no entry (a sync record that did not pair, or an event before the
-first stamp) leaves the first stage without waiting. A record that is not held
-reaches the buffer three cycles after its step. The step depends only on
-flops, the buffer count among them, and never on a release in the same cycle.
-Stamps restart from every base and start record and add the deltas in turn,
-two deltas a cycle when a sync record is paired.
+byte position, together with a sync record that directly follows an event, base
+or start record, in one cycle. The pair is taken in one step whenever both
+records lie in the valid words of the window. A pair that ends on the last byte
+of the second word consumes both words, and the next step starts at byte 0 of
+the word behind them, which the window loads as its first word. Every byte is
+decoded as its word enters the window (record length one-hot, sync and pad
+kinds), the position is one-hot, and the words are loaded on gated clocks, so
+the step from one record to the next is a chain of AND-OR selects that ends at
+two clock enables and at the select of the first word's input. Its two stages
+register the decoded fields, then the rebuilt stamp. The second stage writes
+the replay buffer whenever the buffer has a free entry, and each stage holds
+its record while the stage behind it is full, so the unpacker goes on stepping
+with the buffer full until both stages hold a record. A record that makes no
+entry (a sync record that did not pair, or an event before the first stamp)
+leaves the first stage without waiting. A record that is not held reaches the
+buffer three cycles after its step. The step depends only on flops, the buffer
+count among them, and never on a release in the same cycle. Stamps restart from
+every base and start record and add the deltas in turn, two deltas a cycle when
+a sync record is paired.
 
 After a reset or a mode change the unpacker skips words until a header shows a
-record start, and drops records until a base or start record gives a stamp.
-In the cycle after a word becomes the first word of the window, its header
-offset is compared with the end of the record that crossed into it. A word
-that disagrees, or whose header bit 7 is set (words were lost ahead of it),
-cuts the stream: the record that took bytes of it is dropped, parsing resumes
-at the header's offset, and records are dropped until a base or start record
-gives a stamp. A cut that falls exactly on a record boundary of a word whose
-first record starts at byte 1 cannot be seen. It needs no repair, because the
-stream that follows a reset opens with a base record. Outside replay the
-inbound buffer discards the words that an ended replay left, one a cycle,
-until it has been empty for four cycles, so the next replay starts on its own
-words.
+record start, and drops records until a base or start record gives a stamp. In
+the cycle after a word becomes the first word of the window, its header offset
+is compared with the end of the record that crossed into it. The second word of
+a pair that ends on the last byte of the window never becomes the first word,
+so such a pair is only taken when that word's header offset equals the end of
+the record ahead of the sync record and its bit 7 is clear. Otherwise that
+record is taken alone, and the word is checked when it becomes the first word.
+A word that disagrees, or whose header bit 7 is set (words were lost ahead of
+it), cuts the stream: the record that took bytes of it is dropped, parsing
+resumes at the header's offset, and records are dropped until a base or start
+record gives a stamp. A cut that falls exactly on a record boundary of a word
+whose first record starts at byte 1 cannot be seen. It needs no repair, because
+the stream that follows a reset opens with a base record. Outside replay the
+inbound buffer discards the words that an ended replay left, one a cycle, until
+it has been empty for four cycles, so the next replay starts on its own words.
 
 A burst of 8 x ``STAGE_DEPTH`` records fills the replay buffer, and the two
 stages then hold the first two records of the next burst. The throttle gives
@@ -199,16 +206,13 @@ while words wait at the unpacker, so its last record is in the buffer at
 c + 33. With bursts P cycles apart that record's group is chosen at
 c + P + 3, which leaves P - 30 cycles, 2 at the throttle's spacing.
 
-A sync record that ends on the last byte of the window's second word cannot
-pair and takes a step of its own. In the worst case above this happens when
-the pins record ahead of it starts on the last byte of a word. Between bursts
-33 or more cycles apart the step falls in the wait for a free entry and costs
-nothing. Inside a burst it takes one cycle from that burst's margin. Bursts
-exactly 32 cycles apart keep the unpacker stepping on every cycle, so each
-such step takes one of the 2 cycles until the bursts spread out. In that case
-it happens once in 15 sync periods (3,840 cycles), because a period of 8
-bursts and a sync record holds 2,314 bytes, 4 bytes more than a whole number
-of words.
+In the worst case above, every sync record follows a pins record. The pins
+record starts in the first word of the window, and the two records hold 16
+bytes, so the pair never reaches past the second word and the sync record
+takes no step of its own. Every burst therefore keeps its margin, however long
+the run. A sync record that reaches past the second word still takes a step of
+its own. That needs a record of more than 6 bytes ahead of it, such as a FIFO
+record, which the worst case does not place there.
 
 The staging entries form the replay buffer. Entry i is written to queue i mod
 8, so the eight records at the head of the stream are the eight queue heads and
