@@ -210,9 +210,8 @@ In the worst case above, every sync record follows a pins record. The pins
 record starts in the first word of the window, and the two records hold 16
 bytes, so the pair never reaches past the second word and the sync record
 takes no step of its own. Every burst therefore keeps its margin, however long
-the run. A sync record that reaches past the second word still takes a step of
-its own. That needs a record of more than 6 bytes ahead of it, such as a FIFO
-record, which the worst case does not place there.
+the run. A sync record that reaches past the second word, behind a longer
+record such as a FIFO record, still takes a step of its own.
 
 The staging entries form the replay buffer. Entry i is written to queue i mod
 8, so the eight records at the head of the stream are the eight queue heads and
