@@ -81,10 +81,10 @@ module wl_port_unpack
 
   // Hold two words of the stream with their bytes decoded
   // Each byte is decoded once, as its word arrives. The words are loaded on
-  // gated clocks and the first word's input is selected by the second word's
-  // valid flag, so the step below reaches two clock enables and no data mux.
-  // The byte position is one-hot, so that every step is an AND-OR select and
-  // the loop through the window needs no adder or compare.
+  // gated clocks, so the step below reaches two clock enables and the first
+  // word's input select. The byte position is one-hot, so that every step is
+  // an AND-OR select and the loop through the window needs no adder or
+  // compare.
 
   logic [8*STREAM_BYTES-1:0]                    first_bytes;
   logic [8*STREAM_BYTES-1:0]                    second_bytes;
@@ -113,9 +113,12 @@ module wl_port_unpack
 
   // Take the decoded bytes of the window, the second word's as zero bytes while it is not valid
   // A sync record at a byte can be paired when it ends inside the valid
-  // words and inside the window. The record after the pair then starts in
-  // the next word when the sync record crosses, or whenever it lies in the
-  // second word.
+  // words. The record after the pair then starts in the next word when the
+  // sync record crosses, or whenever it lies in the second word.
+  // A pair that ends on the last byte of the window consumes the second word
+  // before that word is ever checked as the first word. Such a pair is
+  // therefore only taken when the second word is unmarked and its header
+  // shows a record start at the sync record, else the event goes alone.
   localparam byte_info_t ZERO_INFO = decode_byte(8'h00, 4'd0);
 
   logic [WINDOW_BYTES-1:0][RECORD_BYTES:0] length;
@@ -123,8 +126,16 @@ module wl_port_unpack
   logic [WINDOW_BYTES-1:0]                 pad_at;
   logic [WINDOW_BYTES-1:0]                 pair_fits;
   logic [WINDOW_BYTES-1:0]                 pair_wraps;
+  logic [WINDOW_BYTES-1:0]                 pair_last;
   logic [STREAM_BYTES-1:0]                 fits;
   logic [STREAM_BYTES-1:0]                 crosses;
+  logic [STREAM_BYTES-1:0]                 second_agrees;
+
+  always_comb begin
+    for (int j = 0; j < STREAM_BYTES; j++) begin
+      second_agrees[j] = !second_mark & (second_start == 4'(j + 1));
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < WINDOW_BYTES; j++) begin
@@ -135,9 +146,11 @@ module wl_port_unpack
         crosses[j % STREAM_BYTES] = info.crosses;
         pair_fits[j] = info.sync & (window_valid[1] | info.fits);
         pair_wraps[j] = info.crosses;
+        pair_last[j] = 1'b0;
       end else begin
         info = window_valid[1] ? second_info[j % STREAM_BYTES] : ZERO_INFO;
-        pair_fits[j] = info.sync & !info.crosses;
+        pair_last[j] = info.sync & info.fits & info.crosses & second_agrees[j % STREAM_BYTES];
+        pair_fits[j] = (info.sync & !info.crosses) | pair_last[j];
         pair_wraps[j] = 1'b1;
       end
       length[j] = info.length;
@@ -149,26 +162,31 @@ module wl_port_unpack
   // Find where a step from each start position in the first word ends
   // The ends are one-hot over the window, for the next position. Whether the
   // step is taken, is a pair, and moves the window comes from the flags of
-  // two bytes alone.
+  // two bytes alone. A pair that ends on the last byte of the window has no
+  // end bit. It consumes both words, and the next step starts at byte 0.
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] first_end;
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] pair_end;
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] step_end;
   logic [STREAM_BYTES-1:0]                   step_take;
   logic [STREAM_BYTES-1:0]                   step_pair;
+  logic [STREAM_BYTES-1:0]                   step_drains;
   logic [STREAM_BYTES-1:0]                   step_wraps;
 
   always_comb begin
     for (int k = 0; k < STREAM_BYTES; k++) begin
       logic next_fits;
       logic next_wraps;
+      logic next_last;
       first_end[k] = '0;
       pair_end[k] = '0;
       next_fits = 1'b0;
       next_wraps = 1'b0;
+      next_last = 1'b0;
       for (int m = 1; m <= RECORD_BYTES; m++) begin
         first_end[k][k + m] = length[k][m];
         next_fits = next_fits | (length[k][m] & pair_fits[k + m]);
         next_wraps = next_wraps | (length[k][m] & pair_wraps[k + m]);
+        next_last = next_last | (length[k][m] & pair_last[k + m]);
         for (int n = 1; n <= RECORD_BYTES; n++) begin
           if (k + m + n < WINDOW_BYTES) begin
             pair_end[k][k + m + n] = pair_end[k][k + m + n] |
@@ -177,6 +195,7 @@ module wl_port_unpack
         end
       end
       step_pair[k] = !sync_at[k] & !pad_at[k] & next_fits;
+      step_drains[k] = !sync_at[k] & !pad_at[k] & next_last;
       step_take[k] = pad_at[k] | window_valid[1] | fits[k];
       step_wraps[k] = pad_at[k] | (step_pair[k] ? next_wraps : crosses[k]);
       if (pad_at[k]) begin
@@ -202,6 +221,7 @@ module wl_port_unpack
   logic                    proceed;
   logic                    realign;
   logic                    consume;
+  logic                    drains;
   logic [STREAM_BYTES-1:0] position_next;
 
   always_comb begin
@@ -210,11 +230,13 @@ module wl_port_unpack
     pad = 1'b0;
     wraps = 1'b0;
     straddles = 1'b0;
+    drains = 1'b0;
     advance = '0;
     sync_position = '0;
     for (int k = 0; k < STREAM_BYTES; k++) begin
       take = take | (position[k] & step_take[k]);
-      straddles = straddles | (position[k] & crosses[k] & !fits[k] & !pad_at[k]);
+      straddles = straddles | (position[k] & crosses[k] & !fits[k] & !pad_at[k] & !step_drains[k]);
+      drains = drains | (position[k] & step_drains[k]);
       wraps = wraps | (position[k] & step_wraps[k]);
       pair = pair | (position[k] & step_pair[k]);
       pad = pad | (position[k] & pad_at[k]);
@@ -223,10 +245,21 @@ module wl_port_unpack
     end
   end
 
+  // Step while the first stage is free or its record moves on
+  // Both stages hold their records while the replay buffer is full, so the
+  // records stepped ahead enter the buffer in the cycle after a group
+  // leaves. The condition comes from flops alone, because it heads the step.
   logic u1_valid;
   logic u2_valid;
+  logic u1_enters;
+  logic u1_moves;
+  logic u2_ready;
+  logic buffer_free;
 
-  assign room = (32'(buffer_count) + 32'(u1_valid) + 32'(u2_valid)) < REPLAY_ENTRIES;
+  assign buffer_free = buffer_count < REPLAY_COUNT_BITS'(REPLAY_ENTRIES);
+  assign u2_ready = !u2_valid | buffer_free;
+  assign u1_moves = u1_valid & (u2_ready | !u1_enters);
+  assign room = !u1_valid | u2_ready | !u1_enters;
 
   // Check the header of each word that becomes the first word
   // Its header must show a record start at the end of the record that
@@ -260,13 +293,17 @@ module wl_port_unpack
   always_comb begin
     position_next = position;
     if (proceed) begin
-      position_next = advance[STREAM_BYTES-1:0] | advance[WINDOW_BYTES-1:STREAM_BYTES];
+      position_next = advance[STREAM_BYTES-1:0] | advance[WINDOW_BYTES-1:STREAM_BYTES] | STREAM_BYTES'(drains);
     end else if (realign && first_start != 4'd0) begin
       position_next = STREAM_BYTES'(1) << (first_start - 4'd1);
     end
   end
 
-  // Shift the window by a word and load the next one behind it
+  // Shift the window by a word, or by two after a pair that ends on its last byte
+  // A step that consumes both words enables the same loads as a shift by one
+  // word, and the valid flags say which word is kept. The clock enables then
+  // do not wait for the pair decode, and only the first word's input select
+  // does.
   logic [1:0] valid_shifted;
   logic       slot_free;
   logic       load;
@@ -274,13 +311,15 @@ module wl_port_unpack
   logic       second_load;
   logic       first_clk;
   logic       second_clk;
+  logic       move_up;
 
-  assign valid_shifted = consume ? {1'b0, window_valid[1]} : window_valid;
+  assign move_up = window_valid[1] & !(aligned & drains);
+  assign valid_shifted = consume ? {1'b0, move_up} : window_valid;
   assign slot_free = consume | !(window_valid[0] & window_valid[1]);
   assign word_pop = word_valid & slot_free;
   assign load = word_valid & slot_free;
-  assign first_load = (consume & window_valid[1]) | (load & !valid_shifted[0]);
-  assign second_load = load & valid_shifted[0];
+  assign first_load = (consume & window_valid[1]) | (word_valid & (consume | !window_valid[0]));
+  assign second_load = word_valid & (consume ? window_valid[1] : window_valid[0] & !window_valid[1]);
 
   wl_clock_gate u_first_gate (
     .clk         (clk),
@@ -316,8 +355,8 @@ module wl_port_unpack
       if (realign) begin
         synced <= first_start != 4'd0;
       end
-      check <= first_load;
-      crossed <= proceed & (|sync_position[WINDOW_BYTES-1:STREAM_BYTES]);
+      check <= first_load & (valid_shifted[0] | word_valid);
+      crossed <= proceed & !drains & (|sync_position[WINDOW_BYTES-1:STREAM_BYTES]);
     end
   end
 
@@ -325,14 +364,12 @@ module wl_port_unpack
     crossed_end <= sync_position[WINDOW_BYTES-1:STREAM_BYTES];
   end
 
-  // Move the second word up whenever it is valid, else take the new word
-  // The second word is only valid behind a valid first word, so its flag
-  // tells the two cases apart without the step.
+  // Move the second word up whenever it is valid and kept, else take the new word
   always_ff @(posedge first_clk) begin
-    first_bytes <= window_valid[1] ? second_bytes : word[WORD_BITS-1:8];
-    first_start <= window_valid[1] ? second_start : word[3:0];
-    first_mark <= window_valid[1] ? second_mark : word[7];
-    first_info <= window_valid[1] ? second_info : word_info;
+    first_bytes <= move_up ? second_bytes : word[WORD_BITS-1:8];
+    first_start <= move_up ? second_start : word[3:0];
+    first_mark <= move_up ? second_mark : word[7];
+    first_info <= move_up ? second_info : word_info;
   end
 
   always_ff @(posedge second_clk) begin
@@ -365,9 +402,6 @@ module wl_port_unpack
   // Decode the fields as they are registered
   // The position is a flop, so the field selects sit ahead of the first
   // stage, and the stamp stage behind it starts from registered deltas.
-  // A record therefore reaches the replay buffer three cycles after its
-  // step, which gives the release of a full buffer the cycle that the
-  // densest burst needs.
   logic [3:0]              delta_size;
   logic [3:0]              payload_size;
   logic [3:0]              sync_size;
@@ -400,7 +434,7 @@ module wl_port_unpack
     if (clear) begin
       u1_valid <= 1'b0;
     end else begin
-      u1_valid <= proceed & !pad;
+      u1_valid <= (u1_valid & !u1_moves) | (proceed & !pad);
     end
   end
 
@@ -425,6 +459,8 @@ module wl_port_unpack
   logic                    is_base;
   logic                    is_start;
   logic                    is_event;
+  logic                    cut_held;
+  logic                    cut_here;
   logic                    dropped;
   logic [STAMP_BITS-1:0]   delta_wide;
   logic [STAMP_BITS-1:0]   sync_wide;
@@ -473,28 +509,34 @@ module wl_port_unpack
   // Pass base and start records on as marker entries, so that the release unit
   // changes its state in stream order. A cut drops the record that took bytes
   // of the cut word, and the stamp after the record ahead of it.
-  assign dropped = cut & u1_straddles;
+  // A cut that meets a record held in the first stage waits with it, so
+  // that the record is kept or dropped, and the stamp given up, as it moves.
+  assign u1_enters = (is_event & known) | is_base | is_start;
+  assign cut_here = cut | cut_held;
+  assign dropped = cut_here & u1_straddles;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       previous <= '0;
       known <= 1'b0;
+      cut_held <= 1'b0;
       u2_valid <= 1'b0;
     end else begin
-      if (u1_valid) begin
+      if (u1_moves) begin
         previous <= stamp_last;
       end
-      if (cut) begin
+      if ((cut && !u1_valid) || (cut_here && u1_moves)) begin
         known <= 1'b0;
-      end else if (u1_valid && (is_base || is_start)) begin
+      end else if (u1_moves && (is_base || is_start)) begin
         known <= 1'b1;
       end
-      u2_valid <= u1_valid & !dropped & ((is_event & known) | is_base | is_start);
+      cut_held <= cut_here & u1_valid & !u1_moves;
+      u2_valid <= (u2_valid & !buffer_free) | (u1_moves & u1_enters & !dropped);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (u1_valid) begin
+    if (u1_valid && u2_ready) begin
       u2_stamp <= stamp_first;
       u2_payload <= u1_payload;
       u2_channel <= u1_kind[2:0];
@@ -517,20 +559,20 @@ module wl_port_unpack
   always_ff @(posedge clk) begin
     if (clear) begin
       last_valid <= 1'b0;
-    end else if (u2_valid) begin
+    end else if (entry_write) begin
       last_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (u2_valid) begin
+    if (entry_write) begin
       last_stamp <= u2_stamp;
       last_successor <= u2_stamp + STAMP_BITS'(1);
       last_marker <= u2_marker;
     end
   end
 
-  assign entry_write = u2_valid;
+  assign entry_write = u2_valid & buffer_free;
   assign entry_stamp = u2_stamp;
   assign entry_payload = u2_payload;
   assign entry_aux = {1'b0, successor, same, u2_marker, u2_channel};
