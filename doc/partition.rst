@@ -195,7 +195,14 @@ record gives a stamp. A cut that falls exactly on a record boundary of a word
 whose first record starts at byte 1 cannot be seen. It needs no repair, because
 the stream that follows a reset opens with a base record. Outside replay the
 inbound buffer discards the words that an ended replay left, one a cycle, until
-it has been empty for four cycles, so the next replay starts on its own words.
+it has been empty for eight cycles, so the next replay starts on its own words.
+The log half can leave replay after the port: after ``rst_apb_n`` both take
+the idle mode from update lines that toggle at the same ``clk_apb`` edge, and
+at 1 GHz the log's replay flag can fall up to 2.5 port cycles after the
+port's. The link writes nothing once the log has left replay, and its last
+write shows here 2 to 3 cycles later, inside the eight. A replay that follows
+sends its first word at least 64 log cycles after the log left replay (the
+drain waits for the links to be quiet), after the window has closed.
 
 A burst of 8 x ``STAGE_DEPTH`` records fills the replay buffer, and the two
 stages then hold the first two records of the next burst. The throttle gives
