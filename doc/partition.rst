@@ -19,43 +19,45 @@ Units
 
    * - Unit
      - Function
-     - Cells, ``STAGE_DEPTH`` 4
+     - Cells
    * - ``wl_port_control``
      - mode capture, ready handshake, replay hand-over, sticky status
-     - 99
+     - 119
    * - ``wl_port_capture``
      - input registers, port count, change detection, ordering tag,
        timebase Gray to binary
-     - 1,085
+     - 1,846
    * - ``wl_port_stage``
      - 8 queues of ``STAGE_DEPTH`` entries (stamp, payload, 7-bit tag or
        replay flags), one clock gate per entry, each queue's read side
        registered with and without a late pop
-     - 8,336
+     - 9,865
    * - ``wl_port_encode``
      - pick, base, start and sync sources, deltas, record bytes, packer
-     - 9,589
+     - 12,965
    * - ``wl_port_throttle``
      - throttle register and its 3-cycle assertion
-     - 34
+     - 55
    * - ``wl_port_obuf``
      - outbound storage, write pointer, log-side read register
-     - 4,031
+     - 5,108
    * - ``wl_port_ibuf``
      - inbound storage, read pointer, second inbound stage pointers
-     - 2,721
+     - 2,820
    * - ``wl_port_unpack``
      - word window with decoded bytes, record boundaries, stamp rebuild
-     - 8,252
+     - 12,978
    * - ``wl_port_release``
      - stream-order head, alignment state, stamp match, channel outputs
-     - 3,891
+     - 7,553
 
-Cell counts are from Yosys with ABC mapping to the ASAP7 RVT SS libraries,
-each unit synthesized alone. The whole partition maps to 37,829 cells (10,176
-flops, 63 clock gates) at ``STAGE_DEPTH`` 4 and to 40,543 cells (12,128 flops,
-79 clock gates) at ``STAGE_DEPTH`` 6. The generic counts after ``synth`` are
-57,833 and 63,472.
+Cell counts are from ``yosys -c scripts/unit_cells.tcl``, which maps the
+partition with the flow's libraries and ABC script at ``STAGE_DEPTH`` 4 but
+keeps each unit a module of its own. A unit's clock gates and synchronizers
+are not in its row. Kept apart the units and their glue come to 55,270 cells.
+Mapped flat, as the flow's synthesis does, the partition has 50,629 cells
+(10,129 flops, 63 clock gates), because ABC then shares logic across the
+units.
 
 Record path
 -----------

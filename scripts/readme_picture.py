@@ -354,7 +354,7 @@ def draw(marks_file, layout_file, partition_lef, target, width, run):
     canvas.box("leader", die[2] - scale, y - line, die[2], y + line)
     canvas.text(f"{scale:.0f} um", die[2] - scale - character, y, align="right")
     y -= line_height
-    title = f"wl_top routed, {run}" if run else f"wl_top, {marks['database']}"
+    title = f"wl_top, {run}" if run else f"wl_top, {marks['database']}"
     canvas.text(f"{title}, {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, routing not drawn", die[0], y,
                 align="left")
     bottom = y - line_height / 2
