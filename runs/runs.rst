@@ -402,10 +402,23 @@ are given once a run reaches the stage that measures them.
      - 126,061 um2, 61%
    * - :doc:`top_trial_14`
      - ``wl_top``
-     - placement repair, bank pairs facing across 34 um
-     - met (``clk_log``, ``clk_mesh`` and crossing bounds)
+     - global route, bank pairs facing across 34 um; detailed route
+       stopped at its start
+     - met (``clk_log``, ``clk_mesh`` and crossing bounds) placed; -509.0
+       before the global route's repairs, -218.0 after (``clk_log``),
+       -61.6 (bounded paths)
+     - -28,155.8 (``clk_log``, after the repairs)
+     - -9.5 at FF on the global routes (110 hold cells)
+     - 0
      -
-     - not measured
+     - 125,958 um2, 61%
+   * - :doc:`top_trial_15`
+     - ``wl_top``
+     - tree and shift stages, top RTL of the new freeze on partition run
+       8's views
+     - -16.8 placed, -172.8 at the tree (``clk_log``)
+     - -9,439.9 (``clk_log``, at the tree)
+     - shift met after the shift stage
      -
      -
-     - 124,159 um2, 61%
+     - 127,344 um2, 62%
