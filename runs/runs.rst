@@ -412,6 +412,15 @@ are given once a run reaches the stage that measures them.
      - 0
      -
      - 125,958 um2, 61%
+   * - :doc:`partition_run_9`
+     - ``wl_port``
+     - placement repair; the tree stage had not ended at this record
+     - -10.2 (placed)
+     - -46.8 (placed)
+     -
+     -
+     -
+     -
    * - :doc:`top_trial_15`
      - ``wl_top``
      - tree and shift stages, top RTL of the new freeze on partition run

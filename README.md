@@ -12,8 +12,8 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 | Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload` in the CI run of 0eeb431 |
 | Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30, 17 of 20; partition 27 of 30, 19 of 20 with the extended `replay` and `record_stop` runs (the four survivors that remain are argued or listed in [verification](doc/verification.rst), Survivors); both on the freeze of 39ccbde | sign-off `mutants` in the CI rehearsal of ea9a514 ([verification](doc/verification.rst), Status); partition sign-off run 14, the mutants check alone at 0221122 |
 | Coverage | 90% of lines and branches | passes; 99.8% lines, 99.3% branches on the freeze of 39ccbde | sign-off `coverage` in the CI rehearsal of ea9a514 |
-| Partition cells | estimate 27,000, ceiling 54,000 | 50,697 after synthesis of the 39ccbde freeze (50,854 before) | `make synth-wl_port` in [partition run 8](runs/partition_run_8.rst); partition sign-off run 4 in [partition run 2](runs/partition_run_2.rst) |
-| Top cells of its own | estimate 16,000, ceiling 32,000 (sign-off's size check allows 1.5 times) | 33,168 after synthesis of the 39ccbde freeze, over the ceiling: the striped replay queues' link read registers and multiplexers and the skid register add about 1,400 flops; 23,914 before | `make synth-wl_top` on 39ccbde; top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
+| Partition cells | estimate 27,000, ceiling 54,000 | 50,629 after synthesis of the 516d060 freeze (50,697 on 39ccbde) | `make synth-wl_port` in [partition run 9](runs/partition_run_9.rst); partition sign-off run 4 in [partition run 2](runs/partition_run_2.rst) |
+| Top cells of its own | estimate 16,000, ceiling 32,000 (sign-off's size check allows 1.5 times) | 40,732 after synthesis of the 516d060 freeze, over the ceiling: the links' hold registers (2,048 flops) and the deferred slot add 7,548 cells to the 33,184 of 39ccbde, whose striped queues and skid register had added about 1,400 flops to 23,914 | `make synth-wl_top` in [top trial 15](runs/top_trial_15.rst); top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
 | Partition utilization | 58% | 57.4% on the placed netlist (scan flops in, before the tree); 53.9% at floorplan, 61.1% after placement repair, 70.0% routed | cell area of the scan and placed databases, and `make check-utilization`, in [partition run 4](runs/partition_run_4.rst) |
 | Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -4.1 ps, top met | [partition run 4](runs/partition_run_4.rst), [top back end 4](runs/top_backend_4.rst) |
 | Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top met in back end 8, built by make on partition run 7's views; partition met | [top back end 8](runs/top_backend_8.rst), [partition run 5](runs/partition_run_5.rst) |
@@ -49,13 +49,18 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 **The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL.
 
-**A new RTL freeze is declared at 39ccbde.** Its partition is signed off (partition run 8, sign-off run 13); its top is not yet routed. It mends replay, drain and register defects, each with a bench run that failed before the mend ([verification](doc/verification.rst), "Runs for the replay, drain and register rules"): a stream cut by a reset or by a read beat with an error response is resynchronized at the next base or start record, idle in mid-replay writes nothing and leaves no words for the next replay, each start record waits for its own `ev_start`, records behind a marker or a stamp-0 group and the specification's worst-case bursts leave on their stamps, `rp_*` hold without a release and clear at the reset edge, the drain stays busy until the last beat and the final `TRACE_COUNT`, a short log reset resumes the recording, a recording keeps the region taken at its start, and `cfg_mode` is held around every update toggle (a SymbiYosys proof, `make check-mode-hold`). In the top, every replay queue is striped over the eight banks, so a port at one record a cycle keeps its lookahead, and `axi_rready` comes from a flop behind a one-beat skid register; the design review's D1 to D3 cover the change. The top's layouts below are all of the previous freeze (89918b6 and the RTL up to e4e2372) and must be built again. On the new freeze:
+**A new RTL freeze is declared at 516d060.** It keeps the mends of the freeze of 39ccbde and adds three more, each with a bench run that fails on 39ccbde and passes now ([verification](doc/verification.rst)): the replay queues feed the links at the log's full rate of two words a cycle (`replay_log_rate`, `replay_busy_link`), because each queue's stripe starts at its own bank, a word whose bank is taken is written a cycle later from a deferred slot, and each link holds two words ahead of its inbound buffer; throttle-paced bursts of the specification's worst case leave on their stamps (`replay_paced_bursts`), because the unpacker's two stages hold their records while the replay buffer is full and a sync record is always paired with the event ahead of it; and no word of a replay that `rst_apb_n` ended reaches the next replay (`replay_after_apb_reset`). The design review's C1 and D3 rows and the Murphi model of the queues cover the new queue rules. Neither level of this freeze is laid out to the end yet:
+
+- `wl_port`, [partition run 9](runs/partition_run_9.rst), `make finish-wl_port` on 516d060's RTL: started in this session; the record gives the stages that ended.
+- `wl_top`, [top trial 15](runs/top_trial_15.rst): the new top RTL on partition run 8's views, through the tree and shift stages. The links' hold registers and the deferred slot add 7,548 cells (40,732); placement reads `clk_log` -16.8 ps at 61%, the tree -172.8 ps (trial 14: -137.7 ps).
+
+The runs on the freeze of 39ccbde are these. Their layouts must be built again on the new freeze.
 
 - `wl_port`, [partition run 8](runs/partition_run_8.rst), `make finish-wl_port`: routed with 0 violations (7,604 s), setup -17.8 ps on the extracted route and +4.5 ps after the swap stage (170 cells to LVT, 15 to SLVT). Sign-off run 12 passed slack at every corner in both modes and failed electrical on one net 6.9 ps over the slew limit and gatesim on a simulation check in the top's RTL that fired before reset; a new slew stage (`flow/slew_swap.tcl`) and 9cc9a19, which leaves both netlists byte-identical, mend them. **Sign-off run 13 on the result reads SIGNOFF PASS** (27 checks): setup +4.5 ps at SS, hold +1.5 ps at FF in func and +0.2 ps at FF in shift, mutants 26 of 30 and 18 of 20.
 - `wl_top`, [top back end 9](runs/top_backend_9.rst), `make finish-wl_top` on run 8's views: placement `clk_log` met and `clk_mesh` -6.6 ps once the east mesh stage's output inverters stand beside it ([top trial 11](runs/top_trial_11.rst)); at the tree stage `clk_log` -115.9 ps and the bounded paths from the partitions' status outputs to their synchronizers at the register block -389.8 ps. Its global-route stage read `clk_log` -1,152.7 ps before its repairs, mostly from the full route's clock detours, and its repairs on the global-route estimate ran for hours.
 - `wl_top`, [top trial 12](runs/top_trial_12.rst): a new `outputs` stage places those synchronizers at their partition pins, and the tree stage then meets every bounded path (`clk_log` -109.7 ps, `clk_mesh` -52.4 ps); shift-mode hold is met after the shift stage.
 - `wl_top`, [top trial 13](runs/top_trial_13.rst): trial 12's global route, timed and repaired on the first-pass parasitics of the clock, mesh and Gray bus nets merged into the full route's, over a placement estimate. Before the repairs it reads no hold miss at FF (back end 9: -321.9 ps) and clock arrivals near the tree stage's; `clk_log` setup still reads -765.6 ps there, on routed data nets whose placement-stage drivers are too weak (3,506 slew misses). Its first design repair took minutes instead of about 70, and hold needed 84 cells. Setup does not hold, though: repairs judged on the changed nets' Steiner trees went back onto the full route's detours, so after the repairs `clk_log` reads -663.3 ps and 1,072 slew misses remain. The full route detours heavily, nearly all of it at the bank row, where the banks' read data leave through the 14 um pin channels of the bank pairs (`u_log.bank_rdata[214]`: 649.8 um of guides for 103.3 um between its pins), and the top's own logic is 40% larger with this freeze. Its detailed route was stopped in its first iteration (35,042 violations at 20%); the top of this freeze has no route or sign-off yet.
-- `wl_top`, [top trial 14](runs/top_trial_14.rst): the bank pairs now face their pins across 34 um instead of 14 um; placement meets `clk_log`, `clk_mesh` and every crossing bound. Its global route has not run, so whether the detours are gone is open.
+- `wl_top`, [top trial 14](runs/top_trial_14.rst): the bank pairs now face their pins across 34 um instead of 14 um; placement meets `clk_log`, `clk_mesh` and every crossing bound. Its global route reads `clk_log` -509.0 ps before the repairs and -218.0 ps after them (trial 13: -765.6 and -663.3 ps), the bounded paths -61.6 ps and 594 slew misses; the mesh nets over the north row still take about 390 um in the full route against 210 um alone. Its detailed route was stopped at its start when the new freeze was declared.
 
 The runs on the previous freeze are these.
 
@@ -67,7 +72,7 @@ The runs on the previous freeze are these.
 - The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
 - Every open item is in `signoff/pending` with its figure and cause.
 
-RTL freeze is declared at 39ccbde (before it, at 89918b6): the RTL of both levels is the one signed off from then on (9cc9a19 changes only the skid-state check in `wl_drain`, which synthesis drops, and both levels' synthesized netlists are byte-identical to those of 39ccbde), and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI.
+RTL freeze is declared at 516d060 (before it, at 39ccbde and 89918b6): the RTL of both levels is the one to be signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI.
 
 ## Using the repository
 
