@@ -23,7 +23,7 @@ Figures from each stage's log:
      - 50,629 cells (10,129 flops, 63 clock gates), 187 s
    * - placement repair
      - ``clk_port`` -8.2 ps (TNS -46.2 ps), 7,898 um2, 63%
-     - ``clk_port`` -10.2 ps (TNS -46.8 ps)
+     - ``clk_port`` -10.8 ps (TNS -33.1 ps)
 
 The tree stage and those after it had not ended at this record. The build
 folder keeps every stage that ended, so ``make finish-wl_port`` goes on from

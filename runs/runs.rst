@@ -415,8 +415,8 @@ are given once a run reaches the stage that measures them.
    * - :doc:`partition_run_9`
      - ``wl_port``
      - placement repair; the tree stage had not ended at this record
-     - -10.2 (placed)
-     - -46.8 (placed)
+     - -10.8 (placed)
+     - -33.1 (placed)
      -
      -
      -
