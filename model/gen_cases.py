@@ -759,19 +759,20 @@ def replay_segments():
 PACED_BURSTS = 42
 
 
-def replay_paced_bursts(period):
+def replay_paced_bursts(period, bursts=PACED_BURSTS, suffix=""):
     """Port 0 at 1 GHz changes every channel at four successive stamps in
     bursts period cycles apart from stamp 3, the pace that the throttle
     allows. Each sync record shifts the bursts behind it to other word
-    bytes, so the five that the bursts pass meet the unpacker at five
-    alignments. Ports 2 and 5 are sparse."""
+    bytes, so the five that 42 bursts pass meet the unpacker at five
+    alignments, and 250 bursts 32 cycles apart pass every sync record up
+    to stamp 7,936 without a break. Ports 2 and 5 are sparse."""
     rng = random.Random(3000 + period)
     streams = {}
     irq = rng.getrandbits(32)
     pins = rng.getrandbits(32)
     levels = (irq, pins)
     events = []
-    for burst in range(PACED_BURSTS):
+    for burst in range(bursts):
         for stamp in range(3 + burst * period, 7 + burst * period):
             for channel in range(m.FIFO_CHANNELS):
                 events.append((stamp, channel, rng.getrandbits(64)))
@@ -779,7 +780,7 @@ def replay_paced_bursts(period):
             pins ^= rng.getrandbits(32) | 1
             events.append((stamp, m.CH_IRQ, irq))
             events.append((stamp, m.CH_PINS, pins))
-    cycles = PACED_BURSTS * period + 8
+    cycles = bursts * period + 8
     streams[0] = segment_stream(0, *levels, [(cycles, events)])
 
     # sparse ports: a push every 37 cycles, an interrupt change every 90
@@ -793,7 +794,7 @@ def replay_paced_bursts(period):
             irq ^= 1 << rng.randrange(32)
             events.append((stamp, m.CH_IRQ, irq))
         streams[port] = segment_stream(port, *levels, [(cycles, sorted(events))])
-    return release_case("replay_paced_bursts_%d" % period,
+    return release_case("replay_paced_bursts_%d%s" % (period, suffix),
                         "release run: every channel at four successive stamps, bursts %d cycles apart" % period,
                         streams, {p: 1000 for p in streams}, {}, late_mask=0)
 
@@ -862,7 +863,7 @@ CASES = [record_all_channels, record_backpressure, replay_sparse_behind_burst, r
          replay_unpack_positions, replay_empty_segment, replay_start_behind, replay_after_stamp_zero,
          replay_port_reset, replay_lookahead, record_burst_groups, replay_segments,
          lambda: replay_paced_bursts(32), lambda: replay_paced_bursts(33), lambda: replay_paced_bursts(34),
-         replay_full_rate_stream]
+         lambda: replay_paced_bursts(32, 250, "_long"), replay_full_rate_stream]
 
 
 def main():

@@ -20,7 +20,7 @@ package wl_tb_pkg;
   localparam int KIND_PAD = 15;
 
   // vector entries written by model/gen_cases.py
-  localparam int VECTOR_ENTRIES = 16384;
+  localparam int VECTOR_ENTRIES = 32768;
   localparam int TYPE_PARAM = 8'h01;
   localparam int TYPE_EVENT = 8'h02;
   localparam int TYPE_WORD = 8'h03;

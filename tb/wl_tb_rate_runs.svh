@@ -187,6 +187,21 @@
     finish_rule();
   endtask
 
+  // Bursts 32 cycles apart without a break up to stamp 7,974, past the sync
+  // records at 256, 4,096 and 7,936. Each sync record that steps alone costs
+  // the unpacker a cycle that this pace never gives back.
+  task automatic run_replay_paced_bursts_long();
+    rule_name = "every group of 250 bursts 32 cycles apart sampled at the edge whose count is its stamp";
+    for (int p = 0; p < PORTS; p++)
+      timed_checked[p] = 0;
+    start_image_replay("replay_paced_bursts_32_long");
+    pulse_every_port();
+    finish_image_replay(10_000);
+    $display("FIGURE paced_bursts_long_releases_checked %0d", timed_checked[0]);
+    $display("FIGURE paced_bursts_long_errors %0d", errors);
+    finish_rule();
+  endtask
+
   // Stale inbound words after rst_apb_n
 
   // Build a trace whose ports release every record as they unpack it. Each

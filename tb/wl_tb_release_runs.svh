@@ -305,10 +305,10 @@
           memory[line][255:128] = vectors[i][127:0];
         image++;
       end
-    if (image != words || words % 2 != 0 || words * 16 > 32'h0001_0000)
+    if (image != words || words % 2 != 0 || words * 16 > 32'h0002_0000)
       error($sformatf("bench: image of %0d words, the vectors say %0d", image, words));
     note($sformatf("trace image of %0d words at %010x", words, base));
-    configure(base, 32'h0001_0000);
+    configure(base, 32'h0002_0000);
     u_apb.write(REG_REPLAY_LEN, words * 16);
     u_memory.read_limit = words * 16;
 
@@ -364,7 +364,7 @@
     note("every ev_start of the case pulsed");
   endtask
 
-  task automatic finish_image_replay();
+  task automatic finish_image_replay(realtime limit_ns = 4000);
     realtime began;
     bit waiting;
     logic [31:0] status;
@@ -375,7 +375,7 @@
       for (int p = 0; p < PORTS; p++)
         if (timed_on[p] && timed_left(p) > 0)
           waiting = 1;
-    end while (waiting && $realtime - began < 4000);
+    end while (waiting && $realtime - began < limit_ns);
     for (int p = 0; p < PORTS; p++)
       if (timed_on[p]) begin
         if (timed_left(p) > 0)

@@ -2121,6 +2121,7 @@ module wl_top_tb;
       "replay_log_rate": run_replay_log_rate();
       "replay_busy_link": run_replay_busy_link();
       "replay_paced_bursts": run_replay_paced_bursts();
+      "replay_paced_bursts_long": run_replay_paced_bursts_long();
       "replay_after_apb_reset": run_replay_after_apb_reset();
       default: error($sformatf("no run named %s", test_name));
     endcase
