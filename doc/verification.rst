@@ -388,6 +388,12 @@ record of its channel on its stamp.
        cycles apart from stamp 3. The bursts pass five sync records, and
        ports 2 and 5 are sparse.
      - every group on its stamp, ``LATE`` zero
+   * - ``replay_paced_bursts_long``
+     - image ``replay_paced_bursts_32_long``, the same stream with 250 bursts
+       32 cycles apart and no break, up to stamp 7,974. Each of the 31 sync
+       records after stamp 0 follows a pins record, and these pins records
+       start at every one of the 15 stream bytes of a word at least twice.
+     - every group on its stamp, ``LATE`` zero
    * - ``replay_after_apb_reset``
      - two constructed traces in which every port repeats a base record with
        bit 63 set, a push and an interrupt change. Seventeen replays

@@ -187,9 +187,9 @@
     finish_rule();
   endtask
 
-  // Bursts 32 cycles apart without a break up to stamp 7,974, past the sync
-  // records at 256, 4,096 and 7,936. Each sync record that steps alone costs
-  // the unpacker a cycle that this pace never gives back.
+  // Bursts 32 cycles apart without a break up to stamp 7,974
+  // A sync record that steps alone costs the unpacker a cycle that bursts at
+  // this pace never give back, so the run goes on past 31 sync records.
   task automatic run_replay_paced_bursts_long();
     rule_name = "every group of 250 bursts 32 cycles apart sampled at the edge whose count is its stamp";
     for (int p = 0; p < PORTS; p++)
