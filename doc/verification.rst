@@ -393,6 +393,8 @@ record of its channel on its stamp.
        32 cycles apart and no break, up to stamp 7,974. Each of the 31 sync
        records after stamp 0 follows a pins record, and these pins records
        start at every one of the 15 stream bytes of a word at least twice.
+       Three of the pairs (stamps 256, 4,096 and 7,936) end on the last byte
+       of the unpacker's window.
      - every group on its stamp, ``LATE`` zero
    * - ``replay_after_apb_reset``
      - two constructed traces in which every port repeats a base record with
