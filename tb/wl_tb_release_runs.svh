@@ -286,6 +286,7 @@
   // Start replay of the case's image with the timed checks armed
   task automatic start_image_replay(string name);
     logic [39:0] base;
+    logic [31:0] region;
     int words;
     int image;
     load_vectors(name);
@@ -308,7 +309,10 @@
     if (image != words || words % 2 != 0 || words * 16 > 32'h0002_0000)
       error($sformatf("bench: image of %0d words, the vectors say %0d", image, words));
     note($sformatf("trace image of %0d words at %010x", words, base));
-    configure(base, 32'h0002_0000);
+
+    // Give an image over 64 KB a region of 128 KB
+    region = words * 16 > 32'h0001_0000 ? 32'h0002_0000 : 32'h0001_0000;
+    configure(base, region);
     u_apb.write(REG_REPLAY_LEN, words * 16);
     u_memory.read_limit = words * 16;
 
