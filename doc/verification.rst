@@ -22,9 +22,9 @@ A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
 watchdog ends every run at 60 us. Sign-off's twelve runs took about 50 s on
 the RTL before ``record_stop`` gained its fourth recording (about 1 s more).
-All 30 runs took about 265 s on a shared machine, 63 s of it in
-``replay_log_rate``, ``replay_busy_link``, ``replay_paced_bursts`` and
-``replay_after_apb_reset``.
+All 31 runs took about 245 s on a shared machine, 60 s of it in
+``replay_log_rate``, ``replay_busy_link``, ``replay_paced_bursts``,
+``replay_paced_bursts_long`` (about 11 s) and ``replay_after_apb_reset``.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
