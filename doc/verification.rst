@@ -22,9 +22,9 @@ A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
 watchdog ends every run at 60 us. Sign-off's twelve runs took about 50 s on
 the RTL before ``record_stop`` gained its fourth recording (about 1 s more).
-All 30 runs took about 265 s on a shared machine, 63 s of it in
-``replay_log_rate``, ``replay_busy_link``, ``replay_paced_bursts`` and
-``replay_after_apb_reset``.
+All 31 runs took about 245 s on a shared machine, 60 s of it in
+``replay_log_rate``, ``replay_busy_link``, ``replay_paced_bursts``,
+``replay_paced_bursts_long`` (about 11 s) and ``replay_after_apb_reset``.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
@@ -387,6 +387,14 @@ record of its channel on its stamp.
        every channel at four successive stamps in 42 bursts 32, 33 or 34
        cycles apart from stamp 3. The bursts pass five sync records, and
        ports 2 and 5 are sparse.
+     - every group on its stamp, ``LATE`` zero
+   * - ``replay_paced_bursts_long``
+     - image ``replay_paced_bursts_32_long``, the same stream with 250 bursts
+       32 cycles apart and no break, up to stamp 7,974. Each of the 31 sync
+       records after stamp 0 follows a pins record, and these pins records
+       start at every one of the 15 stream bytes of a word at least twice.
+       Three of the pairs (stamps 256, 4,096 and 7,936) end on the last byte
+       of the unpacker's window.
      - every group on its stamp, ``LATE`` zero
    * - ``replay_after_apb_reset``
      - two constructed traces in which every port repeats a base record with
