@@ -569,7 +569,11 @@ partition sign-off run 13, and every run of ``designs/wl_port.json`` passes
 there with no mutant selected. The other four stay (Survivors). Partition
 sign-off run 14, the mutants check alone at 0221122, catches 27 of 30 (one
 more proved equivalent) and 19 of 20 with the extended runs; its survivors
-are mutants 6, 29 and 30 of the whole draw and 99 of the control logic.
+are mutants 6, 29 and 30 of the whole draw and 99 of the control logic. On
+the freeze of 516d060 the partition's mutants check alone (at b1ff89c, whose
+RTL is that of 516d060) catches 28 of 30 (two more proved equivalent) and 19
+of 20. Its survivors are mutants 6 and 26 of the whole draw and 99 of the
+control logic, each argued under Survivors.
 
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -833,6 +837,13 @@ No check against the interface can tell the survivors below from the RTL.
        at byte 9. No record is 2 bytes long: every record with a delta
        carries a payload of 4 or 8 bytes, so it is at least 6 bytes long,
        and base, start and pad records have no delta.
+   * - ``wl_port_unpack``: ``sync_at`` of window byte 26 inverted in the
+       ``pair_last`` term (partition mutant 26 on the freeze of 516d060)
+     - The term marks a sync record at byte 11 of the second word that ends
+       exactly on the window's last byte, which takes a record of 4 bytes.
+       No header decodes to 4 bytes, whatever its kind: a record is one
+       header byte, 0, 1, 2 or 4 delta bytes and 0, 4 or 8 payload bytes.
+       The term is zero with or without the inversion.
    * - ``wl_port_ibuf``: ``pointer_clear`` stuck at 1 where it clears
        ``empty_cycles`` (partition mutant 6)
      - The port then discards inbound words outside replay until a reset of
