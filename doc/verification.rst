@@ -543,17 +543,20 @@ Status
 
 On the current RTL every run passes. ``workload`` gives 1,000 events and
 2,000 words per 1,000 cycles. Sign-off's bench, coverage and mutants checks
-pass on the RTL of the freeze at 39ccbde with the twelve runs of
-``designs/wl_top.json`` (CI rehearsal of ea9a514), and coverage reads 99.8%
+pass on the RTL of the freeze at 516d060 with the twelve runs of
+``designs/wl_top.json`` (CI rehearsal of 2d3ea13), and coverage reads 99.8%
 of lines and 99.3% of branches. For the top, the
-mutants check catches 27 of the 30 mutants drawn over all modules (the bar
-is 26) and 17 of the 20 drawn in control logic (the bar is 14). The runs
+mutants check catches 26 of the 30 mutants drawn over all modules (the bar
+is 26) and 15 of the 20 drawn in control logic (the bar is 14). The runs
 ``replay_segments`` and ``reset_apb`` were extended for two survivors of the
 check at 19fb68d (26 and 16), the ``marker_next_early`` term of the release
 unit stuck at 0 in port 0 and the inverted ``straddles`` term of the
 unpacker in port 4 (Runs and checks for mutants), and sign-off's check now
-catches both. No check against the interface can tell the other six
-survivors from the RTL (Survivors). The partition's mutants check, which
+catches both. Its survivors in 2d3ea13 are mutants 3, 5, 17 and 29 of the
+whole draw and 91, 93, 95, 96 and 98 of the control logic. No check against
+the interface can tell eight of them from the RTL (Survivors). Mutant 96 is
+caught by the rule run ``replay_after_apb_reset`` alone, which sign-off's
+check does not run. The partition's mutants check, which
 draws its own mutants inside ``wl_port``, catches 26 of 30 (the bar is 26)
 and 18 of 20 in partition sign-off run 12 on the freeze of 39ccbde
 (partition run 8). The draw of partition sign-off run 13 leaves the same
@@ -856,6 +859,52 @@ No check against the interface can tell the survivors below from the RTL.
        outside the repository, measured one and two port cycles to spare
        for the 4 ns port of ``replay_dvfs`` in a replay after reset and in
        a second one after 200 ns of idle.
+   * - ``wl_port_unpack``, port 0: ``second_agrees[6]`` stuck at 0 (top
+       mutant 91 in 2d3ea13)
+     - The flag feeds only the ``pair_last`` term of window byte 21, which
+       marks a sync record at byte 6 of the second word that ends on the
+       window's last byte. That record would be 9 bytes long. A sync record
+       carries a delta of 1, 2 or 4 bytes and an 8-byte payload, so it is
+       10, 11 or 13 bytes long and ends there only from bytes 5, 4 or 2. The
+       term is zero with or without the stuck flag.
+   * - ``wl_port_unpack``, port 0: the ``!u1_valid`` term of ``room`` stuck
+       at 0 (top mutant 29 in 2d3ea13)
+     - The unpacker then steps only while the second stage can move or the
+       first stage's last record made no entry. The two differ when the first
+       stage ran empty because no word was there, and the second stage then
+       waits for a full replay buffer. The RTL steps the next record into the
+       first stage as soon as a word arrives, the mutant only once the buffer
+       has room, so one record enters the buffer a cycle later. The next wait
+       with a word at the unpacker fills both stages again. By the derivation
+       under Replay path in "Wavellite-NIR partition", the last record of a
+       burst of 8 x ``STAGE_DEPTH`` records is in the buffer 2 cycles before
+       its group is chosen when bursts are 32 cycles apart, the least that the
+       throttle allows, and the mutant takes one of them. Closer bursts cannot
+       be replayed by the RTL either, because the buffer takes one record a
+       cycle. Bursts 31 cycles apart, in an image written outside the
+       repository, fall behind on the RTL from the fourth burst (pins 2 cycles
+       late at cycle 99). With the mutant every run passes, and so does an
+       image outside the repository in which all eight ports open with a
+       burst, so that port 0 fills slowly.
+
+Sign-off's check also counts mutant 96 of the control draw in 2d3ea13 as a
+survivor, ``replay`` stuck at 1 in the ``hold_keep`` term of the link of port
+6. A link then loads the words that the log acknowledged in its last cycles of
+replay into its holds and keeps them outside replay, and writes them into the
+port's inbound buffer as the next replay begins, ahead of the port's own
+change to replay. With two such words a base record and the record behind it
+can be complete, and the port releases that record in the next replay. The
+rule run ``replay_after_apb_reset`` fails with the mutant after its 15th of 16
+interruptions::
+
+  ERROR port 6: rp_push[4] at cycle 8560 of replay epoch 0 with data
+  a00600a08e7bfc6b, which the trace does not hold there
+
+With ``+rounds=6`` it fails for ``+seed=1`` and passes for seeds 2 and 3, so
+the catch depends on two words being in flight at the end of a replay. Every
+one of the twelve runs passes with the mutant. An extension that catches it
+every time needs a link that reads in every cycle when each of several replays
+ends, and none has been written yet.
 
 Two faults that earlier RTL showed are covered by the runs named: a port held
 in reset longer than the link's low phase never ran again (``reset_port``),
