@@ -5,6 +5,7 @@
   localparam int SEED_STALE_WORDS = 30_301;
   localparam int STALE_ROUNDS = 16;
   localparam int STALE_RECORDS = 300;
+  localparam int STALE_WORDS = 250;
 
   // Filling every queue takes about 1.2 us plus the read latency
   localparam real FULL_FILL_NS = 2000.0;
@@ -256,6 +257,46 @@
     return 16 * words.size();
   endfunction
 
+  // Build a trace of one base record and one interrupt change in every word
+  // The pair fills the word's 15 bytes, so one word that a link keeps from
+  // this trace makes the next replay release an interrupt level. The busy
+  // ports get STALE_WORDS words in runs of two, one beat each, and every other
+  // port four words, so that each busy link reads in most cycles.
+  function automatic longint unsigned build_word_image(longint unsigned base, logic [7:0] tag, logic [7:0] busy);
+    logic [127:0] port_words [PORTS][$];
+    logic [127:0] words [$];
+    int next [PORTS];
+    bit left;
+    for (int p = 0; p < PORTS; p++) begin
+      image_words.delete();
+      for (int k = 0; k < (busy[p] ? STALE_WORDS : 4); k++) begin
+        put_record(8'hBA, 0, 0, 8, 64'h8000_0000_0000_0000 | (64'(k) << 20) | 64'(p));
+        put_record(8'h46, 1, 1, 4, {32'h0, tag, 8'(p), 16'(k)});
+      end
+      put_record(8'h3F, 0, 0, 0, 0);
+      pack_image(p, 1 << 20);
+      port_words[p] = image_words;
+      next[p] = 0;
+    end
+    image_words.delete();
+    do begin
+      left = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int run = 0; run < 2 && next[p] < port_words[p].size(); run++) begin
+          words.push_back(port_words[p][next[p]]);
+          next[p]++;
+        end
+        if (next[p] < port_words[p].size())
+          left = 1;
+      end
+    end while (left);
+    if (words.size() % 2 != 0)
+      words.push_back({120'h0, 8'h80});
+    for (int i = 0; i < words.size(); i += 2)
+      memory[(base + 16 * i) >> 5] = {words[i + 1], words[i]};
+    return 16 * words.size();
+  endfunction
+
   // Stretch one cycle of clk_log and of every port clock while every domain
   // is idle. Their periods divide the 10 ns of clk_apb almost exactly, so
   // without this every round would meet the clk_apb edge at the same phases.
@@ -297,6 +338,16 @@
     bytes[0] = build_unaligned_image(bases[0], 8'hA0);
     bytes[1] = build_unaligned_image(bases[1], 8'hB1);
     note($sformatf("traces of %0d and %0d bytes, every port unpacks continuously", bytes[0], bytes[1]));
+    replay_interrupted(bases, bytes, rounds, 120.0, checked, failed_ports);
+    $display("FIGURE apb_reset_interruptions %0d", rounds);
+    $display("FIGURE apb_reset_records_checked %0d", checked);
+    $display("FIGURE apb_reset_replays_with_records_out_of_place %0d", failed_ports);
+    finish_rule();
+  endtask
+
+  // Replay the two traces in turn, each but the last stopped by rst_apb_n
+  task automatic replay_interrupted(logic [39:0] bases [2], longint unsigned bytes [2], int rounds,
+                                    real first_offset, output int checked, output int failed_ports);
     checked = 0;
     failed_ports = 0;
     for (int p = 0; p < PORTS; p++)
@@ -327,8 +378,8 @@
       u_apb.write(REG_REPLAY_LEN, bytes[image]);
       u_apb.write(REG_CTRL, 2);
 
-      // Sweep the reset across the replay, 120 to 380 ns after the CTRL write
-      offset = 120.0 + 17.3 * round;
+      // Sweep the reset across the replay, in steps of 17.3 ns after the CTRL write
+      offset = first_offset + 17.3 * round;
       low_cycles = 2 + round % 5;
       #(offset);
       for (int p = 0; p < PORTS; p++) begin
@@ -355,8 +406,20 @@
     #100;
     for (int p = 0; p < PORTS; p++)
       replay_unchecked[p] = 0;
-    $display("FIGURE apb_reset_interruptions %0d", rounds);
-    $display("FIGURE apb_reset_records_checked %0d", checked);
-    $display("FIGURE apb_reset_replays_with_records_out_of_place %0d", failed_ports);
-    finish_rule();
+  endtask
+
+  // Stop a replay with rst_apb_n while the even ports' links read, then the odd ports'
+  task automatic reset_apb_busy_links();
+    logic [39:0] bases [2];
+    longint unsigned bytes [2];
+    int checked;
+    int failed_ports;
+    bases[0] = 40'h00_3600_0000;
+    bases[1] = 40'h00_3700_0000;
+    bytes[0] = build_word_image(bases[0], 8'hC2, 8'h55);
+    bytes[1] = build_word_image(bases[1], 8'hD3, 8'hAA);
+    note($sformatf("traces of %0d and %0d bytes, one base and one interrupt record a word", bytes[0], bytes[1]));
+    replay_interrupted(bases, bytes, 2, 250.0, checked, failed_ports);
+    note($sformatf("%0d records checked after two interruptions, %0d replays with records out of place",
+                   checked, failed_ports));
   endtask

@@ -1898,6 +1898,7 @@ module wl_top_tb;
     check_streams(0);
     u_apb.expect_read(REG_CTRL, 0);
     replay_whole_before_error(40'h02_0000_0000, 32'h0001_0000);
+    reset_apb_busy_links();
   endtask
 
   // Tell whether the port's last word ahead of a beat ends with a whole event record
