@@ -276,9 +276,10 @@ Port clocks run at 1.000 ns unless the table says otherwise; ``clk_log`` at
    * - ``reset_apb``
      - ``rst_apb_n`` for 3 cycles in mid-traffic, ``CTRL`` read in the first
        cycle after it; then a replay of the recording with one read beat
-       answered with ``SLVERR`` (Runs and checks for mutants)
+       answered with ``SLVERR``, and three replays of constructed traces,
+       the first two stopped by ``rst_apb_n`` (Runs and checks for mutants)
      - registers back to zero, recording stopped (prefix rule), AXI
-       protocol; the replay against its plan
+       protocol; each replay against its plan
    * - ``replay_unpack``, ``record_stop``
      - see the runs for mutants under Status
      - see there
@@ -553,11 +554,11 @@ check at 19fb68d (26 and 16), the ``marker_next_early`` term of the release
 unit stuck at 0 in port 0 and the inverted ``straddles`` term of the
 unpacker in port 4 (Runs and checks for mutants), and sign-off's check now
 catches both. Its survivors in 2d3ea13 are mutants 3, 5, 17 and 29 of the
-whole draw and 91, 93, 95, 96 and 98 of the control logic. No check against
-the interface can tell eight of them from the RTL (Survivors). Mutant 96 is
-caught by the rule run ``replay_after_apb_reset`` alone, which sign-off's
-check does not run. The partition's mutants check, which
-draws its own mutants inside ``wl_port``, catches 26 of 30 (the bar is 26)
+whole draw and 91, 93, 95, 96 and 98 of the control logic. ``reset_apb`` has
+since been extended for mutant 96 and fails with it in a mutant bench built from
+that draw (Runs and checks for mutants). No check against the interface can
+tell the other eight from the RTL (Survivors). The partition's mutants check,
+which draws its own mutants inside ``wl_port``, catches 26 of 30 (the bar is 26)
 and 18 of 20 in partition sign-off run 12 on the freeze of 39ccbde
 (partition run 8). The draw of partition sign-off run 13 leaves the same
 six survivors: the inbound buffer's ``pointer_clear`` stuck at 1 in
@@ -581,8 +582,9 @@ control logic, each argued under Survivors.
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three runs, two checks, three further steps and the extended ``record_stop``
-and ``replay`` runs answer mutants that the runs above left alive.
+Three runs, two checks, three further steps and the extended ``record_stop``,
+``replay`` and ``reset_apb`` runs answer mutants that the runs above left
+alive.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +669,28 @@ the unpacker when the cut comes and must be released, so a port that drops
 it, or that keeps a record cut by the beat, fails. Ahead of the second start
 records an unpacker can leave a word before the next one has arrived, so no
 beat goes there.
+
+``reset_apb`` then replays two constructed traces in turn, three times, and
+pulls ``rst_apb_n`` low 250 and 267 ns after the first two ``CTRL`` writes;
+idle stops the third replay. Every word of these traces holds exactly one
+base record with bit 63 set and one interrupt record (9 and 6 bytes). In
+the first trace the even ports have 250 words each, in the second the odd
+ports, and every other port has four. The busy ports' words lie in memory in
+runs of two, one beat each, so each of their links reads in most cycles when
+the reset comes. A single word that a link keeps from a stopped replay then
+makes the port release an interrupt level of the earlier trace in the next
+replay, which that replay's plan does not hold. In the mutant bench of the CI
+rehearsal of 2d3ea13 this fails with top mutant 96 (``replay`` stuck at 1 in
+the ``hold_keep`` term of the link of port 6), with which the link keeps the
+words that the log acknowledged in its last cycles of replay and writes them
+into the port's inbound buffer when the next replay begins::
+
+  ERROR port 6: rp_irq changed to c206008e at cycle 1146 of replay epoch 0,
+  which the trace does not hold there
+
+The rule run ``replay_after_apb_reset``, whose traces need two kept words
+for a release, catches that mutant only after its 15th of 16 interruptions.
+The three replays add about 2 us of simulated time to ``reset_apb``.
 
 * Before cycle zero the cluster model compares every FIFO push and every
   change of ``rp_irq`` and ``rp_pins`` with the records ahead of the start
@@ -886,25 +910,6 @@ No check against the interface can tell the survivors below from the RTL.
        late at cycle 99). With the mutant every run passes, and so does an
        image outside the repository in which all eight ports open with a
        burst, so that port 0 fills slowly.
-
-Sign-off's check also counts mutant 96 of the control draw in 2d3ea13 as a
-survivor, ``replay`` stuck at 1 in the ``hold_keep`` term of the link of port
-6. A link then loads the words that the log acknowledged in its last cycles of
-replay into its holds and keeps them outside replay, and writes them into the
-port's inbound buffer as the next replay begins, ahead of the port's own
-change to replay. With two such words a base record and the record behind it
-can be complete, and the port releases that record in the next replay. The
-rule run ``replay_after_apb_reset`` fails with the mutant after its 15th of 16
-interruptions::
-
-  ERROR port 6: rp_push[4] at cycle 8560 of replay epoch 0 with data
-  a00600a08e7bfc6b, which the trace does not hold there
-
-With ``+rounds=6`` it fails for ``+seed=1`` and passes for seeds 2 and 3, so
-the catch depends on two words being in flight at the end of a replay. Every
-one of the twelve runs passes with the mutant. An extension that catches it
-every time needs a link that reads in every cycle when each of several replays
-ends, and none has been written yet.
 
 Two faults that earlier RTL showed are covered by the runs named: a port held
 in reset longer than the link's low phase never ran again (``reset_port``),
