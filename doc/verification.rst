@@ -637,6 +637,14 @@ alive.
        model. In sign-off's mutants check of 19fb68d the first image answers
        bit 7 of the bank clash of the two words of a read beat in the log and
        the inverted ``marker_next_valid`` term of the release unit.
+   * - ``reset_apb`` (its last three replays)
+     - two constructed traces of one base and one interrupt record a word,
+       250 words on the even ports in the first and on the odd ports in the
+       second, replayed in turn, the first two replays stopped by
+       ``rst_apb_n`` 250 and 267 ns after the ``CTRL`` write
+     - each replay against its own trace from its ``CTRL`` write. This
+       answers ``replay`` stuck at 1 in the ``hold_keep`` term of the link
+       of port 6 (top mutant 96 in 2d3ea13), described below.
 
 The prefixes of ``replay_unpack_positions`` put 2- and 4-byte deltas in
 front of sync records and leave out the pads of long gaps. A recording never
