@@ -20,8 +20,9 @@ and fails if any run fails. To repeat one run::
 
 A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
-watchdog ends every run at 60 us. Sign-off's twelve runs took about 50 s on
-the RTL before ``record_stop`` gained its fourth recording (about 1 s more).
+watchdog ends every run at 60 us. Sign-off's twelve runs took about 58 s in
+the CI rehearsal of 2d3ea13. The replays that ``reset_apb`` gained since add
+2 us of simulated time and 1 to 2 s on a shared machine.
 All 31 runs took about 245 s on a shared machine, 60 s of it in
 ``replay_log_rate``, ``replay_busy_link``, ``replay_paced_bursts``,
 ``replay_paced_bursts_long`` (about 11 s) and ``replay_after_apb_reset``.
@@ -276,9 +277,10 @@ Port clocks run at 1.000 ns unless the table says otherwise; ``clk_log`` at
    * - ``reset_apb``
      - ``rst_apb_n`` for 3 cycles in mid-traffic, ``CTRL`` read in the first
        cycle after it; then a replay of the recording with one read beat
-       answered with ``SLVERR`` (Runs and checks for mutants)
+       answered with ``SLVERR``, and three replays of constructed traces,
+       the first two stopped by ``rst_apb_n`` (Runs and checks for mutants)
      - registers back to zero, recording stopped (prefix rule), AXI
-       protocol; the replay against its plan
+       protocol; each replay against its plan
    * - ``replay_unpack``, ``record_stop``
      - see the runs for mutants under Status
      - see there
@@ -543,18 +545,21 @@ Status
 
 On the current RTL every run passes. ``workload`` gives 1,000 events and
 2,000 words per 1,000 cycles. Sign-off's bench, coverage and mutants checks
-pass on the RTL of the freeze at 39ccbde with the twelve runs of
-``designs/wl_top.json`` (CI rehearsal of ea9a514), and coverage reads 99.8%
+pass on the RTL of the freeze at 516d060 with the twelve runs of
+``designs/wl_top.json`` (CI rehearsal of 2d3ea13), and coverage reads 99.8%
 of lines and 99.3% of branches. For the top, the
-mutants check catches 27 of the 30 mutants drawn over all modules (the bar
-is 26) and 17 of the 20 drawn in control logic (the bar is 14). The runs
+mutants check catches 26 of the 30 mutants drawn over all modules (the bar
+is 26) and 15 of the 20 drawn in control logic (the bar is 14). The runs
 ``replay_segments`` and ``reset_apb`` were extended for two survivors of the
 check at 19fb68d (26 and 16), the ``marker_next_early`` term of the release
 unit stuck at 0 in port 0 and the inverted ``straddles`` term of the
 unpacker in port 4 (Runs and checks for mutants), and sign-off's check now
-catches both. No check against the interface can tell the other six
-survivors from the RTL (Survivors). The partition's mutants check, which
-draws its own mutants inside ``wl_port``, catches 26 of 30 (the bar is 26)
+catches both. Its survivors in 2d3ea13 are mutants 3, 5, 17 and 29 of the
+whole draw and 91, 93, 95, 96 and 98 of the control logic. ``reset_apb`` has
+since been extended for mutant 96 and fails with it in a mutant bench built from
+that draw (Runs and checks for mutants). No check against the interface can
+tell the other eight from the RTL (Survivors). The partition's mutants check,
+which draws its own mutants inside ``wl_port``, catches 26 of 30 (the bar is 26)
 and 18 of 20 in partition sign-off run 12 on the freeze of 39ccbde
 (partition run 8). The draw of partition sign-off run 13 leaves the same
 six survivors: the inbound buffer's ``pointer_clear`` stuck at 1 in
@@ -578,8 +583,9 @@ control logic, each argued under Survivors.
 Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three runs, two checks, three further steps and the extended ``record_stop``
-and ``replay`` runs answer mutants that the runs above left alive.
+Three runs, two checks, three further steps and the extended ``record_stop``,
+``replay`` and ``reset_apb`` runs answer mutants that the runs above left
+alive.
 
 .. list-table::
    :header-rows: 1
@@ -631,6 +637,14 @@ and ``replay`` runs answer mutants that the runs above left alive.
        model. In sign-off's mutants check of 19fb68d the first image answers
        bit 7 of the bank clash of the two words of a read beat in the log and
        the inverted ``marker_next_valid`` term of the release unit.
+   * - ``reset_apb`` (its last three replays)
+     - two constructed traces of one base and one interrupt record a word,
+       250 words on the even ports in the first and on the odd ports in the
+       second, replayed in turn, the first two replays stopped by
+       ``rst_apb_n`` 250 and 267 ns after the ``CTRL`` write
+     - each replay against its own trace from its ``CTRL`` write. This
+       answers ``replay`` stuck at 1 in the ``hold_keep`` term of the link
+       of port 6 (top mutant 96 in 2d3ea13), described below.
 
 The prefixes of ``replay_unpack_positions`` put 2- and 4-byte deltas in
 front of sync records and leave out the pads of long gaps. A recording never
@@ -664,6 +678,28 @@ the unpacker when the cut comes and must be released, so a port that drops
 it, or that keeps a record cut by the beat, fails. Ahead of the second start
 records an unpacker can leave a word before the next one has arrived, so no
 beat goes there.
+
+``reset_apb`` then replays two constructed traces in turn, three times, and
+pulls ``rst_apb_n`` low 250 and 267 ns after the first two ``CTRL`` writes;
+idle stops the third replay. Every word of these traces holds exactly one
+base record with bit 63 set and one interrupt record (9 and 6 bytes). In
+the first trace the even ports have 250 words each, in the second the odd
+ports, and every other port has four. The busy ports' words lie in memory in
+runs of two, one beat each, so each of their links reads in most cycles when
+the reset comes. A single word that a link keeps from a stopped replay then
+makes the port release an interrupt level of the earlier trace in the next
+replay, which that replay's plan does not hold. In the mutant bench of the CI
+rehearsal of 2d3ea13 this fails with top mutant 96 (``replay`` stuck at 1 in
+the ``hold_keep`` term of the link of port 6), with which the link keeps the
+words that the log acknowledged in its last cycles of replay and writes them
+into the port's inbound buffer when the next replay begins::
+
+  ERROR port 6: rp_irq changed to c206008e at cycle 1146 of replay epoch 0,
+  which the trace does not hold there
+
+The rule run ``replay_after_apb_reset``, whose traces need two kept words
+for a release, catches that mutant only after its 15th of 16 interruptions.
+The three replays add about 2 us of simulated time to ``reset_apb``.
 
 * Before cycle zero the cluster model compares every FIFO push and every
   change of ``rp_irq`` and ``rp_pins`` with the records ahead of the start
@@ -856,6 +892,33 @@ No check against the interface can tell the survivors below from the RTL.
        outside the repository, measured one and two port cycles to spare
        for the 4 ns port of ``replay_dvfs`` in a replay after reset and in
        a second one after 200 ns of idle.
+   * - ``wl_port_unpack``, port 0: ``second_agrees[6]`` stuck at 0 (top
+       mutant 91 in 2d3ea13)
+     - The flag feeds only the ``pair_last`` term of window byte 21, which
+       marks a sync record at byte 6 of the second word that ends on the
+       window's last byte. That record would be 9 bytes long. A sync record
+       carries a delta of 1, 2 or 4 bytes and an 8-byte payload, so it is
+       10, 11 or 13 bytes long and ends there only from bytes 5, 4 or 2. The
+       term is zero with or without the stuck flag.
+   * - ``wl_port_unpack``, port 0: the ``!u1_valid`` term of ``room`` stuck
+       at 0 (top mutant 29 in 2d3ea13)
+     - The unpacker then steps only while the second stage can move or the
+       first stage's last record made no entry. The two differ when the first
+       stage ran empty because no word was there, and the second stage then
+       waits for a full replay buffer. The RTL steps the next record into the
+       first stage as soon as a word arrives, the mutant only once the buffer
+       has room, so one record enters the buffer a cycle later. The next wait
+       with a word at the unpacker fills both stages again. By the derivation
+       under Replay path in "Wavellite-NIR partition", the last record of a
+       burst of 8 x ``STAGE_DEPTH`` records is in the buffer 2 cycles before
+       its group is chosen when bursts are 32 cycles apart, the least that the
+       throttle allows, and the mutant takes one of them. Closer bursts cannot
+       be replayed by the RTL either, because the buffer takes one record a
+       cycle. Bursts 31 cycles apart, in an image written outside the
+       repository, fall behind on the RTL from the fourth burst (pins 2 cycles
+       late at cycle 99). With the mutant every run passes, and so does an
+       image outside the repository in which all eight ports open with a
+       burst, so that port 0 fills slowly.
 
 Two faults that earlier RTL showed are covered by the runs named: a port held
 in reset longer than the link's low phase never ran again (``reset_port``),
