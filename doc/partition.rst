@@ -212,8 +212,11 @@ the specification's worst case (every channel at four successive stamps) such
 bursts at least 32 cycles apart. If the first group of a burst is chosen in
 cycle c, the buffer takes one record of the next burst a cycle from c + 1
 while words wait at the unpacker, so its last record is in the buffer at
-c + 33. With bursts P cycles apart that record's group is chosen at
-c + P + 3, which leaves P - 30 cycles, 2 at the throttle's spacing.
+c + 33. With bursts P cycles apart, P being 32 or more, that record's group
+is chosen at c + P + 3, which leaves P - 30 cycles, 2 at the throttle's
+spacing. Bursts closer than 32 cycles, which the throttle never lets
+through, fall further behind with every burst, because the buffer takes one
+record a cycle.
 
 In the worst case above, every sync record follows a pins record. The pins
 record starts in the first word of the window, and the two records hold 16
