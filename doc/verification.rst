@@ -557,8 +557,9 @@ unpacker in port 4 (Runs and checks for mutants), and sign-off's check now
 catches both. Its survivors in 2d3ea13 are mutants 3, 5, 17 and 29 of the
 whole draw and 91, 93, 95, 96 and 98 of the control logic. ``reset_apb`` has
 since been extended for mutant 96 and fails with it in a mutant bench built from
-that draw (Runs and checks for mutants). No check against the interface can
-tell the other eight from the RTL (Survivors). The partition's mutants check,
+that draw (Runs and checks for mutants). The CI rehearsal of 4a42ad2, with
+that run, catches 26 of 30 and 16 of 20, mutant 96 among them. No check
+against the interface can tell the other eight from the RTL (Survivors). The partition's mutants check,
 which draws its own mutants inside ``wl_port``, catches 26 of 30 (the bar is 26)
 and 18 of 20 in partition sign-off run 12 on the freeze of 39ccbde
 (partition run 8). The draw of partition sign-off run 13 leaves the same

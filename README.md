@@ -10,7 +10,7 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 |---|---|---|---|
 | Log throughput | at least 2,000 words per 1,000 `clk_log` cycles | 2,000 | bench `workload` in the CI rehearsal of 2d3ea13 |
 | Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload` in the CI rehearsal of 2d3ea13 |
-| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30, 15 of 20; partition 28 of 30, 19 of 20; both on the freeze of 516d060 (the survivors are argued or listed in [verification](doc/verification.rst), Survivors) | sign-off `mutants` in the CI rehearsal of 2d3ea13 (top) and the partition's mutants check alone at b1ff89c ([verification](doc/verification.rst), Status) |
+| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30, 16 of 20; partition 28 of 30, 19 of 20; both on the freeze of 516d060 (the survivors are argued or listed in [verification](doc/verification.rst), Survivors) | sign-off `mutants` in the CI rehearsal of 4a42ad2 (top) and the partition's mutants check alone at b1ff89c ([verification](doc/verification.rst), Status) |
 | Coverage | 90% of lines and branches | passes; 99.8% lines, 99.3% branches on the freeze of 516d060 | sign-off `coverage` in the CI rehearsal of 2d3ea13 |
 | Partition cells | estimate 27,000, ceiling 54,000 | 50,629 after synthesis of the 516d060 freeze (50,697 on 39ccbde) | `make synth-wl_port` in [partition run 9](runs/partition_run_9.rst); partition sign-off run 4 in [partition run 2](runs/partition_run_2.rst) |
 | Top cells of its own | estimate 16,000, ceiling 32,000 (sign-off's size check allows 1.5 times) | 40,732 after synthesis of the 516d060 freeze, over the ceiling: the links' hold registers (2,048 flops) and the deferred slot add 7,548 cells to the 33,184 of 39ccbde, whose striped queues and skid register had added about 1,400 flops to 23,914 | `make synth-wl_top` in [top trial 15](runs/top_trial_15.rst); top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
