@@ -25,6 +25,9 @@ Figures from each stage's log:
      - ``clk_port`` -8.2 ps (TNS -46.2 ps), 7,898 um2, 63%
      - ``clk_port`` -10.8 ps (TNS -33.1 ps)
 
-The tree stage and those after it had not ended at this record. The build
-folder keeps every stage that ended, so ``make finish-wl_port`` goes on from
-the last one.
+The tree stage had not ended at this record. Its setup repair started from
+-268.1 ps over 3,372 endpoints under its 100 ps margin (run 8: -240.6 ps over
+3,296), the worst again at the enable of a clone of the unpacker's first-word
+clock gate (``u_unpack.u_first_gate``). In run 8 that repair took 5,100 s.
+The build folder keeps every stage that ended, so ``make finish-wl_port`` goes
+on from the last one.
