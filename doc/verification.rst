@@ -22,8 +22,8 @@ A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
 watchdog ends every run at 60 us. Sign-off's twelve runs took about 58 s in
 the CI rehearsal of 2d3ea13. The replays that ``reset_apb`` gained since add
-2 us of simulated time and 1 to 2 s on a shared machine.
-All 31 runs took about 245 s on a shared machine, 60 s of it in
+2 us of simulated time and 1 to 2 s on a loaded machine.
+All 31 runs took about 245 s on a loaded machine, 60 s of it in
 ``replay_log_rate``, ``replay_busy_link``, ``replay_paced_bursts``,
 ``replay_paced_bursts_long`` (about 11 s) and ``replay_after_apb_reset``.
 
