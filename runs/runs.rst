@@ -424,7 +424,8 @@ are given once a run reaches the stage that measures them.
    * - :doc:`top_trial_15`
      - ``wl_top``
      - tree and shift stages, top RTL of the new freeze on partition run
-       8's views
+       8's views; global route still in its full route's extra iterations
+       after three hours
      - -16.8 placed, -172.8 at the tree (``clk_log``)
      - -9,439.9 (``clk_log``, at the tree)
      - shift met after the shift stage
