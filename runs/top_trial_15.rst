@@ -64,4 +64,5 @@ partitions' pins along both edges of the band, as before:
 The global route had not ended at this record. Its first pass, the clock,
 mesh and Gray bus nets alone, had ended, and the full route was in its 32nd
 extra iteration to remove overflow after about three hours (trial 14's full
-route took about 100 minutes in all). Why this full route converges so much more slowly was not traced.
+route took about 100 minutes in all). Why this full route converges so much
+more slowly was not traced.
