@@ -52,7 +52,7 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 **A new RTL freeze is declared at 516d060.** It keeps the mends of the freeze of 39ccbde and adds three more, each with a bench run that fails on 39ccbde and passes now ([verification](doc/verification.rst)): the replay queues feed the links at the log's full rate of two words a cycle (`replay_log_rate`, `replay_busy_link`), because each queue's stripe starts at its own bank, a word whose bank is taken is written a cycle later from a deferred slot, and each link holds two words ahead of its inbound buffer; throttle-paced bursts of the specification's worst case leave on their stamps (`replay_paced_bursts`), because the unpacker's two stages hold their records while the replay buffer is full and a sync record is always paired with the event ahead of it; and no word of a replay that `rst_apb_n` ended reaches the next replay (`replay_after_apb_reset`). The design review's C1 and D3 rows and the Murphi model of the queues cover the new queue rules. Neither level of this freeze is laid out to the end yet:
 
 - `wl_port`, [partition run 9](runs/partition_run_9.rst), `make finish-wl_port` on 516d060's RTL: started in this session; the record gives the stages that ended.
-- `wl_top`, [top trial 15](runs/top_trial_15.rst): the new top RTL on partition run 8's views, through the tree and shift stages. The links' hold registers and the deferred slot add 7,548 cells (40,732); placement reads `clk_log` -16.8 ps at 61%, the tree -172.8 ps (trial 14: -137.7 ps).
+- `wl_top`, [top trial 15](runs/top_trial_15.rst): the new top RTL on partition run 8's views, through the tree and shift stages. The links' hold registers and the deferred slot add 7,548 cells (40,732); placement reads `clk_log` -16.8 ps at 61%, the tree -172.8 ps (trial 14: -137.7 ps). Its full global route was still removing overflow after three hours, where trial 14's took about 100 minutes.
 
 The runs on the freeze of 39ccbde are these. Their layouts must be built again on the new freeze.
 
