@@ -375,6 +375,11 @@ toward the center of the band by the fraction:
    * - ``lg_ob_rptr_gray``, ``lg_ob_raddr``
      - 0.3
      - the merge's grant updates them in the same cycle
+   * - ``lg_ib_wdata``
+     - 0
+     - the link's first hold register drives the pins; left free, the placer
+       pulled the west and east links' hold registers into the bank row
+       (top trial 16)
 
 The mode register therefore sits at the center of the band, and the update
 toggles under their partitions, not with the rest of ``wl_apb_regs`` at the

@@ -24,10 +24,32 @@ Figures from each stage's log:
    * - placement repair
      - ``clk_port`` -8.2 ps (TNS -46.2 ps), 7,898 um2, 63%
      - ``clk_port`` -10.8 ps (TNS -33.1 ps)
+   * - tree
+     - port registers 621 over 25 ps of the mean to 0 in three rounds; setup
+       -240.6 ps over 3,296 endpoints before the repair and -36.0 ps (TNS
+       -1,438.7 ps) after it; 8,735 um2, 69%; 8,083 s
+     - port registers 599 over 25 ps of the mean to 0 in four rounds; setup
+       -268.1 ps over 3,372 endpoints before the repair and -31.8 ps (TNS
+       -214.6 ps) after it; 951 hold buffers; 8,735 um2, 69%; 8,682 s
+   * - shift
+     - 323 hold cells; fast-corner hold -11.4 ps on one endpoint after the
+       repair; 8,926 um2, 71%; 299 s
+     - 338 hold buffers, 70 taken out again, 137 on bounded endpoints;
+       fast-corner hold -1.9 ps on one endpoint after the repair; 8,926 um2,
+       71%; 335 s
+   * - global route
+     - -70.5 ps before the repairs, -75.4 ps (TNS -654.1 ps) after; 518 s
+     - -196.9 ps (TNS -38,554.3 ps) before the repairs, -83.1 ps (TNS
+       -2,323.3 ps) after; 78 hold buffers; slew misses 42, then 0; 8,977 um2,
+       71%; 785 s
 
-The tree stage had not ended at this record. Its setup repair started from
--268.1 ps over 3,372 endpoints under its 100 ps margin (run 8: -240.6 ps over
-3,296), the worst again at the enable of a clone of the unpacker's first-word
-clock gate (``u_unpack.u_first_gate``). In run 8 that repair took 5,100 s.
-The build folder keeps every stage that ended, so ``make finish-wl_port`` goes
-on from the last one.
+The tree stage's setup repair took 5,100 moves, as in run 8, from -268.1 ps
+at the enable of a clone of the unpacker's first-word clock gate
+(``u_unpack.u_first_gate``) to -44.8 ps, and its last pass ended at -31.8 ps
+on ``rp_pins[3]``; the hold repair that follows put 951 hold buffers in
+and met hold. The stage took 8,682 s (run 8: 8,083 s).
+
+The global route stage reads setup worse before its repairs than run 8
+(-196.9 against -70.5 ps) and about the same after them (-83.1 against -75.4
+ps, TNS -2,323.3 against -654.1 ps). In run 8 the extracted detailed route
+read -17.8 ps, 57.6 ps better than this stage's estimate.

@@ -432,3 +432,15 @@ are given once a run reaches the stage that measures them.
      -
      -
      - 127,344 um2, 62%
+   * - :doc:`top_trial_16`
+     - ``wl_top``
+     - tree and shift stages, trial 15 with the links' ``lg_ib_wdata``
+       launch registers anchored at the partition pins; global-route
+       probes of three congestion passes on trials 14, 15 and 16
+     - -35.4 placed, -145.9 at the tree (``clk_log``)
+     - -5,337.2 (``clk_log``, at the tree)
+     - shift met after the shift stage
+     - 62,091 after three passes of the full route (trial 15: 57,637;
+       trial 14: 44,637)
+     -
+     - 127,555 um2, 62%

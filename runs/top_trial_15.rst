@@ -64,5 +64,7 @@ partitions' pins along both edges of the band, as before:
 The global route had not ended at this record. Its first pass, the clock,
 mesh and Gray bus nets alone, had ended, and the full route was in its 32nd
 extra iteration to remove overflow after about three hours (trial 14's full
-route took about 100 minutes in all). Why this full route converges so much
-more slowly was not traced.
+route took about 100 minutes in all). The route was stopped. :doc:`top_trial_16`
+traces the cause: horizontal overflow on M6 across the middle of the bank
+row, where the deferred slot register's word adds a third 128-bit bus to
+every bank.

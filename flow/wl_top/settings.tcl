@@ -74,7 +74,7 @@ set anchor_ports {}
 set anchor_partition_pins {
   {timebase_gray 0.0} {timebase_valid 0.0} {lg_ib_wptr_gray 0.0} {lg_log_ready 0.0}
   {cfg_mode 1.0} {cfg_update 0.0}
-  {lg_ob_rptr_gray 0.3} {lg_ob_raddr 0.3}
+  {lg_ob_rptr_gray 0.3} {lg_ob_raddr 0.3} {lg_ib_wdata 0.0}
 }
 # Synchronizers of partition outputs: pin pattern and the fraction of the
 # way from the pin to the center of the band (flow/anchor_outputs.py)
