@@ -61,7 +61,11 @@ ROUTED_FROM := $(if $(filter yes,$(ECO)),eco,route)
 # The holdeco stage (flow/hold_eco.tcl) then times the shift mode on the
 # routes and puts a hold cell in front of each scan input short of 5 ps,
 # routing only the changed nets and their neighbours; with none short it
-# passes the database on unchanged. The slew stage (flow/slew_swap.tcl)
+# passes the database on unchanged. The setupeco stage (flow/setup_eco.tcl)
+# repairs setup on the endpoints still short of 5 ps at SS on the routes,
+# with larger cells and buffers, and routes only the changed nets and their
+# neighbours; with none short it passes the database on unchanged. The slew
+# stage (flow/slew_swap.tcl)
 # then swaps the driver of each net over the slew limit less 10 ps at SS to
 # its faster twin, again without a router, and the final stage reads its
 # database.
@@ -94,7 +98,8 @@ $(eval $(call stage,wl_port,eco,route,$(BUILD)/wl_port/route.odb,$(OPENROAD) flo
 $(eval $(call stage,wl_port,swap,$(ROUTED_FROM),$(BUILD)/wl_port/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,holdeco,swap,$(BUILD)/wl_port/swap.odb,env SHIFT_SDC=constraints/wl_port.shift.sdc $(OPENROAD) flow/hold_eco.tcl,\
   flow/hold_eco.tcl flow/hold_eco_func.tcl flow/slvt.tcl constraints/wl_port.shift.sdc $(SDC_wl_port)))
-$(eval $(call stage,wl_port,slew,holdeco,$(BUILD)/wl_port/holdeco.odb,$(OPENROAD) flow/slew_swap.tcl,flow/slew_swap.tcl flow/slvt.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,setupeco,holdeco,$(BUILD)/wl_port/holdeco.odb,$(OPENROAD) flow/setup_eco.tcl,flow/setup_eco.tcl flow/slvt.tcl $(SDC_wl_port)))
+$(eval $(call stage,wl_port,slew,setupeco,$(BUILD)/wl_port/setupeco.odb,$(OPENROAD) flow/slew_swap.tcl,flow/slew_swap.tcl flow/slvt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,final,$(FINAL_FROM),$(BUILD)/wl_port/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl flow/slvt.tcl $(SDC_wl_port)))
 $(eval $(call stage,wl_port,gds,final,$(BUILD)/wl_port/final.odb,$(PYTHON_EXE) flow/gds.py wl_port,flow/gds.py))
 $(eval $(call stage,wl_port,views_slow,final,$(BUILD)/wl_port/final.odb,env CORNER=slow $(OPENROAD) flow/views.tcl,flow/views.tcl flow/slvt.tcl $(SDC_wl_port)))
@@ -135,7 +140,8 @@ $(eval $(call stage,wl_top,eco,route,$(BUILD)/wl_top/route.odb,$(OPENROAD) flow/
 $(eval $(call stage,wl_top,swap,$(ROUTED_FROM),$(BUILD)/wl_top/$(ROUTED_FROM).odb,$(OPENROAD) flow/vt_swap.tcl,flow/vt_swap.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,holdeco,swap,$(BUILD)/wl_top/swap.odb,env SHIFT_SDC=constraints/wl_top.shift.sdc $(OPENROAD) flow/hold_eco.tcl,\
   flow/hold_eco.tcl flow/hold_eco_func.tcl flow/slvt.tcl constraints/wl_top.shift.sdc $(SDC_wl_top) $(PARTITION_CORNERS)))
-$(eval $(call stage,wl_top,slew,holdeco,$(BUILD)/wl_top/holdeco.odb,$(OPENROAD) flow/slew_swap.tcl,flow/slew_swap.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,setupeco,holdeco,$(BUILD)/wl_top/holdeco.odb,$(OPENROAD) flow/setup_eco.tcl,flow/setup_eco.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
+$(eval $(call stage,wl_top,slew,setupeco,$(BUILD)/wl_top/setupeco.odb,$(OPENROAD) flow/slew_swap.tcl,flow/slew_swap.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,final,$(FINAL_FROM),$(BUILD)/wl_top/$(FINAL_FROM).odb,$(OPENROAD) flow/final.tcl,flow/final.tcl flow/slvt.tcl $(SDC_wl_top) $(PARTITION_CORNERS)))
 $(eval $(call stage,wl_top,gds,final,$(BUILD)/wl_top/final.odb,$(PYTHON_EXE) flow/gds.py wl_top \
   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/wl_port/views/wl_port.lef --macro-gds $(PARTITION_GDS) --empty fakeram_256x128,\

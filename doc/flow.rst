@@ -714,7 +714,23 @@ minutes, with 28.5 GB at its peak; with the sized cells in one round it put
 without the setup room, ``u_drain.u_axi.length_tail/D`` (34.8 ps of
 functional setup) the least.
 
-The slew stage (``flow/slew_swap.tcl``) follows the holdeco stage at both
+The setupeco stage (``flow/setup_eco.tcl``) follows the holdeco stage at
+both levels. The swap stage changes threshold voltages only, so a path that
+is still short once every cell on it is SLVT needs a larger cell or a
+buffer, which changes footprints and wires. The stage extracts the routes of
+the holdeco database in a session of its own, reads the placement estimate
+under that SPEF for the nets that it changes, and lists the endpoints under
+5 ps of setup slack at SS. With none it writes the database unchanged and
+runs no router. Otherwise it runs ``repair_timing -setup`` with that margin,
+up to 10 passes and without removing buffers (the hold cells of the earlier
+stages serve the other mode too), places the new and resized cells with
+every other cell locked, reports the slack on the estimate, takes the wires
+off the changed nets and off the nets of every cell within a micron of a
+changed cell, and routes them globally and in detail with the holdeco
+stage's retry on DRT-1231. A route that ends with violations stops the
+stage. The final stage's extraction then times the result.
+
+The slew stage (``flow/slew_swap.tcl``) follows the setupeco stage at both
 levels. It extracts the routes in a session of its own, tightens the
 kit's 320 ps slew limit at SS by 10 ps, and swaps the driver of each net
 over it to its faster twin (RVT to LVT, then LVT to SLVT) in up to three

@@ -497,8 +497,20 @@ while {[catch {
   }
   incr attempt
   set names {}
+  # The router names the pin in either of two forms
+  set pins {}
   foreach {line pin} [regexp -all -inline {No access point for (\S+) \(} $route_log] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    lappend pins $pin
+  }
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have (?:an )?access point} $route_log] {
+    lappend pins $pin
+  }
+  foreach pin [lsort -unique $pins] {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
     if {$inst == "NULL"} {
       error "hold eco: the router names $pin, whose cell does not exist"
     }
