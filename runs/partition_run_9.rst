@@ -42,6 +42,17 @@ Figures from each stage's log:
      - -196.9 ps (TNS -38,554.3 ps) before the repairs, -83.1 ps (TNS
        -2,323.3 ps) after; 78 hold buffers; slew misses 42, then 0; 8,977 um2,
        71%; 785 s
+   * - route
+     - 0 violations after 19 iterations, 7,604 s, 21.0 GB; no antenna
+       violation
+     - 0 violations after 13 iterations (36,488, 12,109, 12,245, 1,966, ...),
+       8,278 s, 21.0 GB; no antenna violation
+   * - swap
+     - -17.8 ps to +4.5 ps: 170 cells to LVT, 15 to SLVT, none taken back;
+       LVT 13.6%, SLVT 0.02% of 60,165 cells; 187 s
+     - -110.7 ps (TNS -2,714.5 ps) to -41.2 ps (TNS -67.5 ps): 507 cells to
+       LVT, 251 to SLVT, 5 taken back; LVT 14.9%, SLVT 0.41% of 60,266 cells;
+       159 s
 
 The tree stage's setup repair took 5,100 moves, as in run 8, from -268.1 ps
 at the enable of a clone of the unpacker's first-word clock gate
@@ -52,4 +63,22 @@ and met hold. The stage took 8,682 s (run 8: 8,083 s).
 The global route stage reads setup worse before its repairs than run 8
 (-196.9 against -70.5 ps) and about the same after them (-83.1 against -75.4
 ps, TNS -2,323.3 against -654.1 ps). In run 8 the extracted detailed route
-read -17.8 ps, 57.6 ps better than this stage's estimate.
+read -17.8 ps, 57.6 ps better than this stage's estimate; in run 9 it read
+-110.7 ps, 27.6 ps worse.
+
+The swap stage left six ``rp_data`` outputs short (``rp_data[32]`` -41.2 ps,
+``rp_data[23]`` -19.8 ps, four more between -2.7 and -0.8 ps), with every
+cell on their paths SLVT. On ``rp_data[32]`` the lane register
+``u_release.g_lane[0].data[32]`` (clocked 328.4 ps after the clock pin at
+SS) drives 20.5 fF through about 24 um of wire to its output inverter, an
+``INVx3`` of 54.8 ps, and the output budget counts from the clock pin. A
+larger cell changes footprint and wires, so the flow gets a setupeco stage
+after holdeco (``flow/setup_eco.tcl``, 0fce882), which repairs the short
+endpoints with ``repair_timing`` and routes the changed nets alone.
+
+The holdeco stage put 5 hold cells on scan inputs in two rounds and took
+the wires off 124 nets. Its detailed route stopped on DRT-1231 (``Pin
+u_capture.data\[61\]$_DFF_P_/SE does not have access point``), which its
+retry did not read, since it knew only the router's other wording of that
+error; 0fce882 reads both. The stage then ran again on the same swap
+database.

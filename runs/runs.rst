@@ -444,3 +444,13 @@ are given once a run reaches the stage that measures them.
        trial 14: 44,637)
      -
      - 127,555 um2, 62%
+   * - :doc:`top_trial_17`
+     - ``wl_top``
+     - tree and shift stages, trial 16 with a 135 um band; global route
+       started
+     - -36.9 placed, -212.9 at the tree (``clk_log``)
+     - -13,459.6 (``clk_log``, at the tree)
+     - shift met after the shift stage
+     - 28,902 after three passes of the full route
+     -
+     - 127,500 um2, 58%
