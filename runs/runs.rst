@@ -446,11 +446,12 @@ are given once a run reaches the stage that measures them.
      - 127,555 um2, 62%
    * - :doc:`top_trial_17`
      - ``wl_top``
-     - tree and shift stages, trial 16 with a 135 um band; global route
-       started
-     - -36.9 placed, -212.9 at the tree (``clk_log``)
+     - global route's full route (converged after 14 passes), stopped in
+       its repairs; trial 16 with a 135 um band, over the die-area goal
+     - -36.9 placed, -212.9 at the tree, -366.4 on the routes before the
+       repairs (``clk_log``); -190.7 (``clk_mesh``)
      - -13,459.6 (``clk_log``, at the tree)
      - shift met after the shift stage
-     - 28,902 after three passes of the full route
+     - 28,902 after three passes of the full route; 0 after 14
      -
      - 127,500 um2, 58%

@@ -2,7 +2,7 @@ Top trial 17
 ============
 
 Top trial 16 with a band of 135 um instead of 115 um (``band_height`` in the
-top settings), so that the rows above and below the bank row carry more
+top settings, changed in the trial's folder alone), so that the rows above and below the bank row carry more
 horizontal tracks past the banks (:doc:`top_trial_16` traces the full
 route's overflow to horizontal M6 across the middle of the bank row). The
 die grows from 698.1 x 297.0 um to 698.1 x 317.5 um. Same RTL, views and
@@ -89,5 +89,21 @@ and the ``axi_wready`` pin at x = 697.9 um, so the input crosses about
 -137.7 ps (trial 14) to -212.9 ps over these trials and is the top's worst at
 the tree in each; it is not a routing matter and has not been mended.
 
-The global-route stage (``make grt-wl_top``) was started on this database;
-its figures are added here when it ends.
+The global-route stage (``make grt-wl_top``) then ran on this database. Its
+full route converged after 14 congestion passes in 17 minutes 43 seconds,
+with 2,220,054 um of wire (trial 14: 23 passes, 79 minutes, 2,310,249 um;
+trial 15 had not converged after 32 passes and about three hours). Before
+the repairs the routes read ``clk_log`` -366.4 ps (TNS -22,075.3 ps; trial
+14: -509.0 ps), ``clk_mesh`` -190.7 ps (TNS -53,058.0 ps), the bounded paths
+-22.6 ps (``u_regs.cfg_mode[0]`` into clones of the drain's settings gate),
+hold -10.1 ps at FF, and 768 slew and 3 capacitance misses.
+
+The stage was stopped in its repairs, because this outline breaks the
+specification: its goals cap the top's die at 207,339.3 um2, the outline of
+698.112 x 297.000 um, and 698.112 x 317.520 um is 221,665 um2. So the trial
+is a probe: it shows that the horizontal tracks past the banks are what the
+full route lacks, and that about 20 um more of them let it converge quickly.
+Within the outline those tracks have to come from elsewhere (the 10 um
+channels between the partition rows and the die edges, which hold the port
+buffers, are one place), or the demand across the middle of the row has to
+fall; neither has been tried.
