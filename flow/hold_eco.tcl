@@ -466,6 +466,9 @@ proc destroy_wires {block names} {
   set count 0
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
+    if {$net == "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
     if {$net != "NULL" && [$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
@@ -480,50 +483,66 @@ set available [lindex [exec free -g | grep Mem:] end]
 if {$available < $eco_route_memory} {
   error "hold eco: $available GB available, the detailed route needs $eco_route_memory GB"
 }
-# When the router stops on a pin without an access point (DRT-1231), the
-# nets of that pin's cell lose their wires and the route runs again
+# When the router stops on a pin without an access point (DRT-1231), it
+# leaves the changed nets half routed, so those and the nets of that pin's
+# cell lose their wires and the route runs again. A route that ends with
+# violations runs once more with the wires of every net in them taken off.
+set eco_names [lsort -unique $names]
 set attempt 1
-while {[catch {
+set cleanups 0
+while {1} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/hold_eco_drc.rpt -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {$failed} {
-    error $message
-  }
-} message]} {
-  puts "hold eco: detailed route stopped: $message"
-  if {$attempt >= 5} {
-    error "hold eco: detailed route stopped $attempt times"
-  }
-  incr attempt
-  set names {}
-  # The router names the pin in either of two forms
-  set pins {}
-  foreach {line pin} [regexp -all -inline {No access point for (\S+) \(} $route_log] {
-    lappend pins $pin
-  }
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have (?:an )?access point} $route_log] {
-    lappend pins $pin
-  }
-  foreach pin [lsort -unique $pins] {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst == "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    puts "hold eco: detailed route stopped: $message"
+    if {$attempt >= 5} {
+      error "hold eco: detailed route stopped $attempt times"
     }
-    if {$inst == "NULL"} {
-      error "hold eco: the router names $pin, whose cell does not exist"
+    incr attempt
+    set names $eco_names
+    # The router names the pin in either of two forms
+    set pins {}
+    foreach {line pin} [regexp -all -inline {No access point for (\S+) \(} $route_log] {
+      lappend pins $pin
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend names [[$iterm getNet] getName]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have (?:an )?access point} $route_log] {
+      lappend pins $pin
+    }
+    if {[llength $pins] == 0} {
+      error "hold eco: the router stopped on no pin that can be freed"
+    }
+    foreach pin [lsort -unique $pins] {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst == "NULL"} {
+        set inst [$block findInst [string map {"\\" ""} $inst_name]]
+      }
+      if {$inst == "NULL"} {
+        error "hold eco: the router names $pin, whose cell does not exist"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend names [[$iterm getNet] getName]
+        }
       }
     }
+    puts "hold eco: [destroy_wires $block $names] wires taken off again"
+    continue
   }
+  set violations [detailed_route_num_drvs]
+  if {$violations == 0 || $cleanups >= 1} {
+    break
+  }
+  incr cleanups
+  set file [open $out/hold_eco_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set names [lmap name $names {string range $name 4 end}]
   if {[llength $names] == 0} {
-    error "hold eco: the router stopped on no pin that can be freed"
+    error "hold eco: the router reports $violations violations and names no net in $out/hold_eco_drc.rpt"
   }
-  puts "hold eco: [destroy_wires $block $names] more wires taken off"
+  puts "hold eco: $violations violations, [destroy_wires $block $names] wires of their nets taken off"
 }
 set violations [detailed_route_num_drvs]
 puts "hold eco: $violations violations left"
