@@ -80,5 +80,18 @@ The holdeco stage put 5 hold cells on scan inputs in two rounds and took
 the wires off 124 nets. Its detailed route stopped on DRT-1231 (``Pin
 u_capture.data\[61\]$_DFF_P_/SE does not have access point``), which its
 retry did not read, since it knew only the router's other wording of that
-error; 0fce882 reads both. The stage then ran again on the same swap
-database.
+error; 0fce882 reads both. Run again, the stage stopped on the same pin,
+took the wires off that cell's five nets and routed again, and 208
+violations (87 shorts, 80 end-of-line keep-outs and 41 spacing, on M2 to M4
+between x = 8 and 91 um and y = 8 and 76 um) stayed through 44
+iterations, so the stage failed after 1,620 s. Since 6a37de1 a retry takes
+the wires off every changed net as well, and a route that ends with
+violations runs once more with the wires of the nets in its DRC report
+taken off. In its third run the stage stopped on the same pin again, and
+its second route was in its optimization iterations at this record. Why
+that flop's scan-enable pin loses its access point, and where the 208
+violations come from when the route stage ended with none, was not traced.
+
+The setupeco, slew, final, GDS and views stages have not run, so the
+partition of this freeze has no sign-off yet. ``make finish-wl_port`` goes on
+from the swap stage.

@@ -414,13 +414,14 @@ are given once a run reaches the stage that measures them.
      - 125,958 um2, 61%
    * - :doc:`partition_run_9`
      - ``wl_port``
-     - placement repair; the tree stage had not ended at this record
-     - -10.8 (placed)
-     - -33.1 (placed)
+     - detailed route and swap; the holdeco stage stopped twice in its
+       route and was running again at this record
+     - -10.8 placed, -110.7 routed, -41.2 after the swap
+     - -67.5 (after the swap)
+     - -7.3 at FF (``clk_log``, after the swap)
      -
-     -
-     -
-     -
+     - 0 after the route
+     - 8,977 um2, 71% (global route)
    * - :doc:`top_trial_15`
      - ``wl_top``
      - tree and shift stages, top RTL of the new freeze on partition run
