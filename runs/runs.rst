@@ -456,3 +456,13 @@ are given once a run reaches the stage that measures them.
      - 28,902 after three passes of the full route; 0 after 14
      -
      - 127,500 um2, 58%
+   * - :doc:`top_trial_18`
+     - ``wl_top``
+     - tree stage failed in legalization (404 cells); trial 16 with 5 um
+       edge channels and a 125 um band in the same outline
+     -
+     -
+     -
+     -
+     -
+     -

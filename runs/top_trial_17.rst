@@ -105,5 +105,5 @@ is a probe: it shows that the horizontal tracks past the banks are what the
 full route lacks, and that about 20 um more of them let it converge quickly.
 Within the outline those tracks have to come from elsewhere (the 10 um
 channels between the partition rows and the die edges, which hold the port
-buffers, are one place), or the demand across the middle of the row has to
-fall; neither has been tried.
+buffers, are one place, tried in :doc:`top_trial_18`), or the demand across
+the middle of the row has to fall, which has not been tried.
