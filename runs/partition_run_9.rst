@@ -87,10 +87,13 @@ between x = 8 and 91 um and y = 8 and 76 um) stayed through 44
 iterations, so the stage failed after 1,620 s. Since 6a37de1 a retry takes
 the wires off every changed net as well, and a route that ends with
 violations runs once more with the wires of the nets in its DRC report
-taken off. In its third run the stage stopped on the same pin again, and
-its second route was in its optimization iterations at this record. Why
-that flop's scan-enable pin loses its access point, and where the 208
-violations come from when the route stage ended with none, was not traced.
+taken off. In its third run the stage stopped on the same pin again, its
+second route again ended with the same 208 violations, and with the wires
+of their 114 nets taken off the third route still read 208 at 20% of its
+first iteration at this record. Only 1 of the 208 lies within 0.3 um of a
+cell that the swap stage changed. Why that flop's scan-enable pin loses its
+access point, and where the 208 violations come from when the route stage
+ended with none, was not traced.
 
 The setupeco, slew, final, GDS and views stages have not run, so the
 partition of this freeze has no sign-off yet. ``make finish-wl_port`` goes on
