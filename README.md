@@ -51,10 +51,11 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 **A new RTL freeze is declared at 516d060.** It keeps the mends of the freeze of 39ccbde and adds three more, each with a bench run that fails on 39ccbde and passes now ([verification](doc/verification.rst)): the replay queues feed the links at the log's full rate of two words a cycle (`replay_log_rate`, `replay_busy_link`), because each queue's stripe starts at its own bank, a word whose bank is taken is written a cycle later from a deferred slot, and each link holds two words ahead of its inbound buffer; throttle-paced bursts of the specification's worst case leave on their stamps (`replay_paced_bursts`), because the unpacker's two stages hold their records while the replay buffer is full and a sync record is always paired with the event ahead of it; and no word of a replay that `rst_apb_n` ended reaches the next replay (`replay_after_apb_reset`). The design review's C1 and D3 rows and the Murphi model of the queues cover the new queue rules. Neither level of this freeze is laid out to the end yet:
 
-- `wl_port`, [partition run 9](runs/partition_run_9.rst), `make finish-wl_port` on 516d060's RTL: routed with 0 violations (13 iterations, 8,278 s). The swap stage took setup at SS from -110.7 ps to -41.2 ps and left six `rp_data` outputs short on paths that are SLVT already, so the flow gets a setupeco stage after holdeco (0fce882) that repairs them with larger cells or buffers and routes only the changed nets. The holdeco stage's route first stopped on a DRT-1231 wording that its retry did not read (mended in the same commit). Run again with a retry that reads both wordings, it stopped on the same pin and then left 208 violations; since 6a37de1 a retry also takes the changed nets' wires off and clears the nets of leftover violations once. The holdeco stage was still routing at this commit, so this partition has no sign-off yet.
+- `wl_port`, [partition run 9](runs/partition_run_9.rst), `make finish-wl_port` on 516d060's RTL: routed with 0 violations (13 iterations, 8,278 s). The swap stage took setup at SS from -110.7 ps to -41.2 ps and left six `rp_data` outputs short on paths that are SLVT already, so the flow gets a setupeco stage after holdeco (0fce882) that repairs them with larger cells or buffers and routes only the changed nets. The holdeco stage's route first stopped on a DRT-1231 wording that its retry did not read (mended in the same commit). Run again with a retry that reads both wordings, it stopped on the same pin and then left 208 violations; since 6a37de1 a retry also takes the changed nets' wires off and clears the nets of leftover violations once. Its third run still read the same 208 violations after their nets had lost their wires, and it was still routing at this commit, so this partition has no sign-off yet.
 - `wl_top`, [top trial 15](runs/top_trial_15.rst): the new top RTL on partition run 8's views, through the tree and shift stages. The links' hold registers and the deferred slot add 7,548 cells (40,732); placement reads `clk_log` -16.8 ps at 61%, the tree -172.8 ps (trial 14: -137.7 ps). Its full global route was still removing overflow after three hours, where trial 14's took about 100 minutes.
 - `wl_top`, [top trial 16](runs/top_trial_16.rst): global-route probes of three congestion passes trace that to horizontal M6 overflow across the middle of the bank row, where M6 is the only horizontal layer over the banks and the partitions. The deferred slot register's word is a third 128-bit bus to all eight banks, and it raises the nets across the middle of the row by 7.5 to 10.6% over trial 14. Anchoring the links' `lg_ib_wdata` registers at their partition pins (now in the flow) moves the links out of the bank row and improves the tree's `clk_log` from -172.8 to -145.9 ps, but leaves the overflow where it was (62,091 after three passes; trial 14: 44,637).
-- `wl_top`, [top trial 17](runs/top_trial_17.rst), a probe: a 135 um band instead of 115 um halves that overflow (28,902 after three passes), and its full route converges after 14 passes in 18 minutes (`clk_log` -366.4 ps and `clk_mesh` -190.7 ps on the routes before the repairs). That outline is 6.9% over the specification's die-area goal, so the flow keeps the 115 um band and the stage was stopped; the tracks must come from inside the outline or the demand across the row must fall. [Top trial 18](runs/top_trial_18.rst) tried a 125 um band in the same outline with 5 um channels at the die edges, and its tree stage could not legalize 404 hold and input buffers; the demand across the row has not been lowered. Its tree reads `clk_log` -212.9 ps, on `axi_wready` into an AXI skid-buffer clock gate about 310 um from the pin, the top's worst path at the tree in every trial so far (-137.7 to -212.9 ps), which has not been mended.
+- `wl_top`, [top trial 17](runs/top_trial_17.rst), a probe: a 135 um band instead of 115 um halves that overflow (28,902 after three passes), and its full route converges after 14 passes in 18 minutes (`clk_log` -366.4 ps and `clk_mesh` -190.7 ps on the routes before the repairs). That outline is 6.9% over the specification's die-area goal, so the flow keeps the 115 um band and the stage was stopped; the tracks must come from inside the outline or the demand across the row must fall. Its tree reads `clk_log` -212.9 ps, on `axi_wready` into an AXI skid-buffer clock gate about 310 um from the pin, the top's worst path at the tree in every trial so far (-137.7 to -212.9 ps), which has not been mended.
+- `wl_top`, [top trial 18](runs/top_trial_18.rst), a probe: a 125 um band in the same outline, with 5 um channels at the die edges. Its tree stage could not legalize 404 hold and input buffers. The demand across the row has not been lowered in any trial.
 
 The runs on the freeze of 39ccbde are these. Their layouts must be built again on the new freeze.
 
