@@ -816,6 +816,91 @@ def replay_full_rate_stream():
                         streams, {p: 1000 for p in streams}, {}, late_mask=0)
 
 
+SYNC_BEHIND_FIFO_LAST = 10240
+SYNC_BEHIND_FIFO_PINS = (40, 80, 120, 160, 200)
+SYNC_BEHIND_FIFO_BYTE = 12
+
+
+def record_starts(words):
+    """Word index, word byte and kind of every record start, pads included."""
+    starts = []
+    owed = 0
+    for index, word in enumerate(words):
+        byte = 1 + owed
+        owed = 0
+        while byte < m.WORD_BYTES:
+            header = word.data[byte]
+            starts.append((index, byte, header & 0xF))
+            if header & 0xF == m.KIND_PAD:
+                break
+            byte += 1 + m.DELTA_BYTES[(header >> 4) & 3] + m.PAYLOAD_BYTES[(header >> 6) & 3]
+            if byte > m.WORD_BYTES:
+                owed = byte - m.WORD_BYTES
+    return starts
+
+
+def replay_sync_behind_fifo():
+    """Port 0 at 1 GHz pushes FIFO 0 at every stamp from 1 to 10,240, and
+    changes its pins instead at stamps 40, 80, 120, 160 and 200 of every 256.
+    A sync record follows the push of every stamp whose low 8 bits are zero.
+    The base (count 10, unaligned) and the levels are closed by a pad and no
+    sync record follows the start record, so the first push starts at word
+    byte 2. Each 256 stamps then add 2,550 bytes, 170 whole words, and every
+    push ahead of a sync record starts at word byte 12, where the pair runs
+    past the unpacker's two-word window. Ports 2 and 5 are sparse."""
+    rng = random.Random(3200)
+    irq = rng.getrandbits(32)
+    pins = rng.getrandbits(32)
+    prefix = m.schedule([
+        m.Record(m.KIND_BASE, 10, 10 | m.BASE_UNALIGNED, time=-10 ** 6),
+        m.Record(m.KIND_IRQ, 10, irq, time=-10 ** 6),
+        m.Record(m.KIND_PINS, 10, pins, time=-10 ** 6)])
+    body = []
+    for stamp in range(1, SYNC_BEHIND_FIFO_LAST + 1):
+        if stamp % m.SYNC_PERIOD in SYNC_BEHIND_FIFO_PINS:
+            pins ^= rng.getrandbits(32) | 1
+            body.append(m.Record(m.KIND_PINS, stamp, pins, time=stamp))
+        else:
+            body.append(m.Record(0, stamp, rng.getrandbits(64), time=stamp))
+        if stamp % m.SYNC_PERIOD == 0:
+            body.append(m.Record(m.KIND_SYNC, stamp, sync_value(0)(stamp), time=stamp))
+    streams = {0: prefix + m.schedule([m.Record(m.KIND_START, 0, time=0)] + body)}
+
+    # Check the push ahead of every sync record and its word byte
+    records = streams[0]
+    starts = [s for s in record_starts(m.pack(records, 0)) if s[2] != m.KIND_PAD]
+    if [s[2] for s in starts] != [r.kind for r in records]:
+        raise m.ModelError("replay_sync_behind_fifo: record starts do not match the stream")
+    syncs = 0
+    for k, record in enumerate(records):
+        if record.kind != m.KIND_SYNC:
+            continue
+        leader = records[k - 1]
+        _, byte, _ = starts[k - 1]
+        if leader.kind >= m.FIFO_CHANNELS or leader.stamp != record.stamp or byte != SYNC_BEHIND_FIFO_BYTE:
+            raise m.ModelError("replay_sync_behind_fifo: sync record at %d follows kind %d at %d, word byte %d"
+                               % (record.stamp, leader.kind, leader.stamp, byte))
+        syncs += 1
+    if syncs != SYNC_BEHIND_FIFO_LAST // m.SYNC_PERIOD:
+        raise m.ModelError("replay_sync_behind_fifo: %d sync records" % syncs)
+
+    # sparse ports: a push every 97 cycles, an interrupt change every 250
+    cycles = SYNC_BEHIND_FIFO_LAST + 8
+    for port in (2, 5):
+        irq = rng.getrandbits(32)
+        pins = rng.getrandbits(32)
+        levels = (irq, pins)
+        events = [(stamp, (port + stamp) % m.FIFO_CHANNELS, rng.getrandbits(64))
+                  for stamp in range(10 + port, cycles - 8, 97)]
+        for stamp in range(45 + port, cycles - 8, 250):
+            irq ^= 1 << rng.randrange(32)
+            events.append((stamp, m.CH_IRQ, irq))
+        streams[port] = segment_stream(port, *levels, [(cycles, sorted(events))])
+    return release_case("replay_sync_behind_fifo",
+                        "release run: a push every stamp, each sync record behind a push at word byte 12",
+                        streams, {p: 1000 for p in streams}, {}, late_mask=0)
+
+
 # Record-then-replay workloads
 
 
@@ -863,7 +948,7 @@ CASES = [record_all_channels, record_backpressure, replay_sparse_behind_burst, r
          replay_unpack_positions, replay_empty_segment, replay_start_behind, replay_after_stamp_zero,
          replay_port_reset, replay_lookahead, record_burst_groups, replay_segments,
          lambda: replay_paced_bursts(32), lambda: replay_paced_bursts(33), lambda: replay_paced_bursts(34),
-         lambda: replay_paced_bursts(32, 250, "_long"), replay_full_rate_stream]
+         lambda: replay_paced_bursts(32, 250, "_long"), replay_full_rate_stream, replay_sync_behind_fifo]
 
 
 def main():

@@ -354,8 +354,13 @@ module wl_top_tb;
     log_cycles++;
 
   // Watchdog
+  // A run that needs longer raises watchdog_ns before 60 us have passed.
+  realtime watchdog_ns = 60000;
+
   initial begin
     #60000;
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     $display("BENCH FAIL: watchdog expired at %0.1f ns in run %s", $realtime, test_name);
     $finish;
   end
@@ -2032,6 +2037,7 @@ module wl_top_tb;
 
   `include "tb/wl_tb_release_runs.svh"
   `include "tb/wl_tb_rate_runs.svh"
+  `include "tb/wl_tb_burst_runs.svh"
 
   // Run selection
   initial begin
@@ -2124,6 +2130,8 @@ module wl_top_tb;
       "replay_paced_bursts": run_replay_paced_bursts();
       "replay_paced_bursts_long": run_replay_paced_bursts_long();
       "replay_after_apb_reset": run_replay_after_apb_reset();
+      "replay_long_burst": run_replay_long_burst();
+      "replay_sync_behind_fifo": run_replay_sync_behind_fifo();
       default: error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
