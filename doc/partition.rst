@@ -162,11 +162,13 @@ Replay path
 Words leave the inbound storage under the synchronized write pointer into the
 outbound storage, which is idle in replay and forms a second stage of 8 words.
 The unpacker keeps a window of two words and finds the record at its current
-byte position, together with a sync record that directly follows an event, base
-or start record, in one cycle. The pair is taken in one step whenever both
-records lie in the valid words of the window. A pair that ends on the last byte
-of the second word consumes both words, and the next step starts at byte 0 of
-the word behind them, which the window loads as its first word. Every byte is
+byte position in one cycle, together with a sync record next to it. A sync
+record that directly follows an event, base or start record is taken in that
+record's step whenever both lie in the valid words of the window. Otherwise
+the sync record leads the next step, and the event record behind it is taken
+in the same step if it lies in the valid words. A pair that ends on the last
+byte of the second word consumes both words, and the next step starts at byte
+0 of the word behind them, which the window loads as its first word. Every byte is
 decoded as its word enters the window (record length one-hot, sync and pad
 kinds), the position is one-hot, and the words are loaded on gated clocks, so
 the step from one record to the next is a chain of AND-OR selects that ends at
@@ -180,16 +182,17 @@ leaves the first stage without waiting. A record that is not held reaches the
 buffer three cycles after its step. The step depends only on flops, the buffer
 count among them, and never on a release in the same cycle. Stamps restart from
 every base and start record and add the deltas in turn, two deltas a cycle when
-a sync record is paired.
+a sync record is paired. An event behind a leading sync record takes the sum
+of both deltas as its stamp.
 
 After a reset or a mode change the unpacker skips words until a header shows a
 record start, and drops records until a base or start record gives a stamp. In
 the cycle after a word becomes the first word of the window, its header offset
 is compared with the end of the record that crossed into it. The second word of
 a pair that ends on the last byte of the window never becomes the first word,
-so such a pair is only taken when that word's header offset equals the end of
-the record ahead of the sync record and its bit 7 is clear. Otherwise that
-record is taken alone, and the word is checked when it becomes the first word.
+so such a pair is only taken when that word's header offset equals the start
+of the pair's second record and its bit 7 is clear. Otherwise the first record
+is taken alone, and the word is checked when it becomes the first word.
 A word that disagrees, or whose header bit 7 is set (words were lost ahead of
 it), cuts the stream: the record that took bytes of it is dropped, parsing
 resumes at the header's offset, and records are dropped until a base or start
@@ -218,12 +221,19 @@ spacing. Bursts closer than 32 cycles, which the throttle never lets
 through, fall further behind with every burst, because the buffer takes one
 record a cycle.
 
-In the worst case above, every sync record follows a pins record. The pins
-record starts in the first word of the window, and the two records hold 16
-bytes, so the pair never reaches past the second word and the sync record
-takes no step of its own. Every burst therefore keeps its margin, however long
-the run. A sync record that reaches past the second word, behind a longer
-record such as a FIFO record, still takes a step of its own.
+A sync record never takes a step of its own while the records around it
+have deltas below 256, as they do in every stream that carries a record a
+cycle. Such records are at most 10 bytes long. A sync record that starts at
+byte 11 or later of the first word has the record ahead of it in the same
+word (a record that crossed into the word would be at least 12 bytes long),
+so that pair ends by byte 24 of the window and is taken. A sync record that
+starts at byte 10 or earlier leads a pair that ends by byte 30. The release
+unit therefore gets one record a cycle however long a burst lasts, and the
+worst case above, in which every sync record follows a pins record, keeps its
+margin as well. A sync record can still take a step of its own next to a
+pad, within one record of another sync record, or beside a record whose
+delta is 256 or more. Such a record follows a gap of at least 256 cycles, in
+which the buffer regains its lead.
 
 The staging entries form the replay buffer. Entry i is written to queue i mod
 8, so the eight records at the head of the stream are the eight queue heads and

@@ -62,6 +62,7 @@ module wl_port_unpack
   typedef struct packed {
     logic                  fits;
     logic                  crosses;
+    logic                  event_kind;
     logic                  pad;
     logic                  sync;
     logic [RECORD_BYTES:0] length;
@@ -74,6 +75,7 @@ module wl_port_unpack
     info.length = length_select(header[5:4], header[7:6]);
     info.sync = (header[3:0] == KIND_SYNC) | (header[3:0] == KIND_SYNC_INVALID);
     info.pad = header[3:0] == KIND_PAD;
+    info.event_kind = !header[3];
     info.crosses = record_end >= 5'(STREAM_BYTES);
     info.fits = record_end <= 5'(STREAM_BYTES);
     return info;
@@ -112,21 +114,23 @@ module wl_port_unpack
   assign extended = EXTENDED_BITS'(stream);
 
   // Take the decoded bytes of the window, the second word's as zero bytes while it is not valid
-  // A sync record at a byte can be paired when it ends inside the valid
-  // words. The record after the pair then starts in the next word when the
-  // sync record crosses, or whenever it lies in the second word.
-  // A pair that ends on the last byte of the window consumes the second word
-  // before that word is ever checked as the first word. Such a pair is
-  // therefore only taken when the second word is unmarked and its header
-  // shows a record start at the sync record, else the event goes alone.
+  // A sync record is taken in the step of a neighbouring record whenever
+  // the pair ends inside the valid words: behind the record ahead of it, or
+  // else ahead of the event record behind it. A pair that ends on the last
+  // byte of the window consumes the second word before that word is ever
+  // checked as the first word. Such a pair is therefore only taken when the
+  // second word is unmarked and its header shows a record start at the
+  // pair's second record, else the first record goes alone.
   localparam byte_info_t ZERO_INFO = decode_byte(8'h00, 4'd0);
 
   logic [WINDOW_BYTES-1:0][RECORD_BYTES:0] length;
   logic [WINDOW_BYTES-1:0]                 sync_at;
   logic [WINDOW_BYTES-1:0]                 pad_at;
-  logic [WINDOW_BYTES-1:0]                 pair_fits;
-  logic [WINDOW_BYTES-1:0]                 pair_wraps;
-  logic [WINDOW_BYTES-1:0]                 pair_last;
+  logic [WINDOW_BYTES-1:0]                 event_at;
+  logic [WINDOW_BYTES-1:0]                 ends_inside;
+  logic [WINDOW_BYTES-1:0]                 ends_last;
+  logic [WINDOW_BYTES-1:0]                 ends_wrapped;
+  logic [WINDOW_BYTES-1:0]                 takes_second;
   logic [STREAM_BYTES-1:0]                 fits;
   logic [STREAM_BYTES-1:0]                 crosses;
   logic [STREAM_BYTES-1:0]                 second_agrees;
@@ -144,14 +148,18 @@ module wl_port_unpack
         info = first_info[j % STREAM_BYTES];
         fits[j % STREAM_BYTES] = info.fits;
         crosses[j % STREAM_BYTES] = info.crosses;
-        pair_fits[j] = info.sync & (window_valid[1] | info.fits);
-        pair_wraps[j] = info.crosses;
-        pair_last[j] = 1'b0;
+        event_at[j] = info.event_kind;
+        ends_inside[j] = window_valid[1] | info.fits;
+        ends_last[j] = 1'b0;
+        ends_wrapped[j] = info.crosses;
+        takes_second[j] = info.crosses & !info.fits;
       end else begin
         info = window_valid[1] ? second_info[j % STREAM_BYTES] : ZERO_INFO;
-        pair_last[j] = info.sync & info.fits & info.crosses & second_agrees[j % STREAM_BYTES];
-        pair_fits[j] = (info.sync & !info.crosses) | pair_last[j];
-        pair_wraps[j] = 1'b1;
+        event_at[j] = info.event_kind & window_valid[1];
+        ends_inside[j] = !info.crosses;
+        ends_last[j] = info.fits & info.crosses & second_agrees[j % STREAM_BYTES];
+        ends_wrapped[j] = 1'b1;
+        takes_second[j] = 1'b1;
       end
       length[j] = info.length;
       sync_at[j] = info.sync;
@@ -169,38 +177,54 @@ module wl_port_unpack
   logic [STREAM_BYTES-1:0][WINDOW_BYTES-1:0] step_end;
   logic [STREAM_BYTES-1:0]                   step_take;
   logic [STREAM_BYTES-1:0]                   step_pair;
+  logic [STREAM_BYTES-1:0]                   step_lead;
   logic [STREAM_BYTES-1:0]                   step_drains;
   logic [STREAM_BYTES-1:0]                   step_wraps;
+  logic [STREAM_BYTES-1:0]                   step_straddles;
 
   always_comb begin
     for (int k = 0; k < STREAM_BYTES; k++) begin
-      logic next_fits;
+      logic sync_fits;
+      logic sync_last;
+      logic event_fits;
+      logic event_last;
       logic next_wraps;
-      logic next_last;
+      logic next_straddles;
       first_end[k] = '0;
       pair_end[k] = '0;
-      next_fits = 1'b0;
+      sync_fits = 1'b0;
+      sync_last = 1'b0;
+      event_fits = 1'b0;
+      event_last = 1'b0;
       next_wraps = 1'b0;
-      next_last = 1'b0;
+      next_straddles = 1'b0;
       for (int m = 1; m <= RECORD_BYTES; m++) begin
         first_end[k][k + m] = length[k][m];
-        next_fits = next_fits | (length[k][m] & pair_fits[k + m]);
-        next_wraps = next_wraps | (length[k][m] & pair_wraps[k + m]);
-        next_last = next_last | (length[k][m] & pair_last[k + m]);
+        sync_fits = sync_fits | (length[k][m] & sync_at[k + m] & (ends_inside[k + m] | ends_last[k + m]));
+        sync_last = sync_last | (length[k][m] & sync_at[k + m] & ends_last[k + m]);
+        event_fits = event_fits | (length[k][m] & event_at[k + m] & (ends_inside[k + m] | ends_last[k + m]));
+        event_last = event_last | (length[k][m] & event_at[k + m] & ends_last[k + m]);
+        next_wraps = next_wraps | (length[k][m] & ends_wrapped[k + m]);
+        next_straddles = next_straddles | (length[k][m] & takes_second[k + m]);
         for (int n = 1; n <= RECORD_BYTES; n++) begin
           if (k + m + n < WINDOW_BYTES) begin
-            pair_end[k][k + m + n] = pair_end[k][k + m + n] |
-                                     (length[k][m] & sync_at[k + m] & length[k + m][n]);
+            pair_end[k][k + m + n] = pair_end[k][k + m + n] | (length[k][m] & length[k + m][n]);
           end
         end
       end
-      step_pair[k] = !sync_at[k] & !pad_at[k] & next_fits;
-      step_drains[k] = !sync_at[k] & !pad_at[k] & next_last;
+      step_pair[k] = !sync_at[k] & !pad_at[k] & sync_fits;
+      step_lead[k] = sync_at[k] & event_fits;
+      step_drains[k] = (!sync_at[k] & !pad_at[k] & sync_last) | (sync_at[k] & event_last);
       step_take[k] = pad_at[k] | window_valid[1] | fits[k];
-      step_wraps[k] = pad_at[k] | (step_pair[k] ? next_wraps : crosses[k]);
+      step_wraps[k] = pad_at[k] | (step_pair[k] | step_lead[k] ? next_wraps : crosses[k]);
+      if (step_lead[k]) begin
+        step_straddles[k] = next_straddles & !step_drains[k];
+      end else begin
+        step_straddles[k] = crosses[k] & !fits[k] & !pad_at[k] & !step_drains[k];
+      end
       if (pad_at[k]) begin
         step_end[k] = WINDOW_BYTES'(1) << STREAM_BYTES;
-      end else if (step_pair[k]) begin
+      end else if (step_pair[k] | step_lead[k]) begin
         step_end[k] = pair_end[k];
       end else begin
         step_end[k] = first_end[k];
@@ -211,6 +235,7 @@ module wl_port_unpack
   // Select the step at the current position
   logic                    take;
   logic                    pair;
+  logic                    lead;
   logic                    pad;
   logic                    wraps;
   logic                    straddles;
@@ -227,6 +252,7 @@ module wl_port_unpack
   always_comb begin
     take = 1'b0;
     pair = 1'b0;
+    lead = 1'b0;
     pad = 1'b0;
     wraps = 1'b0;
     straddles = 1'b0;
@@ -235,10 +261,11 @@ module wl_port_unpack
     sync_position = '0;
     for (int k = 0; k < STREAM_BYTES; k++) begin
       take = take | (position[k] & step_take[k]);
-      straddles = straddles | (position[k] & crosses[k] & !fits[k] & !pad_at[k] & !step_drains[k]);
+      straddles = straddles | (position[k] & step_straddles[k]);
       drains = drains | (position[k] & step_drains[k]);
       wraps = wraps | (position[k] & step_wraps[k]);
       pair = pair | (position[k] & step_pair[k]);
+      lead = lead | (position[k] & step_lead[k]);
       pad = pad | (position[k] & pad_at[k]);
       advance = advance | ({WINDOW_BYTES{position[k]}} & step_end[k]);
       sync_position = sync_position | ({WINDOW_BYTES{position[k]}} & first_end[k]);
@@ -379,25 +406,30 @@ module wl_port_unpack
     second_info <= word_info;
   end
 
-  // Pick the record bytes and the paired sync record's delta
-  // Both are picked with the one-hot positions.
+  // Pick the bytes of the step's two records
+  // Both are picked with the one-hot positions. A sync record that leads
+  // its pair gives the delta, and the record behind it the fields.
 
+  logic [RECORD_BITS-1:0]    first_record;
+  logic [RECORD_BITS-1:0]    second_record;
   logic [RECORD_BITS-1:0]    record_bytes;
   logic [7:0]                sync_header;
   logic [31:0]               sync_bytes;
 
   always_comb begin
-    record_bytes = '0;
-    sync_header = '0;
-    sync_bytes = '0;
+    first_record = '0;
+    second_record = '0;
     for (int k = 0; k < STREAM_BYTES; k++) begin
-      record_bytes = record_bytes | ({RECORD_BITS{position[k]}} & extended[8*k +: RECORD_BITS]);
+      first_record = first_record | ({RECORD_BITS{position[k]}} & extended[8*k +: RECORD_BITS]);
     end
     for (int p = 0; p < WINDOW_BYTES; p++) begin
-      sync_header = sync_header | ({8{sync_position[p]}} & extended[8*p +: 8]);
-      sync_bytes = sync_bytes | ({32{sync_position[p]}} & extended[8*p+8 +: 32]);
+      second_record = second_record | ({RECORD_BITS{sync_position[p]}} & extended[8*p +: RECORD_BITS]);
     end
   end
+
+  assign record_bytes = lead ? second_record : first_record;
+  assign sync_header = lead ? first_record[7:0] : second_record[7:0];
+  assign sync_bytes = lead ? first_record[39:8] : second_record[39:8];
 
   // Decode the fields as they are registered
   // The position is a flop, so the field selects sit ahead of the first
@@ -428,6 +460,7 @@ module wl_port_unpack
   logic [PAYLOAD_BITS-1:0] u1_payload;
   logic [31:0]             u1_sync_delta;
   logic                    u1_pair;
+  logic                    u1_lead;
   logic                    u1_straddles;
 
   always_ff @(posedge clk) begin
@@ -445,6 +478,7 @@ module wl_port_unpack
       u1_payload <= record_payload;
       u1_sync_delta <= select_delta(sync_size, sync_bytes);
       u1_pair <= pair;
+      u1_lead <= lead;
       u1_straddles <= straddles;
     end
   end
@@ -452,7 +486,8 @@ module wl_port_unpack
   // Rebuild the stamps from the base, start and deltas
   // The paired sync record's delta enters the sum through a carry-save
   // stage, so that the pair costs one full adder level and not a second
-  // adder in series.
+  // adder in series. An event behind a leading sync record takes that sum
+  // as its own stamp.
 
   logic [STAMP_BITS-1:0]   previous;
   logic                    known;
@@ -467,6 +502,7 @@ module wl_port_unpack
   logic [STAMP_BITS-1:0]   save_sum;
   logic [STAMP_BITS-1:0]   save_majority;
   logic [STAMP_BITS-1:0]   save_carry;
+  logic [STAMP_BITS-1:0]   pair_sum;
   logic [STAMP_BITS-1:0]   stamp_first;
   logic [STAMP_BITS-1:0]   stamp_last;
 
@@ -484,12 +520,15 @@ module wl_port_unpack
   assign save_sum = previous ^ delta_wide ^ sync_wide;
   assign save_majority = (previous & delta_wide) | (previous & sync_wide) | (delta_wide & sync_wide);
   assign save_carry = {save_majority[STAMP_BITS-2:0], 1'b0};
+  assign pair_sum = save_sum + save_carry;
 
   always_comb begin
     if (is_base) begin
       stamp_first = u1_payload[STAMP_BITS-1:0];
     end else if (is_start) begin
       stamp_first = '0;
+    end else if (u1_lead) begin
+      stamp_first = pair_sum;
     end else begin
       stamp_first = previous + delta_wide;
     end
@@ -500,7 +539,7 @@ module wl_port_unpack
       end else if (is_start) begin
         stamp_last = sync_wide;
       end else begin
-        stamp_last = save_sum + save_carry;
+        stamp_last = pair_sum;
       end
     end
   end
