@@ -20,7 +20,8 @@ and fails if any run fails. To repeat one run::
 
 A run passes when its last line is ``BENCH PASS``. Each error prints a line
 with ``ERROR``; the run then ends with ``BENCH FAIL`` and the first error. A
-watchdog ends every run at 60 us. Sign-off's twelve runs took about 58 s in
+watchdog ends every run at 60 us, or later where a run raises it
+(``replay_long_burst`` to twice its burst plus 20 us). Sign-off's twelve runs took about 58 s in
 the CI rehearsal of 2d3ea13. The replays that ``reset_apb`` gained since add
 2 us of simulated time and 1 to 2 s on a loaded machine.
 All 31 runs took about 245 s on a loaded machine, 60 s of it in
@@ -407,6 +408,20 @@ record of its channel on its stamp.
        port clock is stretched, so that each reset meets other clock phases.
      - each replay from its ``CTRL`` write against its own trace, so no
        record of the trace before the reset may be released
+   * - ``replay_long_burst``
+     - port 0 at 1.0 GHz pushes FIFO 0 in every cycle for 40 us after one
+       ``ev_start``, the other clusters idle; recorded and replayed with the
+       recorded clocks (``+burst_ns=`` sets the length). The run prints the
+       stamps of the sync records that cannot pair with the push ahead of
+       them (every 768 stamps from 768).
+     - every record on its stamp, counted apart from the cluster checks,
+       ``LATE`` zero, no throttle during the burst
+   * - ``replay_sync_behind_fifo``
+     - image ``replay_sync_behind_fifo``: port 0 pushes FIFO 0 at every stamp
+       from 1 to 10,240, with a pin change instead at stamps 40, 80, 120, 160
+       and 200 of every 256, so that each of the 40 sync records follows a
+       push that starts at word byte 12; ports 2 and 5 sparse
+     - every record on its stamp, ``LATE`` zero
 
 The hold of ``cfg_mode`` around the update toggles is covered by the proof
 that ``make check-mode-hold`` runs on ``wl_apb_regs`` for every APB
