@@ -408,6 +408,17 @@ record of its channel on its stamp.
        port clock is stretched, so that each reset meets other clock phases.
      - each replay from its ``CTRL`` write against its own trace, so no
        record of the trace before the reset may be released
+   * - ``replay_full_rate``
+     - eight ports at 1.0 GHz push each FIFO with probability 0.15 and change
+       each level with probability 0.03 a cycle, paced by their throttles,
+       for 6 us (seed 40101), with a second cycle zero 1.8 us in; replayed
+       with the first ``ev_start`` on every port 3.6 us after the ``CTRL``
+       write, so that every queue is full, and the later ones at the
+       recorded counts
+     - every record on its stamp with its value, ``LATE`` zero, replay done.
+       This run passes on the RTL before the queues' bank order as well: its
+       links ask in only about a third of the cycles, so their heads never
+       fall into step. ``log_heads_in_step`` checks that case directly.
    * - ``replay_long_burst``
      - port 0 at 1.0 GHz pushes FIFO 0 in every cycle for 40 us after one
        ``ev_start``, the other clusters idle; recorded and replayed with the

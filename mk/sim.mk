@@ -15,7 +15,8 @@ SIM_RULE_RUNS := replay_cut_stream replay_read_error replay_stop_writes replay_a
   drain_busy reset_log_short record_region_held replay_empty_segment replay_start_behind \
   replay_lookahead replay_burst_groups replay_after_stamp_zero reset_port_release release_hold \
   replay_log_rate replay_busy_link replay_paced_bursts replay_paced_bursts_long \
-  replay_after_apb_reset replay_long_burst replay_sync_behind_fifo
+  replay_after_apb_reset replay_long_burst replay_sync_behind_fifo \
+  replay_full_rate
 
 .PHONY: sim sim-build cases-check model-check
 

@@ -2038,6 +2038,7 @@ module wl_top_tb;
   `include "tb/wl_tb_release_runs.svh"
   `include "tb/wl_tb_rate_runs.svh"
   `include "tb/wl_tb_burst_runs.svh"
+  `include "tb/wl_tb_full_rate_runs.svh"
 
   // Run selection
   initial begin
@@ -2132,6 +2133,7 @@ module wl_top_tb;
       "replay_after_apb_reset": run_replay_after_apb_reset();
       "replay_long_burst": run_replay_long_burst();
       "replay_sync_behind_fifo": run_replay_sync_behind_fifo();
+      "replay_full_rate": run_replay_full_rate();
       default: error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
