@@ -13,7 +13,8 @@ Running the bench
 ``make sim`` builds the bench with Verilator (``--binary --timing``) and runs
 every run that ``designs/wl_top.json`` lists and the runs of the replay,
 drain and register rules that ``mk/sim.mk`` lists, with ``+period_ns=1.111``
-as sign-off adds it. It prints one verdict line per run and the ``FIGURE`` lines,
+as sign-off adds it, and then the runs of the log's unit bench (Log unit
+bench). It prints one verdict line per run and the ``FIGURE`` lines,
 and fails if any run fails. To repeat one run::
 
    build/bench/sim/obj/Vwl_top_tb +test=reset_log +period_ns=1.111
@@ -24,9 +25,9 @@ watchdog ends every run at 60 us, or later where a run raises it
 (``replay_long_burst`` to twice its burst plus 20 us). Sign-off's twelve runs took about 58 s in
 the CI rehearsal of 2d3ea13. The replays that ``reset_apb`` gained since add
 2 us of simulated time and 1 to 2 s on a loaded machine.
-All 31 runs took about 245 s on a loaded machine, 60 s of it in
-``replay_log_rate``, ``replay_busy_link``, ``replay_paced_bursts``,
-``replay_paced_bursts_long`` (about 11 s) and ``replay_after_apb_reset``.
+The 34 runs of the top-level bench took 368 s on a loaded machine (make
+sim on the RTL of this freeze), 102 s of it in ``replay_long_burst`` and
+21 s in ``replay_full_rate``.
 
 Your own runs use the simulation models in ``tb/models/`` for
 ``fakeram_256x128`` (a write replaces the word) and ``ICGx1_ASAP7_75t_R``.
@@ -437,6 +438,96 @@ record of its channel on its stamp.
 The hold of ``cfg_mode`` around the update toggles is covered by the proof
 that ``make check-mode-hold`` runs on ``wl_apb_regs`` for every APB
 sequence, ready input and reset, not by a run (Own checks).
+
+Log unit bench
+~~~~~~~~~~~~~~
+
+The replay queues of ``wl_log`` are also checked on their own, because in
+the top-level testbench a link asks only while its port has room, so the
+links never all ask in every cycle with the queues full.
+``tb/wl_log_rate_tb.sv`` drives ``wl_log`` with the bank and
+clock-gate models in ``tb/models/``, with ``scan_en`` low and
+``replay_active`` high after a reset of four cycles. It models the
+distributor on the ``dist_*`` ports, which offers a new beat only once
+both words of the last one are acknowledged, and eight links that raise
+``queue_read``. Each word carries its port in header bits 6..4 and a
+sequence number of its port. Every word acknowledged to a link must arrive
+at ``queue_data`` three cycles after its acknowledge, as the next word of
+that port. ``make sim`` builds the bench in
+``build/bench/log_rate/``. To repeat one run::
+
+   build/bench/log_rate/obj/Vwl_log_rate_tb +test=log_heads_in_step
+
+Both runs first fill every queue to 256 words with beats in the order in
+which the merge grants eight busy ports at the log's full rate: beat k
+carries ports 2k mod 8 and 2k + 1 mod 8. The measured phase then lasts
+3,000 cycles, in which every link asks in every cycle and the distributor
+offers beats in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks, and against what
+   * - ``log_heads_in_step``
+     - after the fill, link p reads 9 - p words one at a time, and each word
+       is written back by a beat of its own before the next read, so that
+       every queue is full with the head of port p at slot 9 - p
+     - the links read and the distributor delivers at least 1,950 words per
+       1,000 cycles in the measured phase (top, Replay rate); every word in
+       order and intact; every acknowledged word arrives
+   * - ``log_heads_together``
+     - the measured phase right after the fill, with every head at slot 0 as
+       at the start of a replay
+     - the same
+
+Each run prints these figures, prefixed with its name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``_read_words_per_kcycle``
+     - words acknowledged to all links, per 1,000 cycles
+   * - ``_dist_words_per_kcycle``
+     - distributor words acknowledged, per 1,000 cycles
+   * - ``_dist_waits``
+     - cycles in which a distributor word was offered and not taken
+   * - ``_least_link_words``
+     - words read by the slowest link
+   * - ``_words_checked``
+     - words compared at ``queue_data`` in the whole run
+
+The read rate counts the words that the links take out of the full queues
+as well, so the distributor's rate is the one that shows whether the log
+keeps up. ``+rate_floor=`` sets the required rate and ``+corrupt_word=N``
+inverts bit 100 of round-robin word N (counted from 0), so that you can
+see either check fail. An assertion in ``wl_log`` stops the run with a Verilator
+``%Error`` and a nonzero exit code, which ``make sim`` counts as a failure.
+
+With slot s of port p in bank (s + p) mod 8, ``log_heads_in_step`` fails.
+The heads then stay in two banks and the queues stay full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``log_heads_in_step``
+     - ``log_heads_together``
+   * - read words per 1,000 cycles
+     - 1,158
+     - 2,682
+   * - distributor words per 1,000 cycles
+     - 1,140
+     - 1,999
+   * - distributor waits
+     - 1,290
+     - 1
+   * - least link words
+     - 434
+     - 1,005
 
 Figures
 ~~~~~~~
