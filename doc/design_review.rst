@@ -138,8 +138,11 @@ a flow script on the routed design.
        on A and B's record was late. Second review.
      - serious
      - In replay each port has its own 256-word queue, striped over the
-       eight banks (slot s of port p in bank (s + p) mod 8), and the
-       distributor stalls only when the addressed queue is full. Each bank
+       eight banks in the bank order 0, 1, 7, 2, 6, 3, 5, 4 offset by the
+       port index, and the distributor stalls only when the addressed queue
+       is full. The order steps by a different distance after every slot,
+       so heads that meet in a bank part after their reads and links that
+       ask in every cycle do not stay in step. Each bank
        serves the deferred write and the distributor's writes first and the
        links in rotation. A word whose bank is taken is written a cycle
        later, and each link holds two words ahead of its inbound buffer, so
@@ -152,7 +155,9 @@ a flow script on the routed design.
        3,000 cycles beside a 250 MHz port), ``replay_log_rate`` (eight
        ports recorded and replayed at the log's full rate),
        ``replay_busy_link`` (a 1 GHz port at one FIFO record a cycle beside
-       four busy ports, and a constructed stream), ``model/murphi/queues.m``.
+       four busy ports, and a constructed stream), ``replay_full_rate``
+       (eight 1 GHz ports recorded at the log's full rate and replayed with
+       every link asking in every cycle), ``model/murphi/queues.m``.
    * - C2
      - Interrupt and pin levels already set at record start were never
        recorded, and an interrupt change during a log-only reset was
@@ -227,8 +232,11 @@ a flow script on the routed design.
        of the inbound buffer and asks again behind them, so a wait costs the
        port nothing while the holds are full. An average wait of 2.8 cycles
        a word still gives the 0.74 words a log cycle that a 1.0 GHz port at
-       one FIFO record a cycle needs (top, Replay rate).
-     - ``replay_lookahead``, ``replay_busy_link``, ``replay_log_rate``.
+       one FIFO record a cycle needs (top, Replay rate). The average wait
+       stays that low only because heads that meet in a bank part after
+       their reads, which the queues' bank order gives (top, Replay rate).
+     - ``replay_lookahead``, ``replay_busy_link``, ``replay_log_rate``,
+       ``replay_full_rate``.
    * - N1
      - The cell ceiling of 54,000 does not fit the outline at 58%.
      - none

@@ -307,7 +307,9 @@ Replay queue model
 
 ``queues.m`` contains two ports, two banks and two slots a queue, one
 ``clk_log`` cycle a rule, with the log's decisions as the RTL takes them.
-Slot s of port p is in bank (s + p) mod 2. The distributor's writes are
+Slot s of port p is in bank (s + p) mod 2, which is what the RTL's bank
+order (top, Replay) gives for two banks. The order itself, and how links
+that meet in a bank part, are not modelled. The distributor's writes are
 registered first, both words of one port in one cycle. A word whose bank
 is taken by the other word of its beat or by the deferred write is still
 acknowledged, and it is written one cycle later from the deferred slot

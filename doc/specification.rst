@@ -244,7 +244,8 @@ then fill and their throttles rise, so a slow trace memory never costs a
 record.
 
 In replay each port has a queue of 256 words, striped over the eight banks
-(slot s of port p in bank (s + p) mod 8). The distributor takes each word of
+(slot s of port p in bank (b + p) mod 8, b being the (s mod 8)-th term of the
+bank order 0, 1, 7, 2, 6, 3, 5, 4). The distributor takes each word of
 a read beat to the queue named by its header's port index and stalls only
 when that queue is full. Each link moves its queue into the port's inbound
 buffer.
@@ -746,19 +747,27 @@ its last record about 96 ns in staging and the pad wait while port A at
 Replay rate per port
 ~~~~~~~~~~~~~~~~~~~~
 
-A replay queue is striped over the eight banks (slot s of port p in bank
-(s + p) mod 8), so queues that stand at the same slot, as they do when a
-replay starts and while ports are evenly loaded, use different banks. Each
-word that waits in a queue takes two bank accesses (the distributor's write
-and the link's read), so a port at 1 GHz with one event a cycle needs 1.48 of
-the 8 accesses that the banks give each cycle, and the log's full rate of two
-words a cycle needs 4. The distributor's writes take their banks first. A
-word whose bank is taken is written a cycle later from a deferred slot, so
-the distributor keeps one beat a cycle. The links share the rest with a
-rotating priority. When the queue is empty the distributor's word passes
-straight to the link. Each link holds up to two words ahead of its port's
-inbound buffer and asks again behind them, so a wait for a bank costs the
-port nothing while the holds are full. The link then sustains
+A replay queue is striped over the eight banks in the bank order 0, 1, 7, 2,
+6, 3, 5, 4, offset by the port index, so queues that stand at the same slot,
+as they do when a replay starts and while ports are evenly loaded, use
+different banks. From one slot to the next the order steps by 1, 6, 3, 4, 5,
+2 and 7 banks, and by 4 from the eighth slot back to the first. Two heads in
+one bank stand at different places in the order, so after their reads they
+move to different banks. Only a head at the fourth slot and one at the eighth
+both step by 4, and they part after the next bank. A link that waits behind
+another therefore does not follow it from bank to bank, and links that ask in
+every cycle do not stay in step with their heads in a few banks.
+
+Each word that waits in a queue takes two bank accesses (the distributor's
+write and the link's read), so a port at 1 GHz with one event a cycle needs
+1.48 of the 8 accesses that the banks give each cycle, and the log's full
+rate of two words a cycle needs 4. The distributor's writes take their banks
+first. A word whose bank is taken is written a cycle later from a deferred
+slot, so the distributor keeps one beat a cycle. The links share the rest
+with a rotating priority. When the queue is empty the distributor's word
+passes straight to the link. Each link holds up to two words ahead of its
+port's inbound buffer and asks again behind them, so a wait for a bank costs
+the port nothing while the holds are full. The link then sustains
 min(1, 10 / (8 + 3T + w)) words a log cycle, T being the port period in log
 cycles and w the average wait for a bank: 0.93 at 1 GHz without waits, where
 one event a cycle needs 0.74, which allows an average wait of 2.8 cycles.

@@ -122,7 +122,8 @@ the drain and the merge both move at one pair a cycle, their distance stays
 the same and they do not meet again.
 
 In replay each port's queue of 256 words is striped over the eight banks
-(slot s of port p in bank (s + p) mod 8, row 32p + s/8). The distributor's
+(slot s of port p in bank (b + p) mod 8, row 32p + s/8, b being the
+(s mod 8)-th term of the bank order 0, 1, 7, 2, 6, 3, 5, 4). The distributor's
 writes take their banks first, and the links share the banks that are left
 with a rotating priority in each bank (see Replay). The queue's tail and head
 pointers and its empty flag clear whenever replay is not active.
@@ -178,10 +179,11 @@ It falls at the clock edge that fills the skid register and rises at the
 edge at which the distributor register takes the held beat, so no path leads
 from ``RVALID`` to ``RREADY`` within a cycle. A word goes to the queue
 of the port in its header (bits 6..4) if that queue has a free entry. Slot s
-of port p's queue is in bank (s + p) mod 8, row 32p + s/8. A port's
-consecutive words are therefore in consecutive banks, and queues whose heads
-or tails stand at the same slot, as every queue does when a replay starts,
-use eight different banks. Both words of a beat for one port are written in
+of port p's queue is in bank (b + p) mod 8, row 32p + s/8, b being the
+(s mod 8)-th term of the bank order 0, 1, 7, 2, 6, 3, 5, 4. Every eight
+consecutive words of a port are therefore in eight different banks, and
+queues whose heads or tails stand at the same slot, as every queue does when
+a replay starts, use eight different banks. Both words of a beat for one port are written in
 the same cycle when the queue has two free entries. A word whose bank is
 taken in that cycle by the other word of its beat, or by the deferred write,
 is still taken and goes to the deferred slot register, which writes it in
@@ -269,7 +271,13 @@ A request waits for its bank only while the deferred write, the
 distributor or another link takes that bank, at most 18 cycles as derived
 under Replay. Queues that stand at the same slot use different banks, so
 evenly loaded ports, whose heads and tails advance together, ask for
-different banks. A port's reads and the distributor's writes to its queue
+different banks. Heads that do meet in a bank part after their reads,
+because the bank order steps by a different distance after every slot (1, 6,
+3, 4, 5, 2 and 7 banks, and 4 from the eighth slot to the first). The link
+served second therefore does not follow the first into its next bank, and
+links that ask in every cycle do not gather in a few banks. Only a head at
+the fourth slot and one at the eighth both step by 4, and they part after the
+next bank. A port's reads and the distributor's writes to its queue
 spread over all eight banks. A port at 1.0 GHz that pushes one FIFO record
 every cycle uses 1.48 of the 8 bank accesses a cycle, and all links and the
 distributor together use at most 4 at the log's full rate of two words a

@@ -507,27 +507,43 @@ inverts bit 100 of round-robin word N (counted from 0), so that you can
 see either check fail. An assertion in ``wl_log`` stops the run with a Verilator
 ``%Error`` and a nonzero exit code, which ``make sim`` counts as a failure.
 
-With slot s of port p in bank (s + p) mod 8, ``log_heads_in_step`` fails.
-The heads then stay in two banks and the queues stay full:
+With the queues' bank order both runs pass (the unit bench built on the RTL of this
+freeze). With the plain stripe of the freeze of 516d060 (slot s of port p in
+bank (s + p) mod 8), ``log_heads_in_step`` fails, because the heads stay in
+two banks and the queues stay full:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``log_heads_in_step``
-     - ``log_heads_together``
+     - ``log_heads_in_step``, plain stripe
+     - ``log_heads_in_step``, bank order
+     - ``log_heads_together``, either
    * - read words per 1,000 cycles
      - 1,158
+     - 2,680
      - 2,682
    * - distributor words per 1,000 cycles
      - 1,140
+     - 1,998
      - 1,999
    * - distributor waits
      - 1,290
+     - 3
      - 1
    * - least link words
      - 434
      - 1,005
+     - 1,005
+
+The runs place the heads by slot, so they do not cover the worst start for
+the bank order itself. A probe outside these runs put every head in one bank
+under the bank order (links reading 9, 8, 10, 12, 14, 15, 13 and 11 words
+before the measured phase). It did not lock, but over the 3,000 cycles the
+distributor delivered 1,870 words per 1,000 cycles, below 1,950, with 194
+waits that stopped once the queues had emptied, at about cycle 2,200. This
+start is not a run of the bench, and whether a replay can reach it is not
+known.
 
 Figures
 ~~~~~~~

@@ -166,15 +166,32 @@ module wl_log (
   assign pair_conflict = |(record_write & pair_banks);
   assign read_ack = read_request && !replay_active && !pair_conflict;
 
-  // Place the queue slots: slot s of port p in bank (s + p) mod 8, row 32p + s / 8
-  // The offset puts queue heads and tails that stand at the same slot, as
-  // they do at the start of a replay and for evenly loaded ports, in
-  // different banks.
+  // Place the queue slots: slot s of port p in bank (order[s mod 8] + p) mod 8, row 32p + s / 8
+  // The order 0, 1, 7, 2, 6, 3, 5, 4 steps by a different distance after
+  // every slot but one pair, so two links whose heads share a bank move on
+  // to different banks and do not stay in step. The port offset puts heads
+  // and tails that stand at the same slot, as they do at the start of a
+  // replay and for evenly loaded ports, in different banks.
+  function automatic logic [2:0] slot_bank(input logic [2:0] slot, input int port);
+    logic [2:0] order;
+    case (slot)
+      3'd0: order = 3'd0;
+      3'd1: order = 3'd1;
+      3'd2: order = 3'd7;
+      3'd3: order = 3'd2;
+      3'd4: order = 3'd6;
+      3'd5: order = 3'd3;
+      3'd6: order = 3'd5;
+      default: order = 3'd4;
+    endcase
+    return order + 3'(port);
+  endfunction
+
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      tail_bank[port] = 8'd1 << (queue_tail[port][2:0] + 3'(port));
-      tail_bank_after[port] = {tail_bank[port][6:0], tail_bank[port][7]};
-      head_bank[port] = 8'd1 << (queue_head[port][2:0] + 3'(port));
+      tail_bank[port] = 8'd1 << slot_bank(queue_tail[port][2:0], port);
+      tail_bank_after[port] = 8'd1 << slot_bank(queue_tail[port][2:0] + 3'd1, port);
+      head_bank[port] = 8'd1 << slot_bank(queue_head[port][2:0], port);
       tail_row_after[port] = queue_tail[port][7:3] + 5'(queue_tail[port][2:0] == 3'd7);
     end
   end
@@ -581,7 +598,7 @@ module wl_log (
   always_ff @(posedge clk_log) begin
     for (int port = 0; port < 8; port++) begin
       if (link_read[port]) begin
-        read_first_bank[port] <= queue_head[port][2:0] + 3'(port);
+        read_first_bank[port] <= slot_bank(queue_head[port][2:0], port);
       end
     end
   end
