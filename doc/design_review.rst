@@ -156,8 +156,10 @@ a flow script on the routed design.
        ports recorded and replayed at the log's full rate),
        ``replay_busy_link`` (a 1 GHz port at one FIFO record a cycle beside
        four busy ports, and a constructed stream), ``replay_full_rate``
-       (eight 1 GHz ports recorded at the log's full rate and replayed with
-       every link asking in every cycle), ``model/murphi/queues.m``.
+       (eight 1 GHz ports recorded at the log's full rate and replayed from
+       full queues), ``log_heads_in_step`` of the log's unit bench (full
+       queues, heads in step, every link asking in every cycle),
+       ``model/murphi/queues.m``.
    * - C2
      - Interrupt and pin levels already set at record start were never
        recorded, and an interrupt change during a log-only reset was
@@ -236,7 +238,7 @@ a flow script on the routed design.
        stays that low only because heads that meet in a bank part after
        their reads, which the queues' bank order gives (top, Replay rate).
      - ``replay_lookahead``, ``replay_busy_link``, ``replay_log_rate``,
-       ``replay_full_rate``.
+       ``replay_full_rate``, ``log_heads_in_step``.
    * - N1
      - The cell ceiling of 54,000 does not fit the outline at 58%.
      - none

@@ -277,7 +277,9 @@ because the bank order steps by a different distance after every slot (1, 6,
 served second therefore does not follow the first into its next bank, and
 links that ask in every cycle do not gather in a few banks. Only a head at
 the fourth slot and one at the eighth both step by 4, and they part after the
-next bank. A port's reads and the distributor's writes to its queue
+next bank. With every queue full, the heads in step and every link asking in
+every cycle, the distributor keeps 1,998 words per 1,000 cycles
+(``log_heads_in_step`` of the log's unit bench, see "Verification"). A port's reads and the distributor's writes to its queue
 spread over all eight banks. A port at 1.0 GHz that pushes one FIFO record
 every cycle uses 1.48 of the 8 bank accesses a cycle, and all links and the
 distributor together use at most 4 at the log's full rate of two words a
