@@ -676,7 +676,18 @@ Other readings
 Status
 ------
 
-On the current RTL every run passes. ``workload`` gives 1,000 events and
+On the RTL of the freeze of c0161b7 every run of ``make sim`` passes, and
+sign-off's bench, coverage and mutants checks pass on the top in the CI
+rehearsal of c0161b7: coverage 99.8% of lines and 99.3% of branches, and the
+mutants check catches 26 of the 30 mutants drawn over all modules (the bar
+is 26) and 14 of the 20 in control logic (the bar is 14). Its survivors are
+mutants 5, 17, 28 and 29 of the whole draw and 91, 93, 95, 97, 100 and 109
+of the control logic, each in the table under Survivors. Mutant 29 (the
+log's held second word) and mutant 109 (a cut behind an unpacker pair) are
+weak spots of the bench, and the others are argued. The partition's own mutants check has not been
+drawn on this freeze. The paragraphs below are of earlier freezes.
+
+Earlier, every run passed as well. ``workload`` gives 1,000 events and
 2,000 words per 1,000 cycles. Sign-off's bench, coverage and mutants checks
 pass on the RTL of the freeze at 516d060 with the twelve runs of
 ``designs/wl_top.json`` (CI rehearsal of 2d3ea13), and coverage reads 99.8%
@@ -938,7 +949,7 @@ port.
 Survivors
 ~~~~~~~~~
 
-No check against the interface can tell the survivors below from the RTL.
+No check against the interface can tell the survivors below from the RTL, except the two whose rows say that a run could, which are listed as weak spots of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -1027,15 +1038,44 @@ No check against the interface can tell the survivors below from the RTL.
        for the 4 ns port of ``replay_dvfs`` in a replay after reset and in
        a second one after 200 ns of idle.
    * - ``wl_port_unpack``, port 0: ``second_agrees[6]`` stuck at 0 (top
-       mutant 91 in 2d3ea13)
-     - The flag feeds only the ``pair_last`` term of window byte 21, which
-       marks a sync record at byte 6 of the second word that ends on the
-       window's last byte. That record would be 9 bytes long. A sync record
-       carries a delta of 1, 2 or 4 bytes and an 8-byte payload, so it is
-       10, 11 or 13 bytes long and ends there only from bytes 5, 4 or 2. The
-       term is zero with or without the stuck flag.
+       mutant 91 in 2d3ea13, 93 in c0161b7)
+     - The flag feeds only the last-byte terms of window byte 21, a record
+       at byte 6 of the second word that ends on the window's last byte and
+       so is 9 bytes long. A sync record is 10, 11 or 13 bytes long (a
+       delta of 1, 2 or 4 bytes and an 8-byte payload), so the term of the
+       pair behind an event is zero. Since c0161b7 the flag also lets a
+       sync record lead a 9-byte event record (no delta, 8-byte payload)
+       there. With the flag stuck the sync record takes a step of its own
+       and the event follows in the next step, with the same stamp and
+       payload, so only the unpacker's step count changes. A case that shows
+       it needs a stream at one record a cycle in which this placement
+       recurs about 32 times, and port 0 of sign-off's runs has none.
+   * - ``wl_port_unpack``, port 4: ``event_at`` of window byte 6 stuck at 1
+       (top mutant 91 in c0161b7)
+     - The flag is read only for the record behind a sync record at the
+       step's position. That record starts at least 10 bytes behind it,
+       at window byte 10 or later, so the flag of byte 6 is never read.
+   * - ``wl_port_unpack``, port 7: ``step_straddles`` of stream byte 3
+       stuck at 1 (top mutant 109 in c0161b7)
+     - Not argued away. The flag only matters when the next first word is
+       cut while the step's record is in the first stage, and then the
+       mutant drops a record that lies wholly in the word before the cut:
+       an event at byte 3 whose paired sync record crosses into the cut
+       word, or an event that a sync record at byte 3 leads. No run of
+       sign-off's bench cuts port 7's stream there, and
+       ``replay_cut_stream`` was not run against the mutant.
+   * - ``wl_log``: bit 7 of ``word0_bank & word1_bank_alone`` stuck at 0
+       in ``dist_clash`` (top mutant 29 in c0161b7)
+     - The term holds back a second word of another port whose bank is
+       that of both the first word and the deferred write. With bit 7 stuck
+       such a word is taken at bank 7, and the deferred slot would be asked
+       to hold two words. Both bench and unit bench runs reach no such
+       three-way clash at bank 7: the log's unit bench passes with the
+       mutant built in by hand. The Murphi model of the queues
+       (``queues.m``) reaches the held second word and checks the rule for
+       its two banks (Model checking), so only the model covers it.
    * - ``wl_port_unpack``, port 0: the ``!u1_valid`` term of ``room`` stuck
-       at 0 (top mutant 29 in 2d3ea13)
+       at 0 (top mutant 29 in 2d3ea13, 28 in c0161b7)
      - The unpacker then steps only while the second stage can move or the
        first stage's last record made no entry. The two differ when the first
        stage ran empty because no word was there, and the second stage then
