@@ -466,3 +466,14 @@ are given once a run reaches the stage that measures them.
      -
      -
      -
+   * - :doc:`partition_run_10`
+     - ``wl_port``
+     - global route, freeze of c0161b7; its repair rounds were still
+       running at this record
+     - -7.1 placed, -66.5 at the tree, -281.6 on the global routes before
+       their repairs
+     - -2,144.2 (at the tree)
+     - -0.5 at FF in shift after the shift stage
+     -
+     -
+     - 9,351 um2, 70% (shift)

@@ -10,12 +10,12 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 |---|---|---|---|
 | Log throughput | at least 2,000 words per 1,000 `clk_log` cycles | 2,000 | bench `workload` in the CI rehearsal of 2d3ea13 |
 | Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload` in the CI rehearsal of 2d3ea13 |
-| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30, 16 of 20; partition 28 of 30, 19 of 20; both on the freeze of 516d060 (the survivors are argued or listed in [verification](doc/verification.rst), Survivors) | sign-off `mutants` in the CI rehearsal of 4a42ad2 (top) and the partition's mutants check alone at b1ff89c ([verification](doc/verification.rst), Status) |
-| Coverage | 90% of lines and branches | passes; 99.8% lines, 99.3% branches on the freeze of 516d060 | sign-off `coverage` in the CI rehearsal of 2d3ea13 |
-| Partition cells | estimate 27,000, ceiling 54,000 | 50,629 after synthesis of the 516d060 freeze (50,697 on 39ccbde) | `make synth-wl_port` in [partition run 9](runs/partition_run_9.rst); partition sign-off run 4 in [partition run 2](runs/partition_run_2.rst) |
-| Top cells of its own | estimate 16,000, ceiling 32,000 (sign-off's size check allows 1.5 times) | 40,732 after synthesis of the 516d060 freeze, over the ceiling: the links' hold registers (2,048 flops) and the deferred slot add 7,548 cells to the 33,184 of 39ccbde, whose striped queues and skid register had added about 1,400 flops to 23,914 | `make synth-wl_top` in [top trial 15](runs/top_trial_15.rst); top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
-| Partition utilization | 58% | 57.4% on the placed netlist (scan flops in, before the tree); 53.9% at floorplan, 61.1% after placement repair, 70.0% routed | cell area of the scan and placed databases, and `make check-utilization`, in [partition run 4](runs/partition_run_4.rst) |
-| Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -4.1 ps, top met | [partition run 4](runs/partition_run_4.rst), [top back end 4](runs/top_backend_4.rst) |
+| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30, 14 of 20 on the freeze of c0161b7; partition 28 of 30, 19 of 20 on the freeze of 516d060, not yet drawn on c0161b7 (the survivors are argued or listed in [verification](doc/verification.rst), Survivors) | sign-off `mutants` on c0161b7's RTL (`--only` run of the top) and the partition's mutants check alone at b1ff89c ([verification](doc/verification.rst), Status) |
+| Coverage | 90% of lines and branches | passes; 99.8% lines, 99.3% branches on the freeze of c0161b7 | sign-off `coverage` on c0161b7's RTL (`--only` run of the top) |
+| Partition cells | estimate 27,000, ceiling 54,000 | 53,802 after synthesis of the c0161b7 freeze (50,629 on 516d060): the unpacker's second pick of a whole record over the window adds about 3,200 | `make synth-wl_port` in [partition run 10](runs/partition_run_10.rst); partition sign-off run 4 in [partition run 2](runs/partition_run_2.rst) |
+| Top cells of its own | estimate 16,000, ceiling 32,000 (sign-off's size check allows 1.5 times) | 40,917 after synthesis of the c0161b7 freeze, over the ceiling: the links' hold registers (2,048 flops) and the deferred slot of the freeze of 516d060 add 7,548 cells to the 33,184 of 39ccbde, whose striped queues and skid register had added about 1,400 flops to 23,914 | `make synth-wl_top` in [partition run 10](runs/partition_run_10.rst); top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
+| Partition utilization | 58% | freeze of c0161b7: 53.1% at floorplan, 63% after placement repair, 70% after the shift stage; freeze of an earlier RTL: 57.4% on the placed netlist (scan flops in, before the tree) and 70.0% routed | floorplan, placed and shift stage logs of [partition run 10](runs/partition_run_10.rst); `make check-utilization` in [partition run 4](runs/partition_run_4.rst) |
+| Setup, `clk_port` (1.0 ns), placed | slack at least -50 ps at placement | partition -7.1 ps on the freeze of c0161b7, top met on an earlier freeze | [partition run 10](runs/partition_run_10.rst), [top back end 4](runs/top_backend_4.rst) |
 | Setup, `clk_log` (1.111 ns), placed | slack at least -56 ps at placement | top met in back end 8, built by make on partition run 7's views; partition met | [top back end 8](runs/top_backend_8.rst), [partition run 5](runs/partition_run_5.rst) |
 | Setup, `clk_mesh` (1.0 ns), placed | slack at least -50 ps at placement | -17.5 ps in top back end 8 | [top back end 8](runs/top_backend_8.rst) |
 | Crossing bounds, placed | every `set_max_delay` met | partition -24.7 ps, top +3.0 ps | [placement trial 2](runs/placement_trial_2.rst) |
@@ -49,33 +49,29 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 
 **The design is not signed off.** Release 1.0 ([record](runs/release_1.0.rst)) is commit f82b79c, tag `v1.0`: its own `make signoff` read SIGNOFF OPEN at both levels and its release runs SIGNOFF FAIL.
 
-**A new RTL freeze is declared at 516d060.** It keeps the mends of the freeze of 39ccbde and adds three more, each with a bench run that fails on 39ccbde and passes now ([verification](doc/verification.rst)): the replay queues feed the links at the log's full rate of two words a cycle (`replay_log_rate`, `replay_busy_link`), because each queue's stripe starts at its own bank, a word whose bank is taken is written a cycle later from a deferred slot, and each link holds two words ahead of its inbound buffer; throttle-paced bursts of the specification's worst case leave on their stamps (`replay_paced_bursts`), because the unpacker's two stages hold their records while the replay buffer is full and a sync record is always paired with the event ahead of it; and no word of a replay that `rst_apb_n` ended reaches the next replay (`replay_after_apb_reset`). The design review's C1 and D3 rows and the Murphi model of the queues cover the new queue rules. Neither level of this freeze is laid out to the end yet:
+**The RTL freeze is declared at c0161b7** (before it, at 516d060, 39ccbde and 89918b6). The RTL of both levels is the one to be signed off, and any later RTL change needs a new freeze and new runs of both levels. It holds the mends of the freeze of 516d060 and two more, each with a bench case that fails on the RTL of 516d060 and passes on this one ([verification](doc/verification.rst)):
 
-- `wl_port`, [partition run 9](runs/partition_run_9.rst), `make finish-wl_port` on 516d060's RTL: routed with 0 violations (13 iterations, 8,278 s). The swap stage took setup at SS from -110.7 ps to -41.2 ps and left six `rp_data` outputs short on paths that are SLVT already, so the flow gets a setupeco stage after holdeco (0fce882) that repairs them with larger cells or buffers and routes only the changed nets. The holdeco stage's route first stopped on a DRT-1231 wording that its retry did not read (mended in the same commit). Run again with a retry that reads both wordings, it stopped on the same pin and then left 208 violations; since 6a37de1 a retry also takes the changed nets' wires off and clears the nets of leftover violations once. Its third run still read the same 208 violations after their nets had lost their wires, and it was still routing at this commit, so this partition has no sign-off yet.
-- `wl_top`, [top trial 15](runs/top_trial_15.rst): the new top RTL on partition run 8's views, through the tree and shift stages. The links' hold registers and the deferred slot add 7,548 cells (40,732); placement reads `clk_log` -16.8 ps at 61%, the tree -172.8 ps (trial 14: -137.7 ps). Its full global route was still removing overflow after three hours, where trial 14's took about 100 minutes.
-- `wl_top`, [top trial 16](runs/top_trial_16.rst): global-route probes of three congestion passes trace that to horizontal M6 overflow across the middle of the bank row, where M6 is the only horizontal layer over the banks and the partitions. The deferred slot register's word is a third 128-bit bus to all eight banks, and it raises the nets across the middle of the row by 7.5 to 10.6% over trial 14. Anchoring the links' `lg_ib_wdata` registers at their partition pins (now in the flow) moves the links out of the bank row and improves the tree's `clk_log` from -172.8 to -145.9 ps, but leaves the overflow where it was (62,091 after three passes; trial 14: 44,637).
-- `wl_top`, [top trial 17](runs/top_trial_17.rst), a probe: a 135 um band instead of 115 um halves that overflow (28,902 after three passes), and its full route converges after 14 passes in 18 minutes (`clk_log` -366.4 ps and `clk_mesh` -190.7 ps on the routes before the repairs). That outline is 6.9% over the specification's die-area goal, so the flow keeps the 115 um band and the stage was stopped; the tracks must come from inside the outline or the demand across the row must fall. Its tree reads `clk_log` -212.9 ps, on `axi_wready` into an AXI skid-buffer clock gate about 310 um from the pin, the top's worst path at the tree in every trial so far (-137.7 to -212.9 ps), which has not been mended.
-- `wl_top`, [top trial 18](runs/top_trial_18.rst), a probe: a 125 um band in the same outline, with 5 um channels at the die edges. Its tree stage could not legalize 404 hold and input buffers. The demand across the row has not been lowered in any trial.
+| Mend | Cases |
+|---|---|
+| A sync record that cannot pair with the record ahead of it leads a pair with the event record behind it, so a port that records one FIFO record a cycle replays on its stamps however long the burst ([partition](doc/partition.rst), Replay). | `replay_long_burst` (40 us, 16,196 of 40,000 records late before, 0 now), `replay_sync_behind_fifo` (2,304 of 10,534 late before, 0 now) |
+| Each replay queue is striped over the banks in the order 0, 1, 7, 2, 6, 3, 5, 4, offset by the port, so links whose heads meet in a bank part after their reads and do not stay in step ([top](doc/top.rst), Replay rate). | `log_heads_in_step` of the log's unit bench (distributor 1,140 words per 1,000 cycles before, 1,998 now, against 1,950) |
 
-The runs on the freeze of 39ccbde are these. Their layouts must be built again on the new freeze.
+The top-level run `replay_full_rate` (eight ports recorded at the log's full rate and replayed from full queues) passes on both RTLs, because its links never fall into step, so the top-level bench has no case that fails on the old bank stripe. A probe with every head in one bank under the new order delivered 1,870 words per 1,000 cycles over 3,000 cycles before its queues emptied ([verification](doc/verification.rst), Log unit bench). On this freeze sign-off's bench, coverage (99.8% of lines, 99.3% of branches) and mutants (26 of 30, 14 of 20) checks pass on the top (a `--only` run beside the CI rehearsal of c0161b7).
 
-- `wl_port`, [partition run 8](runs/partition_run_8.rst), `make finish-wl_port`: routed with 0 violations (7,604 s), setup -17.8 ps on the extracted route and +4.5 ps after the swap stage (170 cells to LVT, 15 to SLVT). Sign-off run 12 passed slack at every corner in both modes and failed electrical on one net 6.9 ps over the slew limit and gatesim on a simulation check in the top's RTL that fired before reset; a new slew stage (`flow/slew_swap.tcl`) and 9cc9a19, which leaves both netlists byte-identical, mend them. **Sign-off run 13 on the result reads SIGNOFF PASS** (27 checks): setup +4.5 ps at SS, hold +1.5 ps at FF in func and +0.2 ps at FF in shift, mutants 26 of 30 and 18 of 20.
-- `wl_top`, [top back end 9](runs/top_backend_9.rst), `make finish-wl_top` on run 8's views: placement `clk_log` met and `clk_mesh` -6.6 ps once the east mesh stage's output inverters stand beside it ([top trial 11](runs/top_trial_11.rst)); at the tree stage `clk_log` -115.9 ps and the bounded paths from the partitions' status outputs to their synchronizers at the register block -389.8 ps. Its global-route stage read `clk_log` -1,152.7 ps before its repairs, mostly from the full route's clock detours, and its repairs on the global-route estimate ran for hours.
-- `wl_top`, [top trial 12](runs/top_trial_12.rst): a new `outputs` stage places those synchronizers at their partition pins, and the tree stage then meets every bounded path (`clk_log` -109.7 ps, `clk_mesh` -52.4 ps); shift-mode hold is met after the shift stage.
-- `wl_top`, [top trial 13](runs/top_trial_13.rst): trial 12's global route, timed and repaired on the first-pass parasitics of the clock, mesh and Gray bus nets merged into the full route's, over a placement estimate. Before the repairs it reads no hold miss at FF (back end 9: -321.9 ps) and clock arrivals near the tree stage's; `clk_log` setup still reads -765.6 ps there, on routed data nets whose placement-stage drivers are too weak (3,506 slew misses). Its first design repair took minutes instead of about 70, and hold needed 84 cells. Setup does not hold, though: repairs judged on the changed nets' Steiner trees went back onto the full route's detours, so after the repairs `clk_log` reads -663.3 ps and 1,072 slew misses remain. The full route detours heavily, nearly all of it at the bank row, where the banks' read data leave through the 14 um pin channels of the bank pairs (`u_log.bank_rdata[214]`: 649.8 um of guides for 103.3 um between its pins), and the top's own logic is 40% larger with this freeze. Its detailed route was stopped in its first iteration (35,042 violations at 20%); the top of this freeze has no route or sign-off yet.
-- `wl_top`, [top trial 14](runs/top_trial_14.rst): the bank pairs now face their pins across 34 um instead of 14 um; placement meets `clk_log`, `clk_mesh` and every crossing bound. Its global route reads `clk_log` -509.0 ps before the repairs and -218.0 ps after them (trial 13: -765.6 and -663.3 ps), the bounded paths -61.6 ps and 594 slew misses; the mesh nets over the north row still take about 390 um in the full route against 210 um alone. Its detailed route was stopped at its start when the new freeze was declared.
+**Neither level of this freeze is laid out to the end.**
 
-The runs on the previous freeze are these.
+- `wl_port`, [partition run 10](runs/partition_run_10.rst), `make finish-wl_port` on the RTL of c0161b7: synthesis 53,802 cells (ceiling 54,000), placement -7.1 ps at 63%, tree -66.5 ps on `rp_data` outputs whose budget counts from the clock pin (940 hold buffers), shift-mode hold -0.5 ps at FF after the shift stage. Its global route read -281.6 ps before its repairs, and its repair rounds were still running at this commit, so this partition has no routed database or sign-off yet.
+- `wl_top`: not laid out on this freeze, because its floorplan takes the routed partition's views. Its synthesis gives 40,917 cells. The horizontal M6 overflow across the middle of the bank row that stopped the full global route of the previous freeze's top ([top trial 16](runs/top_trial_16.rst) to [top trial 18](runs/top_trial_18.rst)) is not mended, and neither is the tree's worst path, `axi_wready` into an AXI skid-buffer clock gate. `make check-output-hold-shift` has not run on a routed top of any freeze.
 
-- `wl_port`, [partition run 7](runs/partition_run_7.rst), built by `make finish-wl_port`: **sign-off run 11 reads SIGNOFF PASS** (27 checks passed), setup +5.2 ps at SS, hold +6.4 ps at FF in func and +0.6 ps at FF in shift. The tree stage puts every port register within 25 ps of its clock's mean, the swap stage takes routed setup misses to LVT and, where the paths are LVT already, SLVT cells, which keep every wire (-52.5 to +5.2 ps, 249 cells), and the holdeco stage put 4 hold cells on two scan inputs on the routes (sign-off run 10, before it, missed that hold by 1.6 ps). The top is being built on run 7's views (back end 8 below).
-- `wl_top`, [top back end 7](runs/top_backend_7.rst) on partition run 5's views: a sign-off run without `drc`, `mutants` and `coverage`, whose last checks had not ended at this commit, reads setup -438.5 ps at SS (985 endpoints, the input `axi_bvalid` behind eight HB4 hold cells), output budgets -145.4 ps, hold -13.7 ps at FF on the event inputs, shift-mode hold -174.1 ps into the `clk_apb` registers and -88.7 ps on the `rp_*` outputs, and slew on 1,980 pins; levels stays open while the partition is not PASS. All 40 Gray buses now pass (`u_port5` 142.5 ps).
-- `wl_top`, [top trial 8](runs/top_trial_8.rst), on the placed partition's views: hold delay for a shared input port now goes in front of its endpoint (`axi_bvalid` to `u_drain.axi_error` setup +64.5 to +166.3 ps at the tree stage), early port registers are padded to the mean, and the global-route stage repairs on the routes.
-- `wl_top`, [top trial 9](runs/top_trial_9.rst), on build 6e's routed partition views, routed with 0 violations. The swap stage now runs there (the timer had stopped on paths that its next search had freed): on its own extraction `clk_log` went from -98.2 ps to met with 847 cells swapped, 32 of them clock gates whose enable checks were still short with every cell on the path SLVT. The holdeco stage, which now times both modes, put 349 hold cells on scan inputs and D pins and rerouted 2,835 nets with 0 violations; the final stage then reads `clk_log` -1.2 ps and hold met at FF and SS on the extracted routes. A partial sign-off of that database (slack, clocks and electrical, with partition run 7's views): setup passes at every corner in both modes, for the first time at the top; output budgets miss by 47.8 ps behind the shift stage's hold cells on `throttle` (no longer put there in back end 8), hold by 16.2 ps at FF on 100 partition event inputs (which the holdeco stage now takes too) and by 2.9 ps in shift on `rst_apb_n`, and slew on 233 pins, 108 of them mesh repeaters.
-- `wl_top`, [top back end 8](runs/top_backend_8.rst), the first `make finish-wl_top` on partition run 7's views: placement meets both aims (`clk_log` met, `clk_mesh` -17.5 ps), the shift stage leaves the partitions' `rp_*` and `throttle` outputs out of its hold repair (573 hold cells against 1,875 in trial 9, and every `clk_port<i>` group meets setup on the global routes), and the mesh nets are routed first on M5 to M7. Its detailed route converges more slowly than trial 9's (1,559 violations after 14 iterations) and had not ended at this commit, so the top has no sign-off on run 7's views yet.
-- The functional SDC of the top now sets the scan ports' paths aside while `scan_en` is low ([constraints](doc/constraints.rst)); this came after back end 7 was built, so `make` rebuilds the top.
-- Every open item is in `signoff/pending` with its figure and cause.
+The last layouts that did finish are these:
 
-RTL freeze is declared at 516d060 (before it, at 39ccbde and 89918b6): the RTL of both levels is the one to be signed off from then on, and any later RTL change needs a new freeze and new runs of both levels. Coverage runs in CI.
+| Level | Run | Built at | Result |
+|---|---|---|---|
+| `wl_port` | [partition run 8](runs/partition_run_8.rst), freeze of 39ccbde | 34bf3ed, sign-off at 9cc9a19 | sign-off run 13: **SIGNOFF PASS**, setup +4.5 ps at SS, hold +1.5 ps at FF in func, +0.2 ps in shift |
+| `wl_top` | [top back end 7](runs/top_backend_7.rst), on partition run 5's views | the flow of 3ee77ac | routed; sign-off without `drc`, `mutants` and `coverage`: setup -438.5 ps at SS, output budgets -145.4 ps, hold -13.7 ps at FF |
+| `wl_top` | [top trial 9](runs/top_trial_9.rst), on partition build 6e's views | the shift stage of 1d9af55 | routed, swap and holdeco stages; partial sign-off: setup met at every corner, output budgets -47.8 ps, hold -16.2 ps at FF |
+
+The scripts in `scripts/trials/` are probes that no stage or CI runs: `grt_probe.sh`, `congestion_bins.py` and `cut_counts.tcl` read the top databases of trials 16 and 17 and run at 210d196, and `judge_port.tcl` and `partition_cts_variant.tcl` build the partition variants of [partition trial 2](runs/partition_trial_2.rst) and run at 19c36c9. The eco stage (`ECO=yes`) stays out of the default build. Every open item is in `signoff/pending` with its figure and cause, and [runs](runs/runs.rst) lists every run.
 
 ## Using the repository
 
