@@ -10,8 +10,8 @@ Wavellite-NIR is a deterministic-replay input recorder for a server processor, b
 |---|---|---|---|
 | Log throughput | at least 2,000 words per 1,000 `clk_log` cycles | 2,000 | bench `workload` in the CI rehearsal of 2d3ea13 |
 | Port burst rate | at least 1,000 events per 1,000 port cycles | 1,000 | bench `workload` in the CI rehearsal of 2d3ea13 |
-| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30, 14 of 20 on the freeze of c0161b7; partition 28 of 30, 19 of 20 on the freeze of 516d060, not yet drawn on c0161b7 (the survivors are argued or listed in [verification](doc/verification.rst), Survivors) | sign-off `mutants` on c0161b7's RTL (`--only` run of the top) and the partition's mutants check alone at b1ff89c ([verification](doc/verification.rst), Status) |
-| Coverage | 90% of lines and branches | passes; 99.8% lines, 99.3% branches on the freeze of c0161b7 | sign-off `coverage` on c0161b7's RTL (`--only` run of the top) |
+| Testbench mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30, 14 of 20 on the freeze of c0161b7; partition 28 of 30, 19 of 20 on the freeze of 516d060, not yet drawn on c0161b7 (the survivors are argued or listed in [verification](doc/verification.rst), Survivors) | sign-off `mutants` in the CI rehearsal of c0161b7 (top) and the partition's mutants check alone at b1ff89c ([verification](doc/verification.rst), Status) |
+| Coverage | 90% of lines and branches | passes; 99.8% lines, 99.3% branches on the freeze of c0161b7 | sign-off `coverage` in the CI rehearsal of c0161b7 |
 | Partition cells | estimate 27,000, ceiling 54,000 | 53,802 after synthesis of the c0161b7 freeze (50,629 on 516d060): the unpacker's second pick of a whole record over the window adds about 3,200 | `make synth-wl_port` in [partition run 10](runs/partition_run_10.rst); partition sign-off run 4 in [partition run 2](runs/partition_run_2.rst) |
 | Top cells of its own | estimate 16,000, ceiling 32,000 (sign-off's size check allows 1.5 times) | 40,917 after synthesis of the c0161b7 freeze, over the ceiling: the links' hold registers (2,048 flops) and the deferred slot of the freeze of 516d060 add 7,548 cells to the 33,184 of 39ccbde, whose striped queues and skid register had added about 1,400 flops to 23,914 | `make synth-wl_top` in [partition run 10](runs/partition_run_10.rst); top sign-off run 1 in [top back end 2](runs/top_backend_2.rst) |
 | Partition utilization | 58% | freeze of c0161b7: 53.1% at floorplan, 63% after placement repair, 70% after the shift stage; freeze of an earlier RTL: 57.4% on the placed netlist (scan flops in, before the tree) and 70.0% routed | floorplan, placed and shift stage logs of [partition run 10](runs/partition_run_10.rst); `make check-utilization` in [partition run 4](runs/partition_run_4.rst) |
@@ -56,7 +56,7 @@ At the top, sign-off counts the budgets of the partitions' `port<i>_*` pins from
 | A sync record that cannot pair with the record ahead of it leads a pair with the event record behind it, so a port that records one FIFO record a cycle replays on its stamps however long the burst ([partition](doc/partition.rst), Replay). | `replay_long_burst` (40 us, 16,196 of 40,000 records late before, 0 now), `replay_sync_behind_fifo` (2,304 of 10,534 late before, 0 now) |
 | Each replay queue is striped over the banks in the order 0, 1, 7, 2, 6, 3, 5, 4, offset by the port, so links whose heads meet in a bank part after their reads and do not stay in step ([top](doc/top.rst), Replay rate). | `log_heads_in_step` of the log's unit bench (distributor 1,140 words per 1,000 cycles before, 1,998 now, against 1,950) |
 
-The top-level run `replay_full_rate` (eight ports recorded at the log's full rate and replayed from full queues) passes on both RTLs, because its links never fall into step, so the top-level bench has no case that fails on the old bank stripe. A probe with every head in one bank under the new order delivered 1,870 words per 1,000 cycles over 3,000 cycles before its queues emptied ([verification](doc/verification.rst), Log unit bench). On this freeze sign-off's bench, coverage (99.8% of lines, 99.3% of branches) and mutants (26 of 30, 14 of 20) checks pass on the top (a `--only` run beside the CI rehearsal of c0161b7).
+The top-level run `replay_full_rate` (eight ports recorded at the log's full rate and replayed from full queues) passes on both RTLs, because its links never fall into step, so the top-level bench has no case that fails on the old bank stripe. A probe with every head in one bank under the new order delivered 1,870 words per 1,000 cycles over 3,000 cycles before its queues emptied ([verification](doc/verification.rst), Log unit bench). On this freeze sign-off's bench, coverage (99.8% of lines, 99.3% of branches) and mutants (26 of 30, 14 of 20) checks pass on the top in the CI rehearsal of c0161b7.
 
 **Neither level of this freeze is laid out to the end.**
 
