@@ -309,11 +309,13 @@ record of its channel on its stamp.
      - Drives
      - Checks, and against what
    * - ``replay_cut_stream``
-     - a constructed trace cut inside a record, then a recording cut by
+     - a constructed trace cut inside a record, a second one in which port
+       7's stream is cut on the word behind a push at stream byte 3 whose
+       paired sync record runs into that word, then a recording cut by
        resets of ports 2 and 5 and a 50-cycle log reset, replayed
-     - the whole prefix records, then nothing until the new stream's base
-       or start record, then the new stream; no release that was not
-       recorded
+     - the whole prefix records (the push at byte 3 among them), then
+       nothing until the new stream's base or start record, then the new
+       stream; no release that was not recorded
    * - ``replay_read_error``
      - one read beat about a third into the trace answered with ``SLVERR``,
        a second ``ev_start`` on every port
@@ -458,11 +460,12 @@ that port. ``make sim`` builds the bench in
 
    build/bench/log_rate/obj/Vwl_log_rate_tb +test=log_heads_in_step
 
-Both runs first fill every queue to 256 words with beats in the order in
-which the merge grants eight busy ports at the log's full rate: beat k
-carries ports 2k mod 8 and 2k + 1 mod 8. The measured phase then lasts
+The two rate runs first fill every queue to 256 words with beats in the
+order in which the merge grants eight busy ports at the log's full rate: beat
+k carries ports 2k mod 8 and 2k + 1 mod 8. The measured phase then lasts
 3,000 cycles, in which every link asks in every cycle and the distributor
-offers beats in the same order.
+offers beats in the same order. ``log_held_second_word`` offers its own beats
+with no link asking, and then lets every link read its queue empty.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +484,16 @@ offers beats in the same order.
      - the measured phase right after the fill, with every head at slot 0 as
        at the start of a replay
      - the same
+   * - ``log_held_second_word``
+     - for each bank b from 0 to 7, single words move the tails of ports
+       b + 3, b + 2, b + 1 and b (mod 8) to slots in bank b. Two beats then
+       follow in successive cycles, the first with the first two ports and
+       the second with the last two, so that the second word of the first
+       beat goes to the deferred slot and meets the second beat in bank b.
+     - the first beat taken whole in one cycle, the first word of the second
+       beat in the next cycle and its second word exactly one cycle later
+       (top, Replay); every word in order and intact at ``queue_data``; no
+       assertion of ``wl_log``
 
 Each run prints these figures, prefixed with its name:
 
@@ -499,6 +512,9 @@ Each run prints these figures, prefixed with its name:
      - words read by the slowest link
    * - ``_words_checked``
      - words compared at ``queue_data`` in the whole run
+   * - ``_held_words``
+     - banks at which the second word of the second beat waited exactly one
+       cycle (``log_held_second_word`` only, 8 in a pass)
 
 The read rate counts the words that the links take out of the full queues
 as well, so the distributor's rate is the one that shows whether the log
@@ -544,6 +560,24 @@ distributor delivered 1,870 words per 1,000 cycles, below 1,950, with 194
 waits that stopped once the queues had emptied, at about cycle 2,200. This
 start is not a run of the bench, and whether a replay can reach it is not
 known.
+
+``log_held_second_word`` answers top mutant 29 of c0161b7 (bit 7 of
+``word0_bank & word1_bank_alone`` stuck at 0 in ``dist_clash``), built by
+hand into a copy of ``wl_log`` outside the repository. At bank 7 the mutant
+takes the second word of the second beat together with the first, so both
+words need the deferred slot in the same cycle and the assertion
+``!(defer0 && defer1)`` stops the run::
+
+  %Error: wl_log.sv:380: Assertion failed in wl_log_rate_tb.dut: 'assert' failed.
+
+Built with ``--no-assert``, the same copy fails on the bench's own checks,
+because the first word of that beat is never written::
+
+  ERROR bank 7: port 7 word taken in cycle 264, the first word of its beat in 264, expected one cycle later
+  ERROR port 0 word 18: got 00000000000000000000000000000000, expected 00000012ffffffed1fe68f025a009000
+
+Banks 0 to 6 behave alike with and without the mutant, and both rate runs
+pass with it.
 
 Figures
 ~~~~~~~
@@ -682,9 +716,11 @@ rehearsal of c0161b7: coverage 99.8% of lines and 99.3% of branches, and the
 mutants check catches 26 of the 30 mutants drawn over all modules (the bar
 is 26) and 14 of the 20 in control logic (the bar is 14). Its survivors are
 mutants 5, 17, 28 and 29 of the whole draw and 91, 93, 95, 97, 100 and 109
-of the control logic, each in the table under Survivors. Mutant 29 (the
-log's held second word) and mutant 109 (a cut behind an unpacker pair) are
-weak spots of the bench, and the others are argued. The partition's own mutants check has not been
+of the control logic. Mutant 29 (the log's held second word) and mutant
+109 (a cut behind an unpacker pair) now fail ``log_held_second_word`` and
+``replay_cut_stream`` (Runs and checks for mutants), which are not among
+sign-off's twelve runs, so sign-off still counts them. The others are argued
+under Survivors. The partition's own mutants check has not been
 drawn on this freeze. The paragraphs below are of earlier freezes.
 
 Earlier, every run passed as well. ``workload`` gives 1,000 events and
@@ -729,8 +765,9 @@ Runs and checks for mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three runs, two checks, three further steps and the extended ``record_stop``,
-``replay`` and ``reset_apb`` runs answer mutants that the runs above left
-alive.
+``replay``, ``reset_apb`` and ``replay_cut_stream`` runs answer mutants that
+the runs above left alive. ``log_held_second_word`` of the log's unit bench
+answers one more (Log unit bench).
 
 .. list-table::
    :header-rows: 1
@@ -879,10 +916,10 @@ above).
   once the port runs, because the start was lost to the reset.
 
 Each check was proved on the mutant that it answers, applied by hand to a
-copy of the RTL outside the repository. The first five mutants below act in
-one partition only, with the port index taken into the module, and the last
-three act in every port, as sign-off applies them. With the mutant the run
-named fails, and without it every run passes.
+copy of the RTL outside the repository. A mutant whose row names a port acts
+in that partition only, with the port index taken into the module as a
+parameter. The others act in every port, as sign-off applies them. With the
+mutant the run named fails, and without it every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -941,15 +978,42 @@ named fails, and without it every run passes.
        releases one that started at byte 7 or below and took bytes of the
        lost words.
      - ``reset_apb``
+   * - ``wl_port_unpack``, port 7: ``step_straddles[3]`` stuck at 1 where
+       ``straddles`` is formed (top mutant 109 in c0161b7)
+     - At a cut the port drops a push at byte 3 that lies wholly in the word
+       ahead of the cut, because the sync record paired with it ran into the
+       cut word.
+     - ``replay_cut_stream`` (second constructed trace)
 
 A stopped unpacker also stalls the other ports, because the distributor waits
 for the stopped port's replay queue, so the first error may name another
 port.
 
+The second constructed trace of ``replay_cut_stream`` holds port 7 alone: a
+base record, two changes of each level and 42 pushes, which put the push of
+the pair at stream byte 3 of word 30. Its sync record (10 bytes) starts at
+byte 13 and would end at byte 7 of word 31, but word 31 opens the new
+stream with a base record at byte 0, so its header offset disagrees and the
+unpacker cuts there. The pushes ahead fill the replay buffer before
+``ev_start``, so word 31 is in the unpacker's window when the pair is
+stepped, and the cut meets the push in the first stage. The push lies wholly in word 30 and must be released on its
+stamp. The bench checks the byte position as it builds the trace, and the
+trace adds about 2.5 us of simulated time to the run. With top mutant 109
+the push is dropped::
+
+  ERROR port 7: FIFO 3 not released by cycle 461 of replay epoch 1 (next 7007030000000003 at stamp 460 of replay epoch 1)
+
+``replay_cut_stream`` without that trace, ``replay_segments`` and
+``reset_apb`` pass with this mutant.
+
+Neither ``replay_cut_stream`` nor the log's unit bench is among sign-off's
+twelve runs, so sign-off's mutants check still counts top mutants 29 and 109
+as alive.
+
 Survivors
 ~~~~~~~~~
 
-No check against the interface can tell the survivors below from the RTL, except the two whose rows say that a run could, which are listed as weak spots of the bench.
+No check against the interface can tell the survivors below from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1055,25 +1119,6 @@ No check against the interface can tell the survivors below from the RTL, except
      - The flag is read only for the record behind a sync record at the
        step's position. That record starts at least 10 bytes behind it,
        at window byte 10 or later, so the flag of byte 6 is never read.
-   * - ``wl_port_unpack``, port 7: ``step_straddles`` of stream byte 3
-       stuck at 1 (top mutant 109 in c0161b7)
-     - Not argued away. The flag only matters when the next first word is
-       cut while the step's record is in the first stage, and then the
-       mutant drops a record that lies wholly in the word before the cut:
-       an event at byte 3 whose paired sync record crosses into the cut
-       word, or an event that a sync record at byte 3 leads. No run of
-       sign-off's bench cuts port 7's stream there, and
-       ``replay_cut_stream`` was not run against the mutant.
-   * - ``wl_log``: bit 7 of ``word0_bank & word1_bank_alone`` stuck at 0
-       in ``dist_clash`` (top mutant 29 in c0161b7)
-     - The term holds back a second word of another port whose bank is
-       that of both the first word and the deferred write. With bit 7 stuck
-       such a word is taken at bank 7, and the deferred slot would be asked
-       to hold two words. Both bench and unit bench runs reach no such
-       three-way clash at bank 7: the log's unit bench passes with the
-       mutant built in by hand. The Murphi model of the queues
-       (``queues.m``) reaches the held second word and checks the rule for
-       its two banks (Model checking), so only the model covers it.
    * - ``wl_port_unpack``, port 0: the ``!u1_valid`` term of ``room`` stuck
        at 0 (top mutant 29 in 2d3ea13, 28 in c0161b7)
      - The unpacker then steps only while the second stage can move or the

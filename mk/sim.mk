@@ -22,7 +22,7 @@ SIM_RULE_RUNS := replay_cut_stream replay_read_error replay_stop_writes replay_a
 LOG_RATE_DIR := build/bench/log_rate
 LOG_RATE_RTL := rtl/wl_clock_gate.sv rtl/wl_log_bank.sv rtl/wl_log.sv
 LOG_RATE_BINARY := $(LOG_RATE_DIR)/obj/Vwl_log_rate_tb
-LOG_RATE_RUNS := log_heads_in_step log_heads_together
+LOG_RATE_RUNS := log_heads_in_step log_heads_together log_held_second_word
 
 .PHONY: sim sim-build sim-log-rate-build cases-check model-check
 

@@ -16,6 +16,12 @@ module wl_log_rate_tb;
   localparam int READ_CYCLES = 64;
   localparam int SETTLE_CYCLES = 16;
   localparam int STREAM_CYCLES = 3000;
+  localparam int SCRIPT_CYCLES = 200;
+  localparam int DRAIN_CYCLES = 2000;
+  localparam int SCRIPT_BEATS = 1024;
+
+  // Queue slot order over the banks, as wl_log places slots
+  localparam int SLOT_ORDER [8] = '{0, 1, 7, 2, 6, 3, 5, 4};
 
   // Clock, reset, mode
   logic clk_log = 0;
@@ -101,6 +107,15 @@ module wl_log_rate_tb;
   int unsigned read [PORTS];
   int unsigned arrived [PORTS];
   logic [7:0] returning [RETURN_EDGES];
+  longint cycle = 0;
+
+  // Scripted beats, one port or two different ports each
+  int script_first [$];
+  int script_second [$];
+  int scripted_loaded = 0;
+  int offer_index = -1;
+  longint ack0_cycle [SCRIPT_BEATS];
+  longint ack1_cycle [SCRIPT_BEATS];
 
   // Figures of the measured window
   bit measuring = 0;
@@ -155,6 +170,10 @@ module wl_log_rate_tb;
     return int'(taken[port]) - int'(read[port]);
   endfunction
 
+  function automatic int slot_bank(int unsigned slot, int port);
+    return (SLOT_ORDER[slot % 8] + port) % 8;
+  endfunction
+
   // Load a beat, ports in round-robin order
   // Beat k carries ports 2k mod 8 and 2k + 1 mod 8, the order in which the
   // merge grants eight busy ports at the log's full rate.
@@ -183,6 +202,28 @@ module wl_log_rate_tb;
       sent[second] <= sent[second] + 1;
     beat <= beat + 1;
     words_loaded <= words_loaded + 2;
+    offer_index <= -1;
+  endtask
+
+  // Load the next scripted beat
+  task automatic load_scripted();
+    int first;
+    int second;
+    first = script_first.pop_front();
+    second = script_second.pop_front();
+    dist_word0 <= tagged_word(first, sent[first]);
+    dist_bank0 <= 8'd1 << first;
+    dist_valid0 <= 1'b1;
+    sent[first] <= sent[first] + 1;
+    if (second >= 0) begin
+      dist_word1 <= tagged_word(second, sent[second]);
+      dist_bank1 <= 8'd1 << second;
+      sent[second] <= sent[second] + 1;
+    end
+    dist_valid1 <= second >= 0;
+    dist_same_bank <= 1'b0;
+    offer_index <= scripted_loaded;
+    scripted_loaded <= scripted_loaded + 1;
   endtask
 
   // Distributor, link returns and checks on every edge
@@ -193,6 +234,7 @@ module wl_log_rate_tb;
 
     port0 = port_of(dist_bank0);
     port1 = port_of(dist_bank1);
+    cycle <= cycle + 1;
 
     if (!replay_active) begin
       dist_valid0 <= 1'b0;
@@ -221,6 +263,12 @@ module wl_log_rate_tb;
           error($sformatf("port %0d link got a word that the distributor never delivered", p));
       end
 
+      // Note when each word of a scripted beat is taken
+      if (offer_index >= 0 && dist_valid0 && dist_ack0)
+        ack0_cycle[offer_index] <= cycle;
+      if (offer_index >= 0 && dist_valid1 && dist_ack1)
+        ack1_cycle[offer_index] <= cycle;
+
       // Replace the beat once both words are taken
       // A refill beat carries one word for the port whose link just read.
       open = (!dist_valid0 || dist_ack0) && (!dist_valid1 || dist_ack1);
@@ -232,6 +280,9 @@ module wl_log_rate_tb;
         dist_valid1 <= 1'b0;
         sent[refill_port] <= sent[refill_port] + 1;
         refills_loaded <= refills_loaded + 1;
+        offer_index <= -1;
+      end else if (open && script_first.size() > 0) begin
+        load_scripted();
       end else if (open && beat < beat_limit) begin
         load_beat();
       end else begin
@@ -419,6 +470,110 @@ module wl_log_rate_tb;
     $display("FIGURE %s_words_checked %0d", name, checked);
   endtask
 
+  // Queue one beat and return its index among the scripted beats
+  function automatic int script_beat(int first, int second);
+    script_first.push_back(first);
+    script_second.push_back(second);
+    return scripted_loaded + script_first.size() - 1;
+  endfunction
+
+  // Wait until every scripted word is taken and the log is quiet
+  task automatic run_script();
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge clk_log);
+      cycles++;
+    end while ((script_first.size() > 0 || dist_valid0 || dist_valid1) && cycles < SCRIPT_CYCLES);
+    if (cycles >= SCRIPT_CYCLES)
+      error($sformatf("scripted beats not taken in %0d cycles", SCRIPT_CYCLES));
+    repeat (4) @(negedge clk_log);
+  endtask
+
+  // Make a deferred write, a first word and a second word of another port meet in one bank
+  // Beat one puts two ports on the bank, so its second word is written a
+  // cycle late from the deferred slot. Beat two follows in the next cycle
+  // with two more ports on the bank: its first word is deferred behind that
+  // write and its second word must wait a cycle, because the deferred slot
+  // holds one word.
+  task automatic hold_second_word(int bank, ref int held);
+    int ports [4];
+    int beat_one;
+    int beat_two;
+    for (int n = 0; n < 4; n++)
+      ports[n] = (bank + 3 - n) % 8;
+
+    // Walk each tail to a slot in the bank
+    for (int n = 0; n < 4; n++) begin
+      int unsigned slot;
+      slot = sent[ports[n]];
+      while (slot_bank(slot, ports[n]) != bank) begin
+        void'(script_beat(ports[n], -1));
+        slot++;
+      end
+    end
+    run_script();
+    for (int n = 0; n < 4; n++)
+      if (slot_bank(taken[ports[n]], ports[n]) != bank)
+        error($sformatf("bank %0d: port %0d tail at slot %0d is in bank %0d",
+                        bank, ports[n], taken[ports[n]], slot_bank(taken[ports[n]], ports[n])));
+
+    // Offer the two beats back to back
+    beat_one = script_beat(ports[0], ports[1]);
+    beat_two = script_beat(ports[2], ports[3]);
+    run_script();
+
+    // Check the acks of both beats
+    if (ack1_cycle[beat_one] != ack0_cycle[beat_one])
+      error($sformatf("bank %0d: beat one words taken in cycles %0d and %0d, not together",
+                      bank, ack0_cycle[beat_one], ack1_cycle[beat_one]));
+    if (ack0_cycle[beat_two] != ack0_cycle[beat_one] + 1)
+      error($sformatf("bank %0d: beat two first word taken in cycle %0d, beat one in %0d, so no deferred write was met",
+                      bank, ack0_cycle[beat_two], ack0_cycle[beat_one]));
+    if (ack1_cycle[beat_two] != ack0_cycle[beat_two] + 1)
+      error($sformatf("bank %0d: port %0d word taken in cycle %0d, the first word of its beat in %0d, expected one cycle later",
+                      bank, ports[3], ack1_cycle[beat_two], ack0_cycle[beat_two]));
+    else
+      held++;
+    note($sformatf("bank %0d: ports %0d and %0d, then %0d and %0d, second word of port %0d waited %0d cycle",
+                   bank, ports[0], ports[1], ports[2], ports[3], ports[3],
+                   ack1_cycle[beat_two] - ack0_cycle[beat_two]));
+  endtask
+
+  // Read every queue empty and check that each word arrived
+  task automatic drain_queues(string name, int held);
+    int cycles;
+    int checked;
+    bit empty;
+    @(negedge clk_log);
+    queue_read = '1;
+    cycles = 0;
+    do begin
+      @(negedge clk_log);
+      cycles++;
+      empty = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (queue_level(p) != 0)
+          empty = 0;
+    end while (!empty && cycles < DRAIN_CYCLES);
+    queue_read = '0;
+    repeat (RETURN_EDGES + 4) @(negedge clk_log);
+    if (!empty)
+      error($sformatf("queues not empty after %0d cycles of reads", cycles));
+    checked = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      checked += arrived[p];
+      if (arrived[p] != sent[p] || taken[p] != sent[p])
+        error($sformatf("port %0d: %0d words sent, %0d taken, %0d arrived",
+                        p, sent[p], taken[p], arrived[p]));
+    end
+    if (checked == 0)
+      error("no word checked");
+    note($sformatf("%0d words read back in %0d cycles", checked, cycles));
+    $display("FIGURE %s_held_words %0d", name, held);
+    $display("FIGURE %s_words_checked %0d", name, checked);
+  endtask
+
   task automatic finish_run();
     if (errors == 0)
       $display("BENCH PASS");
@@ -445,6 +600,15 @@ module wl_log_rate_tb;
         fill_queues();
         stream(STREAM_CYCLES);
         report(test_name);
+      end
+      "log_held_second_word": begin
+        int held;
+        held = 0;
+        for (int bank = 0; bank < 8; bank++)
+          hold_second_word(bank, held);
+        drain_queues(test_name, held);
+        if (held != 8)
+          error($sformatf("second word held in %0d of 8 banks", held));
       end
       default:
         error($sformatf("unknown run '%s'", test_name));

@@ -1446,10 +1446,62 @@ module wl_top_tb;
     return 16 * image_words.size();
   endfunction
 
+  // Build port 7's stream cut on the word behind an event at stream byte 3,
+  // whose paired sync record runs into that word, and a new stream behind it.
+  // The 42 pushes ahead fill the replay buffer, so both words are in the
+  // unpacker's window when it steps the pair. Returns the image's bytes.
+  function automatic longint unsigned build_pair_cut_image(longint unsigned base);
+    image_words.delete();
+    put_record(8'hBA, 0, 0, 8, 64'd200);
+    put_record(8'h46, 1, 0, 4, 64'h0000_0000_3C3C_0001);
+    put_record(8'h47, 1, 0, 4, 64'h0000_0000_C3C3_0002);
+    put_record(8'h46, 1, 2, 4, 64'h0000_0000_3C3C_0003);
+    put_record(8'h47, 1, 1, 4, 64'h0000_0000_C3C3_0004);
+    for (int k = 0; k < 42; k++)
+      put_record(8'h80 | 8'(k % FIFO_CHANNELS), 1, 6, 8, 64'h7007_0000_0000_0000 | 64'(k));
+
+    // Pair the push at byte 3 with a sync record that crosses the word end
+    if (image_stream.size() % 15 != 3)
+      error($sformatf("bench: port 7 push of the pair at stream byte %0d, expected 3",
+                      image_stream.size() % 15));
+    put_record(8'h83, 1, 5, 8, 64'h7007_0300_0000_0003);
+    put_record(8'h88, 1, 2, 8, 64'h0000_0000_0002_0000);
+    if (image_stream.size() % 15 == 0)
+      error("bench: port 7 sync record of the pair ends on a word boundary");
+    pack_image(7, image_stream.size() / 15);
+
+    put_record(8'hBA, 0, 0, 8, 64'd900);
+    put_record(8'h46, 1, 0, 4, 64'h0000_0000_3C3C_0005);
+    put_record(8'h47, 1, 0, 4, 64'h0000_0000_C3C3_0004);
+    for (int k = 0; k < 8; k++)
+      put_record(8'h80 | 8'(k % FIFO_CHANNELS), 1, 5, 8, 64'h7007_9000_0000_0000 | 64'(k));
+    put_record(8'h3F, 0, 0, 0, 0);
+    pack_image(7, 16);
+    if (image_words.size() % 2 != 0)
+      image_words.push_back({120'h0, 8'h80});
+    for (int i = 0; i < image_words.size(); i += 2)
+      memory[(base + 16 * i) >> 5] = {image_words[i + 1], image_words[i]};
+    return 16 * image_words.size();
+  endfunction
+
+  // Replay a constructed trace against its plan, then idle
+  task automatic replay_image(longint unsigned bytes);
+    longint unsigned bursts;
+    error_beats.delete();
+    replay_planned(bytes, 2000);
+    bursts = u_memory.write_bursts;
+    u_memory.region_check = 0;
+    replay_planned_end();
+    #200;
+    u_memory.region_check = 1;
+    if (u_memory.write_bursts != bursts)
+      note($sformatf("%0d write bursts after the replay, which the run replay_stop_writes checks",
+                     u_memory.write_bursts - bursts));
+  endtask
+
   // Cut a recording with a port reset and then a log reset, and replay the
   // whole trace. Each prefix gives its whole records, then the new stream follows.
   task automatic run_replay_cut_stream();
-    longint unsigned bursts;
     int cuts;
     run_rule = "a stream cut by a reset replays its whole records, then nothing until the new stream's base record";
     random_levels();
@@ -1461,16 +1513,12 @@ module wl_top_tb;
     // Replay a constructed trace cut inside a record
     note("constructed trace: port 3 cut inside its twelfth push");
     configure(40'h00_3100_0000, 32'h0001_0000);
-    error_beats.delete();
-    replay_planned(build_cut_image(40'h00_3100_0000), 2000);
-    bursts = u_memory.write_bursts;
-    u_memory.region_check = 0;
-    replay_planned_end();
-    #200;
-    u_memory.region_check = 1;
-    if (u_memory.write_bursts != bursts)
-      note($sformatf("%0d write bursts after the replay, which the run replay_stop_writes checks",
-                     u_memory.write_bursts - bursts));
+    replay_image(build_cut_image(40'h00_3100_0000));
+
+    // Replay a constructed trace cut behind a pair at stream byte 3
+    note("constructed trace: port 7 cut behind a push at stream byte 3 and its sync record");
+    configure(40'h00_3200_0000, 32'h0001_0000);
+    replay_image(build_pair_cut_image(40'h00_3200_0000));
 
     note("recording cut by a port reset and a log reset");
     next_recording();

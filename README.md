@@ -80,7 +80,7 @@ The project needs these tools on the path: the `signoff` command (the project's 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs (`.ci/run`): sign-off's lock, design, bench and mutant checks, every bench run (`make sim`), the partition's flow through placement, the floorplan check, the flow's slack-table selftest, the selftest of the shift-mode output hold check, and sign-off's early checks of both levels |
-| `make sim` | builds the testbench with Verilator and runs every run: sign-off's twelve and the twenty-two runs of the replay, drain and register rules (sign-off's bench takes at most twelve), then the two runs of the log's unit bench |
+| `make sim` | builds the testbench with Verilator and runs every run: sign-off's twelve and the twenty-two runs of the replay, drain and register rules (sign-off's bench takes at most twelve), then the three runs of the log's unit bench |
 | `make place` | synthesizes and places both levels; the top waits for the routed partition's views |
 | `make finish-wl_port` | takes the partition through clock tree, shift-mode repair, routing, the threshold-voltage swap, the hold repair and the slew swap on the routes, GDS and its views; `ECO=yes` puts the eco stage between them, whose route has not yet ended on the partition |
 | `make finish-wl_top` | takes the top through clock trees, scan enable and shift repair, routing, the threshold-voltage swap, the hold repair on the routes in both modes, the slew swap, and GDS, with the partition's layout merged |
