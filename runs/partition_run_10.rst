@@ -44,8 +44,9 @@ Figures from each stage's log:
      - -196.9 ps before the repairs, -83.1 ps (TNS -2,323.3 ps) after; 785 s
      - -281.6 ps (TNS -44,308.5 ps) before the repairs; after the repair
        rounds' first two reroutes the routes held 234
-       and then 93 slew misses; the third reroute had run for over 55
-       minutes at this record
+       and then 93 slew misses, and the incremental reroute after the
+       second round's repair (71 buffers in 50 nets) had run for over two
+       hours without ending at this record
 
 The unpacker's second record pick (104 bits over the 30 window positions)
 and its lead-pair decode add 3,173 cells to synthesis, 198 short of the
@@ -74,6 +75,13 @@ in front of each bank select.
 The tree is 32 minutes shorter than run 9's, with 940 hold buffers against
 951. The global route reads -281.6 ps before its repairs (run 9: -196.9 ps)
 at 70% against 71%.
+
+The incremental reroute after the second round's repair had not ended two
+hours after it began, where run 9's whole global route stage took 785 s. Its
+log shows nothing after the placement legalization that precedes it, so the
+cause (congestion at 70% or a router that does not converge on the changed
+nets) is not known. The stage writes its database only at its end, so a new
+build must begin again from the shift stage's database.
 
 Not done at this record: the global route stage's repair rounds, the
 detailed route, the swap, holdeco, setupeco, slew and final stages, the GDS,
